@@ -1,0 +1,495 @@
+Apurimac-DUC specification
+==========================
+
+Apurimac-DUC is the transmit digital up-converter of a 4T4R radio unit front
+end. It takes LTE or NR carriers as 16-bit I/Q at 30.72 MS/s and GSM carriers
+as burst descriptors, moves every carrier to its place in the band, sums the
+carriers of each antenna and delivers one 245.76 MS/s sample per antenna per
+clk_jesd cycle. The block is one flat level, ``duc``, in ASAP7, signed off at
+SS (0.63 V, 100 C) with clk_core at 1,350 MHz.
+
+This document is the specification that the RTL, the reference model in
+``model/`` and the testbench are written from. The behaviour seen at the ports
+and registers is given in full in the interface guide (Apurimac-DUC interface,
+all sections).
+
+Lanes and streams
+-----------------
+
+The top parameter ``NUM_LANES`` (2 to 5, default 4) sets the number of carrier
+lanes. Lane ``l`` carries carrier ``l`` on all four antennas, so each lane
+time-shares four carrier-antenna streams, and stream ``a`` of a lane belongs to
+antenna ``a``. A lane is either an OFDM lane, which plays fronthaul samples, or
+a GSM lane, which synthesizes bursts from descriptors. The mode is taken when
+the lane is enabled.
+
+The data path of one lane, for one stream, is:
+
+============================  =========  ===============  ==================
+stage                         clock      rate per stream  unit
+============================  =========  ===============  ==================
+input buffer write            clk_fh     128-bit words    ``fh_deframer``
+input buffer read             clk_div4   30.72 MS/s       ``lane_input``
+burst queue                   clk_div4   per burst        ``burst_queue``
+GMSK synthesis (GSM lanes)    clk_div4   30.72 MS/s       ``gmsk_synth``
+power ramp (GSM lanes)        clk_div4   30.72 MS/s       ``burst_ramp``
+first halfband, x2            clk_div4   61.44 MS/s out   ``halfband1``
+second halfband, x2           clk_div2   122.88 MS/s out  ``halfband2``
+NCO mixer with hopping        clk_div2   122.88 MS/s      ``nco_mixer``
+carrier sum per antenna       clk_core   122.88 MS/s      ``combiner``
+final halfband, x2            clk_core   245.76 MS/s out  ``halfband3``
+output buffer, East port      clk_jesd   245.76 MS/s      ``jesd_tx``
+============================  =========  ===============  ==================
+
+The pipeline is pulled from the East port. Every stage moves a sample only when
+the stage below can take it, so no stage ever drops or repeats a sample, and
+the output is a function of the inputs and the sample indices alone, not of the
+clock ratios.
+
+Sample indices
+--------------
+
+``frame_timer`` is a 32-bit count of 30.72 MS/s sample indices, kept on
+clk_div4 for the whole block. It is 0 after rst_core_n and advances by one each
+time every lane that is running has taken the sample of the current index into
+its pipeline, and the combiner is no more than 256 mixer-rate indices behind
+(``4 * frame_timer - combiner_index < 256``). With no lane running the timer
+still advances at the rate that the East port pulls.
+
+Three index scales are used:
+
+* ``k``, the input index at 30.72 MS/s, equal to ``frame_timer`` when the
+  sample is generated,
+* ``m = 4k + i`` (``i`` = 0 to 3), the mixer and combiner index at 122.88 MS/s,
+* ``n = 2m + j`` (``j`` = 0, 1), the East index at 245.76 MS/s.
+
+The first East sample after rst_core_n, or after an East flush, carries
+``n = 0`` and East samples then follow in index order with no gap, except after
+an East flush (see Resets). GSM burst start times and OFDM start indices are
+both given in ``k``, which is how GSM timeslots line up with OFDM symbols.
+
+Lane enable, disable and switch
+-------------------------------
+
+Each lane has a control register ``LANE_CTRL`` (enable, mode) and a switch
+index ``LANE_SWITCH``. You write ``LANE_SWITCH`` first and ``LANE_CTRL`` second.
+
+Enable. When ``LANE_CTRL.enable`` goes from 0 to 1 the lane runs a lane reset
+of 16 clk_div4 cycles with its clock gates open. The reset empties the lane's
+pipeline, both sides of its four input buffer regions and its burst queue, and
+clears the stream phases. The lane then contributes from input index
+``S = LANE_SWITCH`` on. It gives zero for every index below ``S``, so its
+first contribution to the combiner is at ``m = 4S``. ``S`` must be at least 64
+indices after the ``frame_timer`` value at the time of the write. A lane whose
+``S`` has passed when its reset ends starts at the next index, and sets
+``LANE_STATUS.late_start``.
+
+Disable. When ``LANE_CTRL.enable`` goes from 1 to 0 the lane keeps running
+until the input index reaches ``S = LANE_SWITCH``. The combiner counts it from
+``m = 4S`` on as zero, the samples still in its filters are discarded, and its
+data-path clock gates close.
+
+Switch. A lane is moved between OFDM and GSM by a disable at ``S1``, a write of
+the new mode with ``enable`` = 0, and an enable at ``S2 >= S1``. A write that
+changes the mode of an enabled lane has no effect until the next enable.
+
+A disabled lane keeps its tables, its ring write handshake, its input buffer
+pointers and its enable logic on the ungated clk_div4, so it can be loaded and
+flushed at any time. Its table read requests are masked while its data path is
+stopped, so every table cycle is free for ring writes.
+
+Fronthaul input
+---------------
+
+The fronthaul port is 128 data bits and an 8-bit tag with valid and ready on
+clk_fh. A transfer happens at a rising clk_fh edge with ``fh_valid`` and
+``fh_ready`` both high.
+
+=======  ========  ======================================================
+bits     field     meaning
+=======  ========  ======================================================
+7:6      kind      0 samples, 1 descriptor low half, 2 descriptor high half,
+                   3 reserved
+5:3      lane      0 to 7; lanes at or above ``NUM_LANES`` are absent
+2        reserved  must be 0, ignored
+1:0      stream    antenna of the carrier-antenna stream
+=======  ========  ======================================================
+
+A sample word holds four consecutive samples of one stream, sample ``s`` in
+bits ``32s+31:32s``, I in the upper half. Each lane has four regions of 32
+words, one per stream, in its two input buffers (the low 64 bits in one macro,
+the high 64 bits in the other, at one address). A GSM lane's regions carry
+descriptor halves instead of samples.
+
+A word is dropped and counted when its kind is reserved or its lane is absent
+(``FH_ABSENT_DROPS``), and when its lane is not enabled, its kind does not
+match the lane's mode, or its region is full (the lane's
+``DROPPED_WORDS``). A descriptor is dropped whole: a low half is taken only if
+its region has two free words, a high half only directly after the low half
+of the same stream, and a low half that is followed by another word of the
+same lane other than its high half is dropped.
+
+``fh_ready`` is one registered bit for all streams. It is low during any reset
+behind the port, during a flush, and while any enabled stream's region has
+fewer than four free words, counted from the write pointer and the read
+pointer as last seen across the crossing. The deframer must therefore send the
+streams interleaved in sample-time order, with no stream more than 24 words
+ahead of any other enabled stream.
+
+OFDM streams
+------------
+
+Stream sample ``q`` (counted from 0 after the lane reset or the last flush)
+plays at input index ``S + q``. When a stream's sample is due and its region is
+empty, the stream gives a zero sample, counts one underflow in
+``UNDERFLOWS`` and adds one to its sample debt. Samples that arrive while the
+debt is above zero are discarded one for one, so after a gap the stream
+returns to its place in time. A dropped word is not replaced, so a stream
+that loses a word at a full region runs four samples early until its lane is
+next enabled (listed as an open item).
+
+After a fronthaul flush the OFDM streams of a running lane play zeros, without
+counting underflows, until ``LANE_SWITCH`` is written again, and then restart
+with ``q = 0`` at the written index.
+
+Burst descriptors
+-----------------
+
+A burst descriptor is 256 bits, sent as a low half (bits 127:0) and a high
+half (bits 255:128).
+
+========  ============  ==================================================
+bits      field         meaning
+========  ============  ==================================================
+159:0     bits          burst bits, bit 0 first on air
+167:160   bit_count     number of burst bits, 1 to 160
+173:168   hop           index into the stream's 64 hop words
+175:174   reserved      0
+191:176   power         unsigned gain, 0x8000 is 1.0
+223:192   start         input index ``k`` of the burst's first sample
+239:224   start_phase   symbol phase accumulator at the first sample, < 36864
+255:240   reserved      0
+========  ============  ==================================================
+
+A GSM lane moves each complete descriptor from its region into the stream's
+part of the burst queue (16 descriptors a stream, addresses ``16a`` to
+``16a+15``). The queue is read in order. When a stream is idle at input index
+``k`` and its queue is not empty, the head descriptor is examined: it starts a
+burst at ``k`` if ``start = k``, it is dropped and counted in
+``LATE_DESCRIPTORS`` if ``start - k`` is negative as a signed 32-bit number,
+and it waits otherwise. One descriptor is examined per index. The hop word is
+read from the hop list (address ``64a + hop``) when the descriptor is
+examined.
+
+GMSK synthesis
+--------------
+
+A GSM stream outside a burst gives zero samples. Inside a burst the symbol
+phase accumulator ``acc`` starts at ``start_phase`` and the symbol count ``K``
+at 0. For each sample:
+
+1. The table phase is ``p = acc / 144`` (0 to 255).
+2. The main-pulse table word at address ``p`` holds ``C0_s(p)`` for segments
+   ``s`` = 0 to 3 in bits ``16s+15:16s``, signed. The second-pulse table word
+   at ``p`` holds ``C1_s(p)`` for ``s`` = 0, 1.
+3. The sample is
+
+   ``sum_{s=0..3} rot(q0[K-s], C0_s(p)) + sum_{s=0..1} rot(q1[K-s], C1_s(p))``
+
+   over symbols ``0 <= K-s < bit_count`` only, where ``rot(0,c) = (c, 0)``,
+   ``rot(1,c) = (0, c)``, ``rot(2,c) = (-c, 0)``, ``rot(3,c) = (0, -c)`` as
+   (I, Q). I and Q are summed in 19 bits and saturated to 16 bits.
+4. ``acc`` advances by 325. If it reaches 36864 it wraps by 36864 and ``K``
+   advances by one.
+
+The quadrants follow from the bits: ``e[k] = b[k] xor b[k-1]`` with
+``b[-1] = 1``, ``d[k]`` is 1 when ``e[k]`` is 0 and 3 when it is 1, then
+``q0[k] = (q0[k-1] + d[k]) mod 4`` with ``q0[-1] = 0``, and
+``q1[k] = (q0[k-2] + d[k]) mod 4`` with ``q0[-2] = 0``. The phase step of
+325/36864 of a symbol per sample is the exact ratio of 30.72 MHz to the GSM
+symbol rate of 13 MHz / 48.
+
+The burst's falling ramp starts at the first sample with ``K = bit_count`` and
+lasts 512 samples. The burst ends after the last sample of the falling ramp and
+the stream is idle from the next index.
+
+Power ramp
+----------
+
+Burst sample ``r`` counts from 0 at the burst's first sample, falling-ramp
+sample ``f`` from 0 at the falling ramp's first sample. The ramp gain is
+``RISE[r]`` for ``r < 512`` outside the falling ramp, ``FALL[f]`` in the
+falling ramp, and 0x8000 otherwise. The rising table word ``w`` holds
+``RISE[2w]`` in bits 15:0 and ``RISE[2w+1]`` in bits 31:16, and the falling
+table likewise. Each of I and Q is scaled twice, with ``g`` unsigned:
+
+``y1 = sat16((x * gain + 0x4000) >>> 15)``,
+``y = sat16((y1 * power + 0x4000) >>> 15)``.
+
+OFDM samples bypass the ramp. The two ramp tables are shared by all lanes and
+are read in a fixed time-division schedule of ``4 * NUM_LANES + 1`` clk_div4
+slots, one for each stream and one for a ring write. One read returns the
+gains of two samples, and a stream fetches its next word ahead of use.
+
+Halfband interpolators
+----------------------
+
+Every interpolator doubles the rate with the same rule. With odd-phase
+coefficients ``c[0..2N-1]`` (symmetric, summing to ``2^S``) and input ``x``
+(zero before the lane reset ends), input ``x[u]`` gives the two outputs
+
+``z[2u] = x[u-N]``,
+``z[2u+1] = sat((sum_{t=0..2N-1} c[t] * x[u-t] + 2^(S-1)) >>> S)``.
+
+=============  ====  ==  ===========================================  ========
+filter         N     S   c[0] to c[N-1] (the rest mirrored)           in, out
+=============  ====  ==  ===========================================  ========
+``halfband1``  6     15  -11, 159, -689, 2062, -5440, 20303           16, 16
+``halfband2``  3     10  27, -136, 621                                16, 16
+``halfband3``  2     4   -1, 9                                        18, 16
+=============  ====  ==  ===========================================  ========
+
+``halfband1`` is a 23-tap Kaiser-window halfband (passband to 0.146 of its
+output rate within 0.01 dB, stopband from 0.354 below -69 dB), ``halfband2`` an
+11-tap one (-57 dB from 0.427), and ``halfband3`` the 7-tap cubic interpolator,
+which needs no multiplier at clk_core. I and Q are filtered alike, and each
+stream has its own delay line. ``halfband3`` saturates its even outputs to 16
+bits too.
+
+NCO mixer
+---------
+
+Each stream has a 32-bit phase ``P`` and a frequency word ``F``. Mixer sample
+``m`` is rotated by ``P``, then ``P`` advances by ``F``. For an OFDM stream
+``F`` is ``STREAM_FREQ[a]`` of its lane, taken at the lane reset. For a GSM
+stream the hop word read for a burst travels with the burst's first sample,
+and ``F`` takes it at the first mixer sample of the burst (``m = 4 * start``)
+before ``P`` advances. ``P`` and ``F`` are 0 after the lane reset.
+
+The rotation is a CORDIC in rotation mode on the sample itself:
+
+1. ``theta = P[31:14]``. The quadrant ``P[31:30]`` turns ``(x, y)`` by 0, 90,
+   180 or 270 degrees: ``(x, y)``, ``(-y, x)``, ``(-x, -y)``, ``(y, -x)``.
+2. ``z = P[29:14]`` as a non-negative 19-bit signed value, and ``x``, ``y`` in
+   20 bits.
+3. For ``i`` = 0 to 13: if ``z >= 0`` then ``x, y, z = x - (y >>> i),
+   y + (x >>> i), z - A[i]``, else ``x + (y >>> i), y - (x >>> i), z + A[i]``,
+   with ``A`` = 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41,
+   20, 10, 5 (``atan(2^-i)`` in units of ``2^-18`` turn).
+4. The gain of 1.64676 is removed by ``sat18((x * 19898 + 0x4000) >>> 15)``,
+   and the same for ``y``.
+
+The mixer output is 18-bit I and Q at the scale of the 16-bit input.
+
+Combiner and handoff
+--------------------
+
+A lane hands the combiner one 144-bit word per mixer index: 18-bit I above
+18-bit Q for antenna ``a`` in bits ``36a+35:36a``, with the low four bits of
+``m`` beside it. The word is captured in a clk_core register at the combiner's
+edge before any logic. The combiner keeps one accumulator per antenna, I and
+Q, for each of the two indices that can be in flight (``m`` even and odd). A
+captured word is read, added and written back in one clk_core cycle. The sum of
+index ``m`` goes to ``halfband3`` once every lane that contributes at ``m``
+has been added, saturated to 18 bits. A lane contributes at ``m`` when ``m``
+lies in its window ``[4 * S_on, 4 * S_off)`` from its enable and disable. Lanes
+outside their window count as zero, so a lane that joins while others run
+changes nothing before ``4 * S_on``.
+
+East port
+---------
+
+``halfband3`` writes the two outputs of each antenna for one combiner index as
+one 64-bit word of that antenna's output buffer (``z[2m]`` in bits 31:0). The
+four buffers are written together. ``jesd_tx`` starts once the buffers hold 32
+words after a reset or flush, and then presents one sample of every antenna on
+each clk_jesd cycle with ``jesd_valid`` high. Antenna ``a`` is in
+``jesd_data[32a+31:32a]``, 16-bit I above 16-bit Q. If the buffers run empty,
+``jesd_valid`` is low for that cycle and the sample is sent on the next. The
+pipeline has a maximum rate well above the port's, so in steady state
+``jesd_valid`` is high on every cycle.
+
+Register ring
+-------------
+
+The register ring runs on clk_ring with 8 data bits and a frame bit.
+``ring_in_frame`` is high for exactly seven cycles per frame: a command byte,
+the address (high byte first) and four data bytes (most significant first).
+Every byte, framed or not, leaves on ``ring_out_data`` and ``ring_out_frame``
+16 clk_ring cycles after it arrived. The node changes only the frames that it
+executes:
+
+========  =======================================================
+command   action
+========  =======================================================
+0x01      write the 32-bit data to the address
+0x02      read the address; the data bytes leave with its contents
+other     forwarded unchanged
+========  =======================================================
+
+The command byte of an executed frame leaves with bit 7 set when it was
+accepted and bit 6 set when it was refused (an address with no register or
+table, or a command that arrived while the previous one was still in its
+clock-domain handshake). Frames that start at least 16 clk_ring cycles apart
+are never refused as busy. A refused write changes nothing and a refused read
+returns zero.
+
+Writes and reads cross to clk_div4 through a four-phase request and
+acknowledge handshake. The ring-side address and data registers have no reset,
+so a ring reset during a write never writes other data. A write that clk_div4
+has taken completes, and one that it has not taken is dropped.
+
+Register map
+------------
+
+Addresses count 32-bit registers.
+
+==============  ====================  ===  =========================================
+address         name                  ac   content
+==============  ====================  ===  =========================================
+0x0000          ``DUC_ID``            RO   0xD0C1_0000 plus ``NUM_LANES``
+0x0001          ``FRAME_TIMER``       RO   ``frame_timer`` when the read is taken
+0x0003          ``FH_ABSENT_DROPS``   RO   words for absent lanes or kind 3, 16 bits
+0x0010+16l      ``LANE_CTRL``         RW   bit 0 enable, bit 1 GSM (0 OFDM)
+0x0011+16l      ``LANE_SWITCH``       RW   switch index ``S``
+0x0012+16l+a    ``STREAM_FREQ``       RW   OFDM frequency word of stream ``a``
+0x0016+16l      ``UNDERFLOWS``        RO   OFDM underflows of the lane, 16 bits
+0x0017+16l      ``DROPPED_WORDS``     RO   fronthaul words dropped, 16 bits
+0x0018+16l      ``LATE_DESCRIPTORS``  RO   late descriptors dropped, 16 bits
+0x0019+16l      ``LANE_STATUS``       RO   bit 0 contributing, bit 1 in lane reset,
+                                           bit 2 late start
+==============  ====================  ===  =========================================
+
+Counters wrap at 16 bits and clear on rst_core_n. ``l`` is the lane number.
+
+Tables
+------
+
+==================  ===================================  =====================
+table               address                              entry
+==================  ===================================  =====================
+main pulse, lane l  0x1000+0x400l + 2e (low), +2e+1      64 bits, ``e`` < 256
+second pulse        0x1200+0x400l + e                    32 bits
+hop list            0x1300+0x400l + 64a + h              32 bits
+all lanes           0x2C00 to 0x2FFF, as one lane        write only
+rising ramp         0x3000 + w                           32 bits
+falling ramp        0x3100 + w                           32 bits
+==================  ===================================  =====================
+
+A write to the low half of a main-pulse entry is held in the node and goes to
+the table with the write of the high half. Writes to the all-lanes window go
+to every lane's table at once and read back as zero. A table write takes a
+free read cycle of its table, and every table has a free cycle within 64
+clk_div4 cycles.
+
+Clocks
+------
+
+=========  ==============  ===========  =========================================
+clock      source          period (ps)  units
+=========  ==============  ===========  =========================================
+clk_core   port, chip PLL  740.7        ``combiner``, ``halfband3``, output buffer
+                                        write
+clk_div2   gate on         1,481.5      ``halfband2``, ``nco_mixer``, lane handoff
+           clk_core
+clk_div4   gate on         2,963.0      input buffer read, tables, ``gmsk_synth``,
+           clk_core                     ``burst_ramp``, ``halfband1``,
+                                        ``frame_timer``, register write side
+clk_fh     port            2,560.0      ``fh_deframer``, input buffer write
+clk_jesd   port            4,069.0      output buffer read, ``jesd_tx``
+clk_ring   port            10,000.0     ``ring_node``
+=========  ==============  ===========  =========================================
+
+The divided clocks are made by clock gates on clk_core, so every divided edge
+is a clk_core rising edge and there is no race between clk_core and divided
+registers in simulation. A two-bit counter ``phase`` on clk_core drives the
+gate enables. The clk_div2 gate is enabled while ``phase`` is 1 or 3, and the
+clk_div4 gate while ``phase`` is 3, so clk_div2 rises on the clk_core edges
+that leave ``phase`` at 2 and 0, and clk_div4 on those that leave it at 0.
+clk_core itself passes through a gate of the same cell whose enable register
+resets to 1, so the three branches start alike. In scan mode all three gates
+are open.
+
+Crossings among clk_core, clk_div2 and clk_div4, ready returns included, are
+single-cycle timed paths with no synchronizer and no multicycle exception. The
+asynchronous crossings are the input buffers (clk_fh to clk_div4), the output
+buffers (clk_core to clk_jesd) and the ring (clk_ring to clk_div4), each
+through Gray-coded pointers or a handshake behind the ``sync_bit`` wrapper.
+
+Resets
+------
+
+Each port clock has an active-low reset, asserted asynchronously and released
+through a two-stage ``reset_sync`` in its domain. Every other register has a
+synchronous reset or none, so that it can become a scan flop.
+
+==============  =========  ==============================================
+reset           minimum    what it clears
+==============  =========  ==============================================
+``rst_core_n``  10 ns      clk_core, clk_div2, clk_div4, the divider, and
+                           the clk_fh and clk_jesd sides of both buffers
+``rst_fh_n``    6 ns       clk_fh logic, then both sides of every input
+                           region by a flush
+``rst_jesd_n``  10 ns      clk_jesd logic, then both sides of the output
+                           buffers by a flush
+``rst_ring_n``  20 ns      ``ring_node``; the clk_div4 registers keep their
+                           values
+==============  =========  ==============================================
+
+Core reset. While rst_core_n is low the divider holds ``phase`` at 0, so the
+divided clocks stop. After release the clk_core ``reset_sync`` ends after two
+clk_core edges, the divider starts, and a sequencer holds the synchronous
+resets of all three core-derived domains, with every lane gate open, for 16
+clk_core cycles (four clk_div4 and eight clk_div2 pulses). The clk_div4 and
+clk_div2 resets are released together on a clk_div4 edge, and the clk_core
+reset four clk_core cycles later, so the combiner is last. The first clk_div4
+pulse after release is on the fourth clk_core edge after the ``reset_sync``
+output rises, and this is the declared phase.
+
+Fronthaul reset. rst_fh_n, or rst_core_n, clears ``fh_ready`` at once and
+resets the clk_fh domain. After release the deframer requests a flush from
+every lane, whose clk_div4 side clears its read pointers and sample debts and
+acknowledges. ``fh_ready`` rises only after the acknowledgement has come and
+gone. Words in the input buffers at the reset are lost.
+
+East reset. rst_jesd_n, or rst_core_n, clears ``jesd_valid`` at once and
+resets the clk_jesd domain. After release it requests a flush from the
+clk_core side, which empties the output buffers, holds ``halfband3`` until the
+flush ends and acknowledges. The samples in the buffers are lost, so the East
+stream resumes at a later index with no other change.
+
+Ring reset. rst_ring_n resets the ring node alone. A pending handshake ends as
+described for the register ring.
+
+Scan
+----
+
+Mode ``func`` is the mission mode. Mode ``shift`` runs every port clock at
+200 MHz with ``scan_mode`` and ``scan_en`` high. ``scan_mode`` opens the
+divider gates, so clk_div2 and clk_div4 are clk_core, and releases every
+synchronous reset. ``scan_en`` opens the lane gates. There are 16 chains, each
+on one port clock: 13 on the clk_core family and one each on clk_fh, clk_jesd
+and clk_ring. The ``reset_sync`` flops, the two port flops cleared by reset
+(``fh_ready``, ``jesd_valid``) and the first stage of every synchronizer stay
+out of the chains.
+
+Memories
+--------
+
+===================  ===================  ============  =====  =================
+memory               macro                size (um)     count  clocks
+===================  ===================  ============  =====  =================
+main pulse 256x64    fakeram_256x64       16.72 x 42.0  4      clk_div4
+second pulse 256x32  fakeram7_256x32      8.36 x 42.0   4      clk_div4
+hop lists 256x32     fakeram7_256x32      8.36 x 42.0   4      clk_div4
+burst queue 64x256   fakeram7_64x256      33.25 x 46.8  4      clk_div4
+input buffer 128x64  fakeregfile_128x64   8.36 x 33.6   8      clk_fh, clk_div4
+output buffer 64x64  fakeregfile_64x64    8.36 x 28.0   4      clk_core, clk_jesd
+ramp tables 256x32   fakeram7_256x32      8.36 x 42.0   2      clk_div4
+===================  ===================  ============  =====  =================
+
+Every memory stands behind a wrapper (``sram_sp``, ``sram_1r1w``) with a
+simulation model of the project's own. Reads are synchronous: the data is on
+the output after the clock edge that takes the address. All macros have a
+typical-only timing view, so their timing is derated by 10% and every figure
+that rests on them is an estimate.
