@@ -63,9 +63,9 @@ Three index scales are used:
 * ``m = 4k + i`` (``i`` = 0 to 3), the mixer and combiner index at 122.88 MS/s,
 * ``n = 2m + j`` (``j`` = 0, 1), the East index at 245.76 MS/s.
 
-The first East sample after rst_core_n, or after an East flush, carries
-``n = 0`` and East samples then follow in index order with no gap, except after
-an East flush (see Resets). GSM burst start times and OFDM start indices are
+The first East sample after rst_core_n carries ``n = 0``, and East samples
+then follow in index order with no gap. After an East flush alone the stream
+resumes at a later index (see Resets). GSM burst start times and OFDM start indices are
 both given in ``k``, which is how GSM timeslots line up with OFDM symbols.
 
 Lane enable, disable and switch
@@ -80,12 +80,16 @@ pipeline, both sides of its four input buffer regions and its burst queue, and
 clears the stream phases. The lane then contributes from input index
 ``S = LANE_SWITCH`` on. It gives zero for every index below ``S``, so its
 first contribution to the combiner is at ``m = 4S``. ``S`` must be at least 64
-indices after the ``frame_timer`` value at the time of the write. A lane whose
+indices after the ``frame_timer`` value at the time of the write, and an enable
+that follows a disable at ``S1`` needs ``S >= S1 + 96`` to start on time,
+because the lane reset begins only once the combiner has passed ``4 * S1``. A lane whose
 ``S`` has passed when its reset ends starts at the next index, and sets
 ``LANE_STATUS.late_start``.
 
-Disable. When ``LANE_CTRL.enable`` goes from 1 to 0 the lane keeps running
-until the input index reaches ``S = LANE_SWITCH``. The combiner counts it from
+Disable. When ``LANE_CTRL.enable`` goes from 1 to 0 the lane keeps running,
+and keeps taking fronthaul words, until the input index reaches
+``S = LANE_SWITCH``. A disable whose ``S`` has passed stops the lane at the
+next index. The combiner counts it from
 ``m = 4S`` on as zero, the samples still in its filters are discarded, and its
 data-path clock gates close.
 
@@ -221,7 +225,7 @@ sample ``f`` from 0 at the falling ramp's first sample. The ramp gain is
 ``RISE[r]`` for ``r < 512`` outside the falling ramp, ``FALL[f]`` in the
 falling ramp, and 0x8000 otherwise. The rising table word ``w`` holds
 ``RISE[2w]`` in bits 15:0 and ``RISE[2w+1]`` in bits 31:16, and the falling
-table likewise. Each of I and Q is scaled twice, with ``g`` unsigned:
+table likewise. Each of I and Q is scaled twice, with ``gain`` and ``power`` unsigned:
 
 ``y1 = sat16((x * gain + 0x4000) >>> 15)``,
 ``y = sat16((y1 * power + 0x4000) >>> 15)``.
@@ -330,9 +334,12 @@ other     forwarded unchanged
 The command byte of an executed frame leaves with bit 7 set when it was
 accepted and bit 6 set when it was refused (an address with no register or
 table, or a command that arrived while the previous one was still in its
-clock-domain handshake). Frames that start at least 16 clk_ring cycles apart
-are never refused as busy. A refused write changes nothing and a refused read
-returns zero.
+clock-domain handshake). A write is accepted when the handshake is idle as
+its last data byte arrives, and an accepted write always completes. A read is
+refused if its data has not returned when its command byte leaves. Frames that
+start at least 16 clk_ring cycles apart are never refused. A refused write
+changes nothing and a refused read returns zero. Writes to read-only registers
+are accepted and ignored.
 
 Writes and reads cross to clk_div4 through a four-phase request and
 acknowledge handshake. The ring-side address and data registers have no reset,
@@ -360,7 +367,9 @@ address         name                  ac   content
                                            bit 2 late start
 ==============  ====================  ===  =========================================
 
-Counters wrap at 16 bits and clear on rst_core_n. ``l`` is the lane number.
+Counters wrap at 16 bits and clear on rst_core_n alone, so a fronthaul reset
+leaves them unchanged. A read returns the count before an increment in the
+same cycle. ``l`` is the lane number.
 
 Tables
 ------
@@ -378,9 +387,11 @@ falling ramp        0x3100 + w                           32 bits
 
 A write to the low half of a main-pulse entry is held in the node and goes to
 the table with the write of the high half. Writes to the all-lanes window go
-to every lane's table at once and read back as zero. A table write takes a
-free read cycle of its table, and every table has a free cycle within 64
-clk_div4 cycles.
+to every lane's table at once and read back as zero. A table access takes a
+free read cycle of its table. A lane table has a free cycle within 16 clk_div4
+cycles, and the ramp tables within ``4 * NUM_LANES + 1``, so every ring access
+ends within the 12 clk_ring cycles that a read is given. Tables keep their
+contents through every reset.
 
 Clocks
 ------

@@ -1,0 +1,193 @@
+Design review
+=============
+
+Before design work the plan was reviewed by reviewers who had only the
+requirements and the plan. They worked concrete cases through it, recomputed
+its budgets and reported each fault that they could show with its failing
+case. Every finding was checked, and the plan carries its fix. The stage
+rates, the fronthaul load, the ramp slots, the GMSK phase step, the word
+formats, the macro area and power and the pin counts were recomputed and found
+sound. Rows S1 to S5 are a second set of cases from a later reading of the
+plan, each with its status.
+
+In the last column, ``test=NAME`` is a run of the testbench, which runs in
+CI, and ``make`` targets are the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Lanes come out of reset disabled, with their gates closed throughout
+       rst_core_n. A disabled lane's synchronous resets never act, a ring
+       write to its table waits for a clock edge that never comes and the
+       ring hangs, and its part of a scan chain shifts only if its gate
+       happens to be open.
+     - serious
+     - Tables, the ring write handshake and the enable logic run on the
+       ungated clk_div4. The lane gate is open during rst_core_n, during a
+       lane reset and while ``scan_en`` is high. Lane enables reset to 0.
+     - ``test=tables`` (load and read back a disabled lane after a reset
+       with every lane disabled), ``make check-xprop``, ``make check-scan``
+       with every lane disabled
+   * - R2
+     - A clock gate with its enable tied high is removed by synthesis, which
+       leaves the divided branches about 74 ps behind clk_core at SS, over
+       the 60 ps crossing limit. If it is kept, the timer passes no edge
+       through it and every clk_core register is unconstrained. Case
+       analysis on ``scan_mode`` does the same to the divider gates.
+     - serious
+     - The balancing gate's enable comes from a register that resets to 1,
+       under set_dont_touch. The flow's SDC leaves ``scan_mode`` and
+       ``scan_en`` free, and only the sign-off mode SDCs set them by case
+       analysis.
+     - CI's flow (no unconstrained endpoint), ``make check-crossings``
+   * - R3
+     - With five OFDM lanes a 32-word region drains in 4.17 us. A deframer
+       that sends one 548-word symbol of one stream at a time drops
+       ``fh_ready`` after about 30 words and holds it low for about 67 us,
+       while the other 19 regions run empty and play zeros.
+     - serious
+     - The deframer must interleave the streams in sample-time order, no
+       stream more than 24 words ahead of another. ``fh_ready`` falls only
+       in reset, during a flush, or when an enabled region has fewer than
+       four free words. Words for absent or disabled lanes and full regions
+       are dropped and counted, descriptors whole.
+     - ``test=workload`` (streams at the maximum lead, no underflow),
+       ``test=drops``
+   * - R4
+     - A lane disabled while it holds descriptors and then enabled as OFDM
+       plays them as samples. A GSM lane re-enabled after 9.2 ms holds start
+       times that have passed and waits for the timer to wrap. A lane that
+       joins while others run is added at the combiner's oldest open index.
+     - serious
+     - Every enable starts with a lane reset that empties the pipeline, both
+       sides of the regions and the burst queue. The lane starts at a
+       ``frame_timer`` index written by the ring, lane words carry the low
+       bits of their index, and a descriptor whose start has passed is
+       dropped and counted.
+     - ``test=lanes`` (every sample compared with the model),
+       ``test=drops`` (late descriptor)
+   * - R5
+     - rst_core_n alone reaches ``fh_ready`` through a two-flop synchronizer
+       and the port register, so ``fh_ready`` stays high for 2 to 3 clk_fh
+       edges and up to three words enter buffers whose read side is in
+       reset. With rst_fh_n alone, the word offered at the next edge is taken
+       by registers already in reset. ``jesd_valid`` behaves alike.
+     - serious
+     - ``fh_ready`` and ``jesd_valid`` are cleared asynchronously by every
+       reset behind their port and released through their port clock's
+       reset synchronizer. These flops stay out of the scan chains.
+     - ``test=reset_core``, ``test=reset_fh``, ``test=reset_jesd``,
+       ``test=reset_all`` (each reset in every phase of a transfer, and an
+       access in the first cycle after it)
+   * - R6
+     - On the lane handoff (clk_div2 launch, clk_core capture), 740.7 ps less
+       22.2 ps of uncertainty, a 50 ps arrival window, 33 ps of clock derate,
+       98 ps for a scan flop's clock-to-output and setup and 5% data derate
+       leave about 512 ps (21 gate levels at SS), not the planned 600 ps.
+     - moderate
+     - Each clk_core stage is budgeted at 520 ps with a narrower arrival
+       window. The lane word is captured in a clk_core register at the
+       combiner's edge, before the select and the adder.
+     - CI's flow (placed timing at SS with scan flops, clock gates, derates
+       and uncertainty)
+   * - R7
+     - A clock target of 350 plus or minus 25 ps puts clk_core registers at
+       375 ps against the 380 ps insertion limit, and at 394 ps with the 5%
+       late derate. Pairwise crossing skew then reaches 85 ps.
+     - moderate
+     - The target is 330 plus or minus 15 ps. Insertion and skew are
+       measured at SS on the routed layout without derate, with the derated
+       figures reported beside them.
+     - ``make check-clocks`` on every routed layout
+   * - R8
+     - Five lanes need 36 macros and a core of about 238 x 199 um at 66%,
+       whose five bands of 39.7 um cannot hold the 42 um and 46.8 um macros.
+     - moderate
+     - ``NUM_LANES`` takes the count that comes nearest the planned size,
+       and five is chosen only with a floorplan drawn for it. The first
+       synthesis gave 159,400 cells at four lanes and 80,029 at two, so the
+       default is 2 lanes with 18 macros, and the floorplan is drawn for two
+       bands. Four lanes and 30 macros build and simulate, but exceed the
+       size that sign-off fits on one machine.
+     - the first synthesis cell count in runs/, ``make check-floorplan``
+       in CI
+   * - R9
+     - At five lanes a ramp-table write waits up to 62.2 ns for its slot. A
+       ring reset in that time clears the address and data registers, and
+       clk_div4 can then write zeros to entry 0 of the rising ramp.
+     - moderate
+     - The ring-side address and data registers of a table write have no
+       reset. A write that clk_div4 has taken completes, and one that it has
+       not taken is dropped.
+     - ``test=ring_reset_write`` (ring reset in each cycle of a pending
+       write, table read back)
+   * - S1
+     - An OFDM stream whose region runs empty plays zeros, and its late
+       samples then play three indices late (98 ns) for good, against the
+       other antennas and the GSM timeslots. A word dropped at a full region
+       makes the stream four samples early, and rst_fh_n alone shifts every
+       OFDM stream. The combiner cannot see it, because the lane words keep
+       their indices.
+     - serious
+     - Partly fixed. Each underflow adds to the stream's sample debt and as
+       many late samples are discarded, so the stream returns to its place.
+       After a flush the OFDM streams restart at a written index. A word
+       dropped at a full region is not replaced, so the stream stays four
+       samples early until its lane is next enabled. This case stays open
+       and is listed in the Apurimac-DUC specification (OFDM streams).
+     - ``test=underflow`` (gap and recovery), ``test=reset_fh`` (restart
+       after a flush), ``test=drops`` (full-region drop counted, alignment
+       afterwards not checked)
+   * - S2
+     - Lane 1 is enabled with a start index 1,000 samples ahead while lane 0
+       transmits. A combiner that waits for every enabled lane stops, lane 0
+       stalls and ``frame_timer`` never reaches the start index. Masking
+       the enable until then leaves lane 0's older words waiting, and a
+       compare on low index bits can add lane 1's first word to an older
+       index.
+     - serious
+     - Fixed. The combiner knows each lane's window from ``4 * S``, counts
+       the lane as zero before it and requires its words from there on.
+     - ``test=lanes`` (enable while other lanes run)
+   * - S3
+     - Lanes 0 to 2 run and lane 3 is disabled, with its data-path clock
+       stopped. A flush after rst_fh_n alone needs lane 3's buffer read side,
+       which sits behind the closed gate, so the flush is never acknowledged
+       and ``fh_ready`` stays low. The same happens at power-up when rst_fh_n
+       is released after rst_core_n.
+     - serious
+     - Fixed. The input buffers' read pointers and the flush handshake run
+       on the ungated clk_div4.
+     - ``test=reset_fh`` with a lane disabled, ``test=reset_all`` with
+       rst_fh_n released last
+   * - S4
+     - rst_core_n falls while a lane's handoff valid is 1. The reset stops
+       the divider, so the divided-clock registers keep their values, while
+       the clk_core logic leaves reset two edges after release. The
+       combiner then adds stale words and its index falls out of step with
+       the restarted lanes. A simulation that starts from zeros passes.
+     - serious
+     - Fixed. A reset sequencer starts the divider first and holds all three
+       core-derived domains in reset for 16 clk_core cycles with every lane
+       gate open. The divided domains are released together and the
+       combiner last.
+     - ``test=reset_core`` (mid-traffic, random start state),
+       ``make check-divider``, ``make check-xprop``
+   * - S5
+     - A GSM lane is disabled in a cycle in which its registered table read
+       request is 1. The data-path clock stops with the request held, and a
+       later ring write to that table waits for a free read cycle that never
+       comes, so the ring hangs. For the hop list, read once per burst, the
+       case is rare enough to escape random tests.
+     - serious
+     - Fixed. A lane's table read requests are masked while its data path is
+       stopped.
+     - ``test=tables`` (reload every table of a GSM lane disabled in
+       mid-burst)
