@@ -16,7 +16,7 @@ all sections).
 Lanes and streams
 -----------------
 
-The top parameter ``NUM_LANES`` (2 to 5, default 4) sets the number of carrier
+The top parameter ``NUM_LANES`` (2 to 5, default 2) sets the number of carrier
 lanes. Lane ``l`` carries carrier ``l`` on all four antennas, so each lane
 time-shares four carrier-antenna streams, and stream ``a`` of a lane belongs to
 antenna ``a``. A lane is either an OFDM lane, which plays fronthaul samples, or
@@ -504,3 +504,82 @@ simulation model of the project's own. Reads are synchronous: the data is on
 the output after the clock edge that takes the address. All macros have a
 typical-only timing view, so their timing is derated by 10% and every figure
 that rests on them is an estimate.
+
+Size and lane count
+-------------------
+
+The lane count is the one whose synthesized cell count comes nearest the
+planned 80,000 cells. The first synthesis gave 80,029 cells at two lanes,
+134,196 at three and 159,400 at four, because a lane needs about 33,000 cells
+(the halfband delay lines, the mixer pipeline and the handoff rows hold most
+of its 7,800 registers). ``NUM_LANES`` therefore defaults to 2, which gives 18
+macros: six a lane, four output buffers and two ramp tables. Four lanes give
+the 30 macros of the full product and build and simulate, but a single-level
+sign-off run of 160,000 cells does not fit one machine here. The RTL and the
+testbench work at every count from 2 to 5.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.2:1, long side east-west, sized by the
+floorplan script for 66% starting utilization of cells and macros. At two
+lanes about 21,000 um2 of cells and 8,682 um2 of macros give a core near
+236 x 197 um. Every fakeram has its pins on its left edge on M4 and blocks M1
+to M4, so a macro is placed R0 or MY with its pins facing the logic that
+drives it, and signals cross over macros on M5 to M7.
+
+Lanes are horizontal bands, lane 0 at the north, running with the data from
+west to east. A lane's two input buffers stand back to back at the west end of
+its band, near the fronthaul pins. Its pulse tables, hop list and burst queue
+stand in the band beside ``gmsk_synth``, and the burst queues of neighbouring
+lanes are staggered along x. The band ends in the lane's handoff register,
+which is placed at the combiner's edge so that the clk_div2 to clk_core path
+stays short. A column at the east edge holds ``combiner``, ``halfband3``, the
+four output buffers against the east edge with pins facing west, and
+``jesd_tx``. The ramp tables stand at mid-height in the middle of the die.
+``ring_node`` sits at the south edge.
+
+Signals route on M1 to M7. The power grid has M1 rails, straps on M2 to M7 as
+the drop requires, and a mesh on M8 and M9 that carries the supply pins. For
+the drop analysis a single-port macro draws 1.5 mW and a two-clock macro
+2.0 mW, 35 mW for the 18 macros at two lanes, and the static drop must stay
+within 3% on each rail. The block's drop counts against the chip's budget, so
+the chip top's own drop adds to it.
+
+Clock tree
+----------
+
+The tree is built from clk_core's pin at the middle of the south edge. The
+three level-1 gates (``u_gate_core``, ``u_gate_div2``, ``u_gate_div4``) stand
+together at the root, followed by the level-2 gates of the same cell: the
+always-on gates of the clk_core branch and of the ungated clk_div4 branch, and
+the lane gates at the root of each lane's data-path branches. The always-on
+gates' enable registers reset to 1 and are held with set_dont_touch, because
+synthesis removes an always-enabled gate and the timer passes no edge through
+a gate whose enable is tied high. For the same reason the flow's SDC leaves
+``scan_mode`` and ``scan_en`` free, and only the sign-off mode SDCs set them by
+case analysis.
+
+Every register of the three core-derived clocks is balanced to one target
+arrival of 330 ps, within plus or minus 15 ps. The late derate of 5% then puts
+the latest register at 362 ps against the 380 ps insertion limit of clk_core
+(and 450 ps of the divided clocks), and two registers of a divided-domain
+crossing at most 30 ps plus the derate on their unshared paths apart, inside
+the 60 ps skew limit. The project's scripts measure insertion and skew on the
+routed layout at SS with extracted parasitics and no derate, and report the
+derated figures beside them.
+
+Timing budget
+-------------
+
+A clk_core cycle is 740.7 ps. Setup uncertainty takes 22.2 ps, the arrival
+window 30 ps between branches, 5% derating about 60 ps on the unshared clock
+paths and the data path, and a scan flop's clock-to-output and setup about
+100 ps. That leaves about 520 ps of logic, near 21 gate levels at SS, and
+every clk_core stage is pipelined to it. The lane word is captured in a
+clk_core register at the combiner's edge before the select and the adder, so
+the crossing carries no logic, and the accumulator loop has one adder and one
+select. clk_div2 paths get 1,481.5 ps and clk_div4 paths 2,963 ps, which
+covers the macros' 240 ps read access after the 10% derate. SLVT cells are
+used only on paths that need them, at most 32% of cells, with LVT for
+registers and the clock tree.
