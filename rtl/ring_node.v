@@ -206,7 +206,13 @@ module ring_node (
 
   always @(posedge clk) begin
     line_data <= {line_data[111:0], ring_in_data};
-    out_data <= out_byte;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_sn)
+      out_data <= 8'd0;
+    else
+      out_data <= out_byte;
   end
 
   always @(posedge clk) begin
