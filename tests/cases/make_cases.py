@@ -1,0 +1,1042 @@
+#!/usr/bin/env python3
+# Bench case generator
+#
+# This script generates the stimulus and expected-output files of every
+# testbench run (tests/cases/*.hex) from the reference model. The files are
+# committed, so rerun it after a change to the model or to a run below.
+# The output is deterministic: every seed is fixed here.
+#
+#   tests/cases/make_cases.py              write every case
+#   tests/cases/make_cases.py --show RUN N print the expected words near East index N
+
+import argparse
+import math
+import os
+import random
+import sys
+import zlib
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import duc_model as dm  # noqa: E402
+
+# bench timing assumptions
+JESD_NS = 4.069
+RING_NS = 10.0
+FRAME_GAP = 16
+WRITE_NS = FRAME_GAP * RING_NS
+READ_NS = 24 * RING_NS
+TIMER_LEAD = 96
+START_LEAD = 64
+RESUME_WINDOW = 256
+GAP_SLACK = 80
+
+# event opcodes
+OP_WRITE, OP_READ, OP_RAW, OP_WORD, OP_SEGMENT, OP_PAUSE, OP_RESUME, OP_RESET, \
+    OP_TABLE, OP_FIGURE, OP_END = range(1, 12)
+
+# triggers
+T_NOW, T_EAST, T_DELAY, T_SENT, T_READY, T_RING_CYCLE, T_RELEASE = range(7)
+
+# write expectations
+ACCEPT, REFUSE, EITHER, NOWAIT = range(4)
+
+# read checks
+R_EXACT, R_REFUSED, R_EITHER, R_SAME, R_TIMER, R_UNDERFLOW, R_BUSY, R_AFTER_BUSY, \
+    R_ANY, R_REPEAT = range(10)
+RETRY = 0x100
+READ_NOWAIT = 0x200
+
+# tables for OP_TABLE
+TABLE_MAIN, TABLE_SECOND, TABLE_RISE, TABLE_FALL = range(4)
+TABLE_WRITE, TABLE_CHECK = range(2)
+
+# reset mask bits and phase clocks
+CORE, FH, JESD, RING = 1, 2, 4, 8
+CLOCK_CORE, CLOCK_FH, CLOCK_JESD, CLOCK_RING = range(4)
+
+EVENT_WORDS = 10
+SEGMENT_WORDS = 16
+UNBOUNDED = 0xFFFFFFFF
+STIM_MAGIC = 0xD0C50001
+EXPECT_MAGIC = 0xD0C50002
+ZERO_RUN = 96
+LANES = 2
+
+
+def lane_reg(lane, offset):
+    return dm.LANE_REG_BASE + 16 * lane + offset
+
+
+def lane_table(lane, offset):
+    return dm.TABLE_BASE + dm.TABLE_LANE_STRIDE * lane + offset
+
+
+# table contents
+
+def pulse_tables():
+    """Smooth main and second pulses, scaled to leave headroom in the sum."""
+    main = []
+    second = []
+    for p in range(256):
+        word = 0
+        for s in range(4):
+            t = s + p / 256.0
+            value = round(9000 * math.exp(-((t - 2.0) / 0.85) ** 2))
+            word |= (value & 0xFFFF) << (16 * s)
+        main.append(word)
+        word = 0
+        for s in range(2):
+            t = s + p / 256.0
+            value = round(-1800 * math.sin(math.pi * t / 2.0) ** 2)
+            word |= (value & 0xFFFF) << (16 * s)
+        second.append(word)
+    return main, second
+
+
+def ramp_tables():
+    rise = []
+    fall = []
+    for w in range(256):
+        pair_rise = 0
+        pair_fall = 0
+        for half in range(2):
+            r = 2 * w + half
+            gain_rise = round(0x8000 * math.sin(math.pi * (r + 0.5) / 1024) ** 2)
+            gain_fall = round(0x8000 * math.cos(math.pi * (r + 0.5) / 1024) ** 2)
+            pair_rise |= gain_rise << (16 * half)
+            pair_fall |= gain_fall << (16 * half)
+        rise.append(pair_rise)
+        fall.append(pair_fall)
+    return rise, fall
+
+
+MAIN, SECOND = pulse_tables()
+RISE, FALL = ramp_tables()
+
+
+def table_words():
+    words = []
+    for entry in MAIN:
+        words += [entry & dm.MASK32, entry >> 32]
+    return words + SECOND + RISE + FALL
+
+
+def burst_length(bit_count, start_phase):
+    fall_start = -(-(bit_count * dm.PHASE_WRAP - start_phase) // dm.PHASE_STEP)
+    return fall_start + dm.RAMP_LENGTH
+
+
+class Segment:
+    """OFDM words of one lane's four streams, sent by the bench in sample-time order."""
+
+    def __init__(self, lane, start, seeds, shifts, stop=None, zero_from=None,
+                 zero_to=None, reserved_every=0):
+        self.lane = lane
+        self.start = start
+        self.stop = stop
+        self.seeds = seeds
+        self.shifts = shifts
+        self.zero_from = zero_from
+        self.zero_to = zero_to
+        self.reserved_every = reserved_every
+
+    def record(self):
+        return [self.lane, self.start, UNBOUNDED if self.stop is None else self.stop,
+                UNBOUNDED if self.zero_from is None else self.zero_from,
+                UNBOUNDED if self.zero_to is None else self.zero_to,
+                self.reserved_every] + list(self.seeds) + list(self.shifts) + [0, 0]
+
+    def words(self, stream, k_end):
+        """Words of one stream whose first sample is due below k_end."""
+        bound = k_end if self.stop is None else min(k_end, self.stop)
+        count = max(0, -(-(bound - self.start) // 4))
+        source = dm.ofdm_word_stream(self.seeds[stream], self.shifts[stream],
+                                     self.zero_from, self.zero_to)
+        return [next(source) for _ in range(count)]
+
+
+class Case:
+    """One bench run: its events for the bench and its inputs to the model."""
+
+    def __init__(self, name, lanes=LANES):
+        self.name = name
+        self.lanes = lanes
+        self.tables = dm.Tables(lanes)
+        self.models = [dm.DucModel(lanes, self.tables)]
+        self.epoch_feeds = [[]]
+        self.epoch_reads = [[]]
+        self.epoch_length = []
+        self.events = []
+        self.segments = []
+        self.trigger = None
+        self.n = 0.0
+        self.rng = random.Random(zlib.crc32(name.encode()))
+
+    # planning helpers
+
+    @property
+    def model(self):
+        return self.models[-1]
+
+    def k(self):
+        return int(self.n / 8) + TIMER_LEAD // 2
+
+    def k_max(self):
+        return int(self.n / 8) + TIMER_LEAD
+
+    def switch_index(self, margin=40):
+        """A switch index safely past the timer for a write issued now."""
+        return self.k_max() + START_LEAD + int(3 * WRITE_NS / JESD_NS / 8) + margin
+
+    def at_east(self, n):
+        self.trigger = (T_EAST, int(n))
+        self.n = max(self.n, n)
+
+    def after(self, ns):
+        self.trigger = (T_DELAY, int(ns * 1000))
+        self.n += ns / JESD_NS
+
+    def on(self, kind, value=0):
+        self.trigger = (kind, value)
+
+    def _event(self, op, args, deadline=0, duration_ns=0.0):
+        kind, value = self.trigger or (T_NOW, 0)
+        self.trigger = None
+        record = [op, kind, value, deadline] + list(args)
+        record += [0] * (EVENT_WORDS - len(record))
+        assert len(record) == EVENT_WORDS
+        self.events.append([v & dm.MASK32 for v in record])
+        self.n += duration_ns / JESD_NS
+
+    def deadline_for(self, start):
+        return 8 * (start - START_LEAD - TIMER_LEAD)
+
+    # ring
+
+    def write(self, address, value, expect=ACCEPT, gap=0, deadline=0):
+        self._event(OP_WRITE, [address, value, expect, gap], deadline, WRITE_NS)
+        if expect == ACCEPT:
+            self.model.write(self.k(), address, value)
+
+    def read(self, address, mode=R_EXACT, value=None, value2=0, gap=0):
+        if value is None and mode == R_EXACT:
+            assert self.model.exists(address)
+            if self.tables.read(address) is not None:
+                value = self.tables.read(address)
+            else:
+                self.epoch_reads[-1].append((self.k(), len(self.events), address))
+        self._event(OP_READ, [address, mode, value or 0, value2, gap], 0, READ_NS)
+
+    def check(self, address):
+        """Read a register; the model gives the expected value as of now."""
+        self.read(address)
+
+    def refused(self, address, write=False):
+        assert not self.model.exists(address)
+        if write:
+            self.write(address, 0x5A5A5A5A, REFUSE)
+        else:
+            self.read(address, R_REFUSED)
+
+    def raw(self, command, address, value):
+        self._event(OP_RAW, [command, address, value], 0, WRITE_NS)
+
+    def load(self, table, base, first, count):
+        self._event(OP_TABLE, [table, base, first, count, TABLE_WRITE], 0,
+                    count * WRITE_NS * (2 if table == TABLE_MAIN else 1))
+        source = {TABLE_SECOND: SECOND, TABLE_RISE: RISE, TABLE_FALL: FALL}
+        k = self.k()
+        for entry in range(first, first + count):
+            if table == TABLE_MAIN:
+                self.model.write(k, base + 2 * entry, MAIN[entry] & dm.MASK32)
+                self.model.write(k, base + 2 * entry + 1, MAIN[entry] >> 32)
+            else:
+                self.model.write(k, base + entry, source[table][entry])
+
+    def verify(self, table, base, first, count):
+        self._event(OP_TABLE, [table, base, first, count, TABLE_CHECK], 0,
+                    count * READ_NS * (2 if table == TABLE_MAIN else 1))
+
+    def load_gsm_tables(self):
+        window = dm.ALL_LANES_BASE
+        self.load(TABLE_MAIN, window, 0, 256)
+        self.load(TABLE_SECOND, window + dm.SECOND_OFFSET, 0, 256)
+        self.load(TABLE_RISE, dm.RISE_BASE, 0, 256)
+        self.load(TABLE_FALL, dm.FALL_BASE, 0, 256)
+
+    # fronthaul
+
+    def word(self, tag, data):
+        self._event(OP_WORD, [tag] + [(data >> (32 * i)) & dm.MASK32 for i in range(4)])
+        self.model.fronthaul(self.k(), tag, data)
+
+    def send_descriptor(self, lane, stream, value):
+        tag = (lane << 3) | stream
+        self.word((dm.KIND_LOW << 6) | tag, value & ((1 << 128) - 1))
+        self.word((dm.KIND_HIGH << 6) | tag, value >> 128)
+
+    def burst(self, lane, stream, start, bit_count, hop, power, start_phase=None):
+        """Send one burst descriptor; returns the index after the burst."""
+        if start_phase is None:
+            start_phase = self.rng.randrange(dm.PHASE_WRAP)
+        bits = self.rng.getrandbits(bit_count)
+        assert start >= self.k_max() + START_LEAD, "descriptor sent too late"
+        self.send_descriptor(lane, stream, dm.descriptor(bits, bit_count, hop, power,
+                                                        start, start_phase))
+        return start + burst_length(bit_count, start_phase)
+
+    def segment(self, lane, start, **options):
+        seeds = [self.rng.getrandbits(32) | 1 for _ in range(4)]
+        shifts = options.pop("shifts", [self.rng.choice((2, 3)) for _ in range(4)])
+        segment = Segment(lane, start, seeds, shifts, **options)
+        index = len(self.segments)
+        self.segments.append(segment)
+        self._event(OP_SEGMENT, [index], 8 * max(1, start - TIMER_LEAD - 8))
+        self.epoch_feeds[-1].append((self.k(), segment))
+        return index
+
+    def pause(self, due):
+        self._event(OP_PAUSE, [due])
+
+    def resume(self):
+        self._event(OP_RESUME, [])
+
+    # lanes
+
+    def ofdm_lane(self, lane, start=None, freqs=None, **options):
+        if start is None:
+            start = self.switch_index()
+        freqs = freqs or [self.rng.getrandbits(32) for _ in range(4)]
+        for stream in range(4):
+            self.write(lane_reg(lane, dm.STREAM_FREQ + stream), freqs[stream])
+        self.write(lane_reg(lane, dm.LANE_SWITCH), start)
+        self.write(lane_reg(lane, dm.LANE_CTRL), 1, deadline=self.deadline_for(start))
+        return start
+
+    def gsm_lane(self, lane, start=None, deadline=True):
+        if start is None:
+            start = self.switch_index()
+        self.write(lane_reg(lane, dm.LANE_SWITCH), start)
+        self.write(lane_reg(lane, dm.LANE_CTRL), 3,
+                   deadline=self.deadline_for(start) if deadline else 0)
+        return start
+
+    def hop_words(self, lane, count=4):
+        words = {}
+        for stream in range(4):
+            for hop in range(count):
+                value = self.rng.getrandbits(32)
+                words[(stream, hop)] = value
+                self.write(lane_table(lane, dm.HOP_OFFSET + 64 * stream + hop), value)
+        return words
+
+    # resets
+
+    def reset(self, mask, clock, offset_ps, lengths=None):
+        """Assert the resets in mask at a phase of a clock; lengths in ns, 0 for the minimum."""
+        packed = 0
+        for position, value in enumerate(lengths or (0, 0, 0, 0)):
+            packed |= value << (8 * position)
+        self._event(OP_RESET, [mask, clock, offset_ps, packed], 0, 80.0)
+        if mask & CORE:
+            self.epoch_length.append(int(self.n) + 64)
+            self.models.append(dm.DucModel(self.lanes, self.tables))
+            self.epoch_feeds.append([])
+            self.epoch_reads.append([])
+            self.n = 0.0
+        elif mask & FH:
+            self.model.flush(self.k())
+        if mask & JESD and not mask & CORE:
+            self.n += RESUME_WINDOW
+
+    # run control
+
+    def figure(self, stop):
+        self._event(OP_FIGURE, [1 if stop else 0])
+
+    def end(self, margin=512):
+        self._event(OP_END, [])
+        self.epoch_length.append(int(self.n) + margin)
+
+    # output
+
+    def expected(self):
+        """East words of every epoch, from the model."""
+        result = []
+        for model, feeds, reads, length in zip(self.models, self.epoch_feeds,
+                                               self.epoch_reads, self.epoch_length):
+            k_end = length // 8 + 8
+            for k, segment in feeds:
+                for stream in range(4):
+                    reserved = 0
+                    words = segment.words(stream, k_end)
+                    for index, word in enumerate(words):
+                        if segment.reserved_every:
+                            reserved = int(index % segment.reserved_every
+                                           == segment.reserved_every - 1)
+                        model.fronthaul(k, (segment.lane << 3) | (reserved << 2) | stream,
+                                        word)
+            for k, index, address in sorted(reads):
+                model.advance(k)
+                self.events[index][6] = model.read(address) & dm.MASK32
+            result.append(model.east(length))
+        return result
+
+    def write_files(self, directory):
+        epochs = self.expected()
+        stim = [STIM_MAGIC, len(self.segments), len(self.events), 0]
+        for segment in self.segments:
+            stim += segment.record()
+        for event in self.events:
+            stim += event
+        path = os.path.join(directory, f"{self.name}.stim.hex")
+        with open(path, "w") as handle:
+            handle.write("".join(f"{v:x}\n" for v in stim))
+
+        expect = [EXPECT_MAGIC, len(epochs)]
+        nonzero = 0
+        for words in epochs:
+            hashes = [dm.crc16(dm.east_word(row)) for row in words]
+            active = [bool(row.any()) for row in words]
+            runs = []
+            n = 0
+            length = len(words)
+            while n < length:
+                if not active[n]:
+                    n += 1
+                    continue
+                first = last = n
+                while n < length and n - last <= ZERO_RUN:
+                    if active[n]:
+                        last = n
+                    n += 1
+                runs.append((first, last + 1))
+            expect += [length, len(runs)]
+            for first, stop in runs:
+                count = stop - first
+                nonzero += count
+                expect += [first, count]
+                for index in range(first, stop, 2):
+                    low = hashes[index]
+                    high = hashes[index + 1] if index + 1 < stop else 0
+                    expect.append(low | (high << 16))
+        path = os.path.join(directory, f"{self.name}.expect.hex")
+        with open(path, "w") as handle:
+            handle.write("".join(f"{v:x}\n" for v in expect))
+        print(f"case {self.name}: {len(self.events)} events, {len(self.segments)} segments, "
+              f"{len(epochs)} epochs, {sum(len(e) for e in epochs)} East samples "
+              f"({nonzero} non-zero)")
+        return epochs
+
+
+# runs
+
+def workload():
+    case = Case("workload")
+    case.load_gsm_tables()
+    hops = case.hop_words(0, 3)
+
+    # lane 0 GSM and lane 1 OFDM on every antenna
+    start = case.switch_index(margin=200)
+    case.gsm_lane(0, start)
+    case.ofdm_lane(1, start)
+    case.after(300)
+    case.segment(1, start)
+
+    # back-to-back bursts on every GSM stream
+    end = start + 1200
+    powers = (0x8000, 0x6000, 0xFFFF, 0x4800)
+    for stream in range(4):
+        k = start + 8 + 29 * stream
+        number = 0
+        while k < end:
+            bits = (5, 3, 7, 2, 4)[(number + stream) % 5]
+            k = case.burst(0, stream, k, bits, number % 3,
+                           powers[(stream + number) % 4]) + 1 + number % 3
+            number += 1
+
+    # measured window with table traffic beside the bursts
+    case.at_east(8 * (start + 40))
+    case.figure(False)
+    case.read(dm.REG_FRAME_TIMER, R_TIMER, TIMER_LEAD + 8)
+    case.read(lane_table(0, dm.HOP_OFFSET + 64 * 2 + 1), R_EXACT, hops[(2, 1)])
+    for lane in (0, 1):
+        case.write(lane_table(lane, dm.HOP_OFFSET + 64 * 3 + 40), 0x13572468 + lane)
+        case.read(lane_table(lane, dm.HOP_OFFSET + 64 * 3 + 40), R_EXACT, 0x13572468 + lane)
+        case.read(lane_table(lane, 2 * 77 + 1), R_EXACT, MAIN[77] >> 32)
+        case.read(lane_table(lane, dm.SECOND_OFFSET + 200), R_EXACT, SECOND[200])
+    case.read(dm.RISE_BASE + 31, R_EXACT, RISE[31])
+    case.write(dm.FALL_BASE + 77, FALL[77])
+    for lane in (0, 1):
+        case.read(lane_reg(lane, dm.LANE_STATUS), R_EXACT, 1)
+
+    # counters at the end of the window
+    case.at_east(8 * (end - 60))
+    for lane in (0, 1):
+        case.check(lane_reg(lane, dm.UNDERFLOWS))
+        case.check(lane_reg(lane, dm.DROPPED_WORDS))
+        case.check(lane_reg(lane, dm.LATE_DESCRIPTORS))
+    case.check(dm.REG_FH_ABSENT_DROPS)
+    case.at_east(8 * end)
+    case.figure(True)
+    case.end()
+    return case
+
+
+def lanes():
+    case = Case("lanes")
+    case.load_gsm_tables()
+    for lane in (0, 1):
+        case.hop_words(lane, 2)
+
+    # lane 0 OFDM starts alone
+    start = case.switch_index(margin=100)
+    case.ofdm_lane(0, start)
+    case.after(300)
+    case.segment(0, start, stop=start + 600)
+
+    # GSM lane 1 joins while lane 0 runs
+    case.at_east(8 * (start + 60))
+    start1 = case.gsm_lane(1)
+    for stream in range(4):
+        case.burst(1, stream, start1 + 30 + 11 * stream, 2, stream % 2,
+                   0x5000 + 0x800 * stream)
+    stop1 = start1 + 30 + 33 + burst_length(2, 0) + 12
+
+    # lane 0 OFDM to GSM, enable held until the disable has passed
+    switch1 = start + 600
+    switch2 = switch1 + 130
+    case.write(lane_reg(0, dm.LANE_SWITCH), switch1)
+    case.write(lane_reg(0, dm.LANE_CTRL), 0, deadline=case.deadline_for(switch1))
+    case.write(lane_reg(0, dm.LANE_CTRL), 2)
+    case.write(lane_reg(0, dm.LANE_SWITCH), switch2)
+    case.write(lane_reg(0, dm.LANE_CTRL), 3, deadline=8 * (switch1 - 8))
+    case.read(lane_reg(0, dm.LANE_CTRL), R_EXACT, 3)
+
+    # bursts of lane 0 once its GSM lane reset has run
+    case.at_east(8 * (switch1 + 24))
+    case.read(lane_reg(0, dm.LANE_STATUS), R_EXACT, 1)
+    case.read(lane_reg(1, dm.LANE_STATUS), R_EXACT, 1)
+    k = switch2 + 80
+    assert k >= case.k_max() + START_LEAD
+    case.burst(0, 1, k, 2, 1, 0x8000)
+    case.burst(0, 3, k + 40, 1, 0, 0xA000)
+
+    # lane 1 GSM to OFDM after its bursts, enable after the stop
+    case.write(lane_reg(1, dm.LANE_SWITCH), stop1)
+    case.write(lane_reg(1, dm.LANE_CTRL), 2, deadline=case.deadline_for(stop1))
+    case.write(lane_reg(1, dm.LANE_CTRL), 0)
+
+    # lane 1 as OFDM while lane 0 plays its bursts
+    case.at_east(8 * (stop1 + 24))
+    case.read(lane_reg(1, dm.LANE_STATUS), R_EXACT, 0)
+    restart1 = case.ofdm_lane(1)
+    stop2 = restart1 + 200
+    case.after(300)
+    case.segment(1, restart1, stop=stop2)
+
+    # lane 1 off and on again with new frequencies
+    again2 = stop2 + 120
+    case.write(lane_reg(1, dm.LANE_SWITCH), stop2)
+    case.write(lane_reg(1, dm.LANE_CTRL), 0, deadline=case.deadline_for(stop2))
+    for stream in range(4):
+        case.write(lane_reg(1, dm.STREAM_FREQ + stream), case.rng.getrandbits(32))
+    case.write(lane_reg(1, dm.LANE_SWITCH), again2)
+    case.write(lane_reg(1, dm.LANE_CTRL), 1, deadline=8 * (stop2 - 8))
+    case.at_east(8 * (stop2 + 24))
+    case.segment(1, again2)
+
+    end = max(k + burst_length(2, dm.PHASE_WRAP - 1), again2 + 120)
+    case.at_east(8 * (end - 40))
+    for lane in (0, 1):
+        case.check(lane_reg(lane, dm.UNDERFLOWS))
+        case.check(lane_reg(lane, dm.DROPPED_WORDS))
+        case.check(lane_reg(lane, dm.LATE_DESCRIPTORS))
+        case.check(lane_reg(lane, dm.LANE_STATUS))
+    case.at_east(8 * end)
+    case.end()
+    return case
+
+
+def tables():
+    case = Case("tables")
+
+    # identity, timer and reset values
+    case.read(dm.REG_DUC_ID, R_EXACT, dm.DUC_ID_BASE + case.lanes)
+    case.read(dm.REG_FRAME_TIMER, R_TIMER, TIMER_LEAD + 8)
+    for lane in range(case.lanes):
+        case.check(lane_reg(lane, dm.LANE_CTRL))
+        case.check(lane_reg(lane, dm.LANE_STATUS))
+
+    # addresses with no register or table
+    for address in (0x0002, 0x0004, 0x000F, 0x001A, 0x001F, 0x0030, 0x004F, 0x0050,
+                    0x005F, 0x0400, 0x1800, 0x1FFF, 0x2000, 0x2BFF, 0x3200, 0x4000, 0xFFFF):
+        case.refused(address)
+    case.refused(0x0002, write=True)
+    case.refused(0x2000, write=True)
+
+    # read-only registers and reserved bits
+    case.write(dm.REG_DUC_ID, 0x12345678)
+    case.read(dm.REG_DUC_ID, R_EXACT, dm.DUC_ID_BASE + case.lanes)
+    case.write(lane_reg(1, dm.UNDERFLOWS), 0xFFFF)
+    case.check(lane_reg(1, dm.UNDERFLOWS))
+    case.write(lane_reg(1, dm.LANE_CTRL), 0xFFFFFFFE)
+    case.read(lane_reg(1, dm.LANE_CTRL), R_EXACT, 2)
+    case.write(lane_reg(1, dm.LANE_CTRL), 0)
+
+    # lane registers read back
+    for lane in range(case.lanes):
+        case.write(lane_reg(lane, dm.LANE_SWITCH), case.rng.getrandbits(32))
+        for stream in range(4):
+            case.write(lane_reg(lane, dm.STREAM_FREQ + stream), case.rng.getrandbits(32))
+    for lane in range(case.lanes):
+        case.check(lane_reg(lane, dm.LANE_SWITCH))
+        for stream in range(4):
+            case.check(lane_reg(lane, dm.STREAM_FREQ + stream))
+
+    # every table of every lane, entries at both ends
+    entries = {}
+    for lane in range(case.lanes):
+        for entry in (0, 1, 128, 255):
+            value = case.rng.getrandbits(64)
+            case.write(lane_table(lane, 2 * entry), value & dm.MASK32)
+            case.write(lane_table(lane, 2 * entry + 1), value >> 32)
+            entries[(lane, 2 * entry)] = value & dm.MASK32
+            entries[(lane, 2 * entry + 1)] = value >> 32
+        for entry in (0, 77, 255):
+            address = dm.SECOND_OFFSET + entry
+            entries[(lane, address)] = case.rng.getrandbits(32)
+            case.write(lane_table(lane, address), entries[(lane, address)])
+        for entry in (0, 63, 64, 255):
+            address = dm.HOP_OFFSET + entry
+            entries[(lane, address)] = case.rng.getrandbits(32)
+            case.write(lane_table(lane, address), entries[(lane, address)])
+    for (lane, address), value in entries.items():
+        case.read(lane_table(lane, address), R_EXACT, value)
+
+    # all-lanes window
+    window = dm.ALL_LANES_BASE
+    for offset in (2 * 5, 2 * 5 + 1, 2 * 200, 2 * 200 + 1, dm.SECOND_OFFSET + 9,
+                   dm.HOP_OFFSET + 130):
+        case.write(window + offset, case.rng.getrandbits(32))
+    for lane in range(case.lanes):
+        for offset in (2 * 5, 2 * 5 + 1, 2 * 200 + 1, dm.SECOND_OFFSET + 9,
+                       dm.HOP_OFFSET + 130):
+            case.check(lane_table(lane, offset))
+    for offset in (2 * 5, 2 * 5 + 1, dm.SECOND_OFFSET + 9, dm.HOP_OFFSET + 130, 0x3FF):
+        case.read(window + offset, R_EXACT, 0)
+
+    # main-pulse low half is held until the high half
+    old = case.model.read(lane_table(0, 2 * 128))
+    case.write(lane_table(0, 2 * 128), 0xCAFE0001)
+    case.read(lane_table(0, 2 * 128), R_EXACT, old)
+    case.write(lane_table(0, 2 * 128), 0xCAFE0002)
+    case.write(lane_table(0, 2 * 128 + 1), 0xBEEF0003)
+    case.read(lane_table(0, 2 * 128), R_EXACT, 0xCAFE0002)
+    case.read(lane_table(0, 2 * 128 + 1), R_EXACT, 0xBEEF0003)
+
+    # ramp tables
+    for base in (dm.RISE_BASE, dm.FALL_BASE):
+        for entry in (0, 100, 255):
+            case.write(base + entry, case.rng.getrandbits(32))
+        for entry in (0, 100, 255):
+            case.check(base + entry)
+
+    # frames for other nodes and frames too close together
+    for command in (0x00, 0x03, 0x81, 0x42, 0xC2, 0xFF):
+        case.raw(command, 0x0011, 0x01020304)
+    case.write(lane_reg(0, dm.LANE_SWITCH), 0x11111111)
+    case.read(dm.REG_DUC_ID, R_BUSY, dm.DUC_ID_BASE + case.lanes, gap=8)
+    case.write(lane_reg(0, dm.LANE_SWITCH), 0x22222222)
+    case.write(lane_reg(0, dm.LANE_SWITCH), 0x33333333, EITHER, gap=8)
+    case.read(lane_reg(0, dm.LANE_SWITCH), R_AFTER_BUSY, 0x33333333, 0x22222222)
+    case.write(lane_reg(0, dm.LANE_SWITCH), 0)
+
+    # GSM lane 1 stopped in mid-burst, then every table it reads reloaded
+    case.load_gsm_tables()
+    case.hop_words(1, 4)
+    start = case.gsm_lane(1)
+    case.after(300)
+    case.burst(1, 0, start + 30, 12, 3, 0)
+    case.burst(1, 1, start + 50, 12, 3, 0)
+    stop = start + 400
+    case.write(lane_reg(1, dm.LANE_SWITCH), stop)
+    case.write(lane_reg(1, dm.LANE_CTRL), 2, deadline=case.deadline_for(stop))
+    case.at_east(8 * (stop + 24))
+    case.read(lane_reg(1, dm.LANE_STATUS), R_EXACT, 0)
+    case.load(TABLE_MAIN, lane_table(1, 0), 120, 8)
+    case.load(TABLE_SECOND, lane_table(1, dm.SECOND_OFFSET), 120, 8)
+    for entry in (0, 3, 67, 255):
+        case.write(lane_table(1, dm.HOP_OFFSET + entry), entry * 0x01010101)
+    case.load(TABLE_RISE, dm.RISE_BASE, 120, 8)
+    case.load(TABLE_FALL, dm.FALL_BASE, 120, 8)
+    case.verify(TABLE_MAIN, lane_table(1, 0), 120, 8)
+    case.verify(TABLE_SECOND, lane_table(1, dm.SECOND_OFFSET), 120, 8)
+    case.verify(TABLE_RISE, dm.RISE_BASE, 120, 8)
+    case.verify(TABLE_FALL, dm.FALL_BASE, 120, 8)
+    for entry in (0, 3, 67, 255):
+        case.check(lane_table(1, dm.HOP_OFFSET + entry))
+    case.end()
+    return case
+
+
+def drops():
+    case = Case("drops")
+    case.load_gsm_tables()
+    case.hop_words(1, 4)
+
+    # words for lane 1 before it is enabled
+    start = case.switch_index(margin=60)
+    case.word((dm.KIND_SAMPLES << 6) | (1 << 3), 0x4444)
+    case.send_descriptor(1, 1, dm.descriptor(5, 4, 0, 0x8000, start + 500, 0))
+
+    # lane 0 OFDM, lane 1 GSM with a passed switch index
+    case.ofdm_lane(0, start)
+    case.gsm_lane(1, 3, deadline=False)
+    case.after(300)
+    case.segment(0, start, reserved_every=3)
+    case.read(lane_reg(1, dm.LANE_STATUS), R_EXACT, 0b101)
+    case.read(lane_reg(0, dm.LANE_STATUS), R_EXACT, 0b001)
+
+    # absent lanes and the reserved kind
+    case.word((dm.KIND_SAMPLES << 6) | (2 << 3), 0x1111)
+    case.word((dm.KIND_LOW << 6) | (7 << 3) | 2, 0x2222)
+    case.word((dm.KIND_RESERVED << 6) | (0 << 3) | 1, 0x3333)
+
+    # wrong kinds
+    case.word((dm.KIND_SAMPLES << 6) | (1 << 3) | 2, 0x5555)
+    case.send_descriptor(0, 3, dm.descriptor(5, 4, 0, 0x8000, start + 500, 0))
+
+    # broken descriptor sequences on the GSM lane
+    late = dm.descriptor(0x3, 2, 1, 0x8000, 10, 0)
+    case.word((dm.KIND_LOW << 6) | (1 << 3) | 0, 0x6666)
+    case.send_descriptor(1, 1, late)
+    case.word((dm.KIND_HIGH << 6) | (1 << 3) | 2, 0x7777)
+    case.word((dm.KIND_LOW << 6) | (1 << 3) | 3, 0x8888)
+    case.word((dm.KIND_SAMPLES << 6) | (1 << 3) | 3, 0x9999)
+
+    # late descriptors: just passed, and negative only as a signed difference
+    now = int(case.n / 8)
+    case.send_descriptor(1, 0, dm.descriptor(0x1, 1, 0, 0x8000, now - 40, 0))
+    wrapped = (case.k_max() + 0x80000010) & dm.MASK32
+    case.send_descriptor(1, 2, dm.descriptor(0x1, 1, 0, 0x8000, wrapped, 0))
+
+    # a silent burst and a descriptor that starts inside it
+    burst = start + 70
+    after = case.burst(1, 1, burst, 1, 2, 0)
+    case.send_descriptor(1, 1, dm.descriptor(0x1, 1, 0, 0x8000, burst + 100, 0))
+    case.send_descriptor(1, 3, dm.descriptor(0x1, 1, 0, 0x8000,
+                                             (case.k_max() + 0x40000000) & dm.MASK32, 0))
+
+    # counters once the inside descriptor has been examined
+    case.at_east(8 * (after + 30))
+    case.check(dm.REG_FH_ABSENT_DROPS)
+    for lane in (0, 1):
+        case.check(lane_reg(lane, dm.DROPPED_WORDS))
+        case.check(lane_reg(lane, dm.LATE_DESCRIPTORS))
+        case.check(lane_reg(lane, dm.UNDERFLOWS))
+    case.at_east(8 * (after + 60))
+    case.end()
+    return case
+
+
+def underflow():
+    case = Case("underflow")
+    start = case.switch_index(margin=60)
+    pause = start + 200
+    release = pause + 60
+    zero_to = release + TIMER_LEAD + 16 + GAP_SLACK + 8
+    case.ofdm_lane(0, start)
+    case.ofdm_lane(1, start)
+    case.after(300)
+
+    # hold every word due from the pause on; the gap words carry zeros
+    case.pause(pause)
+    zero = dict(zero_from=(pause - start) // 4, zero_to=-(-(zero_to - start) // 4))
+    case.segment(0, start, **zero)
+    case.segment(1, start, **zero)
+
+    # release once the gap has run for 60 indices
+    case.at_east(8 * release)
+    case.read(dm.REG_FRAME_TIMER, R_TIMER, TIMER_LEAD + 16)
+    case.resume()
+
+    # the count lies between the timer at the release and the catch-up
+    case.at_east(8 * (zero_to + 40))
+    for lane in (0, 1):
+        case.read(lane_reg(lane, dm.UNDERFLOWS), R_UNDERFLOW, pause, GAP_SLACK)
+        case.check(lane_reg(lane, dm.DROPPED_WORDS))
+    case.at_east(8 * (zero_to + 300))
+    for lane in (0, 1):
+        case.read(lane_reg(lane, dm.UNDERFLOWS), R_REPEAT, 0)
+    case.end()
+    return case
+
+
+def traffic(case, lanes=(0, 1)):
+    start = case.switch_index(margin=40)
+    for lane in lanes:
+        case.ofdm_lane(lane, start)
+    case.after(300)
+    for lane in lanes:
+        case.segment(lane, start)
+    return start
+
+
+def after_core_reset(case, lane=0):
+    """Checks for the fronthaul word and the ring frame taken first after a core reset."""
+    case.word((dm.KIND_SAMPLES << 6) | (lane << 3), 0xABCD)
+    case.on(T_RELEASE)
+    case.read(dm.REG_DUC_ID, R_EXACT, dm.DUC_ID_BASE + case.lanes)
+    case.read(dm.REG_FRAME_TIMER, R_TIMER, TIMER_LEAD + 8)
+    for number in range(case.lanes):
+        case.check(lane_reg(number, dm.LANE_CTRL))
+        case.check(lane_reg(number, dm.UNDERFLOWS))
+    case.after(200)
+    case.check(lane_reg(lane, dm.DROPPED_WORDS))
+
+
+def reset_core():
+    case = Case("reset_core")
+    phases = ((CLOCK_FH, 800), (CLOCK_CORE, 200), (CLOCK_JESD, 3900))
+    for clock, offset in phases:
+        start = traffic(case)
+        case.at_east(8 * (start + 120))
+        case.reset(CORE, clock, offset)
+        after_core_reset(case)
+    start = traffic(case, (1,))
+    case.at_east(8 * (start + 150))
+    for lane in (0, 1):
+        case.check(lane_reg(lane, dm.UNDERFLOWS))
+    case.end()
+    return case
+
+
+def reset_fh():
+    case = Case("reset_fh")
+    start = traffic(case, (0,))
+    case.gsm_lane(1)
+    phases = ((0, 0), (1280, 0), (2500, 0), (600, 24))
+    for number, (offset, length) in enumerate(phases):
+        # the old words from just before the reset carry zeros
+        case.at_east(8 * (start + 160))
+        flush = int(case.n / 8) - 4
+        for index in range(len(case.segments)):
+            segment = case.segments[index]
+            if segment.lane == 0 and segment.zero_from is None:
+                segment.zero_from = max(0, (flush - segment.start) // 4)
+                segment.zero_to = UNBOUNDED
+        case.reset(FH, CLOCK_FH, offset, (0, length, 0, 0))
+
+        # new words are offered before fh_ready rises, restart after it
+        restart = case.switch_index(margin=60)
+        case.segment(0, restart)
+        case.on(T_READY)
+        case.after(100)
+        case.write(lane_reg(0, dm.LANE_SWITCH), restart, deadline=case.deadline_for(restart))
+        start = restart
+    case.at_east(8 * (start + 160))
+    for lane in range(case.lanes):
+        case.check(lane_reg(lane, dm.UNDERFLOWS))
+        case.check(lane_reg(lane, dm.DROPPED_WORDS))
+    case.end()
+    return case
+
+
+def reset_jesd():
+    case = Case("reset_jesd")
+    start = traffic(case)
+    case.at_east(8 * (start + 20))
+    for offset in (300, 2000, 3900):
+        case.at_east(case.n + 8 * 60)
+        case.reset(JESD, CLOCK_JESD, offset)
+        case.on(T_RELEASE)
+        case.read(dm.REG_DUC_ID, R_EXACT, dm.DUC_ID_BASE + case.lanes)
+    case.at_east(case.n + 8 * 100)
+    for lane in (0, 1):
+        case.check(lane_reg(lane, dm.UNDERFLOWS))
+        case.check(lane_reg(lane, dm.DROPPED_WORDS))
+    case.end()
+    return case
+
+
+def reset_ring():
+    case = Case("reset_ring")
+    start = traffic(case)
+    case.at_east(8 * (start + 40))
+
+    # in the data bytes of a read
+    case.read(lane_reg(0, dm.LANE_SWITCH), R_ANY | READ_NOWAIT, 0)
+    case.on(T_RING_CYCLE, 4)
+    case.reset(RING, CLOCK_RING, 2300)
+    case.on(T_RELEASE)
+    case.read(lane_reg(0, dm.LANE_SWITCH), R_EXACT, start)
+
+    # in the handshake of a table write
+    case.write(lane_table(1, dm.HOP_OFFSET + 9), 0x11112222)
+    case.write(lane_table(1, dm.HOP_OFFSET + 9), 0x33334444, NOWAIT)
+    case.on(T_RING_CYCLE, 9)
+    case.reset(RING, CLOCK_RING, 7100)
+    case.on(T_RELEASE)
+    case.read(lane_table(1, dm.HOP_OFFSET + 9), R_EITHER | RETRY, 0x11112222, 0x33334444)
+
+    # between frames
+    case.after(500)
+    case.reset(RING, CLOCK_RING, 9900)
+    case.on(T_RELEASE)
+    case.read(dm.REG_DUC_ID, R_EXACT, dm.DUC_ID_BASE + case.lanes)
+    case.at_east(8 * (start + 250))
+    for lane in (0, 1):
+        case.check(lane_reg(lane, dm.UNDERFLOWS))
+    case.end()
+    return case
+
+
+def reset_all():
+    case = Case("reset_all")
+    everything = CORE | FH | JESD | RING
+    start = traffic(case)
+    case.at_east(8 * (start + 100))
+    case.reset(everything, CLOCK_FH, 1500)
+    after_core_reset(case)
+    start = traffic(case)
+    case.at_east(8 * (start + 100))
+    case.reset(everything, CLOCK_JESD, 2100, (0, 30, 0, 0))
+    after_core_reset(case, lane=1)
+    start = traffic(case)
+    case.at_east(8 * (start + 120))
+    for lane in (0, 1):
+        case.check(lane_reg(lane, dm.UNDERFLOWS))
+    case.end()
+    return case
+
+
+def ring_reset_write():
+    case = Case("ring_reset_write")
+    targets = (
+        ("hop", lambda e: lane_table(1, dm.HOP_OFFSET + e)),
+        ("rise", lambda e: dm.RISE_BASE + e),
+    )
+    cycles = range(0, 26)
+
+    # known contents around the trial entries
+    for _, address in targets:
+        for entry in range(0, 32):
+            case.write(address(entry), case.rng.getrandbits(32) | 1)
+    for entry in range(0, 32):
+        value = case.rng.getrandbits(64) | 1
+        case.write(lane_table(0, 2 * entry), value & dm.MASK32)
+        case.write(lane_table(0, 2 * entry + 1), value >> 32)
+
+    # one pending write per cycle, ring reset in that cycle
+    for cycle in cycles:
+        entry = cycle % 24 + 1
+        offset = (cycle * 1370 + 450) % 10000
+        for _, address in targets:
+            old = case.model.read(address(entry))
+            new = case.rng.getrandbits(32) | 2
+            case.write(address(entry), new, NOWAIT)
+            case.on(T_RING_CYCLE, cycle)
+            case.reset(RING, CLOCK_RING, offset)
+            case.on(T_RELEASE)
+            case.read(address(entry), R_EITHER | RETRY, old, new)
+            case.write(address(entry), old)
+
+        old_low = case.model.read(lane_table(0, 2 * entry))
+        old_high = case.model.read(lane_table(0, 2 * entry + 1))
+        new = case.rng.getrandbits(64) | 3
+        case.write(lane_table(0, 2 * entry), new & dm.MASK32)
+        case.write(lane_table(0, 2 * entry + 1), new >> 32, NOWAIT)
+        case.on(T_RING_CYCLE, cycle)
+        case.reset(RING, CLOCK_RING, offset)
+        case.on(T_RELEASE)
+        case.read(lane_table(0, 2 * entry), R_EITHER | RETRY, old_low, new & dm.MASK32)
+        case.read(lane_table(0, 2 * entry + 1), R_SAME, old_high, new >> 32)
+        case.write(lane_table(0, 2 * entry), old_low)
+        case.write(lane_table(0, 2 * entry + 1), old_high)
+
+    # nothing else written
+    for _, address in targets:
+        for entry in range(0, 32):
+            case.check(address(entry))
+    for entry in (0, 1, 12, 24, 25, 31):
+        case.check(lane_table(0, 2 * entry))
+        case.check(lane_table(0, 2 * entry + 1))
+    case.end()
+    return case
+
+
+def lanes_case(count):
+    """Short OFDM run on every lane, for the bench built with NUM_LANES = count."""
+    case = Case(f"lanes{count}", lanes=count)
+    case.read(dm.REG_DUC_ID, R_EXACT, dm.DUC_ID_BASE + count)
+    start = case.switch_index(margin=40 + 40 * count)
+    for lane in range(count):
+        case.ofdm_lane(lane, start)
+    case.after(300)
+    for lane in range(count):
+        case.segment(lane, start)
+    case.write(lane_table(count - 1, dm.HOP_OFFSET + 5), 0x0BADCAFE)
+    case.read(lane_table(count - 1, dm.HOP_OFFSET + 5), R_EXACT, 0x0BADCAFE)
+    case.refused(lane_reg(count, dm.LANE_CTRL))
+    case.refused(lane_table(count, 0))
+    case.word((dm.KIND_SAMPLES << 6) | (count << 3), 0x77)
+    case.at_east(8 * (start + 200))
+    case.check(dm.REG_FH_ABSENT_DROPS)
+    for lane in range(count):
+        case.check(lane_reg(lane, dm.UNDERFLOWS))
+        case.check(lane_reg(lane, dm.DROPPED_WORDS))
+    case.end()
+    return case
+
+
+RUNS = {
+    "workload": workload,
+    "lanes": lanes,
+    "tables": tables,
+    "drops": drops,
+    "underflow": underflow,
+    "reset_core": reset_core,
+    "reset_fh": reset_fh,
+    "reset_jesd": reset_jesd,
+    "reset_ring": reset_ring,
+    "reset_all": reset_all,
+    "ring_reset_write": ring_reset_write,
+    "lanes4": lambda: lanes_case(4),
+    "lanes5": lambda: lanes_case(5),
+}
+
+
+def show(name, index):
+    case = RUNS[name]()
+    epochs = case.expected()
+    for epoch, words in enumerate(epochs):
+        for n in range(max(0, index - 4), min(len(words), index + 12)):
+            row = words[n]
+            text = " ".join(f"{int(row[a]):08x}" for a in (3, 2, 1, 0))
+            print(f"epoch {epoch} n {n}: {text} crc {dm.crc16(dm.east_word(row)):04x}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--show", nargs=2, metavar=("RUN", "N"))
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    if args.show:
+        show(args.show[0], int(args.show[1]))
+        return 0
+
+    with open(os.path.join(HERE, "tables.hex"), "w") as handle:
+        handle.write("".join(f"{v:08x}\n" for v in table_words()))
+    for name, build in RUNS.items():
+        if args.only and name not in args.only:
+            continue
+        print(f"generating {name}")
+        build().write_files(HERE)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
