@@ -1,0 +1,59 @@
+# Project checks beside sign-off
+
+CHECK_BUILD := build/checks
+CHECK_DB ?= build/flow/place/duc.odb
+CHECK_FLOORPLAN_DB ?= build/flow/floorplan/duc.odb
+CHECK_SPEF ?=
+CHECK_SDC ?= constraints/func.sdc
+
+# An .odb goes to the layout tool, a DEF to OpenROAD
+check_tool = $(if $(filter %.odb,$(1)),$(LAYPNR),$(OPENROAD))
+
+# Without a SPEF the timing checks estimate the wires from placement
+check_timing_env = CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) \
+  CHECK_PARASITICS=$(if $(CHECK_SPEF),,placement)
+
+# run_check(NAME,ENV,DB,SCRIPT) runs one layout check with its log in build/checks
+run_check = mkdir -p $(CHECK_BUILD) && set -o pipefail && \
+  $(2) $(call check_tool,$(3)) -no_init -exit $(4) 2>&1 | tee $(CHECK_BUILD)/$(1).log | grep -v '^read '
+
+.PHONY: checks check-divider check-xprop check-clocks check-crossings check-slvt check-floorplan check-selftest
+
+checks: check-divider check-xprop check-clocks check-crossings check-slvt check-floorplan
+
+check-divider:
+	POPPY="$(POPPY)" checks/divider_phase.sh
+
+check-xprop:
+	POPPY="$(POPPY)" checks/xprop.sh
+
+check-clocks:
+	$(call run_check,clock_report,$(check_timing_env),$(CHECK_DB),checks/clock_report.tcl)
+
+check-crossings:
+	$(call run_check,crossing_report,$(check_timing_env),$(CHECK_DB),checks/crossing_report.tcl)
+
+check-slvt:
+	$(call run_check,slvt_floorplan,CHECK_DB=$(CHECK_FLOORPLAN_DB) CHECK_STAGE=floorplan,$(CHECK_FLOORPLAN_DB),checks/slvt_share.tcl)
+	$(call run_check,slvt_share,CHECK_DB=$(CHECK_DB) CHECK_STAGE=layout,$(CHECK_DB),checks/slvt_share.tcl)
+
+check-floorplan:
+	$(call run_check,floorplan_check,CHECK_DB=$(CHECK_DB),$(CHECK_DB),checks/floorplan_check.tcl)
+
+# Negative tests
+# Each feeds its check a bad input and passes only on the failure it must cause.
+SELFTEST := $(CHECK_BUILD)/selftest
+expect_fail = checks/expect_fail.sh $(1) '$(2)' $(SELFTEST)/$(1).log env $(3) $(call check_tool,$(4)) -no_init -exit $(5)
+
+check-selftest:
+	POPPY="$(POPPY)" checks/divider_phase.sh --selftest
+	POPPY="$(POPPY)" checks/xprop.sh --selftest
+	$(call expect_fail,clocks,clock_report: FAIL,$(check_timing_env) CHECK_LIMIT_SCALE=0,$(CHECK_DB),checks/clock_report.tcl)
+	$(call expect_fail,crossings,crossing_report: FAIL,$(check_timing_env) CHECK_LIMIT_SCALE=0,$(CHECK_DB),checks/crossing_report.tcl)
+	$(call expect_fail,slvt,FAIL SLVT share,CHECK_DB=$(CHECK_DB) CHECK_SLVT_LIMIT_PCT=0,$(CHECK_DB),checks/slvt_share.tcl)
+	$(call expect_fail,utilization,FAIL starting utilization,CHECK_DB=$(CHECK_FLOORPLAN_DB) CHECK_STAGE=floorplan CHECK_UTILIZATION_PCT="90 95",$(CHECK_FLOORPLAN_DB),checks/slvt_share.tcl)
+	$(call expect_fail,pin_side,FAIL pin fh_valid on east,CHECK_DB=$(CHECK_DB) CHECK_BREAK=pin,$(CHECK_DB),checks/floorplan_check.tcl)
+	$(call expect_fail,orientation,is placed R180,CHECK_DB=$(CHECK_DB) CHECK_BREAK=orient,$(CHECK_DB),checks/floorplan_check.tcl)
+	$(call expect_fail,keepout,FAIL row broken_row,CHECK_DB=$(CHECK_DB) CHECK_BREAK=keepout,$(CHECK_DB),checks/floorplan_check.tcl)
+	$(call expect_fail,route_layer,is routed on M8,CHECK_DB=$(CHECK_DB) CHECK_BREAK=route,$(CHECK_DB),checks/floorplan_check.tcl)
+	$(call expect_fail,missing_spef,no SPEF given,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC),$(CHECK_DB),checks/clock_report.tcl)

@@ -1,0 +1,102 @@
+# Layout loading for the checks
+source flow/libraries.tcl
+
+proc check_setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc check_fail {tag message} {
+  puts "$tag: FAIL $message"
+  exit 1
+}
+
+# Read a layout as .odb or as DEF with the LEFs
+proc load_layout {tag path} {
+  global lef_files
+  if {$path eq "" || ![file readable $path]} {
+    check_fail $tag "cannot read the layout '$path'"
+  }
+  if {[file extension $path] eq ".odb"} {
+    read_db $path
+  } else {
+    foreach file $lef_files {
+      read_lef $file
+    }
+    read_def $path
+  }
+  puts "$tag: layout $path"
+  return [ord::get_db_block]
+}
+
+# Liberty at SS, the mission SDC and the parasitics, clocks propagated
+# Without a SPEF the wires are estimated from placement, and only when
+# CHECK_PARASITICS=placement says so, because the limits hold for extracted
+# parasitics.
+proc load_timing {tag} {
+  global liberty_files platform
+  foreach file $liberty_files {
+    read_liberty $file
+  }
+  set layout [check_setting CHECK_DB]
+  load_layout $tag $layout
+  set sdc [check_setting CHECK_SDC constraints/func.sdc]
+  if {![file readable $sdc]} {
+    check_fail $tag "cannot read the SDC '$sdc'"
+  }
+  read_sdc $sdc
+  puts "$tag: constraints $sdc"
+  set spef [check_setting CHECK_SPEF]
+  if {$spef ne ""} {
+    if {![file readable $spef]} {
+      check_fail $tag "cannot read the SPEF '$spef'"
+    }
+    read_spef $spef
+    puts "$tag: parasitics extracted, $spef"
+  } elseif {[check_setting CHECK_PARASITICS] eq "placement"} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    puts "$tag: parasitics estimated from placement, no SPEF given"
+  } else {
+    check_fail $tag "no SPEF given (CHECK_SPEF), and CHECK_PARASITICS=placement not set"
+  }
+  set_propagated_clock [all_clocks]
+}
+
+proc is_macro_cell {cell_name} {
+  return [expr {[string match fakeram* $cell_name] || [string match fakeregfile* $cell_name]}]
+}
+
+# Clock arrival at every register clock pin, as {clock kind late early}
+# Clock gates are not registers and are left out. kind is flop or macro.
+# Pins with no clock or with several are counted in ::unclocked_pins.
+proc register_arrivals {} {
+  set arrivals {}
+  set ::unclocked_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {[string match ICG* $cell]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      lappend ::unclocked_pins [get_full_name $pin]
+      continue
+    }
+    set kind [expr {[is_macro_cell $cell] ? "macro" : "flop"}]
+    dict set arrivals [get_full_name $pin] [list [get_name [lindex $clocks 0]] $kind \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+
+# Standard cells that the share and area counts leave out
+proc is_physical_only {master} {
+  set type [$master getType]
+  set name [$master getName]
+  return [expr {[string match CORE_SPACER* $type] || [string match CORE_WELLTAP $type] ||
+                [string match ENDCAP* $type] || [string match FILLER* $name] ||
+                [string match TAPCELL* $name] || [string match DECAP* $name]}]
+}
