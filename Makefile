@@ -1,0 +1,41 @@
+# Apurimac-DUC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+BUILD := build/flow
+THREADS ?= 8
+
+# Stage inputs
+RTL := $(sort $(wildcard rtl/*.v))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SYNTH_INPUTS := $(RTL) $(CONSTRAINTS) flow/libraries.tcl tools/synth.tcl
+FLOORPLAN_INPUTS := flow/libraries.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(CONSTRAINTS)
+PLACE_INPUTS := flow/libraries.tcl flow/place.tcl flow/scan.tcl flow/report.tcl $(CONSTRAINTS)
+PICTURE_INPUTS := flow/picture.tcl
+
+# Content stamps
+# stamp(NAME,FILES) names a file that holds the sha256 of FILES and is rewritten
+# only when one of them changes, so a stage reruns on content and not on dates.
+stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1).new && \
+  { cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) && rm $(BUILD)/stamps/$(1).new || \
+    mv $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1); } && echo $(BUILD)/stamps/$(1))
+
+# publish(FROM,TO) copies a result only when its content differs
+publish = cmp -s $(1) $(2) || cp $(1) $(2)
+
+.PHONY: synth floorplan place picture test clean
+
+synth: $(BUILD)/synth/duc.v
+floorplan: $(BUILD)/floorplan/duc.odb
+place: $(BUILD)/place/duc.odb
+picture: doc/layout.png
+
+test:
+	tests/run_bench.sh
+
+clean:
+	rm -rf $(BUILD)
+
+include tools/tools.mk

@@ -1,0 +1,11 @@
+# Mission mode of duc
+set sdc_mode func
+source constraints/clocks.sdc
+
+# Scan off
+# Mission mode holds both scan controls low, so the divider gates run and
+# every scan flop takes its functional input.
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+source constraints/ports.sdc
+source constraints/crossings.sdc
