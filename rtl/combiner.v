@@ -41,11 +41,13 @@ module combiner #(
   end
 
   reg [33:0] release_index;
+  reg [33:0] release_next;
   reg [1:0]  release_wait;
   reg        output_valid;
   reg [143:0] output_data;
 
-  reg [NUM_LANES-1:0] lane_done;
+  reg [NUM_LANES-1:0] lane_outside;
+  reg [NUM_LANES-1:0] lane_taken;
   reg [NUM_LANES-1:0] lane_near;
   reg [NUM_LANES-1:0] lane_past_end;
   reg                 timer_ahead;
@@ -122,16 +124,20 @@ module combiner #(
       // Compare the lane with the release index
       // These flags lag by one cycle. A take changes next_word at the same
       // edge, so the stale flags never meet the lane's following word.
-      wire [33:0] lead = next_index[l] - release_index;
+      // The lead of 0 or 1 is found by two equality tests against the
+      // release index and its successor, to keep the subtractor off this path.
+      wire index_at_release = next_index[l] == release_index;
+      wire index_after_release = next_index[l] == release_next;
       wire before_start = behind(release_index, start_index);
       wire after_end = end_valid_seen[l] && !behind(release_index, end_index);
       wire word_after_end = end_valid_seen[l] && !behind(next_index[l], end_index);
-      wire word_taken = !lead[33] && lead != 34'd0;
+      wire word_ahead = !behind(next_index[l], release_index);
 
       always @(posedge clk) begin
-        lane_near[l] <= lead[33:1] == 33'd0;
+        lane_near[l] <= index_at_release || index_after_release;
         lane_past_end[l] <= word_after_end;
-        lane_done[l] <= !active_seen[l] || before_start || after_end || word_taken;
+        lane_outside[l] <= !active_seen[l] || before_start || after_end;
+        lane_taken[l] <= word_ahead && !index_at_release;
       end
     end
   endgenerate
@@ -176,21 +182,23 @@ module combiner #(
   end
 
   // Decide the release of the oldest index
-  wire [33:0] timer_lead = {timer_seen, 2'b00} - release_index;
+  wire [33:0] timer_index = {timer_seen, 2'b00};
   wire release_now = release_ok && release_wait == 2'b00 && (!output_valid || sum_ready);
 
   always @(posedge clk) begin
-    timer_ahead <= !timer_lead[33] && timer_lead != 34'd0;
-    release_ok <= &lane_done && timer_ahead;
+    timer_ahead <= !behind(timer_index, release_index) && timer_index != release_index;
+    release_ok <= &(lane_outside | lane_taken) && timer_ahead;
   end
 
   // Hold off two cycles after a release until the flags follow the new index
   always @(posedge clk) begin
     if (!rst_sn) begin
       release_index <= 34'd0;
+      release_next <= 34'd1;
       release_wait <= 2'b11;
     end else if (release_now) begin
-      release_index <= release_index + 34'd1;
+      release_index <= release_next;
+      release_next <= release_next + 34'd1;
       release_wait <= 2'b11;
     end else begin
       release_wait <= {1'b0, release_wait[1]};

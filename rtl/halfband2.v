@@ -60,6 +60,14 @@ module halfband2 (
   reg [2:0] reserved [0:3];
   reg [4:0] pointer;
 
+  reg fetch_valid;
+  reg [1:0] fetch_stream;
+  reg fetch_hop;
+  reg [15:0] fetch_i;
+  reg [15:0] fetch_q;
+  reg [79:0] history_i;
+  reg [79:0] history_q;
+
   reg tap_valid;
   reg [1:0] tap_stream;
   reg tap_hop;
@@ -78,10 +86,8 @@ module halfband2 (
   // pair is seen here from the first div2 edge after the one that wrote it.
   wire available = source_pairs != pointer[4:1];
   wire [3:0] rows_in_use = {reserved[source_stream], 1'b0} - handoff_count;
-  wire accept = available && rows_in_use < 4'd7 && !tap_valid;
+  wire accept = available && rows_in_use < 4'd7 && !fetch_valid;
 
-  wire [79:0] history_i = line_i[source_stream];
-  wire [79:0] history_q = line_q[source_stream];
 
   always @(posedge clk) begin
     if (!rst_sn)
@@ -92,14 +98,36 @@ module halfband2 (
 
   always @(posedge clk) begin
     for (stream = 0; stream < 4; stream = stream + 1) begin
-      if (!rst_sn) begin
+      if (!rst_sn)
         reserved[stream] <= 3'd0;
+      else if (accept && source_stream == stream[1:0])
+        reserved[stream] <= reserved[stream] + 3'd1;
+    end
+  end
+
+  // Register the taken sample and its stream's delay line
+  // The sample comes through the first halfband's read multiplexer, so the
+  // tap adders start from registers one cycle later. The next input waits
+  // for the fetch, so the line read here never misses a write in flight.
+  always @(posedge clk) begin
+    if (accept) begin
+      history_i <= line_i[source_stream];
+      history_q <= line_q[source_stream];
+      fetch_stream <= source_stream;
+      fetch_hop <= source_hop;
+      fetch_i <= source_i;
+      fetch_q <= source_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (stream = 0; stream < 4; stream = stream + 1) begin
+      if (!rst_sn) begin
         line_i[stream] <= 80'd0;
         line_q[stream] <= 80'd0;
-      end else if (accept && source_stream == stream[1:0]) begin
-        reserved[stream] <= reserved[stream] + 3'd1;
-        line_i[stream] <= {history_i[63:0], source_i};
-        line_q[stream] <= {history_q[63:0], source_q};
+      end else if (fetch_valid && fetch_stream == stream[1:0]) begin
+        line_i[stream] <= {history_i[63:0], fetch_i};
+        line_q[stream] <= {history_q[63:0], fetch_q};
       end
     end
   end
@@ -107,22 +135,24 @@ module halfband2 (
   // Pre-add the symmetric taps
   always @(posedge clk) begin
     if (!rst_sn) begin
+      fetch_valid <= 1'b0;
       tap_valid <= 1'b0;
       odd_valid <= 1'b0;
     end else begin
-      tap_valid <= accept;
+      fetch_valid <= accept;
+      tap_valid <= fetch_valid;
       odd_valid <= tap_valid;
     end
   end
 
   always @(posedge clk) begin
-    if (accept) begin
-      tap_stream <= source_stream;
-      tap_hop <= source_hop;
+    if (fetch_valid) begin
+      tap_stream <= fetch_stream;
+      tap_hop <= fetch_hop;
       center_i <= history_i[32 +: 16];
       center_q <= history_q[32 +: 16];
-      pair_i[0] <= pair_sum(source_i, history_i[64 +: 16]);
-      pair_q[0] <= pair_sum(source_q, history_q[64 +: 16]);
+      pair_i[0] <= pair_sum(fetch_i, history_i[64 +: 16]);
+      pair_q[0] <= pair_sum(fetch_q, history_q[64 +: 16]);
       pair_i[1] <= pair_sum(history_i[0 +: 16], history_i[48 +: 16]);
       pair_q[1] <= pair_sum(history_q[0 +: 16], history_q[48 +: 16]);
       pair_i[2] <= pair_sum(history_i[16 +: 16], history_i[32 +: 16]);
@@ -139,8 +169,8 @@ module halfband2 (
   end
 
   // Send the even output, then the odd one
-  // The tap registers hold through the odd cycle because no input is taken
-  // then, so they still give the stream.
+  // The tap registers are written at the end of a fetch cycle, which is the
+  // odd cycle at the earliest, so they still give the stream.
   assign output_valid = tap_valid || odd_valid;
   assign output_stream = tap_stream;
   assign output_i = tap_valid ? center_i : result_i;
