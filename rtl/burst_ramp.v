@@ -155,7 +155,10 @@ module burst_ramp (
     reg signed [32:0] product;
     reg signed [32:0] rounded;
     begin
-      product = $signed(sample) * $signed({1'b0, gain});
+      // Extend both operands by hand and multiply them unsigned, since the low
+      // 33 bits are the signed product. With $signed({1'b0, gain}) the simulator
+      // sign-extended the gain in some evaluation paths, so 0x8000 became -1.0.
+      product = {{17{sample[15]}}, sample} * {17'd0, gain};
       rounded = (product + 33'sd16384) >>> 15;
       if (rounded > 33'sd32767)
         scale = 16'h7fff;
