@@ -31,6 +31,7 @@ TIMER_LEAD = 96
 START_LEAD = 64
 RESUME_WINDOW = 256
 GAP_SLACK = 80
+RESET_GAP_NS = 300
 
 # event opcodes
 OP_WRITE, OP_READ, OP_RAW, OP_WORD, OP_SEGMENT, OP_PAUSE, OP_RESUME, OP_RESET, \
@@ -172,6 +173,7 @@ class Case:
         self.segments = []
         self.trigger = None
         self.n = 0.0
+        self.enabled_at = {}
         self.rng = random.Random(zlib.crc32(name.encode()))
 
     # planning helpers
@@ -269,6 +271,11 @@ class Case:
     # fronthaul
 
     def word(self, tag, data):
+        # Refuse words that would reach a lane during its lane reset
+        lane = (tag >> 3) & 7
+        if lane in self.enabled_at:
+            assert self.n - self.enabled_at[lane] >= RESET_GAP_NS / JESD_NS - 1e-6, \
+                "word sent during the lane reset"
         self._event(OP_WORD, [tag] + [(data >> (32 * i)) & dm.MASK32 for i in range(4)])
         self.model.fronthaul(self.k(), tag, data)
 
@@ -313,6 +320,7 @@ class Case:
             self.write(lane_reg(lane, dm.STREAM_FREQ + stream), freqs[stream])
         self.write(lane_reg(lane, dm.LANE_SWITCH), start)
         self.write(lane_reg(lane, dm.LANE_CTRL), 1, deadline=self.deadline_for(start))
+        self.enabled_at[lane] = self.n
         return start
 
     def gsm_lane(self, lane, start=None, deadline=True):
@@ -321,6 +329,7 @@ class Case:
         self.write(lane_reg(lane, dm.LANE_SWITCH), start)
         self.write(lane_reg(lane, dm.LANE_CTRL), 3,
                    deadline=self.deadline_for(start) if deadline else 0)
+        self.enabled_at[lane] = self.n
         return start
 
     def hop_words(self, lane, count=4):
@@ -346,6 +355,7 @@ class Case:
             self.epoch_feeds.append([])
             self.epoch_reads.append([])
             self.n = 0.0
+            self.enabled_at = {}
         elif mask & FH:
             self.model.flush(self.k())
         if mask & JESD and not mask & CORE:
@@ -500,6 +510,7 @@ def lanes():
     # GSM lane 1 joins while lane 0 runs
     case.at_east(8 * (start + 60))
     start1 = case.gsm_lane(1)
+    case.after(RESET_GAP_NS)
     for stream in range(4):
         case.burst(1, stream, start1 + 30 + 11 * stream, 2, stream % 2,
                    0x5000 + 0x800 * stream)
@@ -538,7 +549,9 @@ def lanes():
     case.segment(1, restart1, stop=stop2)
 
     # lane 1 off and on again with new frequencies
-    again2 = stop2 + 120
+    # The segment waits until East is 24 indices past stop2, and its words
+    # must be sent TIMER_LEAD + 8 indices before again2.
+    again2 = stop2 + 24 + TIMER_LEAD + 8 + 12
     case.write(lane_reg(1, dm.LANE_SWITCH), stop2)
     case.write(lane_reg(1, dm.LANE_CTRL), 0, deadline=case.deadline_for(stop2))
     for stream in range(4):
@@ -720,7 +733,8 @@ def drops():
     # late descriptors: just passed, and negative only as a signed difference
     now = int(case.n / 8)
     case.send_descriptor(1, 0, dm.descriptor(0x1, 1, 0, 0x8000, now - 40, 0))
-    wrapped = (case.k_max() + 0x80000010) & dm.MASK32
+    # Leave room for a late arrival, because the port can stall until lane 0 starts
+    wrapped = (case.k_max() + 0x80001000) & dm.MASK32
     case.send_descriptor(1, 2, dm.descriptor(0x1, 1, 0, 0x8000, wrapped, 0))
 
     # a silent burst and a descriptor that starts inside it
