@@ -126,8 +126,8 @@ the high 64 bits in the other, at one address). A GSM lane's regions carry
 descriptor halves instead of samples.
 
 A word is dropped and counted when its kind is reserved or its lane is absent
-(``FH_ABSENT_DROPS``), and when its lane is not enabled, its kind does not
-match the lane's mode, or its region is full (the lane's
+(``FH_ABSENT_DROPS``), and when its lane is not enabled or is in its lane
+reset, its kind does not match the lane's mode, or its region is full (the lane's
 ``DROPPED_WORDS``). A descriptor is dropped whole: a low half is taken only if
 its region has two free words, a high half only directly after the low half
 of the same stream, and a low half that is followed by another word of the
@@ -181,7 +181,12 @@ part of the burst queue (16 descriptors a stream, addresses ``16a`` to
 ``k`` and its queue is not empty, the head descriptor is examined: it starts a
 burst at ``k`` if ``start = k``, it is dropped and counted in
 ``LATE_DESCRIPTORS`` if ``start - k`` is negative as a signed 32-bit number,
-and it waits otherwise. One descriptor is examined per index. The hop word is
+and it waits otherwise. One descriptor is examined per index. A descriptor
+is examined only once it has reached the burst queue, which happens while the
+lane's data path runs, so a stream first examines a new head at the first
+index at or after the later of ``S`` and the descriptor's move into the queue.
+Because ``fh_ready`` can hold the port low, a start close to the late limit
+must allow for that delay. The hop word is
 read from the hop list (address ``64a + hop``) when the descriptor is
 examined.
 
