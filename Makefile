@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := place
 
-BUILD := build/flow
+BUILD := build
 THREADS ?= 8
 
 # Stage inputs
@@ -25,7 +25,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1
 # publish(FROM,TO) copies a result only when its content differs
 publish = cmp -s $(1) $(2) || cp $(1) $(2)
 
-.PHONY: synth floorplan place picture test clean
+.PHONY: synth floorplan place picture test lanes ci ci-function ci-flow early signoff clean
 
 synth: $(BUILD)/synth/duc.v
 floorplan: $(BUILD)/floorplan/duc.odb
@@ -35,7 +35,35 @@ picture: doc/layout.png
 test:
 	tests/run_bench.sh
 
+lanes:
+	tests/run_lanes.sh
+
+# Continuous integration
+# The sign-off command judges the design, bench and mutants; the flow then runs
+# at full size through detailed routing and is held to its own checks.
+ci: ci-function ci-flow equiv early check-floorplan check-selftest
+
+ci-function:
+	signoff run signoff/duc.toml --only lock,design,bench,mutants
+
+ci-flow: $(BUILD)/route/duc.odb
+	$(MAKE) check-flow-gate
+
+early: $(BUILD)/place/duc.def
+	signoff run signoff/duc.toml --early $(BUILD)/place/duc.def
+
+# Sign-off from a clean checkout
+# Every stage is rebuilt as its inputs require, the views are written, and the
+# sign-off command and the project's own checks run on the final layout.
+signoff: $(BUILD)/final/duc.def $(BUILD)/final/duc.gds views equiv
+	signoff run signoff/duc.toml
+	$(MAKE) checks CHECK_DB=$(BUILD)/final/duc.odb CHECK_FLOORPLAN_DB=$(BUILD)/floorplan/duc.odb \
+	  CHECK_SPEF=$(BUILD)/final/duc_ss.spef
+
 clean:
 	rm -rf $(BUILD)
 
 include tools/tools.mk
+include tools/backend.mk
+include tools/equiv.mk
+include checks/checks.mk

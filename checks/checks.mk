@@ -1,8 +1,8 @@
 # Project checks beside sign-off
 
-CHECK_BUILD := build/checks
-CHECK_DB ?= build/flow/place/duc.odb
-CHECK_FLOORPLAN_DB ?= build/flow/floorplan/duc.odb
+CHECK_BUILD := $(BUILD)/checks
+CHECK_DB ?= $(BUILD)/place/duc.odb
+CHECK_FLOORPLAN_DB ?= $(BUILD)/floorplan/duc.odb
 CHECK_SPEF ?=
 CHECK_SDC ?= constraints/func.sdc
 
@@ -17,7 +17,7 @@ check_timing_env = CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHE
 run_check = mkdir -p $(CHECK_BUILD) && set -o pipefail && \
   $(2) $(call check_tool,$(3)) -no_init -exit $(4) 2>&1 | tee $(CHECK_BUILD)/$(1).log | grep -v '^read '
 
-.PHONY: checks check-divider check-xprop check-clocks check-crossings check-slvt check-floorplan check-selftest
+.PHONY: check-flow-gate checks check-divider check-xprop check-clocks check-crossings check-slvt check-floorplan check-selftest
 
 checks: check-divider check-xprop check-clocks check-crossings check-slvt check-floorplan
 
@@ -40,6 +40,15 @@ check-slvt:
 check-floorplan:
 	$(call run_check,floorplan_check,CHECK_DB=$(CHECK_DB),$(CHECK_DB),checks/floorplan_check.tcl)
 
+# Routed layout gate of CI
+# It also fails on router violations that signoff/pending does not list.
+FLOW_GATE_DB ?= $(BUILD)/route/duc.odb
+ROUTE_LOG ?= $(BUILD)/route/route.log
+
+check-flow-gate:
+	$(call run_check,flow_gate,CHECK_DB=$(FLOW_GATE_DB) CHECK_SDC=constraints/func.sdc,$(FLOW_GATE_DB),checks/flow_gate.tcl)
+	checks/router_violations.sh $(ROUTE_LOG)
+
 # Negative tests
 # Each feeds its check a bad input and passes only on the failure it must cause.
 SELFTEST := $(CHECK_BUILD)/selftest
@@ -56,4 +65,5 @@ check-selftest:
 	$(call expect_fail,orientation,is placed R180,CHECK_DB=$(CHECK_DB) CHECK_BREAK=orient,$(CHECK_DB),checks/floorplan_check.tcl)
 	$(call expect_fail,keepout,FAIL row broken_row,CHECK_DB=$(CHECK_DB) CHECK_BREAK=keepout,$(CHECK_DB),checks/floorplan_check.tcl)
 	$(call expect_fail,route_layer,is routed on M8,CHECK_DB=$(CHECK_DB) CHECK_BREAK=route,$(CHECK_DB),checks/floorplan_check.tcl)
+	$(call expect_fail,flow_gate,have no route,CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/func.sdc,$(CHECK_DB),checks/flow_gate.tcl)
 	$(call expect_fail,missing_spef,no SPEF given,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC),$(CHECK_DB),checks/clock_report.tcl)

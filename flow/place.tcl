@@ -37,6 +37,9 @@ global_placement -density $density
 source flow/scan.tcl
 scan_stitch $out_dir/scan_chains.txt
 
+# Connect the supplies of the chain end cells
+global_connect
+
 # Buffer the ports
 buffer_ports -inputs -outputs
 

@@ -35,6 +35,14 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# The scan ports carry no data in mission mode; they keep a clocked check over
+# the full cycle of their chain's clock there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

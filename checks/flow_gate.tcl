@@ -1,0 +1,135 @@
+# Flow gate on the routed layout
+source checks/layout_common.tcl
+
+set tag flow_gate
+set block [load_layout $tag [check_setting CHECK_DB]]
+set failures 0
+
+proc gate_fail {message} {
+  global tag failures
+  puts "$tag: FAIL $message"
+  incr failures
+}
+
+# Read the timing views and the layout SDC, catching what matches nothing
+global liberty_files
+foreach file $liberty_files {
+  read_liberty $file
+}
+set sdc [check_setting CHECK_SDC constraints/func.sdc]
+sta::redirect_string_begin
+set sdc_error [catch {read_sdc $sdc} sdc_message]
+set sdc_log [sta::redirect_string_end]
+puts -nonewline $sdc_log
+if {$sdc_error} {
+  gate_fail "the SDC $sdc did not read: $sdc_message"
+}
+set unmatched [regexp -all -line {^\[?WARNING.*(not found|matches nothing|no objects)} $sdc_log]
+if {$unmatched > 0} {
+  gate_fail "$unmatched constraints of $sdc match nothing"
+}
+set spef [check_setting CHECK_SPEF]
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+# Count unconstrained endpoints
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints -verbose
+set setup_log [sta::redirect_string_end]
+set unconstrained [llength [regexp -all -inline -line {^\s+\S+} $setup_log]]
+if {[regexp -nocase {unconstrained} $setup_log]} {
+  puts $setup_log
+  gate_fail "unconstrained endpoints reported ($unconstrained lines)"
+} else {
+  puts "$tag: no unconstrained endpoint"
+}
+
+# Check the placement, macros included
+if {[catch {check_placement -verbose} placement_message]} {
+  gate_fail "check_placement: $placement_message"
+} else {
+  puts "$tag: placement legal"
+}
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    gate_fail "macro [$inst getName] lies outside the core"
+  }
+  if {[lsearch {R0 MY} [$inst getOrient]] < 0} {
+    gate_fail "macro [$inst getName] has orientation [$inst getOrient]"
+  }
+}
+
+# Check every supply pin is connected
+set open_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr open_supply
+      if {$open_supply <= 10} {
+        puts "$tag: open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {$open_supply > 0} {
+  gate_fail "$open_supply supply pins are not connected"
+} else {
+  puts "$tag: every supply pin connected"
+}
+
+# Check every signal net is routed
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] >= 0} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  gate_fail "$unrouted signal nets have no route"
+} else {
+  puts "$tag: every signal net routed"
+}
+
+# Report the worst slack of each clock
+# A negative slack fails unless signoff/pending lists the slack check.
+set pending_slack 0
+if {[file readable signoff/pending]} {
+  set pending [open signoff/pending]
+  set pending_slack [regexp -line {^duc:slack} [read $pending]]
+  close $pending
+}
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  set paths [find_timing_paths -path_group $name -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    continue
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  puts [format "%s: %s worst setup slack %.1f ps" $tag $name $slack]
+  if {$slack < 0 && !$pending_slack} {
+    gate_fail "$name has negative slack and signoff/pending lists no slack item"
+  }
+}
+
+if {$failures > 0} {
+  puts "$tag: FAIL $failures findings"
+  exit 1
+}
+puts "$tag: PASS"
