@@ -1,0 +1,191 @@
+# Clock tree of duc
+source flow/libraries.tcl
+set out_dir $::env(OUT_DIR)
+
+# Read the placement at SS and FF
+# The macros have a typical view only, so both corners read the same file.
+define_corners ss ff
+foreach file $liberty_files {
+  read_liberty -corner ss $file
+  read_liberty -corner ff [string map {_SS_ _FF_} $file]
+}
+read_db $::env(IN_DB)
+read_sdc constraints/flow.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Find the clock gates by level
+# Level 1 takes clk_core from its port, level 2 takes a level-1 output.
+set root_net [[$block findBTerm clk_core] getNet]
+set level_one {}
+set level_two {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $root_net} {
+    lappend level_one $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver in $level_one} {
+    lappend level_two $inst
+  }
+}
+puts "cts: [llength $level_one] level-1 gates, [llength $level_two] level-2 gates"
+
+# Place the gates at the root
+# Level 1 stands in the third row above clk_core's pin and level 2 in the
+# rows above it, centred on the pin. Legalization then clears the sites.
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bottom [[$block getCoreArea] yMin]
+set per_row 3
+set row 2
+foreach group [list $level_one $level_two] {
+  for {set first 0} {$first < [llength $group]} {incr first $per_row} {
+    set cells [lrange $group $first [expr {$first + $per_row - 1}]]
+    set width 0
+    foreach inst $cells {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set x [expr {$pin_x - $width / 2}]
+    foreach inst $cells {
+      $inst setLocation $x [expr {$bottom + $row * $row_height}]
+      $inst setPlacementStatus PLACED
+      incr x [[$inst getMaster] getWidth]
+    }
+    incr row
+  }
+}
+detailed_placement
+
+# Take the macros' clock pins off the tree
+# The tree builder would balance the macros on a tree of their own, far from
+# their registers, so each pin is taken off with the registers of its clock
+# net and joins the nearest of their leaf nets after the tree is built.
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set registers {}
+    foreach sink [$net getITerms] {
+      set sink_inst [$sink getInst]
+      set master [$sink_inst getMaster]
+      if {![$master isBlock] && [$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK" &&
+          ![string match ICG* [$master getName]]} {
+        lappend registers $sink
+      }
+    }
+    lappend macro_pins $iterm $net $registers
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $macro_pins] / 3}] macro clock pins taken off the tree"
+
+# Build the tree
+# The skew bound keeps the builder from spending skew on timing, so every
+# branch of the clk_core family lands in one arrival window.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 30
+
+# Hang the macros on the register tree
+# Each pin takes the leaf net, among those of its registers, whose driver
+# stands nearest to it.
+foreach {iterm net registers} $macro_pins {
+  lassign [box_centre [$iterm getBBox]] macro_x macro_y
+  set leaf $net
+  set best ""
+  foreach register $registers {
+    set leaf_net [$register getNet]
+    foreach candidate [$leaf_net getITerms] {
+      if {![$candidate isOutputSignal]} {
+        continue
+      }
+      lassign [box_centre [[$candidate getInst] getBBox]] x y
+      set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+      if {$best eq "" || $distance < $best} {
+        set leaf $leaf_net
+        set best $distance
+      }
+    }
+  }
+  $iterm connect $leaf
+  puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$leaf getName] [expr {$best eq "" ? 0.0 : $best / double($dbu)}]]
+}
+
+# Read the constraints again with the tree built
+# Port budgets then count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+
+# Repair setup, then hold
+# Hold is padded 10 ps past zero at both corners, because the fast-to-slow
+# ready returns and the fakeram inputs bind at FF.
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# Save the tree
+write_db $out_dir/duc.odb
+
+# Report by clock and corner
+estimate_parasitics -placement
+set file [open $out_dir/slack.txt w]
+puts $file "corner clock setup_ps hold_ps"
+foreach corner {ss ff} {
+  foreach clock [all_clocks] {
+    set line "$corner [get_name $clock]"
+    foreach delay {max min} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $delay -to $clock -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst eq ""} {
+        append line " -"
+      } else {
+        append line [format " %.1f" $worst]
+      }
+    }
+    puts $file $line
+    puts "cts: $line"
+  }
+}
+close $file
+foreach corner {ss ff} {
+  report_clock_latency -scenes $corner
+  report_clock_skew -scenes $corner
+}
+report_worst_slack -max
+report_worst_slack -min
+report_design_area

@@ -1,0 +1,74 @@
+# Timing ECO of duc
+source flow/libraries.tcl
+set out_dir $::env(OUT_DIR)
+
+# Read the routing at SS and FF
+define_corners ss ff
+foreach file $liberty_files {
+  read_liberty -corner ss $file
+  read_liberty -corner ff [string map {_SS_ _FF_} $file]
+}
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Time the extracted routing
+# The kit has one set of RC rules, so both corners read the same SPEF.
+# EXTRACT_OPTIONS carries the extractor's own options from the make rule.
+set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : ""}]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
+write_spef $out_dir/routed.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out_dir/routed.spef
+}
+
+# Find the worst setup and hold slack over both corners
+proc worst_slack_of {delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  expr {$worst eq "" ? 0.0 : $worst}
+}
+set setup [worst_slack_of max]
+set hold [worst_slack_of min]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps before the ECO" $setup $hold]
+
+# Keep the routed database when nothing violates
+if {$setup >= 0.0 && $hold >= 0.0} {
+  puts "eco: nothing violates, the routed database is kept as it is"
+  file copy -force $::env(IN_DB) $out_dir/duc.odb
+} else {
+
+  # Repair on the extracted routing
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  # Route the changed nets
+  set_thread_count $::env(THREADS)
+  detailed_route -output_drc $out_dir/eco_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+  # Save the ECO
+  write_db $out_dir/duc.odb
+
+  # Time the result
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
+  write_spef $out_dir/eco.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/eco.spef
+  }
+  puts [format "eco: worst setup %.1f ps, worst hold %.1f ps after the ECO" [worst_slack_of max] [worst_slack_of min]]
+}
