@@ -95,7 +95,8 @@
       "+test=reset_jesd",
       "+test=reset_ring",
       "+test=reset_all",
-      "+test=ring_reset_write"
+      "+test=ring_reset_write",
+      "+test=regions"
     ],
     "timescale": "1ns/1ps"
   },

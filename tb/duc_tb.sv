@@ -19,7 +19,7 @@ module duc_tb;
   // event opcodes and triggers, as written by the case generator
   localparam int OP_WRITE = 1, OP_READ = 2, OP_RAW = 3, OP_WORD = 4, OP_SEGMENT = 5,
                  OP_PAUSE = 6, OP_RESUME = 7, OP_RESET = 8, OP_TABLE = 9, OP_FIGURE = 10,
-                 OP_END = 11;
+                 OP_END = 11, OP_HELD = 12;
   localparam int T_NOW = 0, T_EAST = 1, T_DELAY = 2, T_SENT = 3, T_READY = 4,
                  T_RING_CYCLE = 5, T_RELEASE = 6;
   localparam int ACCEPT = 0, REFUSE = 1, EITHER = 2, NOWAIT = 3;
@@ -610,6 +610,7 @@ module duc_tb;
   fh_word_t    explicit_words [$];
   bit          pause_on = 1'b0;
   int unsigned pause_due;
+  logic [3:0]  pause_streams = 4'hF;
   bit          offered = 1'b0;
   int          offered_segment;
   int          offered_stream;
@@ -666,7 +667,7 @@ module duc_tb;
         continue;
       for (int a = 0; a < 4; a++) begin
         due = seg_start[s] + 4 * seg_word[s][a];
-        if (due >= seg_stop[s] || (pause_on && due >= pause_due))
+        if (due >= seg_stop[s] || (pause_on && due >= pause_due && pause_streams[a]))
           continue;
         if (best_segment < 0 || due < best_due) begin
           best_segment = s;
@@ -947,6 +948,7 @@ module duc_tb;
       OP_PAUSE: begin
         pause_on = 1'b1;
         pause_due = arg[0];
+        pause_streams = arg[1] != 0 ? arg[1][3:0] : 4'hF;
       end
       OP_RESUME: begin
         pause_on = 1'b0;
@@ -965,6 +967,16 @@ module duc_tb;
           figure_on = 1'b0;
           figure_to_ns = $realtime;
         end
+      OP_HELD: begin
+        $display("[%0t] lane %0d stream %0d holds %0d words, fh_ready %b", $time,
+                 seg_lane[arg[0]], arg[1], seg_word[arg[0]][arg[1]], fh_ready);
+        if (fh_ready !== 1'b0)
+          fail($sformatf("fh_ready high with %0d words in lane %0d stream %0d",
+                         seg_word[arg[0]][arg[1]], seg_lane[arg[0]], arg[1]));
+        if (seg_word[arg[0]][arg[1]] < arg[2] || seg_word[arg[0]][arg[1]] > arg[3])
+          fail($sformatf("lane %0d stream %0d took %0d words before fh_ready fell, expected %0d to %0d",
+                         seg_lane[arg[0]], arg[1], seg_word[arg[0]][arg[1]], arg[2], arg[3]));
+      end
       OP_END: begin
         ring_idle_wait();
         if (figure_cycles != 0) begin

@@ -35,7 +35,7 @@ RESET_GAP_NS = 300
 
 # event opcodes
 OP_WRITE, OP_READ, OP_RAW, OP_WORD, OP_SEGMENT, OP_PAUSE, OP_RESUME, OP_RESET, \
-    OP_TABLE, OP_FIGURE, OP_END = range(1, 12)
+    OP_TABLE, OP_FIGURE, OP_END, OP_HELD = range(1, 13)
 
 # triggers
 T_NOW, T_EAST, T_DELAY, T_SENT, T_READY, T_RING_CYCLE, T_RELEASE = range(7)
@@ -304,8 +304,11 @@ class Case:
         self.epoch_feeds[-1].append((self.k(), segment))
         return index
 
-    def pause(self, due):
-        self._event(OP_PAUSE, [due])
+    def pause(self, due, streams=0xF):
+        self._event(OP_PAUSE, [due, streams])
+
+    def held(self, segment, stream, least, most):
+        self._event(OP_HELD, [segment, stream, least, most])
 
     def resume(self):
         self._event(OP_RESUME, [])
@@ -535,6 +538,10 @@ def lanes():
     case.burst(0, 1, k, 2, 1, 0x8000)
     case.burst(0, 3, k + 40, 1, 0, 0xA000)
 
+    # late descriptors on one stream pass through its region and queue
+    for number in range(14):
+        case.send_descriptor(0, 2, dm.descriptor(0x1, 1, 0, 0x8000, 7 + number, 0))
+
     # lane 1 GSM to OFDM after its bursts, enable after the stop
     case.write(lane_reg(1, dm.LANE_SWITCH), stop1)
     case.write(lane_reg(1, dm.LANE_CTRL), 2, deadline=case.deadline_for(stop1))
@@ -543,6 +550,11 @@ def lanes():
     # lane 1 as OFDM while lane 0 plays its bursts
     case.at_east(8 * (stop1 + 24))
     case.read(lane_reg(1, dm.LANE_STATUS), R_EXACT, 0)
+    # Send the rest of the late descriptors once lane 0 examines its queue,
+    # so that no more than 16 wait there.
+    assert stop1 > switch2
+    for number in range(10):
+        case.send_descriptor(0, 2, dm.descriptor(0x1, 1, 0, 0x8000, 21 + number, 0))
     restart1 = case.ofdm_lane(1)
     stop2 = restart1 + 200
     case.after(300)
@@ -700,8 +712,10 @@ def drops():
     case.load_gsm_tables()
     case.hop_words(1, 4)
 
-    # words for lane 1 before it is enabled
+    # words for both lanes before they are enabled
     start = case.switch_index(margin=60)
+    for number in range(20):
+        case.word((dm.KIND_SAMPLES << 6) | (number & 3), 0x1000 + number)
     case.word((dm.KIND_SAMPLES << 6) | (1 << 3), 0x4444)
     case.send_descriptor(1, 1, dm.descriptor(5, 4, 0, 0x8000, start + 500, 0))
 
@@ -785,6 +799,55 @@ def underflow():
     case.at_east(8 * (zero_to + 300))
     for lane in (0, 1):
         case.read(lane_reg(lane, dm.UNDERFLOWS), R_REPEAT, 0)
+    case.end()
+    return case
+
+
+def regions():
+    case = Case("regions")
+
+    # one stream runs 24 words ahead until its region stops the port
+    start = case.switch_index(margin=120)
+    case.ofdm_lane(0, start)
+    case.after(300)
+    case.pause(start + 32, 0b1101)
+    ahead = case.segment(0, start)
+    case.after(1500)
+    case.held(ahead, 1, 29, 32)
+    case.resume()
+    case.at_east(8 * (start + 100))
+    case.check(lane_reg(0, dm.UNDERFLOWS))
+    case.check(lane_reg(0, dm.DROPPED_WORDS))
+
+    # both lanes through a flush and a restart
+    start1 = case.ofdm_lane(1)
+    case.after(300)
+    case.segment(1, start1)
+    # flush with the old words from just before the reset as zeros
+    case.at_east(8 * (start1 + 120))
+    flush = int(case.n / 8) - 4
+    for segment in case.segments:
+        segment.zero_from = max(0, (flush - segment.start) // 4)
+        segment.zero_to = UNBOUNDED
+    case.reset(FH, CLOCK_FH, 1900)
+
+    # restart both lanes after fh_ready has risen
+    restart = case.switch_index(margin=80)
+    for lane in (0, 1):
+        case.segment(lane, restart)
+    case.on(T_READY)
+    case.after(100)
+    for lane in (0, 1):
+        case.write(lane_reg(lane, dm.LANE_SWITCH), restart,
+                   deadline=case.deadline_for(restart))
+
+    # a second write before the restart index leaves the restart in place
+    case.write(lane_reg(1, dm.LANE_SWITCH), restart + 300,
+               deadline=case.deadline_for(restart))
+    case.at_east(8 * (restart + 160))
+    for lane in (0, 1):
+        case.check(lane_reg(lane, dm.UNDERFLOWS))
+        case.check(lane_reg(lane, dm.DROPPED_WORDS))
     case.end()
     return case
 
@@ -1018,6 +1081,7 @@ RUNS = {
     "reset_ring": reset_ring,
     "reset_all": reset_all,
     "ring_reset_write": ring_reset_write,
+    "regions": regions,
     "lanes4": lambda: lanes_case(4),
     "lanes5": lambda: lanes_case(5),
 }
