@@ -6,6 +6,10 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 
+# Generic names for the scripts outside this folder
+LAYOUT_TOOL = $(LAYPNR)
+export POPPY
+
 # Synthesis
 $(BUILD)/synth/synth.done: $(call stamp,synth,$(SYNTH_INPUTS))
 	@mkdir -p $(BUILD)/synth/work

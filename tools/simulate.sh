@@ -21,21 +21,21 @@ while [ $# -gt 0 ]; do
     --define) options+=("+define+$2"); shift 2 ;;
     --plusarg) options+=("+$2"); shift 2 ;;
     --log) log="$2"; shift 2 ;;
-    *) echo "usage: tools/poppy_sim.sh --files LIST --top TOP [--seed N] [--random-start MODULE]" \
+    *) echo "usage: tools/simulate.sh --files LIST --top TOP [--seed N] [--random-start MODULE]" \
          "[--define NAME[=VALUE]] [--plusarg WORD] [--log FILE]" >&2; exit 2 ;;
   esac
 done
 
 if [ -z "$files" ] || [ -z "$top" ]; then
-  echo "poppy_sim: --files and --top are required" >&2
+  echo "simulate: --files and --top are required" >&2
   exit 2
 fi
 if [ ! -r "$files" ]; then
-  echo "poppy_sim: cannot read $files" >&2
+  echo "simulate: cannot read $files" >&2
   exit 2
 fi
 if ! command -v "$POPPY" > /dev/null; then
-  echo "poppy_sim: $POPPY not found" >&2
+  echo "simulate: $POPPY not found" >&2
   exit 2
 fi
 
