@@ -7,7 +7,7 @@ CHECK_SPEF ?=
 CHECK_SDC ?= constraints/func.sdc
 
 # An .odb goes to the layout tool, a DEF to OpenROAD
-check_tool = $(if $(filter %.odb,$(1)),$(LAYPNR),$(OPENROAD))
+check_tool = $(if $(filter %.odb,$(1)),$(LAYOUT_TOOL),$(OPENROAD))
 
 # Without a SPEF the timing checks estimate the wires from placement
 check_timing_env = CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) \
@@ -22,10 +22,10 @@ run_check = mkdir -p $(CHECK_BUILD) && set -o pipefail && \
 checks: check-divider check-xprop check-clocks check-crossings check-slvt check-floorplan
 
 check-divider:
-	POPPY="$(POPPY)" checks/divider_phase.sh
+	checks/divider_phase.sh
 
 check-xprop:
-	POPPY="$(POPPY)" checks/xprop.sh
+	checks/xprop.sh
 
 check-clocks:
 	$(call run_check,clock_report,$(check_timing_env),$(CHECK_DB),checks/clock_report.tcl)
@@ -55,8 +55,8 @@ SELFTEST := $(CHECK_BUILD)/selftest
 expect_fail = checks/expect_fail.sh $(1) '$(2)' $(SELFTEST)/$(1).log env $(3) $(call check_tool,$(4)) -no_init -exit $(5)
 
 check-selftest:
-	POPPY="$(POPPY)" checks/divider_phase.sh --selftest
-	POPPY="$(POPPY)" checks/xprop.sh --selftest
+	checks/divider_phase.sh --selftest
+	checks/xprop.sh --selftest
 	$(call expect_fail,clocks,clock_report: FAIL,$(check_timing_env) CHECK_LIMIT_SCALE=0,$(CHECK_DB),checks/clock_report.tcl)
 	$(call expect_fail,crossings,crossing_report: FAIL,$(check_timing_env) CHECK_LIMIT_SCALE=0,$(CHECK_DB),checks/crossing_report.tcl)
 	$(call expect_fail,slvt,FAIL SLVT share,CHECK_DB=$(CHECK_DB) CHECK_SLVT_LIMIT_PCT=0,$(CHECK_DB),checks/slvt_share.tcl)

@@ -35,7 +35,7 @@ broken=0
 for scenario in $scenarios; do
   for seed in $seeds; do
     log="$build/logs/${scenario}_${seed}_shift${shift_edges}.log"
-    tools/poppy_sim.sh --files "$files" --top divider_phase_tb --seed "$seed" --random-start duc \
+    tools/simulate.sh --files "$files" --top divider_phase_tb --seed "$seed" --random-start duc \
       --define "DIVIDER_PHASE_SHIFT=$shift_edges" --plusarg "scenario=$scenario" --log "$log"
     status=$?
     if [ $status -eq 0 ] && grep -q "^DIVIDER PASS $scenario\$" "$log" && ! grep -q "^DIVIDER FAIL" "$log"; then

@@ -30,7 +30,7 @@ files="$build/files.f"
 
 # Run from X with every reset at its minimum
 echo "xprop: four-state run, reset left out: $skip"
-tools/poppy_sim.sh --files "$files" --top xprop_tb --define "XPROP_SNAPSHOT=\"$snapshot\"" \
+tools/simulate.sh --files "$files" --top xprop_tb --define "XPROP_SNAPSHOT=\"$snapshot\"" \
   --plusarg "skip_reset=$skip" --log "$log"
 status=$?
 grep "^xprop:" "$log" | sed 's/^xprop: /xprop:   /'
