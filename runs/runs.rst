@@ -11,10 +11,17 @@ run         lanes     stage reached  WNS (ps)     TNS (ns)   hold (ps)  overfl  
 synth-1     4, 3, 2   synthesis      -183 est.    -61.1      n/a        n/a     n/a  38,298 (4)
 place-1     4         placement      -138.7 div2  n/a        20.3       n/a     n/a  42,205
 bench-1     4         RTL bench      n/a          n/a        n/a        n/a     n/a  n/a
+place-2     2         placement      +16.4 core   0          19.1       n/a     n/a  20,936 synth
+route-1     2         detailed rte   +35.1 core   0          9.1 FF     0       1324 15,101 cells
+mutants-1   2         RTL bench      n/a          n/a        n/a        n/a     n/a  n/a
 ==========  ========  =============  ===========  =========  =========  ======  ===  ============
 
-Records: synth-1_, place-1_, bench-1_.
+Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_. The placement
+run place-2 is the first at two lanes with the pipelined RTL, recorded in
+route-1.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
 .. _bench-1: bench-1.rst
+.. _route-1: route-1.rst
+.. _mutants-1: mutants-1.rst
