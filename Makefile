@@ -41,10 +41,10 @@ lanes:
 # Continuous integration
 # The sign-off command judges the design, bench and mutants; the flow then runs
 # at full size through detailed routing and is held to its own checks.
-ci: ci-function ci-flow equiv early check-floorplan check-selftest
+ci: ci-function ci-flow equiv early check-floorplan check-scan check-selftest
 
 ci-function:
-	signoff run signoff/duc.toml --only lock,design,bench,mutants
+	signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants -j 4
 
 ci-flow: $(BUILD)/route/duc.odb
 	$(MAKE) check-flow-gate
@@ -67,3 +67,4 @@ include tools/tools.mk
 include tools/backend.mk
 include tools/equiv.mk
 include checks/checks.mk
+include checks/scan.mk

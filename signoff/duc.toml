@@ -52,3 +52,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["fh_tag[2]"]
+reason = "bit 2 of the fronthaul tag is reserved and ignored by the interface"
