@@ -25,7 +25,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1
 # publish(FROM,TO) copies a result only when its content differs
 publish = cmp -s $(1) $(2) || cp $(1) $(2)
 
-.PHONY: synth floorplan place picture test lanes ci ci-function ci-flow early signoff clean
+.PHONY: synth floorplan place picture test lanes ci ci-function ci-flow ci-equiv early signoff clean
 
 synth: $(BUILD)/synth/duc.v
 floorplan: $(BUILD)/floorplan/duc.odb
@@ -41,7 +41,10 @@ lanes:
 # Continuous integration
 # The sign-off command judges the design, bench and mutants; the flow then runs
 # at full size through detailed routing and is held to its own checks.
-ci: ci-function ci-flow equiv early check-floorplan check-scan check-selftest
+ci: ci-function ci-flow ci-equiv early check-floorplan check-scan check-selftest
+
+ci-equiv: $(BUILD)/final/duc.v
+	checks/pending_gate.sh eqcheck $(MAKE) equiv NETLIST=$(BUILD)/final/duc.v EQUIV_BUDGET_S=1200
 
 ci-function:
 	signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants -j 4

@@ -50,6 +50,7 @@ foreach launch $core_clocks {
     }
     set count 0
     set port_paths 0
+    set gate_paths 0
     set cut 0
     set endpoints {}
     set worst 0.0
@@ -70,6 +71,14 @@ foreach launch $core_clocks {
         set capture_pin [get_property $path endpoint_clock_pin]
         if {$launch_time eq "" || $capture_pin eq "" || [get_property $end is_port]} {
           incr port_paths
+          continue
+        }
+        # Leave out clock-gating checks
+        # A path into a gate's enable is captured at the gate's own clock pin,
+        # ahead of the subtree whose registers launch it, so its skew is the
+        # subtree depth. Gating setup and hold are judged by the timer.
+        if {[string match ICG* [get_property [get_property $end instance] ref_name]]} {
+          incr gate_paths
           continue
         }
         set capture_time [pin_arrival $capture_pin]
@@ -118,6 +127,7 @@ foreach launch $core_clocks {
     puts [format "%-9s %-9s %7d %9d %17s %17s %9.1f  %s" $launch $capture $count [dict size $endpoints] \
       $launch_text $capture_text $worst $verdict]
     puts "    worst pair: $worst_pair"
+    puts "    $gate_paths paths into clock-gate enables left out"
     if {$port_paths > 0} {
       puts "    $port_paths paths from or to ports carry no register pair and are left out"
     }

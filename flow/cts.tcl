@@ -111,11 +111,17 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew 30
 
 # Hang the macros on the register tree
-# Each pin takes the leaf net, among those of its registers, whose driver
-# stands nearest to it.
+# A macro clock pin loads a net like some fifty flops, so a pin joined to a
+# leaf net would slow that leaf's registers. Each pin instead takes a buffer
+# of its own, placed at the pin and fed from the same net as the leaf buffer,
+# among those of its registers, that stands nearest to it. The macro then
+# arrives with the registers of that leaf, and the leaf keeps its load.
+set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set macro_index 0
 foreach {iterm net registers} $macro_pins {
   lassign [box_centre [$iterm getBBox]] macro_x macro_y
   set leaf $net
+  set leaf_driver ""
   set best ""
   foreach register $registers {
     set leaf_net [$register getNet]
@@ -127,14 +133,49 @@ foreach {iterm net registers} $macro_pins {
       set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
       if {$best eq "" || $distance < $best} {
         set leaf $leaf_net
+        set leaf_driver [$candidate getInst]
         set best $distance
       }
     }
   }
-  $iterm connect $leaf
-  puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$leaf getName] [expr {$best eq "" ? 0.0 : $best / double($dbu)}]]
+
+  # Find the net that feeds the leaf buffer
+  set feed ""
+  if {$leaf_driver ne "" && ![string match ICG* [[$leaf_driver getMaster] getName]]} {
+    set input [$leaf_driver findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set feed [$input getNet]
+    }
+  }
+  if {$feed eq ""} {
+    $iterm connect $leaf
+    puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$leaf getName] [expr {$best eq "" ? 0.0 : $best / double($dbu)}]]
+    continue
+  }
+
+  # Drive the pin from a buffer beside it, fed beside the leaf buffer
+  set name "clkbuf_macro_$macro_index"
+  incr macro_index
+  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set buffer_net [odb::dbNet_create $block "clknet_macro_[expr {$macro_index - 1}]"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  set pin_box [$iterm getBBox]
+  lassign [box_centre [[$iterm getInst] getBBox]] centre_x centre_y
+  if {$macro_x < $centre_x} {
+    set x [expr {[$pin_box xMin] - [$macro_buffer getWidth] - 2 * $row_height}]
+  } else {
+    set x [expr {[$pin_box xMax] + 2 * $row_height}]
+  }
+  $buffer setLocation $x [expr {$macro_y - $macro_y % $row_height}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on %s, fed from %s beside %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $name [$feed getName] [$leaf_driver getName] [expr {$best / double($dbu)}]]
 }
+detailed_placement
 
 # Read the constraints again with the tree built
 # Port budgets then count from the registers' mean arrival.
