@@ -44,7 +44,7 @@ lanes:
 ci: ci-function ci-flow ci-equiv early check-floorplan check-scan check-selftest
 
 ci-equiv: $(BUILD)/final/duc.v
-	checks/pending_gate.sh eqcheck $(MAKE) equiv NETLIST=$(BUILD)/final/duc.v EQUIV_BUDGET_S=1200
+	checks/pending_gate.sh equivalence $(MAKE) equiv NETLIST=$(BUILD)/final/duc.v EQUIV_BUDGET_S=1200
 
 ci-function:
 	signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants -j 4

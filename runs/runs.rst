@@ -14,9 +14,11 @@ bench-1     4         RTL bench      n/a          n/a        n/a        n/a     
 place-2     2         placement      +16.4 core   0          19.1       n/a     n/a  20,936 synth
 route-1     2         detailed rte   +35.1 core   0          9.1 FF     0       1324 15,101 cells
 mutants-1   2         RTL bench      n/a          n/a        n/a        n/a     n/a  n/a
+signoff-1   2         sign-off       +46.5 func   0          9.1 FF     0       1360 85,882 cells
+skew-1      2         finish         +30.2 div2   0          9.7 FF     0       1333 n/a
 ==========  ========  =============  ===========  =========  =========  ======  ===  ============
 
-Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_. The placement
+Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_. The placement
 run place-2 is the first at two lanes with the pipelined RTL, recorded in
 route-1.
 
@@ -25,3 +27,5 @@ route-1.
 .. _bench-1: bench-1.rst
 .. _route-1: route-1.rst
 .. _mutants-1: mutants-1.rst
+.. _signoff-1: signoff-1.rst
+.. _skew-1: skew-1.rst
