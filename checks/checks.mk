@@ -46,7 +46,7 @@ FLOW_GATE_DB ?= $(BUILD)/route/duc.odb
 ROUTE_LOG ?= $(BUILD)/route/route.log
 
 check-flow-gate:
-	$(call run_check,flow_gate,CHECK_DB=$(FLOW_GATE_DB) CHECK_SDC=constraints/func.sdc,$(FLOW_GATE_DB),checks/flow_gate.tcl)
+	$(call run_check,flow_gate,CHECK_DB=$(FLOW_GATE_DB) CHECK_SDC=constraints/func.sdc GATE_EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)',$(FLOW_GATE_DB),checks/flow_gate.tcl)
 	checks/router_violations.sh $(ROUTE_LOG)
 
 # Negative tests

@@ -32,7 +32,9 @@ set spef [check_setting CHECK_SPEF]
 if {$spef ne ""} {
   read_spef $spef
 } else {
-  estimate_parasitics -placement
+  # Extract the routed wires
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[check_setting GATE_EXTRACT_OPTIONS]
 }
 set_propagated_clock [all_clocks]
 

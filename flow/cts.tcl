@@ -177,6 +177,9 @@ foreach {iterm net registers} $macro_pins {
 }
 detailed_placement
 
+# Connect the supplies of the macro clock buffers
+global_connect
+
 # Read the constraints again with the tree built
 # Port budgets then count from the registers' mean arrival.
 set ::clock_tree_built 1
