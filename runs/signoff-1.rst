@@ -31,7 +31,15 @@ x = 16.1 and 32.8 um are the pin edges of the two mirrored fakeregfile_128x64
 macros of each lane, which stand back to back. The pair needs a pin-access
 channel; that is the next layout change.
 
-Not finished when this record was written: power, IR drop, antenna, routing,
-clocks, sdc, constrained, exceptions, goals and record. The clock check of a
-trial of the same flow (route-1) failed clock-pin slew at TT on the macro
-leaves.
+The rest of the run::
+
+  PASS  power, corners, parasitics, exceptions, constrained, goals
+  FAIL  ir      drop/VDD: 3.3563 % (at most 3), 23.5 mV at u_out_buffer.gen_antenna[1]
+  FAIL  clocks  slew/func/TT: 157.57 ps (at most 60); 122 of 20236 pins over
+  FAIL  sdc     input_delay/func: scan_in[0] ... [0, 0] ns (max above 0)
+  SIGNOFF FAIL duc (not signed off): 19 passed; failed: structure, crossings,
+  routing, ir, drc, lvs, clocks, electrical, sdc, record
+
+Antenna, frozen, rebuilt, levels and faults had nothing to judge. The clock
+slew misses are the macro leaves that commit 51c1b3d buffers; the IR drop and
+the scan port budgets are the next items after the input-buffer channel.
