@@ -85,7 +85,7 @@ ports                                  load
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed block into
+``make views`` builds every view from the routed block into
 ``build/handoff/``.
 
 =======================  ==========================================
