@@ -41,13 +41,13 @@ check-floorplan:
 	$(call run_check,floorplan_check,CHECK_DB=$(CHECK_DB),$(CHECK_DB),checks/floorplan_check.tcl)
 
 # Routed layout gate of CI
-# It also fails on router violations that signoff/pending does not list.
+# Router violations pass only when signoff/pending lists the routing check.
 FLOW_GATE_DB ?= $(BUILD)/route/duc.odb
 ROUTE_LOG ?= $(BUILD)/route/route.log
 
 check-flow-gate:
 	$(call run_check,flow_gate,CHECK_DB=$(FLOW_GATE_DB) CHECK_SDC=constraints/func.sdc GATE_EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)',$(FLOW_GATE_DB),checks/flow_gate.tcl)
-	checks/router_violations.sh $(ROUTE_LOG)
+	checks/pending_gate.sh duc:routing checks/router_violations.sh $(ROUTE_LOG)
 
 # Negative tests
 # Each feeds its check a bad input and passes only on the failure it must cause.

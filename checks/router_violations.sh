@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Router violation gate
-# Fails on a route log without a final count, and on violations that
-# signoff/pending does not list under the routing check.
+# Router violation count
+# Fails on a route log without a final count, and on any violation. Run it
+# through checks/pending_gate.sh to let a listed miss through.
 set -u
 log="${1:?route log}"
 if [ ! -r "$log" ]; then
@@ -15,11 +15,7 @@ if [ -z "$count" ]; then
 fi
 echo "router_violations: $count violations after detailed route"
 if [ "$count" -gt 0 ]; then
-  if grep -qE '^duc:routing' signoff/pending 2>/dev/null; then
-    echo "router_violations: listed in signoff/pending"
-  else
-    echo "router_violations: FAIL $count violations not listed in signoff/pending"
-    exit 1
-  fi
+  echo "router_violations: FAIL $count violations"
+  exit 1
 fi
 echo "router_violations: PASS"
