@@ -28,27 +28,6 @@ set unmatched [regexp -all -line {^\[?WARNING.*(not found|matches nothing|no obj
 if {$unmatched > 0} {
   gate_fail "$unmatched constraints of $sdc match nothing"
 }
-set spef [check_setting CHECK_SPEF]
-if {$spef ne ""} {
-  read_spef $spef
-} else {
-  # Extract the routed wires
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[check_setting GATE_EXTRACT_OPTIONS]
-}
-set_propagated_clock [all_clocks]
-
-# Count unconstrained endpoints
-sta::redirect_string_begin
-check_setup -unconstrained_endpoints -verbose
-set setup_log [sta::redirect_string_end]
-set unconstrained [llength [regexp -all -inline -line {^\s+\S+} $setup_log]]
-if {[regexp -nocase {unconstrained} $setup_log]} {
-  puts $setup_log
-  gate_fail "unconstrained endpoints reported ($unconstrained lines)"
-} else {
-  puts "$tag: no unconstrained endpoint"
-}
 
 # Check the placement, macros included
 if {[catch {check_placement -verbose} placement_message]} {
@@ -107,6 +86,35 @@ if {$unrouted > 0} {
   gate_fail "$unrouted signal nets have no route"
 } else {
   puts "$tag: every signal net routed"
+}
+
+# Stop before extraction when wires are missing
+# Extraction refuses an open layout, so timing is not judged and the gate fails.
+if {$failures > 0} {
+  puts "$tag: FAIL $failures findings, timing not judged"
+  exit 1
+}
+
+# Read or extract the parasitics
+set spef [check_setting CHECK_SPEF]
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[check_setting GATE_EXTRACT_OPTIONS]
+}
+set_propagated_clock [all_clocks]
+
+# Count unconstrained endpoints
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints -verbose
+set setup_log [sta::redirect_string_end]
+set unconstrained [llength [regexp -all -inline -line {^\s+\S+} $setup_log]]
+if {[regexp -nocase {unconstrained} $setup_log]} {
+  puts $setup_log
+  gate_fail "unconstrained endpoints reported ($unconstrained lines)"
+} else {
+  puts "$tag: no unconstrained endpoint"
 }
 
 # Report the worst slack of each clock
