@@ -82,7 +82,7 @@ $(BUILD)/handoff/views.done: $(call stamp,views,$(VIEWS_INPUTS)) $(BUILD)/final/
 	@echo "views: laypnr, log in $(BUILD)/handoff/views_*.log"
 	for corner in ss ff; do \
 	  IN_DB=$(BUILD)/final/duc.odb IN_DIR=$(BUILD)/final OUT_DIR=$(BUILD)/handoff VIEW_CORNER=$$corner \
-	    $(LAYPNR) -no_init -threads $(THREADS) -exit flow/views.tcl 2>&1 | tee $(BUILD)/handoff/views_$$corner.log; \
+	    $(LAYPNR) -no_init -threads $(THREADS) -exit flow/views.tcl 2>&1 | tee $(BUILD)/handoff/views_$$corner.log || exit 1; \
 	done
 	cp $(BUILD)/final/duc.gds $(BUILD)/final/duc.v $(BUILD)/final/duc_ss.spef $(BUILD)/final/duc_ff.spef $(BUILD)/handoff/
 	touch $@

@@ -21,7 +21,7 @@ $(BUILD)/synth/synth.done: $(call stamp,synth,$(SYNTH_INPUTS))
 $(BUILD)/synth/duc.v: $(BUILD)/synth/synth.done ;
 
 # Floorplan, scan swap and power grid
-$(BUILD)/floorplan/floorplan.done: $(call stamp,floorplan,$(FLOORPLAN_INPUTS)) $(BUILD)/synth/duc.v
+$(BUILD)/floorplan/floorplan.done: $(call stamp,floorplan,$(FLOORPLAN_INPUTS)) $(BUILD)/synth/duc.v $(ABSTRACTS)
 	@mkdir -p $(BUILD)/floorplan/work
 	@echo "floorplan: laypnr on $(THREADS) threads, log in $(BUILD)/floorplan/floorplan.log"
 	NETLIST=$(BUILD)/synth/duc.v OUT_DIR=$(BUILD)/floorplan/work \
