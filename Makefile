@@ -11,9 +11,14 @@ THREADS ?= 8
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS := $(RTL) $(CONSTRAINTS) flow/libraries.tcl tools/synth.tcl
-FLOORPLAN_INPUTS := flow/libraries.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(CONSTRAINTS)
+FLOORPLAN_INPUTS := flow/libraries.tcl flow/abstracts.sh flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(CONSTRAINTS)
 PLACE_INPUTS := flow/libraries.tcl flow/place.tcl flow/scan.tcl flow/report.tcl $(CONSTRAINTS)
 PICTURE_INPUTS := flow/picture.tcl
+
+# Run-time macro abstracts, written outside the checkout
+ABSTRACT_DIR := $(BUILD)/abstracts
+export ABSTRACT_DIR
+ABSTRACTS := $(ABSTRACT_DIR)/fakeregfile_128x64.lef
 
 # Content stamps
 # stamp(NAME,FILES) names a file that holds the sha256 of FILES and is rewritten
@@ -25,12 +30,16 @@ stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1
 # publish(FROM,TO) copies a result only when its content differs
 publish = cmp -s $(1) $(2) || cp $(1) $(2)
 
-.PHONY: synth floorplan place picture test lanes ci ci-function ci-flow ci-equiv early signoff clean
+.PHONY: abstracts synth floorplan place picture test lanes ci ci-function ci-flow ci-equiv early signoff clean
 
 synth: $(BUILD)/synth/duc.v
+abstracts: $(ABSTRACTS)
 floorplan: $(BUILD)/floorplan/duc.odb
 place: $(BUILD)/place/duc.odb
 picture: doc/layout.png
+
+$(ABSTRACTS): flow/abstracts.sh
+	flow/abstracts.sh $(ABSTRACT_DIR)
 
 test:
 	tests/run_bench.sh

@@ -23,6 +23,16 @@ set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} {
   lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+# The input buffer's view is the run-time copy that flow/abstracts.sh writes
+if {[info exists ::env(ABSTRACT_DIR)]} {
+  set abstract_dir $::env(ABSTRACT_DIR)
+} else {
+  set abstract_dir build/abstracts
+}
 foreach name $macro_names {
-  lappend lef_files $platform/lef/$name.lef
+  if {$name eq "fakeregfile_128x64"} {
+    lappend lef_files $abstract_dir/$name.lef
+  } else {
+    lappend lef_files $platform/lef/$name.lef
+  }
 }

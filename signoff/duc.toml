@@ -27,21 +27,23 @@ model = ["sim/macros/fakeram7_256x32.v"]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.v"]
 
+# the layout's view of the input buffer, written by flow/abstracts.sh
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/abstracts/fakeregfile_128x64.lef"
 model = ["sim/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
-# The scan ports carry no data in mission mode; they keep a clocked check over
-# the full cycle of their chain's clock there.
+# The scan ports carry no data in mission mode, where they keep 100 ps of
+# outside delay on their chain's clock.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # scan is stitched after placement
 [[inserted]]
