@@ -15,6 +15,12 @@ link_design duc
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Swap the flops for scan flops
+# The swap comes before the sizing, so that the starting utilization counts
+# the scan flops' area.
+source flow/scan.tcl
+scan_swap
+
 # Measure cell and macro area
 set cell_area 0.0
 set macro_area 0.0
@@ -271,10 +277,6 @@ set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 0.2
-
-# Swap the flops for scan flops
-source flow/scan.tcl
-scan_swap
 
 # Build the power grid
 source flow/pdn.tcl
