@@ -15,8 +15,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -28,10 +28,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grid
-# The macros' supply pins run on M4, and the core's M5 straps cross them.
+# Macro grids
+# The macros' supply pins are M4 strips, fed only where M5 straps cross them.
+# Over a macro the M5 straps are four times as dense as in the core, and
+# twice that over the two-clock output buffers, which draw 2 mW each at the
+# east edge through strips half as dense as the other macros'.
+define_pdn_grid -name output_buffers -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid output_buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 0.675 -offset 0.3
+add_pdn_connect -grid output_buffers -layers {M4 M5}
+add_pdn_connect -grid output_buffers -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
