@@ -194,6 +194,11 @@ report_clock_skew
 # ready returns and the fakeram inputs bind at FF.
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+
+# Repair the slew of the hold buffers
+# A hold buffer can drive a long net, and two of them ended 4% over the
+# slew limit at SS once the routes were extracted, so the repair keeps 10%.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 

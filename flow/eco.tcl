@@ -40,16 +40,20 @@ proc worst_slack_of {delay} {
 }
 set setup [worst_slack_of max]
 set hold [worst_slack_of min]
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps before the ECO" $setup $hold]
+set slews [sta::max_slew_violation_count]
+set capacitances [sta::max_capacitance_violation_count]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses before the ECO" \
+  $setup $hold $slews $capacitances]
 
 # Keep the routed database when nothing violates
-if {$setup >= 0.0 && $hold >= 0.0} {
+if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacitances == 0} {
   puts "eco: nothing violates, the routed database is kept as it is"
   file copy -force $::env(IN_DB) $out_dir/duc.odb
 } else {
 
   # Repair on the extracted routing
   global_route -start_incremental
+  repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin 5
   detailed_placement
@@ -70,5 +74,6 @@ if {$setup >= 0.0 && $hold >= 0.0} {
   foreach corner {ss ff} {
     read_spef -corner $corner $out_dir/eco.spef
   }
-  puts [format "eco: worst setup %.1f ps, worst hold %.1f ps after the ECO" [worst_slack_of max] [worst_slack_of min]]
+  puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses after the ECO" \
+    [worst_slack_of max] [worst_slack_of min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
