@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 if {$sdc_mode eq "shift"} {
   array set port_budget {fronthaul {1000.0 1000.0} east {- 1000.0} ring {1000.0 1000.0} scan {1000.0 1000.0}}
 } else {
-  array set port_budget {fronthaul {900.0 900.0} east {- 1800.0} ring {5000.0 4500.0} scan {0.0 0.0}}
+  array set port_budget {fronthaul {900.0 900.0} east {- 1800.0} ring {5000.0 4500.0} scan {100.0 100.0}}
 }
 
 # West, fronthaul on clk_fh
@@ -55,7 +55,8 @@ set_output_delay {*}$outside -min 0.0 $ring_outputs
 set_output_delay {*}$outside -max [lindex $port_budget(ring) 1] $ring_outputs
 
 # Scan ports, each on its chain's clock
-# In mission mode they carry no data and keep a clocked check over the full cycle.
+# In mission mode they carry no data. They keep 100 ps of outside delay on
+# their chain's clock, so that the chain ends stay timed at the mission clocks.
 for {set chain 0} {$chain < 16} {incr chain} {
   set outside [at_mean_arrival [lindex $scan_clock $chain]]
   set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
