@@ -55,7 +55,8 @@ ci: ci-function ci-flow ci-equiv early check-floorplan check-scan check-selftest
 ci-equiv: $(BUILD)/final/duc.v
 	checks/pending_gate.sh equivalence $(MAKE) equiv NETLIST=$(BUILD)/final/duc.v EQUIV_BUDGET_S=1200
 
-ci-function:
+# The sign-off configuration names the run-time abstract, so it is written first.
+ci-function: $(ABSTRACTS)
 	signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants -j 4
 
 ci-flow: $(BUILD)/route/duc.odb
