@@ -32,7 +32,10 @@ set_dont_touch [get_cells -hierarchical *balance_enable_*]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # Map
-synthesize -stages $out_dir/stages
+# -provable leaves out the rewrites that the equivalence check cannot follow.
+# Without it the second halfband's rounded sums stayed undecided after an
+# hour; with it the netlist is proved in about a minute, for 1% more cells.
+synthesize -provable -stages $out_dir/stages
 
 # Write the netlist and reports
 write_netlist $out_dir/duc.v
