@@ -136,15 +136,16 @@ CI, and ``make`` targets are the project's own checks.
        OFDM stream. The combiner cannot see it, because the lane words keep
        their indices.
      - serious
-     - Partly fixed. Each underflow adds to the stream's sample debt and as
-       many late samples are discarded, so the stream returns to its place.
-       After a flush the OFDM streams restart at a written index. A word
-       dropped at a full region is not replaced, so the stream stays four
-       samples early until its lane is next enabled. This case stays open
-       and is listed in the Apurimac-DUC specification (OFDM streams).
-     - ``test=underflow`` (gap and recovery), ``test=reset_fh`` (restart
-       after a flush), ``test=drops`` (full-region drop counted, alignment
-       afterwards not checked)
+     - Fixed. Each underflow adds to the stream's sample debt and as many
+       late samples are discarded, so the stream returns to its place. After
+       a flush the OFDM streams restart at a written index. A word cannot be
+       dropped at a full region, because ``fh_ready`` is high only while
+       every region has four free words and the port takes words only while
+       it is high.
+     - ``test=underflow`` (gap and recovery), ``test=reset_fh`` and
+       ``test=regions`` (restart after a flush), ``test=regions`` (one stream
+       sent ahead until its region stops the port, every sample compared and
+       ``DROPPED_WORDS`` read back)
    * - S2
      - Lane 1 is enabled with a start index 1,000 samples ahead while lane 0
        transmits. A combiner that waits for every enabled lane stops, lane 0

@@ -194,8 +194,10 @@ sample debt. While the debt is above zero, each arriving sample is discarded
 and takes one off the debt. After a gap the stream is back in its place in
 time once the late samples have been discarded.
 
-A word dropped at a full region is not replaced. The stream then plays four
-samples early until its lane is next enabled.
+A sample word never reaches a full region, because ``fh_ready`` is high only
+while every region of an open lane has four free words or more, and the port
+takes a word only while ``fh_ready`` is high. The full-region row of the drop table therefore counts nothing in
+normal use, and a stream keeps its place however far ahead it is sent.
 
 GSM streams
 ~~~~~~~~~~~

@@ -148,9 +148,10 @@ plays at input index ``S + q``. When a stream's sample is due and its region is
 empty, the stream gives a zero sample, counts one underflow in
 ``UNDERFLOWS`` and adds one to its sample debt. Samples that arrive while the
 debt is above zero are discarded one for one, so after a gap the stream
-returns to its place in time. A dropped word is not replaced, so a stream
-that loses a word at a full region runs four samples early until its lane is
-next enabled (listed as an open item).
+returns to its place in time. No sample word is lost at a full region.
+``fh_ready`` is high only while every region of an open lane has four free
+words or more, and the port takes a word only while ``fh_ready`` is high, so
+the words in flight when it falls still fit.
 
 After a fronthaul flush the OFDM streams of a running lane play zeros, without
 counting underflows, until ``LANE_SWITCH`` is written again, and then restart

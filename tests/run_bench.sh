@@ -7,7 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 RUNS=(workload lanes tables drops underflow reset_core reset_fh reset_jesd reset_ring
-      reset_all ring_reset_write)
+      reset_all ring_reset_write regions)
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi
