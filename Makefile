@@ -72,6 +72,7 @@ signoff: $(BUILD)/final/duc.def $(BUILD)/final/duc.gds views equiv
 	signoff run signoff/duc.toml
 	$(MAKE) checks CHECK_DB=$(BUILD)/final/duc.odb CHECK_FLOORPLAN_DB=$(BUILD)/floorplan/duc.odb \
 	  CHECK_SPEF=$(BUILD)/final/duc_ss.spef
+	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/final/duc.v
 
 clean:
 	rm -rf $(BUILD)
