@@ -511,6 +511,13 @@ the output after the clock edge that takes the address. All macros have a
 typical-only timing view, so their timing is derated by 10% and every figure
 that rests on them is an estimate.
 
+The layout takes the kit's views of every macro but one. The kit's
+fakeregfile_128x64 view leaves M4 open for 0.1 um inside its pin edge, where
+its supply strips begin 24 nm beyond the pins, so wires to its pins would
+meet the strips. The layout uses a copy whose M4 obstruction reaches the pin
+edge, as the kit's fakeram views do, with pins, supplies and size unchanged
+(``flow/abstracts.sh``).
+
 Size and lane count
 -------------------
 
