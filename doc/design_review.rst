@@ -1,10 +1,10 @@
 Design review
 =============
 
-Before design work the plan was reviewed by reviewers who had only the
-requirements and the plan. They worked concrete cases through it, recomputed
-its budgets and reported each fault that they could show with its failing
-case. Every finding was checked, and the plan carries its fix. The stage
+Before design work the plan was reviewed against the requirements alone.
+Concrete cases were worked through it, its budgets were recomputed, and each
+fault that could be shown was reported with its failing case. Every finding
+was checked, and the plan carries its fix. The stage
 rates, the fronthaul load, the ramp slots, the GMSK phase step, the word
 formats, the macro area and power and the pin counts were recomputed and found
 sound. Rows S1 to S5 are a second set of cases from a later reading of the
