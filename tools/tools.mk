@@ -44,9 +44,3 @@ $(BUILD)/place/place.done: $(call stamp,place,$(PLACE_INPUTS)) $(BUILD)/floorpla
 	touch $@
 
 $(BUILD)/place/duc.odb $(BUILD)/place/duc.def: $(BUILD)/place/place.done ;
-
-# Picture of the placed layout, drawn by OpenROAD from the DEF
-doc/layout.png: $(call stamp,picture,$(PICTURE_INPUTS)) $(BUILD)/place/duc.def
-	@echo "picture: openroad, offscreen"
-	DEF_FILE=$(BUILD)/place/duc.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/place/picture.log
