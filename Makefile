@@ -38,6 +38,10 @@ floorplan: $(BUILD)/floorplan/duc.odb
 place: $(BUILD)/place/duc.odb
 picture: doc/layout.png
 
+# The committed picture is that of the final layout
+doc/layout.png: $(BUILD)/final/duc.png
+	cp $< $@
+
 $(ABSTRACTS): flow/abstracts.sh
 	flow/abstracts.sh $(ABSTRACT_DIR)
 

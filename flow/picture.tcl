@@ -1,4 +1,4 @@
-# Picture of the placed duc
+# Picture of the duc layout
 source flow/libraries.tcl
 
 # Read the layout
