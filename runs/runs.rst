@@ -16,11 +16,18 @@ route-1     2         detailed rte   +35.1 core   0          9.1 FF     0       
 mutants-1   2         RTL bench      n/a          n/a        n/a        n/a     n/a  n/a
 signoff-1   2         sign-off       +46.5 func   0          9.1 FF     0       1360 85,882 cells
 skew-1      2         finish         +30.2 div2   0          9.7 FF     0       1333 n/a
+route-2     2         detailed rte   +46.0        0          -14.4 FF   0       0    n/a
+signoff-2   2         sign-off       +53.8 func   0          11.2 FF    0       0    85,864 cells
+equiv-1     2         equivalence    n/a          n/a        n/a        n/a     n/a  86,720 cells
+signoff-3   2         sign-off       +60.4 func   0          10.0 FF    0       0    86,702 cells
 ==========  ========  =============  ===========  =========  =========  ======  ===  ============
 
-Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_. The placement
-run place-2 is the first at two lanes with the pipelined RTL, recorded in
-route-1.
+Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
+equiv-1_, signoff-3_. The placement run place-2 is the first at two lanes with
+the pipelined RTL, recorded in route-1, and route-2 is the routing of the
+layout that signoff-2 judged, recorded there; its hold miss was repaired by
+the ECO stage before sign-off. ``signoff.csv`` holds the main figures of the
+last whole run, written by the sign-off command's ``--record``.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -29,3 +36,6 @@ route-1.
 .. _mutants-1: mutants-1.rst
 .. _signoff-1: signoff-1.rst
 .. _skew-1: skew-1.rst
+.. _signoff-2: signoff-2.rst
+.. _equiv-1: equiv-1.rst
+.. _signoff-3: signoff-3.rst
