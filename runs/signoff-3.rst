@@ -75,6 +75,7 @@ derate. With the 5% late derate on the unshared paths, clk_div4 skew reads
 77.8 ps; the plan judges skew without derate. The registers arrive between
 274 and 308 ps, below the plan's 330 ps target and inside the limits.
 
-Not run: ``make signoff`` end to end in one call. Its parts (the stages to
-GDS, the views, the equivalence check, the sign-off command and the own
-checks) were run one by one on this build folder.
+``make signoff`` was not run end to end in one call for this run. Its parts
+(the stages to GDS, the views, the equivalence check, the sign-off command and
+the own checks) were run one by one on this build folder, and the whole
+target ran afterwards from a clean checkout as run signoff-4.
