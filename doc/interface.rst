@@ -196,8 +196,9 @@ time once the late samples have been discarded.
 
 A sample word never reaches a full region, because ``fh_ready`` is high only
 while every region of an open lane has four free words or more, and the port
-takes a word only while ``fh_ready`` is high. The full-region row of the drop table therefore counts nothing in
-normal use, and a stream keeps its place however far ahead it is sent.
+takes a word only while ``fh_ready`` is high. The full-region row of the drop
+table therefore counts nothing in normal use, and a stream keeps its place
+however far ahead it is sent.
 
 GSM streams
 ~~~~~~~~~~~
