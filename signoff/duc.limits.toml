@@ -109,3 +109,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_east_samples_pct"
 min = 100
+
+# outline at RTL freeze: 1.2:1 at 66% starting utilization of the frozen
+# netlist's cells and macros (35,432 um2 with the core ring), plus one row
+[[goal]]
+figure = "die_area_um2"
+max = 35500
