@@ -43,9 +43,10 @@ $(BUILD)/route/route.done: $(call stamp,route,$(ROUTE_INPUTS)) $(BUILD)/cts/duc.
 	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 	$(call publish,$(BUILD)/route/work/duc.odb,$(BUILD)/route/duc.odb)
 	$(call publish,$(BUILD)/route/work/duc.def,$(BUILD)/route/duc.def)
+	$(call publish,$(BUILD)/route/work/duc.v,$(BUILD)/route/duc.v)
 	touch $@
 
-$(BUILD)/route/duc.odb $(BUILD)/route/duc.def: $(BUILD)/route/route.done ;
+$(BUILD)/route/duc.odb $(BUILD)/route/duc.def $(BUILD)/route/duc.v: $(BUILD)/route/route.done ;
 
 # Timing ECO on the routed layout, unchanged when nothing violates
 $(BUILD)/eco/eco.done: $(call stamp,eco,$(ECO_INPUTS)) $(BUILD)/route/duc.odb
