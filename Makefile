@@ -23,9 +23,11 @@ ABSTRACTS := $(ABSTRACT_DIR)/fakeregfile_128x64.lef
 # Content stamps
 # stamp(NAME,FILES) names a file that holds the sha256 of FILES and is rewritten
 # only when one of them changes, so a stage reruns on content and not on dates.
-stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1).new && \
-  { cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) && rm $(BUILD)/stamps/$(1).new || \
-    mv $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1); } && echo $(BUILD)/stamps/$(1))
+# The new sum is written under the shell's process number, because CI runs
+# several makes side by side and each of them stamps every stage.
+stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1).new.$$$$ && \
+  { cmp -s $(BUILD)/stamps/$(1).new.$$$$ $(BUILD)/stamps/$(1) && rm $(BUILD)/stamps/$(1).new.$$$$ || \
+    mv $(BUILD)/stamps/$(1).new.$$$$ $(BUILD)/stamps/$(1); } && echo $(BUILD)/stamps/$(1))
 
 # publish(FROM,TO) copies a result only when its content differs
 publish = cmp -s $(1) $(2) || cp $(1) $(2)
@@ -52,22 +54,25 @@ lanes:
 	tests/run_lanes.sh
 
 # Continuous integration
-# The sign-off command judges the design, bench and mutants; the flow then runs
-# at full size through detailed routing and is held to its own checks.
+# The sign-off command judges the design, bench and mutants on FUNCTION_JOBS
+# cores while the flow runs at full size through detailed routing on THREADS,
+# so run it as make -j 3. The routed netlist is the one proved equal to the RTL.
+FUNCTION_JOBS ?= 4
+
 ci: ci-function ci-flow ci-equiv early check-floorplan check-scan check-selftest
 
-ci-equiv: $(BUILD)/final/duc.v
-	checks/pending_gate.sh equivalence $(MAKE) equiv NETLIST=$(BUILD)/final/duc.v EQUIV_BUDGET_S=1200
+ci-equiv: $(BUILD)/route/duc.v
+	checks/pending_gate.sh equivalence $(MAKE) equiv NETLIST=$(BUILD)/route/duc.v EQUIV_BUDGET_S=1200
 
 # The sign-off configuration names the run-time abstract, so it is written first.
 ci-function: $(ABSTRACTS)
-	signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants -j 4
+	signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS)
 
 ci-flow: $(BUILD)/route/duc.odb
 	$(MAKE) check-flow-gate
 
 early: $(BUILD)/place/duc.def
-	signoff run signoff/duc.toml --early $(BUILD)/place/duc.def
+	signoff run signoff/duc.toml --early $(BUILD)/place/duc.def --out $(BUILD)/signoff/early
 
 # Sign-off from a clean checkout
 # Every stage is rebuilt as its inputs require, the views are written, and the

@@ -60,3 +60,6 @@ puts "route: $violations violations after detailed route"
 # The DEF is written ahead of any extraction, which drops the router's patches.
 write_db $out_dir/duc.odb
 write_def $out_dir/duc.def
+
+# Write the routed netlist for the equivalence check
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/duc.v
