@@ -32,7 +32,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1
 # publish(FROM,TO) copies a result only when its content differs
 publish = cmp -s $(1) $(2) || cp $(1) $(2)
 
-.PHONY: abstracts synth floorplan place picture test lanes ci ci-function ci-flow ci-equiv early signoff clean
+.PHONY: abstracts synth floorplan place picture test lanes ci ci-function ci-flow ci-equiv ci-checks early signoff clean
 
 synth: $(BUILD)/synth/duc.v
 abstracts: $(ABSTRACTS)
@@ -59,7 +59,11 @@ lanes:
 # so run it as make -j 3. The routed netlist is the one proved equal to the RTL.
 FUNCTION_JOBS ?= 4
 
-ci: ci-function ci-flow ci-equiv early check-floorplan check-scan check-selftest
+ci: ci-function ci-flow ci-equiv early ci-checks
+
+# The layout checks read the placed database, so they wait for placement.
+ci-checks: $(BUILD)/floorplan/duc.odb $(BUILD)/place/duc.odb
+	$(MAKE) check-floorplan check-scan check-selftest
 
 ci-equiv: $(BUILD)/route/duc.v
 	checks/pending_gate.sh equivalence $(MAKE) equiv NETLIST=$(BUILD)/route/duc.v EQUIV_BUDGET_S=1200
