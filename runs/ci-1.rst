@@ -1,0 +1,42 @@
+CI with the function checks beside the flow
+===========================================
+
+Run ci-1 is ``.ci/run`` in a fresh clone of commit 5ef682b with an empty
+build folder and an empty ``HOME``, on the 15-core machine while other layout
+runs shared it.
+
+Before this run, ``make ci`` ran its parts one after another: the sign-off
+command's function checks (bench, coverage and mutants on 4 cores), then the
+flow through detailed routing, the ECO and finish stages that the equivalence
+check needed for its netlist, and the layout checks. The rehearsal of commit
+bd337d7 took 54 minutes, and the CI of that landing 1,597 s.
+
+Two changes shortened it. ``.ci/run`` now calls ``make -j 3 ci``, so the
+function checks run on the cores that the flow's eight threads leave free (7
+here). The equivalence check now proves the routed netlist, which the
+routing stage writes, so CI no longer runs the ECO and finish stages, whose
+extraction at two corners took about 7 minutes. The flow keeps the thread
+count of ``make signoff``, so CI lays out the same block.
+
+The first try started the floorplan and scan checks before placement had
+written its database, and both failed on the missing file. The layout checks
+now wait for placement (``ci-checks``).
+
+::
+
+  PASS  mutants      2 of 2 items passed, 580 s
+  flow_gate: PASS
+  router_violations: 0 violations after detailed route
+  equiv: PASS, equivalent in 72 s
+  scan_shift: PASS 16 chains
+  ci: passed in 881 s
+
+==========================  =============  =============
+part                        before         ci-1
+==========================  =============  =============
+mutants                     848 s          580 s
+whole run                   54 min         881 s
+==========================  =============  =============
+
+The early run on the placed layout ran beside the mutants, and its timing
+checks took 13 minutes there.
