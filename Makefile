@@ -14,6 +14,7 @@ SYNTH_INPUTS := $(RTL) $(CONSTRAINTS) flow/libraries.tcl tools/synth.tcl
 FLOORPLAN_INPUTS := flow/libraries.tcl flow/abstracts.sh flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(CONSTRAINTS)
 PLACE_INPUTS := flow/libraries.tcl flow/place.tcl flow/scan.tcl flow/report.tcl $(CONSTRAINTS)
 PICTURE_INPUTS := flow/picture.tcl
+FLOORPLAN_PICTURE_INPUTS := flow/floorplan_picture.py
 
 # Run-time macro abstracts, written outside the checkout
 ABSTRACT_DIR := $(BUILD)/abstracts
@@ -30,16 +31,27 @@ stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1
 # publish(FROM,TO) copies a result only when its content differs
 publish = cmp -s $(1) $(2) || cp $(1) $(2)
 
-.PHONY: abstracts synth floorplan place picture test lanes ci ci-function ci-flow ci-equiv early signoff clean
+.PHONY: abstracts synth floorplan place picture routed-picture test lanes ci ci-function ci-flow ci-equiv early signoff clean
 
 synth: $(BUILD)/synth/duc.v
 abstracts: $(ABSTRACTS)
 floorplan: $(BUILD)/floorplan/duc.odb
 place: $(BUILD)/place/duc.odb
 picture: doc/layout.png
+routed-picture: runs/layout-routed.png
 
-# The committed picture is that of the final layout
-doc/layout.png: $(BUILD)/final/duc.png
+# Pictures of the final layout
+# Both pictures are generated and committed. doc/layout.png shows the
+# floorplan (flow/floorplan_picture.py) and runs/layout-routed.png the routing
+# (flow/picture.tcl).
+$(BUILD)/final/duc_floorplan.png: $(call stamp,floorplan-picture,$(FLOORPLAN_PICTURE_INPUTS)) $(BUILD)/final/duc.def
+	@echo "picture: KLayout, log in $(BUILD)/final/floorplan_picture.log"
+	$(PYTHON_EXE) flow/floorplan_picture.py $(BUILD)/final/duc.def $@ 2>&1 | tee $(BUILD)/final/floorplan_picture.log
+
+doc/layout.png: $(BUILD)/final/duc_floorplan.png
+	cp $< $@
+
+runs/layout-routed.png: $(BUILD)/final/duc.png
 	cp $< $@
 
 $(ABSTRACTS): flow/abstracts.sh
