@@ -493,17 +493,22 @@ out of the chains.
 Memories
 --------
 
-===================  ===================  ============  =====  =================
-memory               macro                size (um)     count  clocks
-===================  ===================  ============  =====  =================
-main pulse 256x64    fakeram_256x64       16.72 x 42.0  4      clk_div4
-second pulse 256x32  fakeram7_256x32      8.36 x 42.0   4      clk_div4
-hop lists 256x32     fakeram7_256x32      8.36 x 42.0   4      clk_div4
-burst queue 64x256   fakeram7_64x256      33.25 x 46.8  4      clk_div4
-input buffer 128x64  fakeregfile_128x64   8.36 x 33.6   8      clk_fh, clk_div4
-output buffer 64x64  fakeregfile_64x64    8.36 x 28.0   4      clk_core, clk_jesd
-ramp tables 256x32   fakeram7_256x32      8.36 x 42.0   2      clk_div4
-===================  ===================  ============  =====  =================
+===================  ===================  ============  ========  =======  ==================
+memory               macro                size (um)     per lane  2 lanes  clocks
+===================  ===================  ============  ========  =======  ==================
+main pulse 256x64    fakeram_256x64       16.72 x 42.0  1         2        clk_div4
+second pulse 256x32  fakeram7_256x32      8.36 x 42.0   1         2        clk_div4
+hop lists 256x32     fakeram7_256x32      8.36 x 42.0   1         2        clk_div4
+burst queue 64x256   fakeram7_64x256      33.25 x 46.8  1         2        clk_div4
+input buffer 128x64  fakeregfile_128x64   8.36 x 33.6   2         4        clk_fh, clk_div4
+output buffer 64x64  fakeregfile_64x64    8.36 x 28.0             4        clk_core, clk_jesd
+ramp tables 256x32   fakeram7_256x32      8.36 x 42.0             2        clk_div4
+total                                                   6         18
+===================  ===================  ============  ========  =======  ==================
+
+The output buffers and the ramp tables are shared by all lanes, so the block
+holds ``6 * NUM_LANES + 6`` macros: 18 at two lanes, as in the layout of run
+signoff-3, and 30 at four.
 
 Every memory stands behind a wrapper (``sram_sp``, ``sram_1r1w``) with a
 simulation model of the project's own. Reads are synchronous: the data is on
@@ -531,13 +536,32 @@ the 30 macros of the full product and build and simulate, but a single-level
 sign-off run of 160,000 cells does not fit one machine here. The RTL and the
 testbench work at every count from 2 to 5.
 
+As built at two lanes, the netlist of run signoff-3 has 86,702 synthesized
+cells, 20,236 of them registers, and the layout 98,372 placed cells with the
+scan flops, buffers and clock tree.
+
 Floorplan
 ---------
 
 The outline is a rectangle at 1.2:1, long side east-west, sized by the
-floorplan script for 66% starting utilization of cells and macros. At two
-lanes about 21,000 um2 of cells and 8,682 um2 of macros give a core near
-236 x 197 um. Every fakeram has its pins on its left edge on M4 and blocks M1
+floorplan script for 66% starting utilization of cells and macros. The
+script counts the standard cells after the scan swap and the macros once.
+Note that the synthesis area includes the macros, so it must not be added to
+them.
+
+=============================  ======================  =========
+figure                         value                   run
+=============================  ======================  =========
+standard cells after the swap  14,118 um2              signoff-3
+macros, 18                     8,683 um2               signoff-3
+starting utilization           65.9%                   signoff-3
+core                           203.85 x 169.83 um      signoff-3
+die, with a 1.08 um margin     206.01 x 171.99 um      signoff-3
+utilization of the final       68.8%                   signoff-3
+layout
+=============================  ======================  =========
+
+Every fakeram has its pins on its left edge on M4 and blocks M1
 to M4, so a macro is placed R0 or MY with its pins facing the logic that
 drives it, and signals cross over macros on M5 to M7.
 
@@ -553,11 +577,15 @@ four output buffers against the east edge with pins facing west, and
 ``ring_node`` sits at the south edge.
 
 Signals route on M1 to M7. The power grid has M1 rails, straps on M2 to M7 as
-the drop requires, and a mesh on M8 and M9 that carries the supply pins. For
-the drop analysis a single-port macro draws 1.5 mW and a two-clock macro
-2.0 mW, 35 mW for the 18 macros at two lanes, and the static drop must stay
-within 3% on each rail. The block's drop counts against the chip's budget, so
-the chip top's own drop adds to it.
+the drop requires, and a mesh on M8 and M9 that carries the supply pins. The
+mesh has straps 1.6 um wide at a 10.8 um pitch on both layers. For the drop
+analysis a single-port macro draws 1.5 mW and a two-clock macro 2.0 mW. At
+two lanes the ten single-port and eight two-clock macros draw 31 mW, and at
+four lanes the 18 and 12 of them draw 51 mW. The static drop must stay within
+3% on each rail. The block's drop counts against the chip's budget, so the
+chip top's own drop adds to it. The layout of run signoff-3 drops 1.47% on
+VDD and 1.50% on VSS, which are estimates because the macro currents are
+assumed.
 
 Clock tree
 ----------
@@ -585,7 +613,7 @@ derated figures beside them.
 Timing budget
 -------------
 
-A clk_core cycle is 740.7 ps. Setup uncertainty takes 22.2 ps, the arrival
+A clk_core cycle is 740.7 ps. Setup uncertainty takes 22.3 ps, the arrival
 window 30 ps between branches, 5% derating about 60 ps on the unshared clock
 paths and the data path, and a scan flop's clock-to-output and setup about
 100 ps. That leaves about 520 ps of logic, near 21 gate levels at SS, and
@@ -596,3 +624,7 @@ select. clk_div2 paths get 1,481.5 ps and clk_div4 paths 2,963 ps, which
 covers the macros' 240 ps read access after the 10% derate. SLVT cells are
 used only on paths that need them, at most 32% of cells, with LVT for
 registers and the clock tree.
+
+The layout of run signoff-3 meets the budget with +60.4 ps of setup slack at
+SS in mission mode, and SLVT cells are 4.4% of its cells. The slack of a path
+through a macro is an estimate.
