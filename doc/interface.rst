@@ -68,9 +68,10 @@ In scan shift every port clock runs at 200 MHz.
 Timing budgets
 --------------
 
-The budgets are the maximum external delays, measured at the block's pins from
-the clock edge at its clock pin. The minimum input and output delay of every
-port is 0 ns.
+The budgets are the maximum external delays at the block's pins. They count
+from the clock's mean arrival at the block's registers, not from the edge at
+its clock pin, so the block's clock insertion (given in the integration notes)
+lies outside them. The minimum input and output delay of every port is 0 ns.
 
 ==========  =====================================  ============  ===========  ============
 interface   ports                                  clock         input delay  output delay
