@@ -24,7 +24,8 @@ module duc_tb;
                  T_RING_CYCLE = 5, T_RELEASE = 6;
   localparam int ACCEPT = 0, REFUSE = 1, EITHER = 2, NOWAIT = 3;
   localparam int R_EXACT = 0, R_REFUSED = 1, R_EITHER = 2, R_SAME = 3, R_TIMER = 4,
-                 R_UNDERFLOW = 5, R_BUSY = 6, R_AFTER_BUSY = 7, R_ANY = 8, R_REPEAT = 9;
+                 R_UNDERFLOW = 5, R_BUSY = 6, R_AFTER_BUSY = 7, R_ANY = 8, R_REPEAT = 9,
+                 R_MATCH = 10;
   localparam int RETRY = 'h100, READ_NOWAIT = 'h200;
   localparam int CORE = 1, FH = 2, JESD = 4, RING = 8;
   localparam int TIMER_SLACK = 16;
@@ -78,6 +79,7 @@ module duc_tb;
   // run state
   string       test_name;
   real         core_period_ns = 0.7407;
+  real         jesd_period_ns = 4.069;
   logic [31:0] stim [0:STIM_WORDS-1];
   logic [31:0] expect_raw [0:EXPECT_WORDS-1];
   logic [31:0] table_data [0:TABLE_WORDS-1];
@@ -144,11 +146,13 @@ module duc_tb;
 
   initial begin
     real next;
+    if (!$value$plusargs("jesd_period_ns=%f", jesd_period_ns))
+      jesd_period_ns = 4.069;
     next = 1.333;
     forever begin
       #(next - $realtime);
       clk_jesd = ~clk_jesd;
-      next = next + 2.0345;
+      next = next + jesd_period_ns / 2.0;
     end
   end
 
@@ -388,8 +392,6 @@ module duc_tb;
       return;
     if (f.command != 8'h01 && f.command != 8'h02)
       return;
-    if (f.is_read)
-      last_read[f.address] = f.read_data;
 
     // writes
     if (!f.is_read) begin
@@ -428,6 +430,11 @@ module duc_tb;
           check_read(f);
       end
     endcase
+
+    // Keep the value only after the checks, because a repeated read is compared
+    // against the previous one.
+    if (f.accepted)
+      last_read[f.address] = f.read_data;
   endtask
 
   task automatic check_read(input frame_t f);
@@ -475,6 +482,13 @@ module duc_tb;
       R_REPEAT:
         if (f.read_data !== last_read[f.address])
           fail($sformatf("read of %04h changed to %08h", f.address, f.read_data));
+      R_MATCH: begin
+        $display("[%0t] read of %04h: %0d, read of %04h: %0d", $time, f.value[15:0],
+                 last_read[f.value[15:0]], f.address, f.read_data);
+        if (f.read_data !== last_read[f.value[15:0]])
+          fail($sformatf("read of %04h returned %08h, the last read of %04h %08h", f.address,
+                         f.read_data, f.value[15:0], last_read[f.value[15:0]]));
+      end
       default: ;
     endcase
   endtask
@@ -1070,6 +1084,8 @@ module duc_tb;
     limit = 0;
     for (int e = 0; e < epoch_count; e++)
       limit += epoch_length[e] * 4.069 * 1.5;
+    if (jesd_period_ns > 4.069)
+      limit = limit * jesd_period_ns / 4.069;
     limit += 100000.0;
     #(limit);
     fail($sformatf("watchdog: run not finished after %0.1f us", limit / 1000.0));

@@ -1,15 +1,25 @@
 #!/usr/bin/env bash
 # Testbench runs in Verilator
 #
-# Usage: tests/run_bench.sh [RUN ...]   (from any folder; every run by default)
+# Usage: tests/run_bench.sh [RUN ...]   (from any folder; every run and listed miss by default)
 
 set -u
 cd "$(dirname "$0")/.."
 
 RUNS=(workload lanes tables drops underflow reset_core reset_fh reset_jesd reset_ring
       reset_all ring_reset_write regions)
+
+# Runs beyond the sign-off bench, as NAME=CASE plus their own arguments
+declare -A EXTRA_ARGS=([workload_jesd_slow]="+test=workload +jesd_period_ns=8.138")
+
+# Runs that fail on the frozen RTL and are kept as listed misses
+MISSES=(flush_starved)
+
 if [ $# -gt 0 ]; then
   RUNS=("$@")
+  MISSES=()
+else
+  RUNS+=("${!EXTRA_ARGS[@]}")
 fi
 PERIOD_NS=0.7407
 BUILD=build/bench
@@ -26,22 +36,42 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 fi
 
+# run one case and print its verdict, return 0 on BENCH PASS
+run_case() {
+  local run=$1
+  local log="$BUILD/logs/$run.log"
+  local args="${EXTRA_ARGS[$run]:-+test=$run}"
+  local begin seconds last
+  begin=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$BUILD/obj_main/duc_tb" $args "+period_ns=$PERIOD_NS" > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $begin" | bc)
+  last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
+  verdict_detail="$seconds|${last:-no verdict, see $log}"
+  [ "$(tail -1 "$log")" = "BENCH PASS" ] || { [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; }
+}
+
 # run each case
 failed=0
 run_start=$(date +%s.%N)
 for run in "${RUNS[@]}"; do
-  log="$BUILD/logs/$run.log"
-  begin=$(date +%s.%N)
-  "$BUILD/obj_main/duc_tb" "+test=$run" "+period_ns=$PERIOD_NS" > "$log" 2>&1
-  seconds=$(echo "$(date +%s.%N) - $begin" | bc)
-  last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
-  if [ "$(tail -1 "$log")" = "BENCH PASS" ] || { [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; }; then
-    printf "%-18s pass  %6.1f s\n" "$run" "$seconds"
+  if run_case "$run"; then
+    printf "%-18s pass  %6.1f s\n" "$run" "${verdict_detail%%|*}"
   else
-    printf "%-18s FAIL  %6.1f s  %s\n" "$run" "$seconds" "${last:-no verdict, see $log}"
+    printf "%-18s FAIL  %6.1f s  %s\n" "$run" "${verdict_detail%%|*}" "${verdict_detail#*|}"
     failed=1
   fi
-  grep "^FIGURE" "$log" | sed 's/^/                   /'
+  grep "^FIGURE" "$BUILD/logs/$run.log" | sed 's/^/                   /'
+done
+
+# A listed miss must still fail, so that a change to the RTL or the bench is seen
+for run in "${MISSES[@]}"; do
+  if run_case "$run"; then
+    printf "%-18s FAIL  %6.1f s  listed miss passed, take it off the list\n" "$run" "${verdict_detail%%|*}"
+    failed=1
+  else
+    printf "%-18s miss  %6.1f s  %s\n" "$run" "${verdict_detail%%|*}" "${verdict_detail#*|}"
+  fi
 done
 total=$(echo "$(date +%s.%N) - $run_start" | bc)
 printf "all runs: %.1f s of wall time\n" "$total"

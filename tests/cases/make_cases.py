@@ -45,7 +45,7 @@ ACCEPT, REFUSE, EITHER, NOWAIT = range(4)
 
 # read checks
 R_EXACT, R_REFUSED, R_EITHER, R_SAME, R_TIMER, R_UNDERFLOW, R_BUSY, R_AFTER_BUSY, \
-    R_ANY, R_REPEAT = range(10)
+    R_ANY, R_REPEAT, R_MATCH = range(11)
 RETRY = 0x100
 READ_NOWAIT = 0x200
 
@@ -803,6 +803,30 @@ def underflow():
     return case
 
 
+# East offsets of the flushes of starved lanes within an index
+FLUSH_PHASES = (0, 1, 2, 3, 4, 5, 6, 7)
+
+
+def starved_flushes(case, due):
+    """Flush two lanes that starve alike and compare their underflow counts."""
+    for phase in FLUSH_PHASES:
+        case.at_east(8 * due + phase)
+        case.reset(FH, CLOCK_CORE, 0)
+        restart = case.switch_index(margin=20)
+        case.on(T_READY)
+        case.after(100)
+        for lane in (0, 1):
+            case.write(lane_reg(lane, dm.LANE_SWITCH), restart,
+                       deadline=case.deadline_for(restart))
+        due = restart + 8
+    case.at_east(8 * due + 3)
+    case.reset(FH, CLOCK_CORE, 0)
+    case.on(T_READY)
+    case.after(100)
+    case.read(lane_reg(0, dm.UNDERFLOWS), R_ANY)
+    case.read(lane_reg(1, dm.UNDERFLOWS), R_MATCH, lane_reg(0, dm.UNDERFLOWS))
+
+
 def regions():
     case = Case("regions")
 
@@ -831,10 +855,12 @@ def regions():
         segment.zero_to = UNBOUNDED
     case.reset(FH, CLOCK_FH, 1900)
 
-    # restart both lanes after fh_ready has risen
+    # restart both lanes after fh_ready has risen, with zeros before they starve
     restart = case.switch_index(margin=80)
+    starve = restart + 400
     for lane in (0, 1):
-        case.segment(lane, restart)
+        case.segment(lane, restart, stop=starve, zero_from=(starve - restart) // 4 - 40,
+                     zero_to=UNBOUNDED)
     case.on(T_READY)
     case.after(100)
     for lane in (0, 1):
@@ -848,6 +874,25 @@ def regions():
     for lane in (0, 1):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
         case.check(lane_reg(lane, dm.DROPPED_WORDS))
+
+    # Starve both lanes alike and flush them at several phases of the index.
+    # Every flush must stop both counts at one value, also when a due sample
+    # meets the first cycle of the flush.
+    starved_flushes(case, starve + 24)
+    case.end()
+    return case
+
+
+def flush_starved():
+    """A fronthaul reset while both lanes starve, with live samples before."""
+    # The RTL replays old words of the regions here, so the bench script keeps
+    # this run as a listed miss and not as a sign-off run.
+    case = Case("flush_starved")
+    start = traffic(case)
+    case.segments[0].stop = case.segments[1].stop = start + 160
+    case.at_east(8 * (start + 200))
+    case.reset(FH, CLOCK_CORE, 0)
+    case.at_east(8 * (start + 400))
     case.end()
     return case
 
@@ -1082,6 +1127,7 @@ RUNS = {
     "reset_all": reset_all,
     "ring_reset_write": ring_reset_write,
     "regions": regions,
+    "flush_starved": flush_starved,
     "lanes4": lambda: lanes_case(4),
     "lanes5": lambda: lanes_case(5),
 }
