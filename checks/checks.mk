@@ -62,6 +62,7 @@ check-selftest:
 	$(call expect_fail,slvt,FAIL SLVT share,CHECK_DB=$(CHECK_DB) CHECK_SLVT_LIMIT_PCT=0,$(CHECK_DB),checks/slvt_share.tcl)
 	$(call expect_fail,utilization,FAIL starting utilization,CHECK_DB=$(CHECK_FLOORPLAN_DB) CHECK_STAGE=floorplan CHECK_UTILIZATION_PCT="90 95",$(CHECK_FLOORPLAN_DB),checks/slvt_share.tcl)
 	$(call expect_fail,pin_side,FAIL pin fh_valid on east,CHECK_DB=$(CHECK_DB) CHECK_BREAK=pin,$(CHECK_DB),checks/floorplan_check.tcl)
+	$(call expect_fail,clock_pin,FAIL clk_core is,CHECK_DB=$(CHECK_DB) CHECK_BREAK=clock_pin,$(CHECK_DB),checks/floorplan_check.tcl)
 	$(call expect_fail,orientation,is placed R180,CHECK_DB=$(CHECK_DB) CHECK_BREAK=orient,$(CHECK_DB),checks/floorplan_check.tcl)
 	$(call expect_fail,keepout,FAIL row broken_row,CHECK_DB=$(CHECK_DB) CHECK_BREAK=keepout,$(CHECK_DB),checks/floorplan_check.tcl)
 	$(call expect_fail,route_layer,is routed on M8,CHECK_DB=$(CHECK_DB) CHECK_BREAK=route,$(CHECK_DB),checks/floorplan_check.tcl)

@@ -33,7 +33,8 @@ set channel [flow_setting $floorplan_script channel]
 set utilization_setting [flow_setting $floorplan_script utilization]
 
 # Break one item of each kind in memory for the negative test
-# CHECK_BREAK lists any of pin, orient, keepout and route. Nothing is written back.
+# CHECK_BREAK lists any of pin, clock_pin, orient, keepout and route. Nothing is
+# written back.
 set breaks [check_setting CHECK_BREAK]
 if {"pin" in $breaks} {
   set die [$block getDieArea]
@@ -47,6 +48,20 @@ if {"pin" in $breaks} {
     }
   }
   puts "$tag: broken: fh_valid moved to the east edge"
+}
+if {"clock_pin" in $breaks} {
+  set die [$block getDieArea]
+  foreach bpin [[$block findBTerm clk_core] getBPins] {
+    foreach box [$bpin getBoxes] {
+      $bpin setPlacementStatus PLACED
+      set layer [$box getTechLayer]
+      set shift [expr {[$die xMax] / 4 - ([$box xMin] + [$box xMax]) / 2}]
+      set corners [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer {*}$corners
+    }
+  }
+  puts "$tag: broken: clk_core moved to a quarter of the die width"
 }
 if {"orient" in $breaks || "keepout" in $breaks} {
   foreach inst [$block getInsts] {
@@ -210,6 +225,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "$tag: $pin_count pins, $pin_faults on the wrong side"
+
+# Clock root at the middle of the south edge
+set clock_limit 0.5
+set clock_boxes {}
+foreach bpin [[$block findBTerm clk_core] getBPins] {
+  lappend clock_boxes {*}[$bpin getBoxes]
+}
+if {[llength $clock_boxes] != 1} {
+  fail_item "clk_core has [llength $clock_boxes] pin shapes, one expected"
+} else {
+  set box [lindex $clock_boxes 0]
+  set offset [expr {(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / $dbu}]
+  puts [format "%s: clk_core at x %.3f um, %.3f um from the middle of the south edge, limit %.1f um" $tag \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $offset $clock_limit]
+  if {abs($offset) > $clock_limit || [$box yMin] > [$die yMin]} {
+    fail_item [format "clk_core is %.3f um from the middle of the south edge" $offset]
+  }
+}
 
 # Scan chains from scan_in[i] to scan_out[i]
 # Each step goes from a net to the next scan input or to the port, through up

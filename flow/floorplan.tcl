@@ -275,7 +275,25 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $south -region bottom:*
+
+# Fix clk_core at the middle of the south edge
+# The clock tree is built from this pin, so it goes on the M5 track nearest
+# the die's centre line before the pin placer runs, and the placer leaves it.
+set clock_layer [[ord::get_db_tech] findLayer M5]
+set clock_grid [$block findTrackGrid $clock_layer]
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set clock_x ""
+foreach track [$clock_grid getGridX] {
+  if {$clock_x eq "" || abs($track - $die_middle) < abs($clock_x - $die_middle)} {
+    set clock_x $track
+  }
+}
+place_pin -pin_name clk_core -layer M5 -location [list [expr {double($clock_x) / $dbu}] 0.0] \
+  -force_to_die_boundary
+puts [format "floorplan: clk_core at x %.3f um, die middle %.3f um" [expr {double($clock_x) / $dbu}] \
+  [expr {double($die_middle) / $dbu}]]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south clk_core] -region bottom:*
+
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 0.2
 
 # Build the power grid
