@@ -71,14 +71,12 @@ foreach group [list $level_one $level_two] {
 }
 detailed_placement
 
-# Take the macros' clock pins off the tree
-# The tree builder would balance the macros on a tree of their own, far from
-# their registers, so each pin is taken off with the registers of its clock
-# net and joins the nearest of their leaf nets after the tree is built.
-proc box_centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set macro_pins {}
+# Give each macro clock pin a buffer of its own
+# The tree builder puts bare macro pins on a tree of their own, far from their
+# registers. Behind a buffer on the registers' net, a macro is balanced into
+# its domain like a register.
+set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set macro_index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -88,20 +86,31 @@ foreach inst [$block getInsts] {
       continue
     }
     set net [$iterm getNet]
-    set registers {}
-    foreach sink [$net getITerms] {
-      set sink_inst [$sink getInst]
-      set master [$sink_inst getMaster]
-      if {![$master isBlock] && [$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK" &&
-          ![string match ICG* [$master getName]]} {
-        lappend registers $sink
-      }
-    }
-    lappend macro_pins $iterm $net $registers
+    set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$macro_index"]
+    set buffer_net [odb::dbNet_create $block "clknet_macro_$macro_index"]
+    incr macro_index
+    $buffer_net setSigType CLOCK
     $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+
+    # Place the buffer in front of the pin, on the side facing the logic
+    set pin_box [$iterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set macro_box [$inst getBBox]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+      set x [expr {[$macro_box xMin] - [$macro_buffer getWidth] - 2 * $row_height}]
+    } else {
+      set x [expr {[$macro_box xMax] + 2 * $row_height}]
+    }
+    $buffer setLocation $x [expr {$pin_y - $pin_y % $row_height}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] behind clkbuf_macro_[expr {$macro_index - 1}] on [$net getName]"
   }
 }
-puts "cts: [expr {[llength $macro_pins] / 3}] macro clock pins taken off the tree"
+global_connect
+detailed_placement
 
 # Build the tree
 # The skew bound keeps the builder from spending skew on timing, so every
@@ -109,76 +118,6 @@ puts "cts: [expr {[llength $macro_pins] / 3}] macro clock pins taken off the tre
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 30
-
-# Hang the macros on the register tree
-# A macro clock pin loads a net like some fifty flops, so a pin joined to a
-# leaf net would slow that leaf's registers. Each pin instead takes a buffer
-# of its own, placed at the pin and fed from the same net as the leaf buffer,
-# among those of its registers, that stands nearest to it. The macro then
-# arrives with the registers of that leaf, and the leaf keeps its load.
-set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set macro_index 0
-foreach {iterm net registers} $macro_pins {
-  lassign [box_centre [$iterm getBBox]] macro_x macro_y
-  set leaf $net
-  set leaf_driver ""
-  set best ""
-  foreach register $registers {
-    set leaf_net [$register getNet]
-    foreach candidate [$leaf_net getITerms] {
-      if {![$candidate isOutputSignal]} {
-        continue
-      }
-      lassign [box_centre [[$candidate getInst] getBBox]] x y
-      set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-      if {$best eq "" || $distance < $best} {
-        set leaf $leaf_net
-        set leaf_driver [$candidate getInst]
-        set best $distance
-      }
-    }
-  }
-
-  # Find the net that feeds the leaf buffer
-  set feed ""
-  if {$leaf_driver ne "" && ![string match ICG* [[$leaf_driver getMaster] getName]]} {
-    set input [$leaf_driver findITerm A]
-    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-      set feed [$input getNet]
-    }
-  }
-  if {$feed eq ""} {
-    $iterm connect $leaf
-    puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$leaf getName] [expr {$best eq "" ? 0.0 : $best / double($dbu)}]]
-    continue
-  }
-
-  # Drive the pin from a buffer beside it, fed beside the leaf buffer
-  set name "clkbuf_macro_$macro_index"
-  incr macro_index
-  set buffer [odb::dbInst_create $block $macro_buffer $name]
-  set buffer_net [odb::dbNet_create $block "clknet_macro_[expr {$macro_index - 1}]"]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $buffer_net
-  $iterm connect $buffer_net
-  set pin_box [$iterm getBBox]
-  lassign [box_centre [[$iterm getInst] getBBox]] centre_x centre_y
-  if {$macro_x < $centre_x} {
-    set x [expr {[$pin_box xMin] - [$macro_buffer getWidth] - 2 * $row_height}]
-  } else {
-    set x [expr {[$pin_box xMax] + 2 * $row_height}]
-  }
-  $buffer setLocation $x [expr {$macro_y - $macro_y % $row_height}]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s on %s, fed from %s beside %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] $name [$feed getName] [$leaf_driver getName] [expr {$best / double($dbu)}]]
-}
-detailed_placement
-
-# Connect the supplies of the macro clock buffers
-global_connect
 
 # Read the constraints again with the tree built
 # Port budgets then count from the registers' mean arrival.
