@@ -58,6 +58,7 @@ check-selftest:
 	checks/divider_phase.sh --selftest
 	checks/xprop.sh --selftest
 	$(call expect_fail,clocks,clock_report: FAIL,$(check_timing_env) CHECK_LIMIT_SCALE=0,$(CHECK_DB),checks/clock_report.tcl)
+	$(call expect_fail,clock_window,outside the window,$(check_timing_env) CHECK_TARGET_PS=200,$(CHECK_DB),checks/clock_report.tcl)
 	$(call expect_fail,crossings,crossing_report: FAIL,$(check_timing_env) CHECK_LIMIT_SCALE=0,$(CHECK_DB),checks/crossing_report.tcl)
 	$(call expect_fail,slvt,FAIL SLVT share,CHECK_DB=$(CHECK_DB) CHECK_SLVT_LIMIT_PCT=0,$(CHECK_DB),checks/slvt_share.tcl)
 	$(call expect_fail,utilization,FAIL starting utilization,CHECK_DB=$(CHECK_FLOORPLAN_DB) CHECK_STAGE=floorplan CHECK_UTILIZATION_PCT="90 95",$(CHECK_FLOORPLAN_DB),checks/slvt_share.tcl)

@@ -69,7 +69,7 @@ proc is_macro_cell {cell_name} {
   return [expr {[string match fakeram* $cell_name] || [string match fakeregfile* $cell_name]}]
 }
 
-# Clock arrival at every register clock pin, as {clock kind late early}
+# Clock arrival at every register and macro clock pin, as {clock kind late early}
 # Clock gates are not registers and are left out. kind is flop or macro.
 # Pins with no clock or with several are counted in ::unclocked_pins.
 proc register_arrivals {} {
@@ -88,6 +88,31 @@ proc register_arrivals {} {
     set kind [expr {[is_macro_cell $cell] ? "macro" : "flop"}]
     dict set arrivals [get_full_name $pin] [list [get_name [lindex $clocks 0]] $kind \
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+
+  # Add the macro clock pins that the timer does not list as register pins
+  # The write clocks of the register files have no check of their own there.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins $name]
+      if {[dict exists $arrivals [get_full_name $pin]]} {
+        continue
+      }
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} {
+        lappend ::unclocked_pins $name
+        continue
+      }
+      dict set arrivals [get_full_name $pin] [list [get_name [lindex $clocks 0]] macro \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
   }
   return $arrivals
 }
