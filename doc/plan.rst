@@ -562,25 +562,51 @@ the chip top's own drop adds to it.
 Clock tree
 ----------
 
-The tree is built from clk_core's pin at the middle of the south edge. The
-three level-1 gates (``u_gate_core``, ``u_gate_div2``, ``u_gate_div4``) stand
-together at the root, followed by the level-2 gates of the same cell: the
-always-on gates of the clk_core branch and of the ungated clk_div4 branch, and
-the lane gates at the root of each lane's data-path branches. The always-on
-gates' enable registers reset to 1 and are held with set_dont_touch, because
-synthesis removes an always-enabled gate and the timer passes no edge through
-a gate whose enable is tied high. For the same reason the flow's SDC leaves
-``scan_mode`` and ``scan_en`` free, and only the sign-off mode SDCs set them by
-case analysis.
+The tree is built from clk_core's pin, which the floorplan script places on
+the M5 track nearest the middle of the south edge. The clk_div2 and clk_div4
+branches fill both lane bands from the west edge to the combiner column, and
+the clk_core branch serves that column at the east edge, so a root on the
+centre line keeps the longest runs of the two divided branches equal and puts
+the clk_core branch no farther away than they are. The floorplan check holds
+the pin's centre within 0.5 um of the die's centre line.
 
-Every register of the three core-derived clocks is balanced to one target
-arrival of 330 ps, within plus or minus 15 ps. The late derate of 5% then puts
-the latest register at 362 ps against the 380 ps insertion limit of clk_core
-(and 450 ps of the divided clocks), and two registers of a divided-domain
-crossing at most 30 ps plus the derate on their unshared paths apart, inside
-the 60 ps skew limit. The project's scripts measure insertion and skew on the
-routed layout at SS with extracted parasitics and no derate, and report the
-derated figures beside them.
+The three level-1 gates (``u_gate_core``, ``u_gate_div2``, ``u_gate_div4``)
+stand together at the root, followed by the level-2 gates of the same cell:
+the always-on gates of the clk_core branch and of the ungated clk_div4 branch,
+and the lane gates at the root of each lane's data-path branches. The
+always-on gates' enable registers reset to 1 and are held with set_dont_touch,
+because synthesis removes an always-enabled gate and the timer passes no edge
+through a gate whose enable is tied high. For the same reason the flow's SDC
+leaves ``scan_mode`` and ``scan_en`` free, and only the sign-off mode SDCs set
+them by case analysis.
+
+Each macro clock pin is driven by a buffer of its own, placed in front of the
+pin and fed from its domain's clock net before the tree is built. The tree
+builder balances the time behind that buffer, so a macro is a sink of its
+domain like a register, and it counts in the domain's skew, insertion and
+arrival window.
+
+Every register and macro clock pin of the three core-derived clocks must
+arrive within 299 ps plus or minus 15 ps. The target is the middle of the
+tree as built (run skew-2 puts these sinks between 288.6 and 309.2 ps), and it
+is bounded by the derated skew of two sinks at the ends of the window. With
+the late derate of 5% on the launch's path and the early derate on the
+capture's, from the node where the two paths part, that skew is at most
+
+  30 ps + 0.05 x (314 ps + 284 ps) - 0.10 x t_part = 59.9 ps - 0.10 x t_part,
+
+where ``t_part`` is the clock's arrival at that node. This stays inside the 60 ps skew limit even for the divided-domain crossings,
+whose paths part at the clk_core port (``t_part`` = 0). Inside one domain the
+paths part no earlier than the domain's level-1 gate. The latest sink with
+the late derate is at 330 ps, against the 380 ps insertion limit of clk_core
+and the 450 ps of the divided clocks. A later target would cost clock buffers
+and power and gain nothing, because every limit already holds.
+
+The clock report (``make check-clocks``) measures insertion and skew on the
+routed layout at SS with extracted parasitics. For each domain it gives the
+skew without derate and with the 5% derate after common path pessimism
+removal, judges both against 60 ps and the derated insertion against the
+limits, and fails every core-derived sink outside the window.
 
 Timing budget
 -------------

@@ -21,11 +21,12 @@ signoff-2   2         sign-off       +53.8 func   0          11.2 FF    0       
 equiv-1     2         equivalence    n/a          n/a        n/a        n/a     n/a  86,720 cells
 signoff-3   2         sign-off       +60.4 func   0          10.0 FF    0       0    86,702 cells
 signoff-4   2         make signoff   +60.4 func   0          10.0 FF    0       0    86,702 cells
+skew-2      2         finish         +51.3 func   0          3.5 FF     0       0    n/a
 ==========  ========  =============  ===========  =========  =========  ======  ===  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
-equiv-1_, signoff-3_, signoff-4_. The placement run place-2 is the first at two lanes with
-the pipelined RTL, recorded in route-1, and route-2 is the routing of the
+equiv-1_, signoff-3_, signoff-4_, skew-2_. The placement run place-2 is the
+first at two lanes with the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
 the ECO stage before sign-off. ``signoff.csv`` holds the main figures of the
 last whole run, written by the sign-off command's ``--record``.
@@ -41,3 +42,4 @@ last whole run, written by the sign-off command's ``--record``.
 .. _equiv-1: equiv-1.rst
 .. _signoff-3: signoff-3.rst
 .. _signoff-4: signoff-4.rst
+.. _skew-2: skew-2.rst
