@@ -76,15 +76,76 @@ $(BUILD)/final/duc.gds: $(call stamp,gds,$(GDS_INPUTS)) $(BUILD)/final/duc.def
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/duc.def $(BUILD)/final/work/duc.gds 2>&1 | tee $(BUILD)/final/gds.log
 	$(call publish,$(BUILD)/final/work/duc.gds,$@)
 
-# Hand-off views, one corner a session
-$(BUILD)/handoff/views.done: $(call stamp,views,$(VIEWS_INPUTS)) $(BUILD)/final/final.done $(BUILD)/final/duc.gds
-	@mkdir -p $(BUILD)/handoff/work
-	@echo "views: laypnr, log in $(BUILD)/handoff/views_*.log"
-	for corner in ss ff; do \
-	  IN_DB=$(BUILD)/final/duc.odb IN_DIR=$(BUILD)/final OUT_DIR=$(BUILD)/handoff VIEW_CORNER=$$corner \
-	    $(LAYPNR) -no_init -threads $(THREADS) -exit flow/views.tcl 2>&1 | tee $(BUILD)/handoff/views_$$corner.log || exit 1; \
+# Hand-off views
+# Each timing view is written in a session of its own. ASAP7 has one set of
+# RC rules, so the SS, TT and FF parasitics are one extraction under three
+# names, as sign-off reads them.
+HANDOFF := $(BUILD)/handoff
+VIEW_THREADS ?= 2
+TIMING_VIEWS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+HANDOFF_FILES := duc.gds duc.lef duc.v duc_power.v duc_ss.spef duc_tt.spef duc_ff.spef \
+  duc_func.sdc duc_shift.sdc $(TIMING_VIEWS:%=duc_%.lib) crossing_report.log divider_phase.log
+VIEW_SPEFS := $(HANDOFF)/duc_ss.spef $(HANDOFF)/duc_tt.spef $(HANDOFF)/duc_ff.spef
+VIEW_STAMP := $(call stamp,views,$(VIEWS_INPUTS))
+
+$(HANDOFF)/duc.gds: $(BUILD)/final/duc.gds
+	@mkdir -p $(HANDOFF)
+	$(call publish,$<,$@)
+
+$(HANDOFF)/duc.v $(HANDOFF)/duc_power.v $(HANDOFF)/duc_ss.spef $(HANDOFF)/duc_ff.spef: $(HANDOFF)/%: $(BUILD)/final/final.done
+	@mkdir -p $(HANDOFF)
+	$(call publish,$(BUILD)/final/$*,$@)
+
+$(HANDOFF)/duc_tt.spef: $(BUILD)/final/final.done
+	@mkdir -p $(HANDOFF)
+	$(call publish,$(BUILD)/final/duc_ss.spef,$@)
+
+$(HANDOFF)/work/duc_%.lib: $(VIEW_STAMP) $(VIEW_SPEFS)
+	@mkdir -p $(HANDOFF)/work
+	rm -f $@
+	@echo "views: $* timing model, laypnr log in $(HANDOFF)/work/views_$*.log"
+	IN_DB=$(BUILD)/final/duc.odb IN_DIR=$(HANDOFF) OUT_DIR=$(HANDOFF)/work VIEW=$* \
+	  $(LAYPNR) -no_init -threads $(VIEW_THREADS) -exit flow/views.tcl > $(HANDOFF)/work/views_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF)/work/views_$*.log; exit 1; }
+
+$(HANDOFF)/work/abstract.done: $(VIEW_STAMP) $(HANDOFF)/duc_ss.spef
+	@mkdir -p $(HANDOFF)/work
+	@echo "views: abstract and constraints, laypnr log in $(HANDOFF)/work/views_abstract.log"
+	IN_DB=$(BUILD)/final/duc.odb IN_DIR=$(HANDOFF) OUT_DIR=$(HANDOFF)/work VIEW=abstract \
+	  $(LAYPNR) -no_init -threads $(VIEW_THREADS) -exit flow/views.tcl > $(HANDOFF)/work/views_abstract.log 2>&1 \
+	  || { tail -5 $(HANDOFF)/work/views_abstract.log; exit 1; }
+	touch $@
+
+.SECONDARY: $(TIMING_VIEWS:%=$(HANDOFF)/work/duc_%.lib)
+
+$(HANDOFF)/duc_%.lib: $(HANDOFF)/work/duc_%.lib
+	$(call publish,$<,$@)
+
+$(HANDOFF)/duc.lef $(HANDOFF)/duc_func.sdc $(HANDOFF)/duc_shift.sdc: $(HANDOFF)/%: $(HANDOFF)/work/abstract.done
+	$(call publish,$(HANDOFF)/work/$*,$@)
+
+# Team checks on the final layout, kept as reports
+$(HANDOFF)/crossing_report.log: $(BUILD)/final/final.done checks/crossing_report.tcl checks/layout_common.tcl $(CONSTRAINTS)
+	@mkdir -p $(HANDOFF)
+	$(MAKE) --no-print-directory check-crossings CHECK_DB=$(BUILD)/final/duc.odb CHECK_SPEF=$(BUILD)/final/duc_ss.spef
+	grep -q '^crossing_report: PASS' $(CHECK_BUILD)/crossing_report.log
+	cp $(CHECK_BUILD)/crossing_report.log $@
+
+$(HANDOFF)/divider_phase.log: checks/divider_phase.sh tests/divider_phase_tb.v $(RTL)
+	@mkdir -p $(HANDOFF)/work
+	checks/divider_phase.sh > $(HANDOFF)/work/divider_phase.log
+	for log in $(CHECK_BUILD)/divider/logs/*_shift0.log; do \
+	  echo; echo "== $$log"; cat $$log; done >> $(HANDOFF)/work/divider_phase.log
+	mv $(HANDOFF)/work/divider_phase.log $@
+
+$(HANDOFF)/views.done: $(HANDOFF_FILES:%=$(HANDOFF)/%)
+	@for file in $(HANDOFF_FILES); do \
+	  test -s $(HANDOFF)/$$file || { echo "views: FAIL $(HANDOFF)/$$file is missing or empty"; exit 1; }; \
 	done
-	cp $(BUILD)/final/duc.gds $(BUILD)/final/duc.v $(BUILD)/final/duc_ss.spef $(BUILD)/final/duc_ff.spef $(BUILD)/handoff/
+	@for file in $(HANDOFF)/*; do \
+	  case " $(HANDOFF_FILES) views.done work " in *" $${file##*/} "*) ;; *) echo "views: removing $$file"; rm -f $$file ;; esac; \
+	done
+	@echo "views: $(words $(HANDOFF_FILES)) views in $(HANDOFF)"
 	touch $@
 
 # Picture of the final layout
