@@ -30,7 +30,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1
 # publish(FROM,TO) copies a result only when its content differs
 publish = cmp -s $(1) $(2) || cp $(1) $(2)
 
-.PHONY: abstracts synth floorplan place picture test lanes ci ci-function ci-flow ci-equiv early signoff clean
+.PHONY: abstracts synth floorplan place picture handoff test lanes ci ci-function ci-flow ci-equiv early signoff clean
 
 synth: $(BUILD)/synth/duc.v
 abstracts: $(ABSTRACTS)
@@ -42,8 +42,24 @@ picture: doc/layout.png
 doc/layout.png: $(BUILD)/final/duc.png
 	cp $< $@
 
+# The abstract is replaced only when its content changes, so that a newer
+# checkout over a kept build does not send the layout back to the floorplan.
 $(ABSTRACTS): flow/abstracts.sh
-	flow/abstracts.sh $(ABSTRACT_DIR)
+	flow/abstracts.sh $(ABSTRACT_DIR)/work
+	$(call publish,$(ABSTRACT_DIR)/work/$(notdir $@),$@)
+
+# Committed views
+# The abstract and the timing models are committed under handoff/, and sign-off
+# proves them equal to the ones that make views writes from the final layout.
+# After a layout change, make handoff renews them.
+COMMITTED_VIEWS := duc.lef $(foreach mode,func shift,$(foreach corner,ss tt ff,duc_$(mode)_$(corner).lib))
+
+handoff: views
+	@mkdir -p handoff
+	@for file in $(COMMITTED_VIEWS); do \
+	  if cmp -s $(BUILD)/handoff/$$file handoff/$$file; then echo "handoff: $$file unchanged"; \
+	  else cp $(BUILD)/handoff/$$file handoff/$$file && echo "handoff: $$file renewed"; fi; \
+	done
 
 test:
 	tests/run_bench.sh

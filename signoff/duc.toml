@@ -52,6 +52,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Committed hand-off views, renewed by make handoff
+[[rebuilt]]
+committed = "handoff/duc.lef"
+built = "build/handoff/duc.lef"
+
+[[rebuilt]]
+committed = "handoff/duc_func_ss.lib"
+built = "build/handoff/duc_func_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/duc_func_tt.lib"
+built = "build/handoff/duc_func_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/duc_func_ff.lib"
+built = "build/handoff/duc_func_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/duc_shift_ss.lib"
+built = "build/handoff/duc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/duc_shift_tt.lib"
+built = "build/handoff/duc_shift_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/duc_shift_ff.lib"
+built = "build/handoff/duc_shift_ff.lib"
+
 [power]
 workload = "test=workload"
 
