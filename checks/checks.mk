@@ -17,7 +17,7 @@ check_timing_env = CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHE
 run_check = mkdir -p $(CHECK_BUILD) && set -o pipefail && \
   $(2) $(call check_tool,$(3)) -no_init -exit $(4) 2>&1 | tee $(CHECK_BUILD)/$(1).log | grep -v '^read '
 
-.PHONY: check-flow-gate checks check-divider check-xprop check-clocks check-crossings check-slvt check-floorplan check-selftest
+.PHONY: check-views check-views-selftest check-flow-gate checks check-divider check-xprop check-clocks check-crossings check-slvt check-floorplan check-selftest
 
 checks: check-divider check-xprop check-clocks check-crossings check-slvt check-floorplan
 
@@ -67,3 +67,47 @@ check-selftest:
 	$(call expect_fail,route_layer,is routed on M8,CHECK_DB=$(CHECK_DB) CHECK_BREAK=route,$(CHECK_DB),checks/floorplan_check.tcl)
 	$(call expect_fail,flow_gate,have no route,CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/func.sdc,$(CHECK_DB),checks/flow_gate.tcl)
 	$(call expect_fail,missing_spef,no SPEF given,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC),$(CHECK_DB),checks/clock_report.tcl)
+
+# Hand-off views read back
+# Each timing model is timed as a black box under the block's port budgets
+# and compared with the flat block, at SS and FF in both modes. The model's
+# budgets count from the block's own clock arrivals, so the block side runs
+# first.
+READBACK_DIR ?= $(BUILD)/handoff
+READBACK_BUILD := $(CHECK_BUILD)/views
+READBACK_TOLERANCE_PS ?= 3 40
+READBACK_CASES := func_ss func_ff shift_ss shift_ff
+readback_env = READBACK_MODE=$(word 1,$(subst _, ,$(1))) READBACK_CORNER=$(word 2,$(subst _, ,$(1))) \
+  READBACK_DIR=$(READBACK_DIR) READBACK_CLOCKS=$(READBACK_BUILD)/block_$(1).clocks
+
+.SECONDARY: $(READBACK_CASES:%=$(READBACK_BUILD)/block_%.txt)
+
+$(READBACK_BUILD)/block_%.txt: $(BUILD)/handoff/views.done checks/views_readback.tcl
+	@mkdir -p $(READBACK_BUILD)
+	@echo "check-views: block $*, log in $(READBACK_BUILD)/block_$*.log"
+	$(call readback_env,$*) READBACK_SIDE=block READBACK_OUT=$@ CHECK_DB=$(BUILD)/final/duc.odb \
+	  $(LAYOUT_TOOL) -no_init -threads 1 -exit checks/views_readback.tcl > $(READBACK_BUILD)/block_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(READBACK_BUILD)/block_$*.log; exit 1; }
+
+$(READBACK_BUILD)/model_%.txt: $(READBACK_BUILD)/block_%.txt
+	@echo "check-views: model $*, log in $(READBACK_BUILD)/model_$*.log"
+	$(call readback_env,$*) READBACK_SIDE=model READBACK_OUT=$@ \
+	  $(LAYOUT_TOOL) -no_init -threads 1 -exit checks/views_readback.tcl > $(READBACK_BUILD)/model_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(READBACK_BUILD)/model_$*.log; exit 1; }
+
+check-views: $(READBACK_CASES:%=$(READBACK_BUILD)/model_%.txt)
+	tclsh checks/views_compare.tcl $(READBACK_BUILD) $(READBACK_TOLERANCE_PS) | tee $(READBACK_BUILD)/compare.log
+
+# Read back the FF model in place of the SS one, which must fail
+READBACK_BAD := $(READBACK_BUILD)/bad
+
+check-views-selftest: check-views
+	rm -rf $(READBACK_BAD) && mkdir -p $(READBACK_BAD)/handoff
+	for file in $(READBACK_DIR)/duc.lef $(READBACK_DIR)/duc_*.sdc $(READBACK_DIR)/duc_*.lib; do \
+	  ln -s $(abspath $(READBACK_DIR))/$${file##*/} $(READBACK_BAD)/handoff/; done
+	ln -sf $(abspath $(READBACK_DIR))/duc_func_ff.lib $(READBACK_BAD)/handoff/duc_func_ss.lib
+	cp $(READBACK_BUILD)/block_*.txt $(READBACK_BUILD)/block_*.clocks $(READBACK_BUILD)/model_*.txt $(READBACK_BAD)/
+	READBACK_MODE=func READBACK_CORNER=ss READBACK_DIR=$(READBACK_BAD)/handoff READBACK_CLOCKS=$(READBACK_BAD)/block_func_ss.clocks \
+	  READBACK_SIDE=model READBACK_OUT=$(READBACK_BAD)/model_func_ss.txt \
+	  $(LAYOUT_TOOL) -no_init -threads 1 -exit checks/views_readback.tcl > $(READBACK_BAD)/model_func_ss.log 2>&1
+	checks/expect_fail.sh views 'views_compare: FAIL' $(SELFTEST)/views.log tclsh checks/views_compare.tcl $(READBACK_BAD) $(READBACK_TOLERANCE_PS)
