@@ -21,10 +21,11 @@ signoff-2   2         sign-off       +53.8 func   0          11.2 FF    0       
 equiv-1     2         equivalence    n/a          n/a        n/a        n/a     n/a  86,720 cells
 signoff-3   2         sign-off       +60.4 func   0          10.0 FF    0       0    86,702 cells
 signoff-4   2         make signoff   +60.4 func   0          10.0 FF    0       0    86,702 cells
+views-1     2         views          +60.4 func   0          10.0 FF    0       0    86,702 cells
 ==========  ========  =============  ===========  =========  =========  ======  ===  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
-equiv-1_, signoff-3_, signoff-4_. The placement run place-2 is the first at two lanes with
+equiv-1_, signoff-3_, signoff-4_, views-1_. The placement run place-2 is the first at two lanes with
 the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
 the ECO stage before sign-off. ``signoff.csv`` holds the main figures of the
@@ -38,6 +39,7 @@ last whole run, written by the sign-off command's ``--record``.
 .. _signoff-1: signoff-1.rst
 .. _skew-1: skew-1.rst
 .. _signoff-2: signoff-2.rst
+.. _views-1: views-1.rst
 .. _equiv-1: equiv-1.rst
 .. _signoff-3: signoff-3.rst
 .. _signoff-4: signoff-4.rst
