@@ -516,7 +516,9 @@ fakeregfile_128x64 view leaves M4 open for 0.1 um inside its pin edge, where
 its supply strips begin 24 nm beyond the pins, so wires to its pins would
 meet the strips. The layout uses a copy whose M4 obstruction reaches the pin
 edge, as the kit's fakeram views do, with pins, supplies and size unchanged
-(``flow/abstracts.sh``).
+(``flow/abstracts.sh``). A routing obstruction drawn over the gap in the
+floorplan is no substitute, because the router still puts its pin wires
+there (run ibuf-1).
 
 Size and lane count
 -------------------

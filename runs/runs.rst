@@ -5,26 +5,27 @@ Every run that decided something has a record in this folder. Slacks are the
 worst setup and hold slack at SS of the named clock, in ps. Overflow is the
 global router's, and DRC is the detailed router's violation count.
 
-==========  ========  =============  ===========  =========  =========  ======  ===  ============
-run         lanes     stage reached  WNS (ps)     TNS (ns)   hold (ps)  overfl  DRC  area (um2)
-==========  ========  =============  ===========  =========  =========  ======  ===  ============
-synth-1     4, 3, 2   synthesis      -183 est.    -61.1      n/a        n/a     n/a  38,298 (4)
-place-1     4         placement      -138.7 div2  n/a        20.3       n/a     n/a  42,205
-bench-1     4         RTL bench      n/a          n/a        n/a        n/a     n/a  n/a
-place-2     2         placement      +16.4 core   0          19.1       n/a     n/a  20,936 synth
-route-1     2         detailed rte   +35.1 core   0          9.1 FF     0       1324 15,101 cells
-mutants-1   2         RTL bench      n/a          n/a        n/a        n/a     n/a  n/a
-signoff-1   2         sign-off       +46.5 func   0          9.1 FF     0       1360 85,882 cells
-skew-1      2         finish         +30.2 div2   0          9.7 FF     0       1333 n/a
-route-2     2         detailed rte   +46.0        0          -14.4 FF   0       0    n/a
-signoff-2   2         sign-off       +53.8 func   0          11.2 FF    0       0    85,864 cells
-equiv-1     2         equivalence    n/a          n/a        n/a        n/a     n/a  86,720 cells
-signoff-3   2         sign-off       +60.4 func   0          10.0 FF    0       0    86,702 cells
-signoff-4   2         make signoff   +60.4 func   0          10.0 FF    0       0    86,702 cells
-==========  ========  =============  ===========  =========  =========  ======  ===  ============
+==========  ========  =============  ===========  =========  =========  ======  =====  ============
+run         lanes     stage reached  WNS (ps)     TNS (ns)   hold (ps)  overfl  DRC    area (um2)
+==========  ========  =============  ===========  =========  =========  ======  =====  ============
+synth-1     4, 3, 2   synthesis      -183 est.    -61.1      n/a        n/a     n/a    38,298 (4)
+place-1     4         placement      -138.7 div2  n/a        20.3       n/a     n/a    42,205
+bench-1     4         RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
+place-2     2         placement      +16.4 core   0          19.1       n/a     n/a    20,936 synth
+route-1     2         detailed rte   +35.1 core   0          9.1 FF     0       1324   15,101 cells
+mutants-1   2         RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
+signoff-1   2         sign-off       +46.5 func   0          9.1 FF     0       1360   85,882 cells
+skew-1      2         finish         +30.2 div2   0          9.7 FF     0       1333   n/a
+route-2     2         detailed rte   +46.0        0          -14.4 FF   0       0      n/a
+signoff-2   2         sign-off       +53.8 func   0          11.2 FF    0       0      85,864 cells
+equiv-1     2         equivalence    n/a          n/a        n/a        n/a     n/a    86,720 cells
+signoff-3   2         sign-off       +60.4 func   0          10.0 FF    0       0      86,702 cells
+signoff-4   2         make signoff   +60.4 func   0          10.0 FF    0       0      86,702 cells
+ibuf-1      2         sign-off part  +59.7 func   0          6.0 FF     0       3238   86,702 cells
+==========  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
-equiv-1_, signoff-3_, signoff-4_. The placement run place-2 is the first at two lanes with
+equiv-1_, signoff-3_, signoff-4_, ibuf-1_. The placement run place-2 is the first at two lanes with
 the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
 the ECO stage before sign-off. ``signoff.csv`` holds the main figures of the
@@ -41,3 +42,4 @@ last whole run, written by the sign-off command's ``--record``.
 .. _equiv-1: equiv-1.rst
 .. _signoff-3: signoff-3.rst
 .. _signoff-4: signoff-4.rst
+.. _ibuf-1: ibuf-1.rst
