@@ -48,10 +48,13 @@ sign-off report::
   PASS  slack        42 of 42 items passed, 1903 s
   FAIL  lvs          6 of 7 items passed, 441 s
         fail shorts: 36 shorts: VDD to VSS to _021133_ to _021141_, _025832_ to net10592, ...
+  FAIL  routing      3 of 17 items passed, 2924 s
+        fail rules/Short/M4: 874 in .../routing/violations.txt: VDD and _021141_ at 16.140 134.556 um, ...
+        fail rules/Metal_Spacing/M4: 870 in .../routing/violations.txt: VDD and _021071_ at 32.763 133.716 um, ...
 
-The sign-off's routing and drc checks had not ended when this record was
-written (21 of 76 DRC windows after 45 minutes), so the DRC figure of this
-run is open. The router's count above already decides the case.
+The sign-off's drc check had not ended when this record was written (33 of
+76 windows after 52 minutes), so the DRC figure of this run is open. The
+router's count and the routing and lvs checks already decide the case.
 
 =====================  =============  =============  ===============
 figure                 kit view       edited copy    kit view and
