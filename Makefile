@@ -109,11 +109,15 @@ early: $(BUILD)/place/duc.def
 # Sign-off from a clean checkout
 # Every stage is rebuilt as its inputs require, the views are written, and the
 # sign-off command and the project's own checks run on the final layout.
+# SIGNOFF_FLAGS=--release applies the release bars, --record renews the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final/duc.def $(BUILD)/final/duc.gds views equiv
-	signoff run signoff/duc.toml
+	signoff run signoff/duc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(BUILD)/final/duc.odb CHECK_FLOORPLAN_DB=$(BUILD)/floorplan/duc.odb \
 	  CHECK_SPEF=$(BUILD)/final/duc_ss.spef
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/final/duc.v
+	$(MAKE) check-views
 
 clean:
 	rm -rf $(BUILD)
