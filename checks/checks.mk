@@ -77,7 +77,10 @@ check-selftest:
 # first.
 READBACK_DIR ?= $(BUILD)/handoff
 READBACK_BUILD := $(CHECK_BUILD)/views
-READBACK_TOLERANCE_PS ?= 3 40
+# A model may read 3 ps better than the block and 70 ps worse. Its clk_core
+# inputs take the core family's largest setup uncertainty (88.9 ps, against
+# 22.3 ps for a clk_core capture), so they can read 66.6 ps worse by design.
+READBACK_TOLERANCE_PS ?= 3 70
 READBACK_CASES := func_ss func_ff shift_ss shift_ff
 readback_env = READBACK_MODE=$(word 1,$(subst _, ,$(1))) READBACK_CORNER=$(word 2,$(subst _, ,$(1))) \
   READBACK_DIR=$(READBACK_DIR) READBACK_CLOCKS=$(READBACK_BUILD)/block_$(1).clocks

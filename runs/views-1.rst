@@ -59,6 +59,21 @@ than the block. The wrapper gives clk_core inputs the largest setup
 uncertainty of the core family (88.9 ps in ``func``), and the top must do
 the same.
 
+Layout of run signoff-5
+-----------------------
+
+On the layout with the new clock tree the comparison failed once::
+
+  func   ss     scan_in           16     279.5    221.5   -58.0      13.0     13.0    +0.0  FAIL
+
+The block's worst scan input path now ends at a clk_core register, which has
+22.3 ps of setup uncertainty, while the model gives every clk_core input the
+88.9 ps of the core family, so the model can read up to 66.6 ps worse by
+construction. The bound on a model that reads worse than the block is now
+70 ps, derived from that difference. The bound on a model that reads better,
+which is the one that could hide a miss at the top, stays at 3 ps. With it
+the comparison passes, the largest difference being -58.0 ps on scan in.
+
 Unchecked
 ---------
 
