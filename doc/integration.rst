@@ -7,10 +7,11 @@ Apurimac-DUC is hardened as one flat block, ``duc``, in ASAP7, built with
 ``shift`` for scan. The ports, their transfer rules and their budgets are
 given in Apurimac-DUC interface.
 
-Every measured figure in this guide names its run. Run signoff-3 is the
-sign-off run of the current layout, and ``make signoff`` from a clean checkout
-rebuilt the same layout as run signoff-4. When the block is signed off again,
-the figures are replaced table by table.
+Every measured figure in this guide names its run. Run signoff-5 is the
+sign-off run of the current layout, in which the clock tree takes the macro
+clock pins as sinks and clk_core stands at the middle of the south edge.
+Figures of the project's own checks come from those checks on the layout of
+signoff-5.
 
 Outline
 -------
@@ -22,16 +23,26 @@ it.
 =================  ======================  =========
 figure             value                   run
 =================  ======================  =========
-die                206.01 x 171.99 um      signoff-3
-die area           35,431.7 um2            signoff-3
-core               203.85 x 169.83 um      signoff-3
-synthesized cells  86,702                  signoff-3
-placed cells       98,372                  signoff-3
-macros             18                      signoff-3
+die                206.01 x 171.99 um      signoff-5
+die area           35,431.7 um2            signoff-5
+core               203.85 x 169.83 um      signoff-5
+synthesized cells  86,702                  signoff-5
+placed cells       95,812                  signoff-5
+macros             18                      signoff-5
 =================  ======================  =========
 
-The LEF view blocks M1 to M9 over the whole outline, so the top routes nothing
-across the block and reaches it only at its pins.
+LEF view
+--------
+
+The abstract ``duc.lef`` holds the outline (``CLASS BLOCK``, 206.01 x
+171.99 um), the 327 signal pins, the supply pins ``VDD`` and ``VSS``, and one
+obstruction. The obstruction covers the whole outline on M1 to M7 and on the
+threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP). M8
+and M9 carry no obstruction, only the supply pins' straps. The top therefore
+routes nothing across the block on M1 to M7 and reaches every signal pin from
+outside the outline. On M8 and M9 the top's wires can cross the block between
+the straps if they keep the layers' spacing to them. Clock pins are written
+with ``USE SIGNAL``, like the other signal pins.
 
 Pins
 ----
@@ -39,32 +50,43 @@ Pins
 The signal pins are 24 nm wide and 84 nm deep, on M4 at the west and east
 edges and on M5 at the south edge. The north edge has no pins. The tables
 give each group's span along its edge, measured from the south-west corner
-(``y`` on the west and east edges, ``x`` on the south edge), as placed in the
-DEF of run signoff-3. The bits of a group are not in index order, so take
-each bit's position from the LEF.
+to the pin centres (``y`` on the west and east edges, ``x`` on the south
+edge), as placed in the final DEF of run signoff-5. The committed LEF holds
+the same positions. The bits of a group are not in index order, so take each
+bit's position from the LEF.
+
+The pin placer ran again for this layout, so every pin has moved since the
+layout of run signoff-3 except ``fh_tag[2]`` and the 16 ``scan_in`` pins.
+29 of the 128 ``jesd_data`` pins kept their place. clk_core moved from
+``x`` = 108.25 um to 103.02 um, within 0.015 um of the die's centre line, as
+the floorplan check requires.
 
 West edge, ``x = 0``, M4, 140 pins:
 
-===================  =====  ================
+===================  =====  ======================================
 pins                 count  span (um)
-===================  =====  ================
-``fh_data[127:0]``   128    6.97 to 59.29
-``fh_tag[7:0]``      8      5.05 to 57.37
-``fh_valid``         1      57.61
-``fh_ready``         1      57.13
-``clk_fh``           1      36.01
-``rst_fh_n``         1      58.09
-===================  =====  ================
+===================  =====  ======================================
+``fh_data[127:0]``   128    34.57 to 69.37
+``fh_tag[7:0]``      8      34.81 to 35.53 and 61.21 to 61.69, and
+                            5.05 for ``fh_tag[2]``
+``fh_valid``         1      62.17
+``fh_ready``         1      60.73
+``clk_fh``           1      34.33
+``rst_fh_n``         1      62.41
+===================  =====  ======================================
+
+``fh_tag[2]`` is reserved and ignored by the block, so its place near the
+south-west corner costs nothing, and it can be tied at the top.
 
 East edge, ``x = 206.01``, M4, 131 pins:
 
 =====================  =====  ================
 pins                   count  span (um)
 =====================  =====  ================
-``jesd_data[127:0]``   128    17.53 to 129.13
-``jesd_valid``         1      38.89
-``clk_jesd``           1      72.25
-``rst_jesd_n``         1      49.21
+``jesd_data[127:0]``   128    17.77 to 129.13
+``jesd_valid``         1      42.49
+``clk_jesd``           1      71.53
+``rst_jesd_n``         1      46.57
 =====================  =====  ================
 
 South edge, ``y = 0``, M5, 56 pins:
@@ -72,19 +94,19 @@ South edge, ``y = 0``, M5, 56 pins:
 ======================  =====  ================================
 pins                    count  span (um)
 ======================  =====  ================================
-``ring_in_data[7:0]``   8      74.41 to 76.09
-``ring_in_frame``       1      78.25
-``ring_out_data[7:0]``  8      80.89 to 82.81
-``ring_out_frame``      1      80.65
-``clk_ring``            1      77.77
-``rst_ring_n``          1      81.61
-``clk_core``            1      108.25
-``rst_core_n``          1      118.81
-``scan_mode``           1      107.53
-``scan_en``             1      110.17
+``ring_in_data[7:0]``   8      79.21 to 80.89
+``ring_in_frame``       1      81.13
+``ring_out_data[7:0]``  8      84.97 to 86.89
+``ring_out_frame``      1      85.69
+``clk_ring``            1      82.57
+``rst_ring_n``          1      83.53
+``clk_core``            1      103.02
+``rst_core_n``          1      121.45
+``scan_mode``           1      108.25
+``scan_en``             1      110.65
 ``scan_in[15:0]``       16     5.29 to 8.41, and 200.65 to 200.89
                                for ``scan_in[8]`` and ``scan_in[9]``
-``scan_out[15:0]``      16     91.69 to 95.29
+``scan_out[15:0]``      16     87.13 to 90.73
 ======================  =====  ================================
 
 Note that ``scan_in[8]`` and ``scan_in[9]`` sit at the east end of the south
@@ -93,20 +115,23 @@ edge, far from the other chain inputs.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are pins on the block's mesh on M8 and M9. Connect the
-chip grid to the M9 straps. Signals inside the block use M1 to M7.
+``VDD`` and ``VSS`` are pins on the block's mesh on M8 and M9, and they are
+the only shapes of the abstract on those layers. Connect the chip grid to the
+M9 straps. Signals inside the block use M1 to M7.
 
-=====  =====  ==========  ======  =====  =====  ==========================
-net    layer  direction   straps  width  pitch  strap edges (um)
-=====  =====  ==========  ======  =====  =====  ==========================
-VDD    M9     vertical    19      1.6    10.8   ``x`` 4.88 to 199.28
+=====  =====  ==========  ======  =====  =====  =======================
+net    layer  direction   straps  width  pitch  extent of the straps
+=====  =====  ==========  ======  =====  =====  =======================
+VDD    M9     vertical    19      1.6    10.8   ``x`` 4.88 to 200.88
 VSS    M9     vertical    19      1.6    10.8   ``x`` 2.28 to 198.28
-VDD    M8     horizontal  16      1.6    10.8   ``y`` 4.88 to 166.88
-VSS    M8     horizontal  16      1.6    10.8   ``y`` 2.28 to 164.28
-=====  =====  ==========  ======  =====  =====  ==========================
+VDD    M8     horizontal  16      1.6    10.8   ``y`` 4.88 to 168.48
+VSS    M8     horizontal  16      1.6    10.8   ``y`` 2.28 to 165.88
+=====  =====  ==========  ======  =====  =====  =======================
 
 The M9 straps run from ``y`` = 1.07 to 170.92 um and the M8 straps from
-``x`` = 1.08 to 204.93 um. Widths, pitches and edges are in um.
+``x`` = 1.08 to 204.93 um. Widths, pitches and extents are in um, the
+extent running from the outer edge of the first strap to the outer edge of
+the last.
 
 The specification's budget for static IR drop is 3% of the supply per rail,
 counted from the chip's supply to the cells. In a hierarchy the drops add, so
@@ -116,9 +141,9 @@ within the rest, from the chip's supply to the block's M9 straps.
 ======  ================  ======================  ======================  =========
 rail    block's drop      worst point             left for the top        run
 ======  ================  ======================  ======================  =========
-VDD     1.47% (10.3 mV)   output buffer, antenna  1.53% (10.7 mV)         signoff-3
+VDD     1.47% (10.3 mV)   output buffer, antenna  1.53% (10.7 mV)         signoff-5
                           2 (200.75, 102.43)
-VSS     1.50% (10.5 mV)   output buffer, antenna  1.50% (10.5 mV)         signoff-3
+VSS     1.50% (10.5 mV)   output buffer, antenna  1.50% (10.5 mV)         signoff-5
                           1 (200.75, 69.46)
 ======  ================  ======================  ======================  =========
 
@@ -145,7 +170,7 @@ total                                                         18               3
 =======================  ===================================  =====  ========  =====
 
 The block draws 79.2 mW at TT on the testbench's sustained workload (run
-signoff-3). This figure is an estimate, because the macros' share rests on
+signoff-5). This figure is an estimate, because the macros' share rests on
 their Liberty views and the activity comes from a simulation without cell
 delays.
 
@@ -166,30 +191,57 @@ clk_div4 from clk_core with its own clock gates, so they need nothing from the
 top.
 
 The table gives the block's clock insertion, from the clock pin to the
-registers, in ps. The mean arrival is the sign-off report's, midway between
-early and late arrival over the clock's registers. The latest arrival and the
-skew are those of the project's clock report (``make check-clocks``), at SS on
-the extracted routing without derate.
+sinks, in ps. Sinks are the registers and the macro clock pins, write and
+read clocks included. The mean arrival is the sign-off report's (run
+signoff-5), midway between early and late arrival over the clock's
+registers. The latest arrival and both skews come from the clock report
+(``make check-clocks``) of the project's checks on the layout of signoff-5, at
+SS on the extracted routing. The skew is taken without derate, and the
+derated skew with the 5% derate on the unshared clock paths after common path
+pessimism removal, pair by pair from the node where the two paths part.
 
-==========  =========  =====  =====  =====  =======  =======  =========
-clock       registers  mean   mean   mean   latest   skew     run
-                       SS     TT     FF     SS       SS
-==========  =========  =====  =====  =====  =======  =======  =========
-clk_core    3,378      274.6  203.2  163.9  287.9    11.6     signoff-3
-clk_div2    6,414      272.2  201.8  163.1  281.4    6.9      signoff-3
-clk_div4    9,575      278.2  204.7  164.0  308.0    31.8     signoff-3
-clk_fh      418        96.3   69.5   54.9   108.9    13.9     signoff-3
-clk_jesd    173        89.1   64.8   51.6   97.3     8.7      signoff-3
-clk_ring    278        110.3  79.8   63.1   113.0    2.8      signoff-3
-==========  =========  =====  =====  =====  =======  =======  =========
+==========  =========  ======  =====  =====  =====  =======  =====  =======
+clock       registers  macro   mean   mean   mean   latest   skew   derated
+                       pins    SS     TT     FF     SS       SS     skew SS
+==========  =========  ======  =====  =====  =====  =======  =====  =======
+clk_core    3,378      4       290.4  215.2  172.9  306.8    14.9   32.3
+clk_div2    6,414      0       289.7  213.8  171.4  301.2    12.5   30.2
+clk_div4    9,575      14      290.7  214.6  171.9  309.2    19.0   39.8
+clk_fh      418        4       130.2  94.9   75.6   137.2    6.1    15.1
+clk_jesd    173        4       134.0  97.5   77.0   140.0    2.8    12.7
+clk_ring    278        0       101.8  73.5   58.1   105.3    2.3    7.5
+==========  =========  ======  =====  =====  =====  =======  =====  =======
+
+Every core-derived sink arrives between 288.6 and 309.2 ps, inside the
+specification's window of 299 plus or minus 15 ps. With the late derate the
+latest sinks reach 322.1 ps on clk_core, 316.2 ps on clk_div2 and 324.6 ps on
+clk_div4. The worst pairwise skew on the divided-domain crossings is 11.4 ps
+without derate. The two reports come from separate timing runs, and the
+sign-off's means of clk_core, clk_fh, clk_jesd and clk_ring lie 1 to 3 ps
+below the earliest sink of the clock report.
 
 The port budgets of the interface guide are taken from the clock edge as it
 reaches the port registers inside the block. The block's constraints refer
 every input and output delay to a register whose arrival is near the mean.
-The Liberty models carry the insertion in their port arcs, so a top-level
-timing run with them adds it by itself. To spend the budgets as written, let
-each clock reach the block's pin earlier than the neighbour's registers by
-about the mean arrival at that corner.
+To spend the budgets as written, let each clock reach the block's pin earlier
+than the neighbour's registers by about the mean arrival at that corner.
+
+Insertion in the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty model's port arcs include the block's own routed clock tree,
+measured from the clock pin with no port driver counted, so a top-level
+timing run adds the insertion by itself. Each clock pin also carries a
+``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The early (min)
+times stand in the arc groups that carry an ``sdf_cond``, so your timer must
+read both groups of every arc, or it will see late times alone.
+
+The models are written at nominal delay. Apply the block's cell derates to
+the ``duc`` instance at the top (0.95 early, 1.05 late), as the block's own
+timing does. The clk_core arcs also stand for captures in clk_div2 and
+clk_div4, so constrain clk_core inputs with the setup uncertainty of the
+worst divided clock (88.9 ps in ``func``, that of clk_div4) and not with
+clk_core's 22.3 ps.
 
 Resets
 ------
@@ -236,8 +288,9 @@ gates, so chains 0 to 12 shift on clk_core alone. The scan ports take 1.0 ns
 of outside delay on their chain's clock in shift mode. In mission mode they
 carry no data and keep 100 ps.
 
-The table gives the chains of the final netlist of run signoff-3, as traced
-and shifted by ``make check-scan``.
+The table gives the chains of the final netlist, as traced and shifted by
+``make check-scan`` in the project's checks on the layout of signoff-5. Every
+chain passed the shift.
 
 =======  ==============  ==========
 chain    clock           flops
@@ -313,7 +366,7 @@ folder.
    * - ``duc.gds``
      - the routed layout with the standard cells merged
    * - ``duc.lef``
-     - outline, pins, supply pins and obstructions
+     - outline, signal pins, supply pins and obstructions (LEF view)
    * - ``duc.v``
      - the routed netlist without supply pins
    * - ``duc_power.v``
@@ -325,49 +378,75 @@ folder.
    * - ``duc_func_ss.lib``, ``duc_func_tt.lib``, ``duc_func_ff.lib``,
        ``duc_shift_ss.lib``, ``duc_shift_tt.lib``, ``duc_shift_ff.lib``
      - timing models, one per mode and corner
-   * - crossing arrivals report
+   * - ``crossing_report.log``
      - the clock arrivals at both ends of the crossings among clk_core,
        clk_div2 and clk_div4, with the worst pairwise skew
-   * - divider phase log
+   * - ``divider_phase.log``
      - the clk_core edge of the first clk_div4 pulse after each reset, in
        simulation
 
 Each Liberty model is written in a session of its own corner (SS at 0.63 V and
 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C), without the port driving
-cells, and with the clock insertion in its port arcs. The kit has one set of
-wire parasitics, so the three SPEF files carry the same values.
+cells, and with the clock insertion in its port arcs as described under
+Clocks. The kit has one set of wire parasitics, so the three SPEF files carry
+the same values.
 
 The kit has no layout for its memory macros. In ``duc.gds`` the 18 macros
 are therefore empty cells under their macro names, and the top's stream-out
 must fill them. The sign-off's LVS and DRC took the macros as their LEF pins.
 
-The LEF and the six Liberty models are also committed under ``handoff/``.
-The sign-off command's rebuilt check compares them with the ones just built:
-the LEF must be equal and the Liberty figures must agree within 1%. To rebuild
-the views, run ``make views`` and compare the result with ``handoff/``, or run
-``make signoff``, which writes the views and runs that check.
+The LEF and the six Liberty models are also committed under ``handoff/``, and
+``make handoff`` renews them after a layout change. Two checks compare the
+views:
 
-==============================  ======================================  =========
-check                           result                                  run
-==============================  ======================================  =========
-rebuilt views against           not applicable, no committed view was   signoff-3
-``handoff/``                    listed
-==============================  ======================================  =========
+* The sign-off command's rebuilt check compares the committed views with the
+  ones just built. The LEF must be equal, and every Liberty figure must agree
+  within 1% or 0.5 ps.
+* ``make check-views`` reads the SS and FF models back in both modes, each
+  linked as a black box under a wrapper with the block's ports, and compares
+  the worst slack of every port group with the flat block's. A model may read
+  at most 3 ps better and at most 40 ps worse than the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - check
+     - result
+     - run
+   * - rebuilt views against ``handoff/``
+     - pass: the LEF is equal, and no entry of the six models differs
+     - signoff-5
+   * - read-back, ``make check-views``
+     - **fail**: scan in setup in ``func`` at SS reads 58.0 ps worse than
+       the block (221.5 against 279.5 ps), over the 40 ps bound
+     - checks on the layout of signoff-5
+
+Every other port group read back within the bounds, in both modes at both
+corners. The next largest difference was scan out setup in ``func`` at SS,
+35.8 ps worse than the block. The cause of the scan in difference has not
+been traced. In mission mode the scan ports carry no data, but until the
+read-back passes, time the scan inputs in ``func`` with care and expect the
+SS model to be pessimistic there.
 
 Open items
 ----------
 
-These items are known and do not stop sign-off:
+The read-back of the timing models fails on scan in, as given under Hand-off
+views. The items below are known and do not stop sign-off:
 
 * The block is built with ``NUM_LANES = 2`` and holds 18 macros, not the 30 of
   four lanes. Four lanes build and simulate, but their 159,000 cells do not
   fit one sign-off run on the build machine.
-* The clock tree puts the core-derived registers between 274 and 308 ps,
-  inside the 380 and 450 ps limits but below the specification's target of
-  330 ps plus or minus 15 ps. With the 5% late derate on the unshared paths,
-  clk_div4 skew reads 77.8 ps (run signoff-3).
+* A fronthaul reset (``rst_fh_n``) that falls while an OFDM stream is
+  starving with a sample debt can play old words of the stream's region on
+  the East port, where zeros are due. The RTL of this release keeps the fault
+  (Design review, row S11). The testbench run ``flush_starved`` shows it and
+  is a listed miss of ``make test``.
 * The macros have typical-only timing, so the figures that rest on them are
   estimates.
 * The input buffers are laid out with the run-time copy of the kit's view
-  described above.
-* ``duc.gds`` holds no layout for the macros.
+  described under Edited macro view. A routing obstruction over the same gap,
+  drawn by the floorplan with the kit's view unchanged, does not replace the
+  copy, because the router still put its pin wires there (run ibuf-1).
+* ``duc.gds`` holds the 18 macros as empty cells.
