@@ -26,11 +26,12 @@ ci-1        2         CI, det. rte   +89.5 core   n/a        n/a        0       
 mutants-2   2         RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
 skew-2      2         finish         +51.3 func   0          3.5 FF     0       0      n/a
 views-1     2         views          +60.4 func   0          10.0 FF    0       0      86,702 cells
+signoff-5   2         sign-off       +51.3 func   0          3.5 FF     0       0      86,702 cells
 ==========  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
 equiv-1_, signoff-3_, signoff-4_, ibuf-1_, ci-1_, mutants-2_, skew-2_,
-views-1_. The placement run place-2 is the first at two lanes with
+views-1_, signoff-5_. The placement run place-2 is the first at two lanes with
 the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
 the ECO stage before sign-off. ``signoff.csv`` holds the main figures of the
@@ -52,3 +53,4 @@ last whole run, written by the sign-off command's ``--record``.
 .. _mutants-2: mutants-2.rst
 .. _skew-2: skew-2.rst
 .. _views-1: views-1.rst
+.. _signoff-5: signoff-5.rst
