@@ -40,3 +40,8 @@ whole run                   54 min         881 s
 
 The early run on the placed layout ran beside the mutants, and its timing
 checks took 13 minutes there.
+
+Run ci-2 repeated ``.ci/run`` in a fresh clone of commit 529cbe7, with the new
+clock tree and the views read-back, on the otherwise idle machine. It passed
+in 776 s, with the mutants at 561 s and equivalence of the routed netlist in
+58 s.
