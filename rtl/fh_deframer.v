@@ -65,6 +65,8 @@ module fh_deframer #(
   assign lane_data = port_data;
 
   // Flush every region after reset
+  // The request stands through the reset itself, so that the read sides stop
+  // before the write sides clear their pointers on the acknowledge.
   reg flush_started;
   reg flush_pending;
   reg flush_done;
@@ -72,7 +74,7 @@ module fh_deframer #(
   always @(posedge clk) begin
     if (!rst_sn) begin
       flush_started <= 1'b0;
-      flush_pending <= 1'b0;
+      flush_pending <= 1'b1;
       flush_done <= 1'b0;
     end else if (!flush_started) begin
       flush_started <= 1'b1;

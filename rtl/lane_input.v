@@ -75,9 +75,12 @@ module lane_input (
   // Advance the write pointers
   // The published copy steps by one word a cycle, so its Gray code changes in
   // one bit per edge even when a descriptor high half advances the pointer by two.
+  // A fronthaul reset keeps the pointers: the read side may still be reading
+  // against them, so they clear only once the read side has acknowledged the
+  // flush that the reset raises, or while the lane is cleared.
   always @(posedge clk_fh) begin
     for (stream = 0; stream < 4; stream = stream + 1) begin
-      if (!rst_fh_sn || clear_fh) begin
+      if (clear_fh || flush_ack_fh) begin
         write_pointer[stream] <= 6'd0;
         write_published[stream] <= 6'd0;
         write_gray[6*stream +: 6] <= 6'd0;
@@ -125,7 +128,11 @@ module lane_input (
     end
   endgenerate
 
-  wire pointer_clear = lane_clear || flush_request_seen;
+  // The flush holds the read side for three cycles after the request falls,
+  // until the write pointers cleared on the acknowledge have crossed.
+  reg [1:0] flush_tail;
+  wire flush_active = flush_request_seen || flush_tail != 2'd0;
+  wire pointer_clear = lane_clear || flush_active;
 
   // OFDM sample selection for the item in hand
   wire ofdm_item = item_valid && !mode_gsm;
@@ -250,18 +257,20 @@ module lane_input (
   always @(posedge clk) begin
     if (!rst_sn) begin
       flush_ack <= 1'b0;
+      flush_tail <= 2'd0;
       restart_hold <= 1'b0;
       restart_armed <= 1'b0;
       restart_index <= 32'd0;
     end else begin
+      flush_ack <= flush_active;
       if (flush_request_seen)
-        flush_ack <= 1'b1;
-      else
-        flush_ack <= 1'b0;
+        flush_tail <= 2'd3;
+      else if (flush_tail != 2'd0)
+        flush_tail <= flush_tail - 2'd1;
       if (lane_clear) begin
         restart_hold <= 1'b0;
         restart_armed <= 1'b0;
-      end else if (flush_request_seen) begin
+      end else if (flush_active) begin
         restart_hold <= 1'b1;
         restart_armed <= 1'b0;
       end else if (switch_write && restart_hold) begin

@@ -12,8 +12,8 @@ RUNS=(workload lanes tables drops underflow reset_core reset_fh reset_jesd reset
 # Runs beyond the sign-off bench, as NAME=CASE plus their own arguments
 declare -A EXTRA_ARGS=([workload_jesd_slow]="+test=workload +jesd_period_ns=8.138")
 
-# Runs that fail on the frozen RTL and are kept as listed misses
-MISSES=(flush_starved)
+# Runs that fail on the RTL and are kept as listed misses (none at present)
+MISSES=()
 
 if [ $# -gt 0 ]; then
   RUNS=("$@")
