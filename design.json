@@ -96,7 +96,8 @@
       "+test=reset_ring",
       "+test=reset_all",
       "+test=ring_reset_write",
-      "+test=regions"
+      "+test=regions",
+      "+test=flush_starved"
     ],
     "timescale": "1ns/1ps"
   },

@@ -884,15 +884,35 @@ def regions():
 
 
 def flush_starved():
-    """A fronthaul reset while both lanes starve, with live samples before."""
-    # The RTL replays old words of the regions here, so the bench script keeps
-    # this run as a listed miss and not as a sign-off run.
+    """Fronthaul resets while both lanes starve, with live samples before."""
+    # The region words from before each reset must not play again: East
+    # carries zeros from the starved index on, through the reset and flush.
     case = Case("flush_starved")
     start = traffic(case)
     case.segments[0].stop = case.segments[1].stop = start + 160
     case.at_east(8 * (start + 200))
     case.reset(FH, CLOCK_CORE, 0)
     case.at_east(8 * (start + 400))
+
+    # Restart both lanes, starve them again and hold the reset for 200 ns,
+    # so that the read sides wait on the flush request through the reset.
+    restart = case.switch_index(margin=60)
+    for lane in (0, 1):
+        case.segment(lane, restart, stop=restart + 160)
+    case.on(T_READY)
+    case.after(100)
+    for lane in (0, 1):
+        case.write(lane_reg(lane, dm.LANE_SWITCH), restart,
+                   deadline=case.deadline_for(restart))
+    case.at_east(8 * (restart + 200))
+    case.reset(FH, CLOCK_FH, 1280, (0, 200, 0, 0))
+    # Both lanes starved alike, so their counts stop at one value, and the
+    # flush keeps them there. The model's flush index is only near the
+    # reset's, so the counts are compared and not predicted.
+    case.read(lane_reg(0, dm.UNDERFLOWS), R_ANY)
+    case.read(lane_reg(1, dm.UNDERFLOWS), R_MATCH, lane_reg(0, dm.UNDERFLOWS))
+    case.at_east(8 * (restart + 400))
+    case.read(lane_reg(0, dm.UNDERFLOWS), R_REPEAT)
     case.end()
     return case
 
