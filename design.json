@@ -96,8 +96,7 @@
       "+test=reset_ring",
       "+test=reset_all",
       "+test=ring_reset_write",
-      "+test=regions",
-      "+test=flush_starved"
+      "+test=regions"
     ],
     "timescale": "1ns/1ps"
   },

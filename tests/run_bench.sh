@@ -7,7 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 RUNS=(workload lanes tables drops underflow reset_core reset_fh reset_jesd reset_ring
-      reset_all ring_reset_write regions flush_starved)
+      reset_all ring_reset_write regions)
 
 # Runs beyond the sign-off bench, as NAME=CASE plus their own arguments
 declare -A EXTRA_ARGS=([workload_jesd_slow]="+test=workload +jesd_period_ns=8.138")

@@ -799,8 +799,44 @@ def underflow():
     case.at_east(8 * (zero_to + 300))
     for lane in (0, 1):
         case.read(lane_reg(lane, dm.UNDERFLOWS), R_REPEAT, 0)
+
+    # then starve both lanes again and reset the fronthaul port
+    starved_resets(case, zero_to + 460)
     case.end()
     return case
+
+
+def starved_resets(case, stop):
+    """Fronthaul resets while both lanes starve, with live samples before."""
+    # The region words from before each reset must not play again: East
+    # carries zeros from the starved index on, through the reset and flush.
+    for segment in case.segments:
+        if segment.lane in (0, 1) and segment.stop is None:
+            segment.stop = stop
+    case.at_east(8 * (stop + 40))
+    case.reset(FH, CLOCK_CORE, 0)
+    case.at_east(8 * (stop + 240))
+
+    # Restart both lanes, starve them again and hold the reset for 200 ns,
+    # so that the read sides wait on the flush request through the reset.
+    restart = case.switch_index(margin=60)
+    for lane in (0, 1):
+        case.segment(lane, restart, stop=restart + 160)
+    case.on(T_READY)
+    case.after(100)
+    for lane in (0, 1):
+        case.write(lane_reg(lane, dm.LANE_SWITCH), restart,
+                   deadline=case.deadline_for(restart))
+    case.at_east(8 * (restart + 200))
+    case.reset(FH, CLOCK_FH, 1280, (0, 200, 0, 0))
+
+    # Both lanes starved alike, so their counts stop at one value, and the
+    # flush keeps them there. The model's flush index is only near the
+    # reset's, so the counts are compared and not predicted.
+    case.read(lane_reg(0, dm.UNDERFLOWS), R_ANY)
+    case.read(lane_reg(1, dm.UNDERFLOWS), R_MATCH, lane_reg(0, dm.UNDERFLOWS))
+    case.at_east(8 * (restart + 400))
+    case.read(lane_reg(0, dm.UNDERFLOWS), R_REPEAT)
 
 
 # East offsets of the flushes of starved lanes within an index
@@ -879,40 +915,6 @@ def regions():
     # Every flush must stop both counts at one value, also when a due sample
     # meets the first cycle of the flush.
     starved_flushes(case, starve + 24)
-    case.end()
-    return case
-
-
-def flush_starved():
-    """Fronthaul resets while both lanes starve, with live samples before."""
-    # The region words from before each reset must not play again: East
-    # carries zeros from the starved index on, through the reset and flush.
-    case = Case("flush_starved")
-    start = traffic(case)
-    case.segments[0].stop = case.segments[1].stop = start + 160
-    case.at_east(8 * (start + 200))
-    case.reset(FH, CLOCK_CORE, 0)
-    case.at_east(8 * (start + 400))
-
-    # Restart both lanes, starve them again and hold the reset for 200 ns,
-    # so that the read sides wait on the flush request through the reset.
-    restart = case.switch_index(margin=60)
-    for lane in (0, 1):
-        case.segment(lane, restart, stop=restart + 160)
-    case.on(T_READY)
-    case.after(100)
-    for lane in (0, 1):
-        case.write(lane_reg(lane, dm.LANE_SWITCH), restart,
-                   deadline=case.deadline_for(restart))
-    case.at_east(8 * (restart + 200))
-    case.reset(FH, CLOCK_FH, 1280, (0, 200, 0, 0))
-    # Both lanes starved alike, so their counts stop at one value, and the
-    # flush keeps them there. The model's flush index is only near the
-    # reset's, so the counts are compared and not predicted.
-    case.read(lane_reg(0, dm.UNDERFLOWS), R_ANY)
-    case.read(lane_reg(1, dm.UNDERFLOWS), R_MATCH, lane_reg(0, dm.UNDERFLOWS))
-    case.at_east(8 * (restart + 400))
-    case.read(lane_reg(0, dm.UNDERFLOWS), R_REPEAT)
     case.end()
     return case
 
@@ -1147,7 +1149,6 @@ RUNS = {
     "reset_all": reset_all,
     "ring_reset_write": ring_reset_write,
     "regions": regions,
-    "flush_starved": flush_starved,
     "lanes4": lambda: lanes_case(4),
     "lanes5": lambda: lanes_case(5),
 }
