@@ -254,12 +254,16 @@ CI, and ``make`` targets are the project's own checks.
        available samples wraps past the debt, and the stream plays old
        words of its region on the East port where zeros are due.
      - serious
-     - Open. The RTL is unchanged in this release. The read side must treat
-       the write side's reset as a flush before the pointers fall, or the
-       write side must keep its published pointers until the flush is
-       acknowledged, and the flush protocol is then checked again.
-     - ``test=flush_starved``, a listed miss of ``make test`` that fails on
-       the RTL
+     - Fixed at commit 27861bd. The deframer's flush request stands
+       through the reset itself, so every read side stops while the write
+       pointers still hold. The write side clears its pointers only while
+       the read side acknowledges, and the read side holds the flush for
+       three clk_div4 cycles after the request falls, until the cleared
+       pointers have crossed. The three cycles cover the one-cycle skew
+       between two synchronizers that the zero-delay bench does not show.
+     - ``test=underflow``, whose last phases reset the fronthaul port while
+       both lanes starve, with the minimum and a 200 ns reset; it fails on
+       the RTL before the fix (the run ``flush_starved`` of run mutants-2)
    * - S12
      - The kit's fakeregfile_128x64 view leaves M4 open for 0.1 um inside
        the pin edge, while the macro's supply strips start 24 nm beyond the

@@ -438,11 +438,6 @@ The items below are known and do not stop sign-off:
 * The block is built with ``NUM_LANES = 2`` and holds 18 macros, not the 30 of
   four lanes. Four lanes build and simulate, but their 159,000 cells do not
   fit one sign-off run on the build machine.
-* A fronthaul reset (``rst_fh_n``) that falls while an OFDM stream is
-  starving with a sample debt can play old words of the stream's region on
-  the East port, where zeros are due. The RTL of this release keeps the fault
-  (Design review, row S11). The testbench run ``flush_starved`` shows it and
-  is a listed miss of ``make test``.
 * The macros have typical-only timing, so the figures that rest on them are
   estimates.
 * The input buffers are laid out with the run-time copy of the kit's view

@@ -425,7 +425,8 @@ once every reset behind it has ended.
      - 6 ns
      - ``fh_ready`` falls at once. Every word taken before the reset is lost,
        and every region of every lane is flushed on both sides. OFDM streams
-       of running lanes play zeros until restarted. Counters keep their
+       of running lanes play zeros, without counting underflows, from a few
+       clk_div4 cycles after the fall until restarted. Counters keep their
        values.
      - ``fh_ready`` rises after every lane has acknowledged the flush, and a
        word offered at the first edge with ``fh_ready`` high is taken.

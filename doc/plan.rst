@@ -464,10 +464,16 @@ pulse after release is on the fourth clk_core edge after the ``reset_sync``
 output rises, and this is the declared phase.
 
 Fronthaul reset. rst_fh_n, or rst_core_n, clears ``fh_ready`` at once and
-resets the clk_fh domain. After release the deframer requests a flush from
-every lane, whose clk_div4 side clears its read pointers and sample debts and
-acknowledges. ``fh_ready`` rises only after the acknowledgement has come and
-gone. Words in the input buffers at the reset are lost.
+resets the clk_fh domain. The deframer's flush request resets to 1, so it
+stands from the reset on and every lane's clk_div4 side stops reading, clears
+its read pointers and sample debts and acknowledges while the reset is still
+low. The clk_fh side keeps its write pointers through the reset and clears
+them only while the acknowledgement stands, so the read side never sees them
+fall before it has stopped. After release the deframer drops the request once
+every lane has acknowledged, and the read side holds the flush three more
+clk_div4 cycles, until the cleared write pointers have crossed, before it
+drops the acknowledgement. ``fh_ready`` rises only after the acknowledgement
+has come and gone. Words in the input buffers at the reset are lost.
 
 East reset. rst_jesd_n, or rst_core_n, clears ``jesd_valid`` at once and
 resets the clk_jesd domain. After release it requests a flush from the
