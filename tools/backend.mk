@@ -9,7 +9,7 @@ EXTRACT_OPTIONS ?= -allow_connection_faults
 
 CTS_INPUTS := flow/libraries.tcl flow/cts.tcl $(CONSTRAINTS)
 ROUTE_INPUTS := flow/libraries.tcl flow/route.tcl
-ECO_INPUTS := flow/libraries.tcl flow/eco.tcl $(CONSTRAINTS)
+ECO_INPUTS := flow/libraries.tcl flow/eco.tcl flow/clock_balance.tcl $(CONSTRAINTS)
 FINISH_INPUTS := flow/libraries.tcl flow/finish.tcl $(CONSTRAINTS)
 GDS_INPUTS := flow/gds.py
 VIEWS_INPUTS := flow/libraries.tcl flow/views.tcl $(CONSTRAINTS)
