@@ -624,8 +624,22 @@ arrival window.
 
 Every register and macro clock pin of the three core-derived clocks must
 arrive within 299 ps plus or minus 15 ps. The target is the middle of the
-tree as built (run skew-2 puts these sinks between 288.6 and 309.2 ps), and it
-is bounded by the derated skew of two sinks at the ends of the window. With
+tree of run skew-2 (sinks between 288.6 and 309.2 ps), and it is bounded by
+the derated skew of two sinks at the ends of the window.
+
+The tree builder has no target arrival, and its estimate of the clock wires
+differs from the extraction by branch. On the layout of the flush fix it
+placed the family 20 to 28 ps earlier than it estimated, the clk_core branch
+most, so the sinks spread over 30.4 ps around 282 ps. The ECO stage therefore
+balances the family on the extracted routing at SS, measured as the clock
+report measures it (``flow/clock_balance.tcl``): it sizes the first buffer
+below each level-2 gate, the macro clock buffers and the leaf buffers of the
+earliest and latest sinks, keeping each size that makes the spread smaller,
+and then inserts zero to three buffers after the clk_core port, of the cell
+and number that bring the middle nearest 299 ps. A buffer after a branch gate
+would move that branch by about 20 ps, more than the branches lie apart, so
+sizing is the finer step. The sinks of the divider and the reset sequencer,
+which hang on the root, set the floor of the spread. With
 the late derate of 5% on the launch's path and the early derate on the
 capture's, from the node where the two paths part, that skew is at most
 

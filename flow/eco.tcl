@@ -38,6 +38,18 @@ proc worst_slack_of {delay} {
   }
   expr {$worst eq "" ? 0.0 : $worst}
 }
+# Where every cell stands before the ECO, so that the nets of the cells that
+# it adds, resizes or moves are routed again
+set block [ord::get_db_block]
+array set eco_before {}
+foreach inst [$block getInsts] {
+  set eco_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Balance the clock family into its window
+global_route -start_incremental
+source flow/clock_balance.tcl
+
 set setup [worst_slack_of max]
 set hold [worst_slack_of min]
 set slews [sta::max_slew_violation_count]
@@ -45,19 +57,45 @@ set capacitances [sta::max_capacitance_violation_count]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses before the ECO" \
   $setup $hold $slews $capacitances]
 
-# Keep the routed database when nothing violates
-if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacitances == 0} {
+# Keep the routed database when the clock needs no change and nothing violates
+set clock_changed [expr {$::clock_balance_inserted > 0 || [llength $::clock_balance_resized] > 0}]
+if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacitances == 0} {
   puts "eco: nothing violates, the routed database is kept as it is"
   file copy -force $::env(IN_DB) $out_dir/duc.odb
 } else {
 
   # Repair on the extracted routing
-  global_route -start_incremental
   repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin 5
   detailed_placement
   check_placement -verbose
+
+  # Take the wires off every net of a cell that is new, resized or moved
+  set touched [lsort -unique $::clock_balance_nets]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists eco_before($name)]
+        && $eco_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  set destroyed 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: [llength $touched] nets touched, wires taken off $destroyed of them"
   global_route -end_incremental
 
   # Route the changed nets
@@ -74,6 +112,7 @@ if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacitances == 0} {
   foreach corner {ss ff} {
     read_spef -corner $corner $out_dir/eco.spef
   }
+  balance_measure "after the ECO"
   puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses after the ECO" \
     [worst_slack_of max] [worst_slack_of min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }

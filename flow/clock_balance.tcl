@@ -1,0 +1,321 @@
+# Clock balance of the core-derived family on the routed layout
+#
+# The tree builder balances each clock of the clk_core family, but it has no
+# target arrival, and its estimate of the clock wires differs from the
+# extraction by branch: on the layout of the flush fix the clk_core branch came
+# out 27 ps earlier than estimated and the divided branches 20 ps earlier, so
+# the family spread over 30.4 ps around 282 ps, outside the plan's window of
+# 299 +/- 15 ps. This step measures the arrivals on the extracted routing at
+# SS, then
+#   1. sizes the first tree buffer of each branch below the level-2 gates and
+#      the macro clock buffers, one at a time, keeping each size that makes
+#      the family's spread smaller, until no size gains, and
+#   2. inserts a short chain of buffers after the clk_core port, so that the
+#      family's middle is nearest the target,
+# choosing every size and the chain's length (0 to 3) by timing each choice.
+# A buffer is the smallest step: one more after a branch gate moves its sinks
+# by about 20 ps, more than the branches lie apart.
+# It is sourced by the ECO stage inside an incremental global route, with the
+# extracted parasitics read; ::clock_balance_inserted counts the new buffers
+# and ::clock_balance_nets names the nets to route again.
+
+# The family is measured as the clock report of the layout checks measures it:
+# in the mission mode, with the scan controls held low, and without the 5%
+# derate. The constraints are read again at the end, which restores the
+# derates and counts the port budgets from the new arrivals.
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+unset_timing_derate
+
+set balance_target_ps 299.0
+set balance_domains {clk_core clk_div2 clk_div4}
+set balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# A chain is kept only if it gains this much, in ps
+set balance_gain_ps 1.0
+set ::clock_balance_inserted 0
+set ::clock_balance_nets {}
+
+# The clock pins of the family's registers and macros
+set balance_pins {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {[string match ICG* $cell]} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] in $balance_domains} {
+    lappend balance_pins $pin
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] in $balance_domains
+        && [lsearch -exact $balance_pins $pin] < 0} {
+      lappend balance_pins $pin
+    }
+  }
+}
+if {[llength $balance_pins] == 0} {
+  error "clock_balance: no clock pin of the core-derived family found"
+}
+
+# Earliest and latest arrival over the family, at SS without derate
+proc balance_range {} {
+  global balance_pins
+  set low ""
+  set high ""
+  foreach pin $balance_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "clock_balance: no clock arrival at [get_full_name $pin]"
+    }
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+      set ::balance_earliest [get_full_name $pin]
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+      set ::balance_latest [get_full_name $pin]
+    }
+  }
+  return [list $low $high]
+}
+
+proc balance_spread {} {
+  lassign [balance_range] low high
+  return [expr {$high - $low}]
+}
+
+proc balance_offset {} {
+  global balance_target_ps
+  lassign [balance_range] low high
+  return [expr {abs(($low + $high) / 2.0 - $balance_target_ps)}]
+}
+
+# Report the family as the clock report sees it, then restore the constraints
+proc balance_measure {label} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  unset_timing_derate
+  balance_report $label
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  read_sdc constraints/flow.sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc balance_report {label} {
+  lassign [balance_range] low high
+  puts [format "clock_balance: %s: family from %.1f to %.1f ps, spread %.1f ps, middle %.1f ps" \
+    $label $low $high [expr {$high - $low}] [expr {($low + $high) / 2.0}]]
+  puts "clock_balance: $label: earliest $::balance_earliest, latest $::balance_latest"
+}
+
+# Insert up to three buffers after the driver of net_name and keep the chain
+# that gives the lowest cost; returns the chain's instance names.
+proc balance_chain {label net_name cost_proc} {
+  global balance_cells balance_gain_ps
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "clock_balance: no net $net_name"
+  }
+  # Place the chain at its net's single load, so that the net's routed wire
+  # stays on the driver's side, where its extracted parasitics still hold,
+  # and the new nets are short. With several loads it goes at the driver.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set location ""
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1} {
+    set anchor [lindex $loads 0]
+  } else {
+    set anchor $driver
+  }
+  if {$anchor ne ""} {
+    lassign [$anchor getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  } else {
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      # Just inside the core from the pin
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] 3.0]
+    }
+  }
+  puts "clock_balance: $label chain at $location"
+  set best_cost [$cost_proc]
+  set best_length 0
+  set best_cell ""
+  puts [format "clock_balance: %s on %s: cost %.1f ps without a chain" $label $net_name $best_cost]
+  set chain {}
+  for {set length 1} {$length <= 3} {incr length} {
+    set name "clkbal_${label}_$length"
+    set inst [insert_buffer -buffer_cell [lindex $balance_cells 0] -net $net_name \
+      -location $location -buffer_name $name -net_name "clknet_bal_${label}_$length"]
+    lappend chain [get_full_name $inst]
+    set length_cost ""
+    set length_cell ""
+    foreach cell $balance_cells {
+      foreach member $chain {
+        replace_cell $member $cell
+      }
+      set cost [$cost_proc]
+      if {$length_cost eq "" || $cost < $length_cost} {
+        set length_cost $cost
+        set length_cell $cell
+      }
+    }
+    puts [format "clock_balance: %s: %d buffers of %s, cost %.1f ps" $label $length $length_cell $length_cost]
+    if {$length_cost < $best_cost - $balance_gain_ps} {
+      set best_cost $length_cost
+      set best_length $length
+      set best_cell $length_cell
+    } else {
+      break
+    }
+  }
+  # Drop the buffers past the best length, the last inserted first
+  while {[llength $chain] > $best_length} {
+    set last [lindex $chain end]
+    if {[get_cells -quiet $last] eq ""} {
+      error "clock_balance: lost the chain buffer $last"
+    }
+    remove_buffers [get_cells $last]
+    set chain [lrange $chain 0 end-1]
+  }
+  foreach member $chain {
+    replace_cell $member $best_cell
+  }
+  if {$best_length > 0} {
+    puts [format "clock_balance: %s: kept %d buffers of %s, cost %.1f ps" $label $best_length $best_cell [$cost_proc]]
+  } else {
+    puts "clock_balance: $label: no chain kept"
+  }
+  return $chain
+}
+
+balance_report "before"
+set block [ord::get_db_block]
+
+# 1. Size the branch buffers against the spread
+proc balance_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+set sizing {}
+foreach gate {u_gate_core_tree u_gate_div2 u_gate_div4_free} {
+  set inst [$block findInst u_clock_reset.$gate.u_cell]
+  if {$inst eq "NULL"} {
+    error "clock_balance: no gate u_clock_reset.$gate.u_cell"
+  }
+  foreach load [balance_loads [[$inst findITerm GCLK] getNet]] {
+    if {[string match BUF* [[$load getMaster] getName]]} {
+      lappend sizing [$load getName]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_macro_* [$inst getName]]} {
+    lappend sizing [$inst getName]
+  }
+}
+puts "clock_balance: [llength $sizing] buffers to size: $sizing"
+set ::clock_balance_resized {}
+set spread [balance_spread]
+# Each pass also tries the leaf buffers that clock the earliest and the
+# latest sink.
+proc balance_driver {pin_name} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
+      return [[$other getInst] getName]
+    }
+  }
+  return ""
+}
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set gained 0
+  balance_range
+  foreach pin [list $::balance_earliest $::balance_latest] {
+    set driver [balance_driver $pin]
+    if {$driver ne "" && $driver ni $sizing} {
+      lappend sizing $driver
+      puts "clock_balance: pass $pass: also sizing $driver, which clocks $pin"
+    }
+  }
+  foreach name $sizing {
+    set original [get_property [get_cells $name] ref_name]
+    set best_cell $original
+    set best_spread $spread
+    foreach cell $balance_cells {
+      if {$cell eq $original} {
+        continue
+      }
+      replace_cell $name $cell
+      set trial [balance_spread]
+      if {$trial < $best_spread - 0.2} {
+        set best_spread $trial
+        set best_cell $cell
+      }
+    }
+    replace_cell $name $best_cell
+    if {$best_cell ne $original} {
+      puts [format "clock_balance: pass %d: %s from %s to %s, spread %.1f ps" \
+        $pass $name $original $best_cell $best_spread]
+      set spread $best_spread
+      lappend ::clock_balance_resized $name
+      set gained 1
+    }
+  }
+  if {!$gained} {
+    break
+  }
+}
+set ::clock_balance_resized [lsort -unique $::clock_balance_resized]
+balance_report "after sizing"
+
+# 2. the whole family against the target
+set port [$block findBTerm clk_core]
+if {$port eq "NULL"} {
+  error "clock_balance: no port clk_core"
+}
+set root_chain [balance_chain root [[$port getNet] getName] balance_offset]
+balance_report "after the root"
+
+unset_case_analysis [get_ports {scan_mode scan_en}]
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+
+# Every net at a new or resized buffer changed its pins or its driver
+foreach member [concat $root_chain $::clock_balance_resized] {
+  set inst [$block findInst $member]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend ::clock_balance_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set ::clock_balance_inserted [llength $root_chain]
+set ::clock_balance_nets [lsort -unique $::clock_balance_nets]
+puts "clock_balance: $::clock_balance_inserted buffers inserted, [llength $::clock_balance_resized] resized, nets to route again: $::clock_balance_nets"
