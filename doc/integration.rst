@@ -7,11 +7,12 @@ Apurimac-DUC is hardened as one flat block, ``duc``, in ASAP7, built with
 ``shift`` for scan. The ports, their transfer rules and their budgets are
 given in Apurimac-DUC interface.
 
-Every measured figure in this guide names its run. Run signoff-5 is the
-sign-off run of the current layout, in which the clock tree takes the macro
-clock pins as sinks and clk_core stands at the middle of the south edge.
+Every measured figure in this guide names its run. Run signoff-7 is the
+sign-off run of the current layout: the RTL with the fronthaul flush fix, a
+clock tree that takes the macro clock pins as sinks from clk_core at the
+middle of the south edge, balanced into its arrival window by the ECO stage.
 Figures of the project's own checks come from those checks on the layout of
-signoff-5.
+signoff-7.
 
 Outline
 -------
@@ -23,12 +24,12 @@ it.
 =================  ======================  =========
 figure             value                   run
 =================  ======================  =========
-die                206.01 x 171.99 um      signoff-5
-die area           35,431.7 um2            signoff-5
-core               203.85 x 169.83 um      signoff-5
-synthesized cells  86,702                  signoff-5
-placed cells       95,812                  signoff-5
-macros             18                      signoff-5
+die                206.01 x 171.99 um      signoff-7
+die area           35,431.7 um2            signoff-7
+core               203.85 x 169.83 um      signoff-7
+synthesized cells  86,710                  signoff-7
+placed cells       97,770                  signoff-7
+macros             18                      signoff-7
 =================  ======================  =========
 
 LEF view
@@ -51,28 +52,27 @@ The signal pins are 24 nm wide and 84 nm deep, on M4 at the west and east
 edges and on M5 at the south edge. The north edge has no pins. The tables
 give each group's span along its edge, measured from the south-west corner
 to the pin centres (``y`` on the west and east edges, ``x`` on the south
-edge), as placed in the final DEF of run signoff-5. The committed LEF holds
+edge), as placed in the final DEF of run signoff-7. The committed LEF holds
 the same positions. The bits of a group are not in index order, so take each
 bit's position from the LEF.
 
-The pin placer ran again for this layout, so every pin has moved since the
-layout of run signoff-3 except ``fh_tag[2]`` and the 16 ``scan_in`` pins.
-29 of the 128 ``jesd_data`` pins kept their place. clk_core moved from
-``x`` = 108.25 um to 103.02 um, within 0.015 um of the die's centre line, as
-the floorplan check requires.
+The pin placer ran again for the layout of the flush fix, so 298 of the 327
+signal pins have moved since the layout of run signoff-5. clk_core stays at
+``x`` = 103.02 um, within 0.015 um of the die's centre line, where the
+floorplan script puts it and the floorplan check requires it.
 
 West edge, ``x = 0``, M4, 140 pins:
 
 ===================  =====  ======================================
 pins                 count  span (um)
 ===================  =====  ======================================
-``fh_data[127:0]``   128    34.57 to 69.37
-``fh_tag[7:0]``      8      34.81 to 35.53 and 61.21 to 61.69, and
-                            5.05 for ``fh_tag[2]``
-``fh_valid``         1      62.17
-``fh_ready``         1      60.73
-``clk_fh``           1      34.33
-``rst_fh_n``         1      62.41
+``fh_data[127:0]``   128    58.33 to 88.81
+``fh_tag[7:0]``      8      38.65 to 42.25, and 5.05 for
+                            ``fh_tag[2]``
+``fh_valid``         1      41.77
+``fh_ready``         1      42.49
+``clk_fh``           1      46.57
+``rst_fh_n``         1      48.25
 ===================  =====  ======================================
 
 ``fh_tag[2]`` is reserved and ignored by the block, so its place near the
@@ -83,10 +83,10 @@ East edge, ``x = 206.01``, M4, 131 pins:
 =====================  =====  ================
 pins                   count  span (um)
 =====================  =====  ================
-``jesd_data[127:0]``   128    17.77 to 129.13
-``jesd_valid``         1      42.49
-``clk_jesd``           1      71.53
-``rst_jesd_n``         1      46.57
+``jesd_data[127:0]``   128    21.13 to 128.41
+``jesd_valid``         1      49.45
+``clk_jesd``           1      71.77
+``rst_jesd_n``         1      48.73
 =====================  =====  ================
 
 South edge, ``y = 0``, M5, 56 pins:
@@ -94,19 +94,19 @@ South edge, ``y = 0``, M5, 56 pins:
 ======================  =====  ================================
 pins                    count  span (um)
 ======================  =====  ================================
-``ring_in_data[7:0]``   8      79.21 to 80.89
-``ring_in_frame``       1      81.13
-``ring_out_data[7:0]``  8      84.97 to 86.89
-``ring_out_frame``      1      85.69
-``clk_ring``            1      82.57
-``rst_ring_n``          1      83.53
+``ring_in_data[7:0]``   8      72.73 to 74.41
+``ring_in_frame``       1      75.37
+``ring_out_data[7:0]``  8      77.29 to 79.21
+``ring_out_frame``      1      78.97
+``clk_ring``            1      75.61
+``rst_ring_n``          1      79.45
 ``clk_core``            1      103.02
-``rst_core_n``          1      121.45
-``scan_mode``           1      108.25
+``rst_core_n``          1      108.97
+``scan_mode``           1      89.29
 ``scan_en``             1      110.65
 ``scan_in[15:0]``       16     5.29 to 8.41, and 200.65 to 200.89
                                for ``scan_in[8]`` and ``scan_in[9]``
-``scan_out[15:0]``      16     87.13 to 90.73
+``scan_out[15:0]``      16     60.49 to 64.09
 ======================  =====  ================================
 
 Note that ``scan_in[8]`` and ``scan_in[9]`` sit at the east end of the south
@@ -141,9 +141,9 @@ within the rest, from the chip's supply to the block's M9 straps.
 ======  ================  ======================  ======================  =========
 rail    block's drop      worst point             left for the top        run
 ======  ================  ======================  ======================  =========
-VDD     1.47% (10.3 mV)   output buffer, antenna  1.53% (10.7 mV)         signoff-5
+VDD     1.47% (10.3 mV)   output buffer, antenna  1.53% (10.7 mV)         signoff-7
                           2 (200.75, 102.43)
-VSS     1.50% (10.5 mV)   output buffer, antenna  1.50% (10.5 mV)         signoff-5
+VSS     1.50% (10.5 mV)   output buffer, antenna  1.50% (10.5 mV)         signoff-7
                           1 (200.75, 69.46)
 ======  ================  ======================  ======================  =========
 
@@ -170,7 +170,7 @@ total                                                         18               3
 =======================  ===================================  =====  ========  =====
 
 The block draws 79.2 mW at TT on the testbench's sustained workload (run
-signoff-5). This figure is an estimate, because the macros' share rests on
+signoff-7). This figure is an estimate, because the macros' share rests on
 their Liberty views and the activity comes from a simulation without cell
 delays.
 
@@ -193,9 +193,9 @@ top.
 The table gives the block's clock insertion, from the clock pin to the
 sinks, in ps. Sinks are the registers and the macro clock pins, write and
 read clocks included. The mean arrival is the sign-off report's (run
-signoff-5), midway between early and late arrival over the clock's
+signoff-7), midway between early and late arrival over the clock's
 registers. The latest arrival and both skews come from the clock report
-(``make check-clocks``) of the project's checks on the layout of signoff-5, at
+(``make check-clocks``) of the project's checks on the layout of signoff-7, at
 SS on the extracted routing. The skew is taken without derate, and the
 derated skew with the 5% derate on the unshared clock paths after common path
 pessimism removal, pair by pair from the node where the two paths part.
@@ -204,21 +204,22 @@ pessimism removal, pair by pair from the node where the two paths part.
 clock       registers  macro   mean   mean   mean   latest   skew   derated
                        pins    SS     TT     FF     SS       SS     skew SS
 ==========  =========  ======  =====  =====  =====  =======  =====  =======
-clk_core    3,378      4       290.4  215.2  172.9  306.8    14.9   32.3
-clk_div2    6,414      0       289.7  213.8  171.4  301.2    12.5   30.2
-clk_div4    9,575      14      290.7  214.6  171.9  309.2    19.0   39.8
-clk_fh      418        4       130.2  94.9   75.6   137.2    6.1    15.1
-clk_jesd    173        4       134.0  97.5   77.0   140.0    2.8    12.7
-clk_ring    278        0       101.8  73.5   58.1   105.3    2.3    7.5
+clk_core    3,378      4       298.8  216.9  171.0  313.3    25.5   45.4
+clk_div2    6,414      0       293.8  214.8  171.0  305.7    12.6   28.6
+clk_div4    9,579      14      296.5  215.0  169.5  311.9    21.3   36.3
+clk_fh      418        4       151.7  111.9  89.9   158.0    4.8    14.9
+clk_jesd    173        4       153.0  111.8  88.4   161.9    7.4    19.2
+clk_ring    278        0       99.6   71.8   56.7   102.0    2.6    7.7
 ==========  =========  ======  =====  =====  =====  =======  =====  =======
 
-Every core-derived sink arrives between 288.6 and 309.2 ps, inside the
-specification's window of 299 plus or minus 15 ps. With the late derate the
-latest sinks reach 322.1 ps on clk_core, 316.2 ps on clk_div2 and 324.6 ps on
-clk_div4. The worst pairwise skew on the divided-domain crossings is 11.4 ps
+Every core-derived sink arrives between 287.8 and 313.3 ps, inside the
+specification's window of 299 plus or minus 15 ps, with 0.7 ps to spare at
+the top (the output buffers' write clocks). With the late derate the latest
+sinks reach 328.9 ps on clk_core, 321.0 ps on clk_div2 and 327.5 ps on
+clk_div4. The worst pairwise skew on the divided-domain crossings is 18.2 ps
 without derate. The two reports come from separate timing runs, and the
-sign-off's means of clk_core, clk_fh, clk_jesd and clk_ring lie 1 to 3 ps
-below the earliest sink of the clock report.
+sign-off's means of clk_fh and clk_jesd lie 1 to 2 ps below the earliest
+sink of the clock report.
 
 The port budgets of the interface guide are taken from the clock edge as it
 reaches the port registers inside the block. The block's constraints refer
@@ -289,18 +290,18 @@ of outside delay on their chain's clock in shift mode. In mission mode they
 carry no data and keep 100 ps.
 
 The table gives the chains of the final netlist, as traced and shifted by
-``make check-scan`` in the project's checks on the layout of signoff-5. Every
+``make check-scan`` in the project's checks on the layout of signoff-7. Every
 chain passed the shift.
 
 =======  ==============  ==========
 chain    clock           flops
 =======  ==============  ==========
 0 to 11  clk_core        1,485 each
-12       clk_core        1,473
+12       clk_core        1,477
 13       clk_fh          359
 14       clk_jesd        162
 15       clk_ring        275
-total                    20,089
+total                    20,093
 =======  ==============  ==========
 
 The reset synchronizers, ``fh_ready``, ``jesd_valid`` and the first stage of
@@ -419,11 +420,11 @@ views:
      - run
    * - rebuilt views against ``handoff/``
      - pass: the LEF is equal, and no entry of the six models differs
-     - signoff-5
+     - signoff-7
    * - read-back, ``make check-views``
      - pass: the largest difference is scan in setup in ``func`` at SS,
-       58.0 ps worse than the block (221.5 against 279.5 ps)
-     - checks on the layout of signoff-5
+       24.5 ps worse than the block (194.2 against 218.7 ps)
+     - checks on the layout of signoff-7
 
 Every port group read back within the bounds, in both modes at both corners.
 The scan in difference comes from the uncertainty above: the block's worst
@@ -438,6 +439,9 @@ The items below are known and do not stop sign-off:
 * The block is built with ``NUM_LANES = 2`` and holds 18 macros, not the 30 of
   four lanes. Four lanes build and simulate, but their 159,000 cells do not
   fit one sign-off run on the build machine.
+* The clock family sits in its arrival window with 0.7 ps to spare at the
+  top, after the ECO stage's balance (Clocks, above). A top that derives its
+  own balance from the Liberty models' insertion is not affected.
 * The macros have typical-only timing, so the figures that rest on them are
   estimates.
 * The input buffers are laid out with the run-time copy of the kit's view

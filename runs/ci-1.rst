@@ -45,3 +45,10 @@ Run ci-2 repeated ``.ci/run`` in a fresh clone of commit 529cbe7, with the new
 clock tree and the views read-back, on the otherwise idle machine. It passed
 in 776 s, with the mutants at 561 s and equivalence of the routed netlist in
 58 s.
+
+Run ci-3 repeated ``.ci/run`` in a fresh clone of commit 2a42f88 (the flush
+fix, with the starved resets in the run ``underflow``), with an empty
+``HOME``, while the whole sign-off run signoff-6 shared the machine. It passed
+in 1,469 s. The later commits before the release change the ECO stage, which
+CI does not run, the ECO stage's stamp in ``tools/backend.mk``, the hand-off
+views and the documents.

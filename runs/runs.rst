@@ -28,11 +28,14 @@ skew-2      2         finish         +51.3 func   0          3.5 FF     0       
 views-1     2         views          +60.4 func   0          10.0 FF    0       0      86,702 cells
 signoff-5   2         sign-off       +51.3 func   0          3.5 FF     0       0      86,702 cells
 ci-2        2         CI, det. rte   +67.9 core   n/a        n/a        0       0      86,720 cells
+signoff-6   2         sign-off       +23.7 func   0          1.8 FF     0       0      86,710 cells
+ci-3        2         CI, det. rte   n/a          n/a        n/a        0       0      86,710 cells
+signoff-7   2         sign-off       +23.7 func   0          10.5 FF    0       0      86,710 cells
 ==========  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
 equiv-1_, signoff-3_, signoff-4_, ibuf-1_, ci-1_, mutants-2_, skew-2_,
-views-1_, signoff-5_, ci-2 (recorded with ci-1). The placement run place-2 is the first at two lanes with
+views-1_, signoff-5_, ci-2 and ci-3 (recorded with ci-1), signoff-6_, signoff-7_. The placement run place-2 is the first at two lanes with
 the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
 the ECO stage before sign-off. ``signoff.csv`` holds the main figures of the
@@ -55,3 +58,5 @@ last whole run, written by the sign-off command's ``--record``.
 .. _skew-2: skew-2.rst
 .. _views-1: views-1.rst
 .. _signoff-5: signoff-5.rst
+.. _signoff-6: signoff-6.rst
+.. _signoff-7: signoff-7.rst

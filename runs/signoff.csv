@@ -2,16 +2,16 @@ name,figure,value
 duc,bench_east_samples_pct,100
 duc,bench_workload_from_ns,220334
 duc,bench_workload_to_ns,258094
-duc,cell_area_um2,14889.1
+duc,cell_area_um2,15039.5
 duc,core_area_um2,34619.8
 duc,die_area_um2,35431.7
 duc,excepted_endpoints,1508
 duc,exceptions,6
-duc,hold_slack_ns,0.003509
+duc,hold_slack_ns,0.010524
 duc,max_delays_ns,25.3325
 duc,period_ns,0.7407
-duc,power_mw,79.2313
-duc,setup_slack_ns,0.051273
-duc,synth_cells,86702
-duc,timed_endpoints,84109
-duc,wire_length_um,496478
+duc,power_mw,79.2007
+duc,setup_slack_ns,0.023716
+duc,synth_cells,86710
+duc,timed_endpoints,84125
+duc,wire_length_um,495006
