@@ -52,3 +52,7 @@ fix, with the starved resets in the run ``underflow``), with an empty
 in 1,469 s. The later commits before the release change the ECO stage, which
 CI does not run, the ECO stage's stamp in ``tools/backend.mk``, the hand-off
 views and the documents.
+
+Run ci-4 repeated ``.ci/run`` in a fresh clone of commit 01ed240, the release
+commit, with an empty ``HOME``, while the release run release-1 shared the
+machine. It passed in 973 s.

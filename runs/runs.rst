@@ -31,11 +31,13 @@ ci-2        2         CI, det. rte   +67.9 core   n/a        n/a        0       
 signoff-6   2         sign-off       +23.7 func   0          1.8 FF     0       0      86,710 cells
 ci-3        2         CI, det. rte   n/a          n/a        n/a        0       0      86,710 cells
 signoff-7   2         sign-off       +23.7 func   0          10.5 FF    0       0      86,710 cells
+ci-4        2         CI, det. rte   n/a          n/a        n/a        0       0      86,710 cells
+release-1   2         release        +23.7 func   0          10.5 FF    0       0      86,710 cells
 ==========  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
 equiv-1_, signoff-3_, signoff-4_, ibuf-1_, ci-1_, mutants-2_, skew-2_,
-views-1_, signoff-5_, ci-2 and ci-3 (recorded with ci-1), signoff-6_, signoff-7_. The placement run place-2 is the first at two lanes with
+views-1_, signoff-5_, ci-2, ci-3 and ci-4 (recorded with ci-1), signoff-6_, signoff-7_, release-1_. The placement run place-2 is the first at two lanes with
 the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
 the ECO stage before sign-off. ``signoff.csv`` holds the main figures of the
@@ -60,3 +62,4 @@ last whole run, written by the sign-off command's ``--record``.
 .. _signoff-5: signoff-5.rst
 .. _signoff-6: signoff-6.rst
 .. _signoff-7: signoff-7.rst
+.. _release-1: release-1.rst
