@@ -43,12 +43,14 @@ notes give the checks that compare the committed views with the built ones.
 Targets and results
 -------------------
 
-Release 1.0 is to be signed off by run release-1, a ``make signoff`` with
-the release form of the sign-off command from a clean checkout of the release
-commit, recorded in runs/release-1.rst. That run has not been made yet, so
-release 1.0 is not cut. A commit cannot name its own hash, so the release
-section of the Apurimac-DUC README names the release commit once release-1
-has passed.
+Release 1.0 is commit 01ed240, signed off by run release-1: ``make signoff``
+with the release form of the sign-off command in a fresh clone of that commit
+with an empty build folder, which ended in SIGNOFF PASS with every project
+check passing, in 87 minutes (runs/release-1.rst). A commit cannot name its
+own hash, so this paragraph and the README's release section were written
+after the run, in later commits that change no design, flow or test file.
+The clean build reproduced the layout of run signoff-7 exactly, so the
+figures below are the release run's too.
 
 The results below are those of run signoff-7 on the current layout, from its
 report and from the project's checks on the layout of signoff-7. They are at
