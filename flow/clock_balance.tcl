@@ -7,8 +7,9 @@
 # the family spread over 30.4 ps around 282 ps, outside the plan's window of
 # 299 +/- 15 ps. This step measures the arrivals on the extracted routing at
 # SS, then
-#   1. sizes the first tree buffer of each branch below the level-2 gates and
-#      the macro clock buffers, one at a time, keeping each size that makes
+#   1. sizes the first tree buffer below the clk_core branch's level-2 gate,
+#      the clk_div2 gate and the free clk_div4 gate, the macro clock buffers
+#      and the leaf buffers of the earliest and latest sinks, one at a time, keeping each size that makes
 #      the family's spread smaller, until no size gains, and
 #   2. inserts a short chain of buffers after the clk_core port, so that the
 #      family's middle is nearest the target,
@@ -21,10 +22,20 @@
 
 # The family is measured as the clock report of the layout checks measures it:
 # in the mission mode, with the scan controls held low, and without the 5%
-# derate. The constraints are read again at the end, which restores the
-# derates and counts the port budgets from the new arrivals.
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
-unset_timing_derate
+# derate. Leaving, the constraints are read again, which restores the derates
+# and counts the port budgets from the new arrivals.
+proc balance_enter {} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  unset_timing_derate
+}
+
+proc balance_leave {} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  read_sdc constraints/flow.sdc
+  set_propagated_clock [all_clocks]
+}
+
+balance_enter
 
 set balance_target_ps 299.0
 set balance_domains {clk_core clk_div2 clk_div4}
@@ -102,12 +113,9 @@ proc balance_offset {} {
 
 # Report the family as the clock report sees it, then restore the constraints
 proc balance_measure {label} {
-  set_case_analysis 0 [get_ports {scan_mode scan_en}]
-  unset_timing_derate
+  balance_enter
   balance_report $label
-  unset_case_analysis [get_ports {scan_mode scan_en}]
-  read_sdc constraints/flow.sdc
-  set_propagated_clock [all_clocks]
+  balance_leave
 }
 
 proc balance_report {label} {
@@ -115,6 +123,17 @@ proc balance_report {label} {
   puts [format "clock_balance: %s: family from %.1f to %.1f ps, spread %.1f ps, middle %.1f ps" \
     $label $low $high [expr {$high - $low}] [expr {($low + $high) / 2.0}]]
   puts "clock_balance: $label: earliest $::balance_earliest, latest $::balance_latest"
+}
+
+# The instances that a net drives
+proc balance_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
 }
 
 # Insert up to three buffers after the driver of net_name and keep the chain
@@ -130,31 +149,22 @@ proc balance_chain {label net_name cost_proc} {
   # stays on the driver's side, where its extracted parasitics still hold,
   # and the new nets are short. With several loads it goes at the driver.
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set location ""
-  set loads {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      lappend loads [$iterm getInst]
-    }
-  }
+  set loads [balance_loads $net]
+  set anchor ""
   if {[llength $loads] == 1} {
     set anchor [lindex $loads 0]
   } else {
-    set anchor $driver
-  }
-  if {$anchor ne ""} {
-    lassign [$anchor getLocation] x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  } else {
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      # Just inside the core from the pin
-      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] 3.0]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set anchor [$iterm getInst]
+      }
     }
   }
+  if {$anchor eq ""} {
+    error "clock_balance: $net_name has neither a single load nor a driving cell to place a chain at"
+  }
+  lassign [$anchor getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   puts "clock_balance: $label chain at $location"
   set best_cost [$cost_proc]
   set best_length 0
@@ -211,15 +221,6 @@ balance_report "before"
 set block [ord::get_db_block]
 
 # 1. Size the branch buffers against the spread
-proc balance_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  return $loads
-}
 set sizing {}
 foreach gate {u_gate_core_tree u_gate_div2 u_gate_div4_free} {
   set inst [$block findInst u_clock_reset.$gate.u_cell]
@@ -302,10 +303,7 @@ if {$port eq "NULL"} {
 }
 set root_chain [balance_chain root [[$port getNet] getName] balance_offset]
 balance_report "after the root"
-
-unset_case_analysis [get_ports {scan_mode scan_en}]
-read_sdc constraints/flow.sdc
-set_propagated_clock [all_clocks]
+balance_leave
 
 # Every net at a new or resized buffer changed its pins or its driver
 foreach member [concat $root_chain $::clock_balance_resized] {
