@@ -25,8 +25,7 @@ module clock_reset #(
   output                 rst_jesd_sn,
   output                 rst_ring_sn,
   output                 rst_fh_async_n,
-  output                 rst_jesd_async_n,
-  output                 core_reset_active
+  output                 rst_jesd_async_n
 );
 
   // Port reset synchronizers
@@ -163,7 +162,7 @@ module clock_reset #(
   assign rst_div4_sn = divided_release | scan_mode;
   assign rst_div2_sn = divided_release | scan_mode;
   assign rst_core_sn = core_release | scan_mode;
-  assign core_reset_active = !core_release && !scan_mode;
+  wire core_reset_active = !core_release && !scan_mode;
 
   // Lane data-path gates
   genvar l;

@@ -181,6 +181,43 @@ module combiner #(
     addend <= granted_data;
   end
 
+  // Carry the addend one more cycle above two lanes
+  // With more lanes the select is wider and the capture rows stand further
+  // from the accumulators. The release flags lag the take by two cycles, so
+  // an addend that reaches its sum one cycle later is still counted before
+  // the release reads it.
+  wire         sum_valid_in;
+  wire         sum_slot;
+  wire [143:0] sum_term;
+
+  generate
+    if (NUM_LANES > 2) begin : gen_carry
+      reg         carry_valid;
+      reg         carry_slot;
+      reg [143:0] carry;
+
+      always @(posedge clk) begin
+        if (!rst_sn)
+          carry_valid <= 1'b0;
+        else
+          carry_valid <= addend_valid;
+      end
+
+      always @(posedge clk) begin
+        carry_slot <= addend_slot;
+        carry <= addend;
+      end
+
+      assign sum_valid_in = carry_valid;
+      assign sum_slot = carry_slot;
+      assign sum_term = carry;
+    end else begin : gen_direct
+      assign sum_valid_in = addend_valid;
+      assign sum_slot = addend_slot;
+      assign sum_term = addend;
+    end
+  endgenerate
+
   // Decide the release of the oldest index
   wire [33:0] timer_index = {timer_seen, 2'b00};
   wire release_now = release_ok && release_wait == 2'b00 && (!output_valid || sum_ready);
@@ -212,7 +249,7 @@ module combiner #(
     for (c = 0; c < 8; c = c + 1) begin : gen_component
       reg signed [20:0] even_sum;
       reg signed [20:0] odd_sum;
-      wire signed [20:0] term = {{3{addend[18*c+17]}}, addend[18*c +: 18]};
+      wire signed [20:0] term = {{3{sum_term[18*c+17]}}, sum_term[18*c +: 18]};
       wire signed [20:0] ready_sum = release_index[0] ? odd_sum : even_sum;
       wire high_ok = ready_sum[20:17] == 4'b0000 || ready_sum[20:17] == 4'b1111;
       wire [17:0] saturated = high_ok ? ready_sum[17:0] : {ready_sum[20], {17{!ready_sum[20]}}};
@@ -222,7 +259,7 @@ module combiner #(
           even_sum <= 21'sd0;
         else if (release_now && !release_index[0])
           even_sum <= 21'sd0;
-        else if (addend_valid && !addend_slot)
+        else if (sum_valid_in && !sum_slot)
           even_sum <= even_sum + term;
       end
 
@@ -231,7 +268,7 @@ module combiner #(
           odd_sum <= 21'sd0;
         else if (release_now && release_index[0])
           odd_sum <= 21'sd0;
-        else if (addend_valid && addend_slot)
+        else if (sum_valid_in && sum_slot)
           odd_sum <= odd_sum + term;
       end
 

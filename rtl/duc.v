@@ -41,7 +41,6 @@ module duc #(
   wire                 rst_ring_sn;
   wire                 rst_fh_async_n;
   wire                 rst_jesd_async_n;
-  wire                 core_reset_active;
 
   clock_reset #(
     .NUM_LANES(NUM_LANES)
@@ -69,8 +68,7 @@ module duc #(
     .rst_jesd_sn(rst_jesd_sn),
     .rst_ring_sn(rst_ring_sn),
     .rst_fh_async_n(rst_fh_async_n),
-    .rst_jesd_async_n(rst_jesd_async_n),
-    .core_reset_active(core_reset_active)
+    .rst_jesd_async_n(rst_jesd_async_n)
   );
 
   // Fronthaul deframer
@@ -237,9 +235,7 @@ module duc #(
   genvar lane_number;
   generate
     for (lane_number = 0; lane_number < NUM_LANES; lane_number = lane_number + 1) begin : gen_lane
-      lane #(
-        .LANE_ID(lane_number)
-      ) u_lane (
+      lane u_lane (
         .clk_div4_free(clk_div4_free),
         .clk_lane_div4(lane_clk_div4[lane_number]),
         .clk_lane_div2(lane_clk_div2[lane_number]),
@@ -247,7 +243,6 @@ module duc #(
         .rst_div4_sn(rst_div4_sn),
         .rst_div2_sn(rst_div2_sn),
         .rst_fh_sn(rst_fh_sn),
-        .core_reset_active(core_reset_active),
         .lane_gate_enable(lane_gate_enable[lane_number]),
         .fh_write(lane_write[lane_number]),
         .fh_stream(lane_stream),
@@ -283,7 +278,11 @@ module duc #(
         .window_end(window_end[32*lane_number+:32]),
         .window_end_valid(window_end_valid[lane_number]),
         .window_active(window_active[lane_number]),
-        .combiner_index(combiner_index)
+        .combiner_index(combiner_index),
+        .scan_mode(scan_mode),
+        .scan_en(scan_en),
+        .scan_in(4'd0),
+        .scan_out()
       );
     end
   endgenerate

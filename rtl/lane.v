@@ -1,10 +1,5 @@
 // Carrier lane
-// verilator lint_off UNUSEDPARAM
-// Every lane is built alike, so LANE_ID only names the instance.
-module lane #(
-  parameter LANE_ID = 0
-) (
-// verilator lint_on UNUSEDPARAM
+module lane (
   input clk_div4_free,
   input clk_lane_div4,
   input clk_lane_div2,
@@ -12,11 +7,6 @@ module lane #(
   input rst_div4_sn,
   input rst_div2_sn,
   input rst_fh_sn,
-  // verilator lint_off UNUSEDSIGNAL
-  // The core reset reaches the lane through rst_div4_sn, and clock_reset
-  // already opens the lane gates with core_reset_active.
-  input core_reset_active,
-  // verilator lint_on UNUSEDSIGNAL
   output lane_gate_enable,
   input fh_write,
   input [1:0] fh_stream,
@@ -52,7 +42,15 @@ module lane #(
   output [31:0] window_end,
   output window_end_valid,
   output window_active,
-  input [33:0] combiner_index
+  input [33:0] combiner_index,
+  // verilator lint_off UNUSEDSIGNAL
+  // The scan ports are stitched in the layout flow. Chains 0 to 2 run on the
+  // core-derived clocks and chain 3 on clk_fh.
+  input scan_mode,
+  input scan_en,
+  input [3:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output [3:0] scan_out
 );
 
   // Lane control
@@ -320,5 +318,7 @@ module lane #(
     .hand_data(hand_data),
     .hand_next_index(hand_next_index)
   );
+
+  assign scan_out = 4'd0;
 
 endmodule
