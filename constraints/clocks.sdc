@@ -1,8 +1,13 @@
-# Clocks of duc
+# Clocks of duc and duc4
 
 # Periods by mode, in ps
 if {![info exists sdc_mode]} {
   set sdc_mode func
+}
+
+# Hierarchy above duc's own instances, empty in duc and u_duc. in duc4
+if {![info exists design_prefix]} {
+  set design_prefix ""
 }
 if {$sdc_mode eq "shift"} {
   array set clock_period {clk_core 5000.0 clk_fh 5000.0 clk_jesd 5000.0 clk_ring 5000.0}
@@ -24,11 +29,11 @@ foreach name {clk_core clk_fh clk_jesd clk_ring} {
 # edge coincides with a clk_core edge. In shift mode scan_mode holds the gates
 # open and both clocks follow clk_core edge for edge.
 create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core \
-  -edges $div2_edges [get_pins u_clock_reset.u_gate_div2.u_cell/GCLK]
+  -edges $div2_edges [get_pins ${design_prefix}u_clock_reset.u_gate_div2.u_cell/GCLK]
 
 # The clk_div4 gate passes every fourth clk_core pulse in mission mode.
 create_generated_clock -name clk_div4 -source [get_ports clk_core] -master_clock clk_core \
-  -edges $div4_edges [get_pins u_clock_reset.u_gate_div4.u_cell/GCLK]
+  -edges $div4_edges [get_pins ${design_prefix}u_clock_reset.u_gate_div4.u_cell/GCLK]
 set clock_period(clk_div2) [expr {$clock_period(clk_core) * ([lindex $div2_edges 2] - 1) / 2.0}]
 set clock_period(clk_div4) [expr {$clock_period(clk_core) * ([lindex $div4_edges 2] - 1) / 2.0}]
 

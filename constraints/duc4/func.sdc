@@ -1,0 +1,10 @@
+# Mission mode of duc4
+set design_prefix u_duc.
+set sdc_mode func
+source constraints/clocks.sdc
+
+# Scan off
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+source constraints/ports.sdc
+source constraints/crossings.sdc

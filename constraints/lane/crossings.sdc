@@ -1,0 +1,35 @@
+# Asynchronous crossings of lane
+
+source constraints/crossing_endpoints.sdc
+
+# Input buffer crossings
+# Gray pointers, flush levels and the lane state pass between clk_fh and
+# clk_div4 through two-flop synchronizers. Those paths are bounded by the
+# faster clock's period and have no hold check.
+foreach {launch capture} {
+  clk_fh clk_div4
+  clk_div4 clk_fh
+} {
+  set endpoints [crossing_endpoints $launch $capture $macro_cells]
+  set bound [expr {min($clock_period($launch), $clock_period($capture))}]
+
+  # Bound the synchronized paths by the faster period and drop their hold check
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to $endpoints
+  set_false_path -hold -from [get_clocks $launch] -to $endpoints
+}
+
+# Flush request
+# The deframer's flush request enters on clk_fh and is synchronized into
+# clk_div4 here, so its path to the synchronizer has the same bound.
+set captured {}
+foreach pin [all_registers -clock [get_clocks clk_div4] -data_pins] {
+  dict set captured [get_full_name $pin] 1
+}
+set flush_endpoints {}
+foreach pin [get_fanout -from [get_ports fh_flush_request] -endpoints_only] {
+  if {[dict exists $captured [get_full_name $pin]]} {
+    lappend flush_endpoints $pin
+  }
+}
+set_max_delay $clock_period(clk_fh) -ignore_clock_latency -from [get_ports fh_flush_request] -to $flush_endpoints
+set_false_path -hold -from [get_ports fh_flush_request] -to $flush_endpoints

@@ -1,0 +1,9 @@
+# Mission mode of lane
+set sdc_mode func
+source constraints/lane/clocks.sdc
+
+# Scan off
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+source constraints/lane/ports.sdc
+source constraints/lane/crossings.sdc

@@ -1,0 +1,96 @@
+# Port drivers, loads and budgets of lane
+
+# Drivers and loads
+# Every lane pin faces a top register or a short top path, so it is driven
+# and loaded like a functional port of duc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Groups of pins by the clock at the far end
+set fronthaul_inputs [get_ports {fh_write fh_stream[*] fh_second fh_advance[*] fh_data[*] fh_flush_request rst_fh_sn}]
+set fronthaul_outputs [get_ports {fh_region_free[*] fh_lane_open fh_lane_gsm fh_flush_ack}]
+set control_inputs [get_ports {frame_timer[*] index_go ramp_valid ramp_stream[*] ramp_rise_word[*] ramp_fall_word[*] \
+  cfg_request cfg_write cfg_table cfg_address[*] cfg_write_data[*]}]
+set control_outputs [get_ports {lane_ready ramp_rise_address[*] ramp_fall_address[*] cfg_ack cfg_read_data[*] lane_gate_enable}]
+set core_div4_inputs [get_ports {combiner_index[*]}]
+set core_div4_outputs [get_ports {window_start[*] window_end[*] window_end_valid window_active}]
+set core_div2_inputs [get_ports {hand_next_index[*]}]
+set core_div2_outputs [get_ports {hand_valid hand_index[*] hand_data[*]}]
+set reset_div4 [get_ports rst_div4_sn]
+set reset_div2 [get_ports rst_div2_sn]
+
+# Budgets in ps
+# A path between the lane and a clk_core register of the top has one
+# clk_core cycle, which ends one divided period after the launch edge less
+# the rest of that cycle, so the outside delays of these pins count from the
+# divided clock. Inputs from the combiner keep 600 ps of the cycle, because
+# its registers face the lane's east edge, and the core resets keep 450 ps
+# for their fan-out. Outputs to the combiner keep half the cycle.
+if {$sdc_mode eq "shift"} {
+  foreach group {fronthaul control core_div4 core_div2 reset_div4 reset_div2 scan} {
+    set port_budget($group) {1000.0 1000.0}
+  }
+} else {
+  set core_cycle 740.7
+  array set port_budget {fronthaul {1024.0 1024.0} control {1185.2 1185.2} scan {100.0 100.0}}
+  foreach {group clock input_share output_share} {
+    core_div4 clk_div4 600.0 370.35
+    core_div2 clk_div2 600.0 370.35
+    reset_div4 clk_div4 450.0 -
+    reset_div2 clk_div2 450.0 -
+  } {
+    set input [expr {$clock_period($clock) - $input_share}]
+    set output [expr {$output_share eq "-" ? "-" : $clock_period($clock) - $output_share}]
+    set port_budget($group) [list $input $output]
+  }
+}
+
+# Fronthaul side on clk_fh
+set outside [at_mean_arrival clk_fh]
+set_input_delay {*}$outside -min 0.0 $fronthaul_inputs
+set_input_delay {*}$outside -max [lindex $port_budget(fronthaul) 0] $fronthaul_inputs
+set_output_delay {*}$outside -min 0.0 $fronthaul_outputs
+set_output_delay {*}$outside -max [lindex $port_budget(fronthaul) 1] $fronthaul_outputs
+
+# Frame timer, ramp tables and ring on clk_div4
+set outside [at_mean_arrival clk_div4]
+set_input_delay {*}$outside -min 0.0 $control_inputs
+set_input_delay {*}$outside -max [lindex $port_budget(control) 0] $control_inputs
+set_output_delay {*}$outside -min 0.0 $control_outputs
+set_output_delay {*}$outside -max [lindex $port_budget(control) 1] $control_outputs
+
+# Combiner and reset sequencer on clk_core, against clk_div4
+set_input_delay {*}$outside -min 0.0 [concat $core_div4_inputs $reset_div4]
+set_input_delay {*}$outside -max [lindex $port_budget(reset_div4) 0] $reset_div4
+set_input_delay {*}$outside -max [lindex $port_budget(core_div4) 0] $core_div4_inputs
+set_output_delay {*}$outside -min 0.0 $core_div4_outputs
+set_output_delay {*}$outside -max [lindex $port_budget(core_div4) 1] $core_div4_outputs
+
+# Combiner and reset sequencer on clk_core, against clk_div2
+set outside [at_mean_arrival clk_div2]
+set_input_delay {*}$outside -min 0.0 [concat $core_div2_inputs $reset_div2]
+set_input_delay {*}$outside -max [lindex $port_budget(reset_div2) 0] $reset_div2
+set_input_delay {*}$outside -max [lindex $port_budget(core_div2) 0] $core_div2_inputs
+set_output_delay {*}$outside -min 0.0 $core_div2_outputs
+set_output_delay {*}$outside -max [lindex $port_budget(core_div2) 1] $core_div2_outputs
+
+# Scan ports, each on its chain's clock
+# Chains 0 to 2 run on the core-derived clocks and chain 3 on clk_fh. In
+# mission mode they carry no data and keep 100 ps of outside delay.
+for {set chain 0} {$chain < 4} {incr chain} {
+  set outside [at_mean_arrival [expr {$chain < 3 ? "clk_div4" : "clk_fh"}]]
+  set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max [lindex $port_budget(scan) 0] [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max [lindex $port_budget(scan) 1] [get_ports "scan_out\[$chain\]"]
+}
+
+# Scan controls
+# Only shift mode gives them a budget, as in duc.
+if {$sdc_mode eq "shift"} {
+  set outside [at_mean_arrival clk_div4]
+  set_input_delay {*}$outside -min 0.0 [get_ports {scan_mode scan_en}]
+  set_input_delay {*}$outside -max [lindex $port_budget(scan) 0] [get_ports {scan_mode scan_en}]
+}
