@@ -1,0 +1,1 @@
+# Synthesis and layout of duc4
