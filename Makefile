@@ -125,5 +125,7 @@ clean:
 include tools/tools.mk
 include tools/backend.mk
 include tools/equiv.mk
+include tools/lane.mk
+include tools/duc4.mk
 include checks/checks.mk
 include checks/scan.mk
