@@ -129,3 +129,4 @@ include tools/lane.mk
 include tools/duc4.mk
 include checks/checks.mk
 include checks/scan.mk
+include checks/duc4.mk

@@ -1,0 +1,1 @@
+# Project checks of duc4 on the flat layout
