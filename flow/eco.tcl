@@ -1,6 +1,15 @@
-# Timing ECO of duc
+# Timing ECO stage
 source flow/libraries.tcl
 set out_dir $::env(OUT_DIR)
+
+# Pick the level
+# DESIGN and SDC_DIR name the level that the stage runs on, duc by default.
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "duc"}]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+
+# The clock balance of duc's family runs unless CLOCK_BALANCE names another
+# script or none.
+set balance_script [expr {[info exists ::env(CLOCK_BALANCE)] ? $::env(CLOCK_BALANCE) : "flow/clock_balance.tcl"}]
 
 # Read the routing at SS and FF
 define_corners ss ff
@@ -10,7 +19,7 @@ foreach file $liberty_files {
 }
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_sdc $sdc_dir/flow.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -48,7 +57,13 @@ foreach inst [$block getInsts] {
 
 # Balance the clock family into its window
 global_route -start_incremental
-source flow/clock_balance.tcl
+if {$balance_script ne ""} {
+  source $balance_script
+} else {
+  set ::clock_balance_inserted 0
+  set ::clock_balance_resized {}
+  set ::clock_balance_nets {}
+}
 
 set setup [worst_slack_of max]
 set hold [worst_slack_of min]
@@ -61,7 +76,7 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capac
 set clock_changed [expr {$::clock_balance_inserted > 0 || [llength $::clock_balance_resized] > 0}]
 if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacitances == 0} {
   puts "eco: nothing violates, the routed database is kept as it is"
-  file copy -force $::env(IN_DB) $out_dir/duc.odb
+  file copy -force $::env(IN_DB) $out_dir/$design.odb
 } else {
 
   # Repair on the extracted routing
@@ -104,7 +119,7 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
     -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
   # Save the ECO
-  write_db $out_dir/duc.odb
+  write_db $out_dir/$design.odb
 
   # Time the result
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
@@ -112,7 +127,9 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
   foreach corner {ss ff} {
     read_spef -corner $corner $out_dir/eco.spef
   }
-  balance_measure "after the ECO"
+  if {$balance_script ne ""} {
+    balance_measure "after the ECO"
+  }
   puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses after the ECO" \
     [worst_slack_of max] [worst_slack_of min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }

@@ -1,6 +1,11 @@
-# Finish of duc
+# Finish stage
 source flow/libraries.tcl
 set out_dir $::env(OUT_DIR)
+
+# Pick the level
+# DESIGN and SDC_DIR name the level that the stage runs on, duc by default.
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "duc"}]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 
 # Read the routing at SS and FF
 define_corners ss ff
@@ -27,10 +32,10 @@ global_connect
 
 # Write the final database and netlists
 # The DEF is written ahead of extraction, which drops the router's patches.
-write_db $out_dir/duc.odb
-write_def $out_dir/duc.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/duc.v
-write_verilog -include_pwr_gnd $out_dir/duc_power.v
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/$design.v
+write_verilog -include_pwr_gnd $out_dir/${design}_power.v
 
 # Extract a SPEF per corner
 # ASAP7 has one set of RC rules, so the SS (max RC) and FF (min RC) files
@@ -38,23 +43,23 @@ write_verilog -include_pwr_gnd $out_dir/duc_power.v
 # options from the make rule.
 set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : ""}]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
-write_spef $out_dir/duc_ss.spef
-file copy -force $out_dir/duc_ss.spef $out_dir/duc_ff.spef
-read_spef -corner ss $out_dir/duc_ss.spef
-read_spef -corner ff $out_dir/duc_ff.spef
+write_spef $out_dir/${design}_ss.spef
+file copy -force $out_dir/${design}_ss.spef $out_dir/${design}_ff.spef
+read_spef -corner ss $out_dir/${design}_ss.spef
+read_spef -corner ff $out_dir/${design}_ff.spef
 
 # Read both modes
 # The mission mode takes the two corners; shift mode gets scenes of its own
 # from the same libraries and parasitics.
 set ::clock_tree_built 1
 set_mode func
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 set_mode shift
-read_sdc constraints/shift.sdc
+read_sdc $sdc_dir/shift.sdc
 define_scene shift_ss -mode shift -liberty $liberty_files
 define_scene shift_ff -mode shift -liberty $fast_files
-read_spef -corner shift_ss $out_dir/duc_ss.spef
-read_spef -corner shift_ff $out_dir/duc_ff.spef
+read_spef -corner shift_ss $out_dir/${design}_ss.spef
+read_spef -corner shift_ff $out_dir/${design}_ff.spef
 
 # Report slack by mode, corner and clock
 set file [open $out_dir/slack.txt w]
@@ -99,7 +104,7 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 report_clock_latency -scenes ss
 report_clock_skew -scenes ss
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 report_clock_latency -scenes ss
 report_clock_skew -scenes ss
 report_clock_latency -scenes ff

@@ -1,13 +1,18 @@
-# Placement of duc
+# Placement stage
 source flow/libraries.tcl
 set out_dir $::env(OUT_DIR)
+
+# Pick the level
+# DESIGN and SDC_DIR name the level that the stage runs on, duc by default.
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "duc"}]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 
 # Read the floorplan
 foreach file $liberty_files {
   read_liberty $file
 }
 read_db $::env(IN_DB)
-read_sdc constraints/flow.sdc
+read_sdc $sdc_dir/flow.sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
 
@@ -58,8 +63,8 @@ improve_placement
 check_placement -verbose
 
 # Save the placement
-write_db $out_dir/duc.odb
-write_def $out_dir/duc.def
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
 
 # Report timing at SS with the flow constraints
 estimate_parasitics -placement

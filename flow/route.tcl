@@ -1,6 +1,11 @@
-# Routing of duc
+# Routing stage
 source flow/libraries.tcl
 set out_dir $::env(OUT_DIR)
+
+# Pick the level
+# DESIGN and SDC_DIR name the level that the stage runs on, duc by default.
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "duc"}]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 
 # Read the clock tree at SS and FF
 define_corners ss ff
@@ -10,7 +15,7 @@ foreach file $liberty_files {
 }
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_sdc $sdc_dir/flow.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -58,8 +63,8 @@ puts "route: $violations violations after detailed route"
 
 # Save the routing
 # The DEF is written ahead of any extraction, which drops the router's patches.
-write_db $out_dir/duc.odb
-write_def $out_dir/duc.def
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
 
 # Write the routed netlist for the equivalence check
-write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/duc.v
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/$design.v

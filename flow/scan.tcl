@@ -1,4 +1,4 @@
-# Scan insertion of duc
+# Scan insertion
 # ASAP7's SDFH flops have QN only, as the DFFHQN flops that they replace, so
 # the functional polarity is kept and every shift inverts. A chain of odd
 # length ends in an inverter and one of even length in a buffer, so that each
@@ -165,43 +165,68 @@ proc scan_link {chain flops} {
   return [list $length $end]
 }
 
-# Stitch 16 chains by location
-# Chains 0 to 12 share the clk_core family (clk_core, clk_div2, clk_div4),
-# chains 13, 14 and 15 take clk_fh, clk_jesd and clk_ring.
+# Chain plan
+# Each entry gives a label, a chain count and the port clocks of the flops
+# that its chains hold, and chains are numbered in the order of the plan.
+# SCAN_PLAN replaces duc's 16 chains: 13 over the clk_core family (clk_core,
+# clk_div2, clk_div4) and one each for clk_fh, clk_jesd and clk_ring.
+if {[info exists ::env(SCAN_PLAN)]} {
+  set scan_plan $::env(SCAN_PLAN)
+} else {
+  set scan_plan {clk_core 13 clk_core clk_fh 1 clk_fh clk_jesd 1 clk_jesd clk_ring 1 clk_ring}
+}
+
+# Stitch the chains of the plan by location
+# A group of several chains is cut from one snake with two strips a chain, so
+# that each chain starts and ends on the same side. A single chain snakes
+# along strips of 10 um.
 proc scan_stitch {report} {
+  global scan_plan
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set domains {clk_core {} clk_fh {} clk_jesd {} clk_ring {}}
+  set groups {}
+  set group_of {}
+  foreach {label count roots} $scan_plan {
+    dict set groups $label {}
+    foreach root $roots {
+      dict set group_of $root $label
+    }
+  }
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
     set root [scan_clock_root [$inst findITerm CLK]]
-    if {![dict exists $domains $root]} {
+    if {![dict exists $group_of $root]} {
       error "scan: [$inst getName] has no port clock of a chain ($root)"
     }
-    dict lappend domains $root $inst
+    dict lappend groups [dict get $group_of $root] $inst
   }
 
   set core_height [expr {[[$block getCoreArea] dy]}]
-  set core_flops [dict get $domains clk_core]
-  set ordered [scan_snake $core_flops [expr {$core_height / 26}]]
-  set share [expr {int(ceil([llength $ordered] / 13.0))}]
   set chains {}
-  for {set chain 0} {$chain < 13} {incr chain} {
-    lappend chains $chain [lrange $ordered [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
-  }
-  foreach clock {clk_fh clk_jesd clk_ring} chain {13 14 15} {
-    lappend chains $chain [scan_snake [dict get $domains $clock] [expr {10 * $dbu}]]
+  set chain 0
+  foreach {label count roots} $scan_plan {
+    set flops [dict get $groups $label]
+    if {$count == 1} {
+      lappend chains $chain $label [scan_snake $flops [expr {10 * $dbu}]]
+      incr chain
+      continue
+    }
+    set ordered [scan_snake $flops [expr {$core_height / (2 * $count)}]]
+    set share [expr {int(ceil([llength $ordered] / double($count)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend chains $chain $label [lrange $ordered [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+      incr chain
+    }
   }
 
   set file [open $report w]
   puts $file "chain clock flops end"
-  foreach {chain flops} $chains {
+  foreach {chain clock flops} $chains {
     if {[llength $flops] == 0} {
       error "scan: chain $chain has no flops"
     }
-    set clock [expr {$chain < 13 ? "clk_core" : [lindex {clk_fh clk_jesd clk_ring} [expr {$chain - 13}]]}]
     lassign [scan_link $chain $flops] length end
     puts $file "$chain $clock $length [lindex $end end]"
     puts "scan: chain $chain on $clock, $length flops, ends in $end"
