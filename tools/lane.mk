@@ -54,3 +54,77 @@ lane-floorplan-picture: $(LANE)/lane_floorplan.png
 $(LANE)/lane_%.png: $(call stamp,lane-picture,flow/lane/picture.tcl) $(LANE)/%/lane.def
 	DEF_FILE=$(LANE)/$*/lane.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/lane/picture.tcl 2>&1 | tail -3
+
+# Placement, scan stitching and design repair
+# Chains 0 to 2 hold the core-derived flops and chain 3 the clk_fh flops.
+LANE_SCAN_PLAN := core 3 {clk_div4_free clk_lane_div4 clk_lane_div2} clk_fh 1 clk_fh
+LANE_LEVEL = DESIGN=lane SDC_DIR=constraints/lane
+LANE_PLACE_INPUTS := flow/libraries.tcl flow/place.tcl flow/scan.tcl flow/report.tcl $(LANE_CONSTRAINTS)
+
+.PHONY: lane-place
+
+lane-place: $(LANE)/place/lane.odb
+
+$(LANE)/place/place.done: $(call stamp,lane-place,$(LANE_PLACE_INPUTS)) $(LANE)/floorplan/lane.odb
+	@mkdir -p $(LANE)/place/work
+	@echo "lane-place: laypnr on $(THREADS) threads, log in $(LANE)/place/place.log"
+	$(LANE_LEVEL) SCAN_PLAN='$(LANE_SCAN_PLAN)' IN_DB=$(LANE)/floorplan/lane.odb OUT_DIR=$(LANE)/place/work \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(LANE)/place/place.log
+	for mode in func shift; do \
+	  IN_DB=$(LANE)/place/work/lane.odb OUT_DIR=$(LANE)/place/work SDC_FILE=constraints/lane/$$mode.sdc \
+	    $(LAYPNR) -no_init -threads $(THREADS) -exit flow/report.tcl 2>&1 | tee $(LANE)/place/report_$$mode.log; done
+	$(call publish,$(LANE)/place/work/lane.odb,$(LANE)/place/lane.odb)
+	$(call publish,$(LANE)/place/work/lane.def,$(LANE)/place/lane.def)
+	touch $@
+
+$(LANE)/place/lane.odb $(LANE)/place/lane.def: $(LANE)/place/place.done ;
+
+# Early timing views from the placed lane, one session a view
+LANE_TIMING_VIEWS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+
+.PHONY: lane-early-views
+
+lane-early-views: $(LANE_TIMING_VIEWS:%=$(LANE)/early/lane_%.lib)
+
+$(LANE)/early/lane_%.lib: $(call stamp,lane-early-views,flow/lane/early_views.tcl $(LANE_CONSTRAINTS)) $(LANE)/place/lane.odb
+	@mkdir -p $(LANE)/early/work
+	@echo "lane-early-views: $* timing model, log in $(LANE)/early/work/views_$*.log"
+	IN_DB=$(LANE)/place/lane.odb OUT_DIR=$(LANE)/early/work VIEW=$* \
+	  $(LAYPNR) -no_init -threads 2 -exit flow/lane/early_views.tcl > $(LANE)/early/work/views_$*.log 2>&1 \
+	  || { tail -5 $(LANE)/early/work/views_$*.log; exit 1; }
+	$(call publish,$(LANE)/early/work/lane_$*.lib,$@)
+
+# Clock tree and repair
+LANE_CTS_INPUTS := flow/libraries.tcl flow/lane/cts.tcl $(LANE_CONSTRAINTS)
+
+.PHONY: lane-cts
+
+lane-cts: $(LANE)/cts/lane.odb
+
+$(LANE)/cts/cts.done: $(call stamp,lane-cts,$(LANE_CTS_INPUTS)) $(LANE)/place/lane.odb
+	@mkdir -p $(LANE)/cts/work
+	@echo "lane-cts: laypnr on $(THREADS) threads, log in $(LANE)/cts/cts.log"
+	IN_DB=$(LANE)/place/lane.odb OUT_DIR=$(LANE)/cts/work \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/lane/cts.tcl 2>&1 | tee $(LANE)/cts/cts.log
+	$(call publish,$(LANE)/cts/work/lane.odb,$(LANE)/cts/lane.odb)
+	touch $@
+
+$(LANE)/cts/lane.odb: $(LANE)/cts/cts.done ;
+
+# Global and detailed routing
+LANE_ROUTE_INPUTS := flow/libraries.tcl flow/route.tcl $(LANE_CONSTRAINTS)
+
+.PHONY: lane-route
+
+lane-route: $(LANE)/route/lane.odb
+
+$(LANE)/route/route.done: $(call stamp,lane-route,$(LANE_ROUTE_INPUTS)) $(LANE)/cts/lane.odb
+	@mkdir -p $(LANE)/route/work
+	@echo "lane-route: laypnr on $(THREADS) threads, log in $(LANE)/route/route.log"
+	$(LANE_LEVEL) IN_DB=$(LANE)/cts/lane.odb OUT_DIR=$(LANE)/route/work THREADS=$(THREADS) \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/route.tcl 2>&1 | tee $(LANE)/route/route.log
+	for file in lane.odb lane.def lane.v; do \
+	  $(call publish,$(LANE)/route/work/$$file,$(LANE)/route/$$file); done
+	touch $@
+
+$(LANE)/route/lane.odb $(LANE)/route/lane.def $(LANE)/route/lane.v: $(LANE)/route/route.done ;
