@@ -1,0 +1,248 @@
+# Clock tree of lane
+source flow/libraries.tcl
+set out_dir $::env(OUT_DIR)
+
+# Read the placement at SS and FF
+define_corners ss ff
+foreach file $liberty_files {
+  read_liberty -corner ss $file
+  read_liberty -corner ff [string map {_SS_ _FF_} $file]
+}
+read_db $::env(IN_DB)
+read_sdc constraints/lane/flow.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
+
+set block [ord::get_db_block]
+set family_ports {clk_div4_free clk_lane_div4 clk_lane_div2}
+
+# List the sinks of each family port
+# The names are taken before the tree exists, so that each sink keeps its
+# branch when the builder splits the nets.
+set family_sinks {}
+foreach port $family_ports {
+  set names {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  dict set family_sinks $port $names
+  puts "cts: $port drives [llength $names] clock pins"
+}
+
+# Give each macro clock pin a buffer of its own
+# Behind a buffer on the registers' net, a macro is balanced into its domain
+# like a register, where the builder would give bare macro pins a tree of
+# their own.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set macro_index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$macro_index"]
+    set buffer_net [odb::dbNet_create $block "clknet_macro_$macro_index"]
+    incr macro_index
+    $buffer_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+
+    # Place the buffer in front of the pin
+    set pin_box [$iterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set macro_box [$inst getBBox]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+      set x [expr {[$macro_box xMin] - [$macro_buffer getWidth] - 2 * $row_height}]
+    } else {
+      set x [expr {[$macro_box xMax] + 2 * $row_height}]
+    }
+    $buffer setLocation $x [expr {$pin_y - $pin_y % $row_height}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] behind clkbuf_macro_[expr {$macro_index - 1}] on [$net getName]"
+  }
+}
+global_connect
+detailed_placement
+
+# Build the tree
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 20
+
+# Read the constraints again with the tree built
+set ::clock_tree_built 1
+read_sdc constraints/lane/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure a family branch at SS without derates
+proc branch_range {port} {
+  global family_sinks
+  set low ""
+  set high ""
+  foreach name [dict get $family_sinks $port] {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "cts: no clock arrival at $name"
+    }
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+    }
+  }
+  list $low $high
+}
+
+proc branch_middle {port} {
+  lassign [branch_range $port] low high
+  expr {($low + $high) / 2.0}
+}
+
+proc report_family {label} {
+  global family_ports
+  foreach port $family_ports {
+    lassign [branch_range $port] low high
+    puts [format "cts: %s: %s from %.1f to %.1f ps, middle %.1f ps" $label $port $low $high [expr {($low + $high) / 2.0}]]
+  }
+}
+
+# Insert a buffer between a port and its loads
+proc insert_root_buffer {port master_name index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "clkbuf_${port}_delay_$index"]
+  set buffer_net [odb::dbNet_create $block "clknet_${port}_delay_$index"]
+  $buffer_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  set pin_box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y [expr {max([$core yMin], min([$core yMax] - $row_height, [$pin_box yMin]))}]
+  $buffer setLocation [expr {[$core xMax] - 8 * [[$buffer getMaster] getWidth]}] [expr {$y - $y % $row_height}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Balance the family branches to one insertion
+# Each branch gets buffers after its port, one at a time and in the size
+# that lands its middle nearest the target, until one more buffer would
+# move it farther off. The target is the planned 150 ps or the latest
+# branch's middle, whichever is later.
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+unset_timing_derate
+report_family "tree as built"
+set target 150.0
+foreach port $family_ports {
+  set target [expr {max($target, [branch_middle $port])}]
+}
+puts [format "cts: family target %.1f ps" $target]
+set balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+foreach port $family_ports {
+  set index 0
+  while {$index < 12} {
+    set now [expr {abs([branch_middle $port] - $target)}]
+    set buffer [insert_root_buffer $port [lindex $balance_cells 0] $index]
+    set best ""
+    set best_error $now
+    foreach cell $balance_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set error [expr {abs([branch_middle $port] - $target)}]
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      # Take the buffer out again
+      set net [[$buffer findITerm Y] getNet]
+      set input_net [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    puts [format "cts: %s gets %s, middle %.1f ps" $port $best [branch_middle $port]]
+    incr index
+  }
+}
+report_family "balanced"
+unset_case_analysis [get_ports {scan_mode scan_en}]
+read_sdc constraints/lane/flow.sdc
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup, then hold
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+
+# Repair the slew of the hold buffers
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+check_placement -verbose
+
+# Save the tree
+write_db $out_dir/lane.odb
+
+# Report by clock and corner
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+unset_timing_derate
+report_family "after repair"
+unset_case_analysis [get_ports {scan_mode scan_en}]
+read_sdc constraints/lane/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set file [open $out_dir/slack.txt w]
+puts $file "corner clock setup_ps hold_ps"
+foreach corner {ss ff} {
+  foreach clock [all_clocks] {
+    set line "$corner [get_name $clock]"
+    foreach delay {max min} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $delay -to $clock -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst eq ""} {
+        append line " -"
+      } else {
+        append line [format " %.1f" $worst]
+      }
+    }
+    puts $file $line
+    puts "cts: $line"
+  }
+}
+close $file
+report_clock_skew -scenes ss
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
