@@ -25,10 +25,19 @@ module duc_tb;
   localparam int ACCEPT = 0, REFUSE = 1, EITHER = 2, NOWAIT = 3;
   localparam int R_EXACT = 0, R_REFUSED = 1, R_EITHER = 2, R_SAME = 3, R_TIMER = 4,
                  R_UNDERFLOW = 5, R_BUSY = 6, R_AFTER_BUSY = 7, R_ANY = 8, R_REPEAT = 9,
-                 R_MATCH = 10;
+                 R_MATCH = 10, R_STEP = 11;
   localparam int RETRY = 'h100, READ_NOWAIT = 'h200;
   localparam int CORE = 1, FH = 2, JESD = 4, RING = 8;
   localparam int TIMER_SLACK = 16;
+
+  // lane count and case folder of the design under test
+`ifdef DUC4
+  localparam int LANES = 4;
+  localparam string CASE_DIR = "tests/cases/duc4/";
+`else
+  localparam int LANES = 2;
+  localparam string CASE_DIR = "tests/cases/";
+`endif
 
   // ports
   logic         clk_core = 1'b0;
@@ -51,7 +60,11 @@ module duc_tb;
   wire          ring_out_frame;
   wire  [15:0]  scan_out;
 
+`ifdef DUC4
+  duc4 dut (
+`else
   duc dut (
+`endif
     .clk_core       (clk_core),
     .clk_fh         (clk_fh),
     .clk_jesd       (clk_jesd),
@@ -203,7 +216,7 @@ module duc_tb;
     int count;
     int total;
     string path;
-    path = {"tests/cases/", test_name, ".expect.hex"};
+    path = {CASE_DIR, test_name, ".expect.hex"};
     $readmemh(path, expect_raw);
     if (expect_raw[0] !== 32'hD0C50002)
       fail($sformatf("cannot read %s", path));
@@ -358,6 +371,7 @@ module duc_tb;
   int         either_choice;
   logic [31:0] timer_value;
   logic [31:0] last_read [int];
+  logic [31:0] read_step [int];
   int          last_issued = -1;
   event        ring_tick;
 
@@ -433,8 +447,11 @@ module duc_tb;
 
     // Keep the value only after the checks, because a repeated read is compared
     // against the previous one.
-    if (f.accepted)
+    if (f.accepted) begin
+      if (last_read.exists(f.address))
+        read_step[f.address] = f.read_data - last_read[f.address];
       last_read[f.address] = f.read_data;
+    end
   endtask
 
   task automatic check_read(input frame_t f);
@@ -482,6 +499,14 @@ module duc_tb;
       R_REPEAT:
         if (f.read_data !== last_read[f.address])
           fail($sformatf("read of %04h changed to %08h", f.address, f.read_data));
+      R_STEP: begin
+        $display("[%0t] %04h moved by %0d, %04h by %0d", $time, f.value[15:0],
+                 read_step[f.value[15:0]], f.address, f.read_data - last_read[f.address]);
+        if (f.read_data - last_read[f.address] !== read_step[f.value[15:0]])
+          fail($sformatf("read of %04h moved by %0d since its previous read, %04h by %0d",
+                         f.address, f.read_data - last_read[f.address], f.value[15:0],
+                         read_step[f.value[15:0]]));
+      end
       R_MATCH: begin
         $display("[%0t] read of %04h: %0d, read of %04h: %0d", $time, f.value[15:0],
                  last_read[f.value[15:0]], f.address, f.read_data);
@@ -1020,10 +1045,13 @@ module duc_tb;
   task automatic load_stimulus();
     string path;
     int position;
-    path = {"tests/cases/", test_name, ".stim.hex"};
+    path = {CASE_DIR, test_name, ".stim.hex"};
     $readmemh(path, stim);
     if (stim[0] !== 32'hD0C50001)
       fail($sformatf("cannot read %s", path));
+    // check the lane count, which the two-lane cases leave at 0
+    if ((stim[3] == 0 ? 2 : stim[3]) != LANES)
+      fail($sformatf("%s is written for %0d lanes, the design has %0d", path, stim[3], LANES));
     segment_count = stim[1];
     event_count = stim[2];
     position = 4;
@@ -1043,7 +1071,7 @@ module duc_tb;
       position += SEGMENT_WORDS;
     end
     event_base = position;
-    $readmemh("tests/cases/tables.hex", table_data);
+    $readmemh({CASE_DIR, "tables.hex"}, table_data);
     $display("run %s: %0d events, %0d fronthaul segments", test_name, event_count,
              segment_count);
   endtask

@@ -2,12 +2,14 @@
 # Bench case generator
 #
 # This script generates the stimulus and expected-output files of every
-# testbench run (tests/cases/*.hex) from the reference model. The files are
-# committed, so rerun it after a change to the model or to a run below.
+# testbench run from the reference model: tests/cases/*.hex for duc at two
+# lanes and tests/cases/duc4/*.hex for duc4. The files are committed, so rerun
+# it after a change to the model or to a run below, once for each lane count.
 # The output is deterministic: every seed is fixed here.
 #
-#   tests/cases/make_cases.py              write every case
-#   tests/cases/make_cases.py --show RUN N print the expected words near East index N
+#   tests/cases/make_cases.py                write every two-lane case
+#   tests/cases/make_cases.py --lanes 4      write every duc4 case
+#   tests/cases/make_cases.py --show RUN N   print the expected words near East index N
 
 import argparse
 import math
@@ -45,7 +47,7 @@ ACCEPT, REFUSE, EITHER, NOWAIT = range(4)
 
 # read checks
 R_EXACT, R_REFUSED, R_EITHER, R_SAME, R_TIMER, R_UNDERFLOW, R_BUSY, R_AFTER_BUSY, \
-    R_ANY, R_REPEAT, R_MATCH = range(11)
+    R_ANY, R_REPEAT, R_MATCH, R_STEP = range(12)
 RETRY = 0x100
 READ_NOWAIT = 0x200
 
@@ -63,7 +65,8 @@ UNBOUNDED = 0xFFFFFFFF
 STIM_MAGIC = 0xD0C50001
 EXPECT_MAGIC = 0xD0C50002
 ZERO_RUN = 96
-LANES = 2
+LANES_DUC = 2
+LANES = LANES_DUC
 
 
 def lane_reg(lane, offset):
@@ -161,11 +164,11 @@ class Segment:
 class Case:
     """One bench run: its events for the bench and its inputs to the model."""
 
-    def __init__(self, name, lanes=LANES):
+    def __init__(self, name, lanes=None):
         self.name = name
-        self.lanes = lanes
-        self.tables = dm.Tables(lanes)
-        self.models = [dm.DucModel(lanes, self.tables)]
+        self.lanes = lanes or LANES
+        self.tables = dm.Tables(self.lanes)
+        self.models = [dm.DucModel(self.lanes, self.tables)]
         self.epoch_feeds = [[]]
         self.epoch_reads = [[]]
         self.epoch_length = []
@@ -181,6 +184,11 @@ class Case:
     @property
     def model(self):
         return self.models[-1]
+
+    @property
+    def added_lanes(self):
+        """Lanes beyond the two of duc, each of which needs more ring writes at a start."""
+        return self.lanes - LANES_DUC
 
     def k(self):
         return int(self.n / 8) + TIMER_LEAD // 2
@@ -295,7 +303,7 @@ class Case:
         return start + burst_length(bit_count, start_phase)
 
     def segment(self, lane, start, **options):
-        seeds = [self.rng.getrandbits(32) | 1 for _ in range(4)]
+        seeds = options.pop("seeds", None) or [self.rng.getrandbits(32) | 1 for _ in range(4)]
         shifts = options.pop("shifts", [self.rng.choice((2, 3)) for _ in range(4)])
         segment = Segment(lane, start, seeds, shifts, **options)
         index = len(self.segments)
@@ -399,7 +407,9 @@ class Case:
 
     def write_files(self, directory):
         epochs = self.expected()
-        stim = [STIM_MAGIC, len(self.segments), len(self.events), 0]
+        # The cases of duc's folder leave the lane count word at 0
+        lane_word = 0 if LANES == LANES_DUC else self.lanes
+        stim = [STIM_MAGIC, len(self.segments), len(self.events), lane_word]
         for segment in self.segments:
             stim += segment.record()
         for event in self.events:
@@ -450,44 +460,54 @@ def workload():
     case = Case("workload")
     case.load_gsm_tables()
     hops = case.hop_words(0, 3)
+    # even lanes GSM and odd lanes OFDM
+    gsm_lanes = range(0, case.lanes, 2)
+    ofdm_lanes = range(1, case.lanes, 2)
+    for lane in gsm_lanes[1:]:
+        case.hop_words(lane, 3)
 
     # lane 0 GSM and lane 1 OFDM on every antenna
-    start = case.switch_index(margin=200)
-    case.gsm_lane(0, start)
-    case.ofdm_lane(1, start)
+    start = case.switch_index(margin=200 + 30 * case.added_lanes)
+    for lane in range(case.lanes):
+        if lane in gsm_lanes:
+            case.gsm_lane(lane, start)
+        else:
+            case.ofdm_lane(lane, start)
     case.after(300)
-    case.segment(1, start)
+    for lane in ofdm_lanes:
+        case.segment(lane, start)
 
     # back-to-back bursts on every GSM stream
     end = start + 1200
     powers = (0x8000, 0x6000, 0xFFFF, 0x4800)
-    for stream in range(4):
-        k = start + 8 + 29 * stream
-        number = 0
-        while k < end:
-            bits = (5, 3, 7, 2, 4)[(number + stream) % 5]
-            k = case.burst(0, stream, k, bits, number % 3,
-                           powers[(stream + number) % 4]) + 1 + number % 3
-            number += 1
+    for lane in gsm_lanes:
+        for stream in range(4):
+            k = start + 8 + 29 * stream + 13 * lane
+            number = 0
+            while k < end:
+                bits = (5, 3, 7, 2, 4)[(number + stream + lane) % 5]
+                k = case.burst(lane, stream, k, bits, number % 3,
+                               powers[(stream + number + lane // 2) % 4]) + 1 + number % 3
+                number += 1
 
     # measured window with table traffic beside the bursts
     case.at_east(8 * (start + 40))
     case.figure(False)
     case.read(dm.REG_FRAME_TIMER, R_TIMER, TIMER_LEAD + 8)
     case.read(lane_table(0, dm.HOP_OFFSET + 64 * 2 + 1), R_EXACT, hops[(2, 1)])
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.write(lane_table(lane, dm.HOP_OFFSET + 64 * 3 + 40), 0x13572468 + lane)
         case.read(lane_table(lane, dm.HOP_OFFSET + 64 * 3 + 40), R_EXACT, 0x13572468 + lane)
         case.read(lane_table(lane, 2 * 77 + 1), R_EXACT, MAIN[77] >> 32)
         case.read(lane_table(lane, dm.SECOND_OFFSET + 200), R_EXACT, SECOND[200])
     case.read(dm.RISE_BASE + 31, R_EXACT, RISE[31])
     case.write(dm.FALL_BASE + 77, FALL[77])
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.read(lane_reg(lane, dm.LANE_STATUS), R_EXACT, 1)
 
     # counters at the end of the window
     case.at_east(8 * (end - 60))
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
         case.check(lane_reg(lane, dm.DROPPED_WORDS))
         case.check(lane_reg(lane, dm.LATE_DESCRIPTORS))
@@ -503,20 +523,35 @@ def lanes():
     case.load_gsm_tables()
     for lane in (0, 1):
         case.hop_words(lane, 2)
+    # Lanes 2 and 3, where present, follow lanes 0 and 1 at the same indices:
+    # lane 2 plays OFDM throughout, and lane 3 joins and leaves with lane 1.
+    four = case.lanes > LANES_DUC
+    if four:
+        case.hop_words(3, 2)
 
     # lane 0 OFDM starts alone
-    start = case.switch_index(margin=100)
+    start = case.switch_index(margin=100 + 30 * case.added_lanes)
     case.ofdm_lane(0, start)
+    if four:
+        case.ofdm_lane(2, start)
     case.after(300)
     case.segment(0, start, stop=start + 600)
+    if four:
+        case.segment(2, start)
 
     # GSM lane 1 joins while lane 0 runs
     case.at_east(8 * (start + 60))
     start1 = case.gsm_lane(1)
+    if four:
+        case.gsm_lane(3, start1)
     case.after(RESET_GAP_NS)
     for stream in range(4):
         case.burst(1, stream, start1 + 30 + 11 * stream, 2, stream % 2,
                    0x5000 + 0x800 * stream)
+    if four:
+        for stream in range(4):
+            case.burst(3, stream, start1 + 34 + 11 * stream, 2, (stream + 1) % 2,
+                       0x4000 + 0x900 * stream)
     stop1 = start1 + 30 + 33 + burst_length(2, 0) + 12
 
     # lane 0 OFDM to GSM, enable held until the disable has passed
@@ -543,22 +578,30 @@ def lanes():
         case.send_descriptor(0, 2, dm.descriptor(0x1, 1, 0, 0x8000, 7 + number, 0))
 
     # lane 1 GSM to OFDM after its bursts, enable after the stop
-    case.write(lane_reg(1, dm.LANE_SWITCH), stop1)
-    case.write(lane_reg(1, dm.LANE_CTRL), 2, deadline=case.deadline_for(stop1))
-    case.write(lane_reg(1, dm.LANE_CTRL), 0)
+    for lane in (1, 3) if four else (1,):
+        case.write(lane_reg(lane, dm.LANE_SWITCH), stop1)
+        case.write(lane_reg(lane, dm.LANE_CTRL), 2, deadline=case.deadline_for(stop1))
+        case.write(lane_reg(lane, dm.LANE_CTRL), 0)
 
     # lane 1 as OFDM while lane 0 plays its bursts
     case.at_east(8 * (stop1 + 24))
     case.read(lane_reg(1, dm.LANE_STATUS), R_EXACT, 0)
+    if four:
+        case.read(lane_reg(2, dm.LANE_STATUS), R_EXACT, 1)
+        case.read(lane_reg(3, dm.LANE_STATUS), R_EXACT, 0)
     # Send the rest of the late descriptors once lane 0 examines its queue,
     # so that no more than 16 wait there.
     assert stop1 > switch2
     for number in range(10):
         case.send_descriptor(0, 2, dm.descriptor(0x1, 1, 0, 0x8000, 21 + number, 0))
-    restart1 = case.ofdm_lane(1)
+    restart1 = case.ofdm_lane(1, case.switch_index(margin=40 + 30 * case.added_lanes))
+    if four:
+        case.ofdm_lane(3, restart1)
     stop2 = restart1 + 200
     case.after(300)
     case.segment(1, restart1, stop=stop2)
+    if four:
+        case.segment(3, restart1)
 
     # lane 1 off and on again with new frequencies
     # The segment waits until East is 24 indices past stop2, and its words
@@ -575,7 +618,7 @@ def lanes():
 
     end = max(k + burst_length(2, dm.PHASE_WRAP - 1), again2 + 120)
     case.at_east(8 * (end - 40))
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
         case.check(lane_reg(lane, dm.DROPPED_WORDS))
         case.check(lane_reg(lane, dm.LATE_DESCRIPTORS))
@@ -596,8 +639,12 @@ def tables():
         case.check(lane_reg(lane, dm.LANE_STATUS))
 
     # addresses with no register or table
-    for address in (0x0002, 0x0004, 0x000F, 0x001A, 0x001F, 0x0030, 0x004F, 0x0050,
-                    0x005F, 0x0400, 0x1800, 0x1FFF, 0x2000, 0x2BFF, 0x3200, 0x4000, 0xFFFF):
+    absent = (0x0002, 0x0004, 0x000F, 0x001A, 0x001F, 0x0030, 0x004F, 0x0050, 0x005F,
+              0x0400, 0x1800, 0x1FFF, 0x2000, 0x2BFF, 0x3200, 0x4000, 0xFFFF)
+    if case.lanes == 4:
+        absent = (0x0002, 0x0004, 0x000F, 0x001A, 0x002F, 0x003A, 0x004F, 0x0050, 0x005F,
+                  0x0070, 0x0400, 0x2000, 0x23FF, 0x2BFF, 0x3200, 0x4000, 0xFFFF)
+    for address in absent:
         case.refused(address)
     case.refused(0x0002, write=True)
     case.refused(0x2000, write=True)
@@ -605,11 +652,12 @@ def tables():
     # read-only registers and reserved bits
     case.write(dm.REG_DUC_ID, 0x12345678)
     case.read(dm.REG_DUC_ID, R_EXACT, dm.DUC_ID_BASE + case.lanes)
-    case.write(lane_reg(1, dm.UNDERFLOWS), 0xFFFF)
-    case.check(lane_reg(1, dm.UNDERFLOWS))
-    case.write(lane_reg(1, dm.LANE_CTRL), 0xFFFFFFFE)
-    case.read(lane_reg(1, dm.LANE_CTRL), R_EXACT, 2)
-    case.write(lane_reg(1, dm.LANE_CTRL), 0)
+    last = case.lanes - 1
+    case.write(lane_reg(last, dm.UNDERFLOWS), 0xFFFF)
+    case.check(lane_reg(last, dm.UNDERFLOWS))
+    case.write(lane_reg(last, dm.LANE_CTRL), 0xFFFFFFFE)
+    case.read(lane_reg(last, dm.LANE_CTRL), R_EXACT, 2)
+    case.write(lane_reg(last, dm.LANE_CTRL), 0)
 
     # lane registers read back
     for lane in range(case.lanes):
@@ -679,30 +727,30 @@ def tables():
     case.read(lane_reg(0, dm.LANE_SWITCH), R_AFTER_BUSY, 0x33333333, 0x22222222)
     case.write(lane_reg(0, dm.LANE_SWITCH), 0)
 
-    # GSM lane 1 stopped in mid-burst, then every table it reads reloaded
+    # GSM last lane stopped in mid-burst, then every table it reads reloaded
     case.load_gsm_tables()
-    case.hop_words(1, 4)
-    start = case.gsm_lane(1)
+    case.hop_words(last, 4)
+    start = case.gsm_lane(last)
     case.after(300)
-    case.burst(1, 0, start + 30, 12, 3, 0)
-    case.burst(1, 1, start + 50, 12, 3, 0)
+    case.burst(last, 0, start + 30, 12, 3, 0)
+    case.burst(last, 1, start + 50, 12, 3, 0)
     stop = start + 400
-    case.write(lane_reg(1, dm.LANE_SWITCH), stop)
-    case.write(lane_reg(1, dm.LANE_CTRL), 2, deadline=case.deadline_for(stop))
+    case.write(lane_reg(last, dm.LANE_SWITCH), stop)
+    case.write(lane_reg(last, dm.LANE_CTRL), 2, deadline=case.deadline_for(stop))
     case.at_east(8 * (stop + 24))
-    case.read(lane_reg(1, dm.LANE_STATUS), R_EXACT, 0)
-    case.load(TABLE_MAIN, lane_table(1, 0), 120, 8)
-    case.load(TABLE_SECOND, lane_table(1, dm.SECOND_OFFSET), 120, 8)
+    case.read(lane_reg(last, dm.LANE_STATUS), R_EXACT, 0)
+    case.load(TABLE_MAIN, lane_table(last, 0), 120, 8)
+    case.load(TABLE_SECOND, lane_table(last, dm.SECOND_OFFSET), 120, 8)
     for entry in (0, 3, 67, 255):
-        case.write(lane_table(1, dm.HOP_OFFSET + entry), entry * 0x01010101)
+        case.write(lane_table(last, dm.HOP_OFFSET + entry), entry * 0x01010101)
     case.load(TABLE_RISE, dm.RISE_BASE, 120, 8)
     case.load(TABLE_FALL, dm.FALL_BASE, 120, 8)
-    case.verify(TABLE_MAIN, lane_table(1, 0), 120, 8)
-    case.verify(TABLE_SECOND, lane_table(1, dm.SECOND_OFFSET), 120, 8)
+    case.verify(TABLE_MAIN, lane_table(last, 0), 120, 8)
+    case.verify(TABLE_SECOND, lane_table(last, dm.SECOND_OFFSET), 120, 8)
     case.verify(TABLE_RISE, dm.RISE_BASE, 120, 8)
     case.verify(TABLE_FALL, dm.FALL_BASE, 120, 8)
     for entry in (0, 3, 67, 255):
-        case.check(lane_table(1, dm.HOP_OFFSET + entry))
+        case.check(lane_table(last, dm.HOP_OFFSET + entry))
     case.end()
     return case
 
@@ -711,17 +759,24 @@ def drops():
     case = Case("drops")
     case.load_gsm_tables()
     case.hop_words(1, 4)
+    four = case.lanes > LANES_DUC
+    if four:
+        case.hop_words(3, 4)
 
     # words for both lanes before they are enabled
-    start = case.switch_index(margin=60)
+    start = case.switch_index(margin=60 + 15 * case.added_lanes)
     for number in range(20):
         case.word((dm.KIND_SAMPLES << 6) | (number & 3), 0x1000 + number)
     case.word((dm.KIND_SAMPLES << 6) | (1 << 3), 0x4444)
     case.send_descriptor(1, 1, dm.descriptor(5, 4, 0, 0x8000, start + 500, 0))
+    if four:
+        case.send_descriptor(3, 0, dm.descriptor(5, 4, 0, 0x8000, start + 500, 0))
 
     # lane 0 OFDM, lane 1 GSM with a passed switch index
     case.ofdm_lane(0, start)
     case.gsm_lane(1, 3, deadline=False)
+    if four:
+        case.gsm_lane(3, start)
     case.after(300)
     case.segment(0, start, reserved_every=3)
     case.read(lane_reg(1, dm.LANE_STATUS), R_EXACT, 0b101)
@@ -744,6 +799,17 @@ def drops():
     case.word((dm.KIND_LOW << 6) | (1 << 3) | 3, 0x8888)
     case.word((dm.KIND_SAMPLES << 6) | (1 << 3) | 3, 0x9999)
 
+    # words of other lanes between the halves of a descriptor, which then plays
+    if four:
+        case.word((dm.KIND_SAMPLES << 6) | (4 << 3) | 1, 0xAAAA)
+        value = dm.descriptor(case.rng.getrandbits(6), 6, 2, 0x7000, start + 90,
+                              case.rng.randrange(dm.PHASE_WRAP))
+        case.word((dm.KIND_LOW << 6) | (3 << 3) | 2, value & ((1 << 128) - 1))
+        case.word((dm.KIND_SAMPLES << 6) | (1 << 3) | 2, 0xBBBB)
+        case.word((dm.KIND_HIGH << 6) | (5 << 3) | 2, 0xCCCC)
+        case.word((dm.KIND_LOW << 6) | (2 << 3) | 2, 0xDDDD)
+        case.word((dm.KIND_HIGH << 6) | (3 << 3) | 2, value >> 128)
+
     # late descriptors: just passed, and negative only as a signed difference
     now = int(case.n / 8)
     case.send_descriptor(1, 0, dm.descriptor(0x1, 1, 0, 0x8000, now - 40, 0))
@@ -761,7 +827,7 @@ def drops():
     # counters once the inside descriptor has been examined
     case.at_east(8 * (after + 30))
     case.check(dm.REG_FH_ABSENT_DROPS)
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.DROPPED_WORDS))
         case.check(lane_reg(lane, dm.LATE_DESCRIPTORS))
         case.check(lane_reg(lane, dm.UNDERFLOWS))
@@ -772,19 +838,19 @@ def drops():
 
 def underflow():
     case = Case("underflow")
-    start = case.switch_index(margin=60)
+    start = case.switch_index(margin=60 + 30 * case.added_lanes)
     pause = start + 200
     release = pause + 60
     zero_to = release + TIMER_LEAD + 16 + GAP_SLACK + 8
-    case.ofdm_lane(0, start)
-    case.ofdm_lane(1, start)
+    for lane in range(case.lanes):
+        case.ofdm_lane(lane, start)
     case.after(300)
 
     # hold every word due from the pause on; the gap words carry zeros
     case.pause(pause)
     zero = dict(zero_from=(pause - start) // 4, zero_to=-(-(zero_to - start) // 4))
-    case.segment(0, start, **zero)
-    case.segment(1, start, **zero)
+    for lane in range(case.lanes):
+        case.segment(lane, start, **zero)
 
     # release once the gap has run for 60 indices
     case.at_east(8 * release)
@@ -793,11 +859,11 @@ def underflow():
 
     # the count lies between the timer at the release and the catch-up
     case.at_east(8 * (zero_to + 40))
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.read(lane_reg(lane, dm.UNDERFLOWS), R_UNDERFLOW, pause, GAP_SLACK)
         case.check(lane_reg(lane, dm.DROPPED_WORDS))
     case.at_east(8 * (zero_to + 300))
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.read(lane_reg(lane, dm.UNDERFLOWS), R_REPEAT, 0)
 
     # then starve both lanes again and reset the fronthaul port
@@ -811,20 +877,28 @@ def starved_resets(case, stop):
     # The region words from before each reset must not play again: East
     # carries zeros from the starved index on, through the reset and flush.
     for segment in case.segments:
-        if segment.lane in (0, 1) and segment.stop is None:
+        if segment.stop is None:
             segment.stop = stop
     case.at_east(8 * (stop + 40))
     case.reset(FH, CLOCK_CORE, 0)
     case.at_east(8 * (stop + 240))
 
+    # Sixteen streams resume over more than one index, so at four lanes the
+    # first gap can leave the lanes one index apart. Their counts are then
+    # compared by how far they move from here on.
+    four = case.lanes > LANES_DUC
+    if four:
+        for lane in range(case.lanes):
+            case.read(lane_reg(lane, dm.UNDERFLOWS), R_ANY)
+
     # Restart both lanes, starve them again and hold the reset for 200 ns,
     # so that the read sides wait on the flush request through the reset.
-    restart = case.switch_index(margin=60)
-    for lane in (0, 1):
+    restart = case.switch_index(margin=60 + 10 * case.added_lanes)
+    for lane in range(case.lanes):
         case.segment(lane, restart, stop=restart + 160)
     case.on(T_READY)
     case.after(100)
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.write(lane_reg(lane, dm.LANE_SWITCH), restart,
                    deadline=case.deadline_for(restart))
     case.at_east(8 * (restart + 200))
@@ -834,7 +908,9 @@ def starved_resets(case, stop):
     # flush keeps them there. The model's flush index is only near the
     # reset's, so the counts are compared and not predicted.
     case.read(lane_reg(0, dm.UNDERFLOWS), R_ANY)
-    case.read(lane_reg(1, dm.UNDERFLOWS), R_MATCH, lane_reg(0, dm.UNDERFLOWS))
+    for lane in range(1, case.lanes):
+        case.read(lane_reg(lane, dm.UNDERFLOWS), R_STEP if four else R_MATCH,
+                  lane_reg(0, dm.UNDERFLOWS))
     case.at_east(8 * (restart + 400))
     case.read(lane_reg(0, dm.UNDERFLOWS), R_REPEAT)
 
@@ -848,10 +924,10 @@ def starved_flushes(case, due):
     for phase in FLUSH_PHASES:
         case.at_east(8 * due + phase)
         case.reset(FH, CLOCK_CORE, 0)
-        restart = case.switch_index(margin=20)
+        restart = case.switch_index(margin=20 + 10 * case.added_lanes)
         case.on(T_READY)
         case.after(100)
-        for lane in (0, 1):
+        for lane in range(case.lanes):
             case.write(lane_reg(lane, dm.LANE_SWITCH), restart,
                        deadline=case.deadline_for(restart))
         due = restart + 8
@@ -860,7 +936,8 @@ def starved_flushes(case, due):
     case.on(T_READY)
     case.after(100)
     case.read(lane_reg(0, dm.UNDERFLOWS), R_ANY)
-    case.read(lane_reg(1, dm.UNDERFLOWS), R_MATCH, lane_reg(0, dm.UNDERFLOWS))
+    for lane in range(1, case.lanes):
+        case.read(lane_reg(lane, dm.UNDERFLOWS), R_MATCH, lane_reg(0, dm.UNDERFLOWS))
 
 
 def regions():
@@ -880,9 +957,12 @@ def regions():
     case.check(lane_reg(0, dm.DROPPED_WORDS))
 
     # both lanes through a flush and a restart
-    start1 = case.ofdm_lane(1)
+    start1 = case.ofdm_lane(1, case.switch_index(margin=40 + 30 * case.added_lanes))
+    for lane in range(2, case.lanes):
+        case.ofdm_lane(lane, start1)
     case.after(300)
-    case.segment(1, start1)
+    for lane in range(1, case.lanes):
+        case.segment(lane, start1)
     # flush with the old words from just before the reset as zeros
     case.at_east(8 * (start1 + 120))
     flush = int(case.n / 8) - 4
@@ -892,14 +972,14 @@ def regions():
     case.reset(FH, CLOCK_FH, 1900)
 
     # restart both lanes after fh_ready has risen, with zeros before they starve
-    restart = case.switch_index(margin=80)
+    restart = case.switch_index(margin=80 + 10 * case.added_lanes)
     starve = restart + 400
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.segment(lane, restart, stop=starve, zero_from=(starve - restart) // 4 - 40,
                      zero_to=UNBOUNDED)
     case.on(T_READY)
     case.after(100)
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.write(lane_reg(lane, dm.LANE_SWITCH), restart,
                    deadline=case.deadline_for(restart))
 
@@ -907,7 +987,7 @@ def regions():
     case.write(lane_reg(1, dm.LANE_SWITCH), restart + 300,
                deadline=case.deadline_for(restart))
     case.at_east(8 * (restart + 160))
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
         case.check(lane_reg(lane, dm.DROPPED_WORDS))
 
@@ -919,8 +999,9 @@ def regions():
     return case
 
 
-def traffic(case, lanes=(0, 1)):
-    start = case.switch_index(margin=40)
+def traffic(case, lanes=None):
+    lanes = range(case.lanes) if lanes is None else lanes
+    start = case.switch_index(margin=40 + 30 * max(0, len(lanes) - LANES_DUC))
     for lane in lanes:
         case.ofdm_lane(lane, start)
     case.after(300)
@@ -950,9 +1031,9 @@ def reset_core():
         case.at_east(8 * (start + 120))
         case.reset(CORE, clock, offset)
         after_core_reset(case)
-    start = traffic(case, (1,))
+    start = traffic(case, range(1, case.lanes, 2))
     case.at_east(8 * (start + 150))
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
     case.end()
     return case
@@ -960,8 +1041,10 @@ def reset_core():
 
 def reset_fh():
     case = Case("reset_fh")
-    start = traffic(case, (0,))
-    case.gsm_lane(1)
+    ofdm_lanes = range(0, case.lanes, 2)
+    start = traffic(case, ofdm_lanes)
+    for lane in range(1, case.lanes, 2):
+        case.gsm_lane(lane)
     phases = ((0, 0), (1280, 0), (2500, 0), (600, 24))
     for number, (offset, length) in enumerate(phases):
         # the old words from just before the reset carry zeros
@@ -969,17 +1052,20 @@ def reset_fh():
         flush = int(case.n / 8) - 4
         for index in range(len(case.segments)):
             segment = case.segments[index]
-            if segment.lane == 0 and segment.zero_from is None:
+            if segment.lane in ofdm_lanes and segment.zero_from is None:
                 segment.zero_from = max(0, (flush - segment.start) // 4)
                 segment.zero_to = UNBOUNDED
         case.reset(FH, CLOCK_FH, offset, (0, length, 0, 0))
 
         # new words are offered before fh_ready rises, restart after it
-        restart = case.switch_index(margin=60)
-        case.segment(0, restart)
+        restart = case.switch_index(margin=60 + 10 * case.added_lanes)
+        for lane in ofdm_lanes:
+            case.segment(lane, restart)
         case.on(T_READY)
         case.after(100)
-        case.write(lane_reg(0, dm.LANE_SWITCH), restart, deadline=case.deadline_for(restart))
+        for lane in ofdm_lanes:
+            case.write(lane_reg(lane, dm.LANE_SWITCH), restart,
+                       deadline=case.deadline_for(restart))
         start = restart
     case.at_east(8 * (start + 160))
     for lane in range(case.lanes):
@@ -991,19 +1077,62 @@ def reset_fh():
 
 def reset_jesd():
     case = Case("reset_jesd")
-    start = traffic(case)
+    four = case.lanes > LANES_DUC
+    start = full_scale_traffic(case) if four else traffic(case)
     case.at_east(8 * (start + 20))
     for offset in (300, 2000, 3900):
         case.at_east(case.n + 8 * 60)
         case.reset(JESD, CLOCK_JESD, offset)
         case.on(T_RELEASE)
         case.read(dm.REG_DUC_ID, R_EXACT, dm.DUC_ID_BASE + case.lanes)
+    if four:
+        window_edges(case)
     case.at_east(case.n + 8 * 100)
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
         case.check(lane_reg(lane, dm.DROPPED_WORDS))
     case.end()
     return case
+
+
+def full_scale_traffic(case):
+    """Every lane at full scale from one index, for the carry stage of the combiner."""
+    # All lanes start at one index, so their words of one index reach the
+    # combiner in adjacent cycles, and after each East flush the combiner
+    # runs at its own rate, with every release right after its last take.
+    # Lane 2 repeats lane 0, so that the sums often leave 18 bits.
+    start = case.switch_index(margin=40 + 30 * case.added_lanes)
+    freqs = [[case.rng.getrandbits(32) for _ in range(4)] for _ in range(case.lanes)]
+    seeds = [[case.rng.getrandbits(32) | 1 for _ in range(4)] for _ in range(case.lanes)]
+    freqs[2], seeds[2] = freqs[0], seeds[0]
+    for lane in range(case.lanes):
+        case.ofdm_lane(lane, start, freqs[lane])
+    case.after(300)
+    for lane in range(case.lanes):
+        case.segment(lane, start, seeds=seeds[lane], shifts=[0, 0, 0, 0])
+    return start
+
+
+def window_edges(case):
+    """Lane 3 leaves and joins again while the others run, with an East flush after."""
+    stop = case.switch_index(margin=20)
+    for segment in case.segments:
+        if segment.lane == 3:
+            segment.stop = stop
+    case.write(lane_reg(3, dm.LANE_SWITCH), stop)
+    case.write(lane_reg(3, dm.LANE_CTRL), 0, deadline=case.deadline_for(stop))
+
+    # The enable is held until the disable has passed, and the new words are
+    # sent once the lane reset has run.
+    again = stop + 24 + TIMER_LEAD + 8 + 12
+    case.ofdm_lane(3, again)
+    case.at_east(8 * (stop + 24))
+    case.segment(3, again, shifts=[0, 0, 0, 0])
+    case.at_east(8 * (again + 40))
+    case.read(lane_reg(3, dm.LANE_STATUS), R_EXACT, 1)
+    case.reset(JESD, CLOCK_JESD, 1100)
+    case.on(T_RELEASE)
+    case.read(lane_reg(3, dm.LANE_SWITCH), R_EXACT, again)
 
 
 def reset_ring():
@@ -1019,12 +1148,13 @@ def reset_ring():
     case.read(lane_reg(0, dm.LANE_SWITCH), R_EXACT, start)
 
     # in the handshake of a table write
-    case.write(lane_table(1, dm.HOP_OFFSET + 9), 0x11112222)
-    case.write(lane_table(1, dm.HOP_OFFSET + 9), 0x33334444, NOWAIT)
+    last = case.lanes - 1
+    case.write(lane_table(last, dm.HOP_OFFSET + 9), 0x11112222)
+    case.write(lane_table(last, dm.HOP_OFFSET + 9), 0x33334444, NOWAIT)
     case.on(T_RING_CYCLE, 9)
     case.reset(RING, CLOCK_RING, 7100)
     case.on(T_RELEASE)
-    case.read(lane_table(1, dm.HOP_OFFSET + 9), R_EITHER | RETRY, 0x11112222, 0x33334444)
+    case.read(lane_table(last, dm.HOP_OFFSET + 9), R_EITHER | RETRY, 0x11112222, 0x33334444)
 
     # between frames
     case.after(500)
@@ -1032,7 +1162,7 @@ def reset_ring():
     case.on(T_RELEASE)
     case.read(dm.REG_DUC_ID, R_EXACT, dm.DUC_ID_BASE + case.lanes)
     case.at_east(8 * (start + 250))
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
     case.end()
     return case
@@ -1048,10 +1178,10 @@ def reset_all():
     start = traffic(case)
     case.at_east(8 * (start + 100))
     case.reset(everything, CLOCK_JESD, 2100, (0, 30, 0, 0))
-    after_core_reset(case, lane=1)
+    after_core_reset(case, lane=case.lanes - 1)
     start = traffic(case)
     case.at_east(8 * (start + 120))
-    for lane in (0, 1):
+    for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
     case.end()
     return case
@@ -1060,7 +1190,7 @@ def reset_all():
 def ring_reset_write():
     case = Case("ring_reset_write")
     targets = (
-        ("hop", lambda e: lane_table(1, dm.HOP_OFFSET + e)),
+        ("hop", lambda e: lane_table(case.lanes - 1, dm.HOP_OFFSET + e)),
         ("rise", lambda e: dm.RISE_BASE + e),
     )
     cycles = range(0, 26)
@@ -1136,6 +1266,11 @@ def lanes_case(count):
     return case
 
 
+# the runs of the sign-off bench, the only ones written for duc4
+SIGNOFF_RUNS = ("workload", "lanes", "tables", "drops", "underflow", "reset_core",
+                "reset_fh", "reset_jesd", "reset_ring", "reset_all", "ring_reset_write",
+                "regions")
+
 RUNS = {
     "workload": workload,
     "lanes": lanes,
@@ -1165,21 +1300,30 @@ def show(name, index):
 
 
 def main():
+    global LANES
     parser = argparse.ArgumentParser(description="write the testbench cases")
     parser.add_argument("--show", nargs=2, metavar=("RUN", "N"))
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--lanes", type=int, default=LANES_DUC, choices=(2, 4),
+                        help="lane count of the design: 2 for duc, 4 for duc4")
+    parser.add_argument("--out", help="output folder (default tests/cases, or "
+                        "tests/cases/duc4 for four lanes)")
     args = parser.parse_args()
+    LANES = args.lanes
+    runs = RUNS if LANES == LANES_DUC else {name: RUNS[name] for name in SIGNOFF_RUNS}
     if args.show:
         show(args.show[0], int(args.show[1]))
         return 0
 
-    with open(os.path.join(HERE, "tables.hex"), "w") as handle:
+    out = args.out or (HERE if LANES == LANES_DUC else os.path.join(HERE, f"duc{LANES}"))
+    os.makedirs(out, exist_ok=True)
+    with open(os.path.join(out, "tables.hex"), "w") as handle:
         handle.write("".join(f"{v:08x}\n" for v in table_words()))
-    for name, build in RUNS.items():
+    for name, build in runs.items():
         if args.only and name not in args.only:
             continue
-        print(f"generating {name}")
-        build().write_files(HERE)
+        print(f"generating {name} for {LANES} lanes")
+        build().write_files(out)
     return 0
 
 
