@@ -1,19 +1,33 @@
 #!/usr/bin/env bash
 # Testbench runs in Verilator
 #
-# Usage: tests/run_bench.sh [RUN ...]   (from any folder; every run and listed miss by default)
+# Usage: tests/run_bench.sh [--duc4] [RUN ...]   (from any folder; every run and listed
+# miss by default, of duc or with --duc4 of the four-lane duc4)
 
 set -u
 cd "$(dirname "$0")/.."
 
 RUNS=(workload lanes tables drops underflow reset_core reset_fh reset_jesd reset_ring
       reset_all ring_reset_write regions)
+BUILD=build/bench
+DEFINES=()
+NAME=duc_tb
 
 # Runs beyond the sign-off bench, as NAME=CASE plus their own arguments
 declare -A EXTRA_ARGS=([workload_jesd_slow]="+test=workload +jesd_period_ns=8.138")
 
 # Runs that fail on the RTL and are kept as listed misses (none at present)
 MISSES=()
+
+# duc4 reads its own cases from tests/cases/duc4
+if [ "${1:-}" = "--duc4" ]; then
+  shift
+  BUILD=build/bench4
+  DEFINES=(+define+DUC4)
+  NAME="duc_tb for duc4"
+  EXTRA_ARGS=()
+  MISSES=()
+fi
 
 if [ $# -gt 0 ]; then
   RUNS=("$@")
@@ -22,13 +36,11 @@ else
   RUNS+=("${!EXTRA_ARGS[@]}")
 fi
 PERIOD_NS=0.7407
-BUILD=build/bench
 mkdir -p "$BUILD/logs"
 
 # build once
-echo "building duc_tb"
-start=$(date +%s.%N)
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+echo "building $NAME"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style "${DEFINES[@]}" \
     --top-module duc_tb -Mdir "$BUILD/obj_main" -j "$(nproc)" -o duc_tb \
     tb/duc_tb.sv rtl/*.v sim/macros/*.v sim/cells/*.v > "$BUILD/logs/build.log" 2>&1; then
   tail -20 "$BUILD/logs/build.log"
