@@ -9,7 +9,8 @@ rates, the fronthaul load, the ramp slots, the GMSK phase step, the word
 formats, the macro area and power and the pin counts were recomputed and found
 sound. Rows S1 to S5 are a second set of cases from a later reading of the
 plan, and rows S6 to S12 come from the closure of the routed block, each with
-its status.
+its status. Rows D1 to D4 come from the review of the four-lane derivative
+``duc4``.
 
 In the last column, ``test=NAME`` is a run of the testbench, which runs in
 CI, and ``make`` targets are the project's own checks.
@@ -277,3 +278,46 @@ CI, and ``make`` targets are the project's own checks.
        unchanged, did not keep the router out (3,238 router violations and
        36 LVS shorts), so the copy stays.
      - the routing, drc and lvs checks of every sign-off run, run ibuf-1
+   * - D1
+     - Outline of the derivative. At 66% the core is near 276 x 230 um, and
+       four lane bands of 57 um take 228 um of its height. That leaves 2 um
+       for the south strip, which holds the clock root, dividers, lane
+       gates, reset synchronizers and ring node and is the only route
+       between the west and east columns. Lanes 230 um long leave 46 um for
+       both columns.
+     - serious
+     - The lanes are filled at about 70 to 72%, which leaves a west column, a
+       south strip and an east column at about 40 to 50%. The outline stays
+       at 1.2:1 and 66% of the cells and macros of all levels.
+     - the floorplan check of both levels (``make check-duc4-floorplan``),
+       the flat utilization of ``duc4`` (``make check-duc4-utilization``)
+   * - D2
+     - Combiner select path at four lanes. ``duc`` has +24 ps on the
+       combiner path at SS. At four lanes the select becomes 4:1, about 15
+       to 20 ps more, and the capture rows stand up to 115 um from the
+       accumulators, about 25 to 35 ps more, which gives about -20 to
+       -35 ps.
+     - moderate
+     - One more clk_core register stage between the lane select and the
+       accumulators when ``NUM_LANES`` is above 2, so ``duc`` keeps its
+       released combiner. The release flags lag a take by two cycles, so
+       the sums, the release cycle and ``hand_next_index`` are unchanged.
+     - ``make test4`` (the testbench at four lanes), the flat timing of
+       ``duc4`` (``make check-duc4-flat-timing``)
+   * - D3
+     - Lane pins on an abutted edge. The lanes abut north to south and are
+       placed R0 from one layout whose abstract blocks M1 to M7, so a reset
+       or scan pin on the south edge of lanes 0 to 2 faces the lane below
+       and cannot be routed.
+     - serious
+     - Every lane pin is on the west or the east edge.
+     - the floorplan check of the lane (every pin on those two edges),
+       the routing of ``duc4`` with no open
+   * - D4
+     - Macro power of the built block. Two lanes have 10 single-port macros
+       at 1.5 mW and 8 two-clock macros at 2.0 mW, which draw 31 mW where
+       the plan said 35 mW.
+     - minor
+     - The specification gives 31 mW, and the locked limits give each macro
+       its own figure.
+     - the sign-off drop analysis, which reads the locked figures

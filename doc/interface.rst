@@ -6,7 +6,8 @@ fronthaul port, is configured and loaded through the register ring on its
 South edge, and delivers one 245.76 MS/s sample per antenna per clk_jesd cycle
 on its East port. The four port clocks are asynchronous to one another. The
 block makes clk_div2 and clk_div4 from clk_core itself, so no divided clock
-appears at a pin.
+appears at a pin. The four-lane block ``duc4`` is ``duc`` at four lanes, and
+what it changes at the pins and registers is given under Four-lane block.
 
 Every signal port is registered at the block edge. Each input goes straight
 into a flop and each output comes straight from a flop, so no combinational
@@ -554,3 +555,42 @@ table, counter or port, or states that their order is free.
      - ``jesd_valid`` is low at every clk_jesd edge while ``rst_jesd_n`` or
        ``rst_core_n`` is low, so the sample on the port when the reset falls
        is not delivered. It is lost with the buffered samples.
+
+Four-lane block
+---------------
+
+``duc4`` holds ``duc`` at ``NUM_LANES = 4``. Its ports, their sides, the port
+clocks, the timing budgets, the resets and both scan modes are those of
+``duc``, and so is every rule of this guide. The East stream is the same as at
+two lanes, with the same start after a reset or flush and the same latency.
+The combiner's extra stage above two lanes stays inside the block.
+
+Wherever this guide counts lanes, ``duc4`` has lanes 0 to 3:
+
+==========================  ===========================  ===========================
+item                        ``duc``, two lanes           ``duc4``, four lanes
+==========================  ===========================  ===========================
+``DUC_ID``                  0xD0C1_0002                  0xD0C1_0004
+lanes in the tag's lane     0 and 1, lanes 2 to 7        0 to 3, lanes 4 to 7
+field                       absent                       absent
+input regions               8                            16
+lane registers              0x0010 to 0x0029             0x0010 to 0x0049
+lane tables                 0x1000 to 0x17FF             0x1000 to 0x1FFF
+refused as an absent lane   register and table windows   register and table windows
+                            of lanes 2 to 7              of lanes 4 to 7
+``FH_ABSENT_DROPS``         kind 3 and lanes 2 to 7      kind 3 and lanes 4 to 7
+lanes that a write to the   2                            4
+all-lanes window reaches
+==========================  ===========================  ===========================
+
+Each of lanes 0 to 3 has its own ``LANE_CTRL``, ``LANE_SWITCH``,
+``STREAM_FREQ``, ``UNDERFLOWS``, ``DROPPED_WORDS``, ``LATE_DESCRIPTORS`` and
+``LANE_STATUS``, and its own main-pulse table, second-pulse table and hop
+list, at the addresses of the register map and the table map with ``l`` = 0
+to 3. The ramp tables are still shared by all lanes.
+
+With 16 streams the flow control rule is unchanged: send the enabled streams
+interleaved in sample-time order, with no stream more than 24 words ahead of
+any other enabled stream. The scan chains keep their numbers and clocks at
+the pins. Inside ``duc4``, chains 0 to 11 and chain 13 pass through the
+lanes' own chains (Apurimac-DUC specification, Four-lane derivative).

@@ -5,8 +5,10 @@ Apurimac-DUC is the transmit digital up-converter of a 4T4R radio unit front
 end. It takes LTE or NR carriers as 16-bit I/Q at 30.72 MS/s and GSM carriers
 as burst descriptors, moves every carrier to its place in the band, sums the
 carriers of each antenna and delivers one 245.76 MS/s sample per antenna per
-clk_jesd cycle. The block is one flat level, ``duc``, in ASAP7, signed off at
-SS (0.63 V, 100 C) with clk_core at 1,350 MHz.
+clk_jesd cycle. The released block is one flat level, ``duc``, in ASAP7,
+signed off at SS (0.63 V, 100 C) with clk_core at 1,350 MHz. The four-lane
+derivative ``duc4`` is built from the same RTL in two levels, with the lane
+hardened once and placed four times (Four-lane derivative).
 
 This document is the specification that the RTL, the reference model in
 ``model/`` and the testbench are written from. The behaviour seen at the ports
@@ -306,6 +308,19 @@ lies in its window ``[4 * S_on, 4 * S_off)`` from its enable and disable. Lanes
 outside their window count as zero, so a lane that joins while others run
 changes nothing before ``4 * S_on``.
 
+Above two lanes the combiner registers the granted word once more
+(``gen_carry``) before the accumulators, because the lane select is wider and
+the capture rows stand farther from the accumulators. The release of an index
+lags a take by two cycles: ``lane_taken`` rises one edge after the lane's next
+index moves, ``release_ok`` one edge after that, and the release reads the
+sum in the cycle that follows. A carried addend therefore reaches its sum at
+exactly the edge before the release reads it. The sums, the release cycle, the
+index window and ``hand_next_index`` are the same as at two lanes, and so is
+the latency to the East port. Two lanes leave one cycle to spare on this
+path, and more lanes leave none. At two lanes the word goes straight to the
+accumulators (``gen_direct``), and the netlist of ``duc`` is that of release
+1.0.
+
 East port
 ---------
 
@@ -541,7 +556,8 @@ planned 80,000 cells. The first synthesis gave 80,029 cells at two lanes,
 of its 7,800 registers). ``NUM_LANES`` therefore defaults to 2, which gives 18
 macros: six a lane, four output buffers and two ramp tables. Four lanes give
 the 30 macros of the full product and build and simulate, but a single-level
-sign-off run of 160,000 cells does not fit one machine here. The RTL and the
+sign-off run of 160,000 cells does not fit one machine here, so four lanes
+are built as the two-level ``duc4`` (Four-lane derivative). The RTL and the
 testbench work at every count from 2 to 5.
 
 As built at two lanes, the netlist of run signoff-3 has 86,702 synthesized
@@ -676,3 +692,244 @@ registers and the clock tree.
 The layout of run signoff-3 meets the budget with +60.4 ps of setup slack at
 SS in mission mode, and SLVT cells are 4.4% of its cells. The slack of a path
 through a macro is an estimate.
+
+Four-lane derivative
+--------------------
+
+The derivative ``duc4`` carries four lanes and the 30 macros of the full
+product. It is built in two levels: the lane is hardened once as its own
+block and placed four times, and the top holds everything else. ``duc4``
+(``rtl/duc4.v``) wraps ``duc`` as ``u_duc`` at ``NUM_LANES = 4``, so its
+ports, clocks and behaviour are those of ``duc``, and its four lanes are
+the copies ``u_duc.gen_lane[0..3].u_lane`` of the hardened block. ``duc``
+itself stays as released.
+
+=========  ==========  =======================================================
+level      top module  contents
+=========  ==========  =======================================================
+``lane``   ``lane``    one carrier lane: lane control, input buffers, burst
+                       queue, ``gmsk_synth``, ``burst_ramp``, ``lane_dsp`` and
+                       the handoff, with six macros (two fakeregfile_128x64
+                       input buffers, the fakeram_256x64 main-pulse table, two
+                       fakeram7_256x32 for the second-pulse table and the hop
+                       list, and the fakeram7_64x256 burst queue)
+``duc4``   ``duc4``    ``fh_deframer``, ``ring_node`` and the register access,
+                       ``frame_timer``, ``clock_reset``, the ramp tables (two
+                       fakeram7_256x32), ``combiner``, ``halfband3``, the
+                       output buffers (four fakeregfile_64x64), ``jesd_tx``
+                       and the four hardened lanes
+=========  ==========  =======================================================
+
+The lane has no parameter, so one layout serves every copy. The core reset
+reaches it only through ``rst_div4_sn`` and ``rst_div2_sn``, and
+``clock_reset`` opens its gates during that reset. It carries the scan ports
+``scan_mode``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``, which the
+RTL ties off as in ``duc`` and the layout flow stitches.
+
+The lane hands the top its abstract, its GDS, timing models for both modes at
+SS, TT and FF, its netlist and its SS parasitics. The top's layout and
+sign-off read the abstract, GDS and models, and the flat timing of ``duc4``
+reads the netlist and parasitics.
+
+Lane boundary
+~~~~~~~~~~~~~
+
+The lanes abut north to south, so every lane pin is on the west or the east
+edge. A pin on the north or south edge would face the neighbouring copy and
+could not be reached. The fronthaul, frame timer, ramp and ring signals enter
+from the west, and the combiner, clock and reset signals from the east.
+
+The budgets are maximum outside delays in mission mode, counted from the
+clock's mean arrival at the lane's registers. Every minimum delay is 0, and
+in shift mode every port has 1,000 ps against the 5,000 ps scan clock.
+
+=====================================  ====  ====  ==========  ===============
+lane ports                             dir   edge  clock       outside delay
+                                                               (ps)
+=====================================  ====  ====  ==========  ===============
+``fh_write``, ``fh_stream``,           in    west  clk_fh      1,024
+``fh_second``, ``fh_advance``,
+``fh_data``, ``fh_flush_request``,
+``rst_fh_sn``
+``fh_region_free``, ``fh_lane_open``,  out   west  clk_fh      1,024
+``fh_lane_gsm``, ``fh_flush_ack``
+``frame_timer``, ``index_go``,         in    west  clk_div4    1,185.2
+``ramp_valid``, ``ramp_stream``,
+``ramp_rise_word``,
+``ramp_fall_word``, ``cfg_request``,
+``cfg_write``, ``cfg_table``,
+``cfg_address``, ``cfg_write_data``
+``lane_ready``,                        out   west  clk_div4    1,185.2
+``ramp_rise_address``,
+``ramp_fall_address``, ``cfg_ack``,
+``cfg_read_data``
+``lane_gate_enable``                   out   east  clk_div4    1,185.2
+``combiner_index``                     in    east  clk_div4    2,363
+``window_start``, ``window_end``,      out   east  clk_div4    2,592.65
+``window_end_valid``,
+``window_active``
+``hand_next_index``                    in    east  clk_div2    881.5
+``hand_valid``, ``hand_index``,        out   east  clk_div2    1,111.15
+``hand_data``
+``rst_div4_sn``                        in    east  clk_div4    2,513
+``rst_div2_sn``                        in    east  clk_div2    1,031.5
+``scan_in[2:0]``                       in    west  clk_div4    100
+``scan_out[2:0]``                      out   west  clk_div4    100
+``scan_in[3]``                         in    west  clk_fh      100
+``scan_out[3]``                        out   west  clk_fh      100
+``scan_mode``, ``scan_en``             in    west  static      shift mode only
+``clk_div4_free``, ``clk_lane_div4``   in    east  clk_div4
+``clk_lane_div2``                      in    east  clk_div2
+``clk_fh``                             in    west  clk_fh
+=====================================  ====  ====  ==========  ===============
+
+The fronthaul pins keep 40% of the clk_fh period outside the lane, and the
+frame timer, ramp and ring pins 40% of the clk_div4 period. The pins that face
+the combiner and the reset sequencer meet clk_core registers of the top, so
+their paths have one clk_core cycle of 740.7 ps, although the lane's SDC
+times them against the divided clock. The outside delays above are the
+divided period less the lane's share of that cycle:
+
+========================  ============  ===========
+pins                      lane's share  top's share
+========================  ============  ===========
+inputs from the combiner  600 ps        140.7 ps
+core resets               450 ps        290.7 ps
+outputs to the combiner   370.35 ps     370.35 ps
+========================  ============  ===========
+
+The combiner's registers face the lane's east edge, which is why its inputs
+leave the lane the larger share. The scan ports carry no data in mission mode
+and keep 100 ps outside, each on its chain's clock.
+
+Some lane ports have logic between the pin and the register, because the
+released RTL of ``duc`` keeps them so, and their budgets must cover that
+logic: ``fh_region_free``, ``fh_lane_open`` (through which
+``fh_flush_request`` passes straight to the deframer), ``lane_ready``,
+``ramp_rise_address`` and ``ramp_fall_address``, and ``hand_next_index``,
+which enters the handoff's comparator. Every other port is registered at the
+lane's edge.
+
+These are the budgets to which the lane is closed. The flat timing of
+``duc4``, lanes and top together, judges them (``make check-duc4-flat-timing``).
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The first synthesis of both levels was timing-driven, and ``make
+lane-synth`` and ``make duc4-synth`` repeat it. The top was synthesized with
+the lanes as black boxes, so its figures are its own logic alone.
+
+============================  ======  =========  ============  ============  =======
+level                         cells   registers  area with     macro area    planned
+                                                 macros (um2)  (um2)         cells
+============================  ======  =========  ============  ============  =======
+``lane``                      35,129  7,957      8,599         3,522         33,000
+``duc4``, lanes as black box  18,149  5,079      4,361         1,638         27,000
+============================  ======  =========  ============  ============  =======
+
+The scan swap was expected to add about 17% to the cell area (at two lanes
+``duc`` had 14,116 um2 of cells after it), and the outline was first derived
+from that estimate. The floorplan scripts of both levels derive it again from
+the netlists after the swap and print every figure of the last column, which
+is the outline that is built. The swap added 12.9% in the lane and 14.7% in
+the top.
+
+=========================  =======================================  ===================  ===================
+figure                     rule                                     estimate             floorplan
+=========================  =======================================  ===================  ===================
+lane, cells after the      synthesis cells x 1.17 for the estimate  5,940 um2            5,731.6 um2
+swap
+lane, cells and macros     cells + 3,522.4                          9,462 um2            9,254.0 um2
+top, cells after the swap  synthesis cells x 1.17 for the estimate  3,186 um2            3,122.7 um2
+top, cells and macros      cells + 1,638.6                          4,824 um2            4,761.3 um2
+all levels                 4 lanes + top                            42,672 um2           41,777.1 um2
+core                       66%, 1.2:1, even rows, whole sites       278.64 x 232.20 um   276.048 x 230.040 um
+                                                                    (860 rows)           (852 rows)
+die                        core + 1.08 um on every side             280.80 x 234.36 um   278.208 x 232.200 um
+starting utilization       all levels / core                        66.0%                65.8%
+lane core                  72%, 200 rows (54.0 um), whole sites     243.38 um wide       238.032 um wide
+lane outline               core + 1.08 um east and west             245.54 x 54.0 um     240.192 x 54.0 um
+lane utilization           lane / outline                           71.4%                71.3%
+width beside the lanes     core width - lane width                  33.10 um             35.856 um
+west column                a third of that width                    11.02 um             11.934 um
+east column                the rest                                 22.09 um             23.922 um
+south strip                core height - 4 x 54.0 um                16.20 um (60 rows)   14.040 um (52 rows)
+top in the U               top / (core - 4 lane outlines)           41.4%                41.0%
+=========================  =======================================  ===================  ===================
+
+The figures in this section must match those prints.
+
+The die of ``duc4`` is a rectangle at 1.2:1, long side east-west, at 66%
+starting utilization of every cell and macro of both levels. The lanes are
+filled more densely than the channels around them, at 72% of the lane's
+core and 71.3% of its outline, each a band of 200 rows stacked from lane 0 at the north edge and running with the data
+from west to east. Every lane is placed R0 on the top's row and site grid.
+Its even row count makes abutting copies meet VSS to VSS.
+
+The top's own cells and macros stand in a U around the lanes:
+
+* The west column holds ``fh_deframer``, the ramp tables at mid-height, the
+  ring fan-out and ``frame_timer``.
+* The south strip holds ``ring_node``, the clock root, the dividers and lane
+  gates, the reset synchronizers, and every signal between the two columns.
+* The east column holds one capture row for each lane beside its east edge,
+  ``combiner``, ``halfband3``, the output buffers at the east edge with their
+  pins facing west, and ``jesd_tx``.
+
+The lanes route on M1 to M7, and their abstract blocks all seven layers, so
+no top signal crosses a lane. The clk_core pin stays at the south edge, below
+the east end of the lanes. The floorplan check of both levels and the flat
+utilization of ``duc4`` hold this plan (``make check-duc4-floorplan``,
+``make check-duc4-utilization``).
+
+Clocks across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's SDC names three clocks at its ports: clk_div4 on
+``clk_div4_free`` and ``clk_lane_div4``, clk_div2 on ``clk_lane_div2``, and
+clk_fh on ``clk_fh``. The lane's tree runs from its three core-family ports
+on the east edge to every core-family sink, macro clock pins included. It
+reaches them at a stated insertion of about 150 ps at SS, which the lane's
+timing models carry.
+
+The top's tree delivers each lane clock port at the family target less that
+insertion, so that the sinks of the lanes and of the top meet in one window.
+With the target of ``duc`` (299 ps), the lane ports are reached at about
+150 ps. The limits are those of ``duc``: 60 ps of skew in each domain, 60 ps
+between launch and capture clocks on every divided-domain crossing, and an
+insertion of 380 ps on clk_core and 450 ps on the divided clocks. Skew,
+insertion and crossing skew are measured on the flat layout, lanes and top
+together, because neither level alone sees both ends of a crossing.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The supply mesh of ``duc4`` on M8 and M9 runs over the whole die, lanes
+included, and drops onto the lanes' M7 straps, which are the lane's supply
+pins. The static drop limit of 3% is shared. The top's grid down to the lanes'
+pins takes 1.5%, and the grid inside a lane the other 1.5%, each held by its
+level's locked limits. In the lane's drop analysis its macros draw 10 mW
+(four single-port macros at 1.5 mW and the two input buffers at 2.0 mW). At
+the top the ramp tables and output buffers draw 11 mW, and each lane draws
+the power of its own sign-off run.
+
+Scan chains across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has four chains. Chains 0 to 2 run on the core-derived clocks,
+which are all clk_core in shift mode, and chain 3 runs on clk_fh. No chain
+ends on a synchronizer's first stage. The 16 chains of ``duc4`` run through
+the lanes' chains as follows:
+
+==============  ========  ====================================================
+top chain       clock     lane chains on the way
+==============  ========  ====================================================
+``3l + k``      clk_core  chain ``k`` of lane ``l``, for ``k`` = 0 to 2 and
+(0 to 11)       family    ``l`` = 0 to 3
+12              clk_core  none, top flops only
+                family
+13              clk_fh    chain 3 of every lane in turn
+14              clk_jesd  none
+15              clk_ring  none
+==============  ========  ====================================================

@@ -48,9 +48,20 @@ with the release form of the sign-off command in a fresh clone of that commit
 with an empty build folder, which ended in SIGNOFF PASS with every project
 check passing, in 87 minutes (runs/release-1.rst). A commit cannot name its
 own hash, so this paragraph and the README's release section were written
-after the run, in later commits that change no design, flow or test file.
-The clean build reproduced the layout of run signoff-7 exactly, so the
-figures below are the release run's too.
+after the run, in later commits that change only the documents and the run
+records. The clean build reproduced the layout of run signoff-7 exactly, so
+the figures below are the release run's too.
+
+Commit 3ef4e20 changed the flow after those commits. The clock balance of the
+ECO stage (``flow/clock_balance.tcl``) now shares its constraint handling and
+its load lookup, and it makes the same choices as before. In a clean clone
+of 3ef4e20, ``make signoff`` rebuilt the layout of release 1.0 exactly (final
+DEF sha256 b016a053...), and the project's checks passed with the figures
+below. Every sign-off check passed except lock, which failed only on the two
+locked files of the four-lane derivative, because that commit predates them.
+The later commits of the derivative change RTL that ``duc`` shares, and
+``duc`` still synthesizes to the netlist of release 1.0 byte for byte (run
+equiv-2).
 
 The results below are those of run signoff-7 on the current layout, from its
 report and from the project's checks on the layout of signoff-7. They are at
