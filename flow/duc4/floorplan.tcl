@@ -1,0 +1,245 @@
+# Floorplan of duc4
+source flow/libraries.tcl
+set out_dir $::env(OUT_DIR)
+lappend lef_files $::env(LANE_LEF)
+
+# Read the design
+foreach file $lef_files {
+  read_lef $file
+}
+foreach file $liberty_files {
+  read_liberty $file
+}
+read_verilog $::env(NETLIST)
+link_design duc4
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Swap the top's flops for scan flops
+source flow/scan.tcl
+scan_swap
+
+# Measure the top's cells and macros
+set cell_area 0.0
+set macro_area 0.0
+set lanes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getName] eq "lane"} {
+    if {![regexp {gen_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+      error "floorplan: no lane number in [$inst getName]"
+    }
+    dict set lanes $lane $inst
+  } elseif {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set lane_count [dict size $lanes]
+if {$lane_count != 4} {
+  error "floorplan: $lane_count lanes found, 4 expected"
+}
+puts [format "floorplan: top cells %.1f um2, top macros %.1f um2" $cell_area $macro_area]
+
+# Read the lane's own area
+set channel [open $::env(LANE_AREA) r]
+array set lane_area [regexp -all -inline {\S+} [read $channel]]
+close $channel
+foreach key {cell_area macro_area} {
+  if {![info exists lane_area($key)] || ![string is double -strict $lane_area($key)]} {
+    error "floorplan: $::env(LANE_AREA) gives no $key"
+  }
+}
+set lanes_area [expr {$lane_count * ($lane_area(cell_area) + $lane_area(macro_area))}]
+puts [format "floorplan: each lane %.1f um2 of cells and %.1f um2 of macros, %d lanes %.1f um2" \
+  $lane_area(cell_area) $lane_area(macro_area) $lane_count $lanes_area]
+
+# Size the core
+# Every cell and macro of both levels fills 66% of the core, which is 1.2
+# times as wide as it is tall. The row count is even, so that the lane stack,
+# flush with the core's top edge, starts on a VSS rail.
+set utilization 0.66
+set aspect 1.2
+set row_height 0.270
+set site_width 0.054
+set total_area [expr {$cell_area + $macro_area + $lanes_area}]
+set core_area [expr {$total_area / $utilization}]
+set core_rows [expr {2 * int(ceil(sqrt($core_area / $aspect) / $row_height / 2.0))}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: %.1f um2 of cells and macros in all, core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
+  $total_area $core_width $core_height $core_rows $die_width $die_height]
+puts [format "floorplan: starting utilization %.1f%%" [expr {100.0 * $total_area / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Split the core around the lanes
+# The lane stack takes the full height of the core above the south strip.
+# Of the width that the lanes leave, the west column gets a third and the
+# east column, which holds the output buffers and the sample path, the rest.
+set lane_master [[lindex [dict values $lanes] 0] getMaster]
+set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
+set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+set lane_rows [expr {round($lane_height / $row_height)}]
+if {abs($lane_rows * $row_height - $lane_height) > 0.001 || $lane_rows % 2} {
+  error [format "floorplan: the lane is %.3f um tall, not an even number of rows" $lane_height]
+}
+if {abs(round($lane_width / $site_width) * $site_width - $lane_width) > 0.001} {
+  error [format "floorplan: the lane is %.3f um wide, not a whole number of sites" $lane_width]
+}
+set side_width [expr {$core_width - $lane_width}]
+set west_width [expr {round($side_width / 3.0 / $site_width) * $site_width}]
+set east_width [expr {$side_width - $west_width}]
+set south_rows [expr {$core_rows - $lane_count * $lane_rows}]
+set south_height [expr {$south_rows * $row_height}]
+if {$west_width < 10.0 || $east_width < 20.0 || $south_height < 10.0} {
+  error [format "floorplan: the U around the lanes is too thin (west %.2f, east %.2f, south %.2f um)" \
+    $west_width $east_width $south_height]
+}
+puts [format "floorplan: lanes %.3f x %.3f um (%d rows), west column %.3f um, east column %.3f um, south strip %.3f um (%d rows)" \
+  $lane_width $lane_height $lane_rows $west_width $east_width $south_height $south_rows]
+set lane_share [expr {($lane_area(cell_area) + $lane_area(macro_area)) / ($lane_width * $lane_height)}]
+set top_share [expr {($cell_area + $macro_area) / ($core_width * $core_height - $lane_count * $lane_width * $lane_height)}]
+puts [format "floorplan: lane utilization %.1f%%, top utilization of the U %.1f%%" [expr {100.0 * $lane_share}] \
+  [expr {100.0 * $top_share}]]
+
+# Place the lanes
+# Lane 0 is the northern band and the bands abut. Each lane stands R0 on the
+# top's site grid and starts on an even row, so that its rails continue the
+# top's and neighbouring lanes meet VSS to VSS.
+set lane_x [expr {$margin + $west_width}]
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set inst [dict get $lanes $lane]
+  set lane_y [expr {$margin + $core_height - ($lane + 1) * $lane_height}]
+  $inst setOrient R0
+  $inst setLocation [expr {round($lane_x * $dbu)}] [expr {round($lane_y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: lane %d at %.3f %.3f um" $lane $lane_x $lane_y]
+
+  # Keep the top's cells off the lane
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Sort the top's macros
+set ramp_tables {}
+set output_buffers {}
+foreach inst [$block getInsts] {
+  set kind [[$inst getMaster] getName]
+  if {$kind eq "fakeregfile_64x64"} {
+    lappend output_buffers $inst
+  } elseif {$kind eq "fakeram7_256x32"} {
+    lappend ramp_tables $inst
+  } elseif {[[$inst getMaster] isBlock] && $kind ne "lane"} {
+    error "floorplan: no place for the macro [$inst getName] ($kind)"
+  }
+}
+set ramp_tables [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ramp_tables]
+set output_buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $output_buffers]
+
+proc put_macro {inst x y orientation} {
+  global dbu
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s %s at %.3f %.3f um" [$inst getName] $orientation $x $y]
+}
+
+# Stack the ramp tables at mid-height in the west column
+# They stand flush with the core's west edge, mirrored so that their pins face
+# the lanes, with 1 um between them.
+set halo 1.0
+set stack_height 0.0
+foreach inst $ramp_tables {
+  set stack_height [expr {$stack_height + double([[$inst getMaster] getHeight]) / $dbu}]
+}
+set stack_height [expr {$stack_height + ([llength $ramp_tables] - 1) * $halo}]
+set y [expr {$margin + $core_height / 2.0 - $stack_height / 2.0}]
+foreach inst $ramp_tables {
+  set y [expr {round($y / $row_height) * $row_height}]
+  put_macro $inst $margin $y MY
+  set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu + $halo}]
+}
+
+# Stack the output buffers at the east edge, pins facing west
+# Antenna 0 is the northern one. They span the lane stack's middle with a row
+# of capture logic and its halo between each.
+set buffer_master [[lindex $output_buffers 0] getMaster]
+set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
+set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
+set pitch [expr {$buffer_height + 4 * $halo}]
+set stack_top [expr {$margin + $core_height - ($lane_count * $lane_height) / 2.0 + \
+  ([llength $output_buffers] * $pitch - 4 * $halo) / 2.0}]
+set x [expr {$margin + $core_width - $buffer_width}]
+set y $stack_top
+foreach inst $output_buffers {
+  set y [expr {$y - $buffer_height}]
+  set y [expr {round($y / $row_height) * $row_height}]
+  put_macro $inst $x $y R0
+  set y [expr {$y - 4 * $halo}]
+}
+
+# Cut rows around the macros and place tap cells
+# The lanes keep a 1 um halo as well, so that the cells beside them leave the
+# pin edge free.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Place the pins
+# The fronthaul port with its clock and reset goes west, the JESD port with
+# its clock and reset east, and the ring, scan, core and ring clocks and their
+# resets south.
+set west {}
+set east {}
+set south {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match fh_* $name] || $name in {clk_fh rst_fh_n}} {
+    lappend west $name
+  } elseif {[string match jesd_* $name] || $name in {clk_jesd rst_jesd_n}} {
+    lappend east $name
+  } elseif {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend south $name
+  }
+}
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $east -region right:*
+
+# Fix clk_core below the east end of the lanes
+# The clock tree grows from this pin towards the lanes' clock pins on their
+# east edges and the east column, so it goes on the M5 track nearest the
+# lanes' east edge, before the pin placer runs.
+set clock_layer [[ord::get_db_tech] findLayer M5]
+set clock_grid [$block findTrackGrid $clock_layer]
+set clock_target [expr {round(($lane_x + $lane_width) * $dbu)}]
+set clock_x ""
+foreach track [$clock_grid getGridX] {
+  if {$clock_x eq "" || abs($track - $clock_target) < abs($clock_x - $clock_target)} {
+    set clock_x $track
+  }
+}
+place_pin -pin_name clk_core -layer M5 -location [list [expr {double($clock_x) / $dbu}] 0.0] \
+  -force_to_die_boundary
+puts [format "floorplan: clk_core at x %.3f um, lanes' east edge at %.3f um" [expr {double($clock_x) / $dbu}] \
+  [expr {$lane_x + $lane_width}]]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south clk_core] -region bottom:*
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 0.2
+
+# Build the power grid
+source flow/duc4/pdn.tcl
+
+# Save the floorplan
+write_db $out_dir/duc4.odb
+write_def $out_dir/duc4.def
+report_design_area
