@@ -26,3 +26,56 @@ $(DUC4)/synth/synth.done: $(call stamp,duc4-synth,$(DUC4_SYNTH_INPUTS)) $(DUC4_L
 	touch $@
 
 $(DUC4)/synth/duc4.v: $(DUC4)/synth/synth.done ;
+
+# Lane area after the scan swap, for the outline
+DUC4_LANE_NETLIST := $(BUILD)/lane/synth/lane.v
+DUC4_LANE_LEF := $(LANE_VIEWS)/lane.lef
+
+$(DUC4)/floorplan/lane_area.txt: $(call stamp,duc4-lane-area,flow/libraries.tcl flow/scan.tcl flow/duc4/lane_area.tcl $(DUC4_LANE_NETLIST)) $(DUC4_LANE_NETLIST)
+	@mkdir -p $(DUC4)/floorplan/work
+	@echo "duc4-floorplan: lane area by laypnr, log in $(DUC4)/floorplan/lane_area.log"
+	LANE_NETLIST=$(DUC4_LANE_NETLIST) OUT_FILE=$(DUC4)/floorplan/work/lane_area.txt \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/duc4/lane_area.tcl 2>&1 | tee $(DUC4)/floorplan/lane_area.log
+	$(call publish,$(DUC4)/floorplan/work/lane_area.txt,$@)
+
+# Floorplan, scan swap and power grid
+DUC4_FLOORPLAN_INPUTS := flow/libraries.tcl flow/abstracts.sh flow/scan.tcl flow/duc4/floorplan.tcl flow/duc4/pdn.tcl \
+  $(DUC4_LANE_LEF)
+
+.PHONY: duc4-floorplan duc4-place
+
+duc4-floorplan: $(DUC4)/floorplan/duc4.odb
+
+$(DUC4)/floorplan/floorplan.done: $(call stamp,duc4-floorplan,$(DUC4_FLOORPLAN_INPUTS)) $(DUC4)/synth/duc4.v \
+  $(DUC4)/floorplan/lane_area.txt $(DUC4_LANE_LEF) $(ABSTRACTS)
+	@mkdir -p $(DUC4)/floorplan/work
+	@echo "duc4-floorplan: laypnr on $(THREADS) threads, log in $(DUC4)/floorplan/floorplan.log"
+	NETLIST=$(DUC4)/synth/duc4.v OUT_DIR=$(DUC4)/floorplan/work LANE_LEF=$(DUC4_LANE_LEF) \
+	  LANE_AREA=$(DUC4)/floorplan/lane_area.txt \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/duc4/floorplan.tcl 2>&1 | tee $(DUC4)/floorplan/floorplan.log
+	$(call publish,$(DUC4)/floorplan/work/duc4.odb,$(DUC4)/floorplan/duc4.odb)
+	$(call publish,$(DUC4)/floorplan/work/duc4.def,$(DUC4)/floorplan/duc4.def)
+	touch $@
+
+$(DUC4)/floorplan/duc4.odb $(DUC4)/floorplan/duc4.def: $(DUC4)/floorplan/floorplan.done ;
+
+# Placement, scan stitching through the lanes and repair
+DUC4_PLACE_INPUTS := flow/libraries.tcl flow/scan.tcl flow/duc4/scan.tcl flow/duc4/place.tcl flow/duc4/report.tcl \
+  $(DUC4_CONSTRAINTS) $(DUC4_LANE_LIBERTY)
+
+duc4-place: $(DUC4)/place/duc4.odb
+
+$(DUC4)/place/place.done: $(call stamp,duc4-place,$(DUC4_PLACE_INPUTS)) $(DUC4)/floorplan/duc4.odb $(DUC4_LANE_LIBERTY)
+	@mkdir -p $(DUC4)/place/work
+	@echo "duc4-place: laypnr on $(THREADS) threads, log in $(DUC4)/place/place.log"
+	IN_DB=$(DUC4)/floorplan/duc4.odb OUT_DIR=$(DUC4)/place/work LANE_LIBERTY='$(DUC4_LANE_LIBERTY)' \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/duc4/place.tcl 2>&1 | tee $(DUC4)/place/place.log
+	for mode in func shift; do \
+	  IN_DB=$(DUC4)/place/work/duc4.odb OUT_DIR=$(DUC4)/place/work MODE=$$mode LANE_VIEWS='$(if $(DUC4_LANE_LIBERTY),$(LANE_VIEWS))' \
+	    $(LAYPNR) -no_init -threads $(THREADS) -exit flow/duc4/report.tcl 2>&1 | tee $(DUC4)/place/report_$$mode.log || exit 1; \
+	done
+	$(call publish,$(DUC4)/place/work/duc4.odb,$(DUC4)/place/duc4.odb)
+	$(call publish,$(DUC4)/place/work/duc4.def,$(DUC4)/place/duc4.def)
+	touch $@
+
+$(DUC4)/place/duc4.odb $(DUC4)/place/duc4.def: $(DUC4)/place/place.done ;
