@@ -128,3 +128,109 @@ $(LANE)/route/route.done: $(call stamp,lane-route,$(LANE_ROUTE_INPUTS)) $(LANE)/
 	touch $@
 
 $(LANE)/route/lane.odb $(LANE)/route/lane.def $(LANE)/route/lane.v: $(LANE)/route/route.done ;
+
+# Timing ECO on the routed lane
+# The family is balanced in the clock tree stage, so duc's balance is left out.
+LANE_ECO_INPUTS := flow/libraries.tcl flow/eco.tcl $(LANE_CONSTRAINTS)
+
+.PHONY: lane-eco lane-finish lane-gds
+
+lane-eco: $(LANE)/eco/lane.odb
+
+$(LANE)/eco/eco.done: $(call stamp,lane-eco,$(LANE_ECO_INPUTS)) $(LANE)/route/lane.odb
+	@mkdir -p $(LANE)/eco/work
+	@echo "lane-eco: laypnr on $(THREADS) threads, log in $(LANE)/eco/eco.log"
+	$(LANE_LEVEL) CLOCK_BALANCE= IN_DB=$(LANE)/route/lane.odb OUT_DIR=$(LANE)/eco/work THREADS=$(THREADS) \
+	  EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(LANE)/eco/eco.log
+	$(call publish,$(LANE)/eco/work/lane.odb,$(LANE)/eco/lane.odb)
+	touch $@
+
+$(LANE)/eco/lane.odb: $(LANE)/eco/eco.done ;
+
+# Fill, final database, netlists, parasitics and reports
+LANE_FINISH_INPUTS := flow/libraries.tcl flow/finish.tcl $(LANE_CONSTRAINTS)
+LANE_FINAL_FILES := lane.odb lane.def lane.v lane_power.v lane_ss.spef lane_ff.spef
+
+lane-finish: $(LANE)/final/lane.def
+
+$(LANE)/final/final.done: $(call stamp,lane-finish,$(LANE_FINISH_INPUTS)) $(LANE)/eco/lane.odb
+	@mkdir -p $(LANE)/final/work
+	@echo "lane-finish: laypnr on $(THREADS) threads, log in $(LANE)/final/finish.log"
+	$(LANE_LEVEL) IN_DB=$(LANE)/eco/lane.odb OUT_DIR=$(LANE)/final/work EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/finish.tcl 2>&1 | tee $(LANE)/final/finish.log
+	for file in $(LANE_FINAL_FILES); do \
+	  $(call publish,$(LANE)/final/work/$$file,$(LANE)/final/$$file); done
+	touch $@
+
+$(addprefix $(LANE)/final/,$(LANE_FINAL_FILES)): $(LANE)/final/final.done ;
+
+# GDS merge with KLayout
+lane-gds: $(LANE)/final/lane.gds
+
+$(LANE)/final/lane.gds: $(call stamp,lane-gds,flow/gds.py flow/lane/gds.py) $(LANE)/final/lane.def
+	@echo "lane-gds: KLayout merge, log in $(LANE)/final/gds.log"
+	$(PYTHON_EXE) flow/lane/gds.py $(LANE)/final/lane.def $(LANE)/final/work/lane.gds 2>&1 | tee $(LANE)/final/gds.log
+	$(call publish,$(LANE)/final/work/lane.gds,$@)
+
+# Hand-off views
+# Each timing view is written in a session of its own by the shared views
+# script, with the supply pins on the lane's M7 straps.
+LANE_HANDOFF := $(LANE)/handoff
+LANE_VIEW_INPUTS := flow/libraries.tcl flow/views.tcl $(LANE_CONSTRAINTS)
+LANE_HANDOFF_FILES := lane.lef lane.gds lane.v lane_ss.spef lane_tt.spef lane_ff.spef \
+  $(LANE_TIMING_VIEWS:%=lane_%.lib)
+LANE_VIEW_LEVEL = $(LANE_LEVEL) VIEW_SUPPLY_LAYERS=M7 IN_DB=$(LANE)/final/lane.odb IN_DIR=$(LANE_HANDOFF) \
+  OUT_DIR=$(LANE_HANDOFF)/work
+
+.PHONY: lane-views lane-signoff lane-early-signoff
+
+lane-views: $(LANE_HANDOFF)/views.done
+
+$(LANE_HANDOFF)/lane.gds: $(LANE)/final/lane.gds
+	@mkdir -p $(LANE_HANDOFF)
+	$(call publish,$<,$@)
+
+$(LANE_HANDOFF)/lane.v $(LANE_HANDOFF)/lane_ss.spef $(LANE_HANDOFF)/lane_ff.spef: $(LANE_HANDOFF)/%: $(LANE)/final/final.done
+	@mkdir -p $(LANE_HANDOFF)
+	$(call publish,$(LANE)/final/$*,$@)
+
+$(LANE_HANDOFF)/lane_tt.spef: $(LANE)/final/final.done
+	@mkdir -p $(LANE_HANDOFF)
+	$(call publish,$(LANE)/final/lane_ss.spef,$@)
+
+$(LANE_HANDOFF)/work/lane_%.lib: $(call stamp,lane-views,$(LANE_VIEW_INPUTS)) \
+    $(LANE_HANDOFF)/lane_ss.spef $(LANE_HANDOFF)/lane_tt.spef $(LANE_HANDOFF)/lane_ff.spef
+	@mkdir -p $(LANE_HANDOFF)/work
+	rm -f $@
+	@echo "lane-views: $* timing model, log in $(LANE_HANDOFF)/work/views_$*.log"
+	$(LANE_VIEW_LEVEL) VIEW=$* $(LAYPNR) -no_init -threads $(VIEW_THREADS) -exit flow/views.tcl \
+	  > $(LANE_HANDOFF)/work/views_$*.log 2>&1 || { tail -5 $(LANE_HANDOFF)/work/views_$*.log; exit 1; }
+
+.SECONDARY: $(LANE_TIMING_VIEWS:%=$(LANE_HANDOFF)/work/lane_%.lib)
+
+$(LANE_HANDOFF)/lane_%.lib: $(LANE_HANDOFF)/work/lane_%.lib
+	$(call publish,$<,$@)
+
+$(LANE_HANDOFF)/work/lane.lef: $(call stamp,lane-views,$(LANE_VIEW_INPUTS)) $(LANE_HANDOFF)/lane_ss.spef
+	@mkdir -p $(LANE_HANDOFF)/work
+	@echo "lane-views: abstract, log in $(LANE_HANDOFF)/work/views_abstract.log"
+	$(LANE_VIEW_LEVEL) VIEW=abstract $(LAYPNR) -no_init -threads $(VIEW_THREADS) -exit flow/views.tcl \
+	  > $(LANE_HANDOFF)/work/views_abstract.log 2>&1 || { tail -5 $(LANE_HANDOFF)/work/views_abstract.log; exit 1; }
+
+$(LANE_HANDOFF)/lane.lef: $(LANE_HANDOFF)/work/lane.lef
+	$(call publish,$<,$@)
+
+$(LANE_HANDOFF)/views.done: $(LANE_HANDOFF_FILES:%=$(LANE_HANDOFF)/%)
+	@for file in $(LANE_HANDOFF_FILES); do \
+	  test -s $(LANE_HANDOFF)/$$file || { echo "lane-views: FAIL $(LANE_HANDOFF)/$$file is missing or empty"; exit 1; }; \
+	done
+	@echo "lane-views: $(words $(LANE_HANDOFF_FILES)) views in $(LANE_HANDOFF)"
+	touch $@
+
+# Sign-off of the lane
+lane-signoff: $(LANE)/final/lane.def $(LANE)/final/lane.gds $(LANE_HANDOFF)/views.done
+	signoff run signoff/lane.toml --out $(BUILD)/signoff/lane
+
+lane-early-signoff: $(LANE)/place/lane.def
+	signoff run signoff/lane.toml --early $(LANE)/place/lane.def --out $(BUILD)/signoff/lane-early
