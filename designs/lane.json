@@ -81,18 +81,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=lanes",
-      "+test=tables",
-      "+test=drops",
-      "+test=underflow",
-      "+test=reset_core",
-      "+test=reset_fh",
-      "+test=reset_jesd",
-      "+test=reset_ring",
-      "+test=reset_all",
-      "+test=ring_reset_write",
-      "+test=regions"
+      "+test=workload +period_ns=0.7407",
+      "+test=lanes +period_ns=0.7407",
+      "+test=tables +period_ns=0.7407",
+      "+test=drops +period_ns=0.7407",
+      "+test=underflow +period_ns=0.7407",
+      "+test=reset_core +period_ns=0.7407",
+      "+test=reset_fh +period_ns=0.7407",
+      "+test=reset_jesd +period_ns=0.7407",
+      "+test=reset_ring +period_ns=0.7407",
+      "+test=reset_all +period_ns=0.7407",
+      "+test=ring_reset_write +period_ns=0.7407",
+      "+test=regions +period_ns=0.7407"
     ],
     "timescale": "1ns/1ps",
     "defines": [
