@@ -6,22 +6,24 @@ DUC4_CONSTRAINTS := $(sort $(wildcard constraints/duc4/*.sdc)) $(CONSTRAINTS)
 # Lane views
 # The final views of the lane are the default. Early runs take the abstract
 # and timing models that the lane writes from its floorplan and placement
-# with LANE_VIEWS=$(BUILD)/lane/early. An empty DUC4_LANE_LIBERTY synthesizes
-# against the black box's default budgets.
+# with LANE_VIEWS=$(BUILD)/lane/early. An empty DUC4_SYNTH_LIBERTY synthesizes
+# against the black box's default budgets, for a lane model that gatesyn
+# cannot time (FLOW-042 on a lane clock pin without arcs).
 LANE_VIEWS ?= $(BUILD)/lane/handoff
 DUC4_LANE_LIBERTY ?= $(LANE_VIEWS)/lane_func_ss.lib
+DUC4_SYNTH_LIBERTY ?= $(DUC4_LANE_LIBERTY)
 
-DUC4_SYNTH_INPUTS := $(RTL) $(DUC4_CONSTRAINTS) flow/libraries.tcl tools/synth_duc4.tcl $(DUC4_LANE_LIBERTY)
+DUC4_SYNTH_INPUTS := $(RTL) $(DUC4_CONSTRAINTS) flow/libraries.tcl tools/synth_duc4.tcl $(DUC4_SYNTH_LIBERTY)
 
 .PHONY: duc4-synth
 
 duc4-synth: $(DUC4)/synth/duc4.v
 
 # Synthesis
-$(DUC4)/synth/synth.done: $(call stamp,duc4-synth,$(DUC4_SYNTH_INPUTS)) $(DUC4_LANE_LIBERTY)
+$(DUC4)/synth/synth.done: $(call stamp,duc4-synth,$(DUC4_SYNTH_INPUTS)) $(DUC4_SYNTH_LIBERTY)
 	@mkdir -p $(DUC4)/synth/work
 	@echo "duc4-synth: gatesyn on $(THREADS) threads, log in $(DUC4)/synth/synth.log"
-	$(GATESYN) tools/synth_duc4.tcl $(DUC4)/synth/work $(THREADS) '$(DUC4_LANE_LIBERTY)' 2>&1 | tee $(DUC4)/synth/synth.log
+	$(GATESYN) tools/synth_duc4.tcl $(DUC4)/synth/work $(THREADS) '$(DUC4_SYNTH_LIBERTY)' 2>&1 | tee $(DUC4)/synth/synth.log
 	$(call publish,$(DUC4)/synth/work/duc4.v,$(DUC4)/synth/duc4.v)
 	touch $@
 
@@ -79,3 +81,74 @@ $(DUC4)/place/place.done: $(call stamp,duc4-place,$(DUC4_PLACE_INPUTS)) $(DUC4)/
 	touch $@
 
 $(DUC4)/place/duc4.odb $(DUC4)/place/duc4.def: $(DUC4)/place/place.done ;
+
+# Clock tree, lane clock feeds and repair
+DUC4_CTS_INPUTS := flow/libraries.tcl flow/duc4/cts.tcl $(DUC4_CONSTRAINTS) $(LANE_VIEWS)/lane_func_ss.lib \
+  $(LANE_VIEWS)/lane_func_ff.lib
+
+.PHONY: duc4-cts duc4-route duc4-eco duc4-finish duc4-gds
+
+duc4-cts: $(DUC4)/cts/duc4.odb
+
+$(DUC4)/cts/cts.done: $(call stamp,duc4-cts,$(DUC4_CTS_INPUTS)) $(DUC4)/place/duc4.odb
+	@mkdir -p $(DUC4)/cts/work
+	@echo "duc4-cts: laypnr on $(THREADS) threads, log in $(DUC4)/cts/cts.log"
+	IN_DB=$(DUC4)/place/duc4.odb OUT_DIR=$(DUC4)/cts/work LANE_VIEWS=$(LANE_VIEWS) \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/duc4/cts.tcl 2>&1 | tee $(DUC4)/cts/cts.log
+	$(call publish,$(DUC4)/cts/work/duc4.odb,$(DUC4)/cts/duc4.odb)
+	touch $@
+
+$(DUC4)/cts/duc4.odb: $(DUC4)/cts/cts.done ;
+
+# Global and detailed routing on the shared stage script
+DUC4_LEVEL := DESIGN=duc4 SDC_DIR=constraints/duc4
+
+duc4-route: $(DUC4)/route/duc4.odb
+
+$(DUC4)/route/route.done: $(call stamp,duc4-route,flow/libraries.tcl flow/route.tcl $(DUC4_CONSTRAINTS)) $(DUC4)/cts/duc4.odb
+	@mkdir -p $(DUC4)/route/work
+	@echo "duc4-route: laypnr on $(THREADS) threads, log in $(DUC4)/route/route.log"
+	IN_DB=$(DUC4)/cts/duc4.odb OUT_DIR=$(DUC4)/route/work THREADS=$(THREADS) $(DUC4_LEVEL) \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/route.tcl 2>&1 | tee $(DUC4)/route/route.log
+	for file in duc4.odb duc4.def duc4.v; do \
+	  $(call publish,$(DUC4)/route/work/$$file,$(DUC4)/route/$$file); done
+	touch $@
+
+$(DUC4)/route/duc4.odb $(DUC4)/route/duc4.def $(DUC4)/route/duc4.v: $(DUC4)/route/route.done ;
+
+# Timing ECO on the routed layout, without duc's family balance
+duc4-eco: $(DUC4)/eco/duc4.odb
+
+$(DUC4)/eco/eco.done: $(call stamp,duc4-eco,flow/libraries.tcl flow/eco.tcl $(DUC4_CONSTRAINTS)) $(DUC4)/route/duc4.odb
+	@mkdir -p $(DUC4)/eco/work
+	@echo "duc4-eco: laypnr on $(THREADS) threads, log in $(DUC4)/eco/eco.log"
+	IN_DB=$(DUC4)/route/duc4.odb OUT_DIR=$(DUC4)/eco/work THREADS=$(THREADS) EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' \
+	  $(DUC4_LEVEL) CLOCK_BALANCE= \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(DUC4)/eco/eco.log
+	$(call publish,$(DUC4)/eco/work/duc4.odb,$(DUC4)/eco/duc4.odb)
+	touch $@
+
+$(DUC4)/eco/duc4.odb: $(DUC4)/eco/eco.done ;
+
+# Fill, final database, netlists and parasitics
+duc4-finish: $(DUC4)/final/duc4.def
+
+$(DUC4)/final/final.done: $(call stamp,duc4-finish,flow/libraries.tcl flow/finish.tcl $(DUC4_CONSTRAINTS)) $(DUC4)/eco/duc4.odb
+	@mkdir -p $(DUC4)/final/work
+	@echo "duc4-finish: laypnr on $(THREADS) threads, log in $(DUC4)/final/finish.log"
+	IN_DB=$(DUC4)/eco/duc4.odb OUT_DIR=$(DUC4)/final/work EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' $(DUC4_LEVEL) \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/finish.tcl 2>&1 | tee $(DUC4)/final/finish.log
+	for file in duc4.odb duc4.def duc4.v duc4_power.v duc4_ss.spef duc4_ff.spef; do \
+	  $(call publish,$(DUC4)/final/work/$$file,$(DUC4)/final/$$file); done
+	touch $@
+
+$(DUC4)/final/duc4.def $(DUC4)/final/duc4.odb $(DUC4)/final/duc4.v: $(DUC4)/final/final.done ;
+
+# GDS merge with the lane's layout placed four times
+duc4-gds: $(DUC4)/final/duc4.gds
+
+$(DUC4)/final/duc4.gds: $(call stamp,duc4-gds,flow/duc4/gds.py) $(DUC4)/final/duc4.def $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane.gds
+	@echo "duc4-gds: KLayout merge, log in $(DUC4)/final/gds.log"
+	$(PYTHON_EXE) flow/duc4/gds.py $(DUC4)/final/duc4.def $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane.gds \
+	  $(DUC4)/final/work/duc4.gds 2>&1 | tee $(DUC4)/final/gds.log
+	$(call publish,$(DUC4)/final/work/duc4.gds,$@)
