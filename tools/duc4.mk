@@ -152,3 +152,72 @@ $(DUC4)/final/duc4.gds: $(call stamp,duc4-gds,flow/duc4/gds.py) $(DUC4)/final/du
 	$(PYTHON_EXE) flow/duc4/gds.py $(DUC4)/final/duc4.def $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane.gds \
 	  $(DUC4)/final/work/duc4.gds 2>&1 | tee $(DUC4)/final/gds.log
 	$(call publish,$(DUC4)/final/work/duc4.gds,$@)
+
+# Hand-off views
+# Each timing view is written in a session of its own, with the lane's model
+# of the same mode and corner.
+DUC4_HANDOFF := $(DUC4)/handoff
+DUC4_HANDOFF_FILES := duc4.gds duc4.lef duc4.v duc4_power.v duc4_ss.spef duc4_tt.spef duc4_ff.spef \
+  duc4_func.sdc duc4_shift.sdc $(TIMING_VIEWS:%=duc4_%.lib)
+DUC4_VIEW_STAMP := $(call stamp,duc4-views,flow/libraries.tcl flow/views.tcl flow/duc4/views.tcl $(DUC4_CONSTRAINTS) \
+  $(TIMING_VIEWS:%=$(LANE_VIEWS)/lane_%.lib))
+DUC4_VIEW_SPEFS := $(DUC4_HANDOFF)/duc4_ss.spef $(DUC4_HANDOFF)/duc4_tt.spef $(DUC4_HANDOFF)/duc4_ff.spef
+
+.PHONY: duc4-views
+
+duc4-views: $(DUC4_HANDOFF)/views.done
+
+$(DUC4_HANDOFF)/duc4.gds: $(DUC4)/final/duc4.gds
+	@mkdir -p $(DUC4_HANDOFF)
+	$(call publish,$<,$@)
+
+$(DUC4_HANDOFF)/duc4.v $(DUC4_HANDOFF)/duc4_power.v $(DUC4_HANDOFF)/duc4_ss.spef $(DUC4_HANDOFF)/duc4_ff.spef: $(DUC4_HANDOFF)/%: $(DUC4)/final/final.done
+	@mkdir -p $(DUC4_HANDOFF)
+	$(call publish,$(DUC4)/final/$*,$@)
+
+$(DUC4_HANDOFF)/duc4_tt.spef: $(DUC4)/final/final.done
+	@mkdir -p $(DUC4_HANDOFF)
+	$(call publish,$(DUC4)/final/duc4_ss.spef,$@)
+
+$(DUC4_HANDOFF)/work/duc4_%.lib: $(DUC4_VIEW_STAMP) $(DUC4_VIEW_SPEFS)
+	@mkdir -p $(DUC4_HANDOFF)/work
+	rm -f $@
+	@echo "duc4-views: $* timing model, laypnr log in $(DUC4_HANDOFF)/work/views_$*.log"
+	IN_DB=$(DUC4)/final/duc4.odb IN_DIR=$(DUC4_HANDOFF) OUT_DIR=$(DUC4_HANDOFF)/work VIEW=$* LANE_VIEWS=$(LANE_VIEWS) \
+	  $(DUC4_LEVEL) $(LAYPNR) -no_init -threads $(VIEW_THREADS) -exit flow/duc4/views.tcl > $(DUC4_HANDOFF)/work/views_$*.log 2>&1 \
+	  || { tail -5 $(DUC4_HANDOFF)/work/views_$*.log; exit 1; }
+
+$(DUC4_HANDOFF)/work/abstract.done: $(DUC4_VIEW_STAMP) $(DUC4_HANDOFF)/duc4_ss.spef
+	@mkdir -p $(DUC4_HANDOFF)/work
+	@echo "duc4-views: abstract and constraints, laypnr log in $(DUC4_HANDOFF)/work/views_abstract.log"
+	IN_DB=$(DUC4)/final/duc4.odb IN_DIR=$(DUC4_HANDOFF) OUT_DIR=$(DUC4_HANDOFF)/work VIEW=abstract LANE_VIEWS=$(LANE_VIEWS) \
+	  $(DUC4_LEVEL) $(LAYPNR) -no_init -threads $(VIEW_THREADS) -exit flow/duc4/views.tcl > $(DUC4_HANDOFF)/work/views_abstract.log 2>&1 \
+	  || { tail -5 $(DUC4_HANDOFF)/work/views_abstract.log; exit 1; }
+	touch $@
+
+.SECONDARY: $(TIMING_VIEWS:%=$(DUC4_HANDOFF)/work/duc4_%.lib)
+
+$(DUC4_HANDOFF)/duc4_%.lib: $(DUC4_HANDOFF)/work/duc4_%.lib
+	$(call publish,$<,$@)
+
+$(DUC4_HANDOFF)/duc4.lef $(DUC4_HANDOFF)/duc4_func.sdc $(DUC4_HANDOFF)/duc4_shift.sdc: $(DUC4_HANDOFF)/%: $(DUC4_HANDOFF)/work/abstract.done
+	$(call publish,$(DUC4_HANDOFF)/work/$*,$@)
+
+$(DUC4_HANDOFF)/views.done: $(DUC4_HANDOFF_FILES:%=$(DUC4_HANDOFF)/%)
+	@for file in $(DUC4_HANDOFF_FILES); do \
+	  test -s $(DUC4_HANDOFF)/$$file || { echo "duc4-views: FAIL $(DUC4_HANDOFF)/$$file is missing or empty"; exit 1; }; \
+	done
+	@echo "duc4-views: $(words $(DUC4_HANDOFF_FILES)) views in $(DUC4_HANDOFF)"
+	touch $@
+
+# Pictures
+$(DUC4)/final/duc4.png: $(call stamp,duc4-picture,flow/duc4/picture.tcl) $(DUC4)/final/duc4.def
+	DEF_FILE=$(DUC4)/final/duc4.def IMAGE=$@ LANE_LEF=$(DUC4_LANE_LEF) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/duc4/picture.tcl 2>&1 | tee $(DUC4)/final/picture.log
+
+# Sign-off
+# The lane's whole run must come first, because the check levels reads it.
+.PHONY: duc4-signoff
+
+duc4-signoff: $(DUC4)/final/duc4.def $(DUC4)/final/duc4.gds duc4-views
+	signoff run signoff/duc4.toml --out $(BUILD)/signoff/duc4
