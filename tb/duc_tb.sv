@@ -1045,13 +1045,16 @@ module duc_tb;
   task automatic load_stimulus();
     string path;
     int position;
+    int written_lanes;
     path = {CASE_DIR, test_name, ".stim.hex"};
     $readmemh(path, stim);
     if (stim[0] !== 32'hD0C50001)
       fail($sformatf("cannot read %s", path));
     // check the lane count, which the two-lane cases leave at 0
-    if ((stim[3] == 0 ? 2 : stim[3]) != LANES)
-      fail($sformatf("%s is written for %0d lanes, the design has %0d", path, stim[3], LANES));
+    written_lanes = stim[3] == 0 ? 2 : stim[3];
+    if (written_lanes != LANES)
+      fail($sformatf("%s is written for %0d lanes, the design has %0d", path, written_lanes,
+                     LANES));
     segment_count = stim[1];
     event_count = stim[2];
     position = 4;
