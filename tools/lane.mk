@@ -129,9 +129,8 @@ $(LANE)/route/route.done: $(call stamp,lane-route,$(LANE_ROUTE_INPUTS)) $(LANE)/
 
 $(LANE)/route/lane.odb $(LANE)/route/lane.def $(LANE)/route/lane.v: $(LANE)/route/route.done ;
 
-# Timing ECO on the routed lane
-# The family is balanced in the clock tree stage, so duc's balance is left out.
-LANE_ECO_INPUTS := flow/libraries.tcl flow/eco.tcl $(LANE_CONSTRAINTS)
+# Timing ECO on the routed lane, with the lane's own clock balance
+LANE_ECO_INPUTS := flow/libraries.tcl flow/eco.tcl flow/lane/clock_balance.tcl $(LANE_CONSTRAINTS)
 
 .PHONY: lane-eco lane-finish lane-gds
 
@@ -140,7 +139,7 @@ lane-eco: $(LANE)/eco/lane.odb
 $(LANE)/eco/eco.done: $(call stamp,lane-eco,$(LANE_ECO_INPUTS)) $(LANE)/route/lane.odb
 	@mkdir -p $(LANE)/eco/work
 	@echo "lane-eco: laypnr on $(THREADS) threads, log in $(LANE)/eco/eco.log"
-	$(LANE_LEVEL) CLOCK_BALANCE= IN_DB=$(LANE)/route/lane.odb OUT_DIR=$(LANE)/eco/work THREADS=$(THREADS) \
+	$(LANE_LEVEL) CLOCK_BALANCE=flow/lane/clock_balance.tcl IN_DB=$(LANE)/route/lane.odb OUT_DIR=$(LANE)/eco/work THREADS=$(THREADS) \
 	  EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' \
 	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(LANE)/eco/eco.log
 	$(call publish,$(LANE)/eco/work/lane.odb,$(LANE)/eco/lane.odb)
