@@ -38,6 +38,85 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# Port budgets of the lane, as the top's paths leave them to it. Every pin is
+# driven and loaded like a functional port of duc. The scan ports carry no
+# data in mission mode and keep 100 ps of outside delay, and shift mode gives
+# every port 1 ns.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# fronthaul side on clk_fh
+[[timing.port]]
+name = "fh_*"
+modes = ["func"]
+input_ns = [0.0, 1.024]
+output_ns = [0.0, 1.024]
+
+[[timing.port]]
+name = "rst_fh_sn"
+modes = ["func"]
+input_ns = [0.0, 1.024]
+
+# frame timer, ramp tables and ring on clk_div4
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 1.185]
+output_ns = [0.0, 1.185]
+
+[[timing.port]]
+name = "ramp_*"
+modes = ["func"]
+input_ns = [0.0, 1.185]
+output_ns = [0.0, 1.185]
+
+[[timing.port]]
+name = "frame_timer*"
+modes = ["func"]
+input_ns = [0.0, 1.185]
+
+[[timing.port]]
+name = "index_go"
+modes = ["func"]
+input_ns = [0.0, 1.185]
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+output_ns = [0.0, 1.185]
+
+# combiner on clk_core, counted from the divided clocks
+[[timing.port]]
+name = "combiner_index*"
+modes = ["func"]
+input_ns = [0.0, 2.363]
+
+[[timing.port]]
+name = "window_*"
+modes = ["func"]
+output_ns = [0.0, 2.592]
+
+[[timing.port]]
+name = "hand_*"
+modes = ["func"]
+input_ns = [0.0, 0.881]
+output_ns = [0.0, 1.111]
+
+# core resets, with 450 ps of the clk_core cycle for their fan-out
+[[timing.port]]
+name = "rst_div4_sn"
+modes = ["func"]
+input_ns = [0.0, 2.513]
+
+[[timing.port]]
+name = "rst_div2_sn"
+modes = ["func"]
+input_ns = [0.0, 1.031]
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
