@@ -7,18 +7,29 @@ cd "$(dirname "$0")/.."
 seeds="1 2 3 4 5"
 shift_edges=0
 selftest=0
+top=duc
 while [ $# -gt 0 ]; do
   case "$1" in
     --seeds) seeds="$2"; shift 2 ;;
     --shift) shift_edges="$2"; shift 2 ;;
+    # Simulate duc4, which holds duc as u_duc
+    --top) top="$2"; shift 2 ;;
     # Shift the expected phase by one edge and expect every run to fail
     --selftest) selftest=1; shift_edges=1; shift ;;
-    *) echo "usage: checks/divider_phase.sh [--seeds \"1 2 3\"] [--shift EDGES] [--selftest]" >&2; exit 2 ;;
+    *) echo "usage: checks/divider_phase.sh [--seeds \"1 2 3\"] [--shift EDGES] [--top duc|duc4] [--selftest]" >&2; exit 2 ;;
   esac
 done
 
 scenarios="core fh jesd ring all"
 build=build/checks/divider
+defines=()
+case "$top" in
+  duc) ;;
+  duc4)
+    build=build/checks/duc4/divider
+    defines=(--define DUT_MODULE=duc4 --define DUT_CORE=dut.u_duc) ;;
+  *) echo "divider_phase: FAIL unknown top $top"; exit 2 ;;
+esac
 mkdir -p "$build/logs"
 
 # List the sources
@@ -36,7 +47,7 @@ for scenario in $scenarios; do
   for seed in $seeds; do
     log="$build/logs/${scenario}_${seed}_shift${shift_edges}.log"
     tools/simulate.sh --files "$files" --top divider_phase_tb --seed "$seed" --random-start duc \
-      --define "DIVIDER_PHASE_SHIFT=$shift_edges" --plusarg "scenario=$scenario" --log "$log"
+      --define "DIVIDER_PHASE_SHIFT=$shift_edges" ${defines[@]+"${defines[@]}"} --plusarg "scenario=$scenario" --log "$log"
     status=$?
     if [ $status -eq 0 ] && grep -q "^DIVIDER PASS $scenario\$" "$log" && ! grep -q "^DIVIDER FAIL" "$log"; then
       verdict=pass

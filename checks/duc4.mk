@@ -1,1 +1,171 @@
 # Project checks of duc4 on the flat layout
+
+DUC4_CHECKS := $(CHECK_BUILD)/duc4
+LANE_BUILD := $(BUILD)/lane
+DUC4_BUILD := $(BUILD)/duc4
+DUC4_LANES := $(foreach lane,0 1 2 3,u_duc.gen_lane[$(lane)].u_lane)
+
+# Flat view of both levels
+# The lane's final netlist is linked as a module under each of the four
+# instances, and each copy takes the lane's own extraction.
+FLAT_TOP ?= duc4
+FLAT_NETLISTS ?= $(LANE_BUILD)/final/lane.v $(DUC4_BUILD)/final/duc4.v
+FLAT_SPEF_STEM ?= $(DUC4_BUILD)/final/duc4
+FLAT_BLOCK_SPEF_STEM ?= $(LANE_BUILD)/final/lane
+FLAT_BLOCKS ?= $(DUC4_LANES)
+FLAT_SDC_DIR ?= constraints/duc4
+FLAT_THREADS ?= 2
+
+# Bit 2 of the fronthaul tag is reserved and ignored by the interface, so it
+# drives nothing and is the only endpoint left unconstrained.
+FLAT_UNCONSTRAINED_ALLOWED ?= fh_tag[2]
+
+# ASAP7 has one RC set. The flow writes it under the SS and FF names, and TT
+# reads the SS file.
+flat_rc = $(if $(filter ff,$(1)),ff,ss)
+
+# flat_env(MODE,CORNER) sets up one flat session
+flat_env = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_TOP=$(FLAT_TOP) CHECK_SDC=$(FLAT_SDC_DIR)/$(1).sdc \
+  CHECK_NETLISTS='$(FLAT_NETLISTS)' CHECK_SPEF=$(FLAT_SPEF_STEM)_$(call flat_rc,$(2)).spef \
+  CHECK_BLOCK_SPEFS='$(foreach block,$(FLAT_BLOCKS),$(block) $(FLAT_BLOCK_SPEF_STEM)_$(call flat_rc,$(2)).spef)' \
+  CHECK_UNCONSTRAINED_ALLOWED='$(FLAT_UNCONSTRAINED_ALLOWED)'
+
+# flat_run(LOG,ENV,SCRIPT) runs one session with its log under build/checks/duc4
+flat_run = mkdir -p $(DUC4_CHECKS) && set -o pipefail && \
+  $(2) $(LAYOUT_TOOL) -no_init -threads $(FLAT_THREADS) -exit $(3) 2>&1 | tee $(DUC4_CHECKS)/$(1).log | grep -v '^read '
+
+# verdicts(TAG,LOGS) passes only when every log ends in the tag's PASS
+verdicts = checks/verdicts_duc4.sh $(1) $(2)
+
+.PHONY: checks-duc4 check-duc4-selftest check-duc4-selftest-flat check-duc4-selftest-sim check-duc4-selftest-layout \
+  check-duc4-selftest-scan check-duc4-flat-timing check-duc4-clocks check-duc4-divider \
+  check-duc4-xprop check-duc4-utilization check-duc4-scan check-duc4-floorplan
+
+checks-duc4: check-duc4-flat-timing check-duc4-clocks check-duc4-divider check-duc4-xprop \
+  check-duc4-utilization check-duc4-scan check-duc4-floorplan
+
+# Flat timing
+# Each mode and corner is timed in a session of its own, and a session that
+# fails still leaves its log for the summary.
+FLAT_CASES := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+FLAT_CASE_TARGETS := $(FLAT_CASES:%=duc4-flat-timing-%)
+.PHONY: $(FLAT_CASE_TARGETS)
+
+$(FLAT_CASE_TARGETS): duc4-flat-timing-%:
+	@mkdir -p $(DUC4_CHECKS)
+	@echo "check-duc4-flat-timing: $*, log in $(DUC4_CHECKS)/flat_timing_$*.log"
+	@rm -f $(DUC4_CHECKS)/flat_timing_$*.log
+	$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+	  $(LAYOUT_TOOL) -no_init -threads $(FLAT_THREADS) -exit checks/flat_timing.tcl \
+	  > $(DUC4_CHECKS)/flat_timing_$*.log 2>&1 || true
+	@grep -E '^flat_timing: (PASS|FAIL|func|shift)' $(DUC4_CHECKS)/flat_timing_$*.log || tail -3 $(DUC4_CHECKS)/flat_timing_$*.log
+
+check-duc4-flat-timing: $(FLAT_CASE_TARGETS)
+	$(call verdicts,flat_timing,$(FLAT_CASES:%=$(DUC4_CHECKS)/flat_timing_%.log))
+
+# Clock tree over lanes and top
+# The lane's insertion is part of every core-derived sink's arrival, so the
+# whole family is held to one window around DUC4_WINDOW_TARGET_PS.
+DUC4_WINDOW_TARGET_PS ?= 299.0
+
+check-duc4-clocks:
+	$(call flat_run,clock_report,$(call flat_env,func,ss) CHECK_TARGET_PS=$(DUC4_WINDOW_TARGET_PS),checks/clock_report.tcl)
+	$(call flat_run,crossing_report,$(call flat_env,func,ss),checks/crossing_report.tcl)
+
+# Simulations of the RTL
+check-duc4-divider:
+	checks/divider_phase.sh --top duc4
+
+check-duc4-xprop:
+	checks/xprop.sh --top duc4
+
+# Utilization and static drop
+# The lane's cells after the scan swap count once for each copy, so the
+# lane's floorplan is measured first.
+LANE_FLOORPLAN_DB ?= $(LANE_BUILD)/floorplan/lane.odb
+DUC4_FLOORPLAN_DB ?= $(DUC4_BUILD)/floorplan/duc4.odb
+DUC4_UTILIZATION_PCT ?= 64.0 68.0
+LANE_SIGNOFF_REPORT ?= $(BUILD)/signoff/lane/report.json
+DUC4_SIGNOFF_REPORT ?= $(BUILD)/signoff/duc4/report.json
+
+check-duc4-utilization:
+	$(call flat_run,lane_area,CHECK_DB=$(LANE_FLOORPLAN_DB) CHECK_FIGURES=$(DUC4_CHECKS)/lane_area.txt,checks/flat_utilization.tcl)
+	$(call flat_run,flat_utilization,CHECK_DB=$(DUC4_FLOORPLAN_DB) CHECK_BLOCK_FIGURES='lane $(DUC4_CHECKS)/lane_area.txt' \
+	  CHECK_UTILIZATION_PCT='$(DUC4_UTILIZATION_PCT)',checks/flat_utilization.tcl)
+	tclsh checks/ir_share_duc4.tcl lane $(LANE_SIGNOFF_REPORT) 1.5 duc4 $(DUC4_SIGNOFF_REPORT) 1.5 \
+	  | tee $(DUC4_CHECKS)/ir_share.log
+
+# Scan shift through the lanes
+# Either netlist may be given as a layout, whose netlist is then written.
+DUC4_SCAN_NETLIST ?= $(DUC4_BUILD)/final/duc4.v
+LANE_SCAN_NETLIST ?= $(LANE_BUILD)/final/lane.v
+DUC4_SCAN_REPORT ?= $(DUC4_BUILD)/place/work/scan_chains.txt
+LANE_SCAN_REPORT ?= $(LANE_BUILD)/place/work/scan_chains.txt
+duc4_scan_source = --top duc4 $(if $(filter %.odb,$(DUC4_SCAN_NETLIST)),--layout,--netlist) $(DUC4_SCAN_NETLIST) \
+  --report $(DUC4_SCAN_REPORT) \
+  --block lane $(LANE_SCAN_NETLIST) $(LANE_SCAN_REPORT)
+
+check-duc4-scan:
+	set -o pipefail && checks/scan_shift.sh $(duc4_scan_source) | tee $(DUC4_CHECKS)/scan_shift.log
+
+# Floorplans of both levels
+# The lane's macros face channels of 15 um, and duc4's ramp tables face the
+# lanes across 3.9 um of the west column.
+LANE_FINAL_DB ?= $(LANE_BUILD)/final/lane.odb
+DUC4_FINAL_DB ?= $(DUC4_BUILD)/final/duc4.odb
+lane_floorplan_env = CHECK_DB=$(LANE_FINAL_DB) CHECK_LEVEL=lane CHECK_CHANNEL_UM=15.0
+duc4_floorplan_env = CHECK_DB=$(DUC4_FINAL_DB) CHECK_LEVEL=duc4 CHECK_CHANNEL_UM=3.0
+
+check-duc4-floorplan:
+	$(call flat_run,floorplan_lane,$(lane_floorplan_env),checks/floorplan_check.tcl)
+	$(call flat_run,floorplan_duc4,$(duc4_floorplan_env),checks/floorplan_check.tcl)
+
+# Negative tests
+# Each feeds one check a bad input and passes only on the failure it must cause.
+DUC4_SELFTEST := $(DUC4_CHECKS)/selftest
+duc4_expect_fail = checks/expect_fail.sh $(1) '$(2)' $(DUC4_SELFTEST)/$(1).log env $(3) \
+  $(LAYOUT_TOOL) -no_init -threads $(FLAT_THREADS) -exit $(4)
+
+# A constraint file that takes two cycles of clk_core from every setup check
+$(DUC4_SELFTEST)/tight_func.sdc: $(FLAT_SDC_DIR)/func.sdc
+	@mkdir -p $(DUC4_SELFTEST)
+	{ echo "source $<"; echo "set_clock_uncertainty -setup 1500.0 [all_clocks]"; } > $@
+
+check-duc4-selftest: check-duc4-selftest-flat check-duc4-selftest-sim check-duc4-selftest-layout check-duc4-selftest-scan
+
+# Flat timing and clocks on the final layouts
+check-duc4-selftest-flat: $(DUC4_SELFTEST)/tight_func.sdc
+	$(call duc4_expect_fail,flat_slack,setup WNS .* FAIL,$(call flat_env,func,ss) CHECK_SDC=$(DUC4_SELFTEST)/tight_func.sdc,checks/flat_timing.tcl)
+	$(call duc4_expect_fail,flat_unconstrained,FAIL 1 unconstrained endpoints,$(call flat_env,func,ss) CHECK_UNCONSTRAINED_ALLOWED=,checks/flat_timing.tcl)
+	$(call duc4_expect_fail,flat_missing_netlist,cannot read the netlist,$(call flat_env,func,ss) \
+	  CHECK_NETLISTS='$(FLAT_NETLISTS) $(DUC4_SELFTEST)/missing.v',checks/flat_timing.tcl)
+	$(call duc4_expect_fail,flat_missing_spef,loaded drivers lack parasitics,$(call flat_env,func,ss) \
+	  CHECK_BLOCK_SPEFS='$(wordlist 3,$(words $(FLAT_BLOCKS) $(FLAT_BLOCKS)),$(foreach block,$(FLAT_BLOCKS),$(block) $(FLAT_BLOCK_SPEF_STEM)_ss.spef))',checks/flat_timing.tcl)
+	$(call duc4_expect_fail,flat_clocks,clock_report: FAIL,$(call flat_env,func,ss) CHECK_LIMIT_SCALE=0,checks/clock_report.tcl)
+	$(call duc4_expect_fail,flat_window,outside the window,$(call flat_env,func,ss) CHECK_TARGET_PS=200,checks/clock_report.tcl)
+	$(call duc4_expect_fail,flat_crossings,crossing_report: FAIL,$(call flat_env,func,ss) CHECK_LIMIT_SCALE=0,checks/crossing_report.tcl)
+
+# Simulations of the RTL
+check-duc4-selftest-sim:
+	checks/divider_phase.sh --top duc4 --selftest
+	checks/xprop.sh --top duc4 --selftest
+
+# Layout, utilization and drop, on the floorplans and final layouts
+check-duc4-selftest-layout:
+	$(call duc4_expect_fail,lane_pin_side,FAIL pin fh_write on east,$(lane_floorplan_env) CHECK_BREAK=pin CHECK_BREAK_PIN=fh_write,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,lane_route_layer,is routed on M8,$(lane_floorplan_env) CHECK_BREAK=route,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,duc4_pin_side,FAIL pin fh_valid on east,$(duc4_floorplan_env) CHECK_BREAK=pin,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,duc4_keepout,FAIL row broken_row,$(duc4_floorplan_env) CHECK_BREAK=keepout,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,duc4_lane_orient,lane 1 is placed MX,$(duc4_floorplan_env) CHECK_BREAK=lane_orient,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,duc4_lane_abut,lane 1 does not abut,$(duc4_floorplan_env) CHECK_BREAK=lane_shift,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,duc4_clock_pin,FAIL clk_core is,$(duc4_floorplan_env) CHECK_BREAK=clock_pin,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,utilization,FAIL starting utilization,CHECK_DB=$(DUC4_FLOORPLAN_DB) \
+	  CHECK_BLOCK_FIGURES='lane $(DUC4_CHECKS)/lane_area.txt' CHECK_UTILIZATION_PCT='90 95',checks/flat_utilization.tcl)
+	$(call duc4_expect_fail,lane_figures,cannot read the figures,CHECK_DB=$(DUC4_FLOORPLAN_DB) \
+	  CHECK_BLOCK_FIGURES='lane $(DUC4_SELFTEST)/missing.txt',checks/flat_utilization.tcl)
+	checks/expect_fail.sh ir_share 'drops [0-9.]*%, share 0.50%' $(DUC4_SELFTEST)/ir_share.log \
+	  tclsh checks/ir_share_duc4.tcl lane $(LANE_SIGNOFF_REPORT) 0.5 duc4 $(DUC4_SIGNOFF_REPORT) 0.5
+
+# Scan: chain 12, which holds only top flops, broken in a copy
+check-duc4-selftest-scan:
+	checks/scan_shift.sh --selftest --chain 12 $(duc4_scan_source)

@@ -37,6 +37,13 @@ proc load_layout {tag path} {
 # parasitics.
 proc load_timing {tag} {
   global liberty_files platform
+
+  # Read every level's netlist and SPEF instead when CHECK_NETLISTS names them
+  if {[check_setting CHECK_NETLISTS] ne ""} {
+    uplevel #0 {source checks/flat_common.tcl}
+    load_flat_timing $tag
+    return
+  }
   foreach file $liberty_files {
     read_liberty $file
   }
@@ -93,7 +100,7 @@ proc register_arrivals {} {
   # Add the macro clock pins that the timer does not list as register pins
   # The write clocks of the register files have no check of their own there.
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && ![is_macro_cell [[$inst getMaster] getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -13,9 +13,11 @@ tag=""
 seed=1
 selftest=0
 broken_chain=7
+top=duc
+block=()
 usage() {
   echo "usage: checks/scan_shift.sh [--layout DB.odb | --netlist NETLIST.v] [--report CHAINS.txt]" \
-       "[--tag NAME] [--seed N] [--selftest [--chain N]]" >&2
+       "[--top duc|duc4 --block MODULE NETLIST.v|DB.odb CHAINS.txt] [--tag NAME] [--seed N] [--selftest [--chain N]]" >&2
   exit 2
 }
 while [ $# -gt 0 ]; do
@@ -28,6 +30,9 @@ while [ $# -gt 0 ]; do
     # Swap two scan connections of one chain in a copy and expect that chain to fail
     --selftest) selftest=1; shift ;;
     --chain) broken_chain="$2"; shift 2 ;;
+    # Simulate duc4, whose chains run through a hardened block's own chains
+    --top) top="$2"; shift 2 ;;
+    --block) [ $# -ge 4 ] || usage; block=("$2" "$3" "$4"); shift 4 ;;
     *) usage ;;
   esac
 done
@@ -39,6 +44,11 @@ if [ -z "$tag" ]; then
     tag=$(basename "$(dirname "$layout")")
   fi
   [ $selftest -eq 1 ] && tag="selftest_$tag"
+  [ "$top" != duc ] && tag="${top}_$tag"
+fi
+if [ "$top" != duc ] && [ ${#block[@]} -eq 0 ]; then
+  echo "scan_shift: FAIL $top needs its block (--block)"
+  exit 1
 fi
 build=build/scansim
 work="$build/$tag"
@@ -62,7 +72,7 @@ fi
 if [ -z "$netlist" ]; then
   [ -r "$layout" ] || fail "cannot read the layout $layout"
   echo "scan_shift: writing the netlist of $layout"
-  netlist="$work/duc.v"
+  netlist="$work/$top.v"
   tools/scan_views.sh netlist "$layout" "$netlist" > "$work/netlist.log" 2>&1 \
     || { tail -5 "$work/netlist.log"; fail "no netlist, see $work/netlist.log"; }
 fi
@@ -70,33 +80,69 @@ fi
 echo "scan_shift: netlist $netlist, chain report $report"
 models=("$cells" sim/cells/ICGx2_ASAP7_75t_L.v sim/macros/*.v)
 
+# Take the block's netlist, written from its layout when an .odb is given
+netlists=("$netlist")
+block_trace=()
+block_break=()
+if [ ${#block[@]} -gt 0 ]; then
+  block_netlist="${block[1]}"
+  block_report="${block[2]}"
+  [ -r "$block_report" ] || fail "cannot read the chain report $block_report of ${block[0]}"
+  if [ "${block_netlist##*.}" = odb ]; then
+    [ -r "$block_netlist" ] || fail "cannot read the layout $block_netlist"
+    echo "scan_shift: writing the netlist of $block_netlist"
+    tools/scan_views.sh netlist "$block_netlist" "$work/${block[0]}.v" > "$work/block_netlist.log" 2>&1 \
+      || { tail -5 "$work/block_netlist.log"; fail "no netlist, see $work/block_netlist.log"; }
+    block_netlist="$work/${block[0]}.v"
+  fi
+  [ -r "$block_netlist" ] || fail "cannot read the netlist $block_netlist"
+  echo "scan_shift: block ${block[0]}, netlist $block_netlist, chain report $block_report"
+  netlists+=("$block_netlist")
+  block_trace=(--block "${block[0]}" "$block_netlist" "$block_report")
+  block_break=(--block "${block[0]}" "$block_netlist")
+fi
+
 # Break one chain in a copy for the selftest
 if [ $selftest -eq 1 ]; then
   broken="$work/duc_broken.v"
   python3 checks/scan_chains.py break "$netlist" "$broken" --chain "$broken_chain" --cells "${models[@]}" \
-    || fail "cannot break chain $broken_chain"
+    ${block_break[@]+"${block_break[@]}"} || fail "cannot break chain $broken_chain"
   netlist="$broken"
+  netlists[0]="$broken"
 fi
 
 # Give an empty model to each cell without pins, such as the tap cells
 stubs="$work/stubs.v"
-grep -oE '^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(\);' "$netlist" | awk '{print $1}' | sort -u \
+grep -hoE '^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(\);' "${netlists[@]}" | awk '{print $1}' | sort -u \
   | while read -r cell; do
       grep -q "^module $cell\b" "${models[@]}" || echo "module $cell; endmodule"
     done > "$stubs"
 
 # Count each chain in the netlist and write the lengths that the report gives
 lengths="$work/lengths.txt"
-awk 'NF == 4 && $1 ~ /^[0-9]+$/ { length_of[$1] = $3 }
-     END { for (chain = 0; chain < 16; chain++) printf "%s ", (chain in length_of ? length_of[chain] : -1); print "" }' \
-  "$report" > "$lengths"
+if [ ${#block[@]} -gt 0 ]; then
+  python3 checks/scan_chains.py lengths "$report" "$lengths" "${block_trace[@]}" > "$work/lengths.log" 2>&1
+  lengths_status=$?
+  sed 's/^scan_chains: /scan_shift: /' "$work/lengths.log"
+  [ $lengths_status -eq 0 ] || fail "no chain lengths from the reports"
+else
+  awk 'NF == 4 && $1 ~ /^[0-9]+$/ { length_of[$1] = $3 }
+       END { for (chain = 0; chain < 16; chain++) printf "%s ", (chain in length_of ? length_of[chain] : -1); print "" }' \
+    "$report" > "$lengths"
+fi
 echo "scan_shift: tracing the chains in the netlist"
-python3 checks/scan_chains.py trace "$netlist" "$report" --cells "${models[@]}" > "$work/trace.log" 2>&1
+python3 checks/scan_chains.py trace "$netlist" "$report" --cells "${models[@]}" ${block_trace[@]+"${block_trace[@]}"} \
+  > "$work/trace.log" 2>&1
 trace_status=$?
 sed 's/^scan_chains: /scan_shift:   /' "$work/trace.log"
 
 # Build the simulation, again only when an input changed
-sources=("$root/tests/scan_shift_tb.sv" "$root/$netlist")
+sources=("$root/tests/scan_shift_tb.sv")
+for file in "${netlists[@]}"; do
+  sources+=("$root/$file")
+done
+defines=()
+[ "$top" != duc ] && defines=("+define+DUT_MODULE=$top")
 for file in "${models[@]}" "$stubs"; do
   sources+=("$root/$file")
 done
@@ -107,7 +153,7 @@ if [ -x "$binary" ] && cmp -s "$work/inputs.new" "$work/inputs.sha"; then
 else
   echo "scan_shift: building the simulation with Verilator (about 3 minutes), log in $work/build.log"
   rm -f "$work/inputs.sha"
-  "$VERILATOR" --binary --timing -j "$(nproc)" --top-module scan_shift_tb \
+  "$VERILATOR" --binary --timing -j "$(nproc)" --top-module scan_shift_tb ${defines[@]+"${defines[@]}"} \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-initial unique --x-assign unique \
     -Mdir "$work/obj" "${sources[@]}" > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; fail "Verilator build failed, see $work/build.log"; }

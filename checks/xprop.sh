@@ -6,16 +6,27 @@ cd "$(dirname "$0")/.."
 
 skip=none
 selftest=0
+top=duc
 while [ $# -gt 0 ]; do
   case "$1" in
     --skip-reset) skip="$2"; shift 2 ;;
+    # Simulate duc4, which holds duc as u_duc
+    --top) top="$2"; shift 2 ;;
     # Leave rst_ring_n high and expect the testbench to fail the run
     --selftest) selftest=1; skip=ring; shift ;;
-    *) echo "usage: checks/xprop.sh [--skip-reset core|fh|jesd|ring] [--selftest]" >&2; exit 2 ;;
+    *) echo "usage: checks/xprop.sh [--skip-reset core|fh|jesd|ring] [--top duc|duc4] [--selftest]" >&2; exit 2 ;;
   esac
 done
 
 build=build/checks/xprop
+defines=()
+case "$top" in
+  duc) ;;
+  duc4)
+    build=build/checks/duc4/xprop
+    defines=(--define DUT_MODULE=duc4) ;;
+  *) echo "xprop: FAIL unknown top $top"; exit 2 ;;
+esac
 mkdir -p "$build"
 log="$build/xprop_skip_$skip.log"
 snapshot="$build/end_skip_$skip.vcd"
@@ -30,7 +41,7 @@ files="$build/files.f"
 
 # Run from X with every reset at its minimum
 echo "xprop: four-state run, reset left out: $skip"
-tools/simulate.sh --files "$files" --top xprop_tb --define "XPROP_SNAPSHOT=\"$snapshot\"" \
+tools/simulate.sh --files "$files" --top xprop_tb --define "XPROP_SNAPSHOT=\"$snapshot\"" ${defines[@]+"${defines[@]}"} \
   --plusarg "skip_reset=$skip" --log "$log"
 status=$?
 grep "^xprop:" "$log" | sed 's/^xprop: /xprop:   /'

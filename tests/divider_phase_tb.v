@@ -1,6 +1,14 @@
 // Divider phase after reset
 `timescale 1ns/1ps
 
+`ifndef DUT_MODULE
+`define DUT_MODULE duc
+`endif
+
+`ifndef DUT_CORE
+`define DUT_CORE dut
+`endif
+
 `ifndef DIVIDER_PHASE_SHIFT
 `define DIVIDER_PHASE_SHIFT 0
 `endif
@@ -34,7 +42,7 @@ module divider_phase_tb;
   wire         ring_out_frame;
   wire [15:0]  scan_out;
 
-  duc dut (
+  `DUT_MODULE dut (
     .clk_core      (clk_core),
     .clk_fh        (clk_fh),
     .clk_jesd      (clk_jesd),
@@ -78,15 +86,15 @@ module divider_phase_tb;
   end
 
   // Divider taps
-  wire core_sync_sn = dut.u_clock_reset.core_sync_sn;
-  wire [1:0] phase = dut.u_clock_reset.phase;
-  wire clk_core_tree = dut.u_clock_reset.clk_core_tree;
-  wire clk_div2 = dut.u_clock_reset.clk_div2_root;
-  wire clk_div4 = dut.u_clock_reset.u_gate_div4.gated_clk;
-  wire clk_div4_free = dut.u_clock_reset.clk_div4_free;
-  wire rst_div4_sn = dut.u_clock_reset.rst_div4_sn;
-  wire rst_div2_sn = dut.u_clock_reset.rst_div2_sn;
-  wire rst_core_sn = dut.u_clock_reset.rst_core_sn;
+  wire core_sync_sn = `DUT_CORE.u_clock_reset.core_sync_sn;
+  wire [1:0] phase = `DUT_CORE.u_clock_reset.phase;
+  wire clk_core_tree = `DUT_CORE.u_clock_reset.clk_core_tree;
+  wire clk_div2 = `DUT_CORE.u_clock_reset.clk_div2_root;
+  wire clk_div4 = `DUT_CORE.u_clock_reset.u_gate_div4.gated_clk;
+  wire clk_div4_free = `DUT_CORE.u_clock_reset.clk_div4_free;
+  wire rst_div4_sn = `DUT_CORE.u_clock_reset.rst_div4_sn;
+  wire rst_div2_sn = `DUT_CORE.u_clock_reset.rst_div2_sn;
+  wire rst_core_sn = `DUT_CORE.u_clock_reset.rst_core_sn;
 
   // Check state
   integer errors = 0;
@@ -275,7 +283,7 @@ module divider_phase_tb;
     // Leave the random start running for a while
     #1.0;
     $display("divider: start state phase %b, core reset_sync %b, sequencer %b", phase, core_sync_sn,
-             dut.u_clock_reset.sequence_count);
+             `DUT_CORE.u_clock_reset.sequence_count);
     #(4.0 + ($urandom % 20));
     expected_releases = PULSES;
 

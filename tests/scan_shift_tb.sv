@@ -1,6 +1,10 @@
 // Scan shift testbench
 `timescale 1ns / 1ps
 
+`ifndef DUT_MODULE
+`define DUT_MODULE duc
+`endif
+
 module scan_shift_tb;
 
   // Hold the reported chain lengths and the shift length
@@ -24,7 +28,7 @@ module scan_shift_tb;
   wire  [7:0] ring_out_data;
 
   // Run every port clock in phase, resets deasserted, data inputs quiet
-  duc dut (
+  `DUT_MODULE dut (
     .clk_core(clk), .clk_fh(clk), .clk_jesd(clk), .clk_ring(clk),
     .rst_core_n(1'b1), .rst_fh_n(1'b1), .rst_jesd_n(1'b1), .rst_ring_n(1'b1),
     .fh_data(128'd0), .fh_tag(8'd0), .fh_valid(1'b0), .fh_ready(fh_ready),

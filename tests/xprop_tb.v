@@ -1,6 +1,10 @@
 // Four-state reset test
 `timescale 1ns/1ps
 
+`ifndef DUT_MODULE
+`define DUT_MODULE duc
+`endif
+
 module xprop_tb;
 
   // Minimum reset lengths, clock periods and run length, in ns
@@ -35,7 +39,7 @@ module xprop_tb;
   wire         ring_out_frame;
   wire [15:0]  scan_out;
 
-  duc dut (
+  `DUT_MODULE dut (
     .clk_core      (clk_core),
     .clk_fh        (clk_fh),
     .clk_jesd      (clk_jesd),

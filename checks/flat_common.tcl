@@ -1,0 +1,136 @@
+# Flat view of a hardened hierarchy
+if {[info procs check_setting] eq ""} {
+  source checks/layout_common.tcl
+}
+
+# Capture what a report command prints
+proc report_text {args} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $args} message]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    error $message
+  }
+  return $text
+}
+
+# Liberty of one corner, every level's netlist, the mode SDC and every SPEF
+# CHECK_NETLISTS lists the final netlists, blocks first, and CHECK_TOP names
+# the top module. CHECK_SPEF is the top's own extraction and CHECK_BLOCK_SPEFS
+# pairs each block instance with its extraction. Clocks are propagated.
+# No LEF is read, because the timer keeps the hierarchy that read_spef -path
+# needs only when the design is linked from Liberty alone. Macro masters are
+# then no blocks and are known by name.
+proc load_flat_timing {tag} {
+  global liberty_files
+  set corner [string tolower [check_setting CHECK_CORNER ss]]
+  if {$corner ni {ss tt ff}} {
+    check_fail $tag "unknown corner '$corner'"
+  }
+  foreach file $liberty_files {
+    set file [string map [list _SS_ _[string toupper $corner]_] $file]
+    if {![file readable $file]} {
+      check_fail $tag "cannot read the Liberty file $file"
+    }
+    read_liberty $file
+  }
+  puts "$tag: corner [string toupper $corner]"
+
+  # Link the top with every block as a module of its own
+  set netlists [check_setting CHECK_NETLISTS]
+  if {[llength $netlists] == 0} {
+    check_fail $tag "no netlists given (CHECK_NETLISTS)"
+  }
+  foreach file $netlists {
+    if {![file readable $file]} {
+      check_fail $tag "cannot read the netlist $file"
+    }
+    read_verilog $file
+    puts "$tag: netlist $file"
+  }
+  set top [check_setting CHECK_TOP]
+  if {[catch {link_design $top} message] || [catch {ord::get_db_block}]} {
+    check_fail $tag "cannot link $top: $message"
+  }
+  set blocks [check_setting CHECK_BLOCK_SPEFS]
+  foreach {instance spef} $blocks {
+    if {[llength [get_cells -quiet [string map {[ \\[ ] \\]} $instance]]] != 1} {
+      check_fail $tag "no instance $instance in $top"
+    }
+  }
+  puts "$tag: $top linked, [llength [get_cells -hierarchical *]] instances in the hierarchy"
+
+  # Read the constraints as after the clock tree
+  set sdc [check_setting CHECK_SDC]
+  if {![file readable $sdc]} {
+    check_fail $tag "cannot read the SDC '$sdc'"
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  puts "$tag: constraints $sdc"
+
+  # Read the top's parasitics, then each block copy's under its instance
+  set spef [check_setting CHECK_SPEF]
+  if {$spef eq "" || ![file readable $spef]} {
+    check_fail $tag "cannot read the top's SPEF '$spef'"
+  }
+  read_spef $spef
+  puts "$tag: parasitics of $top, $spef"
+  foreach {instance spef} $blocks {
+    if {![file readable $spef]} {
+      check_fail $tag "cannot read the SPEF '$spef' of $instance"
+    }
+    if {[catch {read_spef -path $instance $spef} message]} {
+      check_fail $tag "cannot read $spef under $instance: $message"
+    }
+    puts "$tag: parasitics of $instance, $spef"
+  }
+  set_propagated_clock [all_clocks]
+
+  # Every loaded net must have its parasitics
+  # The extraction leaves out a driver that has no load, such as an unused
+  # adder output, so only drivers with a load count.
+  set text [report_text report_parasitic_annotation -report_unannotated]
+  set parsed 0
+  set partial 0
+  set listed {}
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+      incr parsed
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+      incr parsed
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
+      lappend listed $name
+    }
+  }
+  if {$parsed != 2} {
+    puts $text
+    check_fail $tag "cannot read the annotation report"
+  }
+  set missing {}
+  foreach name $listed {
+    set object [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $object] == 0} {
+      set object [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $object] != 1} {
+      check_fail $tag "cannot find the unannotated driver $name"
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] + [llength $outputs] > 0} {
+      lappend missing $name
+    }
+  }
+  puts "$tag: [llength $listed] drivers without parasitics, [expr {[llength $listed] - [llength $missing]}] of them without a load, $partial annotated in part"
+  foreach name [lrange $missing 0 4] {
+    puts "    no parasitics at $name"
+  }
+  if {[llength $missing] > 0 || $partial > 0} {
+    check_fail $tag "[expr {[llength $missing] + $partial}] loaded drivers lack parasitics"
+  }
+}
