@@ -778,6 +778,14 @@ def drops():
     if four:
         case.gsm_lane(3, start)
     case.after(300)
+
+    # Late descriptors wait in lane 3 until its start, so that every stream's
+    # queue is popped from ten entries down, one per index.
+    if four:
+        for number in range(10):
+            for stream in range(4):
+                case.send_descriptor(3, stream, dm.descriptor(0x1, 1, 0, 0x8000,
+                                                              start - 40 + number, 0))
     case.segment(0, start, reserved_every=3)
     case.read(lane_reg(1, dm.LANE_STATUS), R_EXACT, 0b101)
     case.read(lane_reg(0, dm.LANE_STATUS), R_EXACT, 0b001)
