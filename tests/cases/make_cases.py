@@ -776,16 +776,18 @@ def drops():
     case.ofdm_lane(0, start)
     case.gsm_lane(1, 3, deadline=False)
     if four:
+        case.gsm_lane(2, start)
         case.gsm_lane(3, start)
     case.after(300)
 
-    # Late descriptors wait in lane 3 until its start, so that every stream's
-    # queue is popped from ten entries down, one per index.
+    # Late descriptors wait in lanes 2 and 3 until their start, so that every
+    # stream's queue is popped from ten entries down, one per index.
     if four:
         for number in range(10):
-            for stream in range(4):
-                case.send_descriptor(3, stream, dm.descriptor(0x1, 1, 0, 0x8000,
-                                                              start - 40 + number, 0))
+            for lane in (2, 3):
+                for stream in range(4):
+                    case.send_descriptor(lane, stream, dm.descriptor(
+                        0x1, 1, 0, 0x8000, start - 40 + number, 0))
     case.segment(0, start, reserved_every=3)
     case.read(lane_reg(1, dm.LANE_STATUS), R_EXACT, 0b101)
     case.read(lane_reg(0, dm.LANE_STATUS), R_EXACT, 0b001)
@@ -815,7 +817,7 @@ def drops():
         case.word((dm.KIND_LOW << 6) | (3 << 3) | 2, value & ((1 << 128) - 1))
         case.word((dm.KIND_SAMPLES << 6) | (1 << 3) | 2, 0xBBBB)
         case.word((dm.KIND_HIGH << 6) | (5 << 3) | 2, 0xCCCC)
-        case.word((dm.KIND_LOW << 6) | (2 << 3) | 2, 0xDDDD)
+        case.word((dm.KIND_LOW << 6) | (6 << 3) | 2, 0xDDDD)
         case.word((dm.KIND_HIGH << 6) | (3 << 3) | 2, value >> 128)
 
     # late descriptors: just passed, and negative only as a signed difference
@@ -831,6 +833,24 @@ def drops():
     case.send_descriptor(1, 1, dm.descriptor(0x1, 1, 0, 0x8000, burst + 100, 0))
     case.send_descriptor(1, 3, dm.descriptor(0x1, 1, 0, 0x8000,
                                              (case.k_max() + 0x40000000) & dm.MASK32, 0))
+
+    # Lanes 2 and 3 run GSM a second time, from queues whose heads have
+    # moved, again with a descriptor that starts inside a burst.
+    if four:
+        case.at_east(8 * (start + 100))
+        stop = start + 340
+        again = stop + 200
+        for lane in (2, 3):
+            case.write(lane_reg(lane, dm.LANE_SWITCH), stop)
+            case.write(lane_reg(lane, dm.LANE_CTRL), 2, deadline=case.deadline_for(stop))
+            case.write(lane_reg(lane, dm.LANE_SWITCH), again)
+            case.write(lane_reg(lane, dm.LANE_CTRL), 3, deadline=8 * (stop - 8))
+        case.at_east(8 * (stop + 24))
+        for lane in (2, 3):
+            finish = case.burst(lane, lane - 2, again + 30, 1, 1, 0x9000)
+            case.send_descriptor(lane, lane - 2, dm.descriptor(0x1, 1, 0, 0x8000,
+                                                               again + 130, 0))
+        after = max(after, finish)
 
     # counters once the inside descriptor has been examined
     case.at_east(8 * (after + 30))
