@@ -21,7 +21,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Read the lane's insertion from its timing model
-# The model gives each clock pin's tree as a max_clock_tree_path arc.
+# The model gives each clock pin's tree as a max_clock_tree_path arc. Its
+# first entry, at the sharpest edge, is taken.
 proc lane_insertion {file pin} {
   set channel [open $file r]
   set text [read $channel]
@@ -32,7 +33,7 @@ proc lane_insertion {file pin} {
   }
   set end [string first "pin(" $text [expr {$start + 4}]]
   set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $body -> value]} {
+  if {![regexp {max_clock_tree_path;.*?cell_rise\([^)]*\)\s*\{.*?values\("([0-9.]+)[,"]} $body -> value]} {
     return ""
   }
   return $value
@@ -213,10 +214,10 @@ lassign [family_window] low high target
 puts [format "cts: top family from %.1f to %.1f ps, mean %.1f ps over %d pins" $low $high $target [llength $family_pins]]
 
 # Feed the lanes' clock pins
-# Each pin gets a buffer in front of it, fed from its gate's output by a chain
-# that stands at the clock root. The chain's length and cell size are chosen
-# by timing, so that the pin's arrival plus the lane's insertion comes
-# nearest the mean of the top's family.
+# Each pin gets a buffer in front of it and a repeater every 60 um back to its
+# gate at the root, and a chain of delay buffers at the root. The chain's
+# length and cell size are chosen by timing, so that the pin's arrival plus
+# the lane's insertion comes nearest the mean of the top's family.
 set feed_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set pin_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set feed_index 0
@@ -242,6 +243,24 @@ foreach feed $lane_feeds {
   $buffer setLocation [expr {[$box xMax] + 2 * $row_height}] [expr {[$box yMin] - [$box yMin] % $row_height}]
   $buffer setPlacementStatus PLACED
 
+  # Repeat the feed every 60 um on its way from the root
+  set driver_location [[[$source getFirstOutput] getInst] getLocation]
+  lassign $driver_location source_x source_y
+  lassign [$buffer getLocation] pin_x pin_y
+  set distance [expr {double(abs($pin_x - $source_x) + abs($pin_y - $source_y)) / $dbu}]
+  set repeaters [expr {int($distance / 60.0)}]
+  set first_stage "$name/A"
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set share [expr {double($index) / ($repeaters + 1)}]
+    set x [expr {double($pin_x) / $dbu}]
+    set y [expr {($source_y + ($pin_y - $source_y) * $share) / $dbu}]
+    set added [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins "$name/A"] \
+      -location [list $x $y] -buffer_name "${name}_repeater" -net_name "${name}_repeater"]
+    if {$index == 1} {
+      set first_stage "[get_full_name $added]/A"
+    }
+  }
+
   # Lengthen the chain at the root until the pin is late enough
   set pin_name "[$inst getName]/$pin"
   set want [expr {$target - $insertion($pin)}]
@@ -250,10 +269,9 @@ foreach feed $lane_feeds {
   set best_chain {}
   set best_cell ""
   set chain {}
-  set driver_location [[[$source getFirstOutput] getInst] getLocation]
   for {set length 1} {$length <= 8} {incr length} {
     lassign $driver_location x y
-    set added [insert_buffer -buffer_cell [lindex $feed_cells 0] -load_pins [get_pins "$name/A"] \
+    set added [insert_buffer -buffer_cell [lindex $feed_cells 0] -load_pins [get_pins $first_stage] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name "${name}_delay" -net_name "${name}_delay"]
     lappend chain [get_full_name $added]
@@ -292,8 +310,8 @@ foreach feed $lane_feeds {
   estimate_parasitics -placement
   set arrival [get_property [get_pins $pin_name] arrival_max_rise]
   lappend feed_report [list $pin_name $arrival [expr {$arrival + $insertion($pin)}] [llength $chain] $best_cell]
-  puts [format "cts: %s at %.1f ps, lane sinks at %.1f ps, %d delay buffers %s" $pin_name $arrival \
-    [expr {$arrival + $insertion($pin)}] [llength $chain] $best_cell]
+  puts [format "cts: %s at %.1f ps, lane sinks at %.1f ps, %d repeaters, %d delay buffers %s" $pin_name $arrival \
+    [expr {$arrival + $insertion($pin)}] $repeaters [llength $chain] $best_cell]
 }
 global_connect
 detailed_placement

@@ -85,8 +85,11 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Split the core around the lanes
 # The lane stack takes the full height of the core above the south strip.
-# Of the width that the lanes leave, the west column gets a third and the
-# east column, which holds the output buffers and the sample path, the rest.
+# The west column gets 45% of the width that the lanes leave and the east
+# column the rest. The west column carries every lane's 481 west pins past
+# the ramp tables, and at a third of that width global routing overflowed
+# beside them. At half, it overflowed in the east column, at the foot of the
+# output buffers, where the sample path runs north from the south strip.
 set lane_master [[lindex [dict values $lanes] 0] getMaster]
 set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
@@ -98,11 +101,11 @@ if {abs(round($lane_width / $site_width) * $site_width - $lane_width) > 0.001} {
   error [format "floorplan: the lane is %.3f um wide, not a whole number of sites" $lane_width]
 }
 set side_width [expr {$core_width - $lane_width}]
-set west_width [expr {round($side_width / 3.0 / $site_width) * $site_width}]
+set west_width [expr {round($side_width * 0.45 / $site_width) * $site_width}]
 set east_width [expr {$side_width - $west_width}]
 set south_rows [expr {$core_rows - $lane_count * $lane_rows}]
 set south_height [expr {$south_rows * $row_height}]
-if {$west_width < 10.0 || $east_width < 20.0 || $south_height < 10.0} {
+if {$west_width < 10.0 || $east_width < 15.0 || $south_height < 10.0} {
   error [format "floorplan: the U around the lanes is too thin (west %.2f, east %.2f, south %.2f um)" \
     $west_width $east_width $south_height]
 }
@@ -234,7 +237,11 @@ puts [format "floorplan: clk_core at x %.3f um, lanes' east edge at %.3f um" [ex
   [expr {$lane_x + $lane_width}]]
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south clk_core] -region bottom:*
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 0.2
+# Place the side pins on M4 and M6
+# The output buffers cover M1 to M4 along most of the east edge, and with M4
+# alone the JESD pins crowded into the gaps between them, where global
+# routing overflowed.
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 5 -min_distance 0.2
 
 # Build the power grid
 source flow/duc4/pdn.tcl

@@ -15,8 +15,11 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
 
 # Set the placement density
-# The rows lie only in the U around the lanes. The target sits ten points
-# above the cells' share of them.
+# The rows lie only in the U around the lanes, and four fifths of the top's
+# registers belong to the sample path in the east column. At ten points above
+# the cells' share of the rows the placer spread the halfband over the whole
+# U, and a path ran 1.4 ns through buffers from the west column to the east.
+# At 0.70 the sample path stays in the east column and the south-east corner.
 set block [ord::get_db_block]
 set row_area 0.0
 foreach row [$block getRows] {
@@ -30,7 +33,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-set density [expr {min(0.90, $cell_area / $row_area + 0.10)}]
+set density 0.70
 puts [format "place: cells fill %.1f%% of the rows, density %.2f" [expr {100.0 * $cell_area / $row_area}] $density]
 
 # Place once to order the scan chains
