@@ -1136,9 +1136,37 @@ def full_scale_traffic(case):
     for lane in range(case.lanes):
         case.ofdm_lane(lane, start, freqs[lane])
     case.after(300)
+
+    # every lane opens with impulses on the first halfband's rounding boundary
+    streams = boundary_words()
     for lane in range(case.lanes):
-        case.segment(lane, start, seeds=seeds[lane], shifts=[0, 0, 0, 0])
+        for stream, words in enumerate(streams):
+            for word in words:
+                case.word((dm.KIND_SAMPLES << 6) | (lane << 3) | stream, word)
+    for lane in range(case.lanes):
+        case.segment(lane, start + 4 * len(streams[0]), seeds=seeds[lane],
+                     shifts=[0, 0, 0, 0])
     return start
+
+
+def boundary_words(count=24, spacing=16):
+    """Words of four streams with impulses on the rounding boundary of halfband1."""
+    # An impulse v meets tap c when c * v + 2^14 is one below a multiple of
+    # 2^15, so a rounding constant one too large moves that output by one.
+    _, shift, taps = dm.HALFBAND1
+    modulus = 1 << shift
+    values = [dm.signed((modulus // 2 - 1) * pow(tap, -1, modulus), 16)
+              for tap in taps if tap % 2]
+    streams = []
+    for stream in range(4):
+        samples = [(0, 0)] * (4 * count)
+        for number, position in enumerate(range(spacing // 2, 4 * count, spacing)):
+            i = values[(number + stream) % len(values)]
+            q = values[(number + stream + 1) % len(values)]
+            samples[position] = (i, q)
+        streams.append([sum(dm.pack_iq(*samples[4 * w + k]) << (32 * k) for k in range(4))
+                        for w in range(count)])
+    return streams
 
 
 def window_edges(case):
@@ -1151,11 +1179,16 @@ def window_edges(case):
     case.write(lane_reg(3, dm.LANE_CTRL), 0, deadline=case.deadline_for(stop))
 
     # The enable is held until the disable has passed, and the new words are
-    # sent once the lane reset has run.
+    # sent once the lane reset has run. They carry impulses on the rounding
+    # boundary of the first halfband, at zero frequency.
     again = stop + 24 + TIMER_LEAD + 8 + 12
-    case.ofdm_lane(3, again)
+    case.ofdm_lane(3, again, [0, 0, 0, 0])
     case.at_east(8 * (stop + 24))
-    case.segment(3, again, shifts=[0, 0, 0, 0])
+    streams = boundary_words()
+    for stream, words in enumerate(streams):
+        for word in words:
+            case.word((dm.KIND_SAMPLES << 6) | (3 << 3) | stream, word)
+    case.segment(3, again + 4 * len(streams[0]), shifts=[0, 0, 0, 0])
     case.at_east(8 * (again + 40))
     case.read(lane_reg(3, dm.LANE_STATUS), R_EXACT, 1)
     case.reset(JESD, CLOCK_JESD, 1100)
