@@ -61,15 +61,17 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
-# Worst endpoints and paths
-puts "$tag: worst $paths setup endpoints"
-report_checks -path_delay max -format end -group_path_count $paths -sort_by_slack
-puts "$tag: worst $paths hold endpoints"
-report_checks -path_delay min -format end -group_path_count $paths -sort_by_slack
-puts "$tag: worst setup path"
-report_checks -path_delay max -fields {slew cap} -digits 1
-puts "$tag: worst hold path"
-report_checks -path_delay min -fields {slew cap} -digits 1
+# Worst paths and endpoints
+foreach {check delay} {setup max hold min} {
+  set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  puts "$tag: worst $check path"
+  report_checks -path_delay $delay -to [get_property $worst endpoint] -format full_clock_expanded \
+    -fields {slew cap} -digits 1
+}
+foreach {check delay} {setup max hold min} {
+  puts "$tag: worst $paths $check endpoints of each group"
+  report_checks -path_delay $delay -format end -group_path_count $paths -sort_by_slack
+}
 
 lassign $figures - setup_worst setup_total - hold_worst hold_total
 puts [format "%s: result %s %s %.1f %.1f %.1f %.1f %d" $tag $mode [string tolower $corner] \
