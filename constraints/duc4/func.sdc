@@ -4,6 +4,9 @@ set sdc_mode func
 source constraints/clocks.sdc
 
 # Scan off
+# Mission mode holds both scan controls low, so the divider gates run, the
+# lane gates follow their enables and every scan flop takes its functional
+# input.
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 source constraints/ports.sdc
