@@ -150,10 +150,9 @@ foreach inst [$block getInsts] {
 set ramp_tables [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ramp_tables]
 set output_buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $output_buffers]
 
+# Place a memory with its pins on the routing tracks
 proc put_macro {inst x y orientation} {
-  global dbu
-  $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %s %s at %.3f %.3f um" [$inst getName] $orientation $x $y]
 }
