@@ -2,6 +2,8 @@
 
 DUC4 := $(BUILD)/duc4
 DUC4_CONSTRAINTS := $(sort $(wildcard constraints/duc4/*.sdc)) $(CONSTRAINTS)
+# The stages up to the ECO read the layout constraints alone
+DUC4_FLOW_CONSTRAINTS := constraints/duc4/flow.sdc $(CONSTRAINTS)
 
 # Lane views
 # The final views of the lane are the default. Early runs take the abstract
@@ -13,7 +15,7 @@ LANE_VIEWS ?= $(BUILD)/lane/handoff
 DUC4_LANE_LIBERTY ?= $(LANE_VIEWS)/lane_func_ss.lib
 DUC4_SYNTH_LIBERTY ?= $(DUC4_LANE_LIBERTY)
 
-DUC4_SYNTH_INPUTS := $(RTL) $(DUC4_CONSTRAINTS) flow/libraries.tcl tools/synth_duc4.tcl $(DUC4_SYNTH_LIBERTY)
+DUC4_SYNTH_INPUTS := $(RTL) $(DUC4_FLOW_CONSTRAINTS) flow/libraries.tcl tools/synth_duc4.tcl $(DUC4_SYNTH_LIBERTY)
 
 .PHONY: duc4-synth
 
@@ -83,7 +85,7 @@ $(DUC4)/place/place.done: $(call stamp,duc4-place,$(DUC4_PLACE_INPUTS)) $(DUC4)/
 $(DUC4)/place/duc4.odb $(DUC4)/place/duc4.def: $(DUC4)/place/place.done ;
 
 # Clock tree, lane clock feeds and repair
-DUC4_CTS_INPUTS := flow/libraries.tcl flow/duc4/cts.tcl $(DUC4_CONSTRAINTS) $(LANE_VIEWS)/lane_func_ss.lib \
+DUC4_CTS_INPUTS := flow/libraries.tcl flow/duc4/cts.tcl $(DUC4_FLOW_CONSTRAINTS) $(LANE_VIEWS)/lane_func_ss.lib \
   $(LANE_VIEWS)/lane_func_ff.lib
 
 .PHONY: duc4-cts duc4-route duc4-eco duc4-finish duc4-gds
@@ -100,16 +102,16 @@ $(DUC4)/cts/cts.done: $(call stamp,duc4-cts,$(DUC4_CTS_INPUTS)) $(DUC4)/place/du
 
 $(DUC4)/cts/duc4.odb: $(DUC4)/cts/cts.done ;
 
-# Global and detailed routing on the shared stage script
+# Global and detailed routing
 DUC4_LEVEL := DESIGN=duc4 SDC_DIR=constraints/duc4
 
 duc4-route: $(DUC4)/route/duc4.odb
 
-$(DUC4)/route/route.done: $(call stamp,duc4-route,flow/libraries.tcl flow/route.tcl $(DUC4_CONSTRAINTS)) $(DUC4)/cts/duc4.odb
+$(DUC4)/route/route.done: $(call stamp,duc4-route,flow/libraries.tcl flow/duc4/route.tcl $(DUC4_FLOW_CONSTRAINTS)) $(DUC4)/cts/duc4.odb
 	@mkdir -p $(DUC4)/route/work
 	@echo "duc4-route: laypnr on $(THREADS) threads, log in $(DUC4)/route/route.log"
-	IN_DB=$(DUC4)/cts/duc4.odb OUT_DIR=$(DUC4)/route/work THREADS=$(THREADS) $(DUC4_LEVEL) \
-	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/route.tcl 2>&1 | tee $(DUC4)/route/route.log
+	IN_DB=$(DUC4)/cts/duc4.odb OUT_DIR=$(DUC4)/route/work THREADS=$(THREADS) \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/duc4/route.tcl 2>&1 | tee $(DUC4)/route/route.log
 	for file in duc4.odb duc4.def duc4.v; do \
 	  $(call publish,$(DUC4)/route/work/$$file,$(DUC4)/route/$$file); done
 	touch $@
@@ -119,7 +121,7 @@ $(DUC4)/route/duc4.odb $(DUC4)/route/duc4.def $(DUC4)/route/duc4.v: $(DUC4)/rout
 # Timing ECO on the routed layout, without duc's family balance
 duc4-eco: $(DUC4)/eco/duc4.odb
 
-$(DUC4)/eco/eco.done: $(call stamp,duc4-eco,flow/libraries.tcl flow/eco.tcl $(DUC4_CONSTRAINTS)) $(DUC4)/route/duc4.odb
+$(DUC4)/eco/eco.done: $(call stamp,duc4-eco,flow/libraries.tcl flow/eco.tcl $(DUC4_FLOW_CONSTRAINTS)) $(DUC4)/route/duc4.odb
 	@mkdir -p $(DUC4)/eco/work
 	@echo "duc4-eco: laypnr on $(THREADS) threads, log in $(DUC4)/eco/eco.log"
 	IN_DB=$(DUC4)/route/duc4.odb OUT_DIR=$(DUC4)/eco/work THREADS=$(THREADS) EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' \
