@@ -116,23 +116,81 @@ set top_share [expr {($cell_area + $macro_area) / ($core_width * $core_height - 
 puts [format "floorplan: lane utilization %.1f%%, top utilization of the U %.1f%%" [expr {100.0 * $lane_share}] \
   [expr {100.0 * $top_share}]]
 
+# Find where a lane's pins meet the top's tracks
+# The lane's pins lie on M4 and M6 tracks of its own. Stacked at its height
+# of 54 um, which is a whole number of M4 pitches but not of M6 pitches, the
+# M6 pins of three lanes would lie between the top's tracks, where the router
+# finds no way into them. Each lane is therefore moved down to the next
+# place at which both layers' pins lie on the top's tracks. The lanes then
+# stand 144 nm apart (0.192 um is the least common pitch), and their edge
+# rails do not touch.
+proc track_phase {layer_name} {
+  global block dbu
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  lassign [$grid getGridPatternY 0] origin count step
+  list $origin $step
+}
+proc pin_center {master layer_name} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
+          return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  return ""
+}
+set lane_phases {}
+foreach layer_name {M4 M6} {
+  set center [pin_center $lane_master $layer_name]
+  if {$center ne ""} {
+    lappend lane_phases [concat [track_phase $layer_name] $center]
+  }
+}
+proc on_tracks {y} {
+  global lane_phases
+  foreach phase $lane_phases {
+    lassign $phase origin step center
+    if {($y + $center - $origin) % $step != 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Place the lanes
-# Lane 0 is the northern band and the bands abut. Each lane stands R0 on the
-# top's site grid and starts on an even row, so that its rails continue the
-# top's and neighbouring lanes meet VSS to VSS.
+# Lane 0 is the northern band, flush with the core's top edge, and every
+# lane stands R0 on the first place at or below its slot where its pins lie
+# on the top's tracks.
 set lane_x [expr {$margin + $west_width}]
+set slot [expr {round(($margin + $core_height - $lane_height) * $dbu)}]
 foreach lane [lsort -integer [dict keys $lanes]] {
   set inst [dict get $lanes $lane]
-  set lane_y [expr {$margin + $core_height - ($lane + 1) * $lane_height}]
+  set lane_y $slot
+  while {![on_tracks $lane_y]} {
+    incr lane_y -1
+    if {$slot - $lane_y > 1000} {
+      error "floorplan: no place for lane $lane within 1 um below its slot with its pins on the tracks"
+    }
+  }
   $inst setOrient R0
-  $inst setLocation [expr {round($lane_x * $dbu)}] [expr {round($lane_y * $dbu)}]
+  $inst setLocation [expr {round($lane_x * $dbu)}] $lane_y
   $inst setPlacementStatus FIRM
-  puts [format "floorplan: lane %d at %.3f %.3f um" $lane $lane_x $lane_y]
+  puts [format "floorplan: lane %d at %.3f %.3f um, %.3f um below its slot" $lane $lane_x \
+    [expr {double($lane_y) / $dbu}] [expr {double($slot - $lane_y) / $dbu}]]
+  set slot [expr {$lane_y - round($lane_height * $dbu)}]
 
   # Keep the top's cells off the lane
   set box [$inst getBBox]
   odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+set stack_bottom [expr {double($slot + round($lane_height * $dbu)) / $dbu - $margin}]
+puts [format "floorplan: the lane stack ends %.3f um above the core's bottom edge" $stack_bottom]
 
 # Sort the top's macros
 set ramp_tables {}
