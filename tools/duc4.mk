@@ -102,16 +102,16 @@ $(DUC4)/cts/cts.done: $(call stamp,duc4-cts,$(DUC4_CTS_INPUTS)) $(DUC4)/place/du
 
 $(DUC4)/cts/duc4.odb: $(DUC4)/cts/cts.done ;
 
-# Global and detailed routing
+# Global and detailed routing on the shared stage script
 DUC4_LEVEL := DESIGN=duc4 SDC_DIR=constraints/duc4
 
 duc4-route: $(DUC4)/route/duc4.odb
 
-$(DUC4)/route/route.done: $(call stamp,duc4-route,flow/libraries.tcl flow/duc4/route.tcl $(DUC4_FLOW_CONSTRAINTS)) $(DUC4)/cts/duc4.odb
+$(DUC4)/route/route.done: $(call stamp,duc4-route,flow/libraries.tcl flow/route.tcl $(DUC4_FLOW_CONSTRAINTS)) $(DUC4)/cts/duc4.odb
 	@mkdir -p $(DUC4)/route/work
 	@echo "duc4-route: laypnr on $(THREADS) threads, log in $(DUC4)/route/route.log"
-	IN_DB=$(DUC4)/cts/duc4.odb OUT_DIR=$(DUC4)/route/work THREADS=$(THREADS) \
-	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/duc4/route.tcl 2>&1 | tee $(DUC4)/route/route.log
+	IN_DB=$(DUC4)/cts/duc4.odb OUT_DIR=$(DUC4)/route/work THREADS=$(THREADS) $(DUC4_LEVEL) \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/route.tcl 2>&1 | tee $(DUC4)/route/route.log
 	for file in duc4.odb duc4.def duc4.v; do \
 	  $(call publish,$(DUC4)/route/work/$$file,$(DUC4)/route/$$file); done
 	touch $@
