@@ -68,9 +68,12 @@ check-duc4-flat-timing: $(FLAT_CASE_TARGETS)
 # whole family is held to one window around DUC4_WINDOW_TARGET_PS.
 DUC4_WINDOW_TARGET_PS ?= 299.0
 
+# Both reports run, and the target fails if either does.
 check-duc4-clocks:
-	$(call flat_run,clock_report,$(call flat_env,func,ss) CHECK_TARGET_PS=$(DUC4_WINDOW_TARGET_PS),checks/clock_report.tcl)
-	$(call flat_run,crossing_report,$(call flat_env,func,ss),checks/crossing_report.tcl)
+	$(call flat_run,clock_report,$(call flat_env,func,ss) CHECK_TARGET_PS=$(DUC4_WINDOW_TARGET_PS),checks/clock_report.tcl); \
+	  status=$$?; \
+	  $(call flat_run,crossing_report,$(call flat_env,func,ss),checks/crossing_report.tcl) || status=1; \
+	  exit $$status
 
 # Simulations of the RTL
 check-duc4-divider:
@@ -112,11 +115,13 @@ check-duc4-scan:
 
 # Floorplans of both levels
 # The lane's macros face channels of 15 um, and duc4's ramp tables face the
-# lanes across 3.9 um of the west column.
+# lanes across 3.9 um of the west column. Hold repair puts chains of tens of
+# buffers between duc4's scan ports and the lanes, so a chain step may pass
+# up to 200 of them.
 LANE_FINAL_DB ?= $(LANE_BUILD)/final/lane.odb
 DUC4_FINAL_DB ?= $(DUC4_BUILD)/final/duc4.odb
 lane_floorplan_env = CHECK_DB=$(LANE_FINAL_DB) CHECK_LEVEL=lane CHECK_CHANNEL_UM=15.0
-duc4_floorplan_env = CHECK_DB=$(DUC4_FINAL_DB) CHECK_LEVEL=duc4 CHECK_CHANNEL_UM=3.0
+duc4_floorplan_env = CHECK_DB=$(DUC4_FINAL_DB) CHECK_LEVEL=duc4 CHECK_CHANNEL_UM=3.0 CHECK_BUFFER_LEVELS=200
 
 check-duc4-floorplan:
 	$(call flat_run,floorplan_lane,$(lane_floorplan_env),checks/floorplan_check.tcl)

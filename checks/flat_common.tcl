@@ -60,6 +60,60 @@ proc load_flat_timing {tag} {
   }
   puts "$tag: $top linked, [llength [get_cells -hierarchical *]] instances in the hierarchy"
 
+  # Walk the fanout across the blocks' ports
+  # The timer's get_fanout stops at a block's ports in the linked hierarchy,
+  # so the crossing endpoints that the constraints look up would leave out
+  # every synchronizer behind a lane port. The walk goes on over the nets of
+  # the flattened database until no new load is found.
+  if {[info commands flat_fanout_within] eq ""} {
+    rename get_fanout flat_fanout_within
+    proc get_fanout {args} {
+      if {[llength $args] != 3 || [lindex $args 0] ne "-from" || [lindex $args 2] ne "-endpoints_only"} {
+        return [flat_fanout_within {*}$args]
+      }
+      set block [ord::get_db_block]
+      set frontier [lindex $args 1]
+      set seen {}
+      set endpoints {}
+      while {[llength $frontier] > 0} {
+        foreach pin [flat_fanout_within -from $frontier -endpoints_only] {
+          dict set endpoints [get_full_name $pin] $pin
+        }
+        set reached {}
+        foreach pin [flat_fanout_within -from $frontier] {
+          dict set reached [get_full_name $pin] $pin
+        }
+        set frontier {}
+        dict for {name pin} $reached {
+          if {[get_property $pin direction] ne "output"} {
+            continue
+          }
+          set split [string last / $name]
+          set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+          if {$inst eq "NULL"} {
+            continue
+          }
+          set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+          if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} {
+              continue
+            }
+            set load_name [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            if {[dict exists $reached $load_name] || [dict exists $seen $load_name]} {
+              continue
+            }
+            dict set seen $load_name 1
+            lappend frontier {*}[get_pins -quiet [string map {[ \\[ ] \\]} $load_name]]
+          }
+        }
+      }
+      return [dict values $endpoints]
+    }
+  }
+
   # Read the constraints as after the clock tree
   set sdc [check_setting CHECK_SDC]
   if {![file readable $sdc]} {

@@ -399,12 +399,12 @@ if {$level eq "duc4"} {
 
 # Scan chains from scan_in[i] to scan_out[i]
 # Each step goes from a net to the next scan input or to the port, through up
-# to twelve levels of the buffers and inverters that repair and the chain ends
-# put in. Functional loads on the flop outputs are passed over. A lane of duc4
+# to CHECK_BUFFER_LEVELS (12) levels of the buffers and inverters that repair
+# and the chain ends put in. Functional loads on the flop outputs are passed over. A lane of duc4
 # is one step, from its scan_in[k] to its scan_out[k].
 proc next_on_chain {net port_net} {
   set frontier [list $net]
-  for {set level 0} {$level < 12} {incr level} {
+  for {set level 0} {$level < $::buffer_levels} {incr level} {
     set flops {}
     set blocks {}
     set next {}
@@ -457,6 +457,7 @@ proc next_on_chain {net port_net} {
   return {}
 }
 
+set buffer_levels [check_setting CHECK_BUFFER_LEVELS 12]
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {

@@ -11,10 +11,9 @@ window and the crossings are then measured on lanes and top as one design.
 ``make checks-duc4`` runs every check and ``make check-duc4-selftest`` their
 negative tests. Logs are written to ``build/checks/duc4``.
 
-This run was made while both levels were still being laid out. The final
-layout of duc4 did not exist yet, so the flat timing and clock checks were
-tried on duc's release layout and on trial netlists, and the layout checks on
-the stages that existed.
+This run took the first final layouts of both levels, written at 23:32 (lane)
+and 00:35 (duc4), while both levels were still being closed. Neither level
+had a whole sign-off report yet.
 
 Checks and targets
 ------------------
@@ -44,7 +43,7 @@ check-duc4-floorplan        pins, rows, keep-outs, macro orientation, routing
 The window of the core-derived sinks is 299 +/- 15 ps, the figure that duc
 was closed to (``DUC4_WINDOW_TARGET_PS``). duc4's clock tree aims the lanes'
 pins at the mean arrival of the top's own sinks less the lane's insertion,
-so the figure must be stated again once that mean is known. TT takes the SS
+so the figure must be stated again once that mean is settled. TT takes the SS
 extraction, because ASAP7 has one RC set.
 
 The hierarchical instance path is written as it appears in the netlist, with
@@ -53,65 +52,98 @@ linked from Liberty alone. With the LEFs read and the hierarchy kept, the
 timer found the instance by ``get_cells`` but ``read_spef -path`` refused it
 (STA-0276).
 
+In that view the timer's ``get_fanout`` stops at the lanes' ports, so the
+crossing endpoints that ``constraints/crossings.sdc`` looks up left out the
+four flush-request synchronizers behind the lanes' ``fh_flush_request``
+(117 clk_fh to clk_div4 endpoints instead of 121). Their paths were then
+timed as single-cycle paths and gave the first run a hold slack of
+-468.1 ps. The flat loader now continues the walk over the flattened nets,
+and the figures below are from the second run.
+
 Results
 -------
+
+Flat timing of the final layouts, in ps:
+
+=====  ======  =========  ============  =========  ============
+mode   corner  setup WNS  setup TNS     hold WNS   hold TNS
+=====  ======  =========  ============  =========  ============
+func   SS      -607.9     -3,232,591    -321.0     -301,715
+func   TT      -181.6     -587,190      -278.3     -364,954
+func   FF      +45.8      0             -257.8     -429,800
+shift  SS      +2,203.1   0             -321.0     -302,112
+shift  TT      +3,094.2   0             -278.3     -365,143
+shift  FF      +3,344.0   0             -257.8     -430,102
+=====  ======  =========  ============  =========  ============
+
+Every loaded net of both levels was annotated (372 drivers without
+parasitics, none with a load), and only ``fh_tag[2]`` was unconstrained. The
+worst setup path runs in mission mode from ``scan_in[10]`` to lane 3's first
+chain flop (``u_ramp.rise_word[2][15]``, pin SI), one clk_core cycle against
+clk_div4, and arrives 1,671 ps after its launch edge through the chain of
+hold buffers that repair put between the port and the lane. The worst hold
+paths lie inside the lanes, between the two clk_div4 branches::
+
+  Startpoint: u_duc.gen_lane[3].u_lane/u_queue.count[1][3]$_SDFFE_PP0P_
+  Endpoint: u_duc.gen_lane[3].u_lane/u_input.debt[2][0]$_SDFFE_PP0P_
+  u_duc.gen_lane[3].u_lane/u_input.debt[2][0]$_SDFFE_PP0P_/SI  841.69  520.65 -321.04 (VIOLATED)
+
+The top feeds each lane's ``clk_lane_div4`` near 415 ps and its
+``clk_div4_free`` near 688 ps (the clock tree stage's log), so a path from
+a gated to an ungated register of one lane loses that difference in hold.
+The clock report shows the same spread:
+
+=========  ======  ======  ========  ========  ======  ========  ========
+clock      flops   macros  earliest  latest    skew    derated   derated
+                                                       insertion skew
+=========  ======  ======  ========  ========  ======  ========  ========
+clk_core   4,046   4       312.9     339.8     26.9    356.8     45.1
+clk_div2   12,828  0       644.1     739.9     95.8    776.9     127.7
+clk_div4   18,892  26      339.6     820.4     480.9   861.4     515.9
+clk_fh     690     8       164.0     187.1     23.1    196.5     36.1
+clk_jesd   173     4       177.2     185.1     7.8     194.3     21.9
+clk_ring   278     0       89.5      91.5      2.0     96.1      6.1
+=========  ======  ======  ========  ========  ======  ========  ========
+
+clk_div2 and clk_div4 fail skew and insertion, and every core-derived sink
+lies outside the window of 284 to 314 ps.
 
 =========================  ===================================  ==========================  =======
 check                      layout                               figures                     verdict
 =========================  ===================================  ==========================  =======
-flat timing                duc's release layout, as one level   setup +19.7 / +229.1 /      pass
-                                                                +319.5 ps func, hold +30.8
-                                                                / +18.3 / +11.2 ps
-flat timing, annotation    trial duc4 netlist, lane final       0 loaded drivers without    pass
-                           netlist and SPEF four times          parasitics
-clocks, crossings          duc's release layout, flat loader    equal to the layout         pass
-                                                                loader, 18.2 ps crossing
+flat timing                duc4 and lane final                  table above                 FAIL
+clocks                     duc4 and lane final                  table above                 FAIL
 divider, xprop             duc4 RTL                             25 of 25 runs, outputs      pass
                                                                 known 20 ns after release
-utilization                duc4 and lane floorplans             65.8% (41,777.1 um2 over    pass
+utilization                duc4 and lane floorplans             65.8% (41,768.5 um2 over    pass
                                                                 276.048 x 230.040 um)
 static drop                none                                 no sign-off report yet      FAIL
-scan shift                 duc4 and lane placed layouts         16 chains, 2,600 to 4,418   pass
+scan shift                 duc4 and lane final netlists         16 chains, 162 to 4,418     pass
                                                                 flops
-floorplan, lane            lane final layout                    740 pins, 4 chains,         pass
+floorplan, lane            lane final                           740 pins, 4 chains,         pass
                                                                 7,904 flops, M7 top
-floorplan, duc4            duc4 placed layout                   4 lanes R0 on even rows,    pass
-                                                                chains through the lanes
+floorplan, duc4            duc4 final                           lanes 0.144 um apart, off   FAIL
+                                                                the row grid
 =========================  ===================================  ==========================  =======
 
-The flat timing on duc's release layout agrees with the figures of its
-sign-off run to within 4 ps at SS and 6 ps at FF (setup +23.7 and +325.0 ps
-there), and the clock and crossing reports print the same table from the
-netlist and SPEF as from the layout database. Shift mode gave +2,197.6 ps of
-setup slack at SS and the same hold slack as func. That run checks the flat
-loader, the corner files and the summary, not duc4.
+The lanes of duc4's final layout stand R0 at x = 17.226 um, but 54.144 um
+apart, so that their pins meet the top's tracks. They neither abut nor start
+on a row of the core (row offsets 651.64 to 50.04). Everything else of that
+floorplan passes: every pin on its edge, clk_core 0.018 um from the lanes'
+east end, no row in a keep-out, and all 5,030 top flops on the chains of the
+plan. A chain step may pass up to 200 buffers in duc4, because repair put
+long hold-buffer chains between the scan ports and the lanes.
 
-The annotation check was run on the lane's final netlist and extraction
-under trial netlists of duc4, once from synthesis and once from the clock
-tree stage, each with a top extraction made for the trial (one lumped
-capacitance on each net). Every loaded net of the four lane copies was
-annotated, and only ``fh_tag[2]`` was left unconstrained. The clock report
-traced 39,081 sinks and tree nodes of both levels to the four clock ports.
-The top's trial wires make its slack and arrivals meaningless, but they agree
-with the clock tree stage's own log, which places the lanes' sinks at 551 to
-862 ps against a top family at 379 to 393 ps::
+The chains are those of the plan: chain 3l+k runs through lane l's chain k
+(2,600 to 2,602 flops), chain 12 holds the top's 4,418 core-family flops,
+chain 13 runs through the clk_fh chain of every lane (175 top flops and
+4 x 100 in the lanes), and chains 14 and 15 hold 162 and 275 flops.
 
-  clk_div2   12828      0     587.3     607.7     20.5     638.1      47.6 60 / 450 FAIL insertion over
-  clk_div4   18892     26     281.5     460.9    179.3     483.9     197.3 60 / 450 FAIL skew over
-
-The worst setup path of that trial runs from the combiner's
-``release_index`` (clk_core) to lane 2's ``u_control.lane_open`` (clk_div4),
--353.5 ps, and enters the lane through its port buffer ``input95``. The
-worst hold path, -158.3 ps, lies inside lane 0, between ``u_halfband1`` and
-``u_nco_mixer``.
-
-The scan shift of the placed duc4 layout with the lane's placed netlist, and
-again with the lane's final netlist under duc4's clock tree netlist, passed
-on all 16 chains. The chains are those of the plan: chain 3l+k runs through
-lane l's chain k (2,600 to 2,602 flops), chain 12 holds the top's 4,418
-core-family flops, chain 13 runs through the clk_fh chain of every lane
-(175 top flops and 4 x 100 in the lanes), and chains 14 and 15 hold 162 and
-275 flops.
+Before the final layouts existed, the flat loader was tried on duc's release
+layout read as one level. It gave setup +19.7, +229.1 and +319.5 ps and hold
++30.8, +18.3 and +11.2 ps in func at SS, TT and FF, within 6 ps of that
+layout's sign-off run, and the clock and crossing reports printed the same
+table from the netlist and SPEF as from the layout database.
 
 Negative tests
 --------------
@@ -147,7 +179,9 @@ scan                         chain 12 with two scan inputs      chain 12 FAIL, 1
                              flop long
 ===========================  =================================  =============================================
 
-The drop check failed on a copy of duc's own sign-off report given a share of
+The trial duc4 netlist of the missing-SPEF test is a synthesized one with a
+top extraction made for the trial (one lumped capacitance on each net). The
+drop check failed on a copy of duc's own sign-off report given a share of
 1.4% (``drop/VDD drops 1.469%``), and fails now on the missing reports of
 both levels. Its negative test in ``make check-duc4-selftest`` needs those
 reports and cannot pass yet.
@@ -162,9 +196,6 @@ last commit do, because that layout has no clock tree.
 Not run
 -------
 
-* Flat timing and clocks of duc4 itself. Its routing stopped with overflow,
-  so there is no final netlist or extraction of duc4 yet.
 * The drop of either level. Neither level has a whole sign-off report yet.
-* The floorplan check of duc4's final layout. It passed on the placed layout.
-* Scan shift on duc4's final netlist. It passed on the placed and clock tree
-  netlists.
+* A second flat run after a fix of the lane clock feeds. The failures above
+  belong to the layout of 00:35 and are for duc4's clock tree to close.
