@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence check of duc
+# Equivalence check of a level
 set -euo pipefail
 
 netlist=${1:?netlist}
@@ -9,7 +9,10 @@ EQCHECK=${EQCHECK:-eqcheck}
 GATESYN=${GATESYN:-gatesyn}
 THREADS=${THREADS:-8}
 BUDGET_S=${BUDGET_S:-3600}
-top=duc
+top=${EQUIV_TOP:-duc}
+clocks=${EQUIV_CLOCKS:-clk_core clk_fh clk_jesd clk_ring}
+resets=${EQUIV_RESETS:-rst_core_n rst_fh_n rst_jesd_n rst_ring_n}
+boxes=${EQUIV_BOXES:-}
 
 fail() {
   echo "equiv: FAIL: $*"
@@ -65,6 +68,9 @@ done
 if (( scan )); then
   ref_options+=(--remove-port scan_out)
 fi
+for box in $boxes; do
+  ref_options+=(--blackbox "$box")
+done
 echo "equiv: writing the reference"
 $GATESYN ref "${ref_options[@]}" rtl/*.v > "$run_dir/ref.log" 2>&1 || {
   tail -20 "$run_dir/ref.log"
@@ -86,11 +92,14 @@ awk '{print $1}' "$run_dir/in/ref.findings" | sort | uniq -c | sed 's/^/  /'
 echo "equiv: golden_x $golden_x"
 
 # Copy the netlist
+# With scan, scan_out leaves the top. A hardened block's scan_in pins take
+# the stitched chains where the RTL ties them to 0, so the copy ties them
+# back; with scan_en held at 0 they carry no data.
 if (( scan )); then
-  python3 - "$netlist" "$run_dir/in/net.v" $top scan_out <<'EOF'
+  python3 - "$netlist" "$run_dir/in/net.v" $top scan_out "$boxes" <<'EOF'
 import re, sys
 
-source, target, top, port = sys.argv[1:]
+source, target, top, port, boxes = sys.argv[1:]
 text = open(source).read()
 header = re.search(r'\bmodule\s+' + top + r'\s*\((.*?)\);', text, re.S)
 ports = [name.strip() for name in header.group(1).split(',')]
@@ -104,6 +113,21 @@ declaration = re.compile(r'^(\s*)output(\s+(?:\[[^\]]*\]\s*)?' + port + r'\s*;)'
 text, count = declaration.subn(r'\1wire\2', text, count=1)
 if count != 1:
     sys.exit(f'no output declaration of {port}')
+
+# Tie the blocks' scan inputs as the RTL does
+for box in boxes.split():
+    instance = re.compile(r'^(\s*' + box + r'\s+\S+\s*\()(.*?)(\);)', re.M | re.S)
+    pin = re.compile(r'\.scan_in\((?:[^()]|\([^()]*\))*\)')
+    tied = 0
+    def tie(match):
+        global tied
+        pins, count = pin.subn(".scan_in(4'b0000)", match.group(2), count=1)
+        tied += count
+        return match.group(1) + pins + match.group(3)
+    text = instance.sub(tie, text)
+    if tied == 0:
+        sys.exit(f'no scan_in pin found on an instance of {box}')
+    print(f'equiv: scan_in tied to 0 on {tied} instances of {box}')
 open(target, 'w').write(text)
 EOF
 else
@@ -113,8 +137,17 @@ fi
 # Copy the hints
 # The mapped stage is the synthesized netlist beside the stages folder.
 cp -r "$stages" "$run_dir/in/stages"
-if [[ ! -e $run_dir/in/stages/mapped.v && -s $stages/../duc.v ]]; then
-  cp "$stages/../duc.v" "$run_dir/in/stages/mapped.v"
+if [[ ! -e $run_dir/in/stages/mapped.v && -s $stages/../$top.v ]]; then
+  cp "$stages/../$top.v" "$run_dir/in/stages/mapped.v"
+fi
+
+# Give the hints the black boxes
+# The stages instantiate hardened blocks that they never define, and a
+# stage that fails to read is left out of the ladder.
+if [[ -n $boxes ]]; then
+  for stage in "$run_dir"/in/stages/*.v; do
+    cat "$run_dir/in/ref.v.boxes" >> "$stage"
+  done
 fi
 
 # Write the job
@@ -129,9 +162,9 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: [clk_core, clk_fh, clk_jesd, clk_ring]
+clock: [$(echo $clocks | sed 's/ /, /g')]
 control_rule: off
-reset: {rst_core_n: 0, rst_fh_n: 0, rst_jesd_n: 0, rst_ring_n: 0}
+reset: {$(for name in $resets; do printf '%s: 0, ' $name; done | sed 's/, $//')}
 reset_cycles: 4
 constants: {scan_en: 0, scan_mode: 0}
 hints: ['in/stages']
