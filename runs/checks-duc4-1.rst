@@ -93,26 +93,41 @@ The top feeds each lane's ``clk_lane_div4`` near 415 ps and its
 a gated to an ungated register of one lane loses that difference in hold.
 The clock report shows the same spread:
 
-=========  ======  ======  ========  ========  ======  ========  ========
-clock      flops   macros  earliest  latest    skew    derated   derated
-                                                       insertion skew
-=========  ======  ======  ========  ========  ======  ========  ========
-clk_core   4,046   4       312.9     339.8     26.9    356.8     45.1
-clk_div2   12,828  0       644.1     739.9     95.8    776.9     127.7
-clk_div4   18,892  26      339.6     820.4     480.9   861.4     515.9
-clk_fh     690     8       164.0     187.1     23.1    196.5     36.1
-clk_jesd   173     4       177.2     185.1     7.8     194.3     21.9
-clk_ring   278     0       89.5      91.5      2.0     96.1      6.1
-=========  ======  ======  ========  ========  ======  ========  ========
+=========  ======  ======  ========  ========  ======  =========  ========
+clock      flops   macros  earliest  latest    skew    derated    derated
+                                                       insertion  skew
+=========  ======  ======  ========  ========  ======  =========  ========
+clk_core   4,046   4       312.9     339.8     26.9    356.8      45.1
+clk_div2   12,828  0       644.1     739.9     95.8    776.9      127.7
+clk_div4   18,892  26      339.6     820.4     480.9   861.4      515.9
+clk_fh     690     8       164.0     187.1     23.1    196.5      36.1
+clk_jesd   173     4       177.2     185.1     7.8     194.3      21.9
+clk_ring   278     0       89.5      91.5      2.0     96.1       6.1
+=========  ======  ======  ========  ========  ======  =========  ========
 
 clk_div2 and clk_div4 fail skew and insertion, and every core-derived sink
-lies outside the window of 284 to 314 ps.
+lies outside the window of 284 to 314 ps. The crossing report fails every
+direction among the three core clocks:
+
+=========  =========  ======  =========  =============  =============  =========
+launch     capture    paths   endpoints  launch ps      capture ps     skew ps
+=========  =========  ======  =========  =============  =============  =========
+clk_core   clk_div2   40,880  4,380      325.5..332.1   644.7..739.9   410.8
+clk_core   clk_div4   60,910  9,183      314.9..332.9   339.6..819.1   493.5
+clk_div2   clk_core   1,192   596        645.9..738.9   325.0..335.5   -410.1
+clk_div2   clk_div4   1,352   520        644.1..739.9   471.9..818.8   -179.0
+clk_div4   clk_core   614     307        340.3..817.6   314.7..335.4   -489.4
+clk_div4   clk_div2   76,912  5,068      471.5..818.8   644.1..739.9   180.2
+=========  =========  ======  =========  =============  =============  =========
+
+The worst pair launches at the combiner's ``release_index[29]`` and captures
+at lane 1's ``u_control.lane_rst_sn``.
 
 =========================  ===================================  ==========================  =======
 check                      layout                               figures                     verdict
 =========================  ===================================  ==========================  =======
 flat timing                duc4 and lane final                  table above                 FAIL
-clocks                     duc4 and lane final                  table above                 FAIL
+clocks, crossings          duc4 and lane final                  tables above, 493.5 ps      FAIL
 divider, xprop             duc4 RTL                             25 of 25 runs, outputs      pass
                                                                 known 20 ns after release
 utilization                duc4 and lane floorplans             65.8% (41,768.5 um2 over    pass
@@ -154,11 +169,11 @@ fails with the message it must give.
 ===========================  =================================  =============================================
 negative test                input                              failure seen
 ===========================  =================================  =============================================
-flat_slack                   duc release layout, 1,500 ps of    setup WNS -1458.0 ps, FAIL
-                             extra setup uncertainty
-flat_unconstrained           no endpoint allowed                FAIL 1 unconstrained endpoints
+flat_slack                   duc4 final, 1,500 ps of extra      setup WNS -2019.0 ps, FAIL
+                             setup uncertainty
+flat_unconstrained           duc4 final, no endpoint allowed    FAIL 1 unconstrained endpoints
 flat_missing_netlist         a netlist that does not exist      cannot read the netlist
-flat_missing_spef            trial duc4, lane 0 without SPEF    FAIL 38392 loaded drivers lack parasitics
+flat_missing_spef            duc4 final, lane 0 without SPEF    FAIL 43275 loaded drivers lack parasitics
 flat_clocks, flat_window     duc release layout, limits at 0,   FAIL 6 domains, 3,382 sinks outside the window
                              window at 200 ps
 flat_crossings               limit at 0                         FAIL 6 directions over the limit
@@ -179,9 +194,10 @@ scan                         chain 12 with two scan inputs      chain 12 FAIL, 1
                              flop long
 ===========================  =================================  =============================================
 
-The trial duc4 netlist of the missing-SPEF test is a synthesized one with a
-top extraction made for the trial (one lumped capacitance on each net). The
-drop check failed on a copy of duc's own sign-off report given a share of
+On the final layouts the slack and clock tests fail on the good input too,
+so there they show only that the check reaches its verdict. They were seen
+to fail against a passing input on duc's release layout, read as one level
+(setup WNS -1458.0 ps with the extra uncertainty). The drop check failed on a copy of duc's own sign-off report given a share of
 1.4% (``drop/VDD drops 1.469%``), and fails now on the missing reports of
 both levels. Its negative test in ``make check-duc4-selftest`` needs those
 reports and cannot pass yet.
