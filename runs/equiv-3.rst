@@ -1,0 +1,29 @@
+Equivalence of the lane and of duc4
+===================================
+
+``make equiv-lane`` and ``make equiv-duc4`` prove each level's netlist
+equal to its RTL with the same job as duc's (``tools/equiv.sh``): replace
+mode with free registers, the scan controls held at 0, ``scan_out`` left out
+and the control rule off. The lane lists its four clocks and its three
+synchronous resets. duc4 takes the lane as a black box, compared at its
+pins, and its copy of the netlist ties the lanes' ``scan_in`` pins to 0 as
+the RTL does, because the stitched chains feed them.
+
+The first run on duc4 searched for over 700 s without hints, because the
+synthesis stages instantiate ``lane`` without defining it and every stage
+was left out of the ladder. The script now appends the reference's box
+definitions to each stage.
+
+=============================  ===========================  =============
+netlist                        result                       time
+=============================  ===========================  =============
+lane, routed (run lane-1)      EQUIVALENT, 6 boxes          34 s
+duc4, routed, no hints         stopped, undecided           > 720 s
+duc4, routed, boxes in hints   EQUIVALENT                   9 s
+duc4 with lane 0's index_go    NOT-EQUIVALENT (exit 1)      57 s
+tied to 0
+=============================  ===========================  =============
+
+The last row is the negative test: a copy of the routed netlist of duc4 with
+one lane input tied off, which the check must reject. All runs took four
+threads. Not checked: test mode and glitches, as for duc.
