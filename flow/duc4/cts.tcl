@@ -111,10 +111,19 @@ foreach group [list $level_one $level_two] {
 }
 detailed_placement
 
+# Hold the gates at the root
+# Left movable, the tree builder took the clk_div4 gate 200 um west and the
+# clk_div4_free gate to the middle of the west column, towards their sinks,
+# and the lanes' clk_div4_free feeds then started there.
+foreach inst [concat $level_one $level_two] {
+  $inst setPlacementStatus FIRM
+}
+
 # Take the lanes' clock pins off their nets
 # The tree builder would hang them on a macro tree of their own. They are fed
 # after the tree is built, each at the family's arrival less the lane's own
-# insertion.
+# insertion, from the output of the gate that drove them. The tree builder
+# leaves the old net name at the leaves, so the net is found by its driver.
 set lane_feeds {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "lane"} {
@@ -123,10 +132,11 @@ foreach inst [$block getInsts] {
   foreach pin $lane_clock_pins {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      error "cts: [$inst getName]/$pin is not connected"
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      error "cts: [$inst getName]/$pin has no driver"
     }
-    lappend lane_feeds [list $inst $pin [$net getName]]
+    set driver [$net getFirstOutput]
+    lappend lane_feeds [list $inst $pin [[$driver getInst] getName] [[$driver getMTerm] getName]]
     $iterm disconnect
   }
 }
@@ -223,10 +233,11 @@ set pin_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set feed_index 0
 set feed_report {}
 foreach feed $lane_feeds {
-  lassign $feed inst pin source_name
-  set source [$block findNet $source_name]
-  if {$source eq "NULL" || [$source getFirstOutput] eq "NULL"} {
-    error "cts: the clock net $source_name of [$inst getName]/$pin has no driver after the tree"
+  lassign $feed inst pin driver_name driver_pin
+  set source [[$block findInst $driver_name] findITerm $driver_pin]
+  set source [$source getNet]
+  if {$source eq "NULL"} {
+    error "cts: $driver_name/$driver_pin of [$inst getName]/$pin drives no net after the tree"
   }
   set iterm [$inst findITerm $pin]
   set name "clkbuf_lane_$feed_index"
