@@ -154,6 +154,31 @@ The chains are those of the plan: chain 3l+k runs through lane l's chain k
 chain 13 runs through the clk_fh chain of every lane (175 top flops and
 4 x 100 in the lanes), and chains 14 and 15 hold 162 and 275 flops.
 
+Second layout of duc4
+---------------------
+
+duc4's final layout was written again at 01:03 with the same lane. The
+checks were repeated on a copy of it, so that no file could change during a
+session:
+
+=====  =========  =========  =========  =========  =========  =========
+mode   SS setup   SS hold    TT setup   TT hold    FF setup   FF hold
+=====  =========  =========  =========  =========  =========  =========
+func   -239.0     -327.8     +16.3      -247.6     +159.6     -199.8
+shift  +1,904.6   -327.8     +2,820.5   -247.6     +3,318.6   -199.8
+=====  =========  =========  =========  =========  =========  =========
+
+The worst setup path now runs from ``u_clock_reset.divided_release`` to lane
+1's ``u_halfband1.written[3]``, and the worst hold path lies inside lane 0,
+from ``u_halfband1`` (clk_div4) to ``u_nco_mixer`` (clk_div2). clk_div4 now
+spans 325.5 to 468.5 ps, but clk_div2 arrives at 665.1 to 765.3 ps against
+337.5 to 362.9 ps for clk_core, so the worst crossing skew is 416.4 ps
+(clk_core to clk_div2). The lanes stand as before, 0.144 um apart.
+
+A negative test of the crossing report ran while that layout was written,
+and read a netlist and an extraction of two different layouts. It failed on
+2,239 loaded drivers without parasitics, which its pattern accepts as well.
+
 Before the final layouts existed, the flat loader was tried on duc's release
 layout read as one level. It gave setup +19.7, +229.1 and +319.5 ps and hold
 +30.8, +18.3 and +11.2 ps in func at SS, TT and FF, within 6 ps of that
@@ -213,5 +238,5 @@ Not run
 -------
 
 * The drop of either level. Neither level has a whole sign-off report yet.
-* A second flat run after a fix of the lane clock feeds. The failures above
-  belong to the layout of 00:35 and are for duc4's clock tree to close.
+* A run after a fix of the lane clock feeds. The failures above belong to
+  the layouts of 00:35 and 01:03 and are for duc4's clock tree to close.
