@@ -43,11 +43,15 @@ check-floorplan:
 # Routed layout gate of CI
 # Router violations pass only when signoff/pending lists the routing check.
 FLOW_GATE_DB ?= $(BUILD)/route/duc.odb
+FLOW_GATE_SDC ?= constraints/func.sdc
 ROUTE_LOG ?= $(BUILD)/route/route.log
+GATE_LEVEL ?= duc
+GATE_EXTRA_LIBERTY ?=
 
 check-flow-gate:
-	$(call run_check,flow_gate,CHECK_DB=$(FLOW_GATE_DB) CHECK_SDC=constraints/func.sdc GATE_EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)',$(FLOW_GATE_DB),checks/flow_gate.tcl)
-	checks/pending_gate.sh duc:routing checks/router_violations.sh $(ROUTE_LOG)
+	$(call run_check,flow_gate_$(GATE_LEVEL),CHECK_DB=$(FLOW_GATE_DB) CHECK_SDC=$(FLOW_GATE_SDC) CHECK_LEVEL=$(GATE_LEVEL) \
+	  CHECK_EXTRA_LIBERTY='$(GATE_EXTRA_LIBERTY)' GATE_EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)',$(FLOW_GATE_DB),checks/flow_gate.tcl)
+	checks/pending_gate.sh $(GATE_LEVEL):routing checks/router_violations.sh $(ROUTE_LOG)
 
 # Negative tests
 # Each feeds its check a bad input and passes only on the failure it must cause.
