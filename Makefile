@@ -33,7 +33,8 @@ stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1
 # publish(FROM,TO) copies a result only when its content differs
 publish = cmp -s $(1) $(2) || cp $(1) $(2)
 
-.PHONY: abstracts synth floorplan place picture routed-picture handoff test lanes ci ci-function ci-flow ci-equiv ci-checks early signoff clean
+.PHONY: abstracts synth floorplan place picture routed-picture handoff test test4 lanes ci ci-function ci-flow ci-equiv ci-checks \
+  ci-function-levels ci-lane ci-duc4 early signoff signoff-levels clean
 
 synth: $(BUILD)/synth/duc.v
 abstracts: $(ABSTRACTS)
@@ -78,6 +79,9 @@ handoff: views
 test:
 	tests/run_bench.sh
 
+test4:
+	tests/run_bench.sh --duc4
+
 lanes:
 	tests/run_lanes.sh
 
@@ -87,7 +91,7 @@ lanes:
 # so run it as make -j 3. The routed netlist is the one proved equal to the RTL.
 FUNCTION_JOBS ?= 4
 
-ci: ci-function ci-flow ci-equiv early ci-checks
+ci: ci-function ci-flow ci-equiv early ci-checks ci-lane ci-duc4
 
 # The layout checks read the placed database, so they wait for placement.
 ci-checks: $(BUILD)/floorplan/duc.odb $(BUILD)/place/duc.odb
@@ -105,6 +109,28 @@ ci-flow: $(BUILD)/route/duc.odb
 
 early: $(BUILD)/place/duc.def
 	signoff run signoff/duc.toml --early $(BUILD)/place/duc.def --out $(BUILD)/signoff/early
+
+# The lane and duc4 in CI
+# The lane runs to its views, which duc4's flow reads, and duc4 through
+# detailed routing. Each level's function checks follow duc's, so that only
+# one mutant run holds the function cores at a time.
+LEVEL_GATE = $(MAKE) --no-print-directory check-flow-gate
+
+ci-function-levels: ci-function
+	signoff run signoff/lane.toml --only design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci-lane
+	signoff run signoff/duc4.toml --only design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci-duc4
+
+ci-lane: ci-function-levels $(BUILD)/lane/route/lane.odb $(BUILD)/lane/place/lane.def lane-views
+	$(LEVEL_GATE) FLOW_GATE_DB=$(BUILD)/lane/route/lane.odb FLOW_GATE_SDC=constraints/lane/func.sdc \
+	  ROUTE_LOG=$(BUILD)/lane/route/route.log GATE_LEVEL=lane
+	signoff run signoff/lane.toml --early $(BUILD)/lane/place/lane.def --out $(BUILD)/signoff/early-lane
+	checks/pending_gate.sh lane:equivalence $(MAKE) equiv-lane LANE_EQUIV_NETLIST=$(BUILD)/lane/route/lane.v EQUIV_BUDGET_S=1200
+
+ci-duc4: ci-lane $(BUILD)/duc4/route/duc4.odb $(BUILD)/duc4/place/duc4.def
+	$(LEVEL_GATE) FLOW_GATE_DB=$(BUILD)/duc4/route/duc4.odb FLOW_GATE_SDC=constraints/duc4/func.sdc \
+	  ROUTE_LOG=$(BUILD)/duc4/route/route.log GATE_LEVEL=duc4 GATE_EXTRA_LIBERTY=$(BUILD)/lane/handoff/lane_func_ss.lib
+	signoff run signoff/duc4.toml --early $(BUILD)/duc4/place/duc4.def --out $(BUILD)/signoff/early-duc4
+	checks/pending_gate.sh duc4:equivalence $(MAKE) equiv-duc4 DUC4_EQUIV_NETLIST=$(BUILD)/duc4/route/duc4.v EQUIV_BUDGET_S=1200
 
 # Sign-off from a clean checkout
 # Every stage is rebuilt as its inputs require, the views are written, and the
