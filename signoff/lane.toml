@@ -2,6 +2,10 @@ include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 patience = 3
 
+# clk_div2 and clk_div4 are both pulses of the top's clk_core, and every
+# clk_div4 edge meets a clk_div2 edge
+related_clocks = [["clk_div2", "clk_div4"]]
+
 [files]
 synth = "build/lane/synth/lane.v"
 def = "build/lane/final/lane.def"
@@ -116,6 +120,22 @@ input_ns = [0.0, 2.513]
 name = "rst_div2_sn"
 modes = ["func"]
 input_ns = [0.0, 1.031]
+
+[[allow]]
+what = "unread_input"
+names = ["combiner_index[0]", "combiner_index[1]"]
+reason = "the lane compares the combiner index with the window end in steps of four samples, so the two low bits cannot change the result"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane has no divider or reset bypass, and scan_en alone selects the scan inputs; the port stays so that duc4 wires every lane as it wires duc's scan"
+
+# Asynchronous crossings between clk_fh and clk_div4
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.lane_clear", "u_control.lane_open", "u_control.mode_gsm", "u_input.flush_ack", "u_input.read_gray", "u_input.write_gray", "fh_flush_request"]
+reason = "Gray-coded pointers and level handshakes, each bit through a two-flop synchronizer; the deframer's flush request is a level that stands until the lane acknowledges it"
 
 # scan is stitched after placement
 [[inserted]]
