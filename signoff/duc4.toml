@@ -54,9 +54,9 @@ output_ns = [0.0, 0.1]
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_duc.gen_lane[*].u_lane/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, through the lanes' own chains, whose inputs synthesis ties low"
 
 [power]
 workload = "test=workload"
@@ -65,3 +65,40 @@ workload = "test=workload"
 what = "unread_input"
 names = ["fh_tag[2]"]
 reason = "bit 2 of the fronthaul tag is reserved and ignored by the interface"
+
+# Asynchronous crossings of duc's own logic, under u_duc
+# The lanes' crossings are listed in the lane's own run.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_duc.u_out_buffer.flush_ack", "u_duc.u_out_buffer.write_gray", "u_duc.u_out_buffer.read_gray", "u_duc.u_out_buffer.flush_request", "u_duc.u_reg_access.ack", "u_duc.u_ring_node.request", "u_duc.u_fh_deframer.flush_done", "u_duc.u_fh_deframer.absent_gray", "u_duc.u_fh_deframer.lanes[*].gray"]
+gated_by = ["u_duc.u_clock_reset.divided_release", "u_duc.u_clock_reset.core_release"]
+reason = "Gray-coded pointers and counters and level handshakes, each bit through a two-flop synchronizer; the core-derived synchronizers are cleared by the reset sequencer's release registers, which rst_core_n drives through its reset synchronizer"
+
+# The flush request is synchronized inside each lane, behind its pin
+[[crossing]]
+scheme = "other"
+from = ["u_duc.u_fh_deframer.flush_pending"]
+to = ["u_duc.gen_lane[*].u_lane.fh_flush_request"]
+reason = "the deframer's flush request is a level held until every lane acknowledges it, and each lane takes it into clk_div4 through a two-flop synchronizer of its own, which the lane's run checks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_duc.u_reg_access.error", "u_duc.u_reg_access.read_data"]
+reason = "read data and error are held by clk_div4 and sampled when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_duc.u_ring_node.write_data", "u_duc.u_ring_node.address_high", "u_duc.u_ring_node.address_low", "u_duc.u_ring_node.write"]
+reason = "address, data and direction are held by clk_ring while the request is up and taken after the synchronized request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fh_n", "rst_jesd_n", "rst_ring_n"]
+to = ["u_duc.u_clock_reset.u_sync_*.first_stage", "u_duc.u_clock_reset.u_sync_*.second_stage"]
+reason = "each port reset is released through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fh_n", "rst_jesd_n"]
+to = ["u_duc.u_fh_deframer.ready", "u_duc.u_jesd_tx.port_valid"]
+reason = "fh_ready and jesd_valid are cleared asynchronously by every reset behind their port and released through their port clock's reset synchronizer, so no transfer is taken or presented once a reset starts"
