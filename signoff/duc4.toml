@@ -54,9 +54,9 @@ output_ns = [0.0, 0.1]
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_duc.gen_lane[*].u_lane/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, through the lanes' own chains, whose inputs synthesis ties low"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [power]
 workload = "test=workload"
