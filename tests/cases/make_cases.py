@@ -761,6 +761,7 @@ def drops():
     case.hop_words(1, 4)
     four = case.lanes > LANES_DUC
     if four:
+        case.hop_words(2, 4)
         case.hop_words(3, 4)
 
     # words for both lanes before they are enabled
