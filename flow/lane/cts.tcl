@@ -205,6 +205,9 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 
+# Connect the supplies of the branch delay buffers and the repair cells
+global_connect
+
 # Save the tree
 write_db $out_dir/lane.odb
 
