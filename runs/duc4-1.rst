@@ -4,10 +4,10 @@ First layout of duc4
 Run duc4-1 took the four-lane derivative (top module ``duc4``) from synthesis
 to GDS and hand-off views with ``make duc4-synth``, ``duc4-floorplan``,
 ``duc4-place``, ``duc4-gds`` and ``duc4-views`` on 4 threads, with the lane's
-final views from ``build/lane/handoff``. The layout stages reran five times
-while the floorplan was settled, and the figures below are those of the last
-pass. The stages from synthesis to finish take about 25 minutes, 10 of them in
-the ECO's detailed route.
+final views from ``build/lane/handoff``. The layout stages reran several times
+while the floorplan and clock tree were settled, and the figures below are
+those of the last pass (commit 9ca8b4c). From the clock tree to the views the
+stages take about 12 minutes, and from synthesis to the views about 20.
 
 Synthesis
 ---------
@@ -126,8 +126,8 @@ Clock arrivals
 
 The top's tree reaches duc4's own family sinks (clk_core, clk_div2, clk_div4)
 at 352.3 to 409.0 ps, mean 359.2 ps, at SS without derate on estimated wires.
-On the extracted routing, sign-off gives a mean arrival of 322.6 ps on
-clk_core and 336.9 ps on clk_div4, and a skew of 24.6 ps.
+On the extracted routing, sign-off gives a mean arrival of 345.7 ps on
+clk_core and 359.3 ps on clk_div4, and a skew of 19.8 ps.
 
 The lanes' clock pins are held back from the tree builder and fed after it,
 from the output of the gate that drove them, by a buffer at each pin and a
@@ -177,9 +177,10 @@ electrical and failed slack on one item:
     to u_duc.gen_lane[0].u_lane/index_go; 36 of 11934 endpoints miss, by 1.936 ns in all
   figures: period_ns=0.7407 setup_slack_ns=-0.29204 hold_slack_ns=0.006637
 
-Setup met at TT and FF, hold met in both modes at every corner, and shift mode
-met setup by 2.1 ns. Clock latency is 336.9 ps and skew 24.6 ps over duc4's
-own registers, which is all that the check clocks counts.
+Setup met at TT (+26.6 ps) and FF (+165.3 ps), hold met in both modes at
+every corner (+6.6 ps at FF), and shift mode met setup by 2.1 ns. Clock
+latency is 359.3 ps and skew 19.8 ps over duc4's own registers, which is all
+that the check clocks counts.
 
 The 36 failing endpoints are the lanes' ``index_go`` pins, reached from each
 lane's ``lane_ready`` through the frame timer. They are timed against a
@@ -200,14 +201,47 @@ lane's crossings.
 The early run on the final placement (``--early``) passed lock, placement
 (taps), exceptions, constrained and sdc: SIGNOFF PARTIAL.
 
-WHOLE_RUN
+The whole run (``signoff run signoff/duc4.toml``, build/signoff/duc4) started
+at 01:16 after the lane's whole run, which ended in FAIL. It passed lock,
+placement, size, structure, design, bench, grid, coverage, parasitics,
+electrical, corners, macros, routing, exceptions, constrained, clocks, sdc,
+power, ir, lvs and mutants. It failed these checks:
+
+===========  ===============================================================
+check        item and cause
+===========  ===============================================================
+slack        setup/func/SS, -292 ps on ``lane_ready`` to ``index_go``, as
+             above
+crossings    1,595 unlisted crossings: the configuration listed none. duc's
+             entries were since listed under ``u_duc.``, with the flush
+             request into the lanes as a scheme of its own, and a run of
+             crossings alone passed 8 of 8 items
+equiv, rtl   16 lane inputs (``scan_in[0..3]`` of every lane) differ from the
+             synthesized netlist and the RTL, which tie them low. The top's
+             chains are stitched through them after placement, and
+             ``[[inserted]]`` takes top ports only
+gatesim      test=drops fails on the synthesized and the final netlist with
+             every seed (East mismatch at sample 58,441), as in the lane's
+             own run. The other eleven tests pass
+levels       the lane's whole run (build/signoff/lane) ended in FAIL
+record       runs/signoff.csv has no row for duc4
+===========  ===============================================================
+
+The verdict was SIGNOFF FAIL, with 23 checks passed. DRC and LVS passed on
+the GDS with the lane's layout placed four times, and the static drop was
+0.89% (6.2 mV), within the top's 1.5%. The run gave 121.1 mW for the
+workload at TT, 158,379 cells over both levels, a die of 64,600 um2, 3,499
+um2 of duc4's own cells and 335 mm of wire. Every miss is listed in
+``signoff/pending``.
 
 Not checked
 -----------
 
-The whole sign-off run and the early run on the final placement are
-described above as far as they ran. Flat timing of duc4 with the lanes'
-netlists and parasitics was not run, and neither was the equivalence of
-duc4's netlist, because ``tools/equiv.sh`` is written for duc. The views
-were not read back against the layout. The scan chains were not flushed in
-simulation. The IR drop of the mesh over the lanes was left to sign-off.
+The whole run judged the layout with the sign-off configuration as it stood
+at 01:16, before the crossings were listed. Flat timing of duc4 with the
+lanes' netlists and parasitics was not run, so paths inside the lanes are
+timed only through the lane's model, and the late clk_div2 lane sinks are
+not seen by the check slack. The ECO and finish stages time the top without
+the lane's model. The views were not read back against the layout, and the
+scan chains were not flushed in simulation. The testbench files held
+uncommitted changes of other work during the run.
