@@ -231,10 +231,24 @@ module duc #(
   wire [32*NUM_LANES-1:0]  window_end;
   wire [NUM_LANES-1:0]     window_end_valid;
   wire [NUM_LANES-1:0]     window_active;
+  wire [4*NUM_LANES-1:0]   lane_scan_out;
 
   genvar lane_number;
   generate
     for (lane_number = 0; lane_number < NUM_LANES; lane_number = lane_number + 1) begin : gen_lane
+      // Wire the lane's scan pins as the hardened lanes of duc4 are stitched
+      // Chains 3l to 3l+2 start at lane l's core-derived chains, and chain 13
+      // runs through every lane's clk_fh chain from lane 0 on. The lane ties
+      // its scan_out low in RTL, so these wires carry no data until layout.
+      wire [3:0] lane_scan_in;
+
+      assign lane_scan_in[2:0] = scan_in[3*lane_number +: 3];
+      if (lane_number == 0) begin : gen_first
+        assign lane_scan_in[3] = scan_in[13];
+      end else begin : gen_next
+        assign lane_scan_in[3] = lane_scan_out[4*(lane_number-1)+3];
+      end
+
       lane u_lane (
         .clk_div4_free(clk_div4_free),
         .clk_lane_div4(lane_clk_div4[lane_number]),
@@ -281,8 +295,8 @@ module duc #(
         .combiner_index(combiner_index),
         .scan_mode(scan_mode),
         .scan_en(scan_en),
-        .scan_in(4'd0),
-        .scan_out()
+        .scan_in(lane_scan_in),
+        .scan_out(lane_scan_out[4*lane_number +: 4])
       );
     end
   endgenerate
