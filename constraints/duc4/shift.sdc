@@ -9,4 +9,10 @@ source constraints/clocks.sdc
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
 
 source constraints/ports.sdc
+# Search the crossings inside duc's own logic alone
+# A lane's model lists its pins under every lane clock, so the lanes stay out
+# of the search like the two-port memories, and their one crossing pin is
+# bounded on its own.
+lappend macro_cells lane
 source constraints/crossings.sdc
+source constraints/duc4/lanes.sdc

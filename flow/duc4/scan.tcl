@@ -160,9 +160,9 @@ proc duc4_scan_sweep_ties {} {
 
 # Stitch the 16 chains
 # Chains 3l+k (k = 0 to 2) run through lane l's chain k, chain 12 holds the
-# top's clk_core family flops, chain 13 the top's clk_fh flops and then every
-# lane's chain 3 from lane 0 to lane 3, and chains 14 and 15 the clk_jesd and
-# clk_ring flops.
+# top's clk_core family flops, chain 13 every lane's chain 3 from lane 0 to
+# lane 3 and then the top's clk_fh flops, and chains 14 and 15 the clk_jesd
+# and clk_ring flops.
 proc duc4_scan_stitch {report} {
   set block [ord::get_db_block]
   set lanes [duc4_scan_lanes]
@@ -191,14 +191,15 @@ proc duc4_scan_stitch {report} {
   }
   lappend chains 12 clk_core $elements
 
-  # The clk_fh flops are taken from the south up, so that the chain ends at
-  # lane 0 in the north and runs south through the lanes.
+  # Start chain 13 at the lanes, as the RTL wires their scan inputs
+  # Lane 0's chain takes scan_in[13] and each later lane the one before it,
+  # so that every lane pin carries in the netlist what it carries in the RTL.
   set elements {}
-  foreach inst [lreverse [duc4_scan_along [dict get $domains clk_fh]]] {
-    lappend elements [list flop $inst]
-  }
   foreach lane [lsort -integer [dict keys $lanes]] {
     lappend elements [list lane [dict get $lanes $lane] 3]
+  }
+  foreach inst [duc4_scan_along [dict get $domains clk_fh]] {
+    lappend elements [list flop $inst]
   }
   lappend chains 13 clk_fh $elements
   foreach clock {clk_jesd clk_ring} chain {14 15} {
