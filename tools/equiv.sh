@@ -92,14 +92,11 @@ awk '{print $1}' "$run_dir/in/ref.findings" | sort | uniq -c | sed 's/^/  /'
 echo "equiv: golden_x $golden_x"
 
 # Copy the netlist
-# With scan, scan_out leaves the top. A hardened block's scan_in pins take
-# the stitched chains where the RTL ties them to 0, so the copy ties them
-# back; with scan_en held at 0 they carry no data.
 if (( scan )); then
-  python3 - "$netlist" "$run_dir/in/net.v" $top scan_out "$boxes" <<'EOF'
+  python3 - "$netlist" "$run_dir/in/net.v" $top scan_out <<'EOF'
 import re, sys
 
-source, target, top, port, boxes = sys.argv[1:]
+source, target, top, port = sys.argv[1:]
 text = open(source).read()
 header = re.search(r'\bmodule\s+' + top + r'\s*\((.*?)\);', text, re.S)
 ports = [name.strip() for name in header.group(1).split(',')]
@@ -114,20 +111,6 @@ text, count = declaration.subn(r'\1wire\2', text, count=1)
 if count != 1:
     sys.exit(f'no output declaration of {port}')
 
-# Tie the blocks' scan inputs as the RTL does
-for box in boxes.split():
-    instance = re.compile(r'^(\s*' + box + r'\s+\S+\s*\()(.*?)(\);)', re.M | re.S)
-    pin = re.compile(r'\.scan_in\((?:[^()]|\([^()]*\))*\)')
-    tied = 0
-    def tie(match):
-        global tied
-        pins, count = pin.subn(".scan_in(4'b0000)", match.group(2), count=1)
-        tied += count
-        return match.group(1) + pins + match.group(3)
-    text = instance.sub(tie, text)
-    if tied == 0:
-        sys.exit(f'no scan_in pin found on an instance of {box}')
-    print(f'equiv: scan_in tied to 0 on {tied} instances of {box}')
 open(target, 'w').write(text)
 EOF
 else
