@@ -852,10 +852,10 @@ lane core                  72%, 200 rows (54.0 um), whole sites     243.38 um wi
 lane outline               core + 1.08 um east and west             245.54 x 54.0 um     240.192 x 54.0 um
 lane utilization           lane / outline                           71.4%                71.3%
 width beside the lanes     core width - lane width                  33.10 um             35.856 um
-west column                a third of that width                    11.02 um             11.934 um
-east column                the rest                                 22.09 um             23.922 um
-south strip                core height - 4 x 54.0 um                16.20 um (60 rows)   14.040 um (52 rows)
-top in the U               top / (core - 4 lane outlines)           41.4%                41.0%
+west column                45% of that width                        14.90 um             16.146 um
+east column                the rest                                 18.21 um             19.710 um
+south strip                core height - 4 lane pitches             16.20 um (60 rows)   13.512 um
+top in the U               top / (core - 4 lane outlines)           41.4%                40.9%
 =========================  =======================================  ===================  ===================
 
 The figures in this section must match those prints.
@@ -863,9 +863,23 @@ The figures in this section must match those prints.
 The die of ``duc4`` is a rectangle at 1.2:1, long side east-west, at 66%
 starting utilization of every cell and macro of both levels. The lanes are
 filled more densely than the channels around them, at 72% of the lane's
-core and 71.3% of its outline, each a band of 200 rows stacked from lane 0 at the north edge and running with the data
-from west to east. Every lane is placed R0 on the top's row and site grid.
-Its even row count makes abutting copies meet VSS to VSS.
+core and 71.3% of its outline, each a band of 200 rows stacked from lane 0
+at the north edge and running with the data from west to east. Every lane
+is placed R0 on the top's row and site grid.
+
+The lanes do not abut. A lane is 54.0 um tall, a whole number of M4 pitches
+(48 nm) but not of M6 pitches (64 nm), so abutted copies put the M6 pins of
+three lanes between the top's M6 tracks, where the router cannot reach them.
+Each lane therefore stands at the first place at or below its slot where the
+pins of both layers lie on the top's tracks (the common pitch is 192 nm),
+and neighbouring lanes are 144 nm apart with their edge rails apart. A lane
+height that is a whole number of 192 nm steps and of rows (a multiple of
+8.64 um), or pins on M4 alone, would let the lanes abut VSS to VSS as first
+planned.
+
+The west column takes 45% of the width beside the lanes, because it carries
+the 481 west pins of every lane past the ramp tables. At a third of that
+width, global routing overflowed on 17,342 gcell edges there.
 
 The top's own cells and macros stand in a U around the lanes:
 
@@ -889,14 +903,21 @@ Clocks across the levels
 The lane's SDC names three clocks at its ports: clk_div4 on
 ``clk_div4_free`` and ``clk_lane_div4``, clk_div2 on ``clk_lane_div2``, and
 clk_fh on ``clk_fh``. The lane's tree runs from its three core-family ports
-on the east edge to every core-family sink, macro clock pins included. It
-reaches them at a stated insertion of about 150 ps at SS, which the lane's
-timing models carry.
+on the east edge to every core-family sink, macro clock pins included. The
+plan stated about 150 ps at SS. The built tree reaches the core-family sinks
+at 209 to 221 ps, which the lane's timing models carry (243 ps on
+``clk_div4_free`` and 215 ps on ``clk_lane_div2`` in the SS model), because
+the 7,900 sinks of a 238 um band need five to seven buffer levels.
 
 The top's tree delivers each lane clock port at the family target less that
 insertion, so that the sinks of the lanes and of the top meet in one window.
-With the target of ``duc`` (299 ps), the lane ports are reached at about
-150 ps. The limits are those of ``duc``: 60 ps of skew in each domain, 60 ps
+With the target of ``duc`` (299 ps) the lane ports would have to be reached
+at about 85 ps, which the top's root gates in the south strip cannot do, and
+a lane sink cannot arrive before about 430 ps along the top's tree as built.
+That is above the 380 ps insertion limit on clk_core, so the window of
+``duc4`` is open: either the lane's insertion falls to about 150 ps, or the
+family target moves. The first layout is recorded with its arrivals in the
+run records of the lane and of ``duc4``. The limits are those of ``duc``: 60 ps of skew in each domain, 60 ps
 between launch and capture clocks on every divided-domain crossing, and an
 insertion of 380 ps on clk_core and 450 ps on the divided clocks. Skew,
 insertion and crossing skew are measured on the flat layout, lanes and top
@@ -929,7 +950,15 @@ top chain       clock     lane chains on the way
 (0 to 11)       family    ``l`` = 0 to 3
 12              clk_core  none, top flops only
                 family
-13              clk_fh    chain 3 of every lane in turn
+13              clk_fh    chain 3 of every lane in turn, then the top's
+                          clk_fh flops
 14              clk_jesd  none
 15              clk_ring  none
 ==============  ========  ====================================================
+
+The RTL of ``duc`` wires each lane's scan inputs as these chains start:
+``scan_in[3l+k]`` drives chain ``k`` of lane ``l``, ``scan_in[13]`` drives
+chain 3 of lane 0, and each later lane's chain 3 takes the scan output of the
+lane before it. Because the lane ties its scan outputs low in RTL, the wires
+carry nothing before layout, and ``duc`` synthesizes to the same netlist.
+They let the netlist of ``duc4`` be compared with its RTL at the lanes' pins.
