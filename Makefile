@@ -34,7 +34,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1
 publish = cmp -s $(1) $(2) || cp $(1) $(2)
 
 .PHONY: abstracts synth floorplan place picture routed-picture handoff test test4 lanes ci ci-function ci-flow ci-equiv ci-checks \
-  ci-function-levels ci-lane ci-duc4 early signoff signoff-levels clean
+  ci-function-levels ci-lane ci-duc4 early signoff signoff-duc signoff-lane signoff-duc4 clean
 
 synth: $(BUILD)/synth/duc.v
 abstracts: $(ABSTRACTS)
@@ -134,16 +134,32 @@ ci-duc4: ci-lane $(BUILD)/duc4/route/duc4.odb $(BUILD)/duc4/place/duc4.def
 
 # Sign-off from a clean checkout
 # Every stage is rebuilt as its inputs require, the views are written, and the
-# sign-off command and the project's own checks run on the final layout.
-# SIGNOFF_FLAGS=--release applies the release bars, --record renews the figures.
+# sign-off command and the project's own checks run on the final layout of
+# each level in turn: duc, the lane, then duc4, whose check of the levels
+# reads the lane's run. SIGNOFF_FLAGS=--release applies the release bars,
+# --record renews the figures.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final/duc.def $(BUILD)/final/duc.gds views equiv
+signoff:
+	$(MAKE) signoff-duc
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-duc4
+
+signoff-duc: $(BUILD)/final/duc.def $(BUILD)/final/duc.gds views equiv
 	signoff run signoff/duc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(BUILD)/final/duc.odb CHECK_FLOORPLAN_DB=$(BUILD)/floorplan/duc.odb \
 	  CHECK_SPEF=$(BUILD)/final/duc_ss.spef
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/final/duc.v
 	$(MAKE) check-views
+
+# Every check of the lane and of duc4 runs, and any failure fails the target.
+signoff-lane: $(BUILD)/lane/final/lane.def $(BUILD)/lane/final/lane.gds lane-views
+	signoff run signoff/lane.toml --out $(BUILD)/signoff/lane $(SIGNOFF_FLAGS)
+	$(MAKE) equiv-lane
+
+signoff-duc4: $(BUILD)/duc4/final/duc4.def $(BUILD)/duc4/final/duc4.gds duc4-views
+	signoff run signoff/duc4.toml --out $(BUILD)/signoff/duc4 $(SIGNOFF_FLAGS)
+	$(MAKE) -k equiv-duc4 checks-duc4
 
 clean:
 	rm -rf $(BUILD)

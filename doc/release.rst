@@ -190,3 +190,7 @@ build, its last check ending 3,208 s after the start. The whole of
 ``make signoff`` from a clean checkout took about 80 minutes on 8 threads in
 run signoff-4, and needs about 30 GB of memory. Keep ``THREADS`` at 8,
 because the layout repeats exactly only at a fixed thread count.
+
+In commits after the four-lane derivative was added, ``make signoff`` signs
+off every level in turn, and ``make signoff-duc`` is the target that does for
+duc what ``make signoff`` does at the release commit.
