@@ -56,3 +56,24 @@ views and the documents.
 Run ci-4 repeated ``.ci/run`` in a fresh clone of commit 01ed240, the release
 commit, with an empty ``HOME``, while the release run release-1 shared the
 machine. It passed in 973 s.
+
+Run ci-5 repeated ``.ci/run`` in a fresh clone of commit 5321f52 with an empty
+``HOME`` and an empty build folder, the first with the lane and duc4 in CI.
+Beside duc's checks it ran the function checks of the lane and of duc4
+(design, bench, coverage and mutants), the lane's flow to its views, duc4's
+flow through detailed routing with those views, the flow gate, the early
+sign-off run and the equivalence check at each level. The whole sign-off run
+of duc4 (run duc4-2) shared the machine for its last 50 minutes. It passed in
+3,093 s::
+
+  flow_gate: PASS                  (lane, duc4; no unconstrained endpoint)
+  router_violations: 0 violations after detailed route   (duc, lane, duc4)
+  SIGNOFF PARTIAL lane (not signed off): 4 passed ...     (function, early)
+  SIGNOFF PARTIAL duc4 (not signed off): 4 passed ...     (function, early)
+  equiv: PASS, equivalent in 101 s / 31 s / 11 s          (duc, lane, duc4)
+  ci: passed in 3093 s
+
+On duc4's routed layout the gate read clk_div4 at -7.4 ps with the lane's SS
+model and its own extraction, and let it through because ``signoff/pending``
+lists duc4's slack. The lock
+check is not applicable in a clone that has no lock beside it.
