@@ -5,39 +5,53 @@ Every run that decided something has a record in this folder. Slacks are the
 worst setup and hold slack at SS of the named clock, in ps. Overflow is the
 global router's, and DRC is the detailed router's violation count.
 
-==========  ========  =============  ===========  =========  =========  ======  =====  ============
-run         lanes     stage reached  WNS (ps)     TNS (ns)   hold (ps)  overfl  DRC    area (um2)
-==========  ========  =============  ===========  =========  =========  ======  =====  ============
-synth-1     4, 3, 2   synthesis      -183 est.    -61.1      n/a        n/a     n/a    38,298 (4)
-place-1     4         placement      -138.7 div2  n/a        20.3       n/a     n/a    42,205
-bench-1     4         RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
-place-2     2         placement      +16.4 core   0          19.1       n/a     n/a    20,936 synth
-route-1     2         detailed rte   +35.1 core   0          9.1 FF     0       1324   15,101 cells
-mutants-1   2         RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
-signoff-1   2         sign-off       +46.5 func   0          9.1 FF     0       1360   85,882 cells
-skew-1      2         finish         +30.2 div2   0          9.7 FF     0       1333   n/a
-route-2     2         detailed rte   +46.0        0          -14.4 FF   0       0      n/a
-signoff-2   2         sign-off       +53.8 func   0          11.2 FF    0       0      85,864 cells
-equiv-1     2         equivalence    n/a          n/a        n/a        n/a     n/a    86,720 cells
-signoff-3   2         sign-off       +60.4 func   0          10.0 FF    0       0      86,702 cells
-signoff-4   2         make signoff   +60.4 func   0          10.0 FF    0       0      86,702 cells
-ibuf-1      2         sign-off part  +59.7 func   0          6.0 FF     0       3238   86,702 cells
-ci-1        2         CI, det. rte   +89.5 core   n/a        n/a        0       0      86,720 cells
-mutants-2   2         RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
-skew-2      2         finish         +51.3 func   0          3.5 FF     0       0      n/a
-views-1     2         views          +60.4 func   0          10.0 FF    0       0      86,702 cells
-signoff-5   2         sign-off       +51.3 func   0          3.5 FF     0       0      86,702 cells
-ci-2        2         CI, det. rte   +67.9 core   n/a        n/a        0       0      86,720 cells
-signoff-6   2         sign-off       +23.7 func   0          1.8 FF     0       0      86,710 cells
-ci-3        2         CI, det. rte   n/a          n/a        n/a        0       0      86,710 cells
-signoff-7   2         sign-off       +23.7 func   0          10.5 FF    0       0      86,710 cells
-ci-4        2         CI, det. rte   n/a          n/a        n/a        0       0      86,710 cells
-release-1   2         release        +23.7 func   0          10.5 FF    0       0      86,710 cells
-==========  ========  =============  ===========  =========  =========  ======  =====  ============
+=============  ========  =============  ===========  =========  =========  ======  =====  ============
+run            lanes     stage reached  WNS (ps)     TNS (ns)   hold (ps)  overfl  DRC    area (um2)
+=============  ========  =============  ===========  =========  =========  ======  =====  ============
+synth-1        4, 3, 2   synthesis      -183 est.    -61.1      n/a        n/a     n/a    38,298 (4)
+place-1        4         placement      -138.7 div2  n/a        20.3       n/a     n/a    42,205
+bench-1        4         RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
+place-2        2         placement      +16.4 core   0          19.1       n/a     n/a    20,936 synth
+route-1        2         detailed rte   +35.1 core   0          9.1 FF     0       1324   15,101 cells
+mutants-1      2         RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
+signoff-1      2         sign-off       +46.5 func   0          9.1 FF     0       1360   85,882 cells
+skew-1         2         finish         +30.2 div2   0          9.7 FF     0       1333   n/a
+route-2        2         detailed rte   +46.0        0          -14.4 FF   0       0      n/a
+signoff-2      2         sign-off       +53.8 func   0          11.2 FF    0       0      85,864 cells
+equiv-1        2         equivalence    n/a          n/a        n/a        n/a     n/a    86,720 cells
+signoff-3      2         sign-off       +60.4 func   0          10.0 FF    0       0      86,702 cells
+signoff-4      2         make signoff   +60.4 func   0          10.0 FF    0       0      86,702 cells
+ibuf-1         2         sign-off part  +59.7 func   0          6.0 FF     0       3238   86,702 cells
+ci-1           2         CI, det. rte   +89.5 core   n/a        n/a        0       0      86,720 cells
+mutants-2      2         RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
+skew-2         2         finish         +51.3 func   0          3.5 FF     0       0      n/a
+views-1        2         views          +60.4 func   0          10.0 FF    0       0      86,702 cells
+signoff-5      2         sign-off       +51.3 func   0          3.5 FF     0       0      86,702 cells
+ci-2           2         CI, det. rte   +67.9 core   n/a        n/a        0       0      86,720 cells
+signoff-6      2         sign-off       +23.7 func   0          1.8 FF     0       0      86,710 cells
+ci-3           2         CI, det. rte   n/a          n/a        n/a        0       0      86,710 cells
+signoff-7      2         sign-off       +23.7 func   0          10.5 FF    0       0      86,710 cells
+ci-4           2         CI, det. rte   n/a          n/a        n/a        0       0      86,710 cells
+release-1      2         release        +23.7 func   0          10.5 FF    0       0      86,710 cells
+equiv-2        2         equivalence    n/a          n/a        n/a        n/a     n/a    86,710 cells
+signoff-8      2         sign-off       +23.7 func   0          10.5 FF    0       0      86,710 cells
+bench-2        4         RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
+lane-1         lane      sign-off       +27.6 func   0          10.7 FF    0       0      35,123 cells
+equiv-3        lane, 4   equivalence    n/a          n/a        n/a        n/a     n/a    n/a
+lane-2         lane      sign-off       +27.6 func   0          10.7 FF    0       0      35,123 cells
+duc4-1         4         sign-off       -292 func    -1.94      6.6 FF     0       0      17,929 own
+checks-duc4-1  4         flat checks    n/a          n/a        n/a        n/a     n/a    n/a
+duc4-2         4         sign-off       -215.8 func  -0.94      9.4 FF     0       0      17,979 own
+checks-duc4-2  4         flat checks    -161.8 flat  -18.7      -356.8     n/a     n/a    158,429 all
+ci-5           2, 4      CI, det. rte   n/a          n/a        n/a        0       0      n/a
+=============  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
 equiv-1_, signoff-3_, signoff-4_, ibuf-1_, ci-1_, mutants-2_, skew-2_,
-views-1_, signoff-5_, ci-2, ci-3 and ci-4 (recorded with ci-1), signoff-6_, signoff-7_, release-1_. The placement run place-2 is the first at two lanes with
+views-1_, signoff-5_, ci-2, ci-3, ci-4 and ci-5 (recorded with ci-1), signoff-6_, signoff-7_, release-1_,
+equiv-2_, signoff-8_, bench-2_, lane-1_, equiv-3_, lane-2_, duc4-1_, checks-duc4-1_, duc4-2_ and
+checks-duc4-2_. Rows of the lane give its own figures, and the sign-off rows of duc4 time the top through the
+lane's models; the flat rows of duc4 read both levels together. The placement run place-2 is the first at two lanes with
 the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
 the ECO stage before sign-off. ``signoff.csv`` holds the main figures of the
@@ -63,3 +77,13 @@ last whole run, written by the sign-off command's ``--record``.
 .. _signoff-6: signoff-6.rst
 .. _signoff-7: signoff-7.rst
 .. _release-1: release-1.rst
+.. _equiv-2: equiv-2.rst
+.. _signoff-8: signoff-8.rst
+.. _bench-2: bench-2.rst
+.. _lane-1: lane-1.rst
+.. _equiv-3: equiv-3.rst
+.. _lane-2: lane-2.rst
+.. _duc4-1: duc4-1.rst
+.. _checks-duc4-1: checks-duc4-1.rst
+.. _duc4-2: duc4-2.rst
+.. _checks-duc4-2: checks-duc4-2.rst
