@@ -14,7 +14,7 @@ project's checks the rest. The make ended with exit 0.
   PASS  rebuilt      7 of 7 items passed
   PASS  record       (0 figures outside 2% of runs/signoff.csv)
   PASS  goals        2 of 2 items passed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock folder beside the clone, so nothing was compared)
   SIGNOFF PASS duc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
 The report marks the run as a release (``"release": true``). The lock
