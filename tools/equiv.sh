@@ -110,7 +110,6 @@ declaration = re.compile(r'^(\s*)output(\s+(?:\[[^\]]*\]\s*)?' + port + r'\s*;)'
 text, count = declaration.subn(r'\1wire\2', text, count=1)
 if count != 1:
     sys.exit(f'no output declaration of {port}')
-
 open(target, 'w').write(text)
 EOF
 else
