@@ -108,3 +108,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_east_samples_pct"
 min = 100
+
+# outline at the derivative's RTL freeze: 1.2:1 at 66% starting utilization
+# of every level's cells and macros (41,777 um2), even rows, with the core
+# ring (64,600 um2), plus one row
+[[goal]]
+figure = "die_area_um2"
+max = 64700
