@@ -19,9 +19,9 @@ module duc_tb;
   // event opcodes and triggers, as written by the case generator
   localparam int OP_WRITE = 1, OP_READ = 2, OP_RAW = 3, OP_WORD = 4, OP_SEGMENT = 5,
                  OP_PAUSE = 6, OP_RESUME = 7, OP_RESET = 8, OP_TABLE = 9, OP_FIGURE = 10,
-                 OP_END = 11, OP_HELD = 12;
+                 OP_END = 11, OP_HELD = 12, OP_CLOCK = 13, OP_START = 14, OP_GAPS = 15;
   localparam int T_NOW = 0, T_EAST = 1, T_DELAY = 2, T_SENT = 3, T_READY = 4,
-                 T_RING_CYCLE = 5, T_RELEASE = 6;
+                 T_RING_CYCLE = 5, T_RELEASE = 6, T_TIME = 7;
   localparam int ACCEPT = 0, REFUSE = 1, EITHER = 2, NOWAIT = 3;
   localparam int R_EXACT = 0, R_REFUSED = 1, R_EITHER = 2, R_SAME = 3, R_TIMER = 4,
                  R_UNDERFLOW = 5, R_BUSY = 6, R_AFTER_BUSY = 7, R_ANY = 8, R_REPEAT = 9,
@@ -199,6 +199,16 @@ module duc_tb;
   realtime   last_sample_time = 0;
   int        jesd_reset_edges = 0;
 
+  // East start after the last release behind the port, and gaps while the port outruns
+  bit        start_pending = 1'b0;
+  int        start_edges = 0;
+  int        start_measured = -1;
+  int        start_lost = 0;
+  int        gaps_from = 0;
+  int        gaps_to = 0;
+  longint    gaps_cycles = 0;
+  longint    gaps_low = 0;
+
   function automatic bit sample_matches(input int n, input logic [127:0] word);
     logic [16:0] expected;
     if (n >= epoch_length[epoch])
@@ -274,11 +284,26 @@ module duc_tb;
       fail($sformatf("East stream after the flush hits %0d indices from %0d", hits,
                      found));
     $display("[%0t] East resumed at n %0d, %0d samples lost", $time, found, found - east_n);
+    start_lost = found - east_n;
     east_n = found + SEARCH_LENGTH;
     east_search = 1'b0;
   endtask
 
   always @(posedge clk_jesd) begin
+    if (start_pending && rst_jesd_n && rst_core_n) begin
+      start_edges++;
+      if (jesd_valid === 1'b1) begin
+        start_pending = 1'b0;
+        start_measured = start_edges;
+        $display("[%0t] East started at clk_jesd edge %0d after the release", $time,
+                 start_edges);
+      end
+    end
+    if (!east_search && east_n >= gaps_from && east_n < gaps_to) begin
+      gaps_cycles++;
+      if (jesd_valid !== 1'b1)
+        gaps_low++;
+    end
     if (figure_on) begin
       figure_cycles++;
       if (jesd_valid === 1'b1)
@@ -767,6 +792,12 @@ module duc_tb;
   realtime core_rise_time = 0;
   bit      ring_was_reset = 1'b0;
 
+  // count the East start from the last release of a reset behind the port
+  task automatic east_released();
+    start_pending = 1'b1;
+    start_edges = 0;
+  endtask
+
   task automatic apply_reset(input int mask, input int clock, input int offset_ps,
                              input logic [31:0] lengths);
     real length [0:3];
@@ -827,6 +858,7 @@ module duc_tb;
       epoch++;
       east_n = 0;
       east_search = 1'b0;
+      start_lost = 0;
       if (epoch >= epoch_count)
         fail("more core resets than expected epochs");
     end
@@ -866,9 +898,13 @@ module duc_tb;
         0: begin
           rst_core_n = 1'b1;
           core_rise_time = $realtime;
+          east_released();
         end
         1: rst_fh_n = 1'b1;
-        2: rst_jesd_n = 1'b1;
+        2: begin
+          rst_jesd_n = 1'b1;
+          east_released();
+        end
         default: begin
           rst_ring_n = 1'b1;
           ring_rise_cycle = ring_cycle;
@@ -919,6 +955,11 @@ module duc_tb;
         end
         while ($realtime < core_rise_time + 50.0)
           @(ring_tick);
+      end
+      T_TIME: begin
+        if ($realtime > value)
+          fail($sformatf("event %0d is late: the run is past %0d ns", index, value));
+        #(value - $realtime);
       end
       default: ;
     endcase
@@ -1016,6 +1057,32 @@ module duc_tb;
           fail($sformatf("lane %0d stream %0d took %0d words before fh_ready fell, expected %0d to %0d",
                          seg_lane[arg[0]], arg[1], seg_word[arg[0]][arg[1]], arg[2], arg[3]));
       end
+      OP_CLOCK: begin
+        jesd_period_ns = arg[0] / 1000.0;
+        $display("[%0t] clk_jesd period now %0.4f ns", $time, jesd_period_ns);
+      end
+      OP_START: begin
+        while (start_pending || east_search)
+          @(posedge clk_jesd);
+        $display("[%0t] East start: edge %0d after the release, %0d samples lost, expected %0d and %0d",
+                 $time, start_measured, start_lost, arg[0], arg[1]);
+        if (start_measured != arg[0] || start_lost != arg[1])
+          fail($sformatf("East started at edge %0d after the release with %0d samples lost, expected edge %0d and %0d lost",
+                         start_measured, start_lost, arg[0], arg[1]));
+      end
+      OP_GAPS: begin
+        gaps_from = arg[0];
+        gaps_to = arg[1];
+        gaps_cycles = 0;
+        gaps_low = 0;
+        while (east_n < gaps_to || east_search)
+          @(posedge clk_jesd);
+        $display("[%0t] East samples %0d to %0d took %0d clk_jesd cycles, %0d without a sample, expected %0d",
+                 $time, gaps_from, gaps_to - 1, gaps_cycles, gaps_low, arg[2]);
+        if (gaps_cycles != gaps_low + gaps_to - gaps_from || gaps_low != arg[2])
+          fail($sformatf("East samples %0d to %0d took %0d clk_jesd cycles with %0d gaps, expected %0d gaps",
+                         gaps_from, gaps_to - 1, gaps_cycles, gaps_low, arg[2]));
+      end
       OP_END: begin
         ring_idle_wait();
         if (figure_cycles != 0) begin
@@ -1092,6 +1159,7 @@ module duc_tb;
     core_rise_time = $realtime;
     #1.74 rst_fh_n = 1'b1;
     #3.82 rst_jesd_n = 1'b1;
+    east_released();
     #4.77 rst_ring_n = 1'b1;
     ring_rise_cycle = ring_cycle;
     ring_run_from = ring_cycle + 4;

@@ -3,6 +3,8 @@
 #
 # Usage: tests/run_bench.sh [--duc4] [RUN ...]   (from any folder; every run and listed
 # miss by default, of duc or with --duc4 of the four-lane duc4)
+# BENCH_BUILD sets the build folder, BENCH_RTL the RTL folder (for a copy of the RTL) and
+# BENCH_JOBS the build jobs.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -14,7 +16,9 @@ DEFINES=()
 NAME=duc_tb
 
 # Runs beyond the sign-off bench, as NAME=CASE plus their own arguments
-declare -A EXTRA_ARGS=([workload_jesd_slow]="+test=workload +jesd_period_ns=8.138")
+# east_latency holds the East timing figures that duc4's reset_jesd repeats.
+declare -A EXTRA_ARGS=([workload_jesd_slow]="+test=workload +jesd_period_ns=8.138"
+                       [east_latency]="+test=east_latency")
 
 # Runs that fail on the RTL and are kept as listed misses (none at present)
 MISSES=()
@@ -29,6 +33,9 @@ if [ "${1:-}" = "--duc4" ]; then
   MISSES=()
 fi
 
+BUILD=${BENCH_BUILD:-$BUILD}
+RTL=${BENCH_RTL:-rtl}
+
 if [ $# -gt 0 ]; then
   RUNS=("$@")
   MISSES=()
@@ -41,8 +48,8 @@ mkdir -p "$BUILD/logs"
 # build once
 echo "building $NAME"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style "${DEFINES[@]}" \
-    --top-module duc_tb -Mdir "$BUILD/obj_main" -j "$(nproc)" -o duc_tb \
-    tb/duc_tb.sv rtl/*.v sim/macros/*.v sim/cells/*.v > "$BUILD/logs/build.log" 2>&1; then
+    --top-module duc_tb -Mdir "$BUILD/obj_main" -j "${BENCH_JOBS:-$(nproc)}" -o duc_tb \
+    tb/duc_tb.sv "$RTL"/*.v sim/macros/*.v sim/cells/*.v > "$BUILD/logs/build.log" 2>&1; then
   tail -20 "$BUILD/logs/build.log"
   echo "build failed"
   exit 1

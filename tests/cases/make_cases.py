@@ -37,10 +37,10 @@ RESET_GAP_NS = 300
 
 # event opcodes
 OP_WRITE, OP_READ, OP_RAW, OP_WORD, OP_SEGMENT, OP_PAUSE, OP_RESUME, OP_RESET, \
-    OP_TABLE, OP_FIGURE, OP_END, OP_HELD = range(1, 13)
+    OP_TABLE, OP_FIGURE, OP_END, OP_HELD, OP_CLOCK, OP_START, OP_GAPS = range(1, 16)
 
 # triggers
-T_NOW, T_EAST, T_DELAY, T_SENT, T_READY, T_RING_CYCLE, T_RELEASE = range(7)
+T_NOW, T_EAST, T_DELAY, T_SENT, T_READY, T_RING_CYCLE, T_RELEASE, T_TIME = range(8)
 
 # write expectations
 ACCEPT, REFUSE, EITHER, NOWAIT = range(4)
@@ -177,6 +177,7 @@ class Case:
         self.trigger = None
         self.n = 0.0
         self.enabled_at = {}
+        self.skipped = 0
         self.rng = random.Random(zlib.crc32(name.encode()))
 
     # planning helpers
@@ -210,6 +211,11 @@ class Case:
 
     def on(self, kind, value=0):
         self.trigger = (kind, value)
+
+    def at_time(self, ns):
+        # East flushes skip indices, so allow for each one in this epoch
+        self.trigger = (T_TIME, int(ns))
+        self.n = max(self.n, ns / JESD_NS + self.skipped)
 
     def _event(self, op, args, deadline=0, duration_ns=0.0):
         kind, value = self.trigger or (T_NOW, 0)
@@ -367,15 +373,30 @@ class Case:
             self.epoch_reads.append([])
             self.n = 0.0
             self.enabled_at = {}
+            self.skipped = 0
         elif mask & FH:
             self.model.flush(self.k())
         if mask & JESD and not mask & CORE:
             self.n += RESUME_WINDOW
+            self.skipped += RESUME_WINDOW
 
     # run control
 
     def figure(self, stop):
         self._event(OP_FIGURE, [1 if stop else 0])
+
+    def jesd_clock(self, period_ps):
+        """Change the clk_jesd period; plan later events by East index alone."""
+        self._event(OP_CLOCK, [period_ps])
+
+    def east_start(self, edge, lost):
+        """Check the clk_jesd edge of the first sample after the last release, and the samples lost."""
+        self._event(OP_START, [edge, lost])
+
+    def east_gaps(self, first, count, gaps):
+        """Check the clk_jesd cycles without a sample while East samples first to first + count - 1 leave."""
+        self._event(OP_GAPS, [first, first + count, gaps])
+        self.n = max(self.n, first + count)
 
     def end(self, margin=512):
         self._event(OP_END, [])
@@ -1028,11 +1049,13 @@ def regions():
     return case
 
 
-def traffic(case, lanes=None):
+def traffic(case, lanes=None, gsm=()):
     lanes = range(case.lanes) if lanes is None else lanes
-    start = case.switch_index(margin=40 + 30 * max(0, len(lanes) - LANES_DUC))
+    start = case.switch_index(margin=40 + 30 * max(0, len(lanes) + len(gsm) - LANES_DUC))
     for lane in lanes:
         case.ofdm_lane(lane, start)
+    for lane in gsm:
+        case.gsm_lane(lane, start)
     case.after(300)
     for lane in lanes:
         case.segment(lane, start)
@@ -1054,18 +1077,44 @@ def after_core_reset(case, lane=0):
 
 def reset_core():
     case = Case("reset_core")
+    four = case.lanes > LANES_DUC
     phases = ((CLOCK_FH, 800), (CLOCK_CORE, 200), (CLOCK_JESD, 3900))
-    for clock, offset in phases:
-        start = traffic(case)
+    for number, (clock, offset) in enumerate(phases):
+        if four and number == 0:
+            start = traffic(case, (0, 1, 3), gsm=(2,))
+            queue_heads(case, start)
+        else:
+            start = traffic(case)
         case.at_east(8 * (start + 120))
         case.reset(CORE, clock, offset)
         after_core_reset(case)
-    start = traffic(case, range(1, case.lanes, 2))
+    start = traffic(case, range(1, case.lanes, 2), gsm=(2,) if four else ())
+    if four:
+        waiting_descriptors(case, start)
     case.at_east(8 * (start + 150))
     for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
+    if four:
+        case.check(lane_reg(2, dm.LATE_DESCRIPTORS))
     case.end()
     return case
+
+
+def queue_heads(case, start):
+    """Move lane 2's queue heads with late descriptors before a core reset."""
+    for number in range(3):
+        for stream in range(4):
+            case.send_descriptor(2, stream, dm.descriptor(0x1, 1, 0, 0x8000,
+                                                          start - 40 + number, 0))
+
+
+def waiting_descriptors(case, start):
+    """Queue one descriptor a stream on lane 2 that waits past the end of the run."""
+    # After the core reset each queue must read from its first entry again.
+    # A head left where the late descriptors moved it reads an entry that was
+    # never written, and counts it as late.
+    for stream in range(4):
+        case.send_descriptor(2, stream, dm.descriptor(0x1, 1, 0, 0x8000, start + 100000, 0))
 
 
 def reset_fh():
@@ -1120,8 +1169,58 @@ def reset_jesd():
     for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
         case.check(lane_reg(lane, dm.DROPPED_WORDS))
+    if four:
+        east_timing(case)
     case.end()
     return case
+
+
+def east_latency():
+    case = Case("east_latency")
+    east_timing(case)
+    case.end()
+    return case
+
+
+# East timing of lanes 0 and 1 from a core reset at a fixed time
+TIMING_RESET_NS = 42000
+TIMING_JESD_PS = 913
+TIMING_FLUSHES = (300, 520, 770)
+
+# Figures of duc at two lanes on the same stimulus (run bench-3): the clk_jesd
+# edge of the first sample after each release (the core reset, then each East
+# flush), the samples lost at each flush, and the cycles without a sample in
+# each window while the port outruns the pipeline.
+TIMING_STARTS = ((32, 0), (207, 7), (201, 3), (207, 7))
+TIMING_GAPS = (2299, 2299)
+
+
+def east_timing(case):
+    """The East start and latency of lanes 0 and 1, the same at every lane count."""
+    # The phase starts at one time in every run, so that every clock meets the
+    # core reset at the same phase, and draws from its own seed, so that duc4
+    # sees exactly the stimulus of duc. Lanes 2 and 3 stay disabled.
+    case.rng = random.Random(TIMING_RESET_NS)
+    case.at_time(TIMING_RESET_NS)
+    case.reset(CORE, CLOCK_CORE, 0)
+    case.east_start(*TIMING_STARTS[0])
+    start = traffic(case, range(2))
+
+    # Above the pipeline's rate the port runs the buffers empty, so every
+    # sample leaves as soon as it crosses and the gaps show the latency.
+    case.at_east(8 * (start + 40))
+    case.jesd_clock(TIMING_JESD_PS)
+    case.east_gaps(int(case.n) + 400, 1024, TIMING_GAPS[0])
+    for number, offset in enumerate(TIMING_FLUSHES):
+        case.at_east(case.n + 200)
+        case.reset(JESD, CLOCK_JESD, offset)
+        case.east_start(*TIMING_STARTS[1 + number])
+    case.east_gaps(int(case.n) + 400, 1024, TIMING_GAPS[1])
+    case.jesd_clock(int(JESD_NS * 1000))
+    case.at_east(case.n + 8 * 40)
+    for lane in range(2):
+        case.check(lane_reg(lane, dm.UNDERFLOWS))
+        case.check(lane_reg(lane, dm.DROPPED_WORDS))
 
 
 def full_scale_traffic(case):
@@ -1346,6 +1445,7 @@ RUNS = {
     "reset_all": reset_all,
     "ring_reset_write": ring_reset_write,
     "regions": regions,
+    "east_latency": east_latency,
     "lanes4": lambda: lanes_case(4),
     "lanes5": lambda: lanes_case(5),
 }
