@@ -114,14 +114,16 @@ check-duc4-scan:
 	checks/scan_shift.sh $(duc4_scan_source) | tee $(DUC4_CHECKS)/scan_shift.log
 
 # Floorplans of both levels
-# The lane's macros face channels of 15 um, and duc4's ramp tables face the
-# lanes across 3.9 um of the west column. Hold repair puts chains of tens of
-# buffers between duc4's scan ports and the lanes, so a chain step may pass
-# up to 200 of them.
+# The memories of both levels face channels of 15 um. duc4's stand at the
+# east edge with their pins facing west across the east column. Hold repair
+# puts chains of tens of buffers between duc4's scan ports and the lanes, so
+# a chain step may pass up to 200 of them. duc4's registers take their
+# clocks from the layout constraints, read with the lane's model.
 LANE_FINAL_DB ?= $(LANE_BUILD)/final/lane.odb
 DUC4_FINAL_DB ?= $(DUC4_BUILD)/final/duc4.odb
 lane_floorplan_env = CHECK_DB=$(LANE_FINAL_DB) CHECK_LEVEL=lane CHECK_CHANNEL_UM=15.0
-duc4_floorplan_env = CHECK_DB=$(DUC4_FINAL_DB) CHECK_LEVEL=duc4 CHECK_CHANNEL_UM=3.0 CHECK_BUFFER_LEVELS=200
+duc4_floorplan_env = CHECK_DB=$(DUC4_FINAL_DB) CHECK_LEVEL=duc4 CHECK_CHANNEL_UM=15.0 CHECK_BUFFER_LEVELS=200 \
+  CHECK_SDC=constraints/duc4/flow.sdc CHECK_LANE_LIBERTY=$(DUC4_LANE_LIBERTY)
 
 check-duc4-floorplan:
 	$(call flat_run,floorplan_lane,$(lane_floorplan_env),checks/floorplan_check.tcl)
@@ -160,12 +162,16 @@ check-duc4-selftest-sim:
 # Layout, utilization and drop, on the floorplans and final layouts
 check-duc4-selftest-layout:
 	$(call duc4_expect_fail,lane_pin_side,FAIL pin fh_write on east,$(lane_floorplan_env) CHECK_BREAK=pin CHECK_BREAK_PIN=fh_write,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,lane_pin_layer,FAIL pin fh_write on M5,$(lane_floorplan_env) CHECK_BREAK=pin_layer CHECK_BREAK_PIN=fh_write,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,lane_clock_pin,FAIL clk_lane_div2 is .* from the middle of the east edge,$(lane_floorplan_env) CHECK_BREAK=clock_pin,checks/floorplan_check.tcl)
 	$(call duc4_expect_fail,lane_route_layer,is routed on M8,$(lane_floorplan_env) CHECK_BREAK=route,checks/floorplan_check.tcl)
 	$(call duc4_expect_fail,duc4_pin_side,FAIL pin fh_valid on east,$(duc4_floorplan_env) CHECK_BREAK=pin,checks/floorplan_check.tcl)
 	$(call duc4_expect_fail,duc4_keepout,FAIL row broken_row,$(duc4_floorplan_env) CHECK_BREAK=keepout,checks/floorplan_check.tcl)
 	$(call duc4_expect_fail,duc4_lane_orient,lane 1 is placed MX,$(duc4_floorplan_env) CHECK_BREAK=lane_orient,checks/floorplan_check.tcl)
-	$(call duc4_expect_fail,duc4_lane_abut,lane 1 does not abut,$(duc4_floorplan_env) CHECK_BREAK=lane_shift,checks/floorplan_check.tcl)
-	$(call duc4_expect_fail,duc4_clock_pin,FAIL clk_core is,$(duc4_floorplan_env) CHECK_BREAK=clock_pin,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,duc4_lane_abut,lanes 0 and 1 stand at a pitch of,$(duc4_floorplan_env) CHECK_BREAK=lane_abut,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,duc4_gap_blockage,gap between lanes 1 and 2 has no placement blockage,$(duc4_floorplan_env) CHECK_BREAK=gap_blockage,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,duc4_clock_pin,FAIL clk_core is .* from the middle of the lane stack,$(duc4_floorplan_env) CHECK_BREAK=clock_pin,checks/floorplan_check.tcl)
+	$(call duc4_expect_fail,duc4_west_register,stands in the west column,$(duc4_floorplan_env) CHECK_BREAK=west_register,checks/floorplan_check.tcl)
 	$(call duc4_expect_fail,utilization,FAIL starting utilization,CHECK_DB=$(DUC4_FLOORPLAN_DB) \
 	  CHECK_BLOCK_FIGURES='lane $(DUC4_CHECKS)/lane_area.txt' CHECK_UTILIZATION_PCT='90 95',checks/flat_utilization.tcl)
 	$(call duc4_expect_fail,lane_figures,cannot read the figures,CHECK_DB=$(DUC4_FLOORPLAN_DB) \

@@ -14,6 +14,20 @@ if {![info exists level_script($level)]} {
   exit 1
 }
 
+# Read duc4's Liberty ahead of its layout
+# The clock of each top register is taken from the layout constraints as the
+# timer traces them, so the timer needs every cell's Liberty, the lane's
+# model included.
+if {$level eq "duc4"} {
+  set lane_liberty [check_setting CHECK_LANE_LIBERTY]
+  foreach file [concat $liberty_files [list $lane_liberty]] {
+    if {$file eq "" || ![file readable $file]} {
+      check_fail $tag "cannot read the Liberty file '$file'"
+    }
+    read_liberty $file
+  }
+}
+
 set block [load_layout $tag [check_setting CHECK_DB]]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,10 +63,21 @@ if {$channel eq ""} {
 set utilization_setting [flow_setting $floorplan_script utilization]
 lassign $level_utilization($level) setting_low setting_high
 
+# Find duc4's lanes by their number
+proc numbered_lanes {} {
+  set numbered {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "lane" && [regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> number]} {
+      dict set numbered $number $inst
+    }
+  }
+  return $numbered
+}
+
 # Break one item of each kind in memory for the negative test
-# CHECK_BREAK lists any of pin, clock_pin, orient, keepout, route, lane_orient
-# and lane_shift. CHECK_BREAK_PIN names the west pin that is moved east.
-# Nothing is written back.
+# CHECK_BREAK lists any of pin, pin_layer, clock_pin, orient, keepout, route,
+# lane_orient, lane_abut, gap_blockage and west_register. CHECK_BREAK_PIN
+# names the west pin that is moved east or onto M5. Nothing is written back.
 set breaks [check_setting CHECK_BREAK]
 set broken_pin [check_setting CHECK_BREAK_PIN fh_valid]
 if {"pin" in $breaks} {
@@ -68,35 +93,79 @@ if {"pin" in $breaks} {
   }
   puts "$tag: broken: $broken_pin moved to the east edge"
 }
-if {"lane_orient" in $breaks || "lane_shift" in $breaks} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "lane" && [regexp {gen_lane\\?\[1\\?\]} [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-      if {"lane_orient" in $breaks} {
-        $inst setOrient MX
-        puts "$tag: broken: [$inst getName] turned to MX"
-      }
-      if {"lane_shift" in $breaks} {
-        set location [$inst getLocation]
-        $inst setLocation [lindex $location 0] [expr {[lindex $location 1] - [[[lindex [$block getRows] 0] getSite] getHeight]}]
-        puts "$tag: broken: [$inst getName] moved one row south"
-      }
+if {"pin_layer" in $breaks} {
+  foreach bpin [[$block findBTerm $broken_pin] getBPins] {
+    foreach box [$bpin getBoxes] {
+      $bpin setPlacementStatus PLACED
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin [$tech findLayer M5] {*}$corners
+    }
+  }
+  puts "$tag: broken: $broken_pin moved to M5"
+}
+if {"lane_orient" in $breaks || "lane_abut" in $breaks} {
+  set lane_copies [numbered_lanes]
+  set inst [dict get $lane_copies 1]
+  $inst setPlacementStatus PLACED
+  if {"lane_orient" in $breaks} {
+    $inst setOrient MX
+    puts "$tag: broken: [$inst getName] turned to MX"
+  }
+  if {"lane_abut" in $breaks} {
+    set north_box [[dict get $lane_copies 0] getBBox]
+    $inst setLocation [$north_box xMin] [expr {[$north_box yMin] - [[$inst getMaster] getHeight]}]
+    puts "$tag: broken: [$inst getName] moved to abut lane 0"
+  }
+}
+if {"gap_blockage" in $breaks} {
+  set lane_copies [numbered_lanes]
+  set gap_bottom [[[dict get $lane_copies 2] getBBox] yMax]
+  set gap_top [[[dict get $lane_copies 1] getBBox] yMin]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] < $gap_top && [$box yMax] > $gap_bottom} {
+      odb::dbBlockage_destroy $blockage
+      puts "$tag: broken: the placement blockage between lanes 1 and 2 removed"
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box yMin] < $gap_top && [$box yMax] > $gap_bottom} {
+      puts "$tag: broken: the [[$box getTechLayer] getName] obstruction between lanes 1 and 2 removed"
+      odb::dbObstruction_destroy $obstruction
     }
   }
 }
 if {"clock_pin" in $breaks} {
   set die [$block getDieArea]
-  foreach bpin [[$block findBTerm clk_core] getBPins] {
-    foreach box [$bpin getBoxes] {
-      $bpin setPlacementStatus PLACED
-      set layer [$box getTechLayer]
-      set shift [expr {[$die xMax] / 4 - ([$box xMin] + [$box xMax]) / 2}]
-      set corners [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
-      odb::dbBox_destroy $box
-      odb::dbBox_create $bpin $layer {*}$corners
+  if {$level eq "duc"} {
+    foreach bpin [[$block findBTerm clk_core] getBPins] {
+      foreach box [$bpin getBoxes] {
+        $bpin setPlacementStatus PLACED
+        set layer [$box getTechLayer]
+        set shift [expr {[$die xMax] / 4 - ([$box xMin] + [$box xMax]) / 2}]
+        set corners [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer {*}$corners
+      }
     }
+    puts "$tag: broken: clk_core moved to a quarter of the die width"
+  } else {
+    # Move the clock 2 um north along its edge
+    set clock_name [expr {$level eq "lane" ? "clk_lane_div2" : "clk_core"}]
+    set shift [expr {2 * $dbu}]
+    foreach bpin [[$block findBTerm $clock_name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        $bpin setPlacementStatus PLACED
+        set layer [$box getTechLayer]
+        set corners [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer {*}$corners
+      }
+    }
+    puts "$tag: broken: $clock_name moved 2 um north"
   }
-  puts "$tag: broken: clk_core moved to a quarter of the die width"
 }
 if {"orient" in $breaks || "keepout" in $breaks} {
   foreach inst [$block getInsts] {
@@ -218,17 +287,18 @@ foreach inst $macros {
 puts "$tag: [llength $macros] macros: $keepout_faults rows in keep-outs, $orient_faults orientations off, $face_faults pin faces blocked"
 
 # Pin sides
-# A lane pin lies on the edge that faces its far end, west for the deframer,
-# frame timer, ramp tables, ring and scan, east for the combiner, the clock
-# gates and the reset sequencer.
+# The lane's west edge holds only the clk_fh side, the fronthaul pins with
+# their clock, reset and scan chain 3. Every other lane pin faces the top's
+# east column, where the core-family registers and the clock root stand.
 proc lane_side {name} {
-  foreach pattern {fh_* rst_fh_sn clk_fh frame_timer* index_go ramp_* cfg_* lane_ready scan_*} {
+  foreach pattern {fh_* rst_fh_sn clk_fh {scan_in\[3\]} {scan_out\[3\]}} {
     if {[string match $pattern $name]} {
       return west
     }
   }
-  foreach pattern {hand_* window_* combiner_index* lane_gate_enable clk_div4_free clk_lane_div4 clk_lane_div2
-                   rst_div4_sn rst_div2_sn} {
+  foreach pattern {frame_timer* index_go lane_ready ramp_* cfg_* hand_* window_* combiner_index* lane_gate_enable
+                   rst_div4_sn rst_div2_sn scan_mode scan_en {scan_in\[[0-2]\]} {scan_out\[[0-2]\]}
+                   clk_div4_free clk_lane_div4 clk_lane_div2} {
     if {[string match $pattern $name]} {
       return east
     }
@@ -246,6 +316,9 @@ proc expected_side {name} {
   if {[string match jesd_* $name] || $name in {clk_jesd rst_jesd_n}} {
     return east
   }
+  if {$::level eq "duc4" && $name in {clk_core rst_core_n}} {
+    return east
+  }
   if {[string match ring_* $name] || [string match scan_* $name] ||
       $name in {clk_core clk_ring rst_core_n rst_ring_n}} {
     return south
@@ -256,6 +329,7 @@ proc expected_side {name} {
 set die [$block getDieArea]
 set pin_faults 0
 set pin_count 0
+set layer_faults 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -276,6 +350,13 @@ foreach bterm [$block getBTerms] {
       } else {
         lappend sides inside
       }
+
+      # Hold the lane's pins to the layers on which the top meets them
+      if {$level eq "lane" && [[$box getTechLayer] getName] ni {M4 M6}} {
+        if {[incr layer_faults] <= 5} {
+          fail_item "pin $name on [[$box getTechLayer] getName], M4 or M6 expected"
+        }
+      }
     }
   }
   incr pin_count
@@ -286,16 +367,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "$tag: $pin_count pins, $pin_faults on the wrong side"
+if {$level eq "lane"} {
+  puts "$tag: $layer_faults pin shapes off M4 and M6"
+}
 
 # Clock root at the middle of the south edge
-# In duc4 it stands below the lanes' east end instead, where the combiner
-# column begins. The lane has no clock root of its own.
-set lane_east ""
-foreach inst $lanes {
-  if {$lane_east eq "" || [[$inst getBBox] xMax] > $lane_east} {
-    set lane_east [[$inst getBBox] xMax]
-  }
-}
+# duc4's clk_core enters at the east edge halfway down the lane stack, and
+# the lane's three core-family clocks at the middle of its east edge.
+set lane_copies [numbered_lanes]
 if {$level eq "duc"} {
   set clock_limit 0.5
   set clock_boxes {}
@@ -313,88 +392,301 @@ if {$level eq "duc"} {
       fail_item [format "clk_core is %.3f um from the middle of the south edge" $offset]
     }
   }
-} elseif {$level eq "duc4"} {
-  set clock_limit 0.5
-  set clock_boxes {}
-  foreach bpin [[$block findBTerm clk_core] getBPins] {
-    lappend clock_boxes {*}[$bpin getBoxes]
-  }
-  if {[llength $clock_boxes] != 1 || $lane_east eq ""} {
-    fail_item "clk_core has [llength $clock_boxes] pin shapes and the layout [llength $lanes] lanes"
+} else {
+  set clock_limit 1.0
+  if {$level eq "lane"} {
+    set clock_names {clk_div4_free clk_lane_div4 clk_lane_div2}
+    set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+    set middle_name "the middle of the east edge"
+  } elseif {[dict exists $lane_copies 1] && [dict exists $lane_copies 2]} {
+    set clock_names {clk_core}
+    set middle [expr {([[[dict get $lane_copies 1] getBBox] yMin] + [[[dict get $lane_copies 2] getBBox] yMax]) / 2.0}]
+    set middle_name "the middle of the lane stack"
   } else {
+    set clock_names {}
+    fail_item "no lanes 1 and 2 to find the middle of the lane stack"
+  }
+  foreach name $clock_names {
+    if {[$block findBTerm $name] eq "NULL"} {
+      fail_item "no port $name"
+      continue
+    }
+    set clock_boxes {}
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      lappend clock_boxes {*}[$bpin getBoxes]
+    }
+    if {[llength $clock_boxes] != 1} {
+      fail_item "$name has [llength $clock_boxes] pin shapes, one expected"
+      continue
+    }
     set box [lindex $clock_boxes 0]
-    set offset [expr {(([$box xMin] + [$box xMax]) / 2.0 - $lane_east) / $dbu}]
-    puts [format "%s: clk_core at x %.3f um, %.3f um from the lanes' east end, limit %.1f um" $tag \
-      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $offset $clock_limit]
-    if {abs($offset) > $clock_limit || [$box yMin] > [$die yMin]} {
-      fail_item [format "clk_core is %.3f um from the lanes' east end" $offset]
+    set offset [expr {(([$box yMin] + [$box yMax]) / 2.0 - $middle) / $dbu}]
+    puts [format "%s: %s on %s at y %.3f um, %.3f um from %s at %.3f um, limit %.1f um" $tag $name \
+      [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $offset $middle_name \
+      [expr {$middle / $dbu}] $clock_limit]
+    if {abs($offset) > $clock_limit || [$box xMax] < [$die xMax]} {
+      fail_item [format "%s is %.3f um from %s" $name $offset $middle_name]
     }
   }
 }
 
 # Lanes of duc4
-# Four copies stand R0 from lane 0 at the north, abut north to south at one x,
-# and start on the site grid and on an even row of the core, so that every
-# copy meets its neighbours VSS to VSS.
+# Four copies stand R0 at one x on the site grid, from lane 0 at the north.
+# A 54 um lane puts its M6 pins off the top's M6 tracks when the copies
+# abut, so they stand at the least pitch at or above the lane's height that
+# is a whole number of both pin layers' track steps. The gaps between them
+# are too thin for rows or wires and must be closed by a placement blockage
+# and by obstructions on M1 to M7 across the lane's width.
 if {$level eq "duc4"} {
-  set core [$block getCoreArea]
   set first_row [lindex [$block getRows] 0]
   set site_width [[$first_row getSite] getWidth]
-  set row_height [[$first_row getSite] getHeight]
   set lane_faults 0
-  set by_number {}
-  foreach inst $lanes {
-    if {![regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> number]} {
-      fail_item "lane [$inst getName] has no lane number in its name"
-      incr lane_faults
-      continue
+  set pin_layers {M4 M6}
+  set track_grid {}
+  set common_step 1
+  foreach layer_name $pin_layers {
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set patterns [expr {$grid eq "NULL" ? 0 : ($horizontal ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX])}]
+    if {$patterns != 1} {
+      check_fail $tag "$layer_name has $patterns track patterns across its direction, one expected"
     }
-    dict set by_number $number $inst
+    lassign [expr {$horizontal ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}] origin count step
+    dict set track_grid $layer_name [list $horizontal $origin $count $step]
+
+    # Take the least common multiple of the steps
+    set a $common_step
+    set b $step
+    while {$b != 0} {
+      lassign [list $b [expr {$a % $b}]] a b
+    }
+    set common_step [expr {$common_step * $step / $a}]
   }
-  if {[lsort -integer [dict keys $by_number]] ne {0 1 2 3}} {
-    fail_item "lanes [lsort -integer [dict keys $by_number]] found, 0 to 3 expected"
+  if {[lsort -integer [dict keys $lane_copies]] ne {0 1 2 3}} {
+    fail_item "lanes [lsort -integer [dict keys $lane_copies]] found, 0 to 3 expected"
     incr lane_faults
   }
+  if {[dict size $lane_copies] > 0} {
+    set lane_height [[[lindex [dict values $lane_copies] 0] getMaster] getHeight]
+    set pitch [expr {int(ceil(double($lane_height) / $common_step)) * $common_step}]
+    puts [format "%s: lane %.3f um tall, tracks of %s repeat every %.3f um, pitch %.3f um required" $tag \
+      [expr {double($lane_height) / $dbu}] [join $pin_layers " and "] [expr {double($common_step) / $dbu}] \
+      [expr {double($pitch) / $dbu}]]
+  }
+
   set above ""
-  foreach number [lsort -integer [dict keys $by_number]] {
-    set inst [dict get $by_number $number]
+  set lane_x ""
+  set stack {}
+  set track_pins 0
+  set track_faults 0
+  foreach number [lsort -integer [dict keys $lane_copies]] {
+    set inst [dict get $lane_copies $number]
     set box [$inst getBBox]
-    set x_steps [expr {double([$box xMin] - [$core xMin]) / $site_width}]
-    set y_rows [expr {double([$box yMin] - [$core yMin]) / $row_height}]
-    set height_rows [expr {double([$box dy]) / $row_height}]
-    puts [format "%s: lane %d %s at %.3f %.3f um, %.0f rows high, row offset %.2f, %s" $tag $number \
-      [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $height_rows \
-      $y_rows [$inst getPlacementStatus]]
+    puts [format "%s: lane %d %s at %.3f %.3f um, %s" $tag $number [$inst getOrient] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getPlacementStatus]]
     if {[$inst getOrient] ne "R0"} {
       fail_item "lane $number is placed [$inst getOrient], R0 expected"
       incr lane_faults
     }
-    if {$x_steps != round($x_steps) || $y_rows != round($y_rows) || $height_rows != round($height_rows)} {
-      fail_item "lane $number is off the site and row grid"
-      incr lane_faults
-    } elseif {int(round($y_rows)) % 2 != 0 || int(round($height_rows)) % 2 != 0} {
-      fail_item [format "lane %d starts on row %.0f and spans %.0f rows, both must be even" $number $y_rows $height_rows]
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+      fail_item "lane $number is off the site grid"
       incr lane_faults
     }
+    if {$lane_x eq ""} {
+      set lane_x [$box xMin]
+    } elseif {[$box xMin] != $lane_x} {
+      fail_item [format "lane %d stands at x %.3f um, lane 0 at %.3f um" $number \
+        [expr {[$box xMin] / double($dbu)}] [expr {$lane_x / double($dbu)}]]
+      incr lane_faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      fail_item "lane $number reaches out of the core"
+      incr lane_faults
+    }
+
+    # Pitch to the lane above, and what closes the gap between them
     if {$above ne ""} {
       set above_box [$above getBBox]
-      if {[$above_box yMin] != [$box yMax] || [$above_box xMin] != [$box xMin]} {
-        fail_item "lane $number does not abut lane [expr {$number - 1}] to its north at the same x"
+      set step [expr {[$above_box yMin] - [$box yMin]}]
+      puts [format "%s: lanes %d and %d at a pitch of %.3f um" $tag [expr {$number - 1}] $number \
+        [expr {double($step) / $dbu}]]
+      if {abs($step - $pitch) > 1} {
+        fail_item [format "lanes %d and %d stand at a pitch of %.3f um, %.3f um required" [expr {$number - 1}] \
+          $number [expr {double($step) / $dbu}] [expr {double($pitch) / $dbu}]]
         incr lane_faults
       }
-    }
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if {[$row_box xMin] < [$box xMax] + $halo_dbu && [$row_box xMax] > [$box xMin] - $halo_dbu &&
-          [$row_box yMin] < [$box yMax] + $halo_dbu && [$row_box yMax] > [$box yMin] - $halo_dbu} {
-        fail_item "row [$row getName] inside lane $number or its $halo um keep-out"
+      if {[$box yMax] > [$above_box yMin]} {
+        fail_item "lane $number overlaps lane [expr {$number - 1}]"
         incr lane_faults
-        break
+      } elseif {[$box yMax] < [$above_box yMin]} {
+        set gap [list [$box xMin] [$box yMax] [$box xMax] [$above_box yMin]]
+        set covers {}
+        foreach blockage [$block getBlockages] {
+          if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+            lappend covers [$blockage getBBox] placement
+          }
+        }
+        foreach obstruction [$block getObstructions] {
+          set obstruction_box [$obstruction getBBox]
+          lappend covers $obstruction_box [[$obstruction_box getTechLayer] getName]
+        }
+        set covered {}
+        foreach {cover kind} $covers {
+          if {[$cover xMin] <= [lindex $gap 0] && [$cover yMin] <= [lindex $gap 1] &&
+              [$cover xMax] >= [lindex $gap 2] && [$cover yMax] >= [lindex $gap 3]} {
+            lappend covered $kind
+          }
+        }
+        foreach kind {placement M1 M2 M3 M4 M5 M6 M7} {
+          if {$kind ni $covered} {
+            fail_item [format "the %.3f um gap between lanes %d and %d has no %s across the lane" \
+              [expr {double([lindex $gap 3] - [lindex $gap 1]) / $dbu}] [expr {$number - 1}] $number \
+              [expr {$kind eq "placement" ? "placement blockage" : "$kind obstruction"}]]
+            incr lane_faults
+          }
+        }
+      }
+    }
+    lappend stack [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+
+    # Every M4 and M6 pin of the master on the top's tracks
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || ![dict exists $track_grid [$layer getName]]} {
+            continue
+          }
+          lassign [dict get $track_grid [$layer getName]] horizontal origin count step
+          set rect [$shape getBox]
+          $transform apply $rect
+          set center [expr {$horizontal ? ([$rect yMin] + [$rect yMax]) / 2.0 : ([$rect xMin] + [$rect xMax]) / 2.0}]
+          incr track_pins
+          if {$center != round($center) || (int($center) - $origin) % $step != 0 || $center < $origin ||
+              $center > $origin + ($count - 1) * $step} {
+            if {[incr track_faults] <= 5} {
+              fail_item [format "lane %d pin %s on %s at %.4f um is off the top's tracks" $number [$mterm getName] \
+                [$layer getName] [expr {$center / $dbu}]]
+            }
+          }
+        }
       }
     }
     set above $inst
   }
-  puts "$tag: [llength $lanes] lanes, $lane_faults faults"
+  puts "$tag: $track_pins lane pin shapes on [join $pin_layers " and "], $track_faults off the top's tracks"
+  incr lane_faults $track_faults
+
+  # No row in the lane stack or within the halo around it
+  if {[llength $stack] > 0} {
+    set stack_x0 [tcl::mathfunc::min {*}[lmap {x0 y0 x1 y1} $stack {set x0}]]
+    set stack_y0 [tcl::mathfunc::min {*}[lmap {x0 y0 x1 y1} $stack {set y0}]]
+    set stack_x1 [tcl::mathfunc::max {*}[lmap {x0 y0 x1 y1} $stack {set x1}]]
+    set stack_y1 [tcl::mathfunc::max {*}[lmap {x0 y0 x1 y1} $stack {set y1}]]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] < $stack_x1 + $halo_dbu && [$row_box xMax] > $stack_x0 - $halo_dbu &&
+          [$row_box yMin] < $stack_y1 + $halo_dbu && [$row_box yMax] > $stack_y0 - $halo_dbu} {
+        if {[incr lane_faults] <= 5} {
+          fail_item "row [$row getName] inside the lane stack or its $halo um keep-out"
+        }
+      }
+    }
+  }
+  puts "$tag: [dict size $lane_copies] lanes, $lane_faults faults"
+}
+
+# Columns of duc4's core-family registers
+# Every edge-triggered register of the top whose clock, as the layout
+# constraints define it, is clk_core, clk_div2 or clk_div4 must stand in the
+# east column, east of the lanes. The clocks are traced by the timer from the
+# constraints rather than by walking the clock nets.
+if {$level eq "duc4" && [llength $stack] > 0} {
+  set sdc [check_setting CHECK_SDC constraints/duc4/flow.sdc]
+  if {![file readable $sdc]} {
+    check_fail $tag "cannot read the SDC '$sdc'"
+  }
+  read_sdc $sdc
+  puts "$tag: constraints $sdc"
+  set core_family {clk_core clk_div2 clk_div4}
+  set register_clocks {}
+  foreach clock [all_clocks] {
+    foreach cell [all_registers -cells -edge_triggered -clock $clock] {
+      dict lappend register_clocks [get_full_name $cell] [get_name $clock]
+    }
+  }
+  foreach name $core_family {
+    if {[llength [get_clocks -quiet $name]] != 1} {
+      fail_item "the constraints define no clock $name"
+    }
+  }
+
+  set family_registers {}
+  set unclocked 0
+  foreach cell [all_registers -cells -edge_triggered] {
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      check_fail $tag "register $name is not in the layout"
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![dict exists $register_clocks $name]} {
+      incr unclocked
+      if {$unclocked <= 5} {
+        fail_item "register $name has no clock in the constraints"
+      }
+      continue
+    }
+    foreach clock [dict get $register_clocks $name] {
+      if {$clock in $core_family} {
+        lappend family_registers $inst
+        break
+      }
+    }
+  }
+
+  if {"west_register" in $breaks && [llength $family_registers] > 0} {
+    set inst [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $family_registers] 0]
+    $inst setLocation [$core xMin] [expr {($stack_y0 + $stack_y1) / 2}]
+    puts "$tag: broken: [$inst getName] moved into the west column"
+  }
+
+  set columns {east 0 west 0 south 0 lanes 0 unplaced 0}
+  set column_faults 0
+  foreach inst $family_registers {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+      set column unplaced
+    } elseif {[$box xMin] >= $stack_x1} {
+      set column east
+    } elseif {[$box xMax] <= $stack_x0} {
+      set column west
+    } elseif {[$box yMax] <= $stack_y0} {
+      set column south
+    } else {
+      set column lanes
+    }
+    dict incr columns $column
+    if {$column ne "east" && [incr column_faults] <= 5} {
+      fail_item [format "core-family register %s at %.3f %.3f um %s" [$inst getName] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [dict get {west "stands in the west column" south "stands in the south strip" lanes "stands in the lane stack"
+          unplaced "is not placed"} $column]]
+    }
+  }
+  puts [format "%s: %d core-family registers: %d in the east column, %d in the west column, %d in the south strip, %d in the lane stack, %d unplaced" \
+    $tag [llength $family_registers] [dict get $columns east] [dict get $columns west] [dict get $columns south] \
+    [dict get $columns lanes] [dict get $columns unplaced]]
+  if {[llength $family_registers] == 0} {
+    fail_item "no core-family registers found in the top"
+  }
 }
 
 # Scan chains from scan_in[i] to scan_out[i]
