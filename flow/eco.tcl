@@ -24,7 +24,14 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
-set_routing_layers -signal M2-M7 -clock M2-M7
+
+# A level's own routing settings may narrow the layers of the clock nets
+# above the registers.
+set clock_layers M2-M7
+if {[file exists flow/$design/routing.tcl]} {
+  source flow/$design/routing.tcl
+}
+set_routing_layers -signal M2-M7 -clock $clock_layers
 
 # Time the extracted routing
 # The kit has one set of RC rules, so both corners read the same SPEF.

@@ -22,7 +22,13 @@ set_wire_rc -clock -layer M5
 
 # Keep signals below the supply mesh
 # M1 carries only the cells' pins and rails, and M8 and M9 belong to the grid.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# A level's own routing settings may narrow the layers of the clock nets
+# above the registers.
+set clock_layers M2-M7
+if {[file exists flow/$design/routing.tcl]} {
+  source flow/$design/routing.tcl
+}
+set_routing_layers -signal M2-M7 -clock $clock_layers
 
 # Route globally
 # An overflow left here turns into opens and shorts in detailed routing, so

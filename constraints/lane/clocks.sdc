@@ -17,8 +17,17 @@ if {$sdc_mode eq "shift"} {
 # clock. Both divided clocks are pulses of clk_core, high for half a clk_core
 # cycle, and every clk_div4 edge meets a clk_div2 edge.
 set core_half_period [expr {$sdc_mode eq "shift" ? 2500.0 : 370.35}]
-create_clock -name clk_div4 -period $clock_period(clk_div4) -waveform [list 0.0 $core_half_period] \
-  [get_ports {clk_div4_free clk_lane_div4}]
+if {[info exists clocks_by_port] && $clocks_by_port} {
+  # The timing model gives clock-tree arcs to the first port of a clock only,
+  # so the views give the gated branch a clock of its own.
+  create_clock -name clk_div4 -period $clock_period(clk_div4) -waveform [list 0.0 $core_half_period] \
+    [get_ports clk_div4_free]
+  create_clock -name clk_lane_div4 -period $clock_period(clk_div4) -waveform [list 0.0 $core_half_period] \
+    [get_ports clk_lane_div4]
+} else {
+  create_clock -name clk_div4 -period $clock_period(clk_div4) -waveform [list 0.0 $core_half_period] \
+    [get_ports {clk_div4_free clk_lane_div4}]
+}
 create_clock -name clk_div2 -period $clock_period(clk_div2) -waveform [list 0.0 $core_half_period] \
   [get_ports clk_lane_div2]
 
@@ -30,6 +39,9 @@ if {$sdc_mode eq "shift"} {
   array set setup_uncertainty {clk_div4 150.0 clk_div2 150.0 clk_fh 150.0}
 } else {
   array set setup_uncertainty {clk_div4 88.9 clk_div2 44.5 clk_fh 76.8}
+}
+if {[llength [get_clocks -quiet clk_lane_div4]] > 0} {
+  set setup_uncertainty(clk_lane_div4) $setup_uncertainty(clk_div4)
 }
 foreach name [array names setup_uncertainty] {
   set_clock_uncertainty -setup $setup_uncertainty($name) [get_clocks $name]

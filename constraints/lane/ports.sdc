@@ -11,9 +11,9 @@ source /opt/signoff/sdc.tcl
 # Groups of pins by the clock at the far end
 set fronthaul_inputs [get_ports {fh_write fh_stream[*] fh_second fh_advance[*] fh_data[*] fh_flush_request rst_fh_sn}]
 set fronthaul_outputs [get_ports {fh_region_free[*] fh_lane_open fh_lane_gsm fh_flush_ack}]
-set control_inputs [get_ports {frame_timer[*] index_go ramp_valid ramp_stream[*] ramp_rise_word[*] ramp_fall_word[*] \
+set control_inputs [get_ports {ramp_valid ramp_stream[*] ramp_rise_word[*] ramp_fall_word[*] \
   cfg_request cfg_write cfg_table cfg_address[*] cfg_write_data[*]}]
-set control_outputs [get_ports {lane_ready ramp_rise_address[*] ramp_fall_address[*] cfg_ack cfg_read_data[*] lane_gate_enable}]
+set control_outputs [get_ports {ramp_rise_address[*] ramp_fall_address[*] cfg_ack cfg_read_data[*] lane_gate_enable}]
 set core_div4_inputs [get_ports {combiner_index[*]}]
 set core_div4_outputs [get_ports {window_start[*] window_end[*] window_end_valid window_active}]
 set core_div2_inputs [get_ports {hand_next_index[*]}]
@@ -27,24 +27,49 @@ set reset_div2 [get_ports rst_div2_sn]
 # the rest of that cycle, so the outside delays of these pins count from the
 # divided clock. Inputs from the combiner keep 600 ps of the cycle, because
 # its registers face the lane's east edge, and the core resets keep 450 ps
-# for their fan-out. Outputs to the combiner keep half the cycle.
+# for their fan-out. Outputs to the combiner keep half the cycle. Every
+# outside delay also carries the 30 ps window between the top's sinks and
+# the lane's, because one lane layout must meet the latest of them.
+set window 30.0
 if {$sdc_mode eq "shift"} {
   foreach group {fronthaul control core_div4 core_div2 reset_div4 reset_div2 scan} {
     set port_budget($group) {1000.0 1000.0}
   }
 } else {
   set core_cycle 740.7
-  array set port_budget {fronthaul {1024.0 1024.0} control {1185.2 1185.2} scan {100.0 100.0}}
+  array set port_budget [list \
+    fronthaul [list [expr {1024.0 + $window}] [expr {1024.0 + $window}]] \
+    control [list [expr {1185.2 + $window}] [expr {1185.2 + $window}]] \
+    scan {100.0 100.0}]
   foreach {group clock input_share output_share} {
     core_div4 clk_div4 600.0 370.35
     core_div2 clk_div2 600.0 370.35
     reset_div4 clk_div4 450.0 -
     reset_div2 clk_div2 450.0 -
   } {
-    set input [expr {$clock_period($clock) - $input_share}]
-    set output [expr {$output_share eq "-" ? "-" : $clock_period($clock) - $output_share}]
+    set input [expr {$clock_period($clock) - $input_share + $window}]
+    set output [expr {$output_share eq "-" ? "-" : $clock_period($clock) - $output_share + $window}]
     set port_budget($group) [list $input $output]
   }
+}
+
+# Lockstep loop budgets
+# frame_timer leaves a top register, passes this lane's window compare to
+# lane_ready, the top's AND of the four lanes to index_go, and every lane's
+# index add and compare to its control registers, all in one clk_div4 cycle.
+# The top takes 200 ps up to the lane pins and 300 ps from lane_ready back to
+# index_go, the compare takes 700 ps, and the add and compare the rest of the
+# cycle after the uncertainty and the window.
+if {$sdc_mode eq "shift"} {
+  array set loop_budget {frame_timer 1000.0 lane_ready 1000.0 index_go 1000.0}
+} else {
+  set loop_launch 200.0
+  set loop_return 300.0
+  set loop_compare 700.0
+  set loop_budget(frame_timer) [expr {$loop_launch + $window}]
+  set loop_budget(lane_ready) [expr {$clock_period(clk_div4) - $setup_uncertainty(clk_div4) \
+    - $loop_budget(frame_timer) - $loop_compare}]
+  set loop_budget(index_go) [expr {$loop_budget(frame_timer) + $loop_compare + $loop_return}]
 }
 
 # Fronthaul side on clk_fh
@@ -60,6 +85,11 @@ set_input_delay {*}$outside -min 0.0 $control_inputs
 set_input_delay {*}$outside -max [lindex $port_budget(control) 0] $control_inputs
 set_output_delay {*}$outside -min 0.0 $control_outputs
 set_output_delay {*}$outside -max [lindex $port_budget(control) 1] $control_outputs
+set_input_delay {*}$outside -min 0.0 [get_ports {frame_timer[*] index_go}]
+set_input_delay {*}$outside -max $loop_budget(frame_timer) [get_ports {frame_timer[*]}]
+set_input_delay {*}$outside -max $loop_budget(index_go) [get_ports index_go]
+set_output_delay {*}$outside -min 0.0 [get_ports lane_ready]
+set_output_delay {*}$outside -max $loop_budget(lane_ready) [get_ports lane_ready]
 
 # Combiner and reset sequencer on clk_core, against clk_div4
 set_input_delay {*}$outside -min 0.0 [concat $core_div4_inputs $reset_div4]
@@ -78,13 +108,22 @@ set_output_delay {*}$outside -max [lindex $port_budget(core_div2) 1] $core_div2_
 
 # Scan ports, each on its chain's clock
 # Chains 0 to 2 run on the core-derived clocks and chain 3 on clk_fh. In
-# mission mode they carry no data and keep 100 ps of outside delay.
+# mission mode they carry no data. The core-family chains run straight
+# between the lane and duc4's scan ports, whose budgets count in clk_core
+# cycles, so their pins keep the combiner's share of one clk_core cycle.
+# The clk_fh chain keeps 100 ps of outside delay.
 for {set chain 0} {$chain < 4} {incr chain} {
-  set outside [at_mean_arrival [expr {$chain < 3 ? "clk_div4" : "clk_fh"}]]
+  if {$chain < 3} {
+    set outside [at_mean_arrival clk_div4]
+    set budget [expr {$sdc_mode eq "shift" ? $port_budget(scan) : $port_budget(core_div4)}]
+  } else {
+    set outside [at_mean_arrival clk_fh]
+    set budget $port_budget(scan)
+  }
   set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -max [lindex $port_budget(scan) 0] [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max [lindex $budget 0] [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside -max [lindex $port_budget(scan) 1] [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max [lindex $budget 1] [get_ports "scan_out\[$chain\]"]
 }
 
 # Scan controls

@@ -11,7 +11,11 @@ foreach file $liberty_files {
 read_db $::env(IN_DB)
 read_sdc constraints/lane/flow.sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+
+# Estimate the trunks on the upper layers
+source flow/lane/routing.tcl
+set_routing_layers -signal M2-M7 -clock $clock_layers
+set_wire_rc -clock -layers {M6 M7}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
 
 set block [ord::get_db_block]
@@ -75,8 +79,10 @@ global_connect
 detailed_placement
 
 # Build the tree
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# SLVT buffers take the far end of the band about 35 ps sooner than LVT
+# ones, which keeps the insertion within the lane's 180 ps.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -max_skew 20
 
 # Read the constraints again with the tree built
@@ -143,17 +149,16 @@ proc insert_root_buffer {port master_name index} {
 # Balance the family branches to one insertion
 # Each branch gets buffers after its port, one at a time and in the size
 # that lands its middle nearest the target, until one more buffer would
-# move it farther off. The target is the planned 150 ps or the latest
-# branch's middle, whichever is later.
+# move it farther off. The target is the latest branch's middle.
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 unset_timing_derate
 report_family "tree as built"
-set target 150.0
+set target 0.0
 foreach port $family_ports {
   set target [expr {max($target, [branch_middle $port])}]
 }
 puts [format "cts: family target %.1f ps" $target]
-set balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set balance_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 foreach port $family_ports {
   set index 0
   while {$index < 12} {

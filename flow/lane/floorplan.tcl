@@ -110,7 +110,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Group the pins by edge and far end
 # Lanes abut north and south, so every pin is on the west or east edge. The
-# groups are listed north to south.
+# west edge faces the deframer and keeps the clk_fh pins and chain, and the
+# east edge faces every core-family register of the top.
 proc port_names {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -124,32 +125,46 @@ proc port_names {patterns} {
   }
   return [lsort -dictionary $names]
 }
-set west_groups [list \
-  [port_names {clk_fh rst_fh_sn fh_*}] \
-  [port_names {frame_timer* index_go ramp_* cfg_* lane_ready}] \
-  [port_names {scan_*}]]
-set east_groups [list \
-  [port_names {hand_* window_* combiner_index*}] \
-  [port_names {lane_gate_enable}] \
-  [port_names {clk_div4_free clk_lane_div4 clk_lane_div2 rst_div4_sn rst_div2_sn}]]
-
-# Give each group a stretch of its edge in proportion to its pins
-set placed_count 0
-foreach edge {left right} groups [list $west_groups $east_groups] {
-  set total 0
-  foreach group $groups {
-    incr total [llength $group]
+set west_pins [port_names {clk_fh rst_fh_sn fh_* scan_in?3? scan_out?3?}]
+set clock_pins {clk_div4_free clk_lane_div4 clk_lane_div2}
+set north_pins [port_names {hand_* window_* combiner_index* lane_gate_enable}]
+set south_pins {}
+foreach name [port_names *] {
+  if {$name ni [concat $west_pins $clock_pins $north_pins]
+      && [[$block findBTerm $name] getSigType] ni {POWER GROUND}} {
+    lappend south_pins $name
   }
-  set top [expr {$core_height - 1.0}]
-  set span [expr {$core_height - 2.0}]
-  foreach group $groups {
-    set bottom [expr {$top - $span * [llength $group] / $total}]
-    set_io_pin_constraint -pin_names $group -region [format "%s:%.3f-%.3f" $edge $bottom $top]
-    set top $bottom
-  }
-  puts "floorplan: $total pins on the [expr {$edge eq "left" ? "west" : "east"}] edge"
-  incr placed_count $total
 }
+
+# Fix the clock ports at the middle of the east edge
+# The top feeds each lane from the east column at the middle of its height,
+# and the lane's trunks start there.
+set clock_layer [[ord::get_db_tech] findLayer M4]
+set clock_grid [$block findTrackGrid $clock_layer]
+set middle [expr {round($core_height / 2.0 * $dbu)}]
+set tracks [lsort -integer [$clock_grid getGridY]]
+set middle_index 0
+foreach track $tracks {
+  if {abs($track - $middle) < abs([lindex $tracks $middle_index] - $middle)} {
+    set middle_index [lsearch -exact $tracks $track]
+  }
+}
+foreach name $clock_pins offset {-8 0 8} {
+  set y [expr {double([lindex $tracks [expr {$middle_index + $offset}]]) / $dbu}]
+  place_pin -pin_name $name -layer M4 -location [list $die_width $y] -force_to_die_boundary
+  puts [format "floorplan: %s on M4 at y %.3f um" $name $y]
+}
+
+# Give the other pins their stretches
+# Above the clock ports stand the pins to the combiner, below them the frame
+# timer, ramp, register access, reset and scan pins.
+set clock_low [expr {$core_height / 2.0 - 0.6}]
+set clock_high [expr {$core_height / 2.0 + 0.6}]
+set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" 1.0 [expr {$core_height - 1.0}]]
+set_io_pin_constraint -pin_names $north_pins -region [format "right:%.3f-%.3f" $clock_high [expr {$core_height - 1.0}]]
+set_io_pin_constraint -pin_names $south_pins -region [format "right:%.3f-%.3f" 1.0 $clock_low]
+set placed_count [expr {[llength $west_pins] + [llength $clock_pins] + [llength $north_pins] + [llength $south_pins]}]
+puts "floorplan: [llength $west_pins] pins west, [expr {[llength $north_pins] + [llength $south_pins] + 3}] east"
 set signal_count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -161,9 +176,9 @@ if {$placed_count != $signal_count} {
 }
 
 # Place the pins on both horizontal layers
-# The west edge carries about 480 pins over 54 um, more than one layer
-# takes at the spacing that the router needs.
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 0.5 -min_distance 0.15
+# The east edge carries about 570 pins over 54 um, so pins stand three M4 or
+# two M6 tracks apart.
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 0.5 -min_distance 0.1
 
 # Build the power grid
 source flow/lane/pdn.tcl
