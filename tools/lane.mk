@@ -95,7 +95,7 @@ $(LANE)/early/lane_%.lib: $(call stamp,lane-early-views,flow/lane/early_views.tc
 	$(call publish,$(LANE)/early/work/lane_$*.lib,$@)
 
 # Clock tree and repair
-LANE_CTS_INPUTS := flow/libraries.tcl flow/lane/cts.tcl $(LANE_CONSTRAINTS)
+LANE_CTS_INPUTS := flow/libraries.tcl flow/lane/cts.tcl flow/lane/routing.tcl $(LANE_CONSTRAINTS)
 
 .PHONY: lane-cts
 
@@ -112,7 +112,7 @@ $(LANE)/cts/cts.done: $(call stamp,lane-cts,$(LANE_CTS_INPUTS)) $(LANE)/place/la
 $(LANE)/cts/lane.odb: $(LANE)/cts/cts.done ;
 
 # Global and detailed routing
-LANE_ROUTE_INPUTS := flow/libraries.tcl flow/route.tcl $(LANE_CONSTRAINTS)
+LANE_ROUTE_INPUTS := flow/libraries.tcl flow/route.tcl flow/lane/routing.tcl $(LANE_CONSTRAINTS)
 
 .PHONY: lane-route
 
@@ -130,7 +130,7 @@ $(LANE)/route/route.done: $(call stamp,lane-route,$(LANE_ROUTE_INPUTS)) $(LANE)/
 $(LANE)/route/lane.odb $(LANE)/route/lane.def $(LANE)/route/lane.v: $(LANE)/route/route.done ;
 
 # Timing ECO on the routed lane, with the lane's own clock balance
-LANE_ECO_INPUTS := flow/libraries.tcl flow/eco.tcl flow/lane/clock_balance.tcl $(LANE_CONSTRAINTS)
+LANE_ECO_INPUTS := flow/libraries.tcl flow/eco.tcl flow/lane/clock_balance.tcl flow/lane/routing.tcl $(LANE_CONSTRAINTS)
 
 .PHONY: lane-eco lane-finish lane-gds
 
