@@ -1081,6 +1081,10 @@ def reset_core():
     phases = ((CLOCK_FH, 800), (CLOCK_CORE, 200), (CLOCK_JESD, 3900))
     for number, (clock, offset) in enumerate(phases):
         if four and number == 0:
+            # An idle GSM stream still scales by the first ramp words, which a
+            # four-state simulator would otherwise see as unknown.
+            case.load(TABLE_RISE, dm.RISE_BASE, 0, 2)
+            case.load(TABLE_FALL, dm.FALL_BASE, 0, 2)
             start = traffic(case, (0, 1, 3), gsm=(2,))
             queue_heads(case, start)
         else:
