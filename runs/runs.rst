@@ -44,6 +44,7 @@ checks-duc4-1  4         flat checks    n/a          n/a        n/a        n/a  
 duc4-2         4         sign-off       -215.8 func  -0.94      9.4 FF     0       0      17,979 own
 checks-duc4-2  4         flat checks    -161.8 flat  -18.7      -356.8     n/a     n/a    158,429 all
 ci-5           2, 4      CI, det. rte   n/a          n/a        n/a        0       0      n/a
+bench-3        4         RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
 =============  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
