@@ -18,16 +18,16 @@ duc,wire_length_um,495006
 lane,bench_east_samples_pct,100
 lane,bench_workload_from_ns,224207
 lane,bench_workload_to_ns,263004
-lane,cell_area_um2,6231.8
-lane,core_area_um2,12853.7
-lane,die_area_um2,12970.4
+lane,cell_area_um2,6210.6
+lane,core_area_um2,12827.5
+lane,die_area_um2,12944.1
 lane,excepted_endpoints,212
 lane,exceptions,6
-lane,hold_slack_ns,0.010683
+lane,hold_slack_ns,0.009773
 lane,max_delays_ns,7.56
 lane,period_ns,2.963
-lane,power_mw,19.9385
-lane,setup_slack_ns,0.027623
-lane,synth_cells,35123
+lane,power_mw,19.9724
+lane,setup_slack_ns,0.003291
+lane,synth_cells,34898
 lane,timed_endpoints,33640
-lane,wire_length_um,228143
+lane,wire_length_um,234759

@@ -43,9 +43,10 @@ name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
 # Port budgets of the lane, as the top's paths leave them to it. Every pin is
-# driven and loaded like a functional port of duc. The scan ports carry no
-# data in mission mode and keep 100 ps of outside delay, and shift mode gives
-# every port 1 ns.
+# driven and loaded like a functional port of duc. Every budget carries the
+# 30 ps clock window between the top's sinks and the lane's. The clk_fh scan
+# chain carries no data in mission mode and keeps 100 ps of outside delay,
+# and shift mode gives every port 1 ns.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.1]
@@ -57,69 +58,106 @@ load_ff = 5
 [[timing.port]]
 name = "fh_*"
 modes = ["func"]
-input_ns = [0.0, 1.024]
-output_ns = [0.0, 1.024]
+input_ns = [0.0, 1.054]
+output_ns = [0.0, 1.054]
 
 [[timing.port]]
 name = "rst_fh_sn"
 modes = ["func"]
-input_ns = [0.0, 1.024]
+input_ns = [0.0, 1.054]
 
-# frame timer, ramp tables and ring on clk_div4
+# ramp tables and register access on clk_div4
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 1.185]
-output_ns = [0.0, 1.185]
+input_ns = [0.0, 1.2152]
+output_ns = [0.0, 1.2152]
 
 [[timing.port]]
 name = "ramp_*"
 modes = ["func"]
-input_ns = [0.0, 1.185]
-output_ns = [0.0, 1.185]
+input_ns = [0.0, 1.2152]
+output_ns = [0.0, 1.2152]
 
+[[timing.port]]
+name = "lane_gate_enable"
+modes = ["func"]
+output_ns = [0.0, 1.2152]
+
+# the frame timer's lockstep loop, budgets derived together
 [[timing.port]]
 name = "frame_timer*"
 modes = ["func"]
-input_ns = [0.0, 1.185]
+input_ns = [0.0, 0.23]
 
 [[timing.port]]
 name = "index_go"
 modes = ["func"]
-input_ns = [0.0, 1.185]
+input_ns = [0.0, 1.23]
 
 [[timing.port]]
-name = "lane_*"
+name = "lane_ready"
 modes = ["func"]
-output_ns = [0.0, 1.185]
+output_ns = [0.0, 1.9441]
 
 # combiner on clk_core, counted from the divided clocks
 [[timing.port]]
 name = "combiner_index*"
 modes = ["func"]
-input_ns = [0.0, 2.363]
+input_ns = [0.0, 2.393]
 
 [[timing.port]]
 name = "window_*"
 modes = ["func"]
-output_ns = [0.0, 2.592]
+output_ns = [0.0, 2.6226]
 
 [[timing.port]]
 name = "hand_*"
 modes = ["func"]
-input_ns = [0.0, 0.881]
-output_ns = [0.0, 1.111]
+input_ns = [0.0, 0.9115]
+output_ns = [0.0, 1.1411]
 
-# core resets, with 450 ps of the clk_core cycle for their fan-out
+# core resets, with 420 ps of the clk_core cycle for their fan-out
 [[timing.port]]
 name = "rst_div4_sn"
 modes = ["func"]
-input_ns = [0.0, 2.513]
+input_ns = [0.0, 2.543]
 
 [[timing.port]]
 name = "rst_div2_sn"
 modes = ["func"]
-input_ns = [0.0, 1.031]
+input_ns = [0.0, 1.0615]
+
+# core-family scan chains, which meet duc4's scan ports within a clk_core cycle
+[[timing.port]]
+name = "scan_in[0]"
+modes = ["func"]
+input_ns = [0.0, 2.393]
+
+[[timing.port]]
+name = "scan_out[0]"
+modes = ["func"]
+output_ns = [0.0, 2.6226]
+
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["func"]
+input_ns = [0.0, 2.393]
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["func"]
+output_ns = [0.0, 2.6226]
+
+[[timing.port]]
+name = "scan_in[2]"
+modes = ["func"]
+input_ns = [0.0, 2.393]
+
+[[timing.port]]
+name = "scan_out[2]"
+modes = ["func"]
+output_ns = [0.0, 2.6226]
 
 [[allow]]
 what = "unread_input"
