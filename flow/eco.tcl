@@ -26,8 +26,9 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
 
 # A level's own routing settings may narrow the layers of the clock nets
-# above the registers.
+# above the registers and leave the setup repair a margin for the new routes.
 set clock_layers M2-M7
+set eco_setup_margin 0.0
 if {[file exists flow/$design/routing.tcl]} {
   source flow/$design/routing.tcl
 }
@@ -88,7 +89,7 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
 
   # Repair on the extracted routing
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin 5
   detailed_placement
   check_placement -verbose
@@ -136,6 +137,54 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
   }
   if {$balance_script ne ""} {
     balance_measure "after the ECO"
+  }
+
+  # Size the clock chains again on the new routes
+  # A balance script may offer a second pass, since the routes of its first
+  # changes move the arrivals again. Only the nets of the cells that it
+  # resizes, and of the cells that legalizing moves, are routed again.
+  if {$balance_script ne "" && [info procs balance_again] ne ""} {
+    array set again_before {}
+    foreach inst [$block getInsts] {
+      set again_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+    balance_again
+    detailed_placement
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[info exists again_before($name)]
+          && $again_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend touched [$net getName]
+        }
+      }
+    }
+    set touched [lsort -unique $touched]
+    foreach name $touched {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: second clock pass, [llength $touched] nets routed again"
+    global_route -end_incremental
+    if {[llength $touched] > 0} {
+      detailed_route -output_drc $out_dir/eco_drc_again.rpt \
+        -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+      write_db $out_dir/$design.odb
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
+      write_spef $out_dir/eco.spef
+      foreach corner {ss ff} {
+        read_spef -corner $corner $out_dir/eco.spef
+      }
+      balance_measure "after the second pass"
+    }
   }
   puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses after the ECO" \
     [worst_slack_of max] [worst_slack_of min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

@@ -21,41 +21,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Read the lane's insertion from its timing model
-# The model gives each clock pin's tree as a max_clock_tree_path arc. Its
-# first entry, at the sharpest edge, is taken.
-proc lane_insertion {file pin} {
-  set channel [open $file r]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    error "cts: $file has no pin $pin"
-  }
-  set end [string first "pin(" $text [expr {$start + 4}]]
-  set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  if {![regexp {max_clock_tree_path;.*?cell_rise\([^)]*\)\s*\{.*?values\("([0-9.]+)[,"]} $body -> value]} {
-    return ""
-  }
-  return $value
-}
-
-# The lane balances every core-family sink to one insertion. A model that
-# times the gated clk_div4 branch through clk_div4_free alone gives
-# clk_lane_div4 no tree, and that branch then takes clk_div4_free's.
-set lane_clock_pins {clk_div4_free clk_lane_div4 clk_lane_div2}
-foreach pin $lane_clock_pins {
-  set insertion($pin) [lane_insertion $lane_views/lane_func_ss.lib $pin]
-}
-if {$insertion(clk_div4_free) eq ""} {
-  error "cts: the lane's model gives clk_div4_free no max_clock_tree_path"
-}
-foreach pin $lane_clock_pins {
-  if {$insertion($pin) eq ""} {
-    set insertion($pin) $insertion(clk_div4_free)
-    puts "cts: the lane's model gives $pin no tree, it takes clk_div4_free's"
-  }
-  puts [format "cts: the lane's tree from %s takes %.1f ps at SS" $pin $insertion($pin)]
-}
+source flow/duc4/lane_clock.tcl
+lane_clock_tables $lane_views/lane_func_ss.lib
+set lane_clock_pins $::lane_clock_pins
 
 # Find the clock gates by level
 # Level 1 takes clk_core from its port, level 2 takes a level-1 output. The
@@ -84,46 +52,62 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $level_one] level-1 gates, [llength $level_two] level-2 gates"
 
+# Use one strong SLVT gate throughout
+# The lanes' branches pass two gates on their way from the pin, and the top
+# must deliver them within 120 ps. Every gate takes the same cell, so the
+# three families still start alike.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [concat $level_one $level_two] {
+  $inst swapMaster $gate_master
+}
+
 # Place the gates at the root
-# clk_core enters below the east end of the lanes. Level 1 stands in the third
-# row above the pin and level 2 in the rows above it.
+# clk_core enters on the east edge at the middle of the lane stack, in the
+# gap between the ramp tables. The gates stand in the row of the pin and the
+# rows beside it at the west side of the east column, level 1 first, so that
+# the lanes' branches start next to their pins.
 set pin_box [[$block findBTerm clk_core] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set bottom [[$block getCoreArea] yMin]
+set lanes_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lane"} {
+    set lanes_east [expr {max($lanes_east, [[$inst getBBox] xMax])}]
+  }
+}
+set root_x [expr {$lanes_east + round(6.0 * $dbu)}]
 set per_row 3
-set row 2
+set pin_row [expr {$pin_y / $row_height}]
+set rows [list $pin_row]
+for {set step 1} {$step <= 4} {incr step} {
+  lappend rows [expr {$pin_row + $step}] [expr {$pin_row - $step}]
+}
+set slot 0
 foreach group [list $level_one $level_two] {
   for {set first 0} {$first < [llength $group]} {incr first $per_row} {
-    set cells [lrange $group $first [expr {$first + $per_row - 1}]]
-    set width 0
-    foreach inst $cells {
-      incr width [[$inst getMaster] getWidth]
-    }
-    set x [expr {$pin_x - $width / 2}]
-    foreach inst $cells {
-      $inst setLocation $x [expr {$bottom + $row * $row_height}]
+    set x $root_x
+    foreach inst [lrange $group $first [expr {$first + $per_row - 1}]] {
+      $inst setLocation $x [expr {[lindex $rows $slot] * $row_height}]
       $inst setPlacementStatus PLACED
       incr x [[$inst getMaster] getWidth]
     }
-    incr row
+    incr slot
   }
 }
 detailed_placement
 
 # Hold the gates at the root
-# Left movable, the tree builder took the clk_div4 gate 200 um west and the
-# clk_div4_free gate to the middle of the west column, towards their sinks,
-# and the lanes' clk_div4_free feeds then started there.
+# Left movable, the tree builder takes gates towards their sinks, and the
+# lanes' feeds would then start there.
 foreach inst [concat $level_one $level_two] {
   $inst setPlacementStatus FIRM
 }
 
 # Take the lanes' clock pins off their nets
-# The tree builder would hang them on a macro tree of their own. They are fed
-# after the tree is built, each at the family's arrival less the lane's own
-# insertion, from the output of the gate that drove them. The tree builder
-# leaves the old net name at the leaves, so the net is found by its driver.
+# The tree builder would hang them on a macro tree of their own. Once the
+# tree stands, each is fed from the output of the gate that drove it by a
+# branch of its own. The tree builder leaves the old net name at the leaves,
+# so the net is found by its driver.
 set lane_feeds {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "lane"} {
@@ -141,6 +125,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $lane_feeds] lane clock pins held back from the tree"
+
+# Take the lane gates off the level-1 nets
+# With its lane pins held back a lane gate drives nothing, and the tree
+# builder would hang it on a leaf of the top's clk_div2 or clk_div4 tree.
+# Each is joined straight to its level-1 gate's output once the tree stands.
+set lane_gates {}
+foreach inst $level_two {
+  if {[[$inst findITerm GCLK] getNet] ne "NULL" && [llength [[[$inst findITerm GCLK] getNet] getITerms]] > 1} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set driver [[$clock_iterm getNet] getFirstOutput]
+  lappend lane_gates [list $inst [[$driver getInst] getName]]
+  $clock_iterm disconnect
+}
+puts "cts: [llength $lane_gates] lane gates held back from the tree"
 
 # Give each memory clock pin a buffer of its own
 set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
@@ -190,11 +190,23 @@ read_sdc constraints/duc4/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Join the level-1 gates to the pin
+# The tree builder hangs the gates on the leaves of a tree that it grows for
+# the divider and reset registers on clk_core, more than 200 ps from the pin.
+# They go back onto the pin's own net, and those registers are balanced by a
+# delay chain of their own further down.
+foreach inst $level_one {
+  set clock_iterm [$inst findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect $root_net
+}
+
 # Measure the family at the top's registers and memories
 # The window is taken at SS without derates, as the clock report takes it.
 set family_pins {}
 foreach pin [all_registers -clock_pins] {
-  if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+  if {[get_property [get_property $pin instance] ref_name] eq "lane"
+      || [string match ICG* [get_property [get_property $pin instance] ref_name]]} {
     continue
   }
   set clocks [get_property $pin clocks]
@@ -202,12 +214,16 @@ foreach pin [all_registers -clock_pins] {
     lappend family_pins $pin
   }
 }
-proc family_window {} {
+proc family_window {{clock ""}} {
   global family_pins
   set low ""
   set high ""
   set sum 0.0
+  set count 0
   foreach pin $family_pins {
+    if {$clock ne "" && [get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       error "cts: no clock arrival at [get_full_name $pin]"
@@ -215,85 +231,53 @@ proc family_window {} {
     if {$low eq "" || $arrival < $low} { set low $arrival }
     if {$high eq "" || $arrival > $high} { set high $arrival }
     set sum [expr {$sum + $arrival}]
+    incr count
   }
-  list $low $high [expr {$sum / [llength $family_pins]}]
+  if {$count == 0} {
+    error "cts: no top sink of $clock"
+  }
+  list $low $high [expr {$sum / $count}]
 }
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 unset_timing_derate
-lassign [family_window] low high target
-puts [format "cts: top family from %.1f to %.1f ps, mean %.1f ps over %d pins" $low $high $target [llength $family_pins]]
+lassign [family_window] low high mean
+puts [format "cts: top tree as built from %.1f to %.1f ps, mean %.1f ps over %d pins" $low $high $mean [llength $family_pins]]
 
-# Feed the lanes' clock pins
-# Each pin gets a buffer in front of it and a repeater every 60 um back to its
-# gate at the root, and a chain of delay buffers at the root. The chain's
-# length and cell size are chosen by timing, so that the pin's arrival plus
-# the lane's insertion comes nearest the mean of the top's family.
-set feed_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set pin_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set feed_index 0
-set feed_report {}
-foreach feed $lane_feeds {
-  lassign $feed inst pin driver_name driver_pin
-  set source [[$block findInst $driver_name] findITerm $driver_pin]
-  set source [$source getNet]
-  if {$source eq "NULL"} {
-    error "cts: $driver_name/$driver_pin of [$inst getName]/$pin drives no net after the tree"
-  }
-  set iterm [$inst findITerm $pin]
-  set name "clkbuf_lane_$feed_index"
-  incr feed_index
+# Join the lane gates to their roots
+foreach entry $lane_gates {
+  lassign $entry inst driver_name
+  set source [[[$block findInst $driver_name] findITerm GCLK] getNet]
+  [$inst findITerm CLK] connect $source
+}
 
-  # Drive the pin from beside it
-  set buffer [odb::dbInst_create $block $pin_cell $name]
-  set pin_net [odb::dbNet_create $block "clknet_lane_[expr {$feed_index - 1}]"]
-  $pin_net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $pin_net
-  $iterm connect $pin_net
-  set box [$iterm getBBox]
-  $buffer setLocation [expr {[$box xMax] + 2 * $row_height}] [expr {[$box yMin] - [$box yMin] % $row_height}]
-  $buffer setPlacementStatus PLACED
-
-  # Repeat the feed every 60 um on its way from the root
-  set driver_location [[[$source getFirstOutput] getInst] getLocation]
-  lassign $driver_location source_x source_y
-  lassign [$buffer getLocation] pin_x pin_y
-  set distance [expr {double(abs($pin_x - $source_x) + abs($pin_y - $source_y)) / $dbu}]
-  set repeaters [expr {int($distance / 60.0)}]
-  set first_stage "$name/A"
-  for {set index 1} {$index <= $repeaters} {incr index} {
-    set share [expr {double($index) / ($repeaters + 1)}]
-    set x [expr {double($pin_x) / $dbu}]
-    set y [expr {($source_y + ($pin_y - $source_y) * $share) / $dbu}]
-    set added [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins "$name/A"] \
-      -location [list $x $y] -buffer_name "${name}_repeater" -net_name "${name}_repeater"]
-    if {$index == 1} {
-      set first_stage "[get_full_name $added]/A"
-    }
-  }
-
-  # Lengthen the chain at the root until the pin is late enough
-  set pin_name "[$inst getName]/$pin"
-  set want [expr {$target - $insertion($pin)}]
+# Lengthen a delay chain ahead of some loads
+# Buffers go in one at a time at the source end, all in one size, and the
+# length and size that bring the measured arrival nearest the wanted one
+# stay. Each new buffer stands one step further from the loads, so that the
+# chain holds wire as well as cells.
+set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+proc grow_chain {load_pins name x y step measure want} {
+  global delay_cells dbu
   estimate_parasitics -placement
-  set best_error [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $want)}]
-  set best_chain {}
+  set best_error [expr {abs([eval $measure] - $want)}]
+  set best_length 0
   set best_cell ""
   set chain {}
-  for {set length 1} {$length <= 8} {incr length} {
-    lassign $driver_location x y
-    set added [insert_buffer -buffer_cell [lindex $feed_cells 0] -load_pins [get_pins $first_stage] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  set loads $load_pins
+  for {set length 1} {$length <= 10} {incr length} {
+    set added [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y + $length * $step) / $dbu}]] \
       -buffer_name "${name}_delay" -net_name "${name}_delay"]
     lappend chain [get_full_name $added]
+    set loads [get_pins "[get_full_name $added]/A"]
     set length_error ""
     set length_cell ""
-    foreach cell $feed_cells {
+    foreach cell $delay_cells {
       foreach member $chain {
         replace_cell $member $cell
       }
       estimate_parasitics -placement
-      set error [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $want)}]
+      set error [expr {abs([eval $measure] - $want)}]
       if {$length_error eq "" || $error < $length_error} {
         set length_error $error
         set length_cell $cell
@@ -301,13 +285,13 @@ foreach feed $lane_feeds {
     }
     if {$length_error < $best_error} {
       set best_error $length_error
-      set best_chain $chain
+      set best_length $length
       set best_cell $length_cell
-    } else {
+    } elseif {$length > $best_length + 1} {
       break
     }
   }
-  while {[llength $chain] > [llength $best_chain]} {
+  while {[llength $chain] > $best_length} {
     set last [get_cells -quiet [lindex $chain end]]
     if {$last eq ""} {
       error "cts: lost the delay buffer [lindex $chain end]"
@@ -319,10 +303,122 @@ foreach feed $lane_feeds {
     replace_cell $member $best_cell
   }
   estimate_parasitics -placement
+  return [list [llength $chain] $best_cell]
+}
+
+# Feed the lanes' clock pins first
+# Each pin is driven by a branch of its own, which starts in a buffer beside
+# its gate at the root. One BUFx16f carries the branch of lane 0 or 3 its
+# 110 um to the pin in about 40 ps, where a buffer beside the pin and a
+# repeater took 70. Longer branches get a repeater every 150 um.
+set branch_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set feed_index 0
+set feeds {}
+foreach feed $lane_feeds {
+  lassign $feed inst pin driver_name driver_pin
+  set gate [$block findInst $driver_name]
+  set source [[$gate findITerm $driver_pin] getNet]
+  if {$source eq "NULL"} {
+    error "cts: $driver_name/$driver_pin of [$inst getName]/$pin drives no net after the tree"
+  }
+  set iterm [$inst findITerm $pin]
+  set name "clkbuf_lane_$feed_index"
+  incr feed_index
+
+  # Start the branch beside the gate
+  set buffer [odb::dbInst_create $block $branch_cell $name]
+  set branch_net [odb::dbNet_create $block "clknet_lane_[expr {$feed_index - 1}]"]
+  $branch_net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $branch_net
+  $iterm connect $branch_net
+  lassign [$gate getLocation] source_x source_y
+  $buffer setLocation [expr {$source_x - 2 * [$branch_cell getWidth]}] $source_y
+  $buffer setPlacementStatus PLACED
+
+  # Repeat long branches
+  set box [$iterm getBBox]
+  set pin_x [$box xMin]
+  set pin_y [$box yMin]
+  set distance [expr {double(abs($pin_x - $source_x) + abs($pin_y - $source_y)) / $dbu}]
+  set repeaters [expr {int($distance / 150.0)}]
+  for {set index $repeaters} {$index >= 1} {incr index -1} {
+    set share [expr {double($index) / ($repeaters + 1)}]
+    set x [expr {($source_x + ($pin_x - $source_x) * $share) / $dbu}]
+    set y [expr {($source_y + ($pin_y - $source_y) * $share) / $dbu}]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins "[escaped [$inst getName]]/$pin"] \
+      -location [list $x $y] -buffer_name "${name}_repeater" -net_name "${name}_repeater"
+  }
+  lappend feeds [list "[$inst getName]/$pin" $pin "$name/A" $source_x $source_y $repeaters]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Match the lanes' branches
+# The lanes' sinks arrive at their pin's arrival plus the lane's insertion.
+# Every branch is delayed at the root to meet the latest of them.
+# The family's target is 300 ps, or the latest branch if that is later.
+set lane_target 300.0
+foreach feed $feeds {
+  lassign $feed pin_name pin
   set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-  lappend feed_report [list $pin_name $arrival [expr {$arrival + $insertion($pin)}] [llength $chain] $best_cell]
+  set lane_target [expr {max($lane_target, $arrival + [lane_middle $pin_name $pin])}]
+}
+puts [format "cts: family target %.1f ps" $lane_target]
+set feed_report {}
+foreach feed $feeds {
+  lassign $feed pin_name pin first_stage source_x source_y repeaters
+  set name [lindex [split $first_stage /] 0]
+  lassign [grow_chain [get_pins $first_stage] "${name}_branch" $source_x $source_y [expr {-2 * $row_height}] \
+    [list lane_sinks $pin_name $pin] $lane_target] length cell
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  lappend feed_report [list $pin_name $arrival [lane_sinks $pin_name $pin] $repeaters $length $cell]
   puts [format "cts: %s at %.1f ps, lane sinks at %.1f ps, %d repeaters, %d delay buffers %s" $pin_name $arrival \
-    [expr {$arrival + $insertion($pin)}] $repeaters [llength $chain] $best_cell]
+    [lane_sinks $pin_name $pin] $repeaters $length $cell]
+}
+
+# Balance the top's own sinks to the lanes'
+# Each gate's top tree, and the tree of the registers on the pin's own net,
+# gets a delay chain ahead of its root, so that the mean of the sinks below
+# it meets the lanes' sinks.
+set roots [list [list clk_core $root_net]]
+foreach inst [concat $level_one $level_two] {
+  lappend roots [list [$inst getName] [[$inst findITerm GCLK] getNet]]
+}
+foreach root $roots {
+  lassign $root root_name net
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match ICG* [[$load getMaster] getName]] || [string match clkbuf_lane_* [$load getName]]} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set sinks [downstream_sinks $loads]
+  set load_pins {}
+  foreach iterm $loads {
+    lappend load_pins [get_pins "[escaped [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    set box [[$block findBTerm clk_core] getBBox]
+    set x [expr {[$box xMin] - round(4.0 * $dbu)}]
+    set y [expr {[$box yMin] - [$box yMin] % $row_height}]
+  }
+  lassign [grow_chain $load_pins "clkbuf_top_[string map {. _ / _ \\ {} [ _ ] _} $root_name]" $x $y \
+    [expr {2 * $row_height}] [list sinks_mean $sinks] $lane_target] length cell
+  puts [format "cts: top sinks behind %s: %d, %d delay buffers %s, mean %.1f ps" $root_name [llength $sinks] \
+    $length $cell [sinks_mean $sinks]]
 }
 global_connect
 detailed_placement
@@ -336,7 +432,10 @@ report_clock_latency
 report_clock_skew
 
 # Repair setup, then hold
-repair_timing -setup
+# Setup keeps 40 ps in hand. The paths from the combiner and the frame timer
+# into the lanes fan out to all four lanes along the crowded strip beside
+# their east edges, and routing there took up to 55 ps from them.
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 10
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
@@ -357,9 +456,9 @@ foreach entry $feed_report {
   lassign $entry pin_name
   set pin [lindex [split $pin_name /] end]
   set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-  puts $file [format "%s %.1f lane_sinks %.1f" $pin_name $arrival [expr {$arrival + $insertion($pin)}]]
+  puts $file [format "%s %.1f lane_sinks %.1f" $pin_name $arrival [lane_sinks $pin_name $pin]]
   puts [format "cts: after repair, %s at %.1f ps, lane sinks at %.1f ps" $pin_name $arrival \
-    [expr {$arrival + $insertion($pin)}]]
+    [lane_sinks $pin_name $pin]]
 }
 close $file
 unset_case_analysis [get_ports {scan_mode scan_en}]

@@ -85,11 +85,10 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Split the core around the lanes
 # The lane stack takes the full height of the core above the south strip.
-# The west column gets 45% of the width that the lanes leave and the east
-# column the rest. The west column carries every lane's 481 west pins past
-# the ramp tables, and at a third of that width global routing overflowed
-# beside them. At half, it overflowed in the east column, at the foot of the
-# output buffers, where the sample path runs north from the south strip.
+# The west column holds only the deframer on clk_fh, and its width is set by
+# the fronthaul nets that run up and down it to the lanes' west pins, on
+# half of the M3, M5 and M7 tracks. The east column takes the rest of the
+# width, since it holds every core-family register of the top.
 set lane_master [[lindex [dict values $lanes] 0] getMaster]
 set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
@@ -100,12 +99,29 @@ if {abs($lane_rows * $row_height - $lane_height) > 0.001 || $lane_rows % 2} {
 if {abs(round($lane_width / $site_width) * $site_width - $lane_width) > 0.001} {
   error [format "floorplan: the lane is %.3f um wide, not a whole number of sites" $lane_width]
 }
+set fronthaul_nets {}
+foreach inst [dict values $lanes] {
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {([string match fh_* $name] || $name eq "rst_fh_sn") && [$iterm getNet] ne "NULL"} {
+      lappend fronthaul_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set fronthaul_nets [lsort -unique $fronthaul_nets]
+set tracks_per_um 0.0
+foreach layer_name {M3 M5 M7} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set tracks_per_um [expr {$tracks_per_um + double($dbu) / $step}]
+}
 set side_width [expr {$core_width - $lane_width}]
-set west_width [expr {round($side_width * 0.45 / $site_width) * $site_width}]
+set west_width [expr {ceil([llength $fronthaul_nets] / (0.5 * $tracks_per_um) / $site_width) * $site_width}]
 set east_width [expr {$side_width - $west_width}]
+puts [format "floorplan: %d fronthaul nets on %.1f vertical tracks per um" [llength $fronthaul_nets] $tracks_per_um]
 set south_rows [expr {$core_rows - $lane_count * $lane_rows}]
 set south_height [expr {$south_rows * $row_height}]
-if {$west_width < 10.0 || $east_width < 15.0 || $south_height < 10.0} {
+if {$west_width < 6.0 || $east_width < 20.0 || $south_height < 10.0} {
   error [format "floorplan: the U around the lanes is too thin (west %.2f, east %.2f, south %.2f um)" \
     $west_width $east_width $south_height]
 }
@@ -166,9 +182,11 @@ proc on_tracks {y} {
 # Place the lanes
 # Lane 0 is the northern band, flush with the core's top edge, and every
 # lane stands R0 on the first place at or below its slot where its pins lie
-# on the top's tracks.
+# on the top's tracks. The pitch that comes out must be the least one at
+# which both pin layers repeat, 54.144 um for a 54.0 um lane.
 set lane_x [expr {$margin + $west_width}]
 set slot [expr {round(($margin + $core_height - $lane_height) * $dbu)}]
+set lane_boxes {}
 foreach lane [lsort -integer [dict keys $lanes]] {
   set inst [dict get $lanes $lane]
   set lane_y $slot
@@ -188,9 +206,33 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   # Keep the top's cells off the lane
   set box [$inst getBBox]
   odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  lappend lane_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set stack_bottom [expr {double($slot + round($lane_height * $dbu)) / $dbu - $margin}]
 puts [format "floorplan: the lane stack ends %.3f um above the core's bottom edge" $stack_bottom]
+
+# Check the pitch and close the gaps
+# The gaps between the lanes are too thin for a row or a wire, so each gets
+# a placement blockage and a routing blockage on M1 to M7.
+for {set lane 1} {$lane < $lane_count} {incr lane} {
+  lassign [lindex $lane_boxes [expr {$lane - 1}]] x0 upper_bottom x1
+  lassign [lindex $lane_boxes $lane] - lower_bottom - lower_top
+  set pitch [expr {double($upper_bottom - $lower_bottom) / $dbu}]
+  if {abs($pitch - 54.144) > 0.0005 && abs($lane_height - 54.0) < 0.0005} {
+    error [format "floorplan: lanes %d and %d stand at a pitch of %.3f um, not 54.144 um" [expr {$lane - 1}] $lane $pitch]
+  }
+  if {$upper_bottom > $lower_top} {
+    odb::dbBlockage_create $block $x0 $lower_top $x1 $upper_bottom
+    foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $x0 $lower_top $x1 $upper_bottom
+    }
+  }
+  puts [format "floorplan: lanes %d and %d at a pitch of %.3f um, gap %.3f um blocked" [expr {$lane - 1}] $lane $pitch \
+    [expr {double($upper_bottom - $lower_top) / $dbu}]]
+}
+
+# Middle of the lane stack, between lanes 1 and 2
+set stack_middle [expr {double([lindex [lindex $lane_boxes 1] 1] + [lindex [lindex $lane_boxes 2] 3]) / 2 / $dbu}]
 
 # Sort the top's macros
 set ramp_tables {}
@@ -215,38 +257,29 @@ proc put_macro {inst x y orientation} {
   puts [format "floorplan: %s %s at %.3f %.3f um" [$inst getName] $orientation $x $y]
 }
 
-# Stack the ramp tables at mid-height in the west column
-# They stand flush with the core's west edge, mirrored so that their pins face
-# the lanes, with 1 um between them.
+# Stack the memories at the east edge, pins facing west
+# From the middle of the lane stack outwards, a ramp table and two output
+# buffers stand on either side of a 4 um gap, where clk_core enters. The ramp
+# tables then sit beside the frame timer and the lanes' ramp pins, and the
+# output buffers of antennas 0 and 1 north of them, 2 and 3 south.
 set halo 1.0
-set stack_height 0.0
-foreach inst $ramp_tables {
-  set stack_height [expr {$stack_height + double([[$inst getMaster] getHeight]) / $dbu}]
+set clock_gap 4.0
+set x [expr {$margin + $core_width}]
+set north [list [lindex $ramp_tables 0] [lindex $output_buffers 1] [lindex $output_buffers 0]]
+set south [list [lindex $ramp_tables 1] [lindex $output_buffers 2] [lindex $output_buffers 3]]
+set y [expr {$stack_middle + $clock_gap / 2.0}]
+foreach inst $north {
+  set master [$inst getMaster]
+  set y [expr {ceil($y / $row_height) * $row_height}]
+  put_macro $inst [expr {$x - double([$master getWidth]) / $dbu}] $y R0
+  set y [expr {$y + double([$master getHeight]) / $dbu + $halo}]
 }
-set stack_height [expr {$stack_height + ([llength $ramp_tables] - 1) * $halo}]
-set y [expr {$margin + $core_height / 2.0 - $stack_height / 2.0}]
-foreach inst $ramp_tables {
-  set y [expr {round($y / $row_height) * $row_height}]
-  put_macro $inst $margin $y MY
-  set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu + $halo}]
-}
-
-# Stack the output buffers at the east edge, pins facing west
-# Antenna 0 is the northern one. They span the lane stack's middle with a row
-# of capture logic and its halo between each.
-set buffer_master [[lindex $output_buffers 0] getMaster]
-set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
-set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
-set pitch [expr {$buffer_height + 4 * $halo}]
-set stack_top [expr {$margin + $core_height - ($lane_count * $lane_height) / 2.0 + \
-  ([llength $output_buffers] * $pitch - 4 * $halo) / 2.0}]
-set x [expr {$margin + $core_width - $buffer_width}]
-set y $stack_top
-foreach inst $output_buffers {
-  set y [expr {$y - $buffer_height}]
-  set y [expr {round($y / $row_height) * $row_height}]
-  put_macro $inst $x $y R0
-  set y [expr {$y - 4 * $halo}]
+set y [expr {$stack_middle - $clock_gap / 2.0}]
+foreach inst $south {
+  set master [$inst getMaster]
+  set y [expr {floor(($y - double([$master getHeight]) / $dbu) / $row_height) * $row_height}]
+  put_macro $inst [expr {$x - double([$master getWidth]) / $dbu}] $y R0
+  set y [expr {$y - $halo}]
 }
 
 # Cut rows around the macros and place tap cells
@@ -256,9 +289,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # Place the pins
-# The fronthaul port with its clock and reset goes west, the JESD port with
-# its clock and reset east, and the ring, scan, core and ring clocks and their
-# resets south.
+# The fronthaul port with its clock and reset goes west, the JESD port,
+# clk_core and rst_core_n east, and the ring, scan and ring clock and reset
+# south.
 set west {}
 set east {}
 set south {}
@@ -266,36 +299,40 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[string match fh_* $name] || $name in {clk_fh rst_fh_n}} {
     lappend west $name
-  } elseif {[string match jesd_* $name] || $name in {clk_jesd rst_jesd_n}} {
+  } elseif {[string match jesd_* $name] || $name in {clk_jesd rst_jesd_n rst_core_n}} {
     lappend east $name
-  } elseif {[$bterm getSigType] ni {POWER GROUND}} {
+  } elseif {[$bterm getSigType] ni {POWER GROUND} && $name ne "clk_core"} {
     lappend south $name
   }
 }
 set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $east rst_core_n] -region right:*
+set_io_pin_constraint -pin_names $south -region bottom:*
 
-# Fix clk_core below the east end of the lanes
-# The clock tree grows from this pin towards the lanes' clock pins on their
-# east edges and the east column, so it goes on the M5 track nearest the
-# lanes' east edge, before the pin placer runs.
-set clock_layer [[ord::get_db_tech] findLayer M5]
-set clock_grid [$block findTrackGrid $clock_layer]
-set clock_target [expr {round(($lane_x + $lane_width) * $dbu)}]
-set clock_x ""
-foreach track [$clock_grid getGridX] {
-  if {$clock_x eq "" || abs($track - $clock_target) < abs($clock_x - $clock_target)} {
-    set clock_x $track
+# Fix clk_core at the middle of the lane stack
+# The clock root stands in the gap between the ramp tables, as close to
+# lanes 0 and 3 as to each other, so the pin goes on the M4 track nearest the
+# stack's middle before the pin placer runs.
+set clock_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set clock_target [expr {round($stack_middle * $dbu)}]
+set clock_y ""
+foreach track [$clock_grid getGridY] {
+  if {$clock_y eq "" || abs($track - $clock_target) < abs($clock_y - $clock_target)} {
+    set clock_y $track
   }
 }
-place_pin -pin_name clk_core -layer M5 -location [list [expr {double($clock_x) / $dbu}] 0.0] \
+place_pin -pin_name clk_core -layer M4 -location [list $die_width [expr {double($clock_y) / $dbu}]] \
   -force_to_die_boundary
-puts [format "floorplan: clk_core at x %.3f um, lanes' east edge at %.3f um" [expr {double($clock_x) / $dbu}] \
-  [expr {$lane_x + $lane_width}]]
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south clk_core] -region bottom:*
+puts [format "floorplan: clk_core at y %.3f um, the lane stack's middle at %.3f um" [expr {double($clock_y) / $dbu}] \
+  $stack_middle]
+
+# Keep the core reset beside the clock
+# Its synchronizers stand at the clock root.
+set_io_pin_constraint -pin_names rst_core_n -region [format "right:%.3f-%.3f" [expr {$stack_middle - 8.0}] \
+  [expr {$stack_middle + 8.0}]]
 
 # Place the side pins on M4 and M6
-# The output buffers cover M1 to M4 along most of the east edge, and with M4
+# The memories cover M1 to M4 along most of the east edge, and with M4
 # alone the JESD pins crowded into the gaps between them, where global
 # routing overflowed.
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 5 -min_distance 0.2

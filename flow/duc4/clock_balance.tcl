@@ -1,0 +1,224 @@
+# Clock balance of duc4 on the routed layout
+
+# The clock tree stage matches the lanes' branches and the top's trees with
+# delay chains sized on estimated wires. On the extracted routing the top's
+# clk_div4 sinks came out about 10 ps later than estimated and the lanes'
+# earliest sinks 20 ps earlier. This step sizes each chain again, all its
+# cells in one size, so that the sinks behind it come nearest the family's
+# 300 ps. It is sourced by the ECO stage inside an incremental global route,
+# with the extracted parasitics read. The lane's arcs are read from its SS
+# model here, and the stage does not time the lanes: with their models read,
+# its repair moved about 3,000 nets, and the incremental router left 17,000
+# violations at the lanes' east edges.
+source flow/duc4/lane_clock.tcl
+lane_clock_tables $::env(LANE_VIEWS)/lane_func_ss.lib
+
+# Measure as the clock report does
+# Mission mode with the scan controls low, and no derate. Leaving, the
+# constraints are read again, which restores the derates.
+proc balance_enter {} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  unset_timing_derate
+}
+
+proc balance_leave {} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  read_sdc constraints/duc4/flow.sdc
+  set_propagated_clock [all_clocks]
+}
+
+balance_enter
+set balance_target_ps 300.0
+set balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set ::clock_balance_inserted 0
+set ::clock_balance_resized {}
+set ::clock_balance_nets {}
+set block [ord::get_db_block]
+
+# Group the delay chains by the branch or tree that they feed
+set chains {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(clkbuf_lane_[0-9]+)_branch_delay} $name -> branch]} {
+    dict lappend chains $branch $name
+  } elseif {[regexp {^(clkbuf_top_.*)_delay[0-9]*$} $name -> tree]} {
+    dict lappend chains $tree $name
+  }
+}
+if {[dict size $chains] == 0} {
+  error "clock_balance: no delay chain of the clock tree stage found"
+}
+
+# Tell what each chain moves
+# A lane branch moves its lane's sinks, at the pin's arrival plus the lane's
+# middle insertion, and a top tree's chain the mean of the clock pins below
+# the tree's root.
+set measures {}
+dict for {chain members} $chains {
+  if {[string match clkbuf_lane_* $chain]} {
+    set branch [$block findInst $chain]
+    set lane_pin ""
+    foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "lane"} {
+        set lane_pin [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [[$iterm getMTerm] getName]]
+      }
+    }
+    if {$lane_pin eq ""} {
+      error "clock_balance: $chain drives no lane clock pin"
+    }
+    dict set measures $chain [concat lane_sinks $lane_pin]
+  } else {
+    set last ""
+    foreach name $members {
+      set loads [[[[$block findInst $name] findITerm Y] getNet] getITerms]
+      set feeds_chain 0
+      foreach iterm $loads {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] in $members} {
+          set feeds_chain 1
+        }
+      }
+      if {!$feeds_chain} {
+        set last $name
+      }
+    }
+    set loads {}
+    foreach iterm [[[[$block findInst $last] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    dict set measures $chain [list sinks_mean [downstream_sinks $loads]]
+  }
+}
+
+# Shorten a chain that stands more than half a buffer late
+# A delay buffer moves its sinks by about 20 ps. The nets on both sides of a
+# removed buffer are routed again.
+set removed {}
+dict for {chain members} $chains {
+  set measure [dict get $measures $chain]
+  while {[llength $members] > 0 && [eval $measure] > $balance_target_ps + 10.0} {
+    set name [lindex $members end]
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend ::clock_balance_nets [[$iterm getNet] getName]
+      }
+    }
+    set cell [get_cells [escaped $name]]
+    if {$cell eq ""} {
+      error "clock_balance: lost the delay buffer $name"
+    }
+    remove_buffers $cell
+    lappend removed $name
+    incr ::clock_balance_inserted
+    set members [lrange $members 0 end-1]
+    puts [format "clock_balance: %s, one buffer taken out, %.1f ps" $chain [eval $measure]]
+  }
+  dict set chains $chain $members
+}
+
+# Size each chain nearest the target
+# All its cells go to one size first, and then each cell alone in turn, for
+# steps of a few ps.
+dict for {chain members} $chains {
+  if {[llength $members] == 0} {
+    continue
+  }
+  set measure [dict get $measures $chain]
+  set before [eval $measure]
+  set originals {}
+  foreach name $members {
+    lappend originals [get_property [get_cells [escaped $name]] ref_name]
+  }
+  set best_error [expr {abs($before - $balance_target_ps)}]
+  set best_cells $originals
+  foreach cell $balance_cells {
+    foreach name $members {
+      replace_cell [escaped $name] $cell
+    }
+    set error [expr {abs([eval $measure] - $balance_target_ps)}]
+    if {$error < $best_error - 0.2} {
+      set best_error $error
+      set best_cells [lrepeat [llength $members] $cell]
+    }
+  }
+  foreach name $members cell $best_cells {
+    replace_cell [escaped $name] $cell
+  }
+  foreach name $members index [lsearch -all $members *] {
+    foreach cell $balance_cells {
+      set kept [lindex $best_cells $index]
+      replace_cell [escaped $name] $cell
+      set error [expr {abs([eval $measure] - $balance_target_ps)}]
+      if {$error < $best_error - 0.2} {
+        set best_error $error
+        lset best_cells $index $cell
+      } else {
+        replace_cell [escaped $name] $kept
+      }
+    }
+  }
+  puts [format "clock_balance: %s, %d buffers %s, from %.1f to %.1f ps" $chain [llength $members] \
+    [lsort -unique $best_cells] $before [eval $measure]]
+  foreach name $members original $originals cell $best_cells {
+    if {$cell ne $original} {
+      lappend ::clock_balance_resized $name
+    }
+  }
+}
+
+# Route every net at a resized buffer again
+foreach member $::clock_balance_resized {
+  foreach iterm [[$block findInst $member] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend ::clock_balance_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set ::clock_balance_nets [lsort -unique $::clock_balance_nets]
+puts "clock_balance: [llength $::clock_balance_resized] buffers resized and [llength $removed] taken out"
+
+# Size the chains again, one cell at a time
+# The ECO stage calls this once more on its own routes, where a chain whose
+# sinks stand more than 1 ps off the target gets its cells tried in turn.
+proc balance_again {} {
+  global chains measures balance_cells balance_target_ps
+  balance_enter
+  set resized 0
+  dict for {chain members} $chains {
+    set measure [dict get $measures $chain]
+    set before [eval $measure]
+    set best_error [expr {abs($before - $balance_target_ps)}]
+    if {$best_error <= 1.0} {
+      continue
+    }
+    foreach name $members {
+      set kept [get_property [get_cells [escaped $name]] ref_name]
+      foreach cell $balance_cells {
+        replace_cell [escaped $name] $cell
+        set error [expr {abs([eval $measure] - $balance_target_ps)}]
+        if {$error < $best_error - 0.2} {
+          set best_error $error
+          set kept $cell
+          incr resized
+        }
+      }
+      replace_cell [escaped $name] $kept
+    }
+    puts [format "clock_balance: second pass, %s from %.1f to %.1f ps" $chain $before [eval $measure]]
+  }
+  puts "clock_balance: second pass, $resized sizes changed"
+  balance_leave
+}
+
+# Report every chain's sinks again, after the ECO too
+proc balance_measure {label} {
+  global measures
+  balance_enter
+  dict for {chain measure} $measures {
+    puts [format "clock_balance: %s: %s at %.1f ps" $label $chain [eval $measure]]
+  }
+  balance_leave
+}
+balance_leave
