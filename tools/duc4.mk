@@ -85,8 +85,8 @@ $(DUC4)/place/place.done: $(call stamp,duc4-place,$(DUC4_PLACE_INPUTS)) $(DUC4)/
 $(DUC4)/place/duc4.odb $(DUC4)/place/duc4.def: $(DUC4)/place/place.done ;
 
 # Clock tree, lane clock feeds and repair
-DUC4_CTS_INPUTS := flow/libraries.tcl flow/duc4/cts.tcl $(DUC4_FLOW_CONSTRAINTS) $(LANE_VIEWS)/lane_func_ss.lib \
-  $(LANE_VIEWS)/lane_func_ff.lib
+DUC4_CTS_INPUTS := flow/libraries.tcl flow/duc4/cts.tcl flow/duc4/lane_clock.tcl $(DUC4_FLOW_CONSTRAINTS) \
+  $(LANE_VIEWS)/lane_func_ss.lib $(LANE_VIEWS)/lane_func_ff.lib
 
 .PHONY: duc4-cts duc4-route duc4-eco duc4-finish duc4-gds
 
@@ -107,7 +107,8 @@ DUC4_LEVEL := DESIGN=duc4 SDC_DIR=constraints/duc4
 
 duc4-route: $(DUC4)/route/duc4.odb
 
-$(DUC4)/route/route.done: $(call stamp,duc4-route,flow/libraries.tcl flow/route.tcl $(DUC4_FLOW_CONSTRAINTS)) $(DUC4)/cts/duc4.odb
+$(DUC4)/route/route.done: $(call stamp,duc4-route,flow/libraries.tcl flow/route.tcl flow/duc4/routing.tcl $(DUC4_FLOW_CONSTRAINTS)) \
+  $(DUC4)/cts/duc4.odb
 	@mkdir -p $(DUC4)/route/work
 	@echo "duc4-route: laypnr on $(THREADS) threads, log in $(DUC4)/route/route.log"
 	IN_DB=$(DUC4)/cts/duc4.odb OUT_DIR=$(DUC4)/route/work THREADS=$(THREADS) $(DUC4_LEVEL) \
@@ -118,14 +119,17 @@ $(DUC4)/route/route.done: $(call stamp,duc4-route,flow/libraries.tcl flow/route.
 
 $(DUC4)/route/duc4.odb $(DUC4)/route/duc4.def $(DUC4)/route/duc4.v: $(DUC4)/route/route.done ;
 
-# Timing ECO on the routed layout, without duc's family balance
+# Timing ECO on the routed layout, with duc4's own clock balance
 duc4-eco: $(DUC4)/eco/duc4.odb
 
-$(DUC4)/eco/eco.done: $(call stamp,duc4-eco,flow/libraries.tcl flow/eco.tcl $(DUC4_FLOW_CONSTRAINTS)) $(DUC4)/route/duc4.odb
+DUC4_ECO_INPUTS := flow/libraries.tcl flow/eco.tcl flow/duc4/routing.tcl flow/duc4/clock_balance.tcl \
+  flow/duc4/lane_clock.tcl $(DUC4_FLOW_CONSTRAINTS) $(DUC4_LANE_LIBERTY)
+
+$(DUC4)/eco/eco.done: $(call stamp,duc4-eco,$(DUC4_ECO_INPUTS)) $(DUC4)/route/duc4.odb
 	@mkdir -p $(DUC4)/eco/work
 	@echo "duc4-eco: laypnr on $(THREADS) threads, log in $(DUC4)/eco/eco.log"
 	IN_DB=$(DUC4)/route/duc4.odb OUT_DIR=$(DUC4)/eco/work THREADS=$(THREADS) EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' \
-	  $(DUC4_LEVEL) CLOCK_BALANCE= \
+	  $(DUC4_LEVEL) CLOCK_BALANCE=flow/duc4/clock_balance.tcl LANE_VIEWS=$(LANE_VIEWS) \
 	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(DUC4)/eco/eco.log
 	$(call publish,$(DUC4)/eco/work/duc4.odb,$(DUC4)/eco/duc4.odb)
 	touch $@
