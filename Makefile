@@ -112,7 +112,8 @@ early: $(BUILD)/place/duc.def
 
 # The lane and duc4 in CI
 # The lane runs to its views, which duc4's flow reads, and duc4 through
-# detailed routing. Each level's function checks follow duc's, so that only
+# detailed routing and its ECO, whose clock balance and repair close the
+# routed timing. Each level's function checks follow duc's, so that only
 # one mutant run holds the function cores at a time.
 LEVEL_GATE = $(MAKE) --no-print-directory check-flow-gate
 
@@ -126,8 +127,8 @@ ci-lane: ci-function-levels $(BUILD)/lane/route/lane.odb $(BUILD)/lane/place/lan
 	signoff run signoff/lane.toml --early $(BUILD)/lane/place/lane.def --out $(BUILD)/signoff/early-lane
 	checks/pending_gate.sh lane:equivalence $(MAKE) equiv-lane LANE_EQUIV_NETLIST=$(BUILD)/lane/route/lane.v EQUIV_BUDGET_S=1200
 
-ci-duc4: ci-lane $(BUILD)/duc4/route/duc4.odb $(BUILD)/duc4/place/duc4.def
-	$(LEVEL_GATE) FLOW_GATE_DB=$(BUILD)/duc4/route/duc4.odb FLOW_GATE_SDC=constraints/duc4/func.sdc \
+ci-duc4: ci-lane $(BUILD)/duc4/eco/duc4.odb $(BUILD)/duc4/place/duc4.def
+	$(LEVEL_GATE) FLOW_GATE_DB=$(BUILD)/duc4/eco/duc4.odb FLOW_GATE_SDC=constraints/duc4/func.sdc \
 	  ROUTE_LOG=$(BUILD)/duc4/route/route.log GATE_LEVEL=duc4 GATE_EXTRA_LIBERTY=$(BUILD)/lane/handoff/lane_func_ss.lib
 	signoff run signoff/duc4.toml --early $(BUILD)/duc4/place/duc4.def --out $(BUILD)/signoff/early-duc4
 	checks/pending_gate.sh duc4:equivalence $(MAKE) equiv-duc4 DUC4_EQUIV_NETLIST=$(BUILD)/duc4/route/duc4.v EQUIV_BUDGET_S=1200

@@ -66,7 +66,7 @@ check-duc4-flat-timing: $(FLAT_CASE_TARGETS)
 # Clock tree over lanes and top
 # The lane's insertion is part of every core-derived sink's arrival, so the
 # whole family is held to one window around DUC4_WINDOW_TARGET_PS.
-DUC4_WINDOW_TARGET_PS ?= 299.0
+DUC4_WINDOW_TARGET_PS ?= 300.0
 
 # Both reports run, and the target fails if either does.
 check-duc4-clocks:
