@@ -17,6 +17,8 @@ set target [check_setting CHECK_TARGET_PS 299.0]
 set tolerance 15.0
 set window_low [expr {$target - $tolerance}]
 set window_high [expr {$target + $tolerance}]
+# The window is an SS target, so CHECK_WINDOW=0 leaves it out at the other corners
+set window_held [check_setting CHECK_WINDOW 1]
 
 load_timing $tag
 set block [ord::get_db_block]
@@ -192,7 +194,7 @@ foreach clock $domains {
     if {$latest eq "" || $late > [lindex $latest 0]} {
       set latest [list $late $name]
     }
-    if {$clock in $core_domains && ($late < $window_low || $late > $window_high)} {
+    if {$window_held && $clock in $core_domains && ($late < $window_low || $late > $window_high)} {
       lappend outside [list $late $name]
     }
   }
@@ -241,10 +243,14 @@ foreach clock $domains {
     incr failures
   }
 }
-puts [format "%s: window of the core-derived sinks %.1f to %.1f ps" $tag $window_low $window_high]
+if {$window_held} {
+  puts [format "%s: window of the core-derived sinks %.1f to %.1f ps" $tag $window_low $window_high]
+} else {
+  puts "$tag: the window is not held at this corner"
+}
 
 if {$failures > 0} {
-  puts "$tag: FAIL $failures domains over their limits (SS, extracted)"
+  puts "$tag: FAIL $failures domains over their limits ([string toupper [check_setting CHECK_CORNER ss]], extracted)"
   exit 1
 }
 puts "$tag: PASS"

@@ -140,7 +140,7 @@ foreach launch $core_clocks {
   }
 }
 
-puts [format "%s: worst pairwise skew %.1f ps, limit %.0f ps (SS, no derate)" $tag $worst_overall $limit]
+puts [format "%s: worst pairwise skew %.1f ps, limit %.0f ps (%s, no derate)" $tag $worst_overall $limit [string toupper [check_setting CHECK_CORNER ss]]]
 if {$failures > 0} {
   puts "$tag: FAIL $failures directions over the limit or undecided"
   exit 1

@@ -68,11 +68,17 @@ check-duc4-flat-timing: $(FLAT_CASE_TARGETS)
 # whole family is held to one window around DUC4_WINDOW_TARGET_PS.
 DUC4_WINDOW_TARGET_PS ?= 300.0
 
-# Both reports run, and the target fails if either does.
+# Both reports run at SS, TT and FF, and the target fails if any does. The
+# window is held at SS only.
 check-duc4-clocks:
 	$(call flat_run,clock_report,$(call flat_env,func,ss) CHECK_TARGET_PS=$(DUC4_WINDOW_TARGET_PS),checks/clock_report.tcl); \
 	  status=$$?; \
-	  $(call flat_run,crossing_report,$(call flat_env,func,ss),checks/crossing_report.tcl) || status=1; \
+	  for corner in tt ff; do \
+	    $(call flat_run,clock_report_$$corner,$(call flat_env,func,$$corner) CHECK_WINDOW=0,checks/clock_report.tcl) || status=1; \
+	  done; \
+	  for corner in ss tt ff; do \
+	    $(call flat_run,crossing_report_$$corner,$(call flat_env,func,$$corner),checks/crossing_report.tcl) || status=1; \
+	  done; \
 	  exit $$status
 
 # Simulations of the RTL

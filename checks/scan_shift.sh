@@ -78,7 +78,7 @@ if [ -z "$netlist" ]; then
 fi
 [ -r "$netlist" ] || fail "cannot read the netlist $netlist"
 echo "scan_shift: netlist $netlist, chain report $report"
-models=("$cells" sim/cells/ICGx2_ASAP7_75t_L.v sim/macros/*.v)
+models=("$cells" sim/cells/ICG*.v sim/macros/*.v)
 
 # Take the block's netlist, written from its layout when an .odb is given
 netlists=("$netlist")
