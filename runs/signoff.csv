@@ -15,6 +15,22 @@ duc,setup_slack_ns,0.023716
 duc,synth_cells,86710
 duc,timed_endpoints,84125
 duc,wire_length_um,495006
+duc4,bench_east_samples_pct,100
+duc4,bench_workload_from_ns,224207
+duc4,bench_workload_to_ns,263004
+duc4,cell_area_um2,3498.5
+duc4,core_area_um2,63216.7
+duc4,die_area_um2,64312.1
+duc4,excepted_endpoints,1144
+duc4,exceptions,8
+duc4,hold_slack_ns,0.011297
+duc4,max_delays_ns,25.3325
+duc4,period_ns,0.7407
+duc4,power_mw,121.439
+duc4,setup_slack_ns,0.01097
+duc4,synth_cells,17916
+duc4,timed_endpoints,24185
+duc4,wire_length_um,305028
 lane,bench_east_samples_pct,100
 lane,bench_workload_from_ns,224207
 lane,bench_workload_to_ns,263004
