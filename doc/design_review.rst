@@ -10,7 +10,8 @@ formats, the macro area and power and the pin counts were recomputed and found
 sound. Rows S1 to S5 are a second set of cases from a later reading of the
 plan, and rows S6 to S12 come from the closure of the routed block, each with
 its status. Rows D1 to D4 come from the review of the four-lane derivative
-``duc4``.
+``duc4``, and rows D5 to D9 from the review of its clock plan after the first
+layout.
 
 In the last column, ``test=NAME`` is a run of the testbench, which runs in
 CI, and ``make`` targets are the project's own checks.
@@ -321,3 +322,63 @@ CI, and ``make`` targets are the project's own checks.
      - The specification gives 31 mW, and the locked limits give each macro
        its own figure.
      - the sign-off drop analysis, which reads the locked figures
+   * - D5
+     - Core-family sinks in the west column. The lanes block M1 to M7 and
+       clocks route on M1 to M7, so from an east root the west column is
+       reached only by the south strip, about 485 um of wire. Its frame
+       timer, ramp tables and ring-side clk_div4 registers would arrive 70
+       to 160 ps after the lanes' earliest sinks, and at 430 ps with 5% OCV
+       over the 450 ps divided limit.
+     - serious
+     - Every core-family register of the top stands in the east column,
+       fenced there with the logic cones that feed it for both global
+       placements, and the ramp tables stand at the east edge. The lanes'
+       frame timer, ramp, cfg and core-family scan pins moved to the east
+       edge. The west column holds the deframer on clk_fh alone.
+     - the floorplan check of both levels (every core-family register east
+       of the lanes, every lane pin on its edge), ``make check-duc4-clocks``
+   * - D6
+     - Window width against OCV. A window of 300 +/- 30 ps uses the whole
+       60 ps of skew. Lane and top branches part at the gates, about 270 ps
+       each unshared, and 5% OCV on them adds about 28 ps after CPPR, about
+       88 ps of derated crossing skew.
+     - serious
+     - The window is 300 +/- 15 ps with at most 15 ps of spread at each lane
+       port. The crossing and loop budgets subtract the window, and the
+       clock report gives the derated skew after CPPR.
+     - ``make check-duc4-clocks`` (window, skew derated after CPPR and
+       crossing arrivals)
+   * - D7
+     - Hold at FF on the returns into the lanes. ``hand_next_index`` and
+       ``combiner_index`` run from top clk_core registers straight to lane
+       registers, so hold is nearly all skew. Balanced at SS, top sinks
+       whose delay is mostly cells and lane sinks whose delay is about half
+       wire part at FF, about 145 against 222 ps, about -80 ps of hold.
+     - serious
+     - The lanes' branches start beside their gates and carry their wire,
+       the top's trees are padded ahead of their roots, and hold padding for
+       the lane boundary stands in the top, between its register and the
+       lane pin. Skew and crossing skew are held at every corner.
+     - the flat timing at FF in both modes (``make check-duc4-flat-timing``)
+   * - D8
+     - Lane ports with logic. ``lane_ready`` (from ``frame_timer`` through
+       the window compare), ``index_go`` (through a 32-bit add and compare)
+       and four more ports break the rule that every lane port is
+       registered, so budgets written for a register at each end cannot
+       cover them. The first layout missed the lockstep loop by 216 ps.
+     - serious
+     - The specification lists those ports with budgets that cover their
+       logic, and the loop's budgets are derived together with the window
+       subtracted. The registered ``lane_ready`` stays the fallback.
+     - flat setup at SS on the loop (``make check-duc4-flat-timing``), the
+       slack check of both levels' sign-off
+   * - D9
+     - Second remedy for the lane's insertion. A clock pin on the lane's top
+       face reached by the top on M8 routes a signal above M7 and crosses a
+       lane. The lane must also keep its spread within the narrower window.
+     - moderate
+     - The lane's tree is built from SLVT buffers with its upper nets on M6
+       and M7. The top's gates stand at the west side of the east column,
+       and each lane branch is one buffer beside its gate.
+     - the lane's clock report before and after (run lane-3),
+       ``make check-duc4-clocks``

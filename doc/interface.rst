@@ -559,11 +559,20 @@ table, counter or port, or states that their order is free.
 Four-lane block
 ---------------
 
-``duc4`` holds ``duc`` at ``NUM_LANES = 4``. Its ports, their sides, the port
-clocks, the timing budgets, the resets and both scan modes are those of
-``duc``, and so is every rule of this guide. The East stream is the same as at
-two lanes, with the same start after a reset or flush and the same latency.
-The combiner's extra stage above two lanes stays inside the block.
+``duc4`` holds ``duc`` at ``NUM_LANES = 4``. Its ports, the port clocks, the
+timing budgets, the resets and both scan modes are those of ``duc``, and so is
+every rule of this guide. Two pins stand on another side: ``clk_core`` and
+``rst_core_n`` enter on the east edge at the middle of the lane stack, where
+the clock root stands. The East stream is the same as at two lanes, with the
+same start after a reset or flush and the same latency. The combiner's extra
+stage above two lanes stays inside the block.
+
+On one stimulus with lanes 2 and 3 disabled, the testbench sees the same
+East timing at both lane counts. The first sample after a core reset leaves
+at the 32nd clk_jesd edge after ``rst_core_n`` rises. With clk_jesd at
+0.913 ns, faster than the pipeline, the stream restarts after an East flush
+at the 201st to 207th clk_jesd edge after ``rst_jesd_n`` rises, with 3 to 7
+samples lost.
 
 Wherever this guide counts lanes, ``duc4`` has lanes 0 to 3:
 

@@ -734,84 +734,136 @@ reads the netlist and parasitics.
 Lane boundary
 ~~~~~~~~~~~~~
 
-The lanes abut north to south, so every lane pin is on the west or the east
-edge. A pin on the north or south edge would face the neighbouring copy and
-could not be reached. The fronthaul, frame timer, ramp and ring signals enter
-from the west, and the combiner, clock and reset signals from the east.
+The lanes stand one above the other, so every lane pin is on the west or the
+east edge. A pin on the north or south edge would face the neighbouring copy
+and could not be reached. The west edge faces the deframer and carries only
+the fronthaul pins, ``clk_fh``, ``rst_fh_sn`` and the clk_fh scan chain. Every
+other pin is on the east edge, which faces the core-family registers of the
+top: the frame timer, ramp, register access, combiner, reset and core-family
+scan pins, and the three clock ports, which stand on M4 at the middle of the
+edge. The pins lie on M4 and M6, three M4 or two M6 tracks apart.
 
 The budgets are maximum outside delays in mission mode, counted from the
 clock's mean arrival at the lane's registers. Every minimum delay is 0, and
-in shift mode every port has 1,000 ps against the 5,000 ps scan clock.
+in shift mode every port has 1,000 ps against the 5,000 ps scan clock. Every
+outside delay carries the 30 ps clock window between the top's sinks and the
+lane's, because one lane layout must meet the latest of them
+(``constraints/lane/ports.sdc``).
 
 =====================================  ====  ====  ==========  ===============
 lane ports                             dir   edge  clock       outside delay
                                                                (ps)
 =====================================  ====  ====  ==========  ===============
-``fh_write``, ``fh_stream``,           in    west  clk_fh      1,024
+``fh_write``, ``fh_stream``,           in    west  clk_fh      1,054
 ``fh_second``, ``fh_advance``,
 ``fh_data``, ``fh_flush_request``,
 ``rst_fh_sn``
-``fh_region_free``, ``fh_lane_open``,  out   west  clk_fh      1,024
+``fh_region_free``, ``fh_lane_open``,  out   west  clk_fh      1,054
 ``fh_lane_gsm``, ``fh_flush_ack``
-``frame_timer``, ``index_go``,         in    west  clk_div4    1,185.2
-``ramp_valid``, ``ramp_stream``,
+``frame_timer``                        in    east  clk_div4    230
+``index_go``                           in    east  clk_div4    1,230
+``lane_ready``                         out   east  clk_div4    1,944.1
+``ramp_valid``, ``ramp_stream``,       in    east  clk_div4    1,215.2
 ``ramp_rise_word``,
 ``ramp_fall_word``, ``cfg_request``,
 ``cfg_write``, ``cfg_table``,
 ``cfg_address``, ``cfg_write_data``
-``lane_ready``,                        out   west  clk_div4    1,185.2
-``ramp_rise_address``,
+``ramp_rise_address``,                 out   east  clk_div4    1,215.2
 ``ramp_fall_address``, ``cfg_ack``,
-``cfg_read_data``
-``lane_gate_enable``                   out   east  clk_div4    1,185.2
-``combiner_index``                     in    east  clk_div4    2,363
-``window_start``, ``window_end``,      out   east  clk_div4    2,592.65
+``cfg_read_data``,
+``lane_gate_enable``
+``combiner_index``                     in    east  clk_div4    2,393
+``window_start``, ``window_end``,      out   east  clk_div4    2,622.65
 ``window_end_valid``,
 ``window_active``
-``hand_next_index``                    in    east  clk_div2    881.5
-``hand_valid``, ``hand_index``,        out   east  clk_div2    1,111.15
+``hand_next_index``                    in    east  clk_div2    911.5
+``hand_valid``, ``hand_index``,        out   east  clk_div2    1,141.15
 ``hand_data``
-``rst_div4_sn``                        in    east  clk_div4    2,513
-``rst_div2_sn``                        in    east  clk_div2    1,031.5
-``scan_in[2:0]``                       in    west  clk_div4    100
-``scan_out[2:0]``                      out   west  clk_div4    100
+``rst_div4_sn``                        in    east  clk_div4    2,543
+``rst_div2_sn``                        in    east  clk_div2    1,061.5
+``scan_in[2:0]``                       in    east  clk_div4    2,393
+``scan_out[2:0]``                      out   east  clk_div4    2,622.65
 ``scan_in[3]``                         in    west  clk_fh      100
 ``scan_out[3]``                        out   west  clk_fh      100
-``scan_mode``, ``scan_en``             in    west  static      shift mode only
+``scan_mode``, ``scan_en``             in    east  static      shift mode only
 ``clk_div4_free``, ``clk_lane_div4``   in    east  clk_div4
 ``clk_lane_div2``                      in    east  clk_div2
 ``clk_fh``                             in    west  clk_fh
 =====================================  ====  ====  ==========  ===============
 
 The fronthaul pins keep 40% of the clk_fh period outside the lane, and the
-frame timer, ramp and ring pins 40% of the clk_div4 period. The pins that face
-the combiner and the reset sequencer meet clk_core registers of the top, so
-their paths have one clk_core cycle of 740.7 ps, although the lane's SDC
-times them against the divided clock. The outside delays above are the
-divided period less the lane's share of that cycle:
+ramp and ring pins 40% of the clk_div4 period. The pins that face the
+combiner, the reset sequencer and duc4's core-family scan ports meet clk_core
+registers or ports of the top, so their paths have one clk_core cycle of
+740.7 ps, although the lane's SDC times them against the divided clock. Their
+outside delays are the divided period less the lane's share of that cycle,
+plus the window:
 
 ========================  ============  ===========
 pins                      lane's share  top's share
 ========================  ============  ===========
-inputs from the combiner  600 ps        140.7 ps
-core resets               450 ps        290.7 ps
-outputs to the combiner   370.35 ps     370.35 ps
+inputs from the combiner  570 ps        170.7 ps
+core resets               420 ps        320.7 ps
+outputs to the combiner   340.35 ps     400.35 ps
 ========================  ============  ===========
 
 The combiner's registers face the lane's east edge, which is why its inputs
-leave the lane the larger share. The scan ports carry no data in mission mode
-and keep 100 ps outside, each on its chain's clock.
+leave the lane the larger share.
 
 Some lane ports have logic between the pin and the register, because the
-released RTL of ``duc`` keeps them so, and their budgets must cover that
-logic: ``fh_region_free``, ``fh_lane_open`` (through which
-``fh_flush_request`` passes straight to the deframer), ``lane_ready``,
-``ramp_rise_address`` and ``ramp_fall_address``, and ``hand_next_index``,
-which enters the handoff's comparator. Every other port is registered at the
-lane's edge.
+released RTL of ``duc`` keeps them so. Their budgets must cover that logic:
 
-These are the budgets to which the lane is closed. The flat timing of
-``duc4``, lanes and top together, judges them (``make check-duc4-flat-timing``).
+=====================  ==========================================  ===================
+port                   logic                                       lane's budget
+=====================  ==========================================  ===================
+``frame_timer``        window compare to ``lane_ready``            700 ps to
+                                                                   ``lane_ready``
+``lane_ready``         from ``frame_timer`` and the lane's         see the loop
+                       window registers
+``index_go``           32-bit index add and compare into the       1,644.1 ps
+                       control registers
+``hand_next_index``    the handoff's comparator                    570 ps
+``ramp_rise_address``  position select                             1,215.2 ps outside
+``ramp_fall_address``
+``fh_region_free``     free-word count of each region              1,054 ps outside
+``fh_lane_open``       passes ``fh_flush_request`` straight        1,054 ps outside
+                       through                                     on each side
+=====================  ==========================================  ===================
+
+Every other port is registered at the lane's edge. These are the budgets to
+which the lane is closed. The flat timing of ``duc4``, lanes and top together,
+judges them (``make check-duc4-flat-timing``).
+
+Lockstep loop
+~~~~~~~~~~~~~
+
+The frame timer's lockstep loop is the one path that passes through two
+lanes in one cycle. It leaves the top's ``frame_timer`` register, passes one
+lane's window compare to ``lane_ready``, the top's AND of the four
+``lane_ready`` outputs to ``index_go``, and every lane's index add and compare
+into its control registers, all in one clk_div4 cycle of 2,963 ps. The
+budgets of ``frame_timer``, ``lane_ready`` and ``index_go`` are derived
+together, so that the two lane cones, the top's logic and the wires fit the
+cycle less the 88.9 ps of uncertainty and the 30 ps window:
+
+========================================  ==========  ==========================
+part of the loop                          budget      measured, flat at the
+                                                      clock tree (SS, 5% OCV)
+========================================  ==========  ==========================
+top, register to the lanes' pins          200 ps      112 to 176 ps after a
+                                                      110 ps clock-to-output
+lane, ``frame_timer`` to ``lane_ready``   700 ps      655 ps
+top, ``lane_ready`` to ``index_go``       300 ps      222 to 250 ps
+lane, ``index_go`` to its registers       1,644.1 ps  the rest, slack +171 ps
+uncertainty and window                    118.9 ps
+========================================  ==========  ==========================
+
+The top's first part takes more than its 200 ps once the clock-to-output is
+counted, 43 ps over, which the compare and the return leave free. The loop
+met timing with 171 ps to spare at SS on the layout of run duc4-3, so the
+registered ``lane_ready`` that would remove the path through two lanes was not
+needed. ``frame_timer`` stands in the east column at the middle of the lane
+stack, beside the lanes' ``lane_ready`` and ``index_go`` pins.
 
 Size and floorplan
 ~~~~~~~~~~~~~~~~~~
@@ -828,72 +880,73 @@ level                         cells   registers  area with     macro area    pla
 ``duc4``, lanes as black box  18,149  5,079      4,361         1,638         27,000
 ============================  ======  =========  ============  ============  =======
 
-The scan swap was expected to add about 17% to the cell area (at two lanes
-``duc`` had 14,116 um2 of cells after it), and the outline was first derived
-from that estimate. The floorplan scripts of both levels derive it again from
-the netlists after the swap and print every figure of the last column, which
-is the outline that is built. The swap added 12.9% in the lane and 14.7% in
-the top.
+The floorplan scripts of both levels derive the outline from the netlists
+after the scan swap and print every figure of the last column, which is the
+outline that is built (run duc4-3). The figures in this section must match
+those prints.
 
-=========================  =======================================  ===================  ===================
-figure                     rule                                     estimate             floorplan
-=========================  =======================================  ===================  ===================
-lane, cells after the      synthesis cells x 1.17 for the estimate  5,940 um2            5,731.6 um2
+=========================  ===========================================  =====================
+figure                     rule                                         floorplan
+=========================  ===========================================  =====================
+lane, cells after the      from the lane's netlist                      5,713.2 um2
 swap
-lane, cells and macros     cells + 3,522.4                          9,462 um2            9,254.0 um2
-top, cells after the swap  synthesis cells x 1.17 for the estimate  3,186 um2            3,122.7 um2
-top, cells and macros      cells + 1,638.6                          4,824 um2            4,761.3 um2
-all levels                 4 lanes + top                            42,672 um2           41,777.1 um2
-core                       66%, 1.2:1, even rows, whole sites       278.64 x 232.20 um   276.048 x 230.040 um
-                                                                    (860 rows)           (852 rows)
-die                        core + 1.08 um on every side             280.80 x 234.36 um   278.208 x 232.200 um
-starting utilization       all levels / core                        66.0%                65.8%
-lane core                  72%, 200 rows (54.0 um), whole sites     243.38 um wide       238.032 um wide
-lane outline               core + 1.08 um east and west             245.54 x 54.0 um     240.192 x 54.0 um
-lane utilization           lane / outline                           71.4%                71.3%
-width beside the lanes     core width - lane width                  33.10 um             35.856 um
-west column                45% of that width                        14.90 um             16.146 um
-east column                the rest                                 18.21 um             19.710 um
-south strip                core height - 4 lane pitches             16.20 um (60 rows)   13.512 um
-top in the U               top / (core - 4 lane outlines)           41.4%                40.9%
-=========================  =======================================  ===================  ===================
-
-The figures in this section must match those prints.
+lane, cells and macros     cells + 3,522.4                              9,235.6 um2
+top, cells after the swap  from the top's netlist                       3,102.7 um2
+top, cells and macros      cells + 1,638.6                              4,741.3 um2
+all levels                 4 lanes + top                                41,683.3 um2
+core                       66%, 1.2:1, even rows, whole sites           275.454 x 229.500 um
+                                                                        (850 rows)
+die                        core + 1.08 um on every side                 277.614 x 231.660 um
+                                                                        (64,312 um2)
+starting utilization       all levels / core                            65.9%
+lane core                  72%, 200 rows (54.0 um), whole sites         237.546 um wide
+lane outline               core + 1.08 um east and west                 239.706 x 54.0 um
+lane utilization           lane / outline                               71.3%
+lane pitch                 least common step of M4 and M6 above 54 um   54.144 um
+width beside the lanes     core width - lane width                      35.748 um
+west column                fronthaul nets / half the M3, M5 and M7      7.722 um
+                           tracks (247 nets, 64.2 tracks per um)
+east column                the rest                                     28.026 um
+south strip                core height - 4 lane pitches                 13.5 um (50 rows)
+=========================  ===========================================  =====================
 
 The die of ``duc4`` is a rectangle at 1.2:1, long side east-west, at 66%
-starting utilization of every cell and macro of both levels. The lanes are
-filled more densely than the channels around them, at 72% of the lane's
-core and 71.3% of its outline, each a band of 200 rows stacked from lane 0
-at the north edge and running with the data from west to east. Every lane
-is placed R0 on the top's row and site grid.
+starting utilization of every cell and macro of both levels, within the
+outline goal of 64,700 um2. The lanes are filled more densely than the
+channels around them, at 72% of the lane's core, each a band of 200 rows
+stacked from lane 0 at the north edge and running with the data from west to
+east. Every lane is placed R0.
 
 The lanes do not abut. A lane is 54.0 um tall, a whole number of M4 pitches
-(48 nm) but not of M6 pitches (64 nm), so abutted copies put the M6 pins of
-three lanes between the top's M6 tracks, where the router cannot reach them.
-Each lane therefore stands at the first place at or below its slot where the
-pins of both layers lie on the top's tracks (the common pitch is 192 nm),
-and neighbouring lanes are 144 nm apart with their edge rails apart. A lane
-height that is a whole number of 192 nm steps and of rows (a multiple of
-8.64 um), or pins on M4 alone, would let the lanes abut VSS to VSS as first
-planned.
-
-The west column takes 45% of the width beside the lanes, because it carries
-the 481 west pins of every lane past the ramp tables. At a third of that
-width, global routing overflowed on 17,342 gcell edges there.
+(48 nm) but not of M6 pitches (64 nm), so abutted copies would put the M6
+pins of three lanes between the top's M6 tracks, where the router cannot
+reach them. The lanes therefore stand at a pitch of 54.144 um, 1,128 M4 and
+846 M6 pitches, 144 nm apart with their edge rails apart. Each gap carries a
+placement blockage and routing blockages on M1 to M7 across the lane's width.
 
 The top's own cells and macros stand in a U around the lanes:
 
-* The west column holds ``fh_deframer``, the ramp tables at mid-height, the
-  ring fan-out and ``frame_timer``.
-* The south strip holds ``ring_node``, the clock root, the dividers and lane
-  gates, the reset synchronizers, and every signal between the two columns.
-* The east column holds one capture row for each lane beside its east edge,
-  ``combiner``, ``halfband3``, the output buffers at the east edge with their
-  pins facing west, and ``jesd_tx``.
+* The west column holds ``fh_deframer`` on clk_fh alone. Its width is set by
+  the fronthaul nets that run up and down it to the lanes' west pins.
+* The south strip holds ``ring_node`` and the signals between the columns.
+* The east column holds every core-family register of the top: the clock
+  root, the dividers, the lane gates and the core reset synchronizers at the
+  middle of the lane stack, ``frame_timer``, the clk_div4 side of the
+  register access, one capture row for each lane beside its east edge,
+  ``combiner``, ``halfband3`` and ``jesd_tx``. Its memories stand at the east
+  edge with their pins facing west: from the middle of the stack outwards a
+  ramp table and the output buffers of two antennas on either side of a 4 um
+  gap, where ``clk_core`` enters.
+
+The placement keeps the core-family and clk_jesd registers of the top in the
+east column, and the clk_fh registers in the west column, with fences that
+also take the logic cones feeding them, their memories, the lanes' pins on
+their side and their ports. The fences hold through both global placements.
+The east column then holds about 90% of the top's cells at 78% of its rows,
+so it is placed at a density of 0.85.
 
 The lanes route on M1 to M7, and their abstract blocks all seven layers, so
-no top signal crosses a lane. The clk_core pin stays at the south edge, below
-the east end of the lanes. The floorplan check of both levels and the flat
+no top signal crosses a lane. The floorplan check of both levels and the flat
 utilization of ``duc4`` hold this plan (``make check-duc4-floorplan``,
 ``make check-duc4-utilization``).
 
@@ -902,26 +955,41 @@ Clocks across the levels
 
 The lane's SDC names three clocks at its ports: clk_div4 on
 ``clk_div4_free`` and ``clk_lane_div4``, clk_div2 on ``clk_lane_div2``, and
-clk_fh on ``clk_fh``. The lane's tree runs from its three core-family ports
-on the east edge to every core-family sink, macro clock pins included. The
-plan stated about 150 ps at SS. The built tree reaches the core-family sinks
-at 209 to 221 ps, which the lane's timing models carry (243 ps on
-``clk_div4_free`` and 215 ps on ``clk_lane_div2`` in the SS model), because
-the 7,900 sinks of a 238 um band need five to seven buffer levels.
+clk_fh on ``clk_fh``. Its timing models give each of the three core-family
+ports its own clock, so that each carries minimum and maximum clock-tree-path
+arcs at every corner.
 
-The top's tree delivers each lane clock port at the family target less that
-insertion, so that the sinks of the lanes and of the top meet in one window.
-With the target of ``duc`` (299 ps) the lane ports would have to be reached
-at about 85 ps, which the top's root gates in the south strip cannot do, and
-a lane sink cannot arrive before about 430 ps along the top's tree as built.
-That is above the 380 ps insertion limit on clk_core, so the window of
-``duc4`` is open: either the lane's insertion falls to about 150 ps, or the
-family target moves. The first layout is recorded with its arrivals in the
-run records of the lane and of ``duc4``. The limits are those of ``duc``: 60 ps of skew in each domain, 60 ps
-between launch and capture clocks on every divided-domain crossing, and an
-insertion of 380 ps on clk_core and 450 ps on the divided clocks. Skew,
-insertion and crossing skew are measured on the flat layout, lanes and top
-together, because neither level alone sees both ends of a crossing.
+The lane's tree runs from its three ports at the middle of the east edge to
+every core-family sink, macro clock pins included. It is built from SLVT
+buffers, and its upper nets route on M6 and M7, which have about 40% less
+resistance than M5. The three branches are balanced to the latest of them
+inside the lane. On the routed lane the core-family sinks arrive at 164 to
+175 ps at SS, within the lane's 180 ps and with 10 ps of spread (run lane-3),
+where a tree of LVT buffers on M2 to M7 took 209 to 221 ps.
+
+The top delivers the lanes' clocks first. ``clk_core`` enters on the east
+edge at the middle of the lane stack, and every gate stands beside the pin at
+the west side of the east column, as one SLVT cell (ICGx4). Each lane clock
+port is driven by a branch of its own, a buffer beside its gate, and the
+twelve branches are matched at the root to the latest lane sink, at the
+lane's middle insertion at the slew that the pin sees. The top's own trees
+are then delayed ahead of their roots to meet the lanes' sinks, and the
+divider and reset registers on ``clk_core`` itself by a chain of their own.
+The tree builder puts gates at the leaves of the tree that it grows for those
+registers, so the gates are joined to the pin's own net after the tree is
+built. The routed layout's ECO sizes every chain again on the extracted
+wires (``flow/duc4/clock_balance.tcl``).
+
+Targets at SS: every core-family sink of both levels in 300 +/- 15 ps, the
+lane's insertion at most 180 ps on every core-family port with at most 15 ps
+of spread at each, and every lane port delivered within 120 ps of the
+``clk_core`` pin. Skew within each domain, crossing skew (derated after CPPR
+as well as without) and insertion hold the limits of ``duc``: 60 ps of skew in
+each domain, 60 ps between launch and capture clocks on every divided-domain
+crossing, and 380 ps of insertion on clk_core and 450 ps on the divided
+clocks. Skew, insertion and crossing skew are measured on the flat layout,
+lanes and top together, because neither level alone sees both ends of a
+crossing.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
