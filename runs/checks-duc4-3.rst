@@ -64,6 +64,8 @@ margin that the lane was not closed with. The fix is in the lane: close it
 with about 15 ps of setup and 20 ps of hold in hand. That was not done in this
 run and stands in ``signoff/pending``.
 
-Not run: the negative tests of the checks (``make check-duc4-selftest``),
-which run in CI's checks of the floorplan and were last run whole with the
-floorplan check's change (02a2127).
+The negative tests (``make check-duc4-selftest``) ran on the same layouts:
+all 24 failed as they must, among them the floorplan check's new ones (lanes
+abutted at 54.0 um, a gap without its blockage, a lane clock pin and clk_core
+off the middle, a core-family register moved west). The clock report at TT
+and FF leaves the window out, and no negative test holds that mode alone.

@@ -77,3 +77,15 @@ On duc4's routed layout the gate read clk_div4 at -7.4 ps with the lane's SS
 model and its own extraction, and let it through because ``signoff/pending``
 lists duc4's slack. The lock
 check is not applicable in a clone that has no lock beside it.
+
+Run ci-6 repeated ``.ci/run`` in a fresh clone of commit 3fe34cd, the commit
+on which both levels of duc4 signed off, with an empty ``HOME`` and an empty
+build folder, while the project's own checks and their negative tests ran
+beside it. It passed in 2,083 s::
+
+  pending_gate: duc4:equivalence passed
+  ci: passed in 2083 s
+
+duc4's flow now runs through its ECO, and the flow gate reads the ECO's
+database. The clone's routed DEF of duc has the sha256 of release 1.0's
+(6d6d9d92...), with the changed route stage.
