@@ -58,9 +58,43 @@ proc worst_slack_of {delay} {
 # Where every cell stands before the ECO, so that the nets of the cells that
 # it adds, resizes or moves are routed again
 set block [ord::get_db_block]
-array set eco_before {}
-foreach inst [$block getInsts] {
-  set eco_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+set eco_before [cell_places]
+
+# Take the wires off the given nets and every net of a cell that is new,
+# resized or moved since the given places, and return the nets
+proc unroute_changed {before nets} {
+  set block [ord::get_db_block]
+  set touched $nets
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  set destroyed 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  list $touched $destroyed
 }
 
 # Balance the clock family into its window
@@ -95,29 +129,7 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
   check_placement -verbose
 
   # Take the wires off every net of a cell that is new, resized or moved
-  set touched [lsort -unique $::clock_balance_nets]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists eco_before($name)]
-        && $eco_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend touched [$net getName]
-      }
-    }
-  }
-  set touched [lsort -unique $touched]
-  set destroyed 0
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
+  lassign [unroute_changed $eco_before $::clock_balance_nets] touched destroyed
   puts "eco: [llength $touched] nets touched, wires taken off $destroyed of them"
   global_route -end_incremental
 
@@ -144,34 +156,11 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
   # changes move the arrivals again. Only the nets of the cells that it
   # resizes, and of the cells that legalizing moves, are routed again.
   if {$balance_script ne "" && [info procs balance_again] ne ""} {
-    array set again_before {}
-    foreach inst [$block getInsts] {
-      set again_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
+    set again_before [cell_places]
     global_route -start_incremental
     balance_again
     detailed_placement
-    set touched {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[info exists again_before($name)]
-          && $again_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend touched [$net getName]
-        }
-      }
-    }
-    set touched [lsort -unique $touched]
-    foreach name $touched {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    lassign [unroute_changed $again_before {}] touched destroyed
     puts "eco: second clock pass, [llength $touched] nets routed again"
     global_route -end_incremental
     if {[llength $touched] > 0} {
