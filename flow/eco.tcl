@@ -67,6 +67,18 @@ proc cell_places {} {
 }
 set eco_before [cell_places]
 
+# Route the unrouted nets, save the database and time its extraction
+proc route_save_time {drc_report} {
+  global out_dir design platform extract_options
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  write_db $out_dir/$design.odb
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
+  write_spef $out_dir/eco.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/eco.spef
+  }
+}
+
 # Take the wires off the given nets and every net of a cell that is new,
 # resized or moved since the given places, and return the nets
 proc unroute_changed {before nets} {
@@ -133,20 +145,9 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
   puts "eco: [llength $touched] nets touched, wires taken off $destroyed of them"
   global_route -end_incremental
 
-  # Route the changed nets
+  # Route the changed nets, save the ECO and time it
   set_thread_count $::env(THREADS)
-  detailed_route -output_drc $out_dir/eco_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-
-  # Save the ECO
-  write_db $out_dir/$design.odb
-
-  # Time the result
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
-  write_spef $out_dir/eco.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $out_dir/eco.spef
-  }
+  route_save_time $out_dir/eco_drc.rpt
   if {$balance_script ne ""} {
     balance_measure "after the ECO"
   }
@@ -164,14 +165,7 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
     puts "eco: second clock pass, [llength $touched] nets routed again"
     global_route -end_incremental
     if {[llength $touched] > 0} {
-      detailed_route -output_drc $out_dir/eco_drc_again.rpt \
-        -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-      write_db $out_dir/$design.odb
-      extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
-      write_spef $out_dir/eco.spef
-      foreach corner {ss ff} {
-        read_spef -corner $corner $out_dir/eco.spef
-      }
+      route_save_time $out_dir/eco_drc_again.rpt
       balance_measure "after the second pass"
     }
   }
