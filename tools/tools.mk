@@ -8,6 +8,9 @@ OPENROAD ?= openroad
 
 # Generic names for the scripts outside this folder
 LAYOUT_TOOL = $(LAYPNR)
+
+# Timer settings that the flat checks read after the constraints
+export CHECK_TIMER_SETTINGS := tools/flat_timer.tcl
 export POPPY
 
 # Synthesis
