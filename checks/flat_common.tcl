@@ -141,6 +141,16 @@ proc load_flat_timing {tag} {
   }
   set_propagated_clock [all_clocks]
 
+  # Apply the layout tool's timer settings
+  set settings [check_setting CHECK_TIMER_SETTINGS]
+  if {$settings ne ""} {
+    if {![file readable $settings]} {
+      check_fail $tag "cannot read the timer settings '$settings'"
+    }
+    source $settings
+    puts "$tag: timer settings $settings"
+  }
+
   # Every loaded net must have its parasitics
   # The extraction leaves out a driver that has no load, such as an unused
   # adder output, so only drivers with a load count.
