@@ -3,14 +3,13 @@ import importlib.util
 import os
 import sys
 
-# Load the merge of duc and give it the lane's top cell
+# Load the shared merge from the folder above
 path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "gds.py")
 spec = importlib.util.spec_from_file_location("gds", path)
 gds = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(gds)
-gds.TOP = "lane"
 
 if __name__ == "__main__":
     if len(sys.argv) != 3:
         sys.exit("usage: gds.py DEF GDS")
-    gds.main(sys.argv[1], sys.argv[2])
+    gds.merge(sys.argv[1], sys.argv[2], top="lane")
