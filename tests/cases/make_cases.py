@@ -68,6 +68,9 @@ ZERO_RUN = 96
 LANES_DUC = 2
 LANES = LANES_DUC
 
+# first line of every file written here
+GENERATED = "// Written by tests/cases/make_cases.py from the reference model, do not edit\n"
+
 
 def lane_reg(lane, offset):
     return dm.LANE_REG_BASE + 16 * lane + offset
@@ -437,7 +440,7 @@ class Case:
             stim += event
         path = os.path.join(directory, f"{self.name}.stim.hex")
         with open(path, "w") as handle:
-            handle.write("".join(f"{v:x}\n" for v in stim))
+            handle.write(GENERATED + "".join(f"{v:x}\n" for v in stim))
 
         expect = [EXPECT_MAGIC, len(epochs)]
         nonzero = 0
@@ -468,7 +471,7 @@ class Case:
                     expect.append(low | (high << 16))
         path = os.path.join(directory, f"{self.name}.expect.hex")
         with open(path, "w") as handle:
-            handle.write("".join(f"{v:x}\n" for v in expect))
+            handle.write(GENERATED + "".join(f"{v:x}\n" for v in expect))
         print(f"case {self.name}: {len(self.events)} events, {len(self.segments)} segments, "
               f"{len(epochs)} epochs, {sum(len(e) for e in epochs)} East samples "
               f"({nonzero} non-zero)")
@@ -1484,7 +1487,7 @@ def main():
     out = args.out or (HERE if LANES == LANES_DUC else os.path.join(HERE, f"duc{LANES}"))
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, "tables.hex"), "w") as handle:
-        handle.write("".join(f"{v:08x}\n" for v in table_words()))
+        handle.write(GENERATED + "".join(f"{v:08x}\n" for v in table_words()))
     for name, build in runs.items():
         if args.only and name not in args.only:
             continue
