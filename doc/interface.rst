@@ -233,6 +233,13 @@ The first East sample after rst_core_n carries ``n = 0``, and samples then
 follow in index order. After an East reset alone the stream resumes at a later
 index (see Resets).
 
+A GSM stream outside a burst plays zero samples through the power ramp, at
+the first gain of the rising or the falling ramp table. The samples of a GSM
+lane, and East from the first index of its window on, are therefore not
+specified until both ramp tables hold their first word (addresses 0x3000 and
+0x3100), even while the lane plays no burst. Write both words before you
+enable a GSM lane.
+
 Register ring
 -------------
 

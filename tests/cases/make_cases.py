@@ -278,6 +278,11 @@ class Case:
         self._event(OP_TABLE, [table, base, first, count, TABLE_CHECK], 0,
                     count * READ_NS * (2 if table == TABLE_MAIN else 1))
 
+    def load_ramp_start(self):
+        """Write the first ramp words, which an idle GSM stream reads."""
+        self.load(TABLE_RISE, dm.RISE_BASE, 0, 2)
+        self.load(TABLE_FALL, dm.FALL_BASE, 0, 2)
+
     def load_gsm_tables(self):
         window = dm.ALL_LANES_BASE
         self.load(TABLE_MAIN, window, 0, 256)
@@ -1084,10 +1089,7 @@ def reset_core():
     phases = ((CLOCK_FH, 800), (CLOCK_CORE, 200), (CLOCK_JESD, 3900))
     for number, (clock, offset) in enumerate(phases):
         if four and number == 0:
-            # An idle GSM stream still scales by the first ramp words, which a
-            # four-state simulator would otherwise see as unknown.
-            case.load(TABLE_RISE, dm.RISE_BASE, 0, 2)
-            case.load(TABLE_FALL, dm.FALL_BASE, 0, 2)
+            case.load_ramp_start()
             start = traffic(case, (0, 1, 3), gsm=(2,))
             queue_heads(case, start)
         else:
@@ -1126,6 +1128,7 @@ def waiting_descriptors(case, start):
 
 def reset_fh():
     case = Case("reset_fh")
+    case.load_ramp_start()
     ofdm_lanes = range(0, case.lanes, 2)
     start = traffic(case, ofdm_lanes)
     for lane in range(1, case.lanes, 2):
