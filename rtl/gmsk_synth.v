@@ -188,8 +188,11 @@ module gmsk_synth (
   // Hand the ramp its step and retire descriptors
   assign step_valid = sample_active;
   assign step_stream = state_stream;
-  assign step_falling = falling;
-  assign step_power = state_power;
+  // An idle stream passes zero samples, which no gain changes, so its step
+  // carries the rising gain and no power. Its descriptor fields may come from
+  // a queue word that was never read.
+  assign step_falling = sample_active && falling;
+  assign step_power = sample_active ? state_power : 16'd0;
   assign queue_pop = dropping || burst_end;
   assign queue_pop_stream = state_stream;
   assign late_descriptor = dropping;
