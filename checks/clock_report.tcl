@@ -24,6 +24,131 @@ load_timing $tag
 set block [ord::get_db_block]
 set failures 0
 
+# Lane clock context
+# CHECK_LANE_CONTEXT names the file that sets the lane_context array, whose
+# budgets the lane is closed against, and the blocks of CHECK_BLOCK_SPEFS are
+# the lanes. The file is read in an interpreter of its own, so that its
+# variables stay apart from the report's.
+set context_file [check_setting CHECK_LANE_CONTEXT]
+set context_failures 0
+proc read_lane_context {file corner} {
+  global tag
+  if {![file readable $file]} {
+    check_fail $tag "cannot read the lane context '$file'"
+  }
+  set reader [interp create]
+  set status [catch {$reader eval [list source $file]; $reader eval {array get lane_context}} values]
+  interp delete $reader
+  if {$status} {
+    check_fail $tag "cannot read the lane context $file: $values"
+  }
+  set budget {}
+  foreach key {delivery_min delivery_max spread slew_min slew_max} {
+    if {![dict exists $values $corner,$key] || ![string is double -strict [dict get $values $corner,$key]]} {
+      check_fail $tag "$file gives no number for lane_context($corner,$key)"
+    }
+    dict set budget $key [dict get $values $corner,$key]
+  }
+  return $budget
+}
+
+# Clock at one lane port, as {clock late early late_slew early_slew}
+# The timer gives a block's port the values of the top's driver, before the
+# branch wire, so the port is measured at the cell inputs that its net
+# reaches inside the lane. The lane's port buffers stand within 3 um of
+# their pins.
+proc lane_port_clock {lane port} {
+  set name [string map {[ \\[ ] \\]} $lane/$port]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "no pin $lane/$port"
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    error "$lane/$port carries [llength $clocks] clocks"
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    error "the net of $lane/$port reaches no cell inside the lane"
+  }
+  set values {}
+  foreach load $loads {
+    foreach {property pick} {arrival_max_rise max arrival_min_rise min slew_max_rise max slew_min_rise min} {
+      set value [get_property $load $property]
+      if {![string is double -strict $value]} {
+        error "no $property at [get_full_name $load]"
+      }
+      if {[dict exists $values $property]} {
+        set value [tcl::mathfunc::$pick $value [dict get $values $property]]
+      }
+      dict set values $property $value
+    }
+  }
+  return [list [get_name $clocks] [dict get $values arrival_max_rise] [dict get $values arrival_min_rise] \
+    [dict get $values slew_max_rise] [dict get $values slew_min_rise]]
+}
+
+# Judge every port of every lane, with the constraints' derates
+if {$context_file ne ""} {
+  set corner [string tolower [check_setting CHECK_CORNER ss]]
+  set budget [read_lane_context $context_file $corner]
+  dict with budget {}
+  set lanes [dict keys [check_setting CHECK_BLOCK_SPEFS]]
+  set lane_ports [check_setting CHECK_LANE_CLOCK_PORTS {clk_div4_free clk_lane_div4 clk_lane_div2}]
+  if {[llength $lanes] == 0} {
+    check_fail $tag "a lane context needs the lanes in CHECK_BLOCK_SPEFS"
+  }
+  set root [get_ports -quiet clk_core]
+  if {[llength $root] != 1} {
+    check_fail $tag "no clk_core pin"
+  }
+  set root_late [get_property $root arrival_max_rise]
+  set root_early [get_property $root arrival_min_rise]
+  if {![string is double -strict $root_late] || ![string is double -strict $root_early]} {
+    check_fail $tag "no clock arrival at the clk_core pin"
+  }
+  puts [format "%s: lane clock context %s at %s: arrival %.1f to %.1f ps, spread %.1f ps, slew %.1f to %.1f ps" \
+    $tag $context_file [string toupper $corner] $delivery_min $delivery_max $spread $slew_min $slew_max]
+  foreach lane $lanes {
+    puts "$tag: $lane, from the clk_core pin, derated"
+    puts [format "    %-16s %-10s %8s %8s %10s %10s  %s" port clock late early "late slew" "early slew" verdict]
+    set lates {}
+    foreach port $lane_ports {
+      if {[catch {lane_port_clock $lane $port} measured]} {
+        check_fail $tag "cannot measure the lane clock: $measured"
+      }
+      lassign $measured clock late early late_slew early_slew
+      set late [expr {$late - $root_late}]
+      set early [expr {$early - $root_early}]
+      lappend lates $late
+      set verdict ""
+      if {$late > $delivery_max || $early < $delivery_min} {
+        append verdict " arrival"
+      }
+      if {min($late_slew, $early_slew) < $slew_min || max($late_slew, $early_slew) > $slew_max} {
+        append verdict " slew"
+      }
+      if {$verdict ne ""} {
+        incr context_failures
+      }
+      puts [format "    %-16s %-10s %8.1f %8.1f %10.1f %10.1f  %s" $port $clock $late $early $late_slew $early_slew \
+        [expr {$verdict eq "" ? "pass" : "FAIL$verdict"}]]
+    }
+    set lane_spread [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+    if {$lane_spread > $spread} {
+      incr context_failures
+      puts [format "    spread of the late arrivals %.1f ps: FAIL" $lane_spread]
+    } else {
+      puts [format "    spread of the late arrivals %.1f ps: pass" $lane_spread]
+    }
+  }
+  if {$context_failures > 0} {
+    puts "$tag: lane clock context FAIL, $context_failures figures outside the budgets"
+  } else {
+    puts "$tag: lane clock context PASS, [llength $lanes] lanes of [llength $lane_ports] ports"
+  }
+}
+
 # Arrivals without derate
 unset_timing_derate
 set arrivals [register_arrivals]
@@ -31,7 +156,7 @@ if {[llength $::unclocked_pins] > 0} {
   puts "$tag: FAIL [llength $::unclocked_pins] register clock pins have no single clock, first [lindex $::unclocked_pins 0]"
   incr failures
 }
-puts "$tag: [dict size $arrivals] register and macro clock pins, arrivals at SS without derate"
+puts "$tag: [dict size $arrivals] register and macro clock pins, arrivals at [string toupper [check_setting CHECK_CORNER ss]] without derate"
 
 proc pin_arrival {name} {
   global node_arrival
@@ -249,8 +374,15 @@ if {$window_held} {
   puts "$tag: the window is not held at this corner"
 }
 
+set reasons {}
 if {$failures > 0} {
-  puts "$tag: FAIL $failures domains over their limits ([string toupper [check_setting CHECK_CORNER ss]], extracted)"
+  lappend reasons "$failures domains over their limits"
+}
+if {$context_failures > 0} {
+  lappend reasons "$context_failures lane clock figures outside the context"
+}
+if {[llength $reasons] > 0} {
+  puts "$tag: FAIL [join $reasons {, }] ([string toupper [check_setting CHECK_CORNER ss]], extracted)"
   exit 1
 }
 puts "$tag: PASS"

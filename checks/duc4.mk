@@ -39,10 +39,10 @@ verdicts = checks/verdicts_duc4.sh $(1) $(2)
 
 .PHONY: checks-duc4 check-duc4-selftest check-duc4-selftest-flat check-duc4-selftest-sim check-duc4-selftest-layout \
   check-duc4-selftest-scan check-duc4-flat-timing check-duc4-clocks check-duc4-divider \
-  check-duc4-xprop check-duc4-utilization check-duc4-scan check-duc4-floorplan
+  check-duc4-xprop check-duc4-utilization check-duc4-slvt check-duc4-scan check-duc4-floorplan
 
 checks-duc4: check-duc4-flat-timing check-duc4-clocks check-duc4-divider check-duc4-xprop \
-  check-duc4-utilization check-duc4-scan check-duc4-floorplan
+  check-duc4-utilization check-duc4-slvt check-duc4-scan check-duc4-floorplan
 
 # Flat timing
 # Each mode and corner is timed in a session of its own, and a session that
@@ -65,21 +65,28 @@ check-duc4-flat-timing: $(FLAT_CASE_TARGETS)
 
 # Clock tree over lanes and top
 # The lane's insertion is part of every core-derived sink's arrival, so the
-# whole family is held to one window around DUC4_WINDOW_TARGET_PS.
-DUC4_WINDOW_TARGET_PS ?= 300.0
-
-# Both reports run at SS, TT and FF, and the target fails if any does. The
+# whole family is held to one window around DUC4_WINDOW_TARGET_PS. The
 # window is held at SS only.
+DUC4_WINDOW_TARGET_PS ?= 300.0
+DUC4_CLOCK_CORNERS := ss tt ff
+
+# The lane is closed against the clocks that the top delivers at its
+# core-family ports, so every lane's ports are held to those budgets.
+LANE_CONTEXT ?= constraints/lane/context.tcl
+LANE_CLOCK_PORTS ?= clk_div4_free clk_lane_div4 clk_lane_div2
+
+# duc4_clock_env(CORNER) sets up one clock report
+duc4_clock_env = $(call flat_env,func,$(1)) CHECK_LANE_CONTEXT=$(LANE_CONTEXT) CHECK_LANE_CLOCK_PORTS='$(LANE_CLOCK_PORTS)' \
+  $(if $(filter ss,$(1)),CHECK_TARGET_PS=$(DUC4_WINDOW_TARGET_PS),CHECK_WINDOW=0)
+
+# Both reports run at every corner, and the target fails if any does.
 check-duc4-clocks:
-	$(call flat_run,clock_report,$(call flat_env,func,ss) CHECK_TARGET_PS=$(DUC4_WINDOW_TARGET_PS),checks/clock_report.tcl); \
-	  status=$$?; \
-	  for corner in tt ff; do \
-	    $(call flat_run,clock_report_$$corner,$(call flat_env,func,$$corner) CHECK_WINDOW=0,checks/clock_report.tcl) || status=1; \
-	  done; \
-	  for corner in ss tt ff; do \
-	    $(call flat_run,crossing_report_$$corner,$(call flat_env,func,$$corner),checks/crossing_report.tcl) || status=1; \
-	  done; \
-	  exit $$status
+	status=0; \
+	$(foreach corner,$(DUC4_CLOCK_CORNERS), \
+	  $(call flat_run,clock_report_$(corner),$(call duc4_clock_env,$(corner)),checks/clock_report.tcl) || status=1;) \
+	$(foreach corner,$(DUC4_CLOCK_CORNERS), \
+	  $(call flat_run,crossing_report_$(corner),$(call flat_env,func,$(corner)),checks/crossing_report.tcl) || status=1;) \
+	exit $$status
 
 # Simulations of the RTL
 check-duc4-divider:
@@ -104,6 +111,14 @@ check-duc4-utilization:
 	  CHECK_UTILIZATION_PCT='$(DUC4_UTILIZATION_PCT)',checks/flat_utilization.tcl)
 	tclsh checks/ir_share_duc4.tcl lane $(LANE_SIGNOFF_REPORT) 1.5 duc4 $(DUC4_SIGNOFF_REPORT) 1.5 \
 	  | tee $(DUC4_CHECKS)/ir_share.log
+
+# SLVT share over the levels
+# Both levels' final netlists are linked flat, so each lane copy counts its
+# own cells, and the share is judged against the specification's 32%.
+duc4_slvt_env = CHECK_NETLISTS='$(FLAT_NETLISTS)' CHECK_TOP=$(FLAT_TOP) CHECK_BLOCK_INSTANCES='$(FLAT_BLOCKS)'
+
+check-duc4-slvt:
+	$(call flat_run,slvt_share,$(duc4_slvt_env),checks/slvt_share.tcl)
 
 # Scan shift through the lanes
 # Either netlist may be given as a layout, whose netlist is then written.
@@ -146,27 +161,45 @@ $(DUC4_SELFTEST)/tight_func.sdc: $(FLAT_SDC_DIR)/func.sdc
 	@mkdir -p $(DUC4_SELFTEST)
 	{ echo "source $<"; echo "set_clock_uncertainty -setup 1500.0 [all_clocks]"; } > $@
 
+# A lane context whose SS budgets no delivery meets
+$(DUC4_SELFTEST)/tight_context.tcl: $(LANE_CONTEXT)
+	@mkdir -p $(DUC4_SELFTEST)
+	{ echo "source $<"; \
+	  echo "array set lane_context {ss,delivery_min 0 ss,delivery_max 0 ss,spread -1 ss,slew_min 0 ss,slew_max 0}"; } > $@
+
+# The lane's netlist with every cell in its SLVT flavour
+$(DUC4_SELFTEST)/lane_slvt.v: $(LANE_BUILD)/final/lane.v
+	@mkdir -p $(DUC4_SELFTEST)
+	sed -E 's/^(\s+[A-Za-z0-9_]+_ASAP7_75t_)(L|R) /\1SL /' $< > $@
+
 check-duc4-selftest: check-duc4-selftest-flat check-duc4-selftest-sim check-duc4-selftest-layout check-duc4-selftest-scan
 
 # Flat timing and clocks on the final layouts
-check-duc4-selftest-flat: $(DUC4_SELFTEST)/tight_func.sdc
+check-duc4-selftest-flat: $(DUC4_SELFTEST)/tight_func.sdc $(DUC4_SELFTEST)/tight_context.tcl
 	$(call duc4_expect_fail,flat_slack,setup WNS .* FAIL,$(call flat_env,func,ss) CHECK_SDC=$(DUC4_SELFTEST)/tight_func.sdc,checks/flat_timing.tcl)
 	$(call duc4_expect_fail,flat_unconstrained,FAIL 1 unconstrained endpoints,$(call flat_env,func,ss) CHECK_UNCONSTRAINED_ALLOWED=,checks/flat_timing.tcl)
 	$(call duc4_expect_fail,flat_missing_netlist,cannot read the netlist,$(call flat_env,func,ss) \
 	  CHECK_NETLISTS='$(FLAT_NETLISTS) $(DUC4_SELFTEST)/missing.v',checks/flat_timing.tcl)
 	$(call duc4_expect_fail,flat_missing_spef,loaded drivers lack parasitics,$(call flat_env,func,ss) \
 	  CHECK_BLOCK_SPEFS='$(wordlist 3,$(words $(FLAT_BLOCKS) $(FLAT_BLOCKS)),$(foreach block,$(FLAT_BLOCKS),$(block) $(FLAT_BLOCK_SPEF_STEM)_ss.spef))',checks/flat_timing.tcl)
-	$(call duc4_expect_fail,flat_clocks,clock_report: FAIL,$(call flat_env,func,ss) CHECK_LIMIT_SCALE=0,checks/clock_report.tcl)
+	$(call duc4_expect_fail,flat_clocks,domains over their limits,$(call flat_env,func,ss) CHECK_LIMIT_SCALE=0,checks/clock_report.tcl)
 	$(call duc4_expect_fail,flat_window,outside the window,$(call flat_env,func,ss) CHECK_TARGET_PS=200,checks/clock_report.tcl)
-	$(call duc4_expect_fail,flat_crossings,crossing_report: FAIL,$(call flat_env,func,ss) CHECK_LIMIT_SCALE=0,checks/crossing_report.tcl)
+	$(call duc4_expect_fail,flat_clocks_ff,clk_div4 .* FAIL skew over,$(call duc4_clock_env,ff) CHECK_LIMIT_SCALE=0.1,checks/clock_report.tcl)
+	$(call duc4_expect_fail,lane_context,lane clock context FAIL,$(call duc4_clock_env,ss) \
+	  CHECK_LANE_CONTEXT=$(DUC4_SELFTEST)/tight_context.tcl,checks/clock_report.tcl)
+	$(call duc4_expect_fail,lane_context_port,cannot measure the lane clock,$(call duc4_clock_env,ss) \
+	  CHECK_LANE_CLOCK_PORTS='clk_div4_free clk_lane_div8',checks/clock_report.tcl)
+	$(call duc4_expect_fail,flat_crossings,directions over the limit,$(call flat_env,func,ss) CHECK_LIMIT_SCALE=0,checks/crossing_report.tcl)
 
 # Simulations of the RTL
 check-duc4-selftest-sim:
 	checks/divider_phase.sh --top duc4 --selftest
 	checks/xprop.sh --top duc4 --selftest
 
-# Layout, utilization and drop, on the floorplans and final layouts
-check-duc4-selftest-layout:
+# Layout, cell share, utilization and drop, on the final netlists, floorplans and layouts
+check-duc4-selftest-layout: $(DUC4_SELFTEST)/lane_slvt.v
+	$(call duc4_expect_fail,flat_slvt,FAIL SLVT share,$(duc4_slvt_env) \
+	  CHECK_NETLISTS='$(DUC4_SELFTEST)/lane_slvt.v $(DUC4_BUILD)/final/duc4.v',checks/slvt_share.tcl)
 	$(call duc4_expect_fail,lane_pin_side,FAIL pin fh_write on east,$(lane_floorplan_env) CHECK_BREAK=pin CHECK_BREAK_PIN=fh_write,checks/floorplan_check.tcl)
 	$(call duc4_expect_fail,lane_pin_layer,FAIL pin fh_write on M5,$(lane_floorplan_env) CHECK_BREAK=pin_layer CHECK_BREAK_PIN=fh_write,checks/floorplan_check.tcl)
 	$(call duc4_expect_fail,lane_clock_pin,FAIL clk_lane_div2 is .* from the middle of the east edge,$(lane_floorplan_env) CHECK_BREAK=clock_pin,checks/floorplan_check.tcl)
