@@ -1,5 +1,6 @@
 # Clock tree of duc
 source flow/libraries.tcl
+source flow/common.tcl
 set out_dir $::env(OUT_DIR)
 
 # Read the placement at SS and FF
@@ -17,31 +18,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
 
 set block [ord::get_db_block]
 
-# Find the clock gates by level
-# Level 1 takes clk_core from its port, level 2 takes a level-1 output.
-set root_net [[$block findBTerm clk_core] getNet]
-set level_one {}
-set level_two {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $root_net} {
-    lappend level_one $inst
-  }
-}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set driver ""
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver in $level_one} {
-    lappend level_two $inst
-  }
-}
-puts "cts: [llength $level_one] level-1 gates, [llength $level_two] level-2 gates"
+# Find the clock gates below clk_core
+lassign [clock_gate_levels clk_core] level_one level_two
 
 # Place the gates at the root
 # Level 1 stands in the third row above clk_core's pin and level 2 in the
@@ -70,44 +48,8 @@ foreach group [list $level_one $level_two] {
 }
 detailed_placement
 
-# Give each macro clock pin a buffer of its own
-# The tree builder puts bare macro pins on a tree of their own, far from their
-# registers. Behind a buffer on the registers' net, a macro is balanced into
-# its domain like a register.
-set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set macro_index 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$macro_index"]
-    set buffer_net [odb::dbNet_create $block "clknet_macro_$macro_index"]
-    incr macro_index
-    $buffer_net setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    $iterm connect $buffer_net
-
-    # Place the buffer in front of the pin, on the side facing the logic
-    set pin_box [$iterm getBBox]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set macro_box [$inst getBBox]
-    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-      set x [expr {[$macro_box xMin] - [$macro_buffer getWidth] - 2 * $row_height}]
-    } else {
-      set x [expr {[$macro_box xMax] + 2 * $row_height}]
-    }
-    $buffer setLocation $x [expr {$pin_y - $pin_y % $row_height}]
-    $buffer setPlacementStatus PLACED
-    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] behind clkbuf_macro_[expr {$macro_index - 1}] on [$net getName]"
-  }
-}
+# Give each memory clock pin a buffer of its own
+buffer_macro_clocks
 global_connect
 detailed_placement
 
@@ -145,30 +87,7 @@ write_db $out_dir/duc.odb
 
 # Report by clock and corner
 estimate_parasitics -placement
-set file [open $out_dir/slack.txt w]
-puts $file "corner clock setup_ps hold_ps"
-foreach corner {ss ff} {
-  foreach clock [all_clocks] {
-    set line "$corner [get_name $clock]"
-    foreach delay {max min} {
-      set worst ""
-      foreach path [find_timing_paths -path_delay $delay -to $clock -scenes $corner -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
-      }
-      if {$worst eq ""} {
-        append line " -"
-      } else {
-        append line [format " %.1f" $worst]
-      }
-    }
-    puts $file $line
-    puts "cts: $line"
-  }
-}
-close $file
+write_slack_table $out_dir/slack.txt
 foreach corner {ss ff} {
   report_clock_latency -scenes $corner
   report_clock_skew -scenes $corner

@@ -1,5 +1,6 @@
 # Placement stage
 source flow/libraries.tcl
+source flow/common.tcl
 set out_dir $::env(OUT_DIR)
 
 # Pick the level
@@ -19,21 +20,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
 # Set the placement density
 # The target sits ten points above the cells' share of the rows, so that
 # repair and the clock tree find room near their loads.
-set block [ord::get_db_block]
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
-}
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-  }
-}
-set density [expr {min(0.90, $cell_area / $row_area + 0.10)}]
-puts [format "place: cells fill %.1f%% of the rows, density %.2f" [expr {100.0 * $cell_area / $row_area}] $density]
+set fill [cell_fill]
+set density [expr {min(0.90, $fill + 0.10)}]
+puts [format "place: cells fill %.1f%% of the rows, density %.2f" [expr {100.0 * $fill}] $density]
 
 # Place once to order the scan chains
 global_placement -density $density

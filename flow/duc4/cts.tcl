@@ -1,5 +1,6 @@
 # Clock tree of duc4
 source flow/libraries.tcl
+source flow/common.tcl
 set out_dir $::env(OUT_DIR)
 set lane_views $::env(LANE_VIEWS)
 
@@ -25,32 +26,10 @@ source flow/duc4/lane_clock.tcl
 lane_clock_tables $lane_views/lane_func_ss.lib
 set lane_clock_pins $::lane_clock_pins
 
-# Find the clock gates by level
-# Level 1 takes clk_core from its port, level 2 takes a level-1 output. The
-# lane gates are among the second.
+# Find the clock gates below clk_core
+# The lane gates are among the second level.
 set root_net [[$block findBTerm clk_core] getNet]
-set level_one {}
-set level_two {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $root_net} {
-    lappend level_one $inst
-  }
-}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set driver ""
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver in $level_one} {
-    lappend level_two $inst
-  }
-}
-puts "cts: [llength $level_one] level-1 gates, [llength $level_two] level-2 gates"
+lassign [clock_gate_levels clk_core] level_one level_two
 
 # Use one strong SLVT gate throughout
 # The lanes' branches pass two gates on their way from the pin, and the top
@@ -143,39 +122,7 @@ foreach inst $level_two {
 puts "cts: [llength $lane_gates] lane gates held back from the tree"
 
 # Give each memory clock pin a buffer of its own
-set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set macro_index 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "lane"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$macro_index"]
-    set buffer_net [odb::dbNet_create $block "clknet_macro_$macro_index"]
-    incr macro_index
-    $buffer_net setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    $iterm connect $buffer_net
-
-    # Place the buffer in front of the pin, on the side facing the logic
-    set pin_box [$iterm getBBox]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set macro_box [$inst getBBox]
-    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-      set x [expr {[$macro_box xMin] - [$macro_buffer getWidth] - 2 * $row_height}]
-    } else {
-      set x [expr {[$macro_box xMax] + 2 * $row_height}]
-    }
-    $buffer setLocation $x [expr {$pin_y - $pin_y % $row_height}]
-    $buffer setPlacementStatus PLACED
-  }
-}
+buffer_macro_clocks lane
 global_connect
 detailed_placement
 
@@ -214,33 +161,8 @@ foreach pin [all_registers -clock_pins] {
     lappend family_pins $pin
   }
 }
-proc family_window {{clock ""}} {
-  global family_pins
-  set low ""
-  set high ""
-  set sum 0.0
-  set count 0
-  foreach pin $family_pins {
-    if {$clock ne "" && [get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      error "cts: no clock arrival at [get_full_name $pin]"
-    }
-    if {$low eq "" || $arrival < $low} { set low $arrival }
-    if {$high eq "" || $arrival > $high} { set high $arrival }
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  if {$count == 0} {
-    error "cts: no top sink of $clock"
-  }
-  list $low $high [expr {$sum / $count}]
-}
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
-unset_timing_derate
-lassign [family_window] low high mean
+balance_enter
+lassign [arrival_range $family_pins] low high mean
 puts [format "cts: top tree as built from %.1f to %.1f ps, mean %.1f ps over %d pins" $low $high $mean [llength $family_pins]]
 
 # Join the lane gates to their roots
@@ -424,9 +346,7 @@ global_connect
 detailed_placement
 
 # Restore the constraints
-unset_case_analysis [get_ports {scan_mode scan_en}]
-read_sdc constraints/duc4/flow.sdc
-set_propagated_clock [all_clocks]
+balance_leave constraints/duc4/flow.sdc
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
@@ -446,9 +366,8 @@ write_db $out_dir/duc4.odb
 
 # Report the arrivals
 estimate_parasitics -placement
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
-unset_timing_derate
-lassign [family_window] low high mean
+balance_enter
+lassign [arrival_range $family_pins] low high mean
 set file [open $out_dir/arrivals.txt w]
 puts $file [format "top family %.1f %.1f mean %.1f" $low $high $mean]
 puts [format "cts: after repair, top family from %.1f to %.1f ps, mean %.1f ps" $low $high $mean]
@@ -461,35 +380,10 @@ foreach entry $feed_report {
     [lane_sinks $pin_name $pin]]
 }
 close $file
-unset_case_analysis [get_ports {scan_mode scan_en}]
-read_sdc constraints/duc4/flow.sdc
-set_propagated_clock [all_clocks]
+balance_leave constraints/duc4/flow.sdc
 
 # Report by clock and corner
-set file [open $out_dir/slack.txt w]
-puts $file "corner clock setup_ps hold_ps"
-foreach corner {ss ff} {
-  foreach clock [all_clocks] {
-    set line "$corner [get_name $clock]"
-    foreach delay {max min} {
-      set worst ""
-      foreach path [find_timing_paths -path_delay $delay -to $clock -scenes $corner -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
-      }
-      if {$worst eq ""} {
-        append line " -"
-      } else {
-        append line [format " %.1f" $worst]
-      }
-    }
-    puts $file $line
-    puts "cts: $line"
-  }
-}
-close $file
+write_slack_table $out_dir/slack.txt
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,5 +1,6 @@
 # Placement of duc4
 source flow/libraries.tcl
+source flow/common.tcl
 set out_dir $::env(OUT_DIR)
 
 # Read the floorplan
@@ -19,21 +20,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
 # holds about 90% of the top's cells in a quarter of its rows. At a density
 # of 0.70 the placer pushed the column's logic out into the south strip, and
 # the combiner's paths ran 200 um west and back.
-set block [ord::get_db_block]
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
-}
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-  }
-}
 set density 0.85
-puts [format "place: cells fill %.1f%% of the rows, density %.2f" [expr {100.0 * $cell_area / $row_area}] $density]
+puts [format "place: cells fill %.1f%% of the rows, density %.2f" [expr {100.0 * [cell_fill]}] $density]
 
 # Fence the top's logic into its columns
 # The lanes block M1 to M7 and the top's clocks cannot cross them, so every
@@ -45,6 +33,7 @@ puts [format "place: cells fill %.1f%% of the rows, density %.2f" [expr {100.0 *
 # pins and ports. The rest, the ring node and its logic, goes to the south
 # strip. The fences hold through both global placements and are taken off
 # before repair, because the repair cells belong to no fence.
+set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set lanes_west ""

@@ -1,5 +1,6 @@
 # Clock tree of lane
 source flow/libraries.tcl
+source flow/common.tcl
 set out_dir $::env(OUT_DIR)
 
 # Read the placement at SS and FF
@@ -36,45 +37,8 @@ foreach port $family_ports {
   puts "cts: $port drives [llength $names] clock pins"
 }
 
-# Give each macro clock pin a buffer of its own
-# Behind a buffer on the registers' net, a macro is balanced into its domain
-# like a register, where the builder would give bare macro pins a tree of
-# their own.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set macro_index 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$macro_index"]
-    set buffer_net [odb::dbNet_create $block "clknet_macro_$macro_index"]
-    incr macro_index
-    $buffer_net setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    $iterm connect $buffer_net
-
-    # Place the buffer in front of the pin
-    set pin_box [$iterm getBBox]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set macro_box [$inst getBBox]
-    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-      set x [expr {[$macro_box xMin] - [$macro_buffer getWidth] - 2 * $row_height}]
-    } else {
-      set x [expr {[$macro_box xMax] + 2 * $row_height}]
-    }
-    $buffer setLocation $x [expr {$pin_y - $pin_y % $row_height}]
-    $buffer setPlacementStatus PLACED
-    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] behind clkbuf_macro_[expr {$macro_index - 1}] on [$net getName]"
-  }
-}
+# Give each memory clock pin a buffer of its own
+buffer_macro_clocks
 global_connect
 detailed_placement
 
@@ -94,21 +58,7 @@ estimate_parasitics -placement
 # Measure a family branch at SS without derates
 proc branch_range {port} {
   global family_sinks
-  set low ""
-  set high ""
-  foreach name [dict get $family_sinks $port] {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      error "cts: no clock arrival at $name"
-    }
-    if {$low eq "" || $arrival < $low} {
-      set low $arrival
-    }
-    if {$high eq "" || $arrival > $high} {
-      set high $arrival
-    }
-  }
-  list $low $high
+  lrange [arrival_range [lmap name [dict get $family_sinks $port] {get_pins $name}]] 0 1
 }
 
 proc branch_middle {port} {
@@ -150,8 +100,7 @@ proc insert_root_buffer {port master_name index} {
 # Each branch gets buffers after its port, one at a time and in the size
 # that lands its middle nearest the target, until one more buffer would
 # move it farther off. The target is the latest branch's middle.
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
-unset_timing_derate
+balance_enter
 report_family "tree as built"
 set target 0.0
 foreach port $family_ports {
@@ -195,9 +144,7 @@ foreach port $family_ports {
   }
 }
 report_family "balanced"
-unset_case_analysis [get_ports {scan_mode scan_en}]
-read_sdc constraints/lane/flow.sdc
-set_propagated_clock [all_clocks]
+balance_leave constraints/lane/flow.sdc
 detailed_placement
 estimate_parasitics -placement
 
@@ -218,37 +165,11 @@ write_db $out_dir/lane.odb
 
 # Report by clock and corner
 estimate_parasitics -placement
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
-unset_timing_derate
+balance_enter
 report_family "after repair"
-unset_case_analysis [get_ports {scan_mode scan_en}]
-read_sdc constraints/lane/flow.sdc
-set_propagated_clock [all_clocks]
+balance_leave constraints/lane/flow.sdc
 estimate_parasitics -placement
-set file [open $out_dir/slack.txt w]
-puts $file "corner clock setup_ps hold_ps"
-foreach corner {ss ff} {
-  foreach clock [all_clocks] {
-    set line "$corner [get_name $clock]"
-    foreach delay {max min} {
-      set worst ""
-      foreach path [find_timing_paths -path_delay $delay -to $clock -scenes $corner -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
-      }
-      if {$worst eq ""} {
-        append line " -"
-      } else {
-        append line [format " %.1f" $worst]
-      }
-    }
-    puts $file $line
-    puts "cts: $line"
-  }
-}
-close $file
+write_slack_table $out_dir/slack.txt
 report_clock_skew -scenes ss
 report_worst_slack -max
 report_worst_slack -min

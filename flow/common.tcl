@@ -1,0 +1,163 @@
+# Layout procedures of every level
+
+# Share of the rows that the standard cells fill
+proc cell_fill {} {
+  set block [ord::get_db_block]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  expr {$cell_area / $row_area}
+}
+
+# Clock gates by level below a clock port
+# Level 1 takes the port's net, level 2 takes a level-1 output.
+proc clock_gate_levels {port} {
+  set block [ord::get_db_block]
+  set root_net [[$block findBTerm $port] getNet]
+  set level_one {}
+  set level_two {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $root_net} {
+      lappend level_one $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver in $level_one} {
+      lappend level_two $inst
+    }
+  }
+  puts "cts: [llength $level_one] level-1 gates, [llength $level_two] level-2 gates"
+  list $level_one $level_two
+}
+
+# Give each memory clock pin a buffer of its own
+# The tree builder puts bare macro pins on a tree of their own, far from their
+# registers. Behind a buffer on the registers' net, a memory is balanced into
+# its domain like a register. Blocks whose master is in skip keep their pins.
+proc buffer_macro_clocks {{skip {}}} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set macro_index 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $skip} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$macro_index"]
+      set buffer_net [odb::dbNet_create $block "clknet_macro_$macro_index"]
+      $buffer_net setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      $iterm connect $buffer_net
+
+      # Place the buffer in front of the pin, on the side facing the logic
+      set pin_box [$iterm getBBox]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set macro_box [$inst getBBox]
+      if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set x [expr {[$macro_box xMin] - [$macro_buffer getWidth] - 2 * $row_height}]
+      } else {
+        set x [expr {[$macro_box xMax] + 2 * $row_height}]
+      }
+      $buffer setLocation $x [expr {$pin_y - $pin_y % $row_height}]
+      $buffer setPlacementStatus PLACED
+      puts "cts: [$inst getName]/[[$iterm getMTerm] getName] behind clkbuf_macro_$macro_index on [$net getName]"
+      incr macro_index
+    }
+  }
+}
+
+# Earliest, latest and mean clock arrival over some pins
+# Returns the three in ps, then the names of the earliest and latest pin.
+proc arrival_range {pins} {
+  if {[llength $pins] == 0} {
+    error "no clock pin to measure"
+  }
+  set low ""
+  set high ""
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+      set earliest $pin
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+      set latest $pin
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  list $low $high [expr {$sum / [llength $pins]}] [get_full_name $earliest] [get_full_name $latest]
+}
+
+# Time the clocks as the clock report does
+# The family is measured in mission mode, with the scan controls held low,
+# and without the derates. Leaving, the level's constraints are read again,
+# which restores the derates and counts the port budgets from the new
+# arrivals.
+proc balance_enter {} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  unset_timing_derate
+}
+
+proc balance_leave {sdc} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Worst setup and hold slack by corner and clock, to a file and the log
+proc write_slack_table {file_name} {
+  set file [open $file_name w]
+  puts $file "corner clock setup_ps hold_ps"
+  foreach corner {ss ff} {
+    foreach clock [all_clocks] {
+      set line "$corner [get_name $clock]"
+      foreach delay {max min} {
+        set worst ""
+        foreach path [find_timing_paths -path_delay $delay -to $clock -scenes $corner -group_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        if {$worst eq ""} {
+          append line " -"
+        } else {
+          append line [format " %.1f" $worst]
+        }
+      }
+      puts $file $line
+      puts "cts: $line"
+    }
+  }
+  close $file
+}
