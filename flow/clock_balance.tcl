@@ -20,21 +20,8 @@
 # extracted parasitics read; ::clock_balance_inserted counts the new buffers
 # and ::clock_balance_nets names the nets to route again.
 
-# The family is measured as the clock report of the layout checks measures it:
-# in the mission mode, with the scan controls held low, and without the 5%
-# derate. Leaving, the constraints are read again, which restores the derates
-# and counts the port budgets from the new arrivals.
-proc balance_enter {} {
-  set_case_analysis 0 [get_ports {scan_mode scan_en}]
-  unset_timing_derate
-}
-
-proc balance_leave {} {
-  unset_case_analysis [get_ports {scan_mode scan_en}]
-  read_sdc constraints/flow.sdc
-  set_propagated_clock [all_clocks]
-}
-
+# Measure the family as the layout checks' clock report does
+source flow/common.tcl
 balance_enter
 
 set balance_target_ps 299.0
@@ -78,33 +65,7 @@ if {[llength $balance_pins] == 0} {
   error "clock_balance: no clock pin of the core-derived family found"
 }
 
-# Earliest and latest arrival over the family, at SS without derate
-proc balance_range {} {
-  global balance_pins
-  set low ""
-  set high ""
-  foreach pin $balance_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      error "clock_balance: no clock arrival at [get_full_name $pin]"
-    }
-    if {$low eq "" || $arrival < $low} {
-      set low $arrival
-      set ::balance_earliest [get_full_name $pin]
-    }
-    if {$high eq "" || $arrival > $high} {
-      set high $arrival
-      set ::balance_latest [get_full_name $pin]
-    }
-  }
-  return [list $low $high]
-}
-
-proc balance_spread {} {
-  lassign [balance_range] low high
-  return [expr {$high - $low}]
-}
-
+# Distance of the family's middle from the target
 proc balance_offset {} {
   global balance_target_ps
   lassign [balance_range] low high
@@ -115,7 +76,7 @@ proc balance_offset {} {
 proc balance_measure {label} {
   balance_enter
   balance_report $label
-  balance_leave
+  balance_leave constraints/flow.sdc
 }
 
 proc balance_report {label} {
@@ -239,61 +200,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock_balance: [llength $sizing] buffers to size: $sizing"
-set ::clock_balance_resized {}
-set spread [balance_spread]
-# Each pass also tries the leaf buffers that clock the earliest and the
-# latest sink.
-proc balance_driver {pin_name} {
-  set block [ord::get_db_block]
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
-      return [[$other getInst] getName]
-    }
-  }
-  return ""
-}
-for {set pass 1} {$pass <= 6} {incr pass} {
-  set gained 0
-  balance_range
-  foreach pin [list $::balance_earliest $::balance_latest] {
-    set driver [balance_driver $pin]
-    if {$driver ne "" && $driver ni $sizing} {
-      lappend sizing $driver
-      puts "clock_balance: pass $pass: also sizing $driver, which clocks $pin"
-    }
-  }
-  foreach name $sizing {
-    set original [get_property [get_cells $name] ref_name]
-    set best_cell $original
-    set best_spread $spread
-    foreach cell $balance_cells {
-      if {$cell eq $original} {
-        continue
-      }
-      replace_cell $name $cell
-      set trial [balance_spread]
-      if {$trial < $best_spread - 0.2} {
-        set best_spread $trial
-        set best_cell $cell
-      }
-    }
-    replace_cell $name $best_cell
-    if {$best_cell ne $original} {
-      puts [format "clock_balance: pass %d: %s from %s to %s, spread %.1f ps" \
-        $pass $name $original $best_cell $best_spread]
-      set spread $best_spread
-      lappend ::clock_balance_resized $name
-      set gained 1
-    }
-  }
-  if {!$gained} {
-    break
-  }
-}
-set ::clock_balance_resized [lsort -unique $::clock_balance_resized]
+set ::clock_balance_resized [balance_sizes $sizing $balance_cells 6]
 balance_report "after sizing"
 
 # 2. the whole family against the target
@@ -303,17 +210,9 @@ if {$port eq "NULL"} {
 }
 set root_chain [balance_chain root [[$port getNet] getName] balance_offset]
 balance_report "after the root"
-balance_leave
+balance_leave constraints/flow.sdc
 
 # Every net at a new or resized buffer changed its pins or its driver
-foreach member [concat $root_chain $::clock_balance_resized] {
-  set inst [$block findInst $member]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend ::clock_balance_nets [[$iterm getNet] getName]
-    }
-  }
-}
 set ::clock_balance_inserted [llength $root_chain]
-set ::clock_balance_nets [lsort -unique $::clock_balance_nets]
+set ::clock_balance_nets [lsort -unique [signal_nets [concat $root_chain $::clock_balance_resized]]]
 puts "clock_balance: $::clock_balance_inserted buffers inserted, [llength $::clock_balance_resized] resized, nets to route again: $::clock_balance_nets"

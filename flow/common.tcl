@@ -161,3 +161,93 @@ proc write_slack_table {file_name} {
   }
   close $file
 }
+
+# Clock balance by buffer sizes
+# balance_pins holds the clock pins of the family that is balanced.
+proc balance_range {} {
+  global balance_pins
+  lassign [arrival_range $balance_pins] low high mean ::balance_earliest ::balance_latest
+  list $low $high
+}
+
+proc balance_spread {} {
+  lassign [balance_range] low high
+  expr {$high - $low}
+}
+
+# Buffer that drives a clock pin
+proc balance_driver {pin_name} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
+      return [[$other getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Size buffers against the family's spread
+# Every cell is tried on each buffer in turn, and a size stays if it narrows
+# the spread by more than 0.2 ps. Each pass also takes in the leaf buffers of
+# the earliest and latest sinks, and the sizing stops after a pass without
+# gain. Returns the resized buffers.
+proc balance_sizes {sizing cells passes} {
+  set resized {}
+  set spread [balance_spread]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set gained 0
+    balance_range
+    foreach pin [list $::balance_earliest $::balance_latest] {
+      set driver [balance_driver $pin]
+      if {$driver ne "" && $driver ni $sizing} {
+        lappend sizing $driver
+        puts "clock_balance: pass $pass: also sizing $driver, which clocks $pin"
+      }
+    }
+    foreach name $sizing {
+      set original [get_property [get_cells $name] ref_name]
+      set best_cell $original
+      set best_spread $spread
+      foreach cell $cells {
+        if {$cell eq $original} {
+          continue
+        }
+        replace_cell $name $cell
+        set trial [balance_spread]
+        if {$trial < $best_spread - 0.2} {
+          set best_spread $trial
+          set best_cell $cell
+        }
+      }
+      replace_cell $name $best_cell
+      if {$best_cell ne $original} {
+        puts [format "clock_balance: pass %d: %s from %s to %s, spread %.1f ps" \
+          $pass $name $original $best_cell $best_spread]
+        set spread $best_spread
+        lappend resized $name
+        set gained 1
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  lsort -unique $resized
+}
+
+# Signal nets at some instances, by name
+proc signal_nets {names} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  return $nets
+}

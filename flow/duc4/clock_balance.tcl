@@ -10,23 +10,11 @@
 # model here, and the stage does not time the lanes: with their models read,
 # its repair moved about 3,000 nets, and the incremental router left 17,000
 # violations at the lanes' east edges.
+source flow/common.tcl
 source flow/duc4/lane_clock.tcl
 lane_clock_tables $::env(LANE_VIEWS)/lane_func_ss.lib
 
 # Measure as the clock report does
-# Mission mode with the scan controls low, and no derate. Leaving, the
-# constraints are read again, which restores the derates.
-proc balance_enter {} {
-  set_case_analysis 0 [get_ports {scan_mode scan_en}]
-  unset_timing_derate
-}
-
-proc balance_leave {} {
-  unset_case_analysis [get_ports {scan_mode scan_en}]
-  read_sdc constraints/duc4/flow.sdc
-  set_propagated_clock [all_clocks]
-}
-
 balance_enter
 set balance_target_ps 300.0
 set balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
@@ -99,12 +87,7 @@ dict for {chain members} $chains {
   set measure [dict get $measures $chain]
   while {[llength $members] > 0 && [eval $measure] > $balance_target_ps + 10.0} {
     set name [lindex $members end]
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend ::clock_balance_nets [[$iterm getNet] getName]
-      }
-    }
+    lappend ::clock_balance_nets {*}[signal_nets [list $name]]
     set cell [get_cells [escaped $name]]
     if {$cell eq ""} {
       error "clock_balance: lost the delay buffer $name"
@@ -169,14 +152,7 @@ dict for {chain members} $chains {
 }
 
 # Route every net at a resized buffer again
-foreach member $::clock_balance_resized {
-  foreach iterm [[$block findInst $member] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend ::clock_balance_nets [[$iterm getNet] getName]
-    }
-  }
-}
-set ::clock_balance_nets [lsort -unique $::clock_balance_nets]
+set ::clock_balance_nets [lsort -unique [concat $::clock_balance_nets [signal_nets $::clock_balance_resized]]]
 puts "clock_balance: [llength $::clock_balance_resized] buffers resized and [llength $removed] taken out"
 
 # Size the chains again, one cell at a time
@@ -209,7 +185,7 @@ proc balance_again {} {
     puts [format "clock_balance: second pass, %s from %.1f to %.1f ps" $chain $before [eval $measure]]
   }
   puts "clock_balance: second pass, $resized sizes changed"
-  balance_leave
+  balance_leave constraints/duc4/flow.sdc
 }
 
 # Report every chain's sinks again, after the ECO too
@@ -219,6 +195,6 @@ proc balance_measure {label} {
   dict for {chain measure} $measures {
     puts [format "clock_balance: %s: %s at %.1f ps" $label $chain [eval $measure]]
   }
-  balance_leave
+  balance_leave constraints/duc4/flow.sdc
 }
-balance_leave
+balance_leave constraints/duc4/flow.sdc

@@ -1,19 +1,7 @@
 # Clock balance of the lane's core-derived family on the routed layout
 
 # Measure the family as the top will see it
-# Mission mode with the scan controls low, and no derate. Leaving, the
-# constraints are read again, which restores the derates.
-proc balance_enter {} {
-  set_case_analysis 0 [get_ports {scan_mode scan_en}]
-  unset_timing_derate
-}
-
-proc balance_leave {} {
-  unset_case_analysis [get_ports {scan_mode scan_en}]
-  read_sdc constraints/lane/flow.sdc
-  set_propagated_clock [all_clocks]
-}
-
+source flow/common.tcl
 balance_enter
 
 set balance_domains {clk_div4 clk_div2}
@@ -51,33 +39,6 @@ if {[llength $balance_pins] == 0} {
   error "clock_balance: no clock pin of the core-derived family found"
 }
 
-# Earliest and latest arrival over the family
-proc balance_range {} {
-  global balance_pins
-  set low ""
-  set high ""
-  foreach pin $balance_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      error "clock_balance: no clock arrival at [get_full_name $pin]"
-    }
-    if {$low eq "" || $arrival < $low} {
-      set low $arrival
-      set ::balance_earliest [get_full_name $pin]
-    }
-    if {$high eq "" || $arrival > $high} {
-      set high $arrival
-      set ::balance_latest [get_full_name $pin]
-    }
-  }
-  return [list $low $high]
-}
-
-proc balance_spread {} {
-  lassign [balance_range] low high
-  expr {$high - $low}
-}
-
 proc balance_report {label} {
   lassign [balance_range] low high
   puts [format "clock_balance: %s: family from %.1f to %.1f ps, spread %.1f ps" $label $low $high [expr {$high - $low}]]
@@ -87,21 +48,7 @@ proc balance_report {label} {
 proc balance_measure {label} {
   balance_enter
   balance_report $label
-  balance_leave
-}
-
-# Buffer that drives a clock pin
-proc balance_driver {pin_name} {
-  set block [ord::get_db_block]
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
-      return [[$other getInst] getName]
-    }
-  }
-  return ""
+  balance_leave constraints/lane/flow.sdc
 }
 
 balance_report "before"
@@ -117,56 +64,10 @@ foreach inst [$block getInsts] {
     lappend sizing $name
   }
 }
-set spread [balance_spread]
-for {set pass 1} {$pass <= 8} {incr pass} {
-  set gained 0
-  balance_range
-  foreach pin [list $::balance_earliest $::balance_latest] {
-    set driver [balance_driver $pin]
-    if {$driver ne "" && $driver ni $sizing} {
-      lappend sizing $driver
-      puts "clock_balance: pass $pass: also sizing $driver, which clocks $pin"
-    }
-  }
-  foreach name $sizing {
-    set original [get_property [get_cells $name] ref_name]
-    set best_cell $original
-    set best_spread $spread
-    foreach cell $balance_cells {
-      if {$cell eq $original} {
-        continue
-      }
-      replace_cell $name $cell
-      set trial [balance_spread]
-      if {$trial < $best_spread - 0.2} {
-        set best_spread $trial
-        set best_cell $cell
-      }
-    }
-    replace_cell $name $best_cell
-    if {$best_cell ne $original} {
-      puts [format "clock_balance: pass %d: %s from %s to %s, spread %.1f ps" \
-        $pass $name $original $best_cell $best_spread]
-      set spread $best_spread
-      lappend ::clock_balance_resized $name
-      set gained 1
-    }
-  }
-  if {!$gained} {
-    break
-  }
-}
-set ::clock_balance_resized [lsort -unique $::clock_balance_resized]
+set ::clock_balance_resized [balance_sizes $sizing $balance_cells 8]
 balance_report "after sizing"
-balance_leave
+balance_leave constraints/lane/flow.sdc
 
 # Route every net at a resized buffer again
-foreach member $::clock_balance_resized {
-  foreach iterm [[$block findInst $member] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend ::clock_balance_nets [[$iterm getNet] getName]
-    }
-  }
-}
-set ::clock_balance_nets [lsort -unique $::clock_balance_nets]
+set ::clock_balance_nets [lsort -unique [signal_nets $::clock_balance_resized]]
 puts "clock_balance: [llength $::clock_balance_resized] buffers resized"
