@@ -85,6 +85,16 @@ test4:
 lanes:
 	tests/run_lanes.sh
 
+# Four-state runs of both lane counts
+# The last two take reset_fh without its first ramp words, and pass only when
+# the testbench stops on an unknown East word.
+.PHONY: test-fourstate
+test-fourstate:
+	tests/run_fourstate.sh
+	tests/run_fourstate.sh --duc4
+	tests/run_fourstate.sh --selftest
+	tests/run_fourstate.sh --duc4 --selftest
+
 # Continuous integration
 # The sign-off command judges the design, bench and mutants on FUNCTION_JOBS
 # cores while the flow runs at full size through detailed routing on THREADS,

@@ -67,6 +67,7 @@ EXPECT_MAGIC = 0xD0C50002
 ZERO_RUN = 96
 LANES_DUC = 2
 LANES = LANES_DUC
+RAMP_START = True
 
 # first line of every file written here
 GENERATED = "// Written by tests/cases/make_cases.py from the reference model, do not edit\n"
@@ -280,6 +281,8 @@ class Case:
 
     def load_ramp_start(self):
         """Write the first ramp words, which an idle GSM stream reads."""
+        if not RAMP_START:
+            return
         self.load(TABLE_RISE, dm.RISE_BASE, 0, 2)
         self.load(TABLE_FALL, dm.FALL_BASE, 0, 2)
 
@@ -1472,7 +1475,7 @@ def show(name, index):
 
 
 def main():
-    global LANES
+    global LANES, RAMP_START
     parser = argparse.ArgumentParser(description="write the testbench cases")
     parser.add_argument("--show", nargs=2, metavar=("RUN", "N"))
     parser.add_argument("--only", nargs="*")
@@ -1480,8 +1483,11 @@ def main():
                         help="lane count of the design: 2 for duc, 4 for duc4")
     parser.add_argument("--out", help="output folder (default tests/cases, or "
                         "tests/cases/duc4 for four lanes)")
+    parser.add_argument("--without-ramp-start", action="store_true",
+                        help="leave out the first ramp words, for the four-state selftest")
     args = parser.parse_args()
     LANES = args.lanes
+    RAMP_START = not args.without_ramp_start
     runs = RUNS if LANES == LANES_DUC else {name: RUNS[name] for name in SIGNOFF_RUNS}
     if args.show:
         show(args.show[0], int(args.show[1]))
