@@ -161,10 +161,12 @@ $(DUC4)/final/duc4.gds: $(call stamp,duc4-gds,flow/duc4/gds.py) $(DUC4)/final/du
 
 # Hand-off views
 # Each timing view is written in a session of its own, with the lane's model
-# of the same mode and corner.
+# of the same mode and corner. duc4's netlists hold the lane as a cell, so the
+# lane's netlists and parasitics go with them.
 DUC4_HANDOFF := $(DUC4)/handoff
 DUC4_HANDOFF_FILES := duc4.gds duc4.lef duc4.v duc4_power.v duc4_ss.spef duc4_tt.spef duc4_ff.spef \
-  duc4_func.sdc duc4_shift.sdc $(TIMING_VIEWS:%=duc4_%.lib)
+  duc4_func.sdc duc4_shift.sdc $(TIMING_VIEWS:%=duc4_%.lib) \
+  lane.v lane_power.v lane_ss.spef lane_tt.spef lane_ff.spef
 DUC4_VIEW_STAMP := $(call stamp,duc4-views,flow/libraries.tcl flow/views.tcl flow/duc4/views.tcl $(DUC4_CONSTRAINTS) \
   $(TIMING_VIEWS:%=$(LANE_VIEWS)/lane_%.lib))
 DUC4_VIEW_SPEFS := $(DUC4_HANDOFF)/duc4_ss.spef $(DUC4_HANDOFF)/duc4_tt.spef $(DUC4_HANDOFF)/duc4_ff.spef
@@ -185,7 +187,17 @@ $(DUC4_HANDOFF)/duc4_tt.spef: $(DUC4)/final/final.done
 	@mkdir -p $(DUC4_HANDOFF)
 	$(call publish,$(DUC4)/final/duc4_ss.spef,$@)
 
-$(DUC4_HANDOFF)/work/duc4_%.lib: $(DUC4_VIEW_STAMP) $(DUC4_VIEW_SPEFS)
+$(DUC4_HANDOFF)/lane.v $(DUC4_HANDOFF)/lane_power.v $(DUC4_HANDOFF)/lane_ss.spef $(DUC4_HANDOFF)/lane_ff.spef: $(DUC4_HANDOFF)/%: $(LANE)/final/final.done
+	@mkdir -p $(DUC4_HANDOFF)
+	$(call publish,$(LANE)/final/$*,$@)
+
+$(DUC4_HANDOFF)/lane_tt.spef: $(LANE)/final/final.done
+	@mkdir -p $(DUC4_HANDOFF)
+	$(call publish,$(LANE)/final/lane_ss.spef,$@)
+
+# The lane's model of each view is a prerequisite as well as a stamp input, so
+# that the lane's views are brought up to date before duc4's are written.
+$(DUC4_HANDOFF)/work/duc4_%.lib: $(DUC4_VIEW_STAMP) $(DUC4_VIEW_SPEFS) $(LANE_VIEWS)/lane_%.lib
 	@mkdir -p $(DUC4_HANDOFF)/work
 	rm -f $@
 	@echo "duc4-views: $* timing model, laypnr log in $(DUC4_HANDOFF)/work/views_$*.log"
@@ -193,7 +205,7 @@ $(DUC4_HANDOFF)/work/duc4_%.lib: $(DUC4_VIEW_STAMP) $(DUC4_VIEW_SPEFS)
 	  $(DUC4_LEVEL) $(LAYPNR) -no_init -threads $(VIEW_THREADS) -exit flow/duc4/views.tcl > $(DUC4_HANDOFF)/work/views_$*.log 2>&1 \
 	  || { tail -5 $(DUC4_HANDOFF)/work/views_$*.log; exit 1; }
 
-$(DUC4_HANDOFF)/work/abstract.done: $(DUC4_VIEW_STAMP) $(DUC4_HANDOFF)/duc4_ss.spef
+$(DUC4_HANDOFF)/work/abstract.done: $(DUC4_VIEW_STAMP) $(DUC4_HANDOFF)/duc4_ss.spef $(LANE_VIEWS)/lane_func_ss.lib
 	@mkdir -p $(DUC4_HANDOFF)/work
 	@echo "duc4-views: abstract and constraints, laypnr log in $(DUC4_HANDOFF)/work/views_abstract.log"
 	IN_DB=$(DUC4)/final/duc4.odb IN_DIR=$(DUC4_HANDOFF) OUT_DIR=$(DUC4_HANDOFF)/work VIEW=abstract LANE_VIEWS=$(LANE_VIEWS) \
