@@ -120,3 +120,100 @@ check-views-selftest: check-views
 	  READBACK_SIDE=model READBACK_OUT=$(READBACK_BAD)/model_func_ss.txt \
 	  $(LAYOUT_TOOL) -no_init -threads 1 -exit checks/views_readback.tcl > $(READBACK_BAD)/model_func_ss.log 2>&1
 	checks/expect_fail.sh views 'views_compare: FAIL' $(SELFTEST)/views.log tclsh checks/views_compare.tcl $(READBACK_BAD) $(READBACK_TOLERANCE_PS)
+
+# duc4's views read back
+# As for duc, and at TT too, and every clock pin of a model must carry its
+# clock-tree arcs. The block side times duc4's routed layout through the
+# lane's model of the same mode and corner, as sign-off does. The flat side
+# times both levels from the hand-off netlists and SPEF, so that the lane's
+# model is judged as well. The tolerance is duc's, because duc4 keeps duc's
+# clocks and port budgets.
+DUC4_READBACK_DIR ?= $(DUC4_HANDOFF)
+DUC4_READBACK_BUILD := $(CHECK_BUILD)/views-duc4
+DUC4_READBACK_FLAT_BUILD := $(CHECK_BUILD)/views-duc4-flat
+DUC4_READBACK_CASES := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+DUC4_READBACK_CORNERS := ss tt ff
+DUC4_READBACK_THREADS ?= 2
+DUC4_READBACK_LANES := $(foreach lane,0 1 2 3,u_duc.gen_lane[$(lane)].u_lane)
+
+# duc4_readback_session(SIDE,CASE,FOLDER,SETTINGS) is the command of one
+# session, and duc4_readback runs it with its log in FOLDER
+duc4_readback_session = READBACK_MODE=$(word 1,$(subst _, ,$(2))) READBACK_CORNER=$(word 2,$(subst _, ,$(2))) \
+  READBACK_DIR=$(DUC4_READBACK_DIR) READBACK_CLOCKS=$(3)/block_$(2).clocks READBACK_DESIGN=duc4 \
+  READBACK_SDC_DIR=constraints/duc4 READBACK_CLOCK_ARCS=1 READBACK_SIDE=$(1) READBACK_OUT=$(3)/$(1)_$(2).txt $(4) \
+  $(LAYOUT_TOOL) -no_init -threads $(DUC4_READBACK_THREADS) -exit checks/views_readback.tcl
+duc4_readback = $(call duc4_readback_session,$(1),$(2),$(3),$(4)) > $(3)/$(1)_$(2).log 2>&1 \
+  || { rm -f $(3)/$(1)_$(2).txt; tail -5 $(3)/$(1)_$(2).log; exit 1; }
+
+duc4_flat_settings = CHECK_TOP=duc4 CHECK_NETLISTS='$(DUC4_READBACK_DIR)/lane.v $(DUC4_READBACK_DIR)/duc4.v' \
+  CHECK_SPEF=$(DUC4_READBACK_DIR)/duc4_$(1).spef \
+  CHECK_BLOCK_SPEFS='$(foreach lane,$(DUC4_READBACK_LANES),$(lane) $(DUC4_READBACK_DIR)/lane_$(1).spef)'
+
+.PHONY: check-duc4-views check-duc4-views-timing check-duc4-views-flat check-duc4-views-abstract check-duc4-views-selftest
+
+.SECONDARY: $(foreach folder,$(DUC4_READBACK_BUILD) $(DUC4_READBACK_FLAT_BUILD),$(DUC4_READBACK_CASES:%=$(folder)/block_%.txt))
+
+$(DUC4_READBACK_BUILD)/block_%.txt: $(DUC4_HANDOFF)/views.done checks/views_readback.tcl
+	@mkdir -p $(@D)
+	@echo "check-duc4-views: block $*, log in $(@D)/block_$*.log"
+	$(call duc4_readback,block,$*,$(@D),READBACK_BLOCK_LIBERTY=$(LANE_VIEWS)/lane_$*.lib CHECK_DB=$(DUC4)/final/duc4.odb)
+
+$(DUC4_READBACK_FLAT_BUILD)/block_%.txt: $(DUC4_HANDOFF)/views.done checks/views_readback.tcl checks/flat_common.tcl
+	@mkdir -p $(@D)
+	@echo "check-duc4-views-flat: block $*, log in $(@D)/block_$*.log"
+	$(call duc4_readback,block,$*,$(@D),$(call duc4_flat_settings,$(word 2,$(subst _, ,$*))))
+
+$(DUC4_READBACK_BUILD)/model_%.txt: $(DUC4_READBACK_BUILD)/block_%.txt
+	@echo "check-duc4-views: model $*, log in $(@D)/model_$*.log"
+	$(call duc4_readback,model,$*,$(@D))
+
+$(DUC4_READBACK_FLAT_BUILD)/model_%.txt: $(DUC4_READBACK_FLAT_BUILD)/block_%.txt
+	@echo "check-duc4-views-flat: model $*, log in $(@D)/model_$*.log"
+	$(call duc4_readback,model,$*,$(@D))
+
+check-duc4-views: check-duc4-views-timing check-duc4-views-abstract
+
+check-duc4-views-timing: $(DUC4_READBACK_CASES:%=$(DUC4_READBACK_BUILD)/model_%.txt)
+	tclsh checks/views_compare.tcl $(DUC4_READBACK_BUILD) $(READBACK_TOLERANCE_PS) '$(DUC4_READBACK_CORNERS)' \
+	  | tee $(DUC4_READBACK_BUILD)/compare.log
+
+check-duc4-views-flat: $(DUC4_READBACK_CASES:%=$(DUC4_READBACK_FLAT_BUILD)/model_%.txt)
+	tclsh checks/views_compare.tcl $(DUC4_READBACK_FLAT_BUILD) $(READBACK_TOLERANCE_PS) '$(DUC4_READBACK_CORNERS)' \
+	  | tee $(DUC4_READBACK_FLAT_BUILD)/compare.log
+
+# Abstract against the layout
+check-duc4-views-abstract: $(DUC4_HANDOFF)/views.done
+	@mkdir -p $(DUC4_READBACK_BUILD)
+	$(call run_check,views-duc4/abstract,CHECK_DB=$(DUC4)/final/duc4.odb READBACK_LEF=$(DUC4_READBACK_DIR)/duc4.lef,$(DUC4)/final/duc4.odb,checks/abstract_readback.tcl)
+
+# Negative tests
+# The FF model read back in place of the SS one, an SS model without
+# clk_jesd's late clock-tree arc, and three broken copies of the abstract: a
+# shrunk outline, clk_core's pin on M3 and no M5 blockage.
+DUC4_READBACK_BAD := $(DUC4_READBACK_BUILD)/bad
+duc4_bad_arcs = READBACK_DIR=$(DUC4_READBACK_BAD)/arcs READBACK_CLOCKS=$(DUC4_READBACK_BUILD)/block_func_ss.clocks
+duc4_bad_abstract = $(call expect_fail,$(1),$(2),CHECK_DB=$(DUC4)/final/duc4.odb READBACK_LEF=$(DUC4_READBACK_BAD)/$(1).lef,$(DUC4)/final/duc4.odb,checks/abstract_readback.tcl)
+
+check-duc4-views-selftest: check-duc4-views
+	rm -rf $(DUC4_READBACK_BAD) && mkdir -p $(DUC4_READBACK_BAD)/handoff
+	for file in $(DUC4_READBACK_DIR)/duc4.lef $(DUC4_READBACK_DIR)/duc4_*.sdc $(DUC4_READBACK_DIR)/duc4_*.lib; do \
+	  ln -s $(abspath $(DUC4_READBACK_DIR))/$${file##*/} $(DUC4_READBACK_BAD)/handoff/; done
+	ln -sf $(abspath $(DUC4_READBACK_DIR))/duc4_func_ff.lib $(DUC4_READBACK_BAD)/handoff/duc4_func_ss.lib
+	cp $(DUC4_READBACK_BUILD)/block_*.txt $(DUC4_READBACK_BUILD)/block_*.clocks $(DUC4_READBACK_BUILD)/model_*.txt $(DUC4_READBACK_BAD)/
+	$(call duc4_readback,model,func_ss,$(DUC4_READBACK_BAD),READBACK_DIR=$(DUC4_READBACK_BAD)/handoff)
+	checks/expect_fail.sh views_duc4 'views_compare: FAIL' $(SELFTEST)/views_duc4.log \
+	  tclsh checks/views_compare.tcl $(DUC4_READBACK_BAD) $(READBACK_TOLERANCE_PS) '$(DUC4_READBACK_CORNERS)'
+	mkdir -p $(DUC4_READBACK_BAD)/arcs
+	for file in $(DUC4_READBACK_DIR)/duc4.lef $(DUC4_READBACK_DIR)/duc4_func.sdc; do \
+	  ln -s $(abspath $(DUC4_READBACK_DIR))/$${file##*/} $(DUC4_READBACK_BAD)/arcs/; done
+	sed '/^    pin("clk_jesd") {$$/,/^    }$$/s/max_clock_tree_path/combinational/' $(DUC4_READBACK_DIR)/duc4_func_ss.lib \
+	  > $(DUC4_READBACK_BAD)/arcs/duc4_func_ss.lib
+	checks/expect_fail.sh clock_arcs_duc4 'clk_jesd has no max_clock_tree_path arc' $(SELFTEST)/clock_arcs_duc4.log \
+	  env $(call duc4_readback_session,model,func_ss,$(DUC4_READBACK_BAD)/arcs,$(duc4_bad_arcs))
+	sed 's/^  SIZE .*/  SIZE 100 BY 100 ;/' $(DUC4_READBACK_DIR)/duc4.lef > $(DUC4_READBACK_BAD)/abstract_outline.lef
+	sed '/^  PIN clk_core$$/,/^  END clk_core$$/s/LAYER M[0-9] ;/LAYER M3 ;/' $(DUC4_READBACK_DIR)/duc4.lef \
+	  > $(DUC4_READBACK_BAD)/abstract_pin_layer.lef
+	sed '/^  OBS$$/,/^  END$$/{/LAYER M5 ;/,+1d}' $(DUC4_READBACK_DIR)/duc4.lef > $(DUC4_READBACK_BAD)/abstract_blockage.lef
+	$(call duc4_bad_abstract,abstract_outline,FAIL outline)
+	$(call duc4_bad_abstract,abstract_pin_layer,FAIL pin clk_core is M3)
+	$(call duc4_bad_abstract,abstract_blockage,M5 holds .* but is not blocked)

@@ -1,9 +1,12 @@
 # Port slacks of the timing models against the block
 set tag views_compare
-lassign $argv folder optimistic pessimistic
+lassign $argv folder optimistic pessimistic corners
 if {$folder eq "" || ![string is double -strict $optimistic] || ![string is double -strict $pessimistic]} {
-  puts "usage: tclsh checks/views_compare.tcl FOLDER OPTIMISTIC_PS PESSIMISTIC_PS"
+  puts "usage: tclsh checks/views_compare.tcl FOLDER OPTIMISTIC_PS PESSIMISTIC_PS \[CORNERS\]"
   exit 2
+}
+if {$corners eq ""} {
+  set corners {ss ff}
 }
 
 proc read_slacks {file} {
@@ -52,7 +55,7 @@ set worst 0.0
 puts [format "%-6s %-6s %-14s %5s  %8s %8s %7s  %8s %8s %7s  %s" \
   mode corner group ports "setup bl" "model" diff "hold bl" "model" diff verdict]
 foreach mode {func shift} {
-  foreach corner {ss ff} {
+  foreach corner $corners {
     set block [read_slacks $folder/block_${mode}_$corner.txt]
     set model [read_slacks $folder/model_${mode}_$corner.txt]
     if {[lsort [dict keys $block]] ne [lsort [dict keys $model]]} {

@@ -12,6 +12,14 @@ if {$side ni {block model} || $out_file eq ""} {
 }
 puts "$tag: $side side, mode $mode, corner $corner"
 
+# Pick the level
+# READBACK_DESIGN names the views, duc by default. The block side reads the
+# level's own constraints from READBACK_SDC_DIR, and READBACK_BLOCK_LIBERTY
+# gives the models of the hardened blocks that the layout places, read first.
+set design [check_setting READBACK_DESIGN duc]
+set sdc_dir [check_setting READBACK_SDC_DIR constraints]
+set block_liberty [check_setting READBACK_BLOCK_LIBERTY]
+
 # Port groups by interface
 set port_groups {
   fronthaul_in  {fh_data[*] fh_tag[*] fh_valid}
@@ -78,13 +86,26 @@ proc write_slacks {file} {
 
 if {$side eq "block"} {
   # Time the routed block flat
-  foreach file $liberty_files {
-    read_liberty [corner_file $file $corner]
+  # With CHECK_NETLISTS the hardened blocks are timed from their own
+  # netlists and extraction instead of their models (checks/flat_common.tcl).
+  if {[check_setting CHECK_NETLISTS] ne ""} {
+    set ::env(CHECK_CORNER) $corner
+    set ::env(CHECK_SDC) $sdc_dir/$mode.sdc
+    source checks/flat_common.tcl
+    load_flat_timing $tag
+  } else {
+    foreach file $block_liberty {
+      read_text $file
+      read_liberty $file
+    }
+    foreach file $liberty_files {
+      read_liberty [corner_file $file $corner]
+    }
+    read_db [check_setting CHECK_DB build/final/duc.odb]
+    read_spef $handoff/${design}_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $sdc_dir/$mode.sdc
   }
-  read_db [check_setting CHECK_DB build/final/duc.odb]
-  read_spef $handoff/duc_$corner.spef
-  set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
 
   # Record where the budgets start
   # Each port budget counts from the arrival at the register nearest the mean
@@ -108,7 +129,7 @@ if {$side eq "block"} {
 }
 
 # Make a wrapper around the black box
-set lef_file $handoff/duc.lef
+set lef_file $handoff/$design.lef
 set lef [read_text $lef_file]
 set buses {}
 set wires {}
@@ -136,16 +157,16 @@ dict for {base entry} $buses {
 }
 set wrapper [file rootname $out_file].v
 set channel [open $wrapper w]
-puts $channel "module duc_top ([join [dict keys $buses] {, }]);"
+puts $channel "module ${design}_top ([join [dict keys $buses] {, }]);"
 puts $channel [join $declarations \n]
-puts $channel "  duc u_duc (\n[join $connections ",\n"]\n  );"
+puts $channel "  $design u_$design (\n[join $connections ",\n"]\n  );"
 puts $channel "endmodule"
 close $channel
 puts "$tag: wrapper with [dict size $buses] ports in $wrapper"
 
 # Read the black box and the port driver's library
-set model $handoff/duc_${mode}_$corner.lib
-read_text $model
+set model $handoff/${design}_${mode}_$corner.lib
+set model_text [read_text $model]
 read_lef [lindex $lef_files 0]
 read_lef $lef_file
 read_liberty $model
@@ -155,13 +176,31 @@ foreach file $liberty_files {
   }
 }
 read_verilog $wrapper
-link_design duc_top
+link_design ${design}_top
+
+# Check the clock-tree arcs of every port clock
+# With READBACK_CLOCK_ARCS set, each clock pin of the model must carry its
+# minimum and maximum insertion, which the top needs to balance its tree.
+if {[check_setting READBACK_CLOCK_ARCS] ne ""} {
+  foreach clock $port_clocks {
+    set pattern [string map [list CLOCK $clock] {\n    pin\("CLOCK"\) \{\n(.*?)\n    \}\n}]
+    if {![regexp $pattern $model_text -> body]} {
+      check_fail $tag "no pin $clock in $model"
+    }
+    foreach arc {min_clock_tree_path max_clock_tree_path} {
+      if {![regexp "timing_type : $arc;" $body]} {
+        check_fail $tag "$clock has no $arc arc in $model"
+      }
+    }
+  }
+  puts "$tag: clock-tree arcs on [join $port_clocks {, }]"
+}
 
 # Take each mode's clocks from its hand-off constraints
 # The port clocks are propagated through the port drivers into the model's
 # clock pins. Each budget counts from a virtual clock of the same name and
 # period, late by the block's own arrival, as in the block's constraints.
-set sdc [read_text $handoff/duc_$mode.sdc]
+set sdc [read_text $handoff/${design}_$mode.sdc]
 set latency [read_text [check_setting READBACK_CLOCKS]]
 set latencies {}
 foreach line [split [string trim $latency] \n] {
@@ -170,7 +209,7 @@ foreach line [split [string trim $latency] \n] {
 }
 foreach clock $port_clocks {
   if {![regexp "create_clock -name $clock -period (\\S+) " $sdc -> period]} {
-    check_fail $tag "no clock $clock in $handoff/duc_$mode.sdc"
+    check_fail $tag "no clock $clock in $handoff/${design}_$mode.sdc"
   }
   if {![dict exists $latencies $clock]} {
     check_fail $tag "no latency of $clock in [check_setting READBACK_CLOCKS]"
@@ -183,7 +222,7 @@ foreach clock $port_clocks {
   set_clock_latency -min $early [get_clocks $clock]
   foreach check {setup hold} {
     if {![regexp "set_clock_uncertainty -$check (\\S+) $clock\n" $sdc -> uncertainty]} {
-      check_fail $tag "no $check uncertainty of $clock in $handoff/duc_$mode.sdc"
+      check_fail $tag "no $check uncertainty of $clock in $handoff/${design}_$mode.sdc"
     }
     set_clock_uncertainty -$check $uncertainty [get_clocks [list $clock port_$clock]]
   }
@@ -195,7 +234,7 @@ foreach clock $port_clocks {
 set family_setup 0.0
 foreach clock {clk_core clk_div2 clk_div4} {
   if {![regexp "set_clock_uncertainty -setup (\\S+) $clock\n" $sdc -> uncertainty]} {
-    check_fail $tag "no setup uncertainty of $clock in $handoff/duc_$mode.sdc"
+    check_fail $tag "no setup uncertainty of $clock in $handoff/${design}_$mode.sdc"
   }
   set family_setup [expr {max($family_setup, $uncertainty)}]
 }
@@ -214,7 +253,7 @@ source constraints/ports.sdc
 # arcs read up to 17 ps better than the block at SS.
 foreach side {early late} {
   if {![regexp -line "^set_timing_derate -$side (\\S+)$" $sdc -> factor]} {
-    check_fail $tag "no $side derate in $handoff/duc_$mode.sdc"
+    check_fail $tag "no $side derate in $handoff/${design}_$mode.sdc"
   }
   set_timing_derate -$side -cell_delay $factor
 }
