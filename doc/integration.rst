@@ -14,6 +14,9 @@ middle of the south edge, balanced into its arrival window by the ECO stage.
 Figures of the project's own checks come from those checks on the layout of
 signoff-7.
 
+The four-lane block ``duc4`` is integrated in the same way. Where it differs
+from ``duc`` is given under Four-lane block, at the end of this guide.
+
 Outline
 -------
 
@@ -449,3 +452,398 @@ The items below are known and do not stop sign-off:
   drawn by the floorplan with the kit's view unchanged, does not replace the
   copy, because the router still put its pin wires there (run ibuf-1).
 * ``duc.gds`` holds the 18 macros as empty cells.
+
+Four-lane block
+---------------
+
+``duc4`` is ``duc`` at ``NUM_LANES = 4``, built in two levels. The carrier
+lane is hardened once as the block ``lane`` and placed four times, as
+``u_duc.gen_lane[0..3].u_lane``, and the top holds the rest of the logic
+around the lanes. Its ports, clocks, budgets, resets and scan modes are those
+of ``duc``, so everything above holds for ``duc4`` except what this section
+gives. The top is signed off with the lane's Liberty models (run duc4-3) and
+the lane on its own (run lane-3). The project's flat checks of both levels
+together are run checks-duc4-3, and the read-back of the hand-off views is
+run views-duc4-1.
+
+Outline
+~~~~~~~
+
+The block is a rectangle at 1.2:1 with its long side east-west, and the core
+is inset by 1.08 um on every side. The four lanes stand as horizontal bands,
+lane 0 at the north, all placed R0 at ``x`` = 8.802 um and at a pitch of
+54.144 um. The top's own cells and six macros stand in a U around them, with
+the east column holding every core-family register of the top.
+
+===========================  ======================================  =========
+figure                       value                                   run
+===========================  ======================================  =========
+die                          277.614 x 231.660 um                    duc4-3
+die area                     64,312.1 um2                            duc4-3
+core                         275.454 x 229.500 um                    duc4-3
+lane                         239.706 x 54.000 um                     lane-3
+lanes' lower edges (``y``)   176.448, 122.304, 68.160 and 14.016 um  duc4-3
+                             for lanes 0 to 3
+synthesized cells            17,916 in the top, 34,898 in each lane  duc4-3,
+                                                                     lane-3
+placed cells                 22,405 in the top, 40,391 in each lane  duc4-3,
+                                                                     lane-3
+macros                       30, six in the top and six in each      duc4-3
+                             lane
+===========================  ======================================  =========
+
+LEF view
+~~~~~~~~
+
+The abstract ``duc4.lef`` is built like ``duc.lef``: the outline
+(``CLASS BLOCK``, 277.614 x 231.660 um), the 327 signal pins, the supply pins
+``VDD`` and ``VSS`` on M8 and M9, and one obstruction over the whole outline
+on M1 to M7 and on the threshold-voltage implant layers. The lanes route on
+M1 to M7 too, so no layer under M8 is open anywhere over the block. The
+project's read-back checks the abstract against the final layout: the
+outline, every pin with its layer and shape, every supply strap on M8 and M9,
+and a blockage over the whole outline on each layer that the layout uses
+(``make check-duc4-views``).
+
+Pins
+~~~~
+
+The signal pins of the west and east edges are on M4 and M6, and those of
+the south edge on M5. An M4 pin is 84 nm deep and 24 nm wide, an M6 pin 69 nm
+deep and 32 nm wide, and an M5 pin 24 nm wide and 84 nm deep. The tables give
+each group's span along its edge, measured from the south-west corner to the
+pin centres, as placed in the final layout of run duc4-3. The bits of a group
+are not in index order and change layer from bit to bit, so take each bit's
+position and layer from the LEF.
+
+``clk_core`` enters on the east edge at ``y`` = 122.220 um, 0.012 um below
+the middle of the lane stack (122.232 um), where the clock root stands. The
+floorplan check holds it there.
+
+West edge, ``x = 0``, M4 and M6, 140 pins:
+
+===================  =====  ===========================  ========
+pins                 count  span (um)                    layers
+===================  =====  ===========================  ========
+``fh_data[127:0]``   128    100.33 to 136.33             M4, M6
+``fh_tag[7:0]``      8      123.09 to 128.72, and 5.05   M4, M6
+                            for ``fh_tag[2]``
+``fh_valid``         1      113.29                       M4
+``fh_ready``         1      112.33                       M4
+``clk_fh``           1      107.73                       M6
+``rst_fh_n``         1      64.98                        M6
+===================  =====  ===========================  ========
+
+East edge, ``x = 277.614``, M4 and M6, 133 pins:
+
+=====================  =====  ================  ========
+pins                   count  span (um)         layers
+=====================  =====  ================  ========
+``jesd_data[127:0]``   128    18.97 to 202.45   M4, M6
+``jesd_valid``         1      18.25             M4
+``clk_jesd``           1      106.09            M4
+``rst_jesd_n``         1      22.81             M4
+``clk_core``           1      122.22            M4
+``rst_core_n``         1      114.25            M4
+=====================  =====  ================  ========
+
+South edge, ``y = 0``, M5, 54 pins:
+
+======================  =====  ==========================================
+pins                    count  span (um)
+======================  =====  ==========================================
+``ring_in_data[7:0]``   8      229.69 to 232.09
+``ring_in_frame``       1      241.69
+``ring_out_data[7:0]``  8      234.73 to 236.41
+``ring_out_frame``      1      239.29
+``clk_ring``            1      194.89
+``rst_ring_n``          1      236.65
+``scan_mode``           1      259.21
+``scan_en``             1      227.05
+``scan_in[15:0]``       16     247.21 to 249.85, and 5.29 and 8.89 for
+                               ``scan_in[12]`` and ``scan_in[13]``, 272.17
+                               and 272.41 for ``scan_in[14]`` and
+                               ``scan_in[15]``
+``scan_out[15:0]``      16     133.69 to 137.29
+======================  =====  ==========================================
+
+The north edge has no pins. The inputs of chains 0 to 11 stand together
+towards the east end of the south edge, while those of chains 12 and 13
+stand at its west end.
+
+Supplies
+~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on the mesh on M8 and M9, which runs over the
+whole die, lanes included, and drops onto the lanes' M7 straps. Connect the
+chip grid to the M9 straps.
+
+=====  =====  ==========  ======  =====  =====  =======================
+net    layer  direction   straps  width  pitch  extent of the straps
+=====  =====  ==========  ======  =====  =====  =======================
+VDD    M9     vertical    26      1.6    10.8   ``x`` 4.88 to 276.48
+VSS    M9     vertical    26      1.6    10.8   ``x`` 2.28 to 273.88
+VDD    M8     horizontal  21      1.6    10.8   ``y`` 4.88 to 222.48
+VSS    M8     horizontal  22      1.6    10.8   ``y`` 2.28 to 230.68
+=====  =====  ==========  ======  =====  =====  =======================
+
+The M9 straps run from ``y`` = 1.071 to 230.589 um and the M8 straps from
+``x`` = 1.08 to 276.534 um. Widths, pitches and extents are in um, counted as
+for ``duc``.
+
+The specification's 3% static drop is shared by the levels. The top's grid
+down to the lanes' M7 straps takes 1.5% and the grid inside a lane the other
+1.5%, each analysed with its own level's sign-off as for ``duc``, at 0.70 V
+with the power of the sustained workload and every M9 (top) or M7 (lane)
+strap held at an ideal supply. The drops add, so the chip's own grid has
+what the two levels leave, down to the M9 straps of ``duc4``.
+
+======  =====  ================  ================================  =========
+level   rail   drop              worst point                       run
+======  =====  ================  ================================  =========
+top     VDD    0.89% (6.2 mV)    output buffer, antenna 3          duc4-3
+                                 (272.35, 33.65)
+top     VSS    0.77% (5.4 mV)    output buffer, antenna 2          duc4-3
+                                 (272.35, 62.83)
+lane    VDD    0.54% (3.8 mV)    upper input buffer (28.62, 27.22  lane-3
+                                 in the lane)
+lane    VSS    0.47% (3.3 mV)    upper input buffer (28.62, 26.83  lane-3
+                                 in the lane)
+======  =====  ================  ================================  =========
+
+Together the levels drop 1.43% on VDD and 1.24% on VSS at worst, so the
+chip's grid may drop 1.57% (11.0 mV) on VDD and 1.76% (12.3 mV) on VSS. The
+figures hold only if you connect every M9 strap, and they are estimates,
+because the macros' currents are assumed.
+
+The drop analysis of the top takes each of its two ramp tables at 1.5 mW and
+each of its four output buffers at 2.0 mW (11 mW), and each lane at the power
+of its own sign-off run, 20.0 mW at TT (run lane-3). The lane's own analysis
+takes its four single-port macros at 1.5 mW and its two input buffers at
+2.0 mW (10 mW). ``duc4`` draws 121.4 mW at TT on the sustained workload (run
+duc4-3), an estimate for the same reasons as for ``duc``.
+
+Clocks
+~~~~~~
+
+The clock pins and their sources are those of ``duc``, but ``clk_core``
+enters on the east edge. The table gives the insertion of both levels
+together, from the clock pin to every register and macro clock pin of the
+lanes and the top, from the flat clock report of run checks-duc4-3 on the
+extracted routing. Arrivals are without derate, and the derated skew takes
+the 5% derate after common path pessimism removal, as for ``duc``.
+
+==========  =========  ======  ==============  ==============  ==============  =====  =======
+clock       registers  macro   SS (ps)         TT (ps)         FF (ps)         skew   derated
+                       pins                                                    SS     skew SS
+==========  =========  ======  ==============  ==============  ==============  =====  =======
+clk_core    4,046      4       294.8 to 309.4  214.9 to 227.2  167.2 to 181.4  14.6   40.1
+clk_div2    12,828     0       304.2 to 310.9  225.0 to 233.6  181.8 to 192.2  6.7    31.7
+clk_div4    18,892     26      288.7 to 311.7  211.7 to 239.7  167.2 to 203.9  23.0   44.4
+clk_fh      690        8       131.3 to 141.0  97.4 to 105.4   77.6 to 86.2    9.7    20.1
+clk_jesd    173        4       142.1 to 149.2  103.3 to 108.7  81.9 to 86.4    7.1    17.9
+clk_ring    278        0       83.8 to 88.0    59.4 to 63.4    46.5 to 50.6    4.1    7.7
+==========  =========  ======  ==============  ==============  ==============  =====  =======
+
+Every core-derived sink of both levels arrives inside the specification's
+window of 300 plus or minus 15 ps at SS. With the late derate the latest
+sinks reach 324.9 ps on clk_core and 327.2 ps on the divided clocks. The
+earliest clk_div4 sinks are the lanes' macro clock pins, so the window's
+lower figure is an estimate.
+
+What the constraints assume at ``clk_core``:
+
+* The pin is driven by a ``BUFx4_ASAP7_75t_R`` from an ideal edge. Into the
+  pin's net of 10.0 to 12.4 fF this gives a transition of 55.8 ps (rise) and
+  46.9 ps (fall) at SS, 37.1 ps at TT and 27.6 ps at FF.
+* The clock has no source latency. Every arrival of the block counts from
+  the edge at the pin, so the top adds its own latency up to the pin.
+
+Deliver ``clk_core`` with a transition no slower than that. A slower edge
+delays the core family, and the window and insertion above were measured
+with this edge only. The Liberty models show how far the insertion moves: at
+SS the ``max_clock_tree_path`` of ``clk_core`` grows from 282.3 ps at an
+ideal edge to 310.5 ps at 311.5 ps of transition, the largest that the model
+allows.
+
+Allow for the window and the insertion when you balance the chip's clock to
+the block. The port budgets count from the register nearest the mean arrival
+of each clock (Ports, drivers and loads, below), and the core family arrives
+300 plus or minus 15 ps after the edge at ``clk_core`` at SS.
+
+Insertion in the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for ``duc``, each Liberty model's port arcs hold the routed clock tree,
+and every clock pin carries a ``min_clock_tree_path`` and a
+``max_clock_tree_path`` arc, which the read-back requires. The models are
+written from the layout timed with the lanes' models, so their arcs need not
+match the flat figures above. At SS with the transition above, the
+``clk_core`` arcs read about 253 ps early and 290 ps late. Apply the block's
+derates to the ``duc4`` instance and give ``clk_core`` inputs the setup
+uncertainty of clk_div4 (88.9 ps in ``func``), as for ``duc``.
+
+Resets
+~~~~~~
+
+The resets are those of ``duc``, but ``rst_core_n`` enters on the east edge
+at ``y`` = 114.25 um, beside ``clk_core``. What the top must hold is
+unchanged.
+
+Scan
+~~~~
+
+The 16 chains keep their numbers, clocks and budgets at the pins, and chains
+0 to 11 and 13 pass through the lanes' own chains. The table gives the chains
+of the final netlists of both levels, as traced and shifted by the project's
+scan check in run checks-duc4-3. Every chain passed the shift.
+
+=======  ========  ==========================================  ==========
+chain    clock     lane chains on the way                      flops
+=======  ========  ==========================================  ==========
+0 to 11  clk_core  chain ``k`` of lane ``l`` for top chain     2,600 to
+                   ``3l + k``                                  2,602 each
+12       clk_core  none                                        4,418
+13       clk_fh    chain 3 of lanes 0 to 3, then the top's     575
+                   clk_fh flops
+14       clk_jesd  none                                        162
+15       clk_ring  none                                        275
+total                                                          36,646
+=======  ========  ==========================================  ==========
+
+A full load therefore takes 4,418 shift cycles, against 1,485 for ``duc``.
+
+Ports, drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets, drivers and loads are those of ``duc``. The fronthaul pins stand
+in the middle of the west edge, so the deframer still abuts the block with
+short wires. Each budget counts from the arrival at the register nearest the
+mean of its clock. The table gives that arrival, late and early, in the
+layout as sign-off times it (run views-duc4-1).
+
+==========  =============  =============  =============
+clock       SS (ps)        TT (ps)        FF (ps)
+==========  =============  =============  =============
+clk_core    315.6 / 268.2  230.6 / 197.7  183.8 / 158.0
+clk_fh      145.9 / 124.1  105.2 / 90.3   82.5 / 71.3
+clk_jesd    152.6 / 132.3  111.5 / 96.4   89.0 / 77.4
+clk_ring    89.6 / 74.2    64.0 / 53.5    50.7 / 42.7
+==========  =============  =============  =============
+
+Macro timing and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro has a typical-only timing view, in the lanes as in the top, and
+the same figures are estimates as for ``duc``. The lanes are timed at the top
+through their Liberty models, which are written from the lane's layout at
+SS, TT and FF. No path of a port group starts or ends at a macro, because
+every port meets a register of the top or, on the scan ports, the end of a
+lane's chain, which is a register too.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make duc4-views`` writes the views from the routed ``duc4`` into
+``build/duc4/handoff/``, after building the lane and ``duc4`` as far as
+needed. Each timing model is written in a session of its own corner with the
+lane's model of the same mode and corner, and from the constraints without
+their port drivers, as for ``duc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - content
+   * - ``duc4.gds``
+     - the routed layout with the standard cells and the lane's layout
+       merged, the four lanes placed
+   * - ``duc4.lef``
+     - outline, signal pins, supply pins and obstructions (LEF view)
+   * - ``duc4.v``, ``duc4_power.v``
+     - the routed netlist of the top without and with ``VDD`` and ``VSS``,
+       holding the lanes as cells of ``lane``
+   * - ``lane.v``, ``lane_power.v``
+     - the routed netlist of the lane, without and with ``VDD`` and ``VSS``
+   * - ``duc4_ss.spef``, ``duc4_tt.spef``, ``duc4_ff.spef``
+     - parasitics of the top, one file per corner
+   * - ``lane_ss.spef``, ``lane_tt.spef``, ``lane_ff.spef``
+     - parasitics of the lane, one file per corner, for each of the four
+       instances
+   * - ``duc4_func.sdc``, ``duc4_shift.sdc``
+     - the block's constraints, one file per mode
+   * - ``duc4_func_ss.lib`` to ``duc4_shift_ff.lib``
+     - timing models, one per mode and corner
+
+To time the block flat, read ``lane.v`` and ``duc4.v``, link ``duc4``, and
+read the lane's SPEF under each of the four lane instances. In ``duc4.gds``
+the 30 macros are empty cells under their macro names, and the top's
+stream-out must fill them.
+
+Unlike ``duc``, the views of ``duc4`` are not committed under ``handoff/``,
+and the sign-off command's rebuilt check does not apply to them. The
+read-back of run views-duc4-1, on the layout of run duc4-3, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - check
+     - result
+     - run
+   * - models against the layout, ``make check-duc4-views``
+     - pass: every port group within 1.7 ps better and 8.4 ps worse than
+       the layout, timed with the lanes' models, in both modes at SS, TT
+       and FF
+     - views-duc4-1
+   * - abstract against the layout, ``make check-duc4-views``
+     - pass: outline, 327 signal pins, the 47 straps of ``VDD`` and 48 of
+       ``VSS``, blockages on M1 to M7
+     - views-duc4-1
+   * - models against both levels flat, ``make check-duc4-views-flat``
+     - fail: the models read up to 11.1 ps better than the flat layout on
+       the scan ports, and 3.2 ps better on the fronthaul inputs at FF
+     - views-duc4-1
+
+The flat difference comes from the lane's models, whose output arcs give a
+lane output 152 ps of transition into the top's wire where the lane's own
+buffer gives 12 ps, and time the next gate of the top about 9 ps early. It
+concerns paths that cross a lane's edge, of which the port groups have only
+the scan chains. Keep 12 ps of margin on the scan ports and 4 ps on the
+fronthaul inputs at the top until the lane's models are read back against
+the flat layout.
+
+What differs from duc
+~~~~~~~~~~~~~~~~~~~~~
+
+=================================  =======================  ==============================
+item                               ``duc``                  ``duc4``
+=================================  =======================  ==============================
+die                                206.01 x 171.99 um       277.614 x 231.660 um
+macros                             18                       30, 24 of them in the lanes
+``clk_core`` and ``rst_core_n``    south edge               east edge, middle of the lane
+                                                            stack
+pin layers                         M4 west and east, M5     M4 and M6 west and east, M5
+                                   south                    south
+M9 straps of each net              19                       26
+static drop                        1.47% VDD, one level     0.89% top and 0.54% lane, VDD
+core-family window at SS           299 +/- 15 ps            300 +/- 15 ps
+longest scan chain                 1,485 flops              4,418 flops
+power, workload, TT                79.2 mW                  121.4 mW
+views under ``handoff/``           LEF and six models,      none
+                                   checked at sign-off
+=================================  =======================  ==============================
+
+Open items of duc4
+~~~~~~~~~~~~~~~~~~
+
+* The flat timing of both levels misses by 9.5 ps of setup at SS and 2.9 ps
+  of hold at FF, on paths inside lanes 0, 1 and 3 (run checks-duc4-3). The
+  sign-off of each level passes.
+* The models read better than the flat layout on the scan ports and the
+  fronthaul inputs (Hand-off views, above).
+* The top delivers the lanes' clock pins 136 to 148 ps after ``clk_core``,
+  over the plan's 120 ps. The lane's shorter tree makes up for it inside the
+  window.
+* ``duc4.gds`` holds the 30 macros as empty cells.

@@ -574,6 +574,13 @@ the clock root stands. The East stream is the same as at two lanes, with the
 same start after a reset or flush and the same latency. The combiner's extra
 stage above two lanes stays inside the block.
 
+Every port is still registered. The scan inputs of chains 0 to 11 and 13
+and the scan outputs of chains 0 to 11 meet the end flops of the lanes' own
+chains, and every other port meets a register of the top. The budgets count
+from the mean clock arrival at the registers of ``duc4``, which differs from
+that of ``duc``. The integration notes give those arrivals, with the
+position and layer of every pin.
+
 On one stimulus with lanes 2 and 3 disabled, the testbench sees the same
 East timing at both lane counts. The first sample after a core reset leaves
 at the 32nd clk_jesd edge after ``rst_core_n`` rises. With clk_jesd at
@@ -609,4 +616,17 @@ With 16 streams the flow control rule is unchanged: send the enabled streams
 interleaved in sample-time order, with no stream more than 24 words ahead of
 any other enabled stream. The scan chains keep their numbers and clocks at
 the pins. Inside ``duc4``, chains 0 to 11 and chain 13 pass through the
-lanes' own chains (Apurimac-DUC specification, Four-lane derivative).
+lanes' own chains (Apurimac-DUC specification, Four-lane derivative), so the
+chains are longer than in ``duc``:
+
+=======  ========  ================  ================
+chain    clock     ``duc`` (flops)   ``duc4`` (flops)
+=======  ========  ================  ================
+0 to 11  clk_core  1,485 each        2,600 to 2,602
+12       clk_core  1,477             4,418
+13       clk_fh    359               575
+14       clk_jesd  162               162
+15       clk_ring  275               275
+=======  ========  ================  ================
+
+A full load of ``duc4`` takes 4,418 shift cycles.

@@ -50,13 +50,14 @@ duc4-3         4         sign-off       +11.0 func   0          11.3 FF    0    
 checks-duc4-3  4         flat checks    -9.5 flat    -0.03      -2.9 FF    n/a     n/a    n/a
 ci-6           2, 4      CI, det. rte   n/a          n/a        n/a        0       0      n/a
 bench-4        2, 4      RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
+views-duc4-1   4         views          +11.0 func   0          11.3 FF    0       0      17,916 own
 =============  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
 equiv-1_, signoff-3_, signoff-4_, ibuf-1_, ci-1_, mutants-2_, skew-2_,
 views-1_, signoff-5_, ci-2, ci-3, ci-4 and ci-5 (recorded with ci-1), signoff-6_, signoff-7_, release-1_,
 equiv-2_, signoff-8_, bench-2_, lane-1_, equiv-3_, lane-2_, duc4-1_, checks-duc4-1_, duc4-2_,
-checks-duc4-2_, bench-3_, lane-3_, duc4-3_, checks-duc4-3_ and bench-4_ (ci-6 is recorded with ci-1). Rows of the lane give its own figures, and the sign-off rows of duc4 time the top through the
+checks-duc4-2_, bench-3_, lane-3_, duc4-3_, checks-duc4-3_, bench-4_ and views-duc4-1_ (ci-6 is recorded with ci-1). Rows of the lane give its own figures, and the sign-off rows of duc4 time the top through the
 lane's models; the flat rows of duc4 read both levels together. The placement run place-2 is the first at two lanes with
 the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
@@ -98,3 +99,4 @@ last whole run, written by the sign-off command's ``--record``.
 .. _duc4-3: duc4-3.rst
 .. _checks-duc4-3: checks-duc4-3.rst
 .. _bench-4: bench-4.rst
+.. _views-duc4-1: views-duc4-1.rst
