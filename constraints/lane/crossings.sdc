@@ -21,15 +21,6 @@ foreach {launch capture} {
 # Flush request
 # The deframer's flush request enters on clk_fh and is synchronized into
 # clk_div4 here, so its path to the synchronizer has the same bound.
-set captured {}
-foreach pin [all_registers -clock [get_clocks clk_div4] -data_pins] {
-  dict set captured [get_full_name $pin] 1
-}
-set flush_endpoints {}
-foreach pin [get_fanout -from [get_ports fh_flush_request] -endpoints_only] {
-  if {[dict exists $captured [get_full_name $pin]]} {
-    lappend flush_endpoints $pin
-  }
-}
+set flush_endpoints [fanout_endpoints [get_ports fh_flush_request] clk_div4 $macro_cells]
 set_max_delay $clock_period(clk_fh) -ignore_clock_latency -from [get_ports fh_flush_request] -to $flush_endpoints
 set_false_path -hold -from [get_ports fh_flush_request] -to $flush_endpoints
