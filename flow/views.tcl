@@ -131,9 +131,6 @@ if {$view eq "abstract"} {
 # so set_driving_cell is skipped while the constraints are read.
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
-# Ask for a clock on each clock port, where the constraints offer one, so
-# that every port gets its clock-tree arcs.
-set ::clocks_by_port 1
 read_sdc $sdc_dir/$mode.sdc
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell

@@ -13,21 +13,16 @@ if {$sdc_mode eq "shift"} {
 }
 
 # Divided clocks at the east edge
-# The ungated and the gated clk_div4 branch enter on two ports and are one
-# clock. Both divided clocks are pulses of clk_core, high for half a clk_core
-# cycle, and every clk_div4 edge meets a clk_div2 edge.
+# Both divided clocks are pulses of clk_core, high for half a clk_core cycle,
+# and every clk_div4 edge meets a clk_div2 edge. The ungated and the gated
+# clk_div4 branch enter on two ports, and each is a clock of its own, because
+# the top delivers them by separate branches and the timing model gives
+# clock-tree arcs to the first port of a clock only.
 set core_half_period [expr {$sdc_mode eq "shift" ? 2500.0 : 370.35}]
-if {[info exists clocks_by_port] && $clocks_by_port} {
-  # The timing model gives clock-tree arcs to the first port of a clock only,
-  # so the views give the gated branch a clock of its own.
-  create_clock -name clk_div4 -period $clock_period(clk_div4) -waveform [list 0.0 $core_half_period] \
-    [get_ports clk_div4_free]
-  create_clock -name clk_lane_div4 -period $clock_period(clk_div4) -waveform [list 0.0 $core_half_period] \
-    [get_ports clk_lane_div4]
-} else {
-  create_clock -name clk_div4 -period $clock_period(clk_div4) -waveform [list 0.0 $core_half_period] \
-    [get_ports {clk_div4_free clk_lane_div4}]
-}
+create_clock -name clk_div4 -period $clock_period(clk_div4) -waveform [list 0.0 $core_half_period] \
+  [get_ports clk_div4_free]
+create_clock -name clk_lane_div4 -period $clock_period(clk_div4) -waveform [list 0.0 $core_half_period] \
+  [get_ports clk_lane_div4]
 create_clock -name clk_div2 -period $clock_period(clk_div2) -waveform [list 0.0 $core_half_period] \
   [get_ports clk_lane_div2]
 
@@ -40,12 +35,27 @@ if {$sdc_mode eq "shift"} {
 } else {
   array set setup_uncertainty {clk_div4 88.9 clk_div2 44.5 clk_fh 76.8}
 }
-if {[llength [get_clocks -quiet clk_lane_div4]] > 0} {
-  set setup_uncertainty(clk_lane_div4) $setup_uncertainty(clk_div4)
-}
+set setup_uncertainty(clk_lane_div4) $setup_uncertainty(clk_div4)
 foreach name [array names setup_uncertainty] {
   set_clock_uncertainty -setup $setup_uncertainty($name) [get_clocks $name]
   set_clock_uncertainty -hold 8.0 [get_clocks $name]
+}
+
+# Uncertainty between the core-family ports
+# A path from one of these ports to another inside the lane is timed against
+# the context of duc4: the capture clock's own uncertainty plus what the top's
+# delivery adds between the two ports.
+source constraints/lane/context.tcl
+foreach launch {clk_div4 clk_lane_div4 clk_div2} {
+  foreach capture {clk_div4 clk_lane_div4 clk_div2} {
+    if {$launch eq $capture} {
+      continue
+    }
+    set_clock_uncertainty -setup [expr {$setup_uncertainty($capture) + $lane_context(setup,$launch,$capture)}] \
+      -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold [expr {8.0 + $lane_context(hold,$launch,$capture)}] \
+      -from [get_clocks $launch] -to [get_clocks $capture]
+  }
 }
 
 # Derates

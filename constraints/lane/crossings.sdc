@@ -9,8 +9,13 @@ source constraints/crossing_endpoints.sdc
 foreach {launch capture} {
   clk_fh clk_div4
   clk_div4 clk_fh
+  clk_fh clk_lane_div4
+  clk_lane_div4 clk_fh
 } {
   set endpoints [crossing_endpoints $launch $capture $macro_cells]
+  if {[llength $endpoints] == 0} {
+    continue
+  }
   set bound [expr {min($clock_period($launch), $clock_period($capture))}]
 
   # Bound the synchronized paths by the faster period and drop their hold check

@@ -11,9 +11,10 @@ source /opt/signoff/sdc.tcl
 # Groups of pins by the clock at the far end
 set fronthaul_inputs [get_ports {fh_write fh_stream[*] fh_second fh_advance[*] fh_data[*] fh_flush_request rst_fh_sn}]
 set fronthaul_outputs [get_ports {fh_region_free[*] fh_lane_open fh_lane_gsm fh_flush_ack}]
-set control_inputs [get_ports {ramp_valid ramp_stream[*] ramp_rise_word[*] ramp_fall_word[*] \
-  cfg_request cfg_write cfg_table cfg_address[*] cfg_write_data[*]}]
-set control_outputs [get_ports {ramp_rise_address[*] ramp_fall_address[*] cfg_ack cfg_read_data[*] lane_gate_enable}]
+set control_inputs [get_ports {cfg_request cfg_write cfg_table cfg_address[*] cfg_write_data[*]}]
+set control_outputs [get_ports {cfg_ack cfg_read_data[*] lane_gate_enable}]
+set ramp_inputs [get_ports {ramp_valid ramp_stream[*] ramp_rise_word[*] ramp_fall_word[*]}]
+set ramp_outputs [get_ports {ramp_rise_address[*] ramp_fall_address[*]}]
 set core_div4_inputs [get_ports {combiner_index[*]}]
 set core_div4_outputs [get_ports {window_start[*] window_end[*] window_end_valid window_active}]
 set core_div2_inputs [get_ports {hand_next_index[*]}]
@@ -79,7 +80,16 @@ set_input_delay {*}$outside -max [lindex $port_budget(fronthaul) 0] $fronthaul_i
 set_output_delay {*}$outside -min 0.0 $fronthaul_outputs
 set_output_delay {*}$outside -max [lindex $port_budget(fronthaul) 1] $fronthaul_outputs
 
-# Frame timer, ramp tables and ring on clk_div4
+# Ramp tables on the gated clk_div4
+# The power ramp stands on the lane's gated branch, so its pins count from
+# that branch's registers.
+set outside [at_mean_arrival clk_lane_div4]
+set_input_delay {*}$outside -min 0.0 $ramp_inputs
+set_input_delay {*}$outside -max [lindex $port_budget(control) 0] $ramp_inputs
+set_output_delay {*}$outside -min 0.0 $ramp_outputs
+set_output_delay {*}$outside -max [lindex $port_budget(control) 1] $ramp_outputs
+
+# Frame timer and ring on clk_div4
 set outside [at_mean_arrival clk_div4]
 set_input_delay {*}$outside -min 0.0 $control_inputs
 set_input_delay {*}$outside -max [lindex $port_budget(control) 0] $control_inputs
@@ -88,15 +98,37 @@ set_output_delay {*}$outside -max [lindex $port_budget(control) 1] $control_outp
 set_input_delay {*}$outside -min 0.0 [get_ports {frame_timer[*] index_go}]
 set_input_delay {*}$outside -max $loop_budget(frame_timer) [get_ports {frame_timer[*]}]
 set_input_delay {*}$outside -max $loop_budget(index_go) [get_ports index_go]
-set_output_delay {*}$outside -min 0.0 [get_ports lane_ready]
-set_output_delay {*}$outside -max $loop_budget(lane_ready) [get_ports lane_ready]
 
-# Combiner and reset sequencer on clk_core, against clk_div4
-set_input_delay {*}$outside -min 0.0 [concat $core_div4_inputs $reset_div4]
-set_input_delay {*}$outside -max [lindex $port_budget(reset_div4) 0] $reset_div4
+# Combiner on clk_core, against clk_div4
+set_input_delay {*}$outside -min 0.0 $core_div4_inputs
 set_input_delay {*}$outside -max [lindex $port_budget(core_div4) 0] $core_div4_inputs
 set_output_delay {*}$outside -min 0.0 $core_div4_outputs
 set_output_delay {*}$outside -max [lindex $port_budget(core_div4) 1] $core_div4_outputs
+
+# Pins on both clk_div4 branches
+# lane_ready leaves registers of both branches, and the reset sequencer's
+# rst_div4_sn reaches registers of both. Each path counts from the branch of
+# its lane register, because the window between the top's sinks and the
+# lane's holds for either branch, and the other branch's clock is taken off
+# it, where the constraints would otherwise charge the path the spread
+# between the two ports a second time.
+# The first clock's delays replace those of an earlier reading, which an
+# added delay would keep beside the new ones.
+foreach clock {clk_div4 clk_lane_div4} add {{} -add_delay} {
+  set outside [at_mean_arrival $clock]
+  set_output_delay {*}$outside -min 0.0 {*}$add [get_ports lane_ready]
+  set_output_delay {*}$outside -max $loop_budget(lane_ready) {*}$add [get_ports lane_ready]
+  set_input_delay {*}$outside -min 0.0 {*}$add $reset_div4
+  set_input_delay {*}$outside -max [lindex $port_budget(reset_div4) 0] {*}$add $reset_div4
+}
+# lane_ready from clk_div4 registers counts from clk_div4 alone
+set_false_path -from [get_clocks clk_div4] -to [get_clocks clk_lane_div4] -through [get_ports lane_ready]
+# lane_ready from clk_lane_div4 registers counts from clk_lane_div4 alone
+set_false_path -from [get_clocks clk_lane_div4] -to [get_clocks clk_div4] -through [get_ports lane_ready]
+# rst_div4_sn into clk_lane_div4 registers counts from clk_lane_div4 alone
+set_false_path -from [get_clocks clk_div4] -through $reset_div4 -to [get_clocks clk_lane_div4]
+# rst_div4_sn into clk_div4 registers counts from clk_div4 alone
+set_false_path -from [get_clocks clk_lane_div4] -through $reset_div4 -to [get_clocks clk_div4]
 
 # Combiner and reset sequencer on clk_core, against clk_div2
 set outside [at_mean_arrival clk_div2]
@@ -112,18 +144,49 @@ set_output_delay {*}$outside -max [lindex $port_budget(core_div2) 1] $core_div2_
 # between the lane and duc4's scan ports, whose budgets count in clk_core
 # cycles, so their pins keep the combiner's share of one clk_core cycle.
 # The clk_fh chain keeps 100 ps of outside delay.
-for {set chain 0} {$chain < 4} {incr chain} {
-  if {$chain < 3} {
-    set outside [at_mean_arrival clk_div4]
-    set budget [expr {$sdc_mode eq "shift" ? $port_budget(scan) : $port_budget(core_div4)}]
+# A core-family chain is stitched by location after placement, so it may
+# begin or end on any of the lane's core-family clocks, and each of its pins
+# counts from the clock of the register that it meets. Before stitching the
+# pins meet no register and count from clk_div4.
+proc scan_pin_clock {port} {
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only]
   } else {
-    set outside [at_mean_arrival clk_fh]
-    set budget $port_budget(scan)
+    set pins [get_fanin -to $port -startpoints_only]
   }
-  set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -max [lindex $budget 0] [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside -max [lindex $budget 1] [get_ports "scan_out\[$chain\]"]
+  set clocks {}
+  foreach pin $pins {
+    foreach clock_pin [get_pins -quiet -of_objects [$pin instance]] {
+      if {[get_property $clock_pin is_register_clock]} {
+        foreach clock [get_property $clock_pin clocks] {
+          lappend clocks [get_name $clock]
+        }
+      }
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  if {[llength $clocks] > 1} {
+    error "[get_full_name $port] meets registers of [join $clocks {, }]"
+  }
+  return [expr {[llength $clocks] == 1 ? [lindex $clocks 0] : "clk_div4"}]
+}
+for {set chain 0} {$chain < 4} {incr chain} {
+  foreach {direction port} [list in [get_ports "scan_in\[$chain\]"] out [get_ports "scan_out\[$chain\]"]] {
+    if {$chain < 3} {
+      set outside [at_mean_arrival [scan_pin_clock $port]]
+      set budget [expr {$sdc_mode eq "shift" ? $port_budget(scan) : $port_budget(core_div4)}]
+    } else {
+      set outside [at_mean_arrival clk_fh]
+      set budget $port_budget(scan)
+    }
+    if {$direction eq "in"} {
+      set_input_delay {*}$outside -min 0.0 $port
+      set_input_delay {*}$outside -max [lindex $budget 0] $port
+    } else {
+      set_output_delay {*}$outside -min 0.0 $port
+      set_output_delay {*}$outside -max [lindex $budget 1] $port
+    }
+  }
 }
 
 # Scan controls

@@ -15,7 +15,6 @@ source $platform/setRC.tcl
 # write_timing_model would count the clock port's driving cell into every arc.
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
-set ::clocks_by_port 1
 read_sdc constraints/lane/$mode.sdc
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
