@@ -17,9 +17,23 @@ foreach file $liberty_files {
   read_liberty -corner ss $file
   read_liberty -corner ff [string map {_SS_ _FF_} $file]
 }
+
+# Read the timing models of the hardened blocks, if the level has any
+# BLOCK_LIBERTY names each block's SS model, then its FF model.
+if {[info exists ::env(BLOCK_LIBERTY)] && $::env(BLOCK_LIBERTY) ne ""} {
+  foreach {block_ss block_ff} $::env(BLOCK_LIBERTY) {
+    read_liberty -corner ss $block_ss
+    read_liberty -corner ff $block_ff
+  }
+}
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $sdc_dir/flow.sdc
+
+# Apply the layout tool's own settings, which the make rule names
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
