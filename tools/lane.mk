@@ -1,7 +1,7 @@
 # Synthesis and layout of the hardened lane
 
 LANE := $(BUILD)/lane
-LANE_CONSTRAINTS := $(sort $(wildcard constraints/lane/*.sdc)) constraints/crossing_endpoints.sdc
+LANE_CONSTRAINTS := $(sort $(wildcard constraints/lane/*.sdc)) constraints/lane/context.tcl constraints/crossing_endpoints.sdc
 LANE_SYNTH_INPUTS := $(RTL) $(LANE_CONSTRAINTS) flow/libraries.tcl tools/synth_lane.tcl
 
 .PHONY: lane-synth
