@@ -123,13 +123,15 @@ $(DUC4)/route/duc4.odb $(DUC4)/route/duc4.def $(DUC4)/route/duc4.v: $(DUC4)/rout
 duc4-eco: $(DUC4)/eco/duc4.odb
 
 DUC4_ECO_INPUTS := flow/libraries.tcl flow/eco.tcl flow/duc4/routing.tcl flow/duc4/clock_balance.tcl \
-  flow/duc4/lane_clock.tcl $(DUC4_FLOW_CONSTRAINTS) $(DUC4_LANE_LIBERTY)
+  flow/duc4/lane_clock.tcl tools/duc4_layout.tcl $(DUC4_FLOW_CONSTRAINTS) $(DUC4_LANE_LIBERTY) \
+  $(LANE_VIEWS)/lane_func_ss.lib $(LANE_VIEWS)/lane_func_ff.lib
 
 $(DUC4)/eco/eco.done: $(call stamp,duc4-eco,$(DUC4_ECO_INPUTS)) $(DUC4)/route/duc4.odb
 	@mkdir -p $(DUC4)/eco/work
 	@echo "duc4-eco: laypnr on $(THREADS) threads, log in $(DUC4)/eco/eco.log"
 	IN_DB=$(DUC4)/route/duc4.odb OUT_DIR=$(DUC4)/eco/work THREADS=$(THREADS) EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' \
 	  $(DUC4_LEVEL) CLOCK_BALANCE=flow/duc4/clock_balance.tcl LANE_VIEWS=$(LANE_VIEWS) \
+	  BLOCK_LIBERTY='$(LANE_VIEWS)/lane_func_ss.lib $(LANE_VIEWS)/lane_func_ff.lib' LAYOUT_SETTINGS=tools/duc4_layout.tcl \
 	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(DUC4)/eco/eco.log
 	$(call publish,$(DUC4)/eco/work/duc4.odb,$(DUC4)/eco/duc4.odb)
 	touch $@
