@@ -26,12 +26,15 @@ set failures 0
 
 # Lane clock context
 # CHECK_LANE_CONTEXT names the file that sets the lane_context array, whose
-# budgets the lane is closed against, and the blocks of CHECK_BLOCK_SPEFS are
+# figures the lane is closed against, and the blocks of CHECK_BLOCK_SPEFS are
 # the lanes. The file is read in an interpreter of its own, so that its
-# variables stay apart from the report's.
+# variables stay apart from the report's. CHECK_LANE_CLOCK_PORTS pairs each
+# core-family port with the lane's clock on it, and CHECK_LANE_SHARED_PINS
+# names, for a pair of the lane's clocks, the last clock pin that their
+# branches share in the top.
 set context_file [check_setting CHECK_LANE_CONTEXT]
 set context_failures 0
-proc read_lane_context {file corner} {
+proc read_lane_context {file clocks} {
   global tag
   if {![file readable $file]} {
     check_fail $tag "cannot read the lane context '$file'"
@@ -42,17 +45,27 @@ proc read_lane_context {file corner} {
   if {$status} {
     check_fail $tag "cannot read the lane context $file: $values"
   }
-  set budget {}
-  foreach key {delivery_min delivery_max spread slew_min slew_max} {
-    if {![dict exists $values $corner,$key] || ![string is double -strict [dict get $values $corner,$key]]} {
-      check_fail $tag "$file gives no number for lane_context($corner,$key)"
+  set keys {slew_min slew_max}
+  foreach check {setup hold} {
+    foreach launch $clocks {
+      foreach capture $clocks {
+        if {$launch ne $capture} {
+          lappend keys $check,$launch,$capture
+        }
+      }
     }
-    dict set budget $key [dict get $values $corner,$key]
+  }
+  set budget {}
+  foreach key $keys {
+    if {![dict exists $values $key] || ![string is double -strict [dict get $values $key]]} {
+      check_fail $tag "$file gives no number for lane_context($key)"
+    }
+    dict set budget $key [dict get $values $key]
   }
   return $budget
 }
 
-# Clock at one lane port, as {clock late early late_slew early_slew}
+# Clock at one lane port, as {late early late_slew early_slew}
 # The timer gives a block's port the values of the top's driver, before the
 # branch wire, so the port is measured at the cell inputs that its net
 # reaches inside the lane. The lane's port buffers stand within 3 um of
@@ -84,68 +97,94 @@ proc lane_port_clock {lane port} {
       dict set values $property $value
     }
   }
-  return [list [get_name $clocks] [dict get $values arrival_max_rise] [dict get $values arrival_min_rise] \
+  return [list [dict get $values arrival_max_rise] [dict get $values arrival_min_rise] \
     [dict get $values slew_max_rise] [dict get $values slew_min_rise]]
 }
 
-# Judge every port of every lane, with the constraints' derates
+# Judge every lane's ports, with the constraints' derates
+# Setup figures are judged at SS and hold figures at FF, the corners that set
+# those checks, and the slew at every corner.
 if {$context_file ne ""} {
   set corner [string tolower [check_setting CHECK_CORNER ss]]
-  set budget [read_lane_context $context_file $corner]
-  dict with budget {}
+  set port_clocks [check_setting CHECK_LANE_CLOCK_PORTS {clk_div4_free clk_div4 clk_lane_div4 clk_lane_div4 clk_lane_div2 clk_div2}]
+  set budget [read_lane_context $context_file [dict values $port_clocks]]
   set lanes [dict keys [check_setting CHECK_BLOCK_SPEFS]]
-  set lane_ports [check_setting CHECK_LANE_CLOCK_PORTS {clk_div4_free clk_lane_div4 clk_lane_div2}]
   if {[llength $lanes] == 0} {
     check_fail $tag "a lane context needs the lanes in CHECK_BLOCK_SPEFS"
   }
-  set root [get_ports -quiet clk_core]
-  if {[llength $root] != 1} {
-    check_fail $tag "no clk_core pin"
+
+  # Measure the shared clock pins
+  set credit {}
+  foreach {launch capture name} [check_setting CHECK_LANE_SHARED_PINS] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      check_fail $tag "no shared clock pin $name"
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      check_fail $tag "no clock arrival at the shared pin $name"
+    }
+    dict set credit $launch,$capture [expr {$late - $early}]
+    dict set credit $capture,$launch [expr {$late - $early}]
   }
-  set root_late [get_property $root arrival_max_rise]
-  set root_early [get_property $root arrival_min_rise]
-  if {![string is double -strict $root_late] || ![string is double -strict $root_early]} {
-    check_fail $tag "no clock arrival at the clk_core pin"
-  }
-  puts [format "%s: lane clock context %s at %s: arrival %.1f to %.1f ps, spread %.1f ps, slew %.1f to %.1f ps" \
-    $tag $context_file [string toupper $corner] $delivery_min $delivery_max $spread $slew_min $slew_max]
+  set judged [expr {[dict exists {ss setup ff hold} $corner] ? [dict get {ss setup ff hold} $corner] : "no"}]
+  puts [format "%s: lane clock context %s at %s, %s figures judged, slew %.1f to %.1f ps" $tag $context_file \
+    [string toupper $corner] $judged [dict get $budget slew_min] [dict get $budget slew_max]]
+
   foreach lane $lanes {
-    puts "$tag: $lane, from the clk_core pin, derated"
-    puts [format "    %-16s %-10s %8s %8s %10s %10s  %s" port clock late early "late slew" "early slew" verdict]
-    set lates {}
-    foreach port $lane_ports {
-      if {[catch {lane_port_clock $lane $port} measured]} {
-        check_fail $tag "cannot measure the lane clock: $measured"
+    puts "$tag: $lane, derated, from the clk_core pin's edge"
+    puts [format "    %-16s %-14s %8s %8s %10s %10s  %s" port clock late early "late slew" "early slew" verdict]
+    set measured {}
+    foreach {port clock} $port_clocks {
+      if {[catch {lane_port_clock $lane $port} values]} {
+        check_fail $tag "cannot measure the lane clock: $values"
       }
-      lassign $measured clock late early late_slew early_slew
-      set late [expr {$late - $root_late}]
-      set early [expr {$early - $root_early}]
-      lappend lates $late
-      set verdict ""
-      if {$late > $delivery_max || $early < $delivery_min} {
-        append verdict " arrival"
-      }
-      if {min($late_slew, $early_slew) < $slew_min || max($late_slew, $early_slew) > $slew_max} {
-        append verdict " slew"
-      }
-      if {$verdict ne ""} {
+      lassign $values late early late_slew early_slew
+      dict set measured $clock [list $late $early]
+      set verdict pass
+      if {min($late_slew, $early_slew) < [dict get $budget slew_min] || max($late_slew, $early_slew) > [dict get $budget slew_max]} {
+        set verdict "FAIL slew"
         incr context_failures
       }
-      puts [format "    %-16s %-10s %8.1f %8.1f %10.1f %10.1f  %s" $port $clock $late $early $late_slew $early_slew \
-        [expr {$verdict eq "" ? "pass" : "FAIL$verdict"}]]
+      puts [format "    %-16s %-14s %8.1f %8.1f %10.1f %10.1f  %s" $port $clock $late $early $late_slew $early_slew $verdict]
     }
-    set lane_spread [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
-    if {$lane_spread > $spread} {
-      incr context_failures
-      puts [format "    spread of the late arrivals %.1f ps: FAIL" $lane_spread]
-    } else {
-      puts [format "    spread of the late arrivals %.1f ps: pass" $lane_spread]
+    set lates {}
+    dict for {clock values} $measured {
+      lappend lates [lindex $values 0]
+    }
+    puts [format "    spread of the late arrivals %.1f ps" [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]]
+
+    # Pairs of ports
+    foreach launch [dict keys $measured] {
+      foreach capture [dict keys $measured] {
+        if {$launch eq $capture} {
+          continue
+        }
+        lassign [dict get $measured $launch] launch_late launch_early
+        lassign [dict get $measured $capture] capture_late capture_early
+        set shared [expr {[dict exists $credit $launch,$capture] ? [dict get $credit $launch,$capture] : 0.0}]
+        set setup [expr {$launch_late - $capture_early - $shared}]
+        set hold [expr {$capture_late - $launch_early - $shared}]
+        set line [format "    %-14s to %-14s setup %6.1f of %6.1f  hold %6.1f of %6.1f" $launch $capture \
+          $setup [dict get $budget setup,$launch,$capture] $hold [dict get $budget hold,$launch,$capture]]
+        set verdict ""
+        if {$judged eq "setup" && $setup > [dict get $budget setup,$launch,$capture]} {
+          set verdict "  FAIL setup"
+        } elseif {$judged eq "hold" && $hold > [dict get $budget hold,$launch,$capture]} {
+          set verdict "  FAIL hold"
+        }
+        if {$verdict ne ""} {
+          incr context_failures
+        }
+        puts "$line$verdict"
+      }
     }
   }
   if {$context_failures > 0} {
-    puts "$tag: lane clock context FAIL, $context_failures figures outside the budgets"
+    puts "$tag: lane clock context FAIL, $context_failures figures outside the context"
   } else {
-    puts "$tag: lane clock context PASS, [llength $lanes] lanes of [llength $lane_ports] ports"
+    puts "$tag: lane clock context PASS, [llength $lanes] lanes"
   }
 }
 

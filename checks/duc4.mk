@@ -73,10 +73,12 @@ DUC4_CLOCK_CORNERS := ss tt ff
 # The lane is closed against the clocks that the top delivers at its
 # core-family ports, so every lane's ports are held to those budgets.
 LANE_CONTEXT ?= constraints/lane/context.tcl
-LANE_CLOCK_PORTS ?= clk_div4_free clk_lane_div4 clk_lane_div2
+LANE_CLOCK_PORTS ?= clk_div4_free clk_div4 clk_lane_div4 clk_lane_div4 clk_lane_div2 clk_div2
+LANE_SHARED_PINS ?= clk_div4 clk_lane_div4 u_duc.u_clock_reset.u_gate_div4.u_cell/GCLK
 
 # duc4_clock_env(CORNER) sets up one clock report
 duc4_clock_env = $(call flat_env,func,$(1)) CHECK_LANE_CONTEXT=$(LANE_CONTEXT) CHECK_LANE_CLOCK_PORTS='$(LANE_CLOCK_PORTS)' \
+  CHECK_LANE_SHARED_PINS='$(LANE_SHARED_PINS)' \
   $(if $(filter ss,$(1)),CHECK_TARGET_PS=$(DUC4_WINDOW_TARGET_PS),CHECK_WINDOW=0)
 
 # Both reports run at every corner, and the target fails if any does.
@@ -161,11 +163,11 @@ $(DUC4_SELFTEST)/tight_func.sdc: $(FLAT_SDC_DIR)/func.sdc
 	@mkdir -p $(DUC4_SELFTEST)
 	{ echo "source $<"; echo "set_clock_uncertainty -setup 1500.0 [all_clocks]"; } > $@
 
-# A lane context whose SS budgets no delivery meets
+# A lane context that no delivery meets
 $(DUC4_SELFTEST)/tight_context.tcl: $(LANE_CONTEXT)
 	@mkdir -p $(DUC4_SELFTEST)
 	{ echo "source $<"; \
-	  echo "array set lane_context {ss,delivery_min 0 ss,delivery_max 0 ss,spread -1 ss,slew_min 0 ss,slew_max 0}"; } > $@
+	  echo "array set lane_context {setup,clk_div2,clk_div4 0.0 slew_max 0.0}"; } > $@
 
 # The lane's netlist with every cell in its SLVT flavour
 $(DUC4_SELFTEST)/lane_slvt.v: $(LANE_BUILD)/final/lane.v
@@ -188,7 +190,7 @@ check-duc4-selftest-flat: $(DUC4_SELFTEST)/tight_func.sdc $(DUC4_SELFTEST)/tight
 	$(call duc4_expect_fail,lane_context,lane clock context FAIL,$(call duc4_clock_env,ss) \
 	  CHECK_LANE_CONTEXT=$(DUC4_SELFTEST)/tight_context.tcl,checks/clock_report.tcl)
 	$(call duc4_expect_fail,lane_context_port,cannot measure the lane clock,$(call duc4_clock_env,ss) \
-	  CHECK_LANE_CLOCK_PORTS='clk_div4_free clk_lane_div8',checks/clock_report.tcl)
+	  CHECK_LANE_CLOCK_PORTS='clk_div4_free clk_div4 clk_lane_div8 clk_lane_div4',checks/clock_report.tcl)
 	$(call duc4_expect_fail,flat_crossings,directions over the limit,$(call flat_env,func,ss) CHECK_LIMIT_SCALE=0,checks/crossing_report.tcl)
 
 # Simulations of the RTL
