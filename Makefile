@@ -12,7 +12,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS := $(RTL) $(CONSTRAINTS) flow/libraries.tcl tools/synth.tcl
 FLOORPLAN_INPUTS := flow/libraries.tcl flow/abstracts.sh flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(CONSTRAINTS)
-PLACE_INPUTS := flow/libraries.tcl flow/place.tcl flow/scan.tcl flow/report.tcl $(CONSTRAINTS)
+PLACE_INPUTS := flow/libraries.tcl flow/common.tcl flow/place.tcl flow/scan.tcl flow/report.tcl $(CONSTRAINTS)
 PICTURE_INPUTS := flow/picture.tcl
 FLOORPLAN_PICTURE_INPUTS := flow/floorplan_picture.py
 
