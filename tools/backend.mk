@@ -7,9 +7,9 @@ PYTHON_EXE ?= python3
 # router's count tells of them.
 EXTRACT_OPTIONS ?= -allow_connection_faults
 
-CTS_INPUTS := flow/libraries.tcl flow/cts.tcl $(CONSTRAINTS)
+CTS_INPUTS := flow/libraries.tcl flow/common.tcl flow/cts.tcl $(CONSTRAINTS)
 ROUTE_INPUTS := flow/libraries.tcl flow/route.tcl
-ECO_INPUTS := flow/libraries.tcl flow/eco.tcl flow/clock_balance.tcl $(CONSTRAINTS)
+ECO_INPUTS := flow/libraries.tcl flow/common.tcl flow/eco.tcl flow/clock_balance.tcl $(CONSTRAINTS)
 FINISH_INPUTS := flow/libraries.tcl flow/finish.tcl $(CONSTRAINTS)
 GDS_INPUTS := flow/gds.py
 VIEWS_INPUTS := flow/libraries.tcl flow/views.tcl $(CONSTRAINTS)

@@ -59,7 +59,7 @@ $(LANE)/lane_%.png: $(call stamp,lane-picture,flow/lane/picture.tcl) $(LANE)/%/l
 # Chains 0 to 2 hold the core-derived flops and chain 3 the clk_fh flops.
 LANE_SCAN_PLAN := core 3 {clk_div4_free clk_lane_div4 clk_lane_div2} clk_fh 1 clk_fh
 LANE_LEVEL = DESIGN=lane SDC_DIR=constraints/lane
-LANE_PLACE_INPUTS := flow/libraries.tcl flow/place.tcl flow/scan.tcl flow/report.tcl $(LANE_CONSTRAINTS)
+LANE_PLACE_INPUTS := flow/libraries.tcl flow/common.tcl flow/place.tcl flow/scan.tcl flow/report.tcl $(LANE_CONSTRAINTS)
 
 .PHONY: lane-place
 
@@ -95,7 +95,7 @@ $(LANE)/early/lane_%.lib: $(call stamp,lane-early-views,flow/lane/early_views.tc
 	$(call publish,$(LANE)/early/work/lane_$*.lib,$@)
 
 # Clock tree and repair
-LANE_CTS_INPUTS := flow/libraries.tcl flow/lane/cts.tcl flow/lane/routing.tcl $(LANE_CONSTRAINTS)
+LANE_CTS_INPUTS := flow/libraries.tcl flow/common.tcl flow/lane/cts.tcl flow/lane/routing.tcl $(LANE_CONSTRAINTS)
 
 .PHONY: lane-cts
 
@@ -130,7 +130,7 @@ $(LANE)/route/route.done: $(call stamp,lane-route,$(LANE_ROUTE_INPUTS)) $(LANE)/
 $(LANE)/route/lane.odb $(LANE)/route/lane.def $(LANE)/route/lane.v: $(LANE)/route/route.done ;
 
 # Timing ECO on the routed lane, with the lane's own clock balance
-LANE_ECO_INPUTS := flow/libraries.tcl flow/eco.tcl flow/lane/clock_balance.tcl flow/lane/routing.tcl $(LANE_CONSTRAINTS)
+LANE_ECO_INPUTS := flow/libraries.tcl flow/common.tcl flow/eco.tcl flow/lane/clock_balance.tcl flow/lane/routing.tcl $(LANE_CONSTRAINTS)
 
 .PHONY: lane-eco lane-finish lane-gds
 
