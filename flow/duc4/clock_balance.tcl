@@ -7,9 +7,7 @@
 # cells in one size, so that the sinks behind it come nearest the family's
 # 300 ps. It is sourced by the ECO stage inside an incremental global route,
 # with the extracted parasitics read. The lane's arcs are read from its SS
-# model here, and the stage does not time the lanes: with their models read,
-# its repair moved about 3,000 nets, and the incremental router left 17,000
-# violations at the lanes' east edges.
+# model.
 source flow/common.tcl
 source flow/duc4/lane_clock.tcl
 lane_clock_tables $::env(LANE_VIEWS)/lane_func_ss.lib
@@ -80,12 +78,18 @@ dict for {chain members} $chains {
 }
 
 # Shorten a chain that stands more than half a buffer late
-# A delay buffer moves its sinks by about 20 ps. The nets on both sides of a
-# removed buffer are routed again.
+# A buffer is taken out only when the chain stands later than half of that
+# buffer's own delay, so that no chain ends further off the target than it
+# began. The nets on both sides of a removed buffer are routed again.
+proc buffer_delay {name} {
+  set input [get_property [get_pins "[escaped $name]/A"] arrival_max_rise]
+  set output [get_property [get_pins "[escaped $name]/Y"] arrival_max_rise]
+  expr {$output - $input}
+}
 set removed {}
 dict for {chain members} $chains {
   set measure [dict get $measures $chain]
-  while {[llength $members] > 0 && [eval $measure] > $balance_target_ps + 10.0} {
+  while {[llength $members] > 0 && [eval $measure] > $balance_target_ps + [buffer_delay [lindex $members end]] / 2.0} {
     set name [lindex $members end]
     lappend ::clock_balance_nets {*}[signal_nets [list $name]]
     set cell [get_cells [escaped $name]]

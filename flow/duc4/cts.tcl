@@ -277,10 +277,9 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Match the lanes' branches
+# Set the family's target
 # The lanes' sinks arrive at their pin's arrival plus the lane's insertion.
-# Every branch is delayed at the root to meet the latest of them.
-# The family's target is 300 ps, or the latest branch if that is later.
+# The family's target is 300 ps, or the latest lane branch if that is later.
 set lane_target 300.0
 foreach feed $feeds {
   lassign $feed pin_name pin
@@ -288,18 +287,6 @@ foreach feed $feeds {
   set lane_target [expr {max($lane_target, $arrival + [lane_middle $pin_name $pin])}]
 }
 puts [format "cts: family target %.1f ps" $lane_target]
-set feed_report {}
-foreach feed $feeds {
-  lassign $feed pin_name pin first_stage source_x source_y repeaters
-  set name [lindex [split $first_stage /] 0]
-  lassign [grow_chain [get_pins $first_stage] "${name}_branch" $source_x $source_y [expr {-2 * $row_height}] \
-    [list lane_sinks $pin_name $pin] $lane_target] length cell
-  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-  lappend feed_report [list $pin_name $arrival [lane_sinks $pin_name $pin] $repeaters $length $cell]
-  puts [format "cts: %s at %.1f ps, lane sinks at %.1f ps, %d repeaters, %d delay buffers %s" $pin_name $arrival \
-    [lane_sinks $pin_name $pin] $repeaters $length $cell]
-}
-
 # Balance the top's own sinks to the lanes'
 # Each gate's top tree, and the tree of the registers on the pin's own net,
 # gets a delay chain ahead of its root, so that the mean of the sinks below
@@ -341,6 +328,24 @@ foreach root $roots {
     [expr {2 * $row_height}] [list sinks_mean $sinks] $lane_target] length cell
   puts [format "cts: top sinks behind %s: %d, %d delay buffers %s, mean %.1f ps" $root_name [llength $sinks] \
     $length $cell [sinks_mean $sinks]]
+}
+global_connect
+detailed_placement
+
+# Match the lanes' branches
+# Every branch is delayed at the root to meet the target. The top's chains
+# go in first, because they take the load of the top's trees off the gates
+# whose outputs also feed lane pins, which then arrive up to 30 ps sooner.
+set feed_report {}
+foreach feed $feeds {
+  lassign $feed pin_name pin first_stage source_x source_y repeaters
+  set name [lindex [split $first_stage /] 0]
+  lassign [grow_chain [get_pins $first_stage] "${name}_branch" $source_x $source_y [expr {-2 * $row_height}] \
+    [list lane_sinks $pin_name $pin] $lane_target] length cell
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  lappend feed_report [list $pin_name $arrival [lane_sinks $pin_name $pin] $repeaters $length $cell]
+  puts [format "cts: %s at %.1f ps, lane sinks at %.1f ps, %d repeaters, %d delay buffers %s" $pin_name $arrival \
+    [lane_sinks $pin_name $pin] $repeaters $length $cell]
 }
 global_connect
 detailed_placement
