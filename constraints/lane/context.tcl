@@ -5,17 +5,17 @@
 # gates, so a path between two of those ports inside a lane sees launch and
 # capture clocks that part at the top's root. Each figure is the largest over
 # the four lanes of the later edge less the earlier, in ps, at the corner that
-# sets the check: setup at SS, hold at FF. The figures of run duc4-3 are
-# given 5 ps of room, because the top is balanced again on every new lane.
-# The two clk_div4 ports share the top's divider gate, so their figures leave
-# out what that gate's arrival spreads.
+# sets the check: setup at SS, hold at FF. The figures of runs duc4-3 and
+# context-1 are given 5 ps of room, because the top is balanced again on
+# every new lane. The two clk_div4 ports share the top's divider gate, so
+# their figures leave out what that gate's arrival spreads.
 array set lane_context {
-  setup,clk_div4,clk_lane_div4 17.4
-  setup,clk_div4,clk_div2 30.2
+  setup,clk_div4,clk_lane_div4 21.7
+  setup,clk_div4,clk_div2 36.5
   setup,clk_lane_div4,clk_div4 29.5
-  setup,clk_lane_div4,clk_div2 30.4
+  setup,clk_lane_div4,clk_div2 41.0
   setup,clk_div2,clk_div4 44.8
-  setup,clk_div2,clk_lane_div4 31.0
+  setup,clk_div2,clk_lane_div4 31.1
   hold,clk_div4,clk_lane_div4 18.3
   hold,clk_div4,clk_div2 27.0
   hold,clk_lane_div4,clk_div4 10.8
@@ -24,10 +24,12 @@ array set lane_context {
   hold,clk_div2,clk_lane_div4 18.8
 }
 
-# Slew at the clock ports, in ps
-# The ports keep the port driver of the constraints, which gives them 15 ps
-# at SS, and the top must deliver a slew near it at every corner.
+# Slew at the lane's first clock cells, in ps
+# The ports keep the port driver of the constraints, and the lane's timing
+# models carry the slew that the top's branches deliver in their clock-tree
+# arcs, which the top's tree stage reads at each pin. The top must keep it
+# within this range at every corner.
 array set lane_context {
-  slew_min 7.0
-  slew_max 27.0
+  slew_min 5.0
+  slew_max 70.0
 }
