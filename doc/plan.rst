@@ -748,7 +748,10 @@ clock's mean arrival at the lane's registers. Every minimum delay is 0, and
 in shift mode every port has 1,000 ps against the 5,000 ps scan clock. Every
 outside delay carries the 30 ps clock window between the top's sinks and the
 lane's, because one lane layout must meet the latest of them
-(``constraints/lane/ports.sdc``).
+(``constraints/lane/ports.sdc``). In the clock column, lane_div4 is the
+clk_lane_div4 clock of the gated branch, "both div4" means each path counts
+from the clk_div4 branch of its own lane register, and "chain end" means the
+clock of the register at that end of the scan chain (Lane clock context).
 
 =====================================  ====  ====  ==========  ===============
 lane ports                             dir   edge  clock       outside delay
@@ -762,15 +765,16 @@ lane ports                             dir   edge  clock       outside delay
 ``fh_lane_gsm``, ``fh_flush_ack``
 ``frame_timer``                        in    east  clk_div4    230
 ``index_go``                           in    east  clk_div4    1,230
-``lane_ready``                         out   east  clk_div4    1,944.1
-``ramp_valid``, ``ramp_stream``,       in    east  clk_div4    1,215.2
+``lane_ready``                         out   east  both div4   1,944.1
+``ramp_valid``, ``ramp_stream``,       in    east  lane_div4   1,215.2
 ``ramp_rise_word``,
-``ramp_fall_word``, ``cfg_request``,
-``cfg_write``, ``cfg_table``,
-``cfg_address``, ``cfg_write_data``
-``ramp_rise_address``,                 out   east  clk_div4    1,215.2
-``ramp_fall_address``, ``cfg_ack``,
-``cfg_read_data``,
+``ramp_fall_word``
+``cfg_request``, ``cfg_write``,        in    east  clk_div4    1,215.2
+``cfg_table``, ``cfg_address``,
+``cfg_write_data``
+``ramp_rise_address``,                 out   east  lane_div4   1,215.2
+``ramp_fall_address``
+``cfg_ack``, ``cfg_read_data``,        out   east  clk_div4    1,215.2
 ``lane_gate_enable``
 ``combiner_index``                     in    east  clk_div4    2,393
 ``window_start``, ``window_end``,      out   east  clk_div4    2,622.65
@@ -779,14 +783,15 @@ lane ports                             dir   edge  clock       outside delay
 ``hand_next_index``                    in    east  clk_div2    911.5
 ``hand_valid``, ``hand_index``,        out   east  clk_div2    1,141.15
 ``hand_data``
-``rst_div4_sn``                        in    east  clk_div4    2,543
+``rst_div4_sn``                        in    east  both div4   2,543
 ``rst_div2_sn``                        in    east  clk_div2    1,061.5
-``scan_in[2:0]``                       in    east  clk_div4    2,393
-``scan_out[2:0]``                      out   east  clk_div4    2,622.65
+``scan_in[2:0]``                       in    east  chain end   2,393
+``scan_out[2:0]``                      out   east  chain end   2,622.65
 ``scan_in[3]``                         in    west  clk_fh      100
 ``scan_out[3]``                        out   west  clk_fh      100
 ``scan_mode``, ``scan_en``             in    east  static      shift mode only
-``clk_div4_free``, ``clk_lane_div4``   in    east  clk_div4
+``clk_div4_free``                      in    east  clk_div4
+``clk_lane_div4``                      in    east  lane_div4
 ``clk_lane_div2``                      in    east  clk_div2
 ``clk_fh``                             in    west  clk_fh
 =====================================  ====  ====  ==========  ===============
@@ -953,11 +958,12 @@ utilization of ``duc4`` hold this plan (``make check-duc4-floorplan``,
 Clocks across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane's SDC names three clocks at its ports: clk_div4 on
-``clk_div4_free`` and ``clk_lane_div4``, clk_div2 on ``clk_lane_div2``, and
-clk_fh on ``clk_fh``. Its timing models give each of the three core-family
-ports its own clock, so that each carries minimum and maximum clock-tree-path
-arcs at every corner.
+The lane's SDC names four clocks at its ports: clk_div4 on
+``clk_div4_free``, clk_lane_div4 on ``clk_lane_div4``, clk_div2 on
+``clk_lane_div2``, and clk_fh on ``clk_fh``. Each core-family port has a
+clock of its own because the top delivers each by a branch of its own, and
+so each port of the timing models carries minimum and maximum
+clock-tree-path arcs at every corner.
 
 The lane's tree runs from its three ports at the middle of the east edge to
 every core-family sink, macro clock pins included. It is built from SLVT
@@ -977,8 +983,13 @@ are then delayed ahead of their roots to meet the lanes' sinks, and the
 divider and reset registers on ``clk_core`` itself by a chain of their own.
 The tree builder puts gates at the leaves of the tree that it grows for those
 registers, so the gates are joined to the pin's own net after the tree is
-built. The routed layout's ECO sizes every chain again on the extracted
-wires (``flow/duc4/clock_balance.tcl``).
+built. The top's chains go in before the lanes' branches are matched,
+because they take their trees' load off the gates whose outputs also feed
+lane pins. The routed layout's ECO sizes every chain again on the extracted
+wires (``flow/duc4/clock_balance.tcl``). It takes a buffer out of a chain
+only when the chain stands more than 15 ps late and stays within 3 ps of the
+target without it, because sizing moves a chain sooner by up to about 15 ps
+but later by only a few.
 
 Targets at SS: every core-family sink of both levels in 300 +/- 15 ps, the
 lane's insertion at most 180 ps on every core-family port with at most 15 ps
@@ -990,6 +1001,69 @@ crossing, and 380 ps of insertion on clk_core and 450 ps on the divided
 clocks. Skew, insertion and crossing skew are measured on the flat layout,
 lanes and top together, because neither level alone sees both ends of a
 crossing.
+
+Lane clock context
+~~~~~~~~~~~~~~~~~~
+
+The lane is closed against the clocks that the top delivers to it, not
+against ideal ports. In ``duc4`` a lane's three core-family ports are fed
+from the top's own gates, which hang on the ``clk_core`` pin's net, so a path
+between two of those ports inside a lane has launch and capture clocks that
+part at the top's root. The 5% derate then acts on the whole delivery, about
+115 to 145 ps at SS, on each side, the early and late slews of the branches
+differ, and the top delivers a lane's three ports up to 17 ps apart, because
+it matches each branch to the lane's own insertion of that port. The lane
+alone, with ideal ports, saw none of this, and the first flat layout missed
+hold by 2.9 ps at FF on paths from ``clk_div4_free`` to ``clk_lane_div2``
+registers inside lanes 0 and 3 (run diag-1).
+
+The lane's constraints carry that context as inter-clock uncertainty between
+its three core-family clocks, on top of the capture clock's own uncertainty
+(3% of its period for setup, 8 ps for hold). For each pair of ports, the
+figure is the largest over the four lanes of the launch port's late arrival
+less the capture port's early arrival (setup) or the capture port's late
+arrival less the launch port's early arrival (hold), measured from the
+``clk_core`` pin on the flat layouts of runs duc4-3 and context-1 with the
+derates of the constraints. Setup takes the SS figures and hold the FF
+figures, the corner that sets each check, and each figure carries 5 ps of
+room because the top is balanced again on every new lane. Both ``clk_div4``
+ports come from the top's divider gate, so their figures leave out what that
+gate's own arrival spreads. Paths between registers of one port keep only
+the clock's own uncertainty, because their clocks part inside the lane. The
+figures stand in ``constraints/lane/context.tcl``:
+
+====================================  ============  ==========
+launch to capture                     setup (SS)    hold (FF)
+====================================  ============  ==========
+clk_div4 to clk_lane_div4             21.7 ps       18.3 ps
+clk_div4 to clk_div2                  36.5 ps       27.0 ps
+clk_lane_div4 to clk_div4             29.5 ps       10.8 ps
+clk_lane_div4 to clk_div2             41.0 ps       19.4 ps
+clk_div2 to clk_div4                  44.8 ps       17.8 ps
+clk_div2 to clk_lane_div4             31.1 ps       18.8 ps
+====================================  ============  ==========
+
+The hold figures come from FF. At SS the same paths lose up to 40 ps, but
+their hold slack there is larger by more than that, and the flat timing
+checks hold at SS as well. A lane pin counts from the clock of the registers
+that it meets inside the lane, so that a port budget is not charged a second
+time for what the window between the top's sinks and the lane's already
+covers: the ramp table pins from clk_lane_div4, each core-family scan pin
+from the clock of the register at its end of the chain, and ``lane_ready``
+and ``rst_div4_sn``, which meet registers of both clk_div4 branches, from
+each branch for its own registers, with the other branch's clock taken off
+those paths.
+
+The ports keep the port driver of the constraints, which the sign-off limits
+require on every input. With it the lane's first clock buffers see 15 to 29
+ps of slew at SS. Behind the top's branches, which reach lanes 0 and 3 over
+about 80 um of wire, they see 38 to 62 ps (run context-1). The lane's timing
+models carry the port slew in their clock-tree arcs, and the top's tree stage
+reads them at each pin's slew, so the slew moves each port's branch as a
+whole and the figures above, measured behind it, include it. The flat clock
+report holds the top to this context at every corner: each lane's port
+arrivals against the figures above, setup figures at SS and hold figures at
+FF, and the slew at the lane's first clock cells within 5 to 70 ps.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
