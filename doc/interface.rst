@@ -234,11 +234,12 @@ follow in index order. After an East reset alone the stream resumes at a later
 index (see Resets).
 
 A GSM stream outside a burst plays zero samples through the power ramp, at
-the first gain of the rising or the falling ramp table. The samples of a GSM
-lane, and East from the first index of its window on, are therefore not
-specified until both ramp tables hold their first word (addresses 0x3000 and
-0x3100), even while the lane plays no burst. Write both words before you
-enable a GSM lane.
+the first gain of the rising ramp table and a power of zero. The samples of
+a GSM lane, and East from the first index of its window on, are specified
+only once the rising ramp table holds its first word (address 0x3000), even
+while the lane plays no burst, because the ramp reads that word for every
+sample. Write the first word of both ramp tables (0x3000 and 0x3100) before
+you enable a GSM lane.
 
 Register ring
 -------------
