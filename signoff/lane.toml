@@ -2,9 +2,10 @@ include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 patience = 3
 
-# clk_div2 and clk_div4 are both pulses of the top's clk_core, and every
-# clk_div4 edge meets a clk_div2 edge
-related_clocks = [["clk_div2", "clk_div4"]]
+# clk_div2, clk_div4 and clk_lane_div4 are pulses of the top's clk_core:
+# every clk_div4 edge meets a clk_div2 edge, and clk_lane_div4 is clk_div4
+# behind the lane's gate
+related_clocks = [["clk_div2", "clk_div4", "clk_lane_div4"]]
 
 [files]
 synth = "build/lane/synth/lane.v"

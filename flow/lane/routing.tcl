@@ -5,3 +5,9 @@
 # have about 40% less resistance than M5. The nets at the registers keep the
 # lower layers.
 set clock_layers M6-M7
+
+# Leave the ECO's setup repair a margin
+# The sign-off command extracts the routes anew, and on the first lane built
+# against its clock context it read the reset sequencer's paths 6 ps worse
+# than the ECO's own extraction, with 180 ends of rst_div4_sn just missing.
+set eco_setup_margin 10.0
