@@ -783,8 +783,8 @@ lane ports                             dir   edge  clock       outside delay
 ``hand_next_index``                    in    east  clk_div2    911.5
 ``hand_valid``, ``hand_index``,        out   east  clk_div2    1,141.15
 ``hand_data``
-``rst_div4_sn``                        in    east  both div4   2,543
-``rst_div2_sn``                        in    east  clk_div2    1,061.5
+``rst_div4_sn``                        in    east  both div4   2,493
+``rst_div2_sn``                        in    east  clk_div2    1,011.5
 ``scan_in[2:0]``                       in    east  chain end   2,393
 ``scan_out[2:0]``                      out   east  chain end   2,622.65
 ``scan_in[3]``                         in    west  clk_fh      100
@@ -808,12 +808,15 @@ plus the window:
 pins                      lane's share  top's share
 ========================  ============  ===========
 inputs from the combiner  570 ps        170.7 ps
-core resets               420 ps        320.7 ps
+core resets               470 ps        270.7 ps
 outputs to the combiner   340.35 ps     400.35 ps
 ========================  ============  ===========
 
 The combiner's registers face the lane's east edge, which is why its inputs
-leave the lane the larger share.
+leave the lane the larger share. The core resets reach every register of the
+lane, about 8,000 of them through a tree of inverters, and the first lane
+built against its clock context missed 420 ps by 3 to 6 ps there (run lane-4),
+so they keep 470 ps.
 
 Some lane ports have logic between the pin and the register, because the
 released RTL of ``duc`` keeps them so. Their budgets must cover that logic:

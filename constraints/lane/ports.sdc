@@ -27,8 +27,9 @@ set reset_div2 [get_ports rst_div2_sn]
 # clk_core cycle, which ends one divided period after the launch edge less
 # the rest of that cycle, so the outside delays of these pins count from the
 # divided clock. Inputs from the combiner keep 600 ps of the cycle, because
-# its registers face the lane's east edge, and the core resets keep 450 ps
-# for their fan-out. Outputs to the combiner keep half the cycle. Every
+# its registers face the lane's east edge, and the core resets keep 500 ps
+# for their fan-out to every register of the lane. Outputs to the combiner
+# keep half the cycle. Every
 # outside delay also carries the 30 ps window between the top's sinks and
 # the lane's, because one lane layout must meet the latest of them.
 set window 30.0
@@ -45,8 +46,8 @@ if {$sdc_mode eq "shift"} {
   foreach {group clock input_share output_share} {
     core_div4 clk_div4 600.0 370.35
     core_div2 clk_div2 600.0 370.35
-    reset_div4 clk_div4 450.0 -
-    reset_div2 clk_div2 450.0 -
+    reset_div4 clk_div4 500.0 -
+    reset_div2 clk_div2 500.0 -
   } {
     set input [expr {$clock_period($clock) - $input_share + $window}]
     set output [expr {$output_share eq "-" ? "-" : $clock_period($clock) - $output_share + $window}]
