@@ -990,9 +990,9 @@ built. The top's chains go in before the lanes' branches are matched,
 because they take their trees' load off the gates whose outputs also feed
 lane pins. The routed layout's ECO sizes every chain again on the extracted
 wires (``flow/duc4/clock_balance.tcl``). It takes a buffer out of a chain
-only when the chain stands more than 15 ps late and stays within 3 ps of the
-target without it, because sizing moves a chain sooner by up to about 15 ps
-but later by only a few.
+when the chain stands later than half that buffer's delay plus 2 ps, and
+then sizes the chain, which brings a late chain back by up to about 15 ps
+but an early one by only a few.
 
 Targets at SS: every core-family sink of both levels in 300 +/- 15 ps, the
 lane's insertion at most 180 ps on every core-family port with at most 15 ps

@@ -77,11 +77,12 @@ dict for {chain members} $chains {
   }
 }
 
-# Shorten a chain that sizing cannot bring back
-# The sizing below moves a chain sooner by up to about 15 ps but later by
-# only a few, so a buffer is taken out only when the chain stands more than
-# 15 ps late and stays within 3 ps of the target or later without it. The
-# nets on both sides of a removed buffer are routed again.
+# Shorten a chain that stands more than half a buffer late
+# A buffer is taken out when the chain stands later than half of that
+# buffer's own delay plus 2 ps. The 2 ps lean towards keeping it, because
+# the sizing below brings a late chain back by up to about 15 ps but an
+# early one by only a few. The nets on both sides of a removed buffer are
+# routed again.
 proc buffer_delay {name} {
   set input [get_property [get_pins "[escaped $name]/A"] arrival_max_rise]
   set output [get_property [get_pins "[escaped $name]/Y"] arrival_max_rise]
@@ -90,8 +91,8 @@ proc buffer_delay {name} {
 set removed {}
 dict for {chain members} $chains {
   set measure [dict get $measures $chain]
-  while {[llength $members] > 0 && [eval $measure] > $balance_target_ps + 15.0 &&
-      [eval $measure] - [buffer_delay [lindex $members end]] > $balance_target_ps - 3.0} {
+  while {[llength $members] > 0 &&
+      [eval $measure] > $balance_target_ps + [buffer_delay [lindex $members end]] / 2.0 + 2.0} {
     set name [lindex $members end]
     lappend ::clock_balance_nets {*}[signal_nets [list $name]]
     set cell [get_cells [escaped $name]]
