@@ -1026,8 +1026,8 @@ its three core-family clocks, on top of the capture clock's own uncertainty
 figure is the largest over the four lanes of the launch port's late arrival
 less the capture port's early arrival (setup) or the capture port's late
 arrival less the launch port's early arrival (hold), measured from the
-``clk_core`` pin on the flat layouts of runs duc4-3 and context-1 with the
-derates of the constraints. Setup takes the SS figures and hold the FF
+``clk_core`` pin on the flat layouts of runs duc4-3 and context-1 and the
+first layout of run duc4-4, with the derates of the constraints. Setup takes the SS figures and hold the FF
 figures, the corner that sets each check, and each figure carries 5 ps of
 room because the top is balanced again on every new lane. Both ``clk_div4``
 ports come from the top's divider gate, so their figures leave out what that
@@ -1040,10 +1040,10 @@ launch to capture                     setup (SS)    hold (FF)
 ====================================  ============  ==========
 clk_div4 to clk_lane_div4             21.7 ps       18.3 ps
 clk_div4 to clk_div2                  36.5 ps       27.0 ps
-clk_lane_div4 to clk_div4             29.5 ps       10.8 ps
+clk_lane_div4 to clk_div4             29.5 ps       16.8 ps
 clk_lane_div4 to clk_div2             41.0 ps       19.4 ps
-clk_div2 to clk_div4                  44.8 ps       17.8 ps
-clk_div2 to clk_lane_div4             31.1 ps       18.8 ps
+clk_div2 to clk_div4                  44.8 ps       25.8 ps
+clk_div2 to clk_lane_div4             31.1 ps       23.5 ps
 ====================================  ============  ==========
 
 The hold figures come from FF. At SS the same paths lose up to 40 ps, but
