@@ -749,9 +749,8 @@ in shift mode every port has 1,000 ps against the 5,000 ps scan clock. Every
 outside delay carries the 30 ps clock window between the top's sinks and the
 lane's, because one lane layout must meet the latest of them
 (``constraints/lane/ports.sdc``). In the clock column, lane_div4 is the
-clk_lane_div4 clock of the gated branch, "both div4" means each path counts
-from the clk_div4 branch of its own lane register, and "chain end" means the
-clock of the register at that end of the scan chain (Lane clock context).
+clk_lane_div4 clock of the gated branch, and "chain end" means the clock of
+the register at that end of the scan chain (Lane clock context).
 
 =====================================  ====  ====  ==========  ===============
 lane ports                             dir   edge  clock       outside delay
@@ -765,7 +764,7 @@ lane ports                             dir   edge  clock       outside delay
 ``fh_lane_gsm``, ``fh_flush_ack``
 ``frame_timer``                        in    east  clk_div4    230
 ``index_go``                           in    east  clk_div4    1,230
-``lane_ready``                         out   east  both div4   1,944.1
+``lane_ready``                         out   east  clk_div4    1,944.1
 ``ramp_valid``, ``ramp_stream``,       in    east  lane_div4   1,215.2
 ``ramp_rise_word``,
 ``ramp_fall_word``
@@ -783,7 +782,7 @@ lane ports                             dir   edge  clock       outside delay
 ``hand_next_index``                    in    east  clk_div2    911.5
 ``hand_valid``, ``hand_index``,        out   east  clk_div2    1,141.15
 ``hand_data``
-``rst_div4_sn``                        in    east  both div4   2,493
+``rst_div4_sn``                        in    east  clk_div4    2,493
 ``rst_div2_sn``                        in    east  clk_div2    1,011.5
 ``scan_in[2:0]``                       in    east  chain end   2,393
 ``scan_out[2:0]``                      out   east  chain end   2,622.65
@@ -1051,11 +1050,11 @@ their hold slack there is larger by more than that, and the flat timing
 checks hold at SS as well. A lane pin counts from the clock of the registers
 that it meets inside the lane, so that a port budget is not charged a second
 time for what the window between the top's sinks and the lane's already
-covers: the ramp table pins from clk_lane_div4, each core-family scan pin
-from the clock of the register at its end of the chain, and ``lane_ready``
-and ``rst_div4_sn``, which meet registers of both clk_div4 branches, from
-each branch for its own registers, with the other branch's clock taken off
-those paths.
+covers: the ramp table pins from clk_lane_div4 and each core-family scan
+pin from the clock of the register at its end of the chain. ``lane_ready``
+and ``rst_div4_sn`` meet registers of both clk_div4 branches and count from
+clk_div4, so their paths on the gated branch carry the uncertainty between
+the two branches as well.
 
 The ports keep the port driver of the constraints, which the sign-off limits
 require on every input. With it the lane's first clock buffers see 15 to 29

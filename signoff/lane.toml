@@ -43,6 +43,14 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# The gated clk_div4 branch is a clock of its own at the lane's ports, with
+# the specification's period and uncertainty of clk_div4
+[[timing.clock]]
+name = "clk_lane_div4"
+modes = ["func"]
+period_ns = 2.963
+uncertainty_ns = [0.008, 0.0889]
+
 # Port budgets of the lane, as the top's paths leave them to it. Every pin is
 # driven and loaded like a functional port of duc. Every budget carries the
 # 30 ps clock window between the top's sinks and the lane's. The clk_fh scan
@@ -118,16 +126,16 @@ modes = ["func"]
 input_ns = [0.0, 0.9115]
 output_ns = [0.0, 1.1411]
 
-# core resets, with 420 ps of the clk_core cycle for their fan-out
+# core resets, with 470 ps of the clk_core cycle for their fan-out
 [[timing.port]]
 name = "rst_div4_sn"
 modes = ["func"]
-input_ns = [0.0, 2.543]
+input_ns = [0.0, 2.493]
 
 [[timing.port]]
 name = "rst_div2_sn"
 modes = ["func"]
-input_ns = [0.0, 1.0615]
+input_ns = [0.0, 1.0115]
 
 # core-family scan chains, which meet duc4's scan ports within a clk_core cycle
 [[timing.port]]

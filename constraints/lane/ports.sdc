@@ -106,30 +106,14 @@ set_input_delay {*}$outside -max [lindex $port_budget(core_div4) 0] $core_div4_i
 set_output_delay {*}$outside -min 0.0 $core_div4_outputs
 set_output_delay {*}$outside -max [lindex $port_budget(core_div4) 1] $core_div4_outputs
 
-# Pins on both clk_div4 branches
-# lane_ready leaves registers of both branches, and the reset sequencer's
-# rst_div4_sn reaches registers of both. Each path counts from the branch of
-# its lane register, because the window between the top's sinks and the
-# lane's holds for either branch, and the other branch's clock is taken off
-# it, where the constraints would otherwise charge the path the spread
-# between the two ports a second time.
-# The first clock's delays replace those of an earlier reading, which an
-# added delay would keep beside the new ones.
-foreach clock {clk_div4 clk_lane_div4} add {{} -add_delay} {
-  set outside [at_mean_arrival $clock]
-  set_output_delay {*}$outside -min 0.0 {*}$add [get_ports lane_ready]
-  set_output_delay {*}$outside -max $loop_budget(lane_ready) {*}$add [get_ports lane_ready]
-  set_input_delay {*}$outside -min 0.0 {*}$add $reset_div4
-  set_input_delay {*}$outside -max [lindex $port_budget(reset_div4) 0] {*}$add $reset_div4
-}
-# lane_ready from clk_div4 registers counts from clk_div4 alone
-set_false_path -from [get_clocks clk_div4] -to [get_clocks clk_lane_div4] -through [get_ports lane_ready]
-# lane_ready from clk_lane_div4 registers counts from clk_lane_div4 alone
-set_false_path -from [get_clocks clk_lane_div4] -to [get_clocks clk_div4] -through [get_ports lane_ready]
-# rst_div4_sn into clk_lane_div4 registers counts from clk_lane_div4 alone
-set_false_path -from [get_clocks clk_div4] -through $reset_div4 -to [get_clocks clk_lane_div4]
-# rst_div4_sn into clk_div4 registers counts from clk_div4 alone
-set_false_path -from [get_clocks clk_lane_div4] -through $reset_div4 -to [get_clocks clk_div4]
+# Reset sequencer on clk_core, against clk_div4
+# rst_div4_sn reaches registers of both clk_div4 branches, and lane_ready
+# leaves registers of both. They count from clk_div4, so the paths on the
+# gated branch also carry the uncertainty between the two branches.
+set_input_delay {*}$outside -min 0.0 $reset_div4
+set_input_delay {*}$outside -max [lindex $port_budget(reset_div4) 0] $reset_div4
+set_output_delay {*}$outside -min 0.0 [get_ports lane_ready]
+set_output_delay {*}$outside -max $loop_budget(lane_ready) [get_ports lane_ready]
 
 # Combiner and reset sequencer on clk_core, against clk_div2
 set outside [at_mean_arrival clk_div2]
