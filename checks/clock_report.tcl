@@ -67,9 +67,9 @@ proc read_lane_context {file clocks} {
 
 # Clock at one lane port, as {late early late_slew early_slew}
 # The timer gives a block's port the values of the top's driver, before the
-# branch wire, so the port is measured at the cell inputs that its net
-# reaches inside the lane. The lane's port buffers stand within 3 um of
-# their pins.
+# branch wire, so each port is measured at the lane's first clock cells, the
+# inputs that its net reaches inside the lane. The lane's own wire from the
+# pin to those cells then counts with the delivery.
 proc lane_port_clock {lane port} {
   set name [string map {[ \\[ ] \\]} $lane/$port]
   set pin [get_pins -quiet $name]

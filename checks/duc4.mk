@@ -167,7 +167,7 @@ $(DUC4_SELFTEST)/tight_func.sdc: $(FLAT_SDC_DIR)/func.sdc
 $(DUC4_SELFTEST)/tight_context.tcl: $(LANE_CONTEXT)
 	@mkdir -p $(DUC4_SELFTEST)
 	{ echo "source $<"; \
-	  echo "array set lane_context {setup,clk_div2,clk_div4 0.0 slew_max 0.0}"; } > $@
+	  echo "array set lane_context {setup,clk_div2,clk_div4 0.0 hold,clk_div2,clk_div4 0.0 slew_max 0.0}"; } > $@
 
 # The lane's netlist with every cell in its SLVT flavour
 $(DUC4_SELFTEST)/lane_slvt.v: $(LANE_BUILD)/final/lane.v
@@ -187,7 +187,9 @@ check-duc4-selftest-flat: $(DUC4_SELFTEST)/tight_func.sdc $(DUC4_SELFTEST)/tight
 	$(call duc4_expect_fail,flat_clocks,domains over their limits,$(call flat_env,func,ss) CHECK_LIMIT_SCALE=0,checks/clock_report.tcl)
 	$(call duc4_expect_fail,flat_window,outside the window,$(call flat_env,func,ss) CHECK_TARGET_PS=200,checks/clock_report.tcl)
 	$(call duc4_expect_fail,flat_clocks_ff,clk_div4 .* FAIL skew over,$(call duc4_clock_env,ff) CHECK_LIMIT_SCALE=0.1,checks/clock_report.tcl)
-	$(call duc4_expect_fail,lane_context,lane clock context FAIL,$(call duc4_clock_env,ss) \
+	$(call duc4_expect_fail,lane_context_setup,FAIL setup,$(call duc4_clock_env,ss) \
+	  CHECK_LANE_CONTEXT=$(DUC4_SELFTEST)/tight_context.tcl,checks/clock_report.tcl)
+	$(call duc4_expect_fail,lane_context_hold,FAIL hold,$(call duc4_clock_env,ff) \
 	  CHECK_LANE_CONTEXT=$(DUC4_SELFTEST)/tight_context.tcl,checks/clock_report.tcl)
 	$(call duc4_expect_fail,lane_context_port,cannot measure the lane clock,$(call duc4_clock_env,ss) \
 	  CHECK_LANE_CLOCK_PORTS='clk_div4_free clk_div4 clk_lane_div8 clk_lane_div4',checks/clock_report.tcl)
