@@ -40,9 +40,11 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
 
 # A level's own routing settings may narrow the layers of the clock nets
-# above the registers and leave the setup repair a margin for the new routes.
+# above the registers, leave the setup repair a margin for the new routes, and
+# ask for a last repair of the slew on the ECO's own routes.
 set clock_layers M2-M7
 set eco_setup_margin 0.0
+set eco_mend_electrical 0
 if {[file exists flow/$design/routing.tcl]} {
   source flow/$design/routing.tcl
 }
@@ -182,6 +184,20 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
       route_save_time $out_dir/eco_drc_again.rpt
       balance_measure "after the second pass"
     }
+  }
+
+  # Mend the slew and capacitance that the new routes leave
+  # A level's settings may ask for one more repair on the ECO's own routes,
+  # because a net that the ECO's changes lengthen can still miss its slew.
+  if {$eco_mend_electrical && ([sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0)} {
+    set mend_before [cell_places]
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    lassign [unroute_changed $mend_before {}] touched destroyed
+    puts "eco: slew and capacitance mended, [llength $touched] nets routed again"
+    global_route -end_incremental
+    route_save_time $out_dir/eco_drc_mend.rpt
   }
   puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses after the ECO" \
     [worst_slack_of max] [worst_slack_of min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
