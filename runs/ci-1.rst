@@ -89,3 +89,30 @@ beside it. It passed in 2,083 s::
 duc4's flow now runs through its ECO, and the flow gate reads the ECO's
 database. The clone's routed DEF of duc has the sha256 of release 1.0's
 (6d6d9d92...), with the changed route stage.
+
+Run ci-7 ran ``.ci/run`` in a fresh clone of commit 2cc114d with an empty
+``HOME`` and an empty build folder, beside the sign-off runs of duc and the
+lane. It failed after 2,727 s at the lane's early sign-off run, on three
+checks of the lane's constraints that the lane's whole sign-off run then
+failed too::
+
+  FAIL  constrained  crossings/func: clk_lane_div4 to clk_div4: no bound on the paths to ... and 559 more
+  FAIL  sdc          uncertainty/func: clk_lane_div4: no [[timing.clock]] gives uncertainty_ns
+  FAIL  exceptions   1 of 10 exceptions match no path in any mode: set_false_path at constraints/lane/ports.sdc:128
+  make: *** [Makefile:136: ci-lane] Error 1
+
+Commit b9af875 mended them (runs/lane-4.rst, build 4).
+
+Run ci-8 repeated it in a fresh clone of commit b9af875, which mends those
+constraints, beside the lane's sign-off run and duc4's layout. It passed in
+2,896 s, with every level's early sign-off run, flow gate and equivalence
+check::
+
+  pending_gate: lane:equivalence passed
+  pending_gate: duc4:routing passed
+  pending_gate: duc4:equivalence passed
+  ci: passed in 2896 s
+
+The commits after b9af875 add duc4's last slew repair in the ECO (1a81460),
+which CI's run of duc4's ECO would take in, and documents; CI was not run
+again on them.

@@ -51,13 +51,22 @@ checks-duc4-3  4         flat checks    -9.5 flat    -0.03      -2.9 FF    n/a  
 ci-6           2, 4      CI, det. rte   n/a          n/a        n/a        0       0      n/a
 bench-4        2, 4      RTL bench      n/a          n/a        n/a        n/a     n/a    n/a
 views-duc4-1   4         views          +11.0 func   0          11.3 FF    0       0      17,916 own
+diag-1         4         flat timing    -4.0 flat    -0.004     -2.9 FF    n/a     n/a    n/a
+context-1      lane, 4   flat checks    +7.0 flat    0          6.3 FF     0       0      n/a
+signoff-9      2         sign-off       +52.1 func   0          10.9 FF    0       0      86,544 cells
+lane-4         lane      sign-off       +17.9 func   0          8.8 FF     0       0      34,622 cells
+duc4-4         4         sign-off       +17.1 func   0          11.6 FF    0       0      17,954 own
+checks-duc4-4  4         flat checks    +9.2 flat    0          10.6 FF    n/a     n/a    189,115 all
+ci-7           2, 4      CI, early      n/a          n/a        n/a        0       0      n/a
+ci-8           2, 4      CI, det. rte   n/a          n/a        n/a        0       0      n/a
 =============  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
 equiv-1_, signoff-3_, signoff-4_, ibuf-1_, ci-1_, mutants-2_, skew-2_,
 views-1_, signoff-5_, ci-2, ci-3, ci-4 and ci-5 (recorded with ci-1), signoff-6_, signoff-7_, release-1_,
 equiv-2_, signoff-8_, bench-2_, lane-1_, equiv-3_, lane-2_, duc4-1_, checks-duc4-1_, duc4-2_,
-checks-duc4-2_, bench-3_, lane-3_, duc4-3_, checks-duc4-3_, bench-4_ and views-duc4-1_ (ci-6 is recorded with ci-1). Rows of the lane give its own figures, and the sign-off rows of duc4 time the top through the
+checks-duc4-2_, bench-3_, lane-3_, duc4-3_, checks-duc4-3_, bench-4_, views-duc4-1_, diag-1_, context-1_,
+signoff-9_, lane-4_, duc4-4_ and checks-duc4-4_ (ci-6, ci-7 and ci-8 are recorded with ci-1). Rows of the lane give its own figures, and the sign-off rows of duc4 time the top through the
 lane's models; the flat rows of duc4 read both levels together. The placement run place-2 is the first at two lanes with
 the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
@@ -100,3 +109,9 @@ last whole run, written by the sign-off command's ``--record``.
 .. _checks-duc4-3: checks-duc4-3.rst
 .. _bench-4: bench-4.rst
 .. _views-duc4-1: views-duc4-1.rst
+.. _diag-1: diag-1.rst
+.. _context-1: context-1.rst
+.. _signoff-9: signoff-9.rst
+.. _lane-4: lane-4.rst
+.. _duc4-4: duc4-4.rst
+.. _checks-duc4-4: checks-duc4-4.rst
