@@ -73,5 +73,11 @@ placement's fences come off before timing repair, which moved it.
 
 The run was the end of ``make signoff-duc4``, which also proved duc4's
 final netlist equal to its RTL (eqcheck, 14 s). The checks' negative tests
-(``make check-duc4-selftest``) were not run again on these layouts; run
-checks-duc4-3 and commits 004b333 and 5e3a84a record them.
+(``make check-duc4-selftest``) ran on the layouts built just before these,
+duc4's third of run duc4-4 on the same lane, and all 26 failed as they must,
+the divider, four-state and scan tests too; among the new ones, an all-SLVT
+copy of the lane reads 88.4%, and a bad context file fails on setup at SS
+and on hold at FF. The same flat checks on that layout gave the figures above
+to within 0.1 ps. ``checks/scan_shift.sh`` builds in one fixed folder, so two
+scan checks started together break each other's build; rerun alone, it
+passed.
