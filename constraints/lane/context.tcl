@@ -7,8 +7,9 @@
 # the four lanes of the later edge less the earlier, in ps, at the corner that
 # sets the check: setup at SS, hold at FF. The figures of runs duc4-3,
 # context-1 and the first layout of run duc4-4 are given 5 ps of room,
-# because the top is balanced again on every new lane. The two clk_div4 ports share the top's divider gate, so
-# their figures leave out what that gate's arrival spreads.
+# because the top is balanced again on every new lane. The two clk_div4
+# ports share the top's divider gate, so their figures leave out what that
+# gate's arrival spreads.
 array set lane_context {
   setup,clk_div4,clk_lane_div4 21.7
   setup,clk_div4,clk_div2 36.5

@@ -29,9 +29,9 @@ set reset_div2 [get_ports rst_div2_sn]
 # divided clock. Inputs from the combiner keep 600 ps of the cycle, because
 # its registers face the lane's east edge, and the core resets keep 500 ps
 # for their fan-out to every register of the lane. Outputs to the combiner
-# keep half the cycle. Every
-# outside delay also carries the 30 ps window between the top's sinks and
-# the lane's, because one lane layout must meet the latest of them.
+# keep half the cycle. Every outside delay also carries the 30 ps window
+# between the top's sinks and the lane's, because one lane layout must meet
+# the latest of them.
 set window 30.0
 if {$sdc_mode eq "shift"} {
   foreach group {fronthaul control core_div4 core_div2 reset_div4 reset_div2 scan} {
