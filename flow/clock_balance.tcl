@@ -9,10 +9,13 @@
 # SS, then
 #   1. sizes the first tree buffer below the clk_core branch's level-2 gate,
 #      the clk_div2 gate and the free clk_div4 gate, the macro clock buffers
-#      and the leaf buffers of the earliest and latest sinks, one at a time, keeping each size that makes
-#      the family's spread smaller, until no size gains, and
-#   2. inserts a short chain of buffers after the clk_core port, so that the
-#      family's middle is nearest the target,
+#      and the leaf buffers of the earliest and latest sinks, one at a time,
+#      keeping each size that makes the family's spread smaller, until no
+#      size gains,
+#   2. moves the whole family by the threshold-voltage flavours of the
+#      buffers between the clk_core port and the first branching, and
+#   3. inserts a short chain of buffers after the clk_core port, if that
+#      brings the earliest and latest sinks nearer still,
 # choosing every size and the chain's length (0 to 3) by timing each choice.
 # A buffer is the smallest step: one more after a branch gate moves its sinks
 # by about 20 ps, more than the branches lie apart.
@@ -65,11 +68,14 @@ if {[llength $balance_pins] == 0} {
   error "clock_balance: no clock pin of the core-derived family found"
 }
 
-# Distance of the family's middle from the target
-proc balance_offset {} {
+# Largest distance of the family's earliest or latest sink from the target
+# Sizing for the least spread alone let the family's middle drift 9 ps late
+# on the layout of the synthesizer's fix, and its latest sinks left the
+# window.
+proc balance_window_miss {} {
   global balance_target_ps
   lassign [balance_range] low high
-  return [expr {abs(($low + $high) / 2.0 - $balance_target_ps)}]
+  return [expr {max($high - $balance_target_ps, $balance_target_ps - $low)}]
 }
 
 # Report the family as the clock report sees it, then restore the constraints
@@ -203,12 +209,54 @@ puts "clock_balance: [llength $sizing] buffers to size: $sizing"
 set ::clock_balance_resized [balance_sizes $sizing $balance_cells 6]
 balance_report "after sizing"
 
-# 2. the whole family against the target
+# 2. Move the whole family by the flavours of its common root
+# The buffers between the clk_core port and the first branching carry every
+# sink of the family, so their flavours move it as one, by -8 to +12 ps.
 set port [$block findBTerm clk_core]
 if {$port eq "NULL"} {
   error "clock_balance: no port clk_core"
 }
-set root_chain [balance_chain root [[$port getNet] getName] balance_offset]
+set root_cells {}
+set net [$port getNet]
+while {1} {
+  set loads [balance_loads $net]
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    break
+  }
+  set inst [lindex $loads 0]
+  lappend root_cells [$inst getName]
+  set net [[$inst findITerm Y] getNet]
+}
+if {[llength $root_cells] == 0} {
+  error "clock_balance: no buffer between clk_core and the family's first branching"
+}
+set kept {}
+foreach name $root_cells {
+  lappend kept [get_property [get_cells $name] ref_name]
+}
+set best $kept
+set best_miss [balance_window_miss]
+foreach mix [vt_mixes $kept] {
+  foreach name $root_cells cell $mix {
+    replace_cell $name $cell
+  }
+  set miss [balance_window_miss]
+  if {$miss < $best_miss - 0.2} {
+    set best_miss $miss
+    set best $mix
+  }
+}
+foreach name $root_cells cell $best original $kept {
+  replace_cell $name $cell
+  if {$cell ne $original} {
+    lappend ::clock_balance_resized $name
+  }
+}
+puts "clock_balance: root cells $root_cells as $best"
+balance_report "after the root flavours"
+
+# 3. Delay the whole family if it stands early
+set root_chain [balance_chain root [[$port getNet] getName] balance_window_miss]
 balance_report "after the root"
 balance_leave constraints/flow.sdc
 

@@ -251,3 +251,61 @@ proc signal_nets {names} {
   }
   return $nets
 }
+
+# A cell in each of the kit's threshold-voltage flavours
+# The flavours share the footprint and pins, so a swap changes a delay by a
+# few ps without moving a wire.
+proc vt_variants {cell} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $cell -> base vt]} {
+    error "clock_balance: $cell has no threshold voltage flavours"
+  }
+  list ${base}L ${base}R ${base}SL
+}
+
+# Every mix of flavours over a list of cells
+proc vt_mixes {cells} {
+  set mixes {{}}
+  foreach cell $cells {
+    set longer {}
+    foreach mix $mixes {
+      foreach variant [vt_variants $cell] {
+        lappend longer [concat $mix [list $variant]]
+      }
+    }
+    set mixes $longer
+  }
+  return $mixes
+}
+
+# Legalize, with every cell that stands in a region taken into it
+# The legalizer keeps a region's cells inside it and every other cell out, so
+# a cell that a stage adds inside a region joins it first.
+proc legalize {} {
+  set block [ord::get_db_block]
+  set regions [$block getRegions]
+  if {[llength $regions] > 0} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach region $regions {
+        foreach area [$region getBoundaries] {
+          if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+            $region addInst $inst
+            incr joined
+            break
+          }
+        }
+        if {[$inst getRegion] ne "NULL"} {
+          break
+        }
+      }
+    }
+    puts "legalize: $joined cells joined the region that they stand in"
+  }
+  detailed_placement
+}

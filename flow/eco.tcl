@@ -1,5 +1,6 @@
 # Timing ECO stage
 source flow/libraries.tcl
+source flow/common.tcl
 set out_dir $::env(OUT_DIR)
 
 # Pick the level
@@ -125,6 +126,22 @@ proc unroute_changed {before nets} {
   list $touched $destroyed
 }
 
+# Change the layout inside an incremental route, legalize, and route again
+# the nets of every cell that is new, resized or moved; returns their count
+proc reroute_after {label drc_report change} {
+  set before [cell_places]
+  global_route -start_incremental
+  uplevel #0 $change
+  legalize
+  lassign [unroute_changed $before {}] touched destroyed
+  puts "eco: $label, [llength $touched] nets routed again"
+  global_route -end_incremental
+  if {[llength $touched] > 0} {
+    route_save_time $drc_report
+  }
+  llength $touched
+}
+
 # Balance the clock family into its window
 global_route -start_incremental
 if {$balance_script ne ""} {
@@ -153,7 +170,7 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin 5
-  detailed_placement
+  legalize
   check_placement -verbose
 
   # Take the wires off every net of a cell that is new, resized or moved
@@ -173,15 +190,7 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
   # changes move the arrivals again. Only the nets of the cells that it
   # resizes, and of the cells that legalizing moves, are routed again.
   if {$balance_script ne "" && [info procs balance_again] ne ""} {
-    set again_before [cell_places]
-    global_route -start_incremental
-    balance_again
-    detailed_placement
-    lassign [unroute_changed $again_before {}] touched destroyed
-    puts "eco: second clock pass, [llength $touched] nets routed again"
-    global_route -end_incremental
-    if {[llength $touched] > 0} {
-      route_save_time $out_dir/eco_drc_again.rpt
+    if {[reroute_after "second clock pass" $out_dir/eco_drc_again.rpt balance_again] > 0} {
       balance_measure "after the second pass"
     }
   }
@@ -190,14 +199,16 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
   # A level's settings may ask for one more repair on the ECO's own routes,
   # because a net that the ECO's changes lengthen can still miss its slew.
   if {$eco_mend_electrical && ([sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0)} {
-    set mend_before [cell_places]
-    global_route -start_incremental
-    repair_design
-    detailed_placement
-    lassign [unroute_changed $mend_before {}] touched destroyed
-    puts "eco: slew and capacitance mended, [llength $touched] nets routed again"
-    global_route -end_incremental
-    route_save_time $out_dir/eco_drc_mend.rpt
+    reroute_after "slew and capacitance mended" $out_dir/eco_drc_mend.rpt repair_design
+  }
+
+  # Trim the clock chains on the final routes
+  # A balance script may offer a last step that only swaps cells for others
+  # of the same footprint, so that no wire changes and the extraction holds.
+  if {$balance_script ne "" && [info procs balance_trim] ne ""} {
+    balance_trim
+    write_db $out_dir/$design.odb
+    balance_measure "after the trim"
   }
   puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses after the ECO" \
     [worst_slack_of max] [worst_slack_of min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

@@ -3,11 +3,13 @@
 # The clock tree stage matches the lanes' branches and the top's trees with
 # delay chains sized on estimated wires. On the extracted routing the top's
 # clk_div4 sinks came out about 10 ps later than estimated and the lanes'
-# earliest sinks 20 ps earlier. This step sizes each chain again, all its
-# cells in one size, so that the sinks behind it come nearest the family's
-# 300 ps. It is sourced by the ECO stage inside an incremental global route,
-# with the extracted parasitics read. The lane's arcs are read from its SS
-# model.
+# earliest sinks 20 ps earlier. This step brings the sinks behind each chain
+# to the family's 300 ps in three steps of falling size: it takes out a delay
+# buffer (about 20 ps), sizes the chain (a few ps), and, once the ECO's
+# routes are final, swaps cells for their other threshold-voltage flavours
+# (3 to 9 ps a cell, with no wire changed). It is sourced by the ECO stage
+# inside an incremental global route, with the extracted parasitics read.
+# The lane's arcs are read from its SS model.
 source flow/common.tcl
 source flow/duc4/lane_clock.tcl
 lane_clock_tables $::env(LANE_VIEWS)/lane_func_ss.lib
@@ -29,6 +31,14 @@ foreach inst [$block getInsts] {
     dict lappend chains $branch $name
   } elseif {[regexp {^(clkbuf_top_.*)_delay[0-9]*$} $name -> tree]} {
     dict lappend chains $tree $name
+  }
+}
+
+# Take in the lane branches without a delay buffer, which the trim can move
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clkbuf_lane_[0-9]+$} $name] && ![dict exists $chains $name]} {
+    dict set chains $name {}
   }
 }
 if {[dict size $chains] == 0} {
@@ -77,12 +87,55 @@ dict for {chain members} $chains {
   }
 }
 
-# Shorten a chain that stands more than half a buffer late
-# A buffer is taken out when the chain stands later than half of that
-# buffer's own delay plus 2 ps. The 2 ps lean towards keeping it, because
-# the sizing below brings a late chain back by up to about 15 ps but an
-# early one by only a few. The nets on both sides of a removed buffer are
-# routed again.
+# Cells that a chain's trim may swap: its delay buffers and a lane branch's
+# own buffer
+proc trim_cells {chain members} {
+  if {[string match clkbuf_lane_* $chain]} {
+    return [concat $members $chain]
+  }
+  return $members
+}
+
+# How far sizes and flavours can move a chain, each cell taken alone
+# The delay buffers may take every size of the balance in every flavour, and
+# a lane branch's own buffer keeps its size.
+proc chain_room {chain members measure} {
+  global balance_cells
+  set down 0.0
+  set up 0.0
+  set now [eval $measure]
+  foreach name [trim_cells $chain $members] {
+    set kept [get_property [get_cells [escaped $name]] ref_name]
+    set choices [vt_variants $kept]
+    if {$name ne $chain} {
+      foreach cell $balance_cells {
+        lappend choices {*}[vt_variants $cell]
+      }
+    }
+    set low $now
+    set high $now
+    foreach cell $choices {
+      replace_cell [escaped $name] $cell
+      set trial [eval $measure]
+      set low [expr {min($low, $trial)}]
+      set high [expr {max($high, $trial)}]
+    }
+    replace_cell [escaped $name] $kept
+    set down [expr {$down + $now - $low}]
+    set up [expr {$up + $high - $now}]
+  }
+  list $down $up
+}
+
+# Distance of the target from a range of arrivals
+proc range_miss {target low high} {
+  expr {$target < $low ? $low - $target : ($target > $high ? $target - $high : 0.0)}
+}
+
+# Shorten a chain that sizes and flavours could not bring back
+# The last delay buffer is taken out when the chain without it, with the
+# room of its sizes and flavours, comes nearer the target than the whole
+# chain can. The nets on both sides of a removed buffer are routed again.
 proc buffer_delay {name} {
   set input [get_property [get_pins "[escaped $name]/A"] arrival_max_rise]
   set output [get_property [get_pins "[escaped $name]/Y"] arrival_max_rise]
@@ -91,19 +144,29 @@ proc buffer_delay {name} {
 set removed {}
 dict for {chain members} $chains {
   set measure [dict get $measures $chain]
-  while {[llength $members] > 0 &&
-      [eval $measure] > $balance_target_ps + [buffer_delay [lindex $members end]] / 2.0 + 2.0} {
-    set name [lindex $members end]
-    lappend ::clock_balance_nets {*}[signal_nets [list $name]]
-    set cell [get_cells [escaped $name]]
+  while {[llength $members] > 0} {
+    set now [eval $measure]
+    set last [lindex $members end]
+    set rest [lrange $members 0 end-1]
+    lassign [chain_room $chain $members $measure] down up
+    lassign [chain_room $chain $rest $measure] rest_down rest_up
+    set without [expr {$now - [buffer_delay $last]}]
+    set keep_miss [range_miss $balance_target_ps [expr {$now - $down}] [expr {$now + $up}]]
+    set take_miss [range_miss $balance_target_ps [expr {$without - $rest_down}] [expr {$without + $rest_up}]]
+    if {$take_miss >= $keep_miss - 0.5} {
+      break
+    }
+    lappend ::clock_balance_nets {*}[signal_nets [list $last]]
+    set cell [get_cells [escaped $last]]
     if {$cell eq ""} {
-      error "clock_balance: lost the delay buffer $name"
+      error "clock_balance: lost the delay buffer $last"
     }
     remove_buffers $cell
-    lappend removed $name
+    lappend removed $last
     incr ::clock_balance_inserted
-    set members [lrange $members 0 end-1]
-    puts [format "clock_balance: %s, one buffer taken out, %.1f ps" $chain [eval $measure]]
+    set members $rest
+    puts [format "clock_balance: %s, one buffer taken out, %.1f ps, %.1f ps beyond the chain's reach before, %.1f after" \
+      $chain [eval $measure] $keep_miss $take_miss]
   }
   dict set chains $chain $members
 }
@@ -192,6 +255,46 @@ proc balance_again {} {
     puts [format "clock_balance: second pass, %s from %.1f to %.1f ps" $chain $before [eval $measure]]
   }
   puts "clock_balance: second pass, $resized sizes changed"
+  balance_leave constraints/duc4/flow.sdc
+}
+
+# Trim each chain by flavour on the final routes
+# Every mix of flavours over a chain's cells is timed, and the one nearest
+# the target stays, unless it gains less than 0.2 ps. The wires stay as they
+# are, so the arrivals are those of the extraction.
+proc balance_trim {} {
+  global chains measures balance_target_ps
+  balance_enter
+  set swapped 0
+  dict for {chain members} $chains {
+    set measure [dict get $measures $chain]
+    set names [trim_cells $chain $members]
+    set kept {}
+    foreach name $names {
+      lappend kept [get_property [get_cells [escaped $name]] ref_name]
+    }
+    set before [eval $measure]
+    set best_error [expr {abs($before - $balance_target_ps)}]
+    set best $kept
+    foreach mix [vt_mixes $kept] {
+      foreach name $names cell $mix {
+        replace_cell [escaped $name] $cell
+      }
+      set error [expr {abs([eval $measure] - $balance_target_ps)}]
+      if {$error < $best_error - 0.2} {
+        set best_error $error
+        set best $mix
+      }
+    }
+    foreach name $names cell $best original $kept {
+      replace_cell [escaped $name] $cell
+      if {$cell ne $original} {
+        incr swapped
+      }
+    }
+    puts [format "clock_balance: trim, %s from %.1f to %.1f ps, %s" $chain $before [eval $measure] $best]
+  }
+  puts "clock_balance: trim, $swapped cells swapped"
   balance_leave constraints/duc4/flow.sdc
 }
 

@@ -73,8 +73,7 @@ foreach group [list $level_one $level_two] {
     incr slot
   }
 }
-detailed_placement
-
+legalize
 # Hold the gates at the root
 # Left movable, the tree builder takes gates towards their sinks, and the
 # lanes' feeds would then start there.
@@ -124,8 +123,7 @@ puts "cts: [llength $lane_gates] lane gates held back from the tree"
 # Give each memory clock pin a buffer of its own
 buffer_macro_clocks lane
 global_connect
-detailed_placement
-
+legalize
 # Build the tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -274,7 +272,7 @@ foreach feed $lane_feeds {
   lappend feeds [list "[$inst getName]/$pin" $pin "$name/A" $source_x $source_y $repeaters]
 }
 global_connect
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Set the family's target
@@ -330,8 +328,7 @@ foreach root $roots {
     $length $cell [sinks_mean $sinks]]
 }
 global_connect
-detailed_placement
-
+legalize
 # Match the lanes' branches
 # Every branch is delayed at the root to meet the target. The top's chains
 # go in first, because they take the load of the top's trees off the gates
@@ -348,8 +345,7 @@ foreach feed $feeds {
     [lane_sinks $pin_name $pin] $repeaters $length $cell]
 }
 global_connect
-detailed_placement
-
+legalize
 # Restore the constraints
 balance_leave constraints/duc4/flow.sdc
 estimate_parasitics -placement
@@ -363,7 +359,7 @@ report_clock_skew
 repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 10
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+legalize
 check_placement -verbose
 
 # Save the tree
