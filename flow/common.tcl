@@ -278,10 +278,16 @@ proc vt_mixes {cells} {
 }
 
 # Legalize, with every cell that stands in a region taken into it
-# The legalizer keeps a region's cells inside it and every other cell out, so
-# a cell that a stage adds inside a region joins it first.
-proc legalize {} {
+# A level may define placement_regions, which makes the regions that the
+# legalizer keeps. The legalizer keeps a region's cells inside it and every
+# other cell out, so every cell that stands in a region joins it first. The
+# regions are taken off again afterwards. With improve set, the placement is
+# improved inside the same regions.
+proc legalize {{improve 0}} {
   set block [ord::get_db_block]
+  if {[info procs placement_regions] ne ""} {
+    placement_regions
+  }
   set regions [$block getRegions]
   if {[llength $regions] > 0} {
     set joined 0
@@ -308,4 +314,10 @@ proc legalize {} {
     puts "legalize: $joined cells joined the region that they stand in"
   }
   detailed_placement
+  if {$improve} {
+    improve_placement
+  }
+  foreach region $regions {
+    odb::dbRegion_destroy $region
+  }
 }

@@ -49,6 +49,11 @@ set eco_mend_electrical 0
 if {[file exists flow/$design/routing.tcl]} {
   source flow/$design/routing.tcl
 }
+
+# A level may hold cells in placement regions whenever it legalizes
+if {[file exists flow/$design/regions.tcl]} {
+  source flow/$design/regions.tcl
+}
 set_routing_layers -signal M2-M7 -clock $clock_layers
 
 # Time the extracted routing

@@ -18,14 +18,6 @@ foreach file $liberty_files {
 read_db $::env(IN_DB)
 source $platform/setRC.tcl
 
-# Take the placement regions off
-# A level may keep its registers in a region up to the ECO. The fill goes
-# everywhere, so the regions end here.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-
 # Fill the rows
 # Only plain fillers go in, because decap cells placed after routing can
 # break spacing to the wires over them. Each threshold flavour needs its own.

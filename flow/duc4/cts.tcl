@@ -23,6 +23,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Read the lane's insertion from its timing model
 source flow/duc4/lane_clock.tcl
+source flow/duc4/regions.tcl
 lane_clock_tables $lane_views/lane_func_ss.lib
 set lane_clock_pins $::lane_clock_pins
 

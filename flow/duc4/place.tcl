@@ -32,8 +32,8 @@ puts [format "place: cells fill %.1f%% of the rows, density %.2f" [expr {100.0 *
 # fence also takes the logic cones that feed its registers, memories, lane
 # pins and ports. The rest, the ring node and its logic, goes to the south
 # strip. The fences hold through both global placements and are taken off
-# before repair, because the repair cells belong to no fence. The east
-# column is then kept for the legalizer as a region of its own (below).
+# before repair, because the repair cells belong to no fence. Every
+# legalization then holds the east column (flow/duc4/regions.tcl).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -210,28 +210,9 @@ estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 repair_design
 
-# Keep the core-family registers in the east column
-# Legalizing without a region moved a register near the column's edge into
-# the south strip, and the clock tree and ECO stages move registers by up to
-# 3 um. The column becomes a region of every cell that stands in it, core-family
-# registers first, and each later stage's new cells there join it before
-# legalizing. The finish stage takes it off.
-set column_box [lindex $columns [expr {[lsearch -exact $columns east_column] + 1}]]
-set region [odb::dbRegion_create $block east_column]
-odb::dbBox_create $region {*}$column_box
-set register_count 0
-dict for {inst_name clock} $registers {
-  set inst [$block findInst $inst_name]
-  if {$clock in {clk_core clk_div2 clk_div4} && ![[$inst getMaster] isBlock]} {
-    $region addInst $inst
-    incr register_count
-  }
-}
-puts "place: $register_count core-family registers kept in the east column"
-
-# Legalize
-legalize
-improve_placement
+# Legalize, with the core-family registers held in the east column
+source flow/duc4/regions.tcl
+legalize 1
 check_placement -verbose
 
 # Save the placement
