@@ -64,7 +64,7 @@ $(DUC4)/floorplan/floorplan.done: $(call stamp,duc4-floorplan,$(DUC4_FLOORPLAN_I
 $(DUC4)/floorplan/duc4.odb $(DUC4)/floorplan/duc4.def: $(DUC4)/floorplan/floorplan.done ;
 
 # Placement, scan stitching through the lanes and repair
-DUC4_PLACE_INPUTS := flow/libraries.tcl flow/common.tcl flow/scan.tcl flow/duc4/scan.tcl flow/duc4/place.tcl flow/duc4/report.tcl \
+DUC4_PLACE_INPUTS := flow/duc4/regions.tcl flow/libraries.tcl flow/common.tcl flow/scan.tcl flow/duc4/scan.tcl flow/duc4/place.tcl flow/duc4/report.tcl \
   $(DUC4_CONSTRAINTS) $(DUC4_LANE_LIBERTY)
 
 duc4-place: $(DUC4)/place/duc4.odb
@@ -85,7 +85,7 @@ $(DUC4)/place/place.done: $(call stamp,duc4-place,$(DUC4_PLACE_INPUTS)) $(DUC4)/
 $(DUC4)/place/duc4.odb $(DUC4)/place/duc4.def: $(DUC4)/place/place.done ;
 
 # Clock tree, lane clock feeds and repair
-DUC4_CTS_INPUTS := flow/libraries.tcl flow/common.tcl flow/duc4/cts.tcl flow/duc4/lane_clock.tcl $(DUC4_FLOW_CONSTRAINTS) \
+DUC4_CTS_INPUTS := flow/duc4/regions.tcl flow/libraries.tcl flow/common.tcl flow/duc4/cts.tcl flow/duc4/lane_clock.tcl $(DUC4_FLOW_CONSTRAINTS) \
   $(LANE_VIEWS)/lane_func_ss.lib $(LANE_VIEWS)/lane_func_ff.lib
 
 .PHONY: duc4-cts duc4-route duc4-eco duc4-finish duc4-gds
@@ -122,7 +122,7 @@ $(DUC4)/route/duc4.odb $(DUC4)/route/duc4.def $(DUC4)/route/duc4.v: $(DUC4)/rout
 # Timing ECO on the routed layout, with duc4's own clock balance
 duc4-eco: $(DUC4)/eco/duc4.odb
 
-DUC4_ECO_INPUTS := flow/libraries.tcl flow/common.tcl flow/eco.tcl flow/duc4/routing.tcl flow/duc4/clock_balance.tcl \
+DUC4_ECO_INPUTS := flow/duc4/regions.tcl flow/libraries.tcl flow/common.tcl flow/eco.tcl flow/duc4/routing.tcl flow/duc4/clock_balance.tcl \
   flow/duc4/lane_clock.tcl tools/duc4_layout.tcl $(DUC4_FLOW_CONSTRAINTS) $(DUC4_LANE_LIBERTY) \
   $(LANE_VIEWS)/lane_func_ss.lib $(LANE_VIEWS)/lane_func_ff.lib
 
