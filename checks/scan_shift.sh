@@ -10,6 +10,8 @@ layout=build/place/duc.odb
 netlist=""
 report=build/place/work/scan_chains.txt
 tag=""
+work=""
+jobs=$(nproc)
 seed=1
 selftest=0
 broken_chain=7
@@ -17,7 +19,8 @@ top=duc
 block=()
 usage() {
   echo "usage: checks/scan_shift.sh [--layout DB.odb | --netlist NETLIST.v] [--report CHAINS.txt]" \
-       "[--top duc|duc4 --block MODULE NETLIST.v|DB.odb CHAINS.txt] [--tag NAME] [--seed N] [--selftest [--chain N]]" >&2
+       "[--top duc|duc4 --block MODULE NETLIST.v|DB.odb CHAINS.txt] [--work DIR | --tag NAME] [--jobs N]" \
+       "[--seed N] [--selftest [--chain N]]" >&2
   exit 2
 }
 while [ $# -gt 0 ]; do
@@ -25,7 +28,11 @@ while [ $# -gt 0 ]; do
     --layout) layout="$2"; netlist=""; shift 2 ;;
     --netlist) netlist="$2"; shift 2 ;;
     --report) report="$2"; shift 2 ;;
+    # The run's own build folder, which no other run may share
+    --work) work="$2"; shift 2 ;;
     --tag) tag="$2"; shift 2 ;;
+    # Compile jobs of the simulation's build
+    --jobs) jobs="$2"; shift 2 ;;
     --seed) seed="$2"; shift 2 ;;
     # Swap two scan connections of one chain in a copy and expect that chain to fail
     --selftest) selftest=1; shift ;;
@@ -46,26 +53,38 @@ if [ -z "$tag" ]; then
   [ $selftest -eq 1 ] && tag="selftest_$tag"
   [ "$top" != duc ] && tag="${top}_$tag"
 fi
-if [ "$top" != duc ] && [ ${#block[@]} -eq 0 ]; then
-  echo "scan_shift: FAIL $top needs its block (--block)"
-  exit 1
-fi
-build=build/scansim
-work="$build/$tag"
-mkdir -p "$work"
 fail() {
   echo "scan_shift: FAIL $*"
   exit 1
 }
+absolute() {
+  case "$1" in
+    /*) echo "$1" ;;
+    *) echo "$root/$1" ;;
+  esac
+}
+[ "$top" != duc ] && [ ${#block[@]} -eq 0 ] && fail "$top needs its block (--block)"
+[[ $jobs =~ ^[1-9][0-9]*$ ]] || fail "--jobs takes a count, not '$jobs'"
+
+# Take the folder of this run, and wait while another run holds it
+[ -z "$work" ] && work="build/scansim/$tag"
+mkdir -p "$work" || fail "cannot make the build folder $work"
+exec 9> "$work/lock"
+if ! flock -n 9; then
+  echo "scan_shift: waiting for the run that holds $work"
+  flock -w "${SCAN_LOCK_WAIT_S:-3600}" 9 || fail "another run still holds $work"
+fi
+echo "scan_shift: building in $work"
 
 [ -r "$report" ] || fail "cannot read the chain report $report"
 
 # Write the cell models from the Liberty files
-cells="$build/cells.v"
+cells="$work/cells.v"
 if [ ! -s "$cells" ]; then
   echo "scan_shift: writing cell models from Liberty into $cells"
-  tools/scan_views.sh models "$cells" > "$build/cells.log" 2>&1 \
-    || { tail -5 "$build/cells.log"; fail "no cell models, see $build/cells.log"; }
+  rm -f "$cells"
+  tools/scan_views.sh models "$cells.new" > "$work/cells.log" 2>&1 && mv "$cells.new" "$cells" \
+    || { tail -5 "$work/cells.log"; fail "no cell models, see $work/cells.log"; }
 fi
 
 # Write the netlist of the layout, or take the one given
@@ -139,21 +158,23 @@ sed 's/^scan_chains: /scan_shift:   /' "$work/trace.log"
 # Build the simulation, again only when an input changed
 sources=("$root/tests/scan_shift_tb.sv")
 for file in "${netlists[@]}"; do
-  sources+=("$root/$file")
+  sources+=("$(absolute "$file")")
 done
 defines=()
 [ "$top" != duc ] && defines=("+define+DUT_MODULE=$top")
 for file in "${models[@]}" "$stubs"; do
-  sources+=("$root/$file")
+  sources+=("$(absolute "$file")")
 done
 binary="$work/obj/Vscan_shift_tb"
 sha256sum "${sources[@]}" > "$work/inputs.new"
 if [ -x "$binary" ] && cmp -s "$work/inputs.new" "$work/inputs.sha"; then
   echo "scan_shift: simulation up to date in $work/obj"
 else
-  echo "scan_shift: building the simulation with Verilator (about 3 minutes), log in $work/build.log"
+  echo "scan_shift: building the simulation with Verilator (about 3 minutes), $jobs jobs, log in $work/build.log"
   rm -f "$work/inputs.sha"
-  "$VERILATOR" --binary --timing -j "$(nproc)" --top-module scan_shift_tb ${defines[@]+"${defines[@]}"} \
+  # Keep the build out of a calling make's job slots, which ran its compiles
+  # one at a time in CI
+  env -u MAKEFLAGS -u MFLAGS "$VERILATOR" --binary --timing -j "$jobs" --top-module scan_shift_tb ${defines[@]+"${defines[@]}"} \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-initial unique --x-assign unique \
     -Mdir "$work/obj" "${sources[@]}" > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; fail "Verilator build failed, see $work/build.log"; }
@@ -163,7 +184,7 @@ fi
 # Shift the pattern through every chain, from a random start state
 log="$work/sim.log"
 echo "scan_shift: shifting, seed $seed, log in $log"
-"$binary" +verilator+rand+reset+2 "+verilator+seed+$seed" "+lengths=$root/$lengths" 2>&1 \
+"$binary" +verilator+rand+reset+2 "+verilator+seed+$seed" "+lengths=$(absolute "$lengths")" 2>&1 \
   | tee "$log" | grep --line-buffered '^scan_shift: '
 sim_status=${PIPESTATUS[0]}
 
@@ -188,7 +209,7 @@ if [ $selftest -eq 1 ]; then
   wrong=$(( (broken_chain + 1) % 16 ))
   awk -v chain="$wrong" '{ $(chain + 1) += 1; print }' "$lengths" > "$work/lengths_wrong.txt"
   echo "scan_shift: selftest, chain $wrong reported one flop too long"
-  "$binary" +verilator+rand+reset+2 "+verilator+seed+$seed" "+lengths=$root/$work/lengths_wrong.txt" \
+  "$binary" +verilator+rand+reset+2 "+verilator+seed+$seed" "+lengths=$(absolute "$work/lengths_wrong.txt")" \
     > "$work/sim_wrong.log" 2>&1
   if grep -q '^SCAN SHIFT FAIL' "$work/sim_wrong.log" \
      && grep -q "^scan_shift: chain $wrong FAIL length" "$work/sim_wrong.log"; then
