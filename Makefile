@@ -33,8 +33,9 @@ stamp = $(shell mkdir -p $(BUILD)/stamps && sha256sum $(2) > $(BUILD)/stamps/$(1
 # publish(FROM,TO) copies a result only when its content differs
 publish = cmp -s $(1) $(2) || cp $(1) $(2)
 
-.PHONY: abstracts synth floorplan place picture routed-picture handoff test test4 lanes ci ci-function ci-flow ci-equiv ci-checks \
-  ci-function-levels ci-lane ci-duc4 early signoff signoff-duc signoff-lane signoff-duc4 clean
+.PHONY: abstracts synth floorplan place picture routed-picture handoff test test4 lanes signoff signoff-duc signoff-lane \
+  signoff-duc4 clean ci early ci-checks ci-flow ci-equiv ci-function ci-function-lane ci-function-duc4 ci-levels \
+  ci-lane-then-duc4 ci-lane ci-lane-early ci-lane-gate ci-lane-equiv ci-duc4 ci-duc4-early ci-duc4-gate ci-duc4-equiv
 
 synth: $(BUILD)/synth/duc.v
 abstracts: $(ABSTRACTS)
@@ -96,52 +97,89 @@ test-fourstate:
 	tests/run_fourstate.sh --duc4 --selftest
 
 # Continuous integration
-# The sign-off command judges the design, bench and mutants on FUNCTION_JOBS
-# cores while the flow runs at full size through detailed routing on THREADS,
-# so run it as make -j 3. The routed netlist is the one proved equal to the RTL.
+# .ci/run calls make -j 20 ci, and three streams go side by side, each at a
+# pinned thread count so that its layouts repeat: the lane's flow and then
+# duc4's on CI_LEVEL_THREADS, duc's flow and its checks on THREADS (8, as in
+# make signoff), and the function checks of all three levels on FUNCTION_JOBS
+# cores each. The lane and duc4 make the longest chain, so they start first,
+# and each level's checks start once the stage that they read is built. The
+# routed netlist of each level is the one proved equal to its RTL.
+CI_LEVEL_THREADS := 6
 FUNCTION_JOBS ?= 4
+CI_SCAN_JOBS ?= 4
 
-ci: ci-function ci-flow ci-equiv early ci-checks ci-lane ci-duc4
+ci: ci-levels early ci-function-duc4 ci-function ci-function-lane ci-checks ci-flow ci-equiv
+
+# duc
+early: $(BUILD)/place/duc.def
+	signoff run signoff/duc.toml --early $(BUILD)/place/duc.def --out $(BUILD)/signoff/early
 
 # The layout checks read the placed database, so they wait for placement.
 ci-checks: $(BUILD)/floorplan/duc.odb $(BUILD)/place/duc.odb
-	$(MAKE) check-floorplan check-scan check-selftest
-
-ci-equiv: $(BUILD)/route/duc.v
-	checks/pending_gate.sh equivalence $(MAKE) equiv NETLIST=$(BUILD)/route/duc.v EQUIV_BUDGET_S=1200
-
-# The sign-off configuration names the run-time abstract, so it is written first.
-ci-function: $(ABSTRACTS)
-	signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS)
+	$(MAKE) --no-print-directory check-floorplan check-scan check-selftest SCAN_JOBS=$(CI_SCAN_JOBS)
 
 ci-flow: $(BUILD)/route/duc.odb
 	$(MAKE) check-flow-gate
 
-early: $(BUILD)/place/duc.def
-	signoff run signoff/duc.toml --early $(BUILD)/place/duc.def --out $(BUILD)/signoff/early
+ci-equiv: $(BUILD)/route/duc.v
+	checks/pending_gate.sh equivalence $(MAKE) equiv NETLIST=$(BUILD)/route/duc.v EQUIV_BUDGET_S=1200
 
-# The lane and duc4 in CI
+# Function checks of the three levels
+# The sign-off configurations name the run-time abstract, so it is written
+# first. The benches simulate the lane as RTL, so no level waits for a layout.
+# The lock check is left out, because every early run makes it.
+FUNCTION_CHECKS := design,bench,coverage,mutants
+
+ci-function: $(ABSTRACTS)
+	signoff run signoff/duc.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci-duc
+
+ci-function-lane: $(ABSTRACTS)
+	signoff run signoff/lane.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci-lane
+
+ci-function-duc4: $(ABSTRACTS)
+	signoff run signoff/duc4.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci-duc4
+
+# The lane and duc4
 # The lane runs to its views, which duc4's flow reads, and duc4 through
 # detailed routing and its ECO, whose clock balance and repair close the
-# routed timing. Each level's function checks follow duc's, so that only
-# one mutant run holds the function cores at a time.
+# routed timing. Both run in makes of their own on CI_LEVEL_THREADS, started
+# once the abstract is written, so that no two makes write it. duc4's stages
+# stamp the lane's views among their inputs. A make started before the views
+# exist leaves them out of its stamps, and the next make would then build
+# duc4 again, so duc4 is built by a make started once they are written.
+LEVEL_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_LEVEL_THREADS)
 LEVEL_GATE = $(MAKE) --no-print-directory check-flow-gate
+CI_LANE_VIEWS := $(BUILD)/lane/handoff/lane.lef $(foreach corner,ss tt ff,$(BUILD)/lane/handoff/lane_func_$(corner).lib)
 
-ci-function-levels: ci-function
-	signoff run signoff/lane.toml --only design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci-lane
-	signoff run signoff/duc4.toml --only design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci-duc4
+ci-levels: $(ABSTRACTS)
+	$(LEVEL_MAKE) ci-lane ci-lane-then-duc4
 
-ci-lane: ci-function-levels $(BUILD)/lane/route/lane.odb $(BUILD)/lane/place/lane.def lane-views
-	$(LEVEL_GATE) FLOW_GATE_DB=$(BUILD)/lane/route/lane.odb FLOW_GATE_SDC=constraints/lane/func.sdc \
-	  ROUTE_LOG=$(BUILD)/lane/route/route.log GATE_LEVEL=lane
-	signoff run signoff/lane.toml --early $(BUILD)/lane/place/lane.def --out $(BUILD)/signoff/early-lane
-	checks/pending_gate.sh lane:equivalence $(MAKE) equiv-lane LANE_EQUIV_NETLIST=$(BUILD)/lane/route/lane.v EQUIV_BUDGET_S=1200
+ci-lane-then-duc4: $(CI_LANE_VIEWS)
+	$(LEVEL_MAKE) ci-duc4
 
-ci-duc4: ci-lane $(BUILD)/duc4/eco/duc4.odb $(BUILD)/duc4/place/duc4.def
-	$(LEVEL_GATE) FLOW_GATE_DB=$(BUILD)/duc4/eco/duc4.odb FLOW_GATE_SDC=constraints/duc4/func.sdc \
-	  ROUTE_LOG=$(BUILD)/duc4/route/route.log GATE_LEVEL=duc4 GATE_EXTRA_LIBERTY=$(BUILD)/lane/handoff/lane_func_ss.lib
-	signoff run signoff/duc4.toml --early $(BUILD)/duc4/place/duc4.def --out $(BUILD)/signoff/early-duc4
-	checks/pending_gate.sh duc4:equivalence $(MAKE) equiv-duc4 DUC4_EQUIV_NETLIST=$(BUILD)/duc4/route/duc4.v EQUIV_BUDGET_S=1200
+ci-lane: ci-lane-early ci-lane-gate ci-lane-equiv lane-views
+
+ci-lane-early: $(BUILD)/lane/place/lane.def
+	signoff run signoff/lane.toml --early $< --out $(BUILD)/signoff/early-lane
+
+ci-lane-gate: $(BUILD)/lane/route/lane.odb
+	$(LEVEL_GATE) FLOW_GATE_DB=$< FLOW_GATE_SDC=constraints/lane/func.sdc ROUTE_LOG=$(BUILD)/lane/route/route.log \
+	  GATE_LEVEL=lane
+
+ci-lane-equiv: $(BUILD)/lane/route/lane.v
+	checks/pending_gate.sh lane:equivalence $(MAKE) equiv-lane LANE_EQUIV_NETLIST=$< EQUIV_BUDGET_S=1200
+
+ci-duc4: ci-duc4-early ci-duc4-gate ci-duc4-equiv
+
+ci-duc4-early: $(BUILD)/duc4/place/duc4.def
+	signoff run signoff/duc4.toml --early $< --out $(BUILD)/signoff/early-duc4
+
+ci-duc4-gate: $(BUILD)/duc4/eco/duc4.odb
+	$(LEVEL_GATE) FLOW_GATE_DB=$< FLOW_GATE_SDC=constraints/duc4/func.sdc ROUTE_LOG=$(BUILD)/duc4/route/route.log \
+	  GATE_LEVEL=duc4 GATE_EXTRA_LIBERTY=$(BUILD)/lane/handoff/lane_func_ss.lib
+
+ci-duc4-equiv: $(BUILD)/duc4/route/duc4.v
+	checks/pending_gate.sh duc4:equivalence $(MAKE) equiv-duc4 DUC4_EQUIV_NETLIST=$< EQUIV_BUDGET_S=1200
 
 # Sign-off from a clean checkout
 # Every stage is rebuilt as its inputs require, the views are written, and the
