@@ -39,9 +39,10 @@ verdicts = checks/verdicts_duc4.sh $(1) $(2)
 
 .PHONY: checks-duc4 check-duc4-selftest check-duc4-selftest-flat check-duc4-selftest-sim check-duc4-selftest-layout \
   check-duc4-selftest-scan check-duc4-flat-timing check-duc4-clocks check-duc4-divider \
-  check-duc4-xprop check-duc4-utilization check-duc4-slvt check-duc4-scan check-duc4-floorplan
+  check-duc4-xprop check-duc4-utilization check-duc4-slvt check-duc4-scan check-duc4-floorplan \
+  check-duc4-clock-spread
 
-checks-duc4: check-duc4-flat-timing check-duc4-clocks check-duc4-divider check-duc4-xprop \
+checks-duc4: check-duc4-flat-timing check-duc4-clocks check-duc4-clock-spread check-duc4-divider check-duc4-xprop \
   check-duc4-utilization check-duc4-slvt check-duc4-scan check-duc4-floorplan
 
 # Flat timing
@@ -88,6 +89,16 @@ check-duc4-clocks:
 	  $(call flat_run,clock_report_$(corner),$(call duc4_clock_env,$(corner)),checks/clock_report.tcl) || status=1;) \
 	$(foreach corner,$(DUC4_CLOCK_CORNERS), \
 	  $(call flat_run,crossing_report_$(corner),$(call flat_env,func,$(corner)),checks/crossing_report.tcl) || status=1;) \
+	exit $$status
+
+# Clock spread by branch
+# A diagnosis rather than a judged check: it splits each corner's clk_div4
+# sinks by the lane branch or top gate that feeds them, and fails only when
+# something cannot be measured.
+check-duc4-clock-spread:
+	status=0; \
+	$(foreach corner,$(DUC4_CLOCK_CORNERS), \
+	  $(call flat_run,clock_spread_$(corner),$(call duc4_clock_env,$(corner)),checks/clock_spread.tcl) || status=1;) \
 	exit $$status
 
 # Simulations of the RTL
@@ -194,6 +205,8 @@ check-duc4-selftest-flat: $(DUC4_SELFTEST)/tight_func.sdc $(DUC4_SELFTEST)/tight
 	$(call duc4_expect_fail,lane_context_port,cannot measure the lane clock,$(call duc4_clock_env,ss) \
 	  CHECK_LANE_CLOCK_PORTS='clk_div4_free clk_div4 clk_lane_div8 clk_lane_div4',checks/clock_report.tcl)
 	$(call duc4_expect_fail,flat_crossings,directions over the limit,$(call flat_env,func,ss) CHECK_LIMIT_SCALE=0,checks/crossing_report.tcl)
+	$(call duc4_expect_fail,clock_spread_port,no lane clock pin,$(call duc4_clock_env,ss) \
+	  CHECK_LANE_CLOCK_PORTS='clk_div4_free clk_div4 clk_lane_div8 clk_lane_div4',checks/clock_spread.tcl)
 
 # Simulations of the RTL
 check-duc4-selftest-sim:
