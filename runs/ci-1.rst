@@ -116,3 +116,118 @@ check::
 The commits after b9af875 add duc4's last slew repair in the ECO (1a81460),
 which CI's run of duc4's ECO would take in, and documents; CI was not run
 again on them.
+
+CI by target, and three streams
+-------------------------------
+
+The build folder of run ci-8 dates every step of it. A stage's or check's
+log is created when the step starts and last written when it ends, and a
+sign-off run's folder holds its start and its report. The table gives those
+dates in minutes after the start of ``make ci``. A wait is the time from the
+end of a target's last input to its own start. The whole run took 2,896 s and
+255 CPU minutes (``time``), beside the lane's sign-off run and duc4's layout.
+
+=====================================  =====  =====  =======  =====  ======================
+target (run ci-8)                      start  end    minutes  wait   threads or jobs
+=====================================  =====  =====  =======  =====  ======================
+duc function checks (``ci-function``)  0.0    12.8   12.8            7 jobs
+duc synthesis to placement             0.0    1.5    1.5             8
+duc clock tree                         1.5    3.6    2.1             8
+duc routing                            15.6   17.2   1.6      12.0   8
+duc early run (``early``)              2.6    20.4   17.8     1.1    6 sessions, then 2
+floorplan, scan and negative tests     3.6    17.4   13.8     2.1    1, Verilator 15
+(``ci-checks``)
+duc flow gate (``ci-flow``)            19.5   21.7   2.2      2.3    1
+duc equivalence (``ci-equiv``)         20.4   24.0   3.6      3.2    8
+lane synthesis to placement            0.0    0.8    0.8             8
+lane clock tree                        0.8    2.6    1.8             8
+lane routing                           12.9   13.5   0.6      10.3   8
+lane ECO                               17.4   19.4   2.1      3.9    8
+lane finish                            21.7   24.1   2.4      2.2    8
+lane GDS and views                     24.1   26.6   2.6             1, and 7 sessions of 2
+duc4 synthesis to placement            26.4   27.1   0.7             8
+duc4 clock tree, routing and ECO       27.1   34.8   7.6             8
+lane function checks                   17.3   27.1   9.8      4.5    7 jobs
+duc4 function checks                   27.2   40.6   13.4            7 jobs
+lane gate, early run, equivalence      40.7   46.1   5.4      27.2   1, 6 then 2, 8
+duc4 gate, early run, equivalence      46.1   48.3   2.1      11.4   1, 6 then 2, 8
+whole run                              0.0    48.3   48.3
+=====================================  =====  =====  =======  =====  ======================
+
+The function checks made the critical path. Under ``make -j 3`` the three
+levels' mutant runs went one after another, 36 minutes in all, and the
+lane's and duc4's gates, early runs and equivalence checks waited behind
+them, although duc4's ECO had ended at 34.8 minutes. The layout stages and
+duc's checks queued for the three job slots, 37 minutes of waits in all.
+The scan check's simulation took 13.7 minutes to build. Verilator's build
+ran inside CI's make and took its compile jobs from make's slots, so its 40
+compiles ran one at a time, for 9.0 minutes::
+
+  - Verilator: Walltime 821.059 s (elab=19.427, cvt=250.898, bld=538.580); cpu 144.279 s on 15 threads
+
+CI now runs as ``make -j 20 ci`` in three streams side by side, each at a
+pinned thread count:
+
+* The lane's flow and then duc4's, the longest chain, in makes of their own
+  on 6 threads (``CI_LEVEL_THREADS``). duc4's make starts once the lane's
+  abstract and functional models are written, with the lane's GDS and other
+  views still going on beside it. It must start after them, because duc4's
+  stages stamp the lane's views among their inputs.
+* duc's flow and its checks on 8 threads, as in ``make signoff``, so that CI
+  still lays out the block of the sign-off build.
+* The function checks of all three levels at once, on 4 jobs each. They
+  leave out the lock check, which every early run makes.
+
+Each level's early run starts after its placement, its equivalence check
+after its routing, and its gate after its routing (duc, the lane) or its ECO
+(duc4). No check is left out.
+
+The scan check builds its simulation outside the calling make's job slots,
+on ``SCAN_JOBS`` compile jobs (4 in CI), and in a folder of its own, where
+it also writes its cell models. A second run on the same folder waits until
+the first has ended. ``make check-scan`` builds beside its log in
+``build/checks/scan``, in a folder named after the netlist's stage, and its
+negative test in another. duc4's scan check and its negative test build in
+separate folders under ``build/scansim``.
+
+=====================================  ===========  =============
+end of (minutes)                       ci-8         expected
+=====================================  ===========  =============
+duc's early run                        20.4         19.3
+duc's gate and equivalence check       24.0         8.8
+scan check                             17.4         7.0
+lane's views                           26.6         9.0
+duc4's ECO                             34.8         16.6 to 17.7
+duc4's gate, early run, equivalence    48.3         16.9 to 18.0
+function checks                        40.6         13.4 to 18.0
+whole run                              48.3         20 to 25
+=====================================  ===========  =============
+
+Measured: every figure of run ci-8 above. In a scratch clone on this
+machine, at a load of about 20, duc4's function checks on 4 jobs with no
+layout and no lane view in the build folder passed with ci-8's figures (28
+of 30 and 17 of 20 mutants caught) in 1,079 s, at most 3.9 GB. Two scan
+checks started together on ci-8's placed layout of duc, the check and its
+negative test, passed in their own folders in 444 s on 2 jobs each
+(Verilator 437 s each), and the negative test failed on its broken chain as
+it must. duc4's two scan checks started together through ``make``, on
+ci-8's routed duc4 and final lane, passed in their own folders in 286 s on 8
+jobs each, the negative test failing on its broken chain 12. On a small
+design, Verilator's build took 16.1 s inside a make with no free job slot,
+16.9 s on one job and 10.0 s on 4 jobs with the make's flags removed.
+
+Estimated: the new run's times. Each comes from ci-8's running times with
+the waits taken out. The end is set by duc's early run, 17.8 minutes after
+placement at 1.5, and then by the lane and duc4, 16.9 minutes on 8 threads
+and about a minute more on 6 in routing and the ECOs. The function checks
+took 13.4 minutes on 7 jobs in ci-8 and 18 minutes on 4 jobs on the loaded
+machine here. All of it needs the 255 CPU minutes of ci-8, 17 minutes of
+all 15 cores, most of them in the first ten minutes, so the streams will
+slow each other there. Not run: a whole CI with these changes. The lane's
+and duc4's layouts on 6 threads differ from those of the main build on 8,
+and were not built here, so their gate slacks and router counts are
+unchecked. The memory of the whole run was not measured. Of its parts,
+duc4's function checks took at most 3.9 GB, the six timing sessions of
+duc's early run 5.2 GB together on ci-8's placed layout (in their first
+three minutes), and a scan check's Verilator build 1.8 GB for duc and 2.5 GB
+for duc4.
