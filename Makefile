@@ -99,12 +99,12 @@ test-fourstate:
 # Continuous integration
 # .ci/run calls make -j 20 ci, and three streams go side by side, each at a
 # pinned thread count so that its layouts repeat: the lane's flow and then
-# duc4's on CI_LEVEL_THREADS, duc's flow and its checks on THREADS (8, as in
-# make signoff), and the function checks of all three levels on FUNCTION_JOBS
-# cores each. The lane and duc4 make the longest chain, so they start first,
+# duc4's on CI_LEVEL_THREADS, duc's flow and its checks on THREADS (8 each, as
+# in make signoff, so that CI rebuilds the signed-off layouts), and the
+# function checks of all three levels on FUNCTION_JOBS cores each. The lane and duc4 make the longest chain, so they start first,
 # and each level's checks start once the stage that they read is built. The
 # routed netlist of each level is the one proved equal to its RTL.
-CI_LEVEL_THREADS := 6
+CI_LEVEL_THREADS := 8
 FUNCTION_JOBS ?= 4
 CI_SCAN_JOBS ?= 4
 

@@ -145,7 +145,7 @@ duc4_scan_source = --top duc4 $(if $(filter %.odb,$(DUC4_SCAN_NETLIST)),--layout
 
 check-duc4-scan:
 	@mkdir -p $(DUC4_CHECKS)
-	checks/scan_shift.sh $(duc4_scan_source) | tee $(DUC4_CHECKS)/scan_shift.log
+	checks/scan_shift.sh $(duc4_scan_source) --work $(DUC4_CHECKS)/scan_shift | tee $(DUC4_CHECKS)/scan_shift.log
 
 # Floorplans of both levels
 # The memories of both levels face channels of 15 um. duc4's stand at the
@@ -237,4 +237,4 @@ check-duc4-selftest-layout: $(DUC4_SELFTEST)/lane_slvt.v
 
 # Scan: chain 12, which holds only top flops, broken in a copy
 check-duc4-selftest-scan:
-	checks/scan_shift.sh --selftest --chain 12 $(duc4_scan_source)
+	checks/scan_shift.sh --selftest --chain 12 $(duc4_scan_source) --work $(DUC4_SELFTEST)/scan_shift
