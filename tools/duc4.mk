@@ -92,7 +92,7 @@ DUC4_CTS_INPUTS := flow/duc4/regions.tcl flow/libraries.tcl flow/common.tcl flow
 
 duc4-cts: $(DUC4)/cts/duc4.odb
 
-$(DUC4)/cts/cts.done: $(call stamp,duc4-cts,$(DUC4_CTS_INPUTS)) $(DUC4)/place/duc4.odb
+$(DUC4)/cts/cts.done: $(call stamp,duc4-cts,$(DUC4_CTS_INPUTS)) $(DUC4)/place/duc4.odb $(LANE_VIEWS)/lane_func_ff.lib
 	@mkdir -p $(DUC4)/cts/work
 	@echo "duc4-cts: laypnr on $(THREADS) threads, log in $(DUC4)/cts/cts.log"
 	IN_DB=$(DUC4)/place/duc4.odb OUT_DIR=$(DUC4)/cts/work LANE_VIEWS=$(LANE_VIEWS) \
@@ -126,7 +126,7 @@ DUC4_ECO_INPUTS := flow/duc4/regions.tcl flow/libraries.tcl flow/common.tcl flow
   flow/duc4/lane_clock.tcl tools/duc4_layout.tcl $(DUC4_FLOW_CONSTRAINTS) $(DUC4_LANE_LIBERTY) \
   $(LANE_VIEWS)/lane_func_ss.lib $(LANE_VIEWS)/lane_func_ff.lib
 
-$(DUC4)/eco/eco.done: $(call stamp,duc4-eco,$(DUC4_ECO_INPUTS)) $(DUC4)/route/duc4.odb
+$(DUC4)/eco/eco.done: $(call stamp,duc4-eco,$(DUC4_ECO_INPUTS)) $(DUC4)/route/duc4.odb $(LANE_VIEWS)/lane_func_ff.lib
 	@mkdir -p $(DUC4)/eco/work
 	@echo "duc4-eco: laypnr on $(THREADS) threads, log in $(DUC4)/eco/eco.log"
 	IN_DB=$(DUC4)/route/duc4.odb OUT_DIR=$(DUC4)/eco/work THREADS=$(THREADS) EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' \
