@@ -11,6 +11,7 @@ LAYOUT_TOOL = $(LAYPNR)
 
 # Timer settings that the flat checks read after the constraints
 export CHECK_TIMER_SETTINGS := tools/flat_timer.tcl
+export CHECK_CROSSTALK_SETTINGS := tools/crosstalk_timer.tcl
 export POPPY
 
 # Synthesis
