@@ -40,9 +40,9 @@ verdicts = checks/verdicts_duc4.sh $(1) $(2)
 .PHONY: checks-duc4 check-duc4-selftest check-duc4-selftest-flat check-duc4-selftest-sim check-duc4-selftest-layout \
   check-duc4-selftest-scan check-duc4-flat-timing check-duc4-clocks check-duc4-divider \
   check-duc4-xprop check-duc4-utilization check-duc4-slvt check-duc4-scan check-duc4-floorplan \
-  check-duc4-clock-spread
+  check-duc4-clock-spread check-duc4-crosstalk
 
-checks-duc4: check-duc4-flat-timing check-duc4-clocks check-duc4-clock-spread check-duc4-divider check-duc4-xprop \
+checks-duc4: check-duc4-flat-timing check-duc4-clocks check-duc4-clock-spread check-duc4-crosstalk check-duc4-divider check-duc4-xprop \
   check-duc4-utilization check-duc4-slvt check-duc4-scan check-duc4-floorplan
 
 # Flat timing
@@ -100,6 +100,14 @@ check-duc4-clock-spread:
 	$(foreach corner,$(DUC4_CLOCK_CORNERS), \
 	  $(call flat_run,clock_spread_$(corner),$(call duc4_clock_env,$(corner)),checks/clock_spread.tcl) || status=1;) \
 	exit $$status
+
+# Crosstalk estimate on the lane-boundary paths
+# Each corner times setup and hold through the lanes' pins without and with
+# the timer's switching-neighbour term. No limit of the specification binds
+# the figures, so a session fails only when it cannot time both.
+check-duc4-crosstalk:
+	$(call flat_run,crosstalk_ss,$(call flat_env,func,ss),checks/crosstalk.tcl)
+	$(call flat_run,crosstalk_ff,$(call flat_env,func,ff),checks/crosstalk.tcl)
 
 # Simulations of the RTL
 check-duc4-divider:
@@ -188,7 +196,7 @@ $(DUC4_SELFTEST)/lane_slvt.v: $(LANE_BUILD)/final/lane.v
 check-duc4-selftest: check-duc4-selftest-flat check-duc4-selftest-sim check-duc4-selftest-layout check-duc4-selftest-scan
 
 # Flat timing and clocks on the final layouts
-check-duc4-selftest-flat: $(DUC4_SELFTEST)/tight_func.sdc $(DUC4_SELFTEST)/tight_context.tcl
+check-duc4-selftest-flat: $(DUC4_SELFTEST)/tight_func.sdc $(DUC4_SELFTEST)/tight_context.tcl $(DUC4_SELFTEST)/no_crosstalk.tcl
 	$(call duc4_expect_fail,flat_slack,setup WNS .* FAIL,$(call flat_env,func,ss) CHECK_SDC=$(DUC4_SELFTEST)/tight_func.sdc,checks/flat_timing.tcl)
 	$(call duc4_expect_fail,flat_unconstrained,FAIL 1 unconstrained endpoints,$(call flat_env,func,ss) CHECK_UNCONSTRAINED_ALLOWED=,checks/flat_timing.tcl)
 	$(call duc4_expect_fail,flat_missing_netlist,cannot read the netlist,$(call flat_env,func,ss) \
@@ -207,6 +215,13 @@ check-duc4-selftest-flat: $(DUC4_SELFTEST)/tight_func.sdc $(DUC4_SELFTEST)/tight
 	$(call duc4_expect_fail,flat_crossings,directions over the limit,$(call flat_env,func,ss) CHECK_LIMIT_SCALE=0,checks/crossing_report.tcl)
 	$(call duc4_expect_fail,clock_spread_port,no lane clock pin,$(call duc4_clock_env,ss) \
 	  CHECK_LANE_CLOCK_PORTS='clk_div4_free clk_div4 clk_lane_div8 clk_lane_div4',checks/clock_spread.tcl)
+	$(call duc4_expect_fail,crosstalk_unapplied,changed no slack,$(call flat_env,func,ss) \
+	  CHECK_CROSSTALK_SETTINGS=$(DUC4_SELFTEST)/no_crosstalk.tcl,checks/crosstalk.tcl)
+
+# Crosstalk settings that leave the timer as it is
+$(DUC4_SELFTEST)/no_crosstalk.tcl:
+	@mkdir -p $(DUC4_SELFTEST)
+	echo "# Settings that change nothing" > $@
 
 # Simulations of the RTL
 check-duc4-selftest-sim:
