@@ -132,13 +132,15 @@ proc unroute_changed {before nets} {
 }
 
 # Change the layout inside an incremental route, legalize, and route again
-# the nets of every cell that is new, resized or moved; returns their count
-proc reroute_after {label drc_report change} {
+# the nets of every cell that is new, resized or moved, and the nets that the
+# global variable nets_name lists, if given; returns their count
+proc reroute_after {label drc_report change {nets_name ""}} {
   set before [cell_places]
   global_route -start_incremental
   uplevel #0 $change
   legalize
-  lassign [unroute_changed $before {}] touched destroyed
+  set nets [expr {$nets_name eq "" ? {} : [set $nets_name]}]
+  lassign [unroute_changed $before $nets] touched destroyed
   puts "eco: $label, [llength $touched] nets routed again"
   global_route -end_incremental
   if {[llength $touched] > 0} {
@@ -190,13 +192,16 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
     balance_measure "after the ECO"
   }
 
-  # Size the clock chains again on the new routes
-  # A balance script may offer a second pass, since the routes of its first
-  # changes move the arrivals again. Only the nets of the cells that it
-  # resizes, and of the cells that legalizing moves, are routed again.
+  # Balance the clock chains again on the new routes
+  # A balance script may offer further passes, since the routes of its
+  # changes move the arrivals again. Two follow, and only the nets of the
+  # cells that a pass changes or removes, and of the cells that legalizing
+  # moves, are routed again.
   if {$balance_script ne "" && [info procs balance_again] ne ""} {
-    if {[reroute_after "second clock pass" $out_dir/eco_drc_again.rpt balance_again] > 0} {
-      balance_measure "after the second pass"
+    foreach pass {second third} {
+      if {[reroute_after "$pass clock pass" $out_dir/eco_drc_$pass.rpt balance_again ::clock_balance_nets] > 0} {
+        balance_measure "after the $pass pass"
+      }
     }
   }
 

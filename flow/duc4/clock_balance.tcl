@@ -97,9 +97,9 @@ proc trim_cells {chain members} {
 }
 
 # How far sizes and flavours can move a chain, each cell taken alone
-# The delay buffers may take every size of the balance in every flavour, and
-# a lane branch's own buffer keeps its size.
-proc chain_room {chain members measure} {
+# With sizes set, the delay buffers may take every size of the balance in
+# every flavour; a lane branch's own buffer keeps its size.
+proc chain_room {chain members measure sizes} {
   global balance_cells
   set down 0.0
   set up 0.0
@@ -107,7 +107,7 @@ proc chain_room {chain members measure} {
   foreach name [trim_cells $chain $members] {
     set kept [get_property [get_cells [escaped $name]] ref_name]
     set choices [vt_variants $kept]
-    if {$name ne $chain} {
+    if {$sizes && $name ne $chain} {
       foreach cell $balance_cells {
         lappend choices {*}[vt_variants $cell]
       }
@@ -134,22 +134,23 @@ proc range_miss {target low high} {
 
 # Shorten a chain that sizes and flavours could not bring back
 # The last delay buffer is taken out when the chain without it, with the
-# room of its sizes and flavours, comes nearer the target than the whole
-# chain can. The nets on both sides of a removed buffer are routed again.
+# room that is left to it, comes nearer the target than the whole chain can.
+# The nets on both sides of a removed buffer are routed again. Returns the
+# delay buffers that stay.
 proc buffer_delay {name} {
   set input [get_property [get_pins "[escaped $name]/A"] arrival_max_rise]
   set output [get_property [get_pins "[escaped $name]/Y"] arrival_max_rise]
   expr {$output - $input}
 }
-set removed {}
-dict for {chain members} $chains {
+proc shorten_chain {chain members sizes} {
+  global measures balance_target_ps
   set measure [dict get $measures $chain]
   while {[llength $members] > 0} {
     set now [eval $measure]
     set last [lindex $members end]
     set rest [lrange $members 0 end-1]
-    lassign [chain_room $chain $members $measure] down up
-    lassign [chain_room $chain $rest $measure] rest_down rest_up
+    lassign [chain_room $chain $members $measure $sizes] down up
+    lassign [chain_room $chain $rest $measure $sizes] rest_down rest_up
     set without [expr {$now - [buffer_delay $last]}]
     set keep_miss [range_miss $balance_target_ps [expr {$now - $down}] [expr {$now + $up}]]
     set take_miss [range_miss $balance_target_ps [expr {$without - $rest_down}] [expr {$without + $rest_up}]]
@@ -162,13 +163,15 @@ dict for {chain members} $chains {
       error "clock_balance: lost the delay buffer $last"
     }
     remove_buffers $cell
-    lappend removed $last
     incr ::clock_balance_inserted
     set members $rest
     puts [format "clock_balance: %s, one buffer taken out, %.1f ps, %.1f ps beyond the chain's reach before, %.1f after" \
       $chain [eval $measure] $keep_miss $take_miss]
   }
-  dict set chains $chain $members
+  return $members
+}
+dict for {chain members} $chains {
+  dict set chains $chain [shorten_chain $chain $members 1]
 }
 
 # Size each chain nearest the target
@@ -223,18 +226,22 @@ dict for {chain members} $chains {
 
 # Route every net at a resized buffer again
 set ::clock_balance_nets [lsort -unique [concat $::clock_balance_nets [signal_nets $::clock_balance_resized]]]
-puts "clock_balance: [llength $::clock_balance_resized] buffers resized and [llength $removed] taken out"
+puts "clock_balance: [llength $::clock_balance_resized] buffers resized and $::clock_balance_inserted taken out"
 
-# Size the chains again, one cell at a time
-# The ECO stage calls this once more on its own routes, where a chain whose
-# sinks stand more than 1 ps off the target gets its cells tried in turn.
+# Shorten and size the chains again, one cell at a time
+# The ECO stage calls this on its own routes. A chain that the flavours
+# cannot bring back loses a delay buffer, and a chain whose sinks stand more
+# than 1 ps off the target gets its cells tried in turn.
 proc balance_again {} {
   global chains measures balance_cells balance_target_ps
   balance_enter
   set resized 0
+  set ::clock_balance_nets {}
   dict for {chain members} $chains {
     set measure [dict get $measures $chain]
     set before [eval $measure]
+    set members [shorten_chain $chain $members 0]
+    dict set chains $chain $members
     set best_error [expr {abs($before - $balance_target_ps)}]
     if {$best_error <= 1.0} {
       continue
