@@ -47,8 +47,12 @@ if {[dict size $chains] == 0} {
 
 # Tell what each chain moves
 # A lane branch moves its lane's sinks, at the pin's arrival plus the lane's
-# middle insertion, and a top tree's chain the mean of the clock pins below
-# the tree's root.
+# middle insertion, and a top tree's chain the middle of the earliest and
+# latest clock pins below the tree's root.
+proc sinks_middle {pins} {
+  lassign [arrival_range $pins] low high
+  expr {($low + $high) / 2.0}
+}
 set measures {}
 dict for {chain members} $chains {
   if {[string match clkbuf_lane_* $chain]} {
@@ -83,7 +87,7 @@ dict for {chain members} $chains {
         lappend loads $iterm
       }
     }
-    dict set measures $chain [list sinks_mean [downstream_sinks $loads]]
+    dict set measures $chain [list sinks_middle [downstream_sinks $loads]]
   }
 }
 
@@ -265,9 +269,87 @@ proc balance_again {} {
   balance_leave constraints/duc4/flow.sdc
 }
 
+# Buffers of a top tree between a sink and the tree's delay chain
+proc tree_buffers {pin_name chain_members} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [escaped $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "clock_balance: no instance $inst_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set buffers {}
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]] || [$driver_inst getName] in $chain_members} {
+      break
+    }
+    lappend buffers [$driver_inst getName]
+    set iterm [$driver_inst findITerm A]
+  }
+  return $buffers
+}
+
+# Narrow a top tree by the flavours of the buffers above its extreme sinks
+# The tree builder left the top's clk_div4 tree 32 ps wide on the layout of
+# the held east column, with its earliest sinks 26 ps before the middle. Each
+# round tries the flavours of the buffers above the earliest and then the
+# latest sink, nearest the sink first, and keeps the first swap that narrows
+# the tree by more than 0.2 ps.
+proc narrow_tree {chain pins chain_members} {
+  set swapped 0
+  for {set round 1} {$round <= 24} {incr round} {
+    lassign [arrival_range $pins] low high mean earliest latest
+    set spread [expr {$high - $low}]
+    set gained 0
+    foreach pin_name [list $earliest $latest] {
+      foreach name [tree_buffers $pin_name $chain_members] {
+        set kept [get_property [get_cells [escaped $name]] ref_name]
+        set best $kept
+        set best_spread $spread
+        foreach cell [vt_variants $kept] {
+          if {$cell eq $kept} {
+            continue
+          }
+          replace_cell [escaped $name] $cell
+          lassign [arrival_range $pins] trial_low trial_high
+          if {$trial_high - $trial_low < $best_spread - 0.2} {
+            set best $cell
+            set best_spread [expr {$trial_high - $trial_low}]
+          }
+        }
+        replace_cell [escaped $name] $best
+        if {$best ne $kept} {
+          puts [format "clock_balance: narrow, %s: %s from %s to %s, %.1f to %.1f ps wide" $chain $name $kept $best \
+            $spread $best_spread]
+          incr swapped
+          set gained 1
+          break
+        }
+      }
+      if {$gained} {
+        break
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  return $swapped
+}
+
 # Trim each chain by flavour on the final routes
-# Every mix of flavours over a chain's cells is timed, and the one nearest
-# the target stays, unless it gains less than 0.2 ps. The wires stay as they
+# A top tree is narrowed first. Every mix of flavours over a chain's cells is
+# then timed, and the one nearest the target stays, unless it gains less
+# than 0.2 ps. The wires stay as they
 # are, so the arrivals are those of the extraction.
 proc balance_trim {} {
   global chains measures balance_target_ps
@@ -275,6 +357,9 @@ proc balance_trim {} {
   set swapped 0
   dict for {chain members} $chains {
     set measure [dict get $measures $chain]
+    if {[string match clkbuf_top_* $chain]} {
+      incr swapped [narrow_tree $chain [lindex $measure 1] $members]
+    }
     set names [trim_cells $chain $members]
     set kept {}
     foreach name $names {
