@@ -219,6 +219,15 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
     balance_trim
     write_db $out_dir/$design.odb
     balance_measure "after the trim"
+
+    # Repair the paths that the trim's clock moves broke
+    # On the first layout with the held east column, narrowing the top's
+    # clk_core tree took a combiner path into a lane from +0.9 to -3.1 ps.
+    if {[worst_slack_of max] < 0.0 || [worst_slack_of min] < 0.0} {
+      reroute_after "timing mended after the trim" $out_dir/eco_drc_trim.rpt \
+        {repair_timing -setup -setup_margin $eco_setup_margin; repair_timing -hold -hold_margin 5}
+      balance_measure "after the mend"
+    }
   }
   puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses after the ECO" \
     [worst_slack_of max] [worst_slack_of min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
