@@ -2,7 +2,7 @@ name,figure,value
 duc,bench_east_samples_pct,100
 duc,bench_workload_from_ns,220334
 duc,bench_workload_to_ns,258094
-duc,cell_area_um2,15078.1
+duc,cell_area_um2,15073.5
 duc,core_area_um2,34619.8
 duc,die_area_um2,35431.7
 duc,excepted_endpoints,1508
@@ -10,11 +10,11 @@ duc,exceptions,6
 duc,hold_slack_ns,0.01087
 duc,max_delays_ns,25.3325
 duc,period_ns,0.7407
-duc,power_mw,78.9697
-duc,setup_slack_ns,0.052056
+duc,power_mw,78.9735
+duc,setup_slack_ns,0.052053
 duc,synth_cells,86544
 duc,timed_endpoints,84125
-duc,wire_length_um,496325
+duc,wire_length_um,496264
 duc4,bench_east_samples_pct,100
 duc4,bench_workload_from_ns,224207
 duc4,bench_workload_to_ns,263004
