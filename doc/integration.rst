@@ -629,27 +629,30 @@ Clocks
 The clock pins and their sources are those of ``duc``, but ``clk_core``
 enters on the east edge. The table gives the insertion of both levels
 together, from the clock pin to every register and macro clock pin of the
-lanes and the top, from the flat clock report of run checks-duc4-3 on the
-extracted routing. Arrivals are without derate, and the derated skew takes
-the 5% derate after common path pessimism removal, as for ``duc``.
+lanes and the top, from the flat clock report on the layouts of runs lane-4
+and duc4-5 with extracted parasitics. Arrivals are without derate, and the
+derated skew takes the 5% derate after common path pessimism removal, as
+for ``duc``.
 
 ==========  =========  ======  ==============  ==============  ==============  =====  =======
 clock       registers  macro   SS (ps)         TT (ps)         FF (ps)         skew   derated
                        pins                                                    SS     skew SS
 ==========  =========  ======  ==============  ==============  ==============  =====  =======
-clk_core    4,046      4       294.8 to 309.4  214.9 to 227.2  167.2 to 181.4  14.6   40.1
-clk_div2    12,828     0       304.2 to 310.9  225.0 to 233.6  181.8 to 192.2  6.7    31.7
-clk_div4    18,892     26      288.7 to 311.7  211.7 to 239.7  167.2 to 203.9  23.0   44.4
-clk_fh      690        8       131.3 to 141.0  97.4 to 105.4   77.6 to 86.2    9.7    20.1
-clk_jesd    173        4       142.1 to 149.2  103.3 to 108.7  81.9 to 86.4    7.1    17.9
-clk_ring    278        0       83.8 to 88.0    59.4 to 63.4    46.5 to 50.6    4.1    7.7
+clk_core    4,046      4       293.9 to 306.1  213.7 to 223.7  169.3 to 179.7  12.1   37.7
+clk_div2    12,828     0       302.8 to 310.9  225.4 to 235.0  183.2 to 194.4  8.1    33.0
+clk_div4    18,892     26      285.8 to 312.0  215.1 to 240.4  171.3 to 203.5  26.3   50.2
+clk_fh      690        8       135.3 to 144.3  98.8 to 107.6   77.7 to 89.7    9.0    19.8
+clk_jesd    173        4       143.7 to 152.3  105.6 to 111.9  83.4 to 89.1    8.6    18.7
+clk_ring    278        0       80.7 to 84.0    57.1 to 60.0    44.3 to 47.2    3.4    6.9
 ==========  =========  ======  ==============  ==============  ==============  =====  =======
 
 Every core-derived sink of both levels arrives inside the specification's
 window of 300 plus or minus 15 ps at SS. With the late derate the latest
-sinks reach 324.9 ps on clk_core and 327.2 ps on the divided clocks. The
-earliest clk_div4 sinks are the lanes' macro clock pins, so the window's
-lower figure is an estimate.
+sinks reach 321.4 ps on clk_core and 327.6 ps on the divided clocks. The
+earliest clk_div4 sinks are the lanes' macro clock pins behind
+``clk_lane_div4``, 0.8 ps inside the window, so the window's lower figure is
+an estimate. The derated skew of clk_div4 is 41.7 ps at TT and 45.9 ps at
+FF.
 
 What the constraints assume at ``clk_core``:
 
@@ -740,6 +743,25 @@ through their Liberty models, which are written from the lane's layout at
 SS, TT and FF. No path of a port group starts or ends at a macro, because
 every port meets a register of the top or, on the scan ports, the end of a
 lane's chain, which is a register too.
+
+Crosstalk
+~~~~~~~~~
+
+No limit of the specification covers crosstalk, and the sign-off command
+does not time it. ``make check-duc4-crosstalk`` times the paths through the
+lanes' pins on the flat layouts of runs lane-4 and duc4-5 without and with
+the layout tool's estimate of switching neighbours, which counts every
+coupling to a neighbour that switches against the victim, with no timing
+windows. With the estimate, setup at SS misses by up to 947.5 ps on the
+frame timer's lockstep loop into the lanes (17.5 ps without), and hold at
+FF by 4.3 ps on ``scan_in[11]`` into lane 3's chain timed in mission mode.
+Run crosstalk-1 found the same on the layouts of runs lane-4 and duc4-4,
+and showed that the loop's loss lies mostly inside the lanes and in the
+top's own nets, not in the strip beside the lanes' east edges. Couplings
+between the top's wires and the lanes' wires, crosstalk on clock nets,
+glitches on quiet nets, shift mode and TT were not analysed. Time crosstalk
+with your own sign-off tool, with the lanes' and the top's extraction
+together.
 
 Hand-off views
 ~~~~~~~~~~~~~~

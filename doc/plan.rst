@@ -651,10 +651,16 @@ balances the family on the extracted routing at SS, measured as the clock
 report measures it (``flow/clock_balance.tcl``): it sizes the first buffer
 below each level-2 gate, the macro clock buffers and the leaf buffers of the
 earliest and latest sinks, keeping each size that makes the spread smaller,
-and then inserts zero to three buffers after the clk_core port, of the cell
-and number that bring the middle nearest 299 ps. A buffer after a branch gate
-would move that branch by about 20 ps, more than the branches lie apart, so
-sizing is the finer step. The sinks of the divider and the reset sequencer,
+and then moves the whole family by the threshold-voltage flavours of the
+buffers between the clk_core port and the first branching, which every sink
+shares. Each mix of flavours is timed, and the one that brings the earliest
+and latest sinks nearest 299 ps stays. Zero to three buffers after the
+clk_core port follow only if the family still stands early. A buffer after
+a branch gate would move that branch by about 20 ps, more than the branches
+lie apart, so sizing and flavours are the finer steps. Sizing for the least
+spread alone left the middle at 307.8 ps on the layout of the synthesizer's
+fix, with four output-buffer write clocks above the window (run
+signoff-9). The sinks of the divider and the reset sequencer,
 which hang on the root, set the floor of the spread. With
 the late derate of 5% on the launch's path and the early derate on the
 capture's, from the node where the two paths part, that skew is at most
@@ -687,7 +693,8 @@ the crossing carries no logic, and the accumulator loop has one adder and one
 select. clk_div2 paths get 1,481.5 ps and clk_div4 paths 2,963 ps, which
 covers the macros' 240 ps read access after the 10% derate. SLVT cells are
 used only on paths that need them, at most 32% of cells, with LVT for
-registers and the clock tree.
+registers and the clock tree, except the few clock buffers whose flavour the
+ECO's clock balance picks.
 
 The layout of run signoff-3 meets the budget with +60.4 ps of setup slack at
 SS in mission mode, and SLVT cells are 4.4% of its cells. The slack of a path
@@ -952,6 +959,15 @@ their side and their ports. The fences hold through both global placements.
 The east column then holds about 90% of the top's cells at 78% of its rows,
 so it is placed at a density of 0.85.
 
+The legalizer moves cells by up to 3 um at every stage, and without a fence
+it once moved a register of the register access from the column's west edge
+into the south strip. From the repair after placement on, every
+legalization therefore holds the east column as a placement region of the
+core-family registers and of every cell that stands in it
+(``flow/duc4/regions.tcl``). The region stands only while the legalizer
+runs, because with it in the database the tree builder placed the top's
+tree 100 to 270 ps later.
+
 The lanes route on M1 to M7, and their abstract blocks all seven layers, so
 no top signal crosses a lane. The floorplan check of both levels and the flat
 utilization of ``duc4`` hold this plan (``make check-duc4-floorplan``,
@@ -987,11 +1003,27 @@ The tree builder puts gates at the leaves of the tree that it grows for those
 registers, so the gates are joined to the pin's own net after the tree is
 built. The top's chains go in before the lanes' branches are matched,
 because they take their trees' load off the gates whose outputs also feed
-lane pins. The routed layout's ECO sizes every chain again on the extracted
-wires (``flow/duc4/clock_balance.tcl``). It takes a buffer out of a chain
-when the chain stands later than half that buffer's delay plus 2 ps, and
-then sizes the chain, which brings a late chain back by up to about 15 ps
-but an early one by only a few.
+lane pins.
+
+The routed layout's ECO brings the sinks behind every chain to 300 ps on the
+extracted wires, with the lane's SS arcs, in steps of falling size
+(``flow/duc4/clock_balance.tcl``). A lane branch is measured at its lane's
+middle insertion, a top tree at the middle of its earliest and latest
+sinks. A delay buffer moves a chain by about 20 ps, so one is taken out when
+the chain without it, with the room of its sizes and flavours, comes nearer
+the target than the whole chain can. The chain's cells are then sized,
+which moves it by a few ps and changes its wires. Two more passes on the
+ECO's own routes take out a buffer where the flavours alone could not bring
+a chain back, and size again, because each round of routes moves the
+arrivals by up to 11 ps. Once the routes are final, the top's trees are
+narrowed by the flavours of the buffers above their earliest and latest
+sinks, and every mix of the three threshold-voltage flavours over a chain's
+delay buffers and, for a lane branch, its own buffer is timed, and the mix
+nearest the target stays. The flavours share a footprint, so these swaps
+move a cell's delay by 3 to 9 ps without changing a wire, and the arrivals
+are those of the extraction. A last repair mends any path that the swaps
+broke. Whole buffers and sizes alone left the twelve branches between
+290.8 and 312.3 ps (run duc4-4).
 
 Targets at SS: every core-family sink of both levels in 300 +/- 15 ps, the
 lane's insertion at most 180 ps on every core-family port with at most 15 ps

@@ -18,19 +18,19 @@ duc,wire_length_um,496264
 duc4,bench_east_samples_pct,100
 duc4,bench_workload_from_ns,224207
 duc4,bench_workload_to_ns,263004
-duc4,cell_area_um2,3553.01
+duc4,cell_area_um2,3579.46
 duc4,core_area_um2,63216.7
 duc4,die_area_um2,64312.1
 duc4,excepted_endpoints,1144
 duc4,exceptions,8
-duc4,hold_slack_ns,0.011633
+duc4,hold_slack_ns,0.005949
 duc4,max_delays_ns,25.3325
 duc4,period_ns,0.7407
-duc4,power_mw,121.048
-duc4,setup_slack_ns,0.017082
+duc4,power_mw,121.081
+duc4,setup_slack_ns,0.02528
 duc4,synth_cells,17954
 duc4,timed_endpoints,24185
-duc4,wire_length_um,309431
+duc4,wire_length_um,306325
 lane,bench_east_samples_pct,100
 lane,bench_workload_from_ns,224207
 lane,bench_workload_to_ns,263004
