@@ -231,16 +231,6 @@ proc driver_node {net} {
   error "clock net [$net getName] has no driver"
 }
 
-proc clock_input {inst} {
-  foreach name {CLK A} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  error "cannot follow the clock through [$inst getName] ([[$inst getMaster] getName])"
-}
-
 proc link_up {name iterm} {
   global parent children roots
   set net [$iterm getNet]

@@ -68,15 +68,6 @@ proc flavour {master} {
 array set parent {}
 array set node_input {}
 array set node_master {}
-proc clock_input {inst} {
-  foreach name {CLK A} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  error "cannot follow the clock through [plain [$inst getName]] ([[$inst getMaster] getName])"
-}
 
 proc trace_up {name iterm} {
   global parent node_input node_master

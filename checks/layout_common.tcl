@@ -132,3 +132,14 @@ proc is_physical_only {master} {
                 [string match ENDCAP* $type] || [string match FILLER* $name] ||
                 [string match TAPCELL* $name] || [string match DECAP* $name]}]
 }
+
+# Input pin through which a clock reaches a tree cell
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "cannot follow the clock through [$inst getName] ([[$inst getMaster] getName])"
+}
