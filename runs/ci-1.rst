@@ -231,3 +231,29 @@ duc4's function checks took at most 3.9 GB, the six timing sessions of
 duc's early run 5.2 GB together on ci-8's placed layout (in their first
 three minutes), and a scan check's Verilator build 1.8 GB for duc and 2.5 GB
 for duc4.
+
+Run ci-9
+--------
+
+``.ci/run`` in a fresh clone of commit a2b7e73, with an empty build folder
+and a ``HOME`` of its own, passed in 1,364 s (22.7 minutes) against ci-8's
+2,896 s, with the three streams side by side and the lane and duc4 on 8
+threads. duc4's negative tests of the flat checks ran beside it on 2 to 4
+threads. Times from the stage files of its build folder, in minutes from the
+clone:
+
+========================================  =======
+stage                                     done at
+========================================  =======
+lane routing / ECO / views                4 / 6 / 10
+duc routing                               7
+lane early run                            8
+duc4 early run                            13
+duc4 routing / ECO                        15 / 22
+CI passed                                 22.7
+========================================  =======
+
+The critical path is now the lane and then duc4, ending with duc4's ECO.
+CI rebuilt the signed-off databases byte for byte: the lane's routed
+database, duc's routed database and duc4's ECO database have the sha256 of
+the main build's (333b5456..., 3c133e05..., 97367a5b...).

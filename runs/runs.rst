@@ -62,6 +62,8 @@ ci-8            2, 4      CI, det. rte   n/a          n/a        n/a        0   
 clock-spread-1  4         flat clocks    n/a          n/a        n/a        n/a     n/a    n/a
 crosstalk-1     4         flat timing    -933.6 xtalk n/a        -10.2 FF   n/a     n/a    n/a
 signoff-10      2         sign-off       +52.1 func   0          10.9 FF    0       0      86,544 cells
+duc4-5          4         sign-off       +25.3 func   0          5.9 FF     0       0      17,954 own
+ci-9            2, 4      CI, ECO        n/a          n/a        n/a        0       0      n/a
 ==============  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
