@@ -194,3 +194,25 @@ middle nor an SLVT tree for the top's own clk_div4 sinks was tried. The
 script fails on a lane port that does not exist: with ``clk_lane_div8`` among
 the ports, it stopped with ``clock_spread: FAIL no lane clock pin
 u_duc.gen_lane[0].u_lane/clk_lane_div8`` and exit 1.
+After the trim (run duc4-5)
+---------------------------
+
+``make check-duc4-clock-spread`` on the layouts of runs lane-4 and duc4-5:
+
+======  ===========  ========================  =======================  ========
+corner  span (ps)    lane groups' middles      earliest sink            derated
+======  ===========  ========================  =======================  ========
+SS      26.3 (36.5)  292.9 to 308.9 (16.0)     lane 3 queue macro,      50.2
+                                               behind clk_lane_div4
+TT      25.3 (41.7)  226.2 to 236.6 (10.4)     top ramp table macro     41.7
+FF      32.3 (46.1)  190.1 to 199.0 (8.9)      top ramp table macro     45.9
+======  ===========  ========================  =======================  ========
+
+Figures in brackets are those of run duc4-4. At SS the branches now sit
+within 5 ps of their targets, and what is left between the lane groups is
+the in-step delivery: each lane's ``clk_div4_free`` sinks stand 6 to 7 ps
+above the three ports' mean middle and its ``clk_lane_div4`` sinks 4 to 5 ps
+below it. The top's own clk_div4 sinks span 12.3 ps around 300.4 ps at SS.
+At TT and FF the top's sinks still fall behind the lanes' (their LVT tree
+shrinks more than the lanes' SLVT trees), and the earliest sink is the
+top's falling ramp table.
