@@ -222,7 +222,7 @@ if {!$clock_changed && $setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacita
 
     # Repair the paths that the trim's clock moves broke
     # On the first layout with the held east column, narrowing the top's
-    # clk_core tree took a combiner path into a lane from +0.9 to -3.1 ps.
+    # clk_core tree left a combiner path into a lane at -3.1 ps.
     if {[worst_slack_of max] < 0.0 || [worst_slack_of min] < 0.0} {
       reroute_after "timing mended after the trim" $out_dir/eco_drc_trim.rpt \
         {repair_timing -setup -setup_margin $eco_setup_margin; repair_timing -hold -hold_margin 5}
