@@ -461,10 +461,11 @@ lane is hardened once as the block ``lane`` and placed four times, as
 ``u_duc.gen_lane[0..3].u_lane``, and the top holds the rest of the logic
 around the lanes. Its ports, clocks, budgets, resets and scan modes are those
 of ``duc``, so everything above holds for ``duc4`` except what this section
-gives. The top is signed off with the lane's Liberty models (run duc4-3) and
-the lane on its own (run lane-3). The project's flat checks of both levels
-together are run checks-duc4-3, and the read-back of the hand-off views is
-run views-duc4-1.
+gives. The top is signed off with the lane's Liberty models (run duc4-5) and
+the lane on its own (run lane-4). The project's flat checks of both levels
+together on those layouts are recorded in run duc4-5, and the read-back of
+the hand-off views in run views-duc4-2. Tables below that name run duc4-3
+give that earlier layout's figures and have not been measured again.
 
 Outline
 ~~~~~~~
