@@ -19,6 +19,8 @@ LVT to SLVT, which moved the family by 8.5 ps with its spread unchanged::
 duc was rebuilt on 8 threads. Its synthesis, floorplan, placement, clock
 tree and routing published the databases of run signoff-9 unchanged, and
 only the ECO and the stages after it changed (final DEF sha256 465562eb...).
+The layout was built at commit a4a672a; the ECO ran again at later commits
+and published the same database.
 The first sign-off attempt failed only the ``rebuilt`` check, because the
 committed timing models were those of signoff-9; ``make handoff`` renewed
 the six Liberty models (the LEF was unchanged), and the second attempt,
