@@ -230,29 +230,12 @@ while {1} {
 if {[llength $root_cells] == 0} {
   error "clock_balance: no buffer between clk_core and the family's first branching"
 }
-set kept {}
+lappend ::clock_balance_resized {*}[vt_best_mix $root_cells balance_window_miss]
+set flavours {}
 foreach name $root_cells {
-  lappend kept [get_property [get_cells $name] ref_name]
+  lappend flavours [get_property [get_cells $name] ref_name]
 }
-set best $kept
-set best_miss [balance_window_miss]
-foreach mix [vt_mixes $kept] {
-  foreach name $root_cells cell $mix {
-    replace_cell $name $cell
-  }
-  set miss [balance_window_miss]
-  if {$miss < $best_miss - 0.2} {
-    set best_miss $miss
-    set best $mix
-  }
-}
-foreach name $root_cells cell $best original $kept {
-  replace_cell $name $cell
-  if {$cell ne $original} {
-    lappend ::clock_balance_resized $name
-  }
-}
-puts "clock_balance: root cells $root_cells as $best"
+puts "clock_balance: root cells $root_cells as $flavours"
 balance_report "after the root flavours"
 
 # 3. Delay the whole family if it stands early

@@ -277,6 +277,37 @@ proc vt_mixes {cells} {
   return $mixes
 }
 
+# Give some cells the mix of flavours with the lowest cost
+# Every mix is timed, and the one with the lowest cost stays unless it gains
+# less than 0.2 ps over the cells as they are. Returns the cells that
+# changed.
+proc vt_best_mix {names cost} {
+  set kept {}
+  foreach name $names {
+    lappend kept [get_property [get_cells $name] ref_name]
+  }
+  set best $kept
+  set best_cost [uplevel 1 $cost]
+  foreach mix [vt_mixes $kept] {
+    foreach name $names cell $mix {
+      replace_cell $name $cell
+    }
+    set trial [uplevel 1 $cost]
+    if {$trial < $best_cost - 0.2} {
+      set best_cost $trial
+      set best $mix
+    }
+  }
+  set changed {}
+  foreach name $names cell $best original $kept {
+    replace_cell $name $cell
+    if {$cell ne $original} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
 # Legalize, with every cell that stands in a region taken into it
 # A level may define placement_regions, which makes the regions that the
 # legalizer keeps. The legalizer keeps a region's cells inside it and every

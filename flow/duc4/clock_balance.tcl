@@ -349,8 +349,8 @@ proc narrow_tree {chain pins chain_members} {
 # Trim each chain by flavour on the final routes
 # A top tree is narrowed first. Every mix of flavours over a chain's cells is
 # then timed, and the one nearest the target stays, unless it gains less
-# than 0.2 ps. The wires stay as they
-# are, so the arrivals are those of the extraction.
+# than 0.2 ps. The wires stay as they are, so the arrivals are those of the
+# extraction.
 proc balance_trim {} {
   global chains measures balance_target_ps
   balance_enter
@@ -360,31 +360,11 @@ proc balance_trim {} {
     if {[string match clkbuf_top_* $chain]} {
       incr swapped [narrow_tree $chain [lindex $measure 1] $members]
     }
-    set names [trim_cells $chain $members]
-    set kept {}
-    foreach name $names {
-      lappend kept [get_property [get_cells [escaped $name]] ref_name]
-    }
+    set names [lmap name [trim_cells $chain $members] {escaped $name}]
     set before [eval $measure]
-    set best_error [expr {abs($before - $balance_target_ps)}]
-    set best $kept
-    foreach mix [vt_mixes $kept] {
-      foreach name $names cell $mix {
-        replace_cell [escaped $name] $cell
-      }
-      set error [expr {abs([eval $measure] - $balance_target_ps)}]
-      if {$error < $best_error - 0.2} {
-        set best_error $error
-        set best $mix
-      }
-    }
-    foreach name $names cell $best original $kept {
-      replace_cell [escaped $name] $cell
-      if {$cell ne $original} {
-        incr swapped
-      }
-    }
-    puts [format "clock_balance: trim, %s from %.1f to %.1f ps, %s" $chain $before [eval $measure] $best]
+    incr swapped [llength [vt_best_mix $names {expr {abs([eval $measure] - $balance_target_ps)}}]]
+    set flavours [lmap name $names {get_property [get_cells $name] ref_name}]
+    puts [format "clock_balance: trim, %s from %.1f to %.1f ps, %s" $chain $before [eval $measure] $flavours]
   }
   puts "clock_balance: trim, $swapped cells swapped"
   balance_leave constraints/duc4/flow.sdc
