@@ -145,7 +145,7 @@ duc4_readback_session = READBACK_MODE=$(word 1,$(subst _, ,$(2))) READBACK_CORNE
 duc4_readback = $(call duc4_readback_session,$(1),$(2),$(3),$(4)) > $(3)/$(1)_$(2).log 2>&1 \
   || { rm -f $(3)/$(1)_$(2).txt; tail -5 $(3)/$(1)_$(2).log; exit 1; }
 
-duc4_flat_settings = CHECK_TOP=duc4 CHECK_NETLISTS='$(DUC4_READBACK_DIR)/lane.v $(DUC4_READBACK_DIR)/duc4.v' \
+duc4_flat_settings = CHECK_TOP=duc4 CHECK_TOP_REFERENCE=1 CHECK_NETLISTS='$(DUC4_READBACK_DIR)/lane.v $(DUC4_READBACK_DIR)/duc4.v' \
   CHECK_SPEF=$(DUC4_READBACK_DIR)/duc4_$(1).spef \
   CHECK_BLOCK_SPEFS='$(foreach lane,$(DUC4_READBACK_LANES),$(lane) $(DUC4_READBACK_DIR)/lane_$(1).spef)'
 
@@ -156,7 +156,8 @@ duc4_flat_settings = CHECK_TOP=duc4 CHECK_NETLISTS='$(DUC4_READBACK_DIR)/lane.v 
 $(DUC4_READBACK_BUILD)/block_%.txt: $(DUC4_HANDOFF)/views.done checks/views_readback.tcl
 	@mkdir -p $(@D)
 	@echo "check-duc4-views: block $*, log in $(@D)/block_$*.log"
-	$(call duc4_readback,block,$*,$(@D),READBACK_BLOCK_LIBERTY=$(LANE_VIEWS)/lane_$*.lib CHECK_DB=$(DUC4)/final/duc4.odb)
+	$(call duc4_readback,block,$*,$(@D),READBACK_BLOCK_LIBERTY=$(LANE_VIEWS)/lane_$*.lib CHECK_DB=$(DUC4)/final/duc4.odb \
+	  READBACK_TIMER_SETTINGS=$(CHECK_TIMER_SETTINGS))
 
 $(DUC4_READBACK_FLAT_BUILD)/block_%.txt: $(DUC4_HANDOFF)/views.done checks/views_readback.tcl checks/flat_common.tcl
 	@mkdir -p $(@D)
@@ -181,6 +182,33 @@ check-duc4-views-flat: $(DUC4_READBACK_CASES:%=$(DUC4_READBACK_FLAT_BUILD)/model
 	tclsh checks/views_compare.tcl $(DUC4_READBACK_FLAT_BUILD) $(READBACK_TOLERANCE_PS) '$(DUC4_READBACK_CORNERS)' \
 	  | tee $(DUC4_READBACK_FLAT_BUILD)/compare.log
 
+# The lane's models read back against the flat layout
+# Every signal pin of each lane copy, its worst setup and hold slack through
+# the lane's model of the same mode and corner against both levels timed flat,
+# with the flat checks' timer settings on both sides. The report records the
+# lane's error at its source, and fails only when it cannot be made.
+LANE_READBACK_BUILD := $(CHECK_BUILD)/views-lane-flat
+lane_readback_settings = READBACK_MODE=$(word 1,$(subst _, ,$(1))) READBACK_CORNER=$(word 2,$(subst _, ,$(1))) \
+  READBACK_SDC=constraints/duc4/$(word 1,$(subst _, ,$(1))).sdc READBACK_LANES='$(DUC4_READBACK_LANES)' \
+  READBACK_BLOCK_LIBERTY=$(LANE_VIEWS)/lane_$(1).lib CHECK_DB=$(DUC4)/final/duc4.odb \
+  $(call duc4_flat_settings,$(call flat_rc,$(word 2,$(subst _, ,$(1)))))
+lane_readback = mkdir -p $(LANE_READBACK_BUILD) && $(lane_readback_settings) READBACK_SIDE=$(2) \
+  READBACK_OUT=$(LANE_READBACK_BUILD)/$(2)_$(1).txt $(LAYOUT_TOOL) -no_init -threads $(DUC4_READBACK_THREADS) \
+  -exit checks/lane_readback.tcl > $(LANE_READBACK_BUILD)/$(2)_$(1).log 2>&1 \
+  || { rm -f $(LANE_READBACK_BUILD)/$(2)_$(1).txt; tail -5 $(LANE_READBACK_BUILD)/$(2)_$(1).log; exit 1; }
+
+.PHONY: report-lane-views-flat
+
+$(LANE_READBACK_BUILD)/model_%.txt $(LANE_READBACK_BUILD)/flat_%.txt: $(DUC4_HANDOFF)/views.done \
+  checks/lane_readback.tcl checks/flat_common.tcl
+	@echo "report-lane-views-flat: $*, logs in $(LANE_READBACK_BUILD)"
+	$(call lane_readback,$*,model)
+	$(call lane_readback,$*,flat)
+
+report-lane-views-flat: $(DUC4_READBACK_CASES:%=$(LANE_READBACK_BUILD)/model_%.txt)
+	tclsh checks/lane_readback_compare.tcl $(LANE_READBACK_BUILD) $(READBACK_TOLERANCE_PS) '$(DUC4_READBACK_CASES)' \
+	  > $(LANE_READBACK_BUILD)/compare.log; status=$$?; cat $(LANE_READBACK_BUILD)/compare.log; test $$status -le 1
+
 # Abstract against the layout
 check-duc4-views-abstract: $(DUC4_HANDOFF)/views.done
 	@mkdir -p $(DUC4_READBACK_BUILD)
@@ -188,13 +216,15 @@ check-duc4-views-abstract: $(DUC4_HANDOFF)/views.done
 
 # Negative tests
 # The FF model read back in place of the SS one, an SS model without
-# clk_jesd's late clock-tree arc, and three broken copies of the abstract: a
-# shrunk outline, clk_core's pin on M3 and no M5 blockage.
+# clk_jesd's late clock-tree arc, three broken copies of the abstract (a
+# shrunk outline, clk_core's pin on M3 and no M5 blockage), and two copies of
+# the lane's read-back: one pin 50 ps better through the model, judged at a
+# tolerance that the real figures meet, and a line cut short.
 DUC4_READBACK_BAD := $(DUC4_READBACK_BUILD)/bad
 duc4_bad_arcs = READBACK_DIR=$(DUC4_READBACK_BAD)/arcs READBACK_CLOCKS=$(DUC4_READBACK_BUILD)/block_func_ss.clocks
 duc4_bad_abstract = $(call expect_fail,$(1),$(2),CHECK_DB=$(DUC4)/final/duc4.odb READBACK_LEF=$(DUC4_READBACK_BAD)/$(1).lef,$(DUC4)/final/duc4.odb,checks/abstract_readback.tcl)
 
-check-duc4-views-selftest: check-duc4-views
+check-duc4-views-selftest: check-duc4-views report-lane-views-flat
 	rm -rf $(DUC4_READBACK_BAD) && mkdir -p $(DUC4_READBACK_BAD)/handoff
 	for file in $(DUC4_READBACK_DIR)/duc4.lef $(DUC4_READBACK_DIR)/duc4_*.sdc $(DUC4_READBACK_DIR)/duc4_*.lib; do \
 	  ln -s $(abspath $(DUC4_READBACK_DIR))/$${file##*/} $(DUC4_READBACK_BAD)/handoff/; done
@@ -217,3 +247,12 @@ check-duc4-views-selftest: check-duc4-views
 	$(call duc4_bad_abstract,abstract_outline,FAIL outline)
 	$(call duc4_bad_abstract,abstract_pin_layer,FAIL pin clk_core is M3)
 	$(call duc4_bad_abstract,abstract_blockage,M5 holds .* but is not blocked)
+	rm -rf $(DUC4_READBACK_BAD)/lane && mkdir -p $(DUC4_READBACK_BAD)/lane
+	cp $(LANE_READBACK_BUILD)/flat_func_ss.txt $(DUC4_READBACK_BAD)/lane/
+	awk 'NR == 1 && $$4 != "-" { $$4 += 50 } { print }' $(LANE_READBACK_BUILD)/model_func_ss.txt \
+	  > $(DUC4_READBACK_BAD)/lane/model_func_ss.txt
+	checks/expect_fail.sh lane_readback_better 'FAIL 1 pin figures' $(SELFTEST)/lane_readback_better.log \
+	  tclsh checks/lane_readback_compare.tcl $(DUC4_READBACK_BAD)/lane 30 70 func_ss
+	sed '1s/ [^ ]*$$//' $(LANE_READBACK_BUILD)/model_func_ss.txt > $(DUC4_READBACK_BAD)/lane/model_func_ss.txt
+	checks/expect_fail.sh lane_readback_unparsed 'unparsed line' $(SELFTEST)/lane_readback_unparsed.log \
+	  tclsh checks/lane_readback_compare.tcl $(DUC4_READBACK_BAD)/lane 30 70 func_ss

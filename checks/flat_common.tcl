@@ -114,16 +114,9 @@ proc load_flat_timing {tag} {
     }
   }
 
-  # Read the constraints as after the clock tree
-  set sdc [check_setting CHECK_SDC]
-  if {![file readable $sdc]} {
-    check_fail $tag "cannot read the SDC '$sdc'"
-  }
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  puts "$tag: constraints $sdc"
-
   # Read the top's parasitics, then each block copy's under its instance
+  # They come before the constraints, which count the port budgets from the
+  # register nearest the mean of the extracted clock arrivals.
   set spef [check_setting CHECK_SPEF]
   if {$spef eq "" || ![file readable $spef]} {
     check_fail $tag "cannot read the top's SPEF '$spef'"
@@ -139,7 +132,6 @@ proc load_flat_timing {tag} {
     }
     puts "$tag: parasitics of $instance, $spef"
   }
-  set_propagated_clock [all_clocks]
 
   # Apply the layout tool's timer settings
   set settings [check_setting CHECK_TIMER_SETTINGS]
@@ -150,6 +142,52 @@ proc load_flat_timing {tag} {
     source $settings
     puts "$tag: timer settings $settings"
   }
+
+  # Read the constraints as after the clock tree
+  set sdc [check_setting CHECK_SDC]
+  if {![file readable $sdc]} {
+    check_fail $tag "cannot read the SDC '$sdc'"
+  }
+  set ::clock_tree_built 1
+
+  # Count the port budgets from the top's own registers
+  # The constraints count each budget from the register nearest the mean of
+  # its clock's arrivals, which flat can fall inside a block. With
+  # CHECK_TOP_REFERENCE set, only the top's registers are candidates for the
+  # rest of the session, as when the top is timed with the blocks' models.
+  set top_reference [expr {[check_setting CHECK_TOP_REFERENCE] ne ""}]
+  if {$top_reference} {
+    rename all_registers flat_all_registers
+    proc all_registers {args} {
+      set found [flat_all_registers {*}$args]
+      if {"-clock_pins" ni $args || "-edge_triggered" ni $args} {
+        return $found
+      }
+      set prefixes [lmap instance [dict keys [check_setting CHECK_BLOCK_SPEFS]] {string cat $instance /}]
+      set kept {}
+      foreach pin $found {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach prefix $prefixes {
+          if {[string first $prefix $name] == 0} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          lappend kept $pin
+        }
+      }
+      return $kept
+    }
+  }
+  read_sdc $sdc
+  if {$top_reference} {
+    puts "$tag: port budgets count from the top's own registers"
+  }
+  puts "$tag: constraints $sdc"
+
+  set_propagated_clock [all_clocks]
 
   # Every loaded net must have its parasitics
   # The extraction leaves out a driver that has no load, such as an unused

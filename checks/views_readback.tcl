@@ -105,6 +105,16 @@ if {$side eq "block"} {
     read_spef $handoff/${design}_$corner.spef
     set ::clock_tree_built 1
     read_sdc $sdc_dir/$mode.sdc
+
+    # Take the timer settings of the models' own timing
+    set settings [check_setting READBACK_TIMER_SETTINGS]
+    if {$settings ne ""} {
+      if {![file readable $settings]} {
+        check_fail $tag "cannot read the timer settings '$settings'"
+      }
+      source $settings
+      puts "$tag: timer settings $settings"
+    }
   }
 
   # Record where the budgets start
