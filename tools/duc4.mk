@@ -162,15 +162,20 @@ $(DUC4)/final/duc4.gds: $(call stamp,duc4-gds,flow/gds.py flow/duc4/gds.py) $(DU
 	$(call publish,$(DUC4)/final/work/duc4.gds,$@)
 
 # Hand-off views
-# Each timing view is written in a session of its own, with the lane's model
-# of the same mode and corner. duc4's netlists hold the lane as a cell, so the
-# lane's netlists and parasitics go with them.
+# Each timing view is written in a session of its own, from both levels timed
+# flat as the flat checks time them. duc4's netlists hold the lane as a cell,
+# so the lane's netlists and parasitics go with them.
 DUC4_HANDOFF := $(DUC4)/handoff
 DUC4_HANDOFF_FILES := duc4.gds duc4.lef duc4.v duc4_power.v duc4_ss.spef duc4_tt.spef duc4_ff.spef \
   duc4_func.sdc duc4_shift.sdc $(TIMING_VIEWS:%=duc4_%.lib) \
   lane.v lane_power.v lane_ss.spef lane_tt.spef lane_ff.spef
 DUC4_VIEW_STAMP := $(call stamp,duc4-views,flow/libraries.tcl flow/views.tcl flow/duc4/views.tcl $(DUC4_CONSTRAINTS) \
-  $(TIMING_VIEWS:%=$(LANE_VIEWS)/lane_%.lib))
+  checks/layout_common.tcl checks/flat_common.tcl $(CHECK_TIMER_SETTINGS) $(TIMING_VIEWS:%=$(LANE_VIEWS)/lane_%.lib))
+DUC4_VIEW_LANES := $(foreach lane,0 1 2 3,u_duc.gen_lane[$(lane)].u_lane)
+duc4_view_flat = CHECK_TOP=duc4 CHECK_NETLISTS='$(DUC4_HANDOFF)/lane.v $(DUC4_HANDOFF)/duc4.v' \
+  CHECK_SPEF=$(DUC4_HANDOFF)/duc4_$(1).spef \
+  CHECK_BLOCK_SPEFS='$(foreach lane,$(DUC4_VIEW_LANES),$(lane) $(DUC4_HANDOFF)/lane_$(1).spef)'
+
 DUC4_VIEW_SPEFS := $(DUC4_HANDOFF)/duc4_ss.spef $(DUC4_HANDOFF)/duc4_tt.spef $(DUC4_HANDOFF)/duc4_ff.spef
 
 .PHONY: duc4-views
@@ -197,14 +202,15 @@ $(DUC4_HANDOFF)/lane_tt.spef: $(LANE)/final/final.done
 	@mkdir -p $(DUC4_HANDOFF)
 	$(call publish,$(LANE)/final/lane_ss.spef,$@)
 
-# The lane's model of each view is a prerequisite as well as a stamp input, so
-# that the lane's views are brought up to date before duc4's are written.
-$(DUC4_HANDOFF)/work/duc4_%.lib: $(DUC4_VIEW_STAMP) $(DUC4_VIEW_SPEFS) $(LANE_VIEWS)/lane_%.lib
+# The lane's models stay prerequisites, so that every view of a build comes
+# from one lane layout.
+$(DUC4_HANDOFF)/work/duc4_%.lib: $(DUC4_VIEW_STAMP) $(DUC4_VIEW_SPEFS) $(LANE_VIEWS)/lane_%.lib \
+  $(DUC4_HANDOFF)/duc4.v $(DUC4_HANDOFF)/lane.v $(DUC4_HANDOFF)/lane_ss.spef $(DUC4_HANDOFF)/lane_tt.spef $(DUC4_HANDOFF)/lane_ff.spef
 	@mkdir -p $(DUC4_HANDOFF)/work
 	rm -f $@
 	@echo "duc4-views: $* timing model, laypnr log in $(DUC4_HANDOFF)/work/views_$*.log"
 	IN_DB=$(DUC4)/final/duc4.odb IN_DIR=$(DUC4_HANDOFF) OUT_DIR=$(DUC4_HANDOFF)/work VIEW=$* LANE_VIEWS=$(LANE_VIEWS) \
-	  $(DUC4_LEVEL) $(LAYPNR) -no_init -threads $(VIEW_THREADS) -exit flow/duc4/views.tcl > $(DUC4_HANDOFF)/work/views_$*.log 2>&1 \
+	  $(call duc4_view_flat,$(word 2,$(subst _, ,$*))) $(DUC4_LEVEL) $(LAYPNR) -no_init -threads $(VIEW_THREADS) -exit flow/duc4/views.tcl > $(DUC4_HANDOFF)/work/views_$*.log 2>&1 \
 	  || { tail -5 $(DUC4_HANDOFF)/work/views_$*.log; exit 1; }
 
 $(DUC4_HANDOFF)/work/abstract.done: $(DUC4_VIEW_STAMP) $(DUC4_HANDOFF)/duc4_ss.spef $(LANE_VIEWS)/lane_func_ss.lib
