@@ -65,16 +65,19 @@ $(ABSTRACTS): flow/abstracts.sh
 	$(call publish,$(ABSTRACT_DIR)/work/$(notdir $@),$@)
 
 # Committed views
-# The abstract and the timing models are committed under handoff/, and sign-off
-# proves them equal to the ones that make views writes from the final layout.
-# After a layout change, make handoff renews them.
+# The abstracts and the timing models of duc and duc4 are committed under
+# handoff/, and sign-off proves them equal to the ones that make views and
+# make duc4-views write from the final layouts. After a layout change, make
+# handoff renews them.
 COMMITTED_VIEWS := duc.lef $(foreach mode,func shift,$(foreach corner,ss tt ff,duc_$(mode)_$(corner).lib))
+COMMITTED_DUC4_VIEWS := duc4.lef $(foreach mode,func shift,$(foreach corner,ss tt ff,duc4_$(mode)_$(corner).lib))
 
-handoff: views
+handoff: views duc4-views
 	@mkdir -p handoff
-	@for file in $(COMMITTED_VIEWS); do \
-	  if cmp -s $(BUILD)/handoff/$$file handoff/$$file; then echo "handoff: $$file unchanged"; \
-	  else cp $(BUILD)/handoff/$$file handoff/$$file && echo "handoff: $$file renewed"; fi; \
+	@for file in $(COMMITTED_VIEWS:%=$(BUILD)/handoff/%) $(COMMITTED_DUC4_VIEWS:%=$(DUC4_HANDOFF)/%); do \
+	  name=$${file##*/}; \
+	  if cmp -s $$file handoff/$$name; then echo "handoff: $$name unchanged"; \
+	  else cp $$file handoff/$$name && echo "handoff: $$name renewed"; fi; \
 	done
 
 test:
@@ -182,17 +185,31 @@ ci-duc4-equiv: $(BUILD)/duc4/route/duc4.v
 	checks/pending_gate.sh duc4:equivalence $(MAKE) equiv-duc4 DUC4_EQUIV_NETLIST=$< EQUIV_BUDGET_S=1200
 
 # Sign-off from a clean checkout
-# Every stage is rebuilt as its inputs require, the views are written, and the
-# sign-off command and the project's own checks run on the final layout of
-# each level in turn: duc, the lane, then duc4, whose check of the levels
-# reads the lane's run. SIGNOFF_FLAGS=--release applies the release bars,
-# --record renews the figures.
+# Every stage is rebuilt as its inputs require and the views are written, duc
+# beside the lane and then duc4, each on THREADS. The sign-off command and the
+# project's own checks then run on the final layout of each level in turn,
+# one at a time because a run takes up to 36 GB: duc, the lane, then duc4,
+# whose check of the levels reads the lane's run. SIGNOFF_FLAGS=--release
+# applies the release bars, --record renews the figures.
 SIGNOFF_FLAGS ?=
 
-signoff:
+signoff: $(ABSTRACTS)
+	$(MAKE) --no-print-directory -j 2 signoff-layouts
 	$(MAKE) signoff-duc
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-duc4
+
+# duc4 is built by a make of its own once the lane's views exist, so that its
+# stamps hold them (see ci-levels).
+.PHONY: signoff-layouts signoff-layout-duc signoff-layout-lane-duc4
+signoff-layouts: signoff-layout-duc signoff-layout-lane-duc4
+
+signoff-layout-duc:
+	$(MAKE) --no-print-directory $(BUILD)/final/duc.def $(BUILD)/final/duc.gds views
+
+signoff-layout-lane-duc4:
+	$(MAKE) --no-print-directory lane-views $(BUILD)/lane/final/lane.gds
+	$(MAKE) --no-print-directory duc4-views $(BUILD)/duc4/final/duc4.gds
 
 signoff-duc: $(BUILD)/final/duc.def $(BUILD)/final/duc.gds views equiv
 	signoff run signoff/duc.toml $(SIGNOFF_FLAGS)
@@ -208,7 +225,7 @@ signoff-lane: $(BUILD)/lane/final/lane.def $(BUILD)/lane/final/lane.gds lane-vie
 
 signoff-duc4: $(BUILD)/duc4/final/duc4.def $(BUILD)/duc4/final/duc4.gds duc4-views
 	signoff run signoff/duc4.toml --out $(BUILD)/signoff/duc4 $(SIGNOFF_FLAGS)
-	$(MAKE) -k equiv-duc4 checks-duc4
+	$(MAKE) -k equiv-duc4 checks-duc4 check-duc4-views check-duc4-views-flat report-lane-views-flat
 
 clean:
 	rm -rf $(BUILD)

@@ -58,6 +58,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# committed hand-off views of duc4
+[[rebuilt]]
+committed = "handoff/duc4.lef"
+built = "build/duc4/handoff/duc4.lef"
+
+[[rebuilt]]
+committed = "handoff/duc4_func_ss.lib"
+built = "build/duc4/handoff/duc4_func_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/duc4_func_tt.lib"
+built = "build/duc4/handoff/duc4_func_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/duc4_func_ff.lib"
+built = "build/duc4/handoff/duc4_func_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/duc4_shift_ss.lib"
+built = "build/duc4/handoff/duc4_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/duc4_shift_tt.lib"
+built = "build/duc4/handoff/duc4_shift_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/duc4_shift_ff.lib"
+built = "build/duc4/handoff/duc4_shift_ff.lib"
+
 [power]
 workload = "test=workload"
 
