@@ -102,12 +102,16 @@ check-duc4-clock-spread:
 	exit $$status
 
 # Crosstalk estimate on the lane-boundary paths
-# Each corner times setup and hold through the lanes' pins without and with
-# the timer's switching-neighbour term. No limit of the specification binds
-# the figures, so a session fails only when it cannot time both.
+# Each mode and corner times setup and hold through the lanes' pins without
+# and with the timer's switching-neighbour term. Shift mode is timed as well,
+# since the scan-in paths carry data only there. No limit of the
+# specification binds the figures, so a session fails only when it cannot
+# time both.
 check-duc4-crosstalk:
 	$(call flat_run,crosstalk_ss,$(call flat_env,func,ss),checks/crosstalk.tcl)
 	$(call flat_run,crosstalk_ff,$(call flat_env,func,ff),checks/crosstalk.tcl)
+	$(call flat_run,crosstalk_shift_ss,$(call flat_env,shift,ss),checks/crosstalk.tcl)
+	$(call flat_run,crosstalk_shift_ff,$(call flat_env,shift,ff),checks/crosstalk.tcl)
 
 # Simulations of the RTL
 check-duc4-divider:
