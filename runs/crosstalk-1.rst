@@ -26,6 +26,13 @@ figure. The difference of the third pass is then the term alone, at its
 usual weight. The check fails when it cannot read an input, cannot apply the
 settings, finds no path, or when the term moves no figure.
 
+The term follows the layout tool's description of its coupling factor.
+A late edge is put off by the share of its net's wire that is coupled and by
+those neighbouring nets whose switching windows overlap the victim's. An
+early edge is hastened by that share, by the input slew and by the gate,
+with no window test. Neighbours whose windows miss the victim's therefore do
+not count against its setup.
+
 One session ran at SS and one at FF, in mission mode, on 4 threads each,
 with the environment that ``checks/duc4.mk`` gives a flat session, in about
 100 s each. Setup is the figure that counts at SS and hold at FF, and
@@ -181,6 +188,38 @@ settings that always turn the term on     the settings with the term off move
 a settings file that does not exist       cannot read the crosstalk settings
 ========================================  ======================================================
 
+Shift mode on the final layout
+------------------------------
+
+The sessions above timed mission mode, where ``scan_en`` is low and the
+scan-in paths carry no data. ``make check-duc4-crosstalk`` now times shift
+mode at SS and FF as well. On the final layouts of runs lane-4 and duc4-5,
+with the flat sessions reading the parasitics before the constraints (run
+views-duc4-3), the summary lines over all four lanes are, in ps:
+
+=====  ======  =====  ==============  ===========  ============
+mode   corner  check  without         with         ends below 0
+=====  ======  =====  ==============  ===========  ============
+func   SS      setup  +17.5           -947.5       10,710
+func   SS      hold   +48.4           +18.9        0
+func   FF      setup  +275.1          +5.8         0
+func   FF      hold   +33.2           -5.0         2
+shift  SS      setup  +2,163.2        +1,867.1     0
+shift  SS      hold   +48.4           +18.9        0
+shift  FF      setup  +3,443.5        +3,264.5     0
+shift  FF      hold   +33.2           -5.0         2
+=====  ======  =====  ==============  ===========  ============
+
+In shift mode the hold misses are the two scan-in endpoints of lane 3 that
+mission mode shows, ``scan_in[11]`` into ``u_dsp.u_halfband1.odd_i[7][12]``
+(-5.0 ps) and the chain into ``u_input.read_gray[11]`` (-0.6 ps), and there
+they carry data. Both pass sign-off's own timing, which leaves the term out,
+with +33.2 ps. The cure named above, a delay cell of about 15 ps on the top's
+net into lane 3's ``scan_in[2]``, was not applied for release 1.1: it
+changes duc4's routed layout, which would then need duc4's sign-off and
+flat checks again before the release run, and no limit of the specification
+binds the term. Setup in shift mode keeps at least 1,867 ps.
+
 Not analysed
 ------------
 
@@ -191,4 +230,4 @@ Not analysed
 * The routes' own neighbours. The flat view is linked without a layout, and
   the lane alone read 11 ps worse at SS with its layout loaded.
 * Glitches on quiet nets, which the noise cures repair.
-* Shift mode and the TT corner.
+* The TT corner.
