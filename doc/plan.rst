@@ -736,7 +736,10 @@ RTL ties off as in ``duc`` and the layout flow stitches.
 The lane hands the top its abstract, its GDS, timing models for both modes at
 SS, TT and FF, its netlist and its SS parasitics. The top's layout and
 sign-off read the abstract, GDS and models, and the flat timing of ``duc4``
-reads the netlist and parasitics.
+reads the netlist and parasitics. The timing models of ``duc4`` are written
+from that flat timing too, because a lane model lumps the top's wire at an
+output pin and reads paths that leave by a pin with a long wire inside the
+lane better than the layout does.
 
 Lane boundary
 ~~~~~~~~~~~~~
