@@ -7,12 +7,14 @@ Apurimac-DUC is hardened as one flat block, ``duc``, in ASAP7, built with
 ``shift`` for scan. The ports, their transfer rules and their budgets are
 given in Apurimac-DUC interface.
 
-Every measured figure in this guide names its run. Run signoff-7 is the
-sign-off run of the current layout: the RTL with the fronthaul flush fix, a
-clock tree that takes the macro clock pins as sinks from clk_core at the
-middle of the south edge, balanced into its arrival window by the ECO stage.
+Every measured figure in this guide names its run. Run signoff-10 is the
+sign-off run of the current layout: the RTL with the fix of the GMSK
+synthesizer's idle stream (run bench-4), and a clock tree that takes the
+macro clock pins as sinks from clk_core at the middle of the south edge. The
+ECO stage balances the clock family and then moves it as a whole into its
+arrival window by the threshold-voltage flavour of the two root buffers.
 Figures of the project's own checks come from those checks on the layout of
-signoff-7.
+signoff-10.
 
 The four-lane block ``duc4`` is integrated in the same way. Where it differs
 from ``duc`` is given under Four-lane block, at the end of this guide.
@@ -27,12 +29,12 @@ it.
 =================  ======================  =========
 figure             value                   run
 =================  ======================  =========
-die                206.01 x 171.99 um      signoff-7
-die area           35,431.7 um2            signoff-7
-core               203.85 x 169.83 um      signoff-7
-synthesized cells  86,710                  signoff-7
-placed cells       97,770                  signoff-7
-macros             18                      signoff-7
+die                206.01 x 171.99 um      signoff-10
+die area           35,431.7 um2            signoff-10
+core               203.85 x 169.83 um      signoff-10
+synthesized cells  86,544                  signoff-10
+placed cells       97,939                  signoff-10
+macros             18                      signoff-10
 =================  ======================  =========
 
 LEF view
@@ -55,12 +57,13 @@ The signal pins are 24 nm wide and 84 nm deep, on M4 at the west and east
 edges and on M5 at the south edge. The north edge has no pins. The tables
 give each group's span along its edge, measured from the south-west corner
 to the pin centres (``y`` on the west and east edges, ``x`` on the south
-edge), as placed in the final DEF of run signoff-7. The committed LEF holds
+edge), as placed in the final DEF of run signoff-10. The committed LEF holds
 the same positions. The bits of a group are not in index order, so take each
 bit's position from the LEF.
 
-The pin placer ran again for the layout of the flush fix, so 298 of the 327
-signal pins have moved since the layout of run signoff-5. clk_core stays at
+The pin placer ran again for the layout of the synthesizer fix (run
+signoff-9, whose floorplan signoff-10 keeps), so 294 of the 327 signal pins
+have moved since the layout of run signoff-7. clk_core stays at
 ``x`` = 103.02 um, within 0.015 um of the die's centre line, where the
 floorplan script puts it and the floorplan check requires it.
 
@@ -69,13 +72,13 @@ West edge, ``x = 0``, M4, 140 pins:
 ===================  =====  ======================================
 pins                 count  span (um)
 ===================  =====  ======================================
-``fh_data[127:0]``   128    58.33 to 88.81
-``fh_tag[7:0]``      8      38.65 to 42.25, and 5.05 for
+``fh_data[127:0]``   128    12.01 to 70.57
+``fh_tag[7:0]``      8      40.09 to 47.77, and 5.05 for
                             ``fh_tag[2]``
-``fh_valid``         1      41.77
-``fh_ready``         1      42.49
-``clk_fh``           1      46.57
-``rst_fh_n``         1      48.25
+``fh_valid``         1      49.21
+``fh_ready``         1      49.69
+``clk_fh``           1      38.65
+``rst_fh_n``         1      51.61
 ===================  =====  ======================================
 
 ``fh_tag[2]`` is reserved and ignored by the block, so its place near the
@@ -86,10 +89,10 @@ East edge, ``x = 206.01``, M4, 131 pins:
 =====================  =====  ================
 pins                   count  span (um)
 =====================  =====  ================
-``jesd_data[127:0]``   128    21.13 to 128.41
-``jesd_valid``         1      49.45
-``clk_jesd``           1      71.77
-``rst_jesd_n``         1      48.73
+``jesd_data[127:0]``   128    20.17 to 129.13
+``jesd_valid``         1      59.05
+``clk_jesd``           1      72.73
+``rst_jesd_n``         1      59.29
 =====================  =====  ================
 
 South edge, ``y = 0``, M5, 56 pins:
@@ -97,19 +100,19 @@ South edge, ``y = 0``, M5, 56 pins:
 ======================  =====  ================================
 pins                    count  span (um)
 ======================  =====  ================================
-``ring_in_data[7:0]``   8      72.73 to 74.41
-``ring_in_frame``       1      75.37
-``ring_out_data[7:0]``  8      77.29 to 79.21
-``ring_out_frame``      1      78.97
-``clk_ring``            1      75.61
-``rst_ring_n``          1      79.45
+``ring_in_data[7:0]``   8      76.81 to 78.49
+``ring_in_frame``       1      78.97
+``ring_out_data[7:0]``  8      83.29 to 85.21
+``ring_out_frame``      1      83.77
+``clk_ring``            1      78.73
+``rst_ring_n``          1      83.05
 ``clk_core``            1      103.02
-``rst_core_n``          1      108.97
-``scan_mode``           1      89.29
-``scan_en``             1      110.65
+``rst_core_n``          1      120.25
+``scan_mode``           1      109.93
+``scan_en``             1      110.41
 ``scan_in[15:0]``       16     5.29 to 8.41, and 200.65 to 200.89
                                for ``scan_in[8]`` and ``scan_in[9]``
-``scan_out[15:0]``      16     60.49 to 64.09
+``scan_out[15:0]``      16     79.21 to 82.81
 ======================  =====  ================================
 
 Note that ``scan_in[8]`` and ``scan_in[9]`` sit at the east end of the south
@@ -144,9 +147,9 @@ within the rest, from the chip's supply to the block's M9 straps.
 ======  ================  ======================  ======================  =========
 rail    block's drop      worst point             left for the top        run
 ======  ================  ======================  ======================  =========
-VDD     1.47% (10.3 mV)   output buffer, antenna  1.53% (10.7 mV)         signoff-7
+VDD     1.47% (10.3 mV)   output buffer, antenna  1.53% (10.7 mV)         signoff-10
                           2 (200.75, 102.43)
-VSS     1.50% (10.5 mV)   output buffer, antenna  1.50% (10.5 mV)         signoff-7
+VSS     1.50% (10.5 mV)   output buffer, antenna  1.50% (10.5 mV)         signoff-10
                           1 (200.75, 69.46)
 ======  ================  ======================  ======================  =========
 
@@ -172,8 +175,8 @@ macro                    use                                  count  mW each   m
 total                                                         18               31.0
 =======================  ===================================  =====  ========  =====
 
-The block draws 79.2 mW at TT on the testbench's sustained workload (run
-signoff-7). This figure is an estimate, because the macros' share rests on
+The block draws 79.0 mW at TT on the testbench's sustained workload (run
+signoff-10). This figure is an estimate, because the macros' share rests on
 their Liberty views and the activity comes from a simulation without cell
 delays.
 
@@ -196,9 +199,9 @@ top.
 The table gives the block's clock insertion, from the clock pin to the
 sinks, in ps. Sinks are the registers and the macro clock pins, write and
 read clocks included. The mean arrival is the sign-off report's (run
-signoff-7), midway between early and late arrival over the clock's
+signoff-10), midway between early and late arrival over the clock's
 registers. The latest arrival and both skews come from the clock report
-(``make check-clocks``) of the project's checks on the layout of signoff-7, at
+(``make check-clocks``) of the project's checks on the layout of signoff-10, at
 SS on the extracted routing. The skew is taken without derate, and the
 derated skew with the 5% derate on the unshared clock paths after common path
 pessimism removal, pair by pair from the node where the two paths part.
@@ -207,22 +210,23 @@ pessimism removal, pair by pair from the node where the two paths part.
 clock       registers  macro   mean   mean   mean   latest   skew   derated
                        pins    SS     TT     FF     SS       SS     skew SS
 ==========  =========  ======  =====  =====  =====  =======  =====  =======
-clk_core    3,378      4       298.8  216.9  171.0  313.3    25.5   45.4
-clk_div2    6,414      0       293.8  214.8  171.0  305.7    12.6   28.6
-clk_div4    9,579      14      296.5  215.0  169.5  311.9    21.3   36.3
-clk_fh      418        4       151.7  111.9  89.9   158.0    4.8    14.9
-clk_jesd    173        4       153.0  111.8  88.4   161.9    7.4    19.2
-clk_ring    278        0       99.6   71.8   56.7   102.0    2.6    7.7
+clk_core    3,378      4       294.3  216.1  173.0  308.5    18.1   36.8
+clk_div2    6,414      0       290.9  215.4  174.1  303.5    11.8   28.6
+clk_div4    9,579      14      290.3  216.5  175.7  305.5    15.2   35.2
+clk_fh      418        4       144.9  105.1  83.3   150.0    7.7    16.2
+clk_jesd    173        4       172.4  126.5  100.2  177.4    3.8    17.4
+clk_ring    278        0       101.3  73.0   57.5   103.8    2.2    7.2
 ==========  =========  ======  =====  =====  =====  =======  =====  =======
 
-Every core-derived sink arrives between 287.8 and 313.3 ps, inside the
-specification's window of 299 plus or minus 15 ps, with 0.7 ps to spare at
-the top (the output buffers' write clocks). With the late derate the latest
-sinks reach 328.9 ps on clk_core, 321.0 ps on clk_div2 and 327.5 ps on
-clk_div4. The worst pairwise skew on the divided-domain crossings is 18.2 ps
-without derate. The two reports come from separate timing runs, and the
-sign-off's means of clk_fh and clk_jesd lie 1 to 2 ps below the earliest
-sink of the clock report.
+Every core-derived sink arrives between 290.3 and 308.5 ps, inside the
+specification's window of 299 plus or minus 15 ps, with 6.3 ps to spare at
+the bottom and 5.5 ps at the top (the output buffers' write clocks). With the
+late derate the latest sinks reach 323.9 ps on clk_core, 318.7 ps on
+clk_div2 and 320.8 ps on clk_div4. The worst pairwise skew on the
+divided-domain crossings is 12.3 ps without derate (crossing report, on the
+layout of signoff-10). The two reports come from separate timing runs, and
+the sign-off's means of clk_jesd and clk_ring lie 0.3 to 1.2 ps below the
+earliest sink of the clock report.
 
 The port budgets of the interface guide are taken from the clock edge as it
 reaches the port registers inside the block. The block's constraints refer
@@ -293,8 +297,8 @@ of outside delay on their chain's clock in shift mode. In mission mode they
 carry no data and keep 100 ps.
 
 The table gives the chains of the final netlist, as traced and shifted by
-``make check-scan`` in the project's checks on the layout of signoff-7. Every
-chain passed the shift.
+``make check-scan`` in the project's checks on the layout of signoff-10.
+Every chain passed the shift.
 
 =======  ==============  ==========
 chain    clock           flops
@@ -423,11 +427,11 @@ views:
      - run
    * - rebuilt views against ``handoff/``
      - pass: the LEF is equal, and no entry of the six models differs
-     - signoff-7
+     - signoff-10
    * - read-back, ``make check-views``
      - pass: the largest difference is scan in setup in ``func`` at SS,
-       24.5 ps worse than the block (194.2 against 218.7 ps)
-     - checks on the layout of signoff-7
+       62.6 ps worse than the block (236.7 against 299.3 ps)
+     - checks on the layout of signoff-10
 
 Every port group read back within the bounds, in both modes at both corners.
 The scan in difference comes from the uncertainty above: the block's worst
@@ -442,8 +446,9 @@ The items below are known and do not stop sign-off:
 * The block is built with ``NUM_LANES = 2`` and holds 18 macros, not the 30 of
   four lanes. Four lanes build and simulate, but their 159,000 cells do not
   fit one sign-off run on the build machine.
-* The clock family sits in its arrival window with 0.7 ps to spare at the
-  top, after the ECO stage's balance (Clocks, above). A top that derives its
+* The clock family sits in its arrival window with 5.5 ps to spare at the
+  top and 6.3 ps at the bottom, after the ECO stage's balance and its root
+  flavour step (Clocks, above). A top that derives its
   own balance from the Liberty models' insertion is not affected.
 * The macros have typical-only timing, so the figures that rest on them are
   estimates.
@@ -464,8 +469,8 @@ of ``duc``, so everything above holds for ``duc4`` except what this section
 gives. The top is signed off with the lane's Liberty models (run duc4-5) and
 the lane on its own (run lane-4). The project's flat checks of both levels
 together on those layouts are recorded in run duc4-5, and the read-back of
-the hand-off views in run views-duc4-2. Tables below that name run duc4-3
-give that earlier layout's figures and have not been measured again.
+the hand-off views in run views-duc4-3. Each table names the run that its
+figures come from.
 
 Outline
 ~~~~~~~
@@ -479,17 +484,17 @@ the east column holding every core-family register of the top.
 ===========================  ======================================  =========
 figure                       value                                   run
 ===========================  ======================================  =========
-die                          277.614 x 231.660 um                    duc4-3
-die area                     64,312.1 um2                            duc4-3
-core                         275.454 x 229.500 um                    duc4-3
-lane                         239.706 x 54.000 um                     lane-3
-lanes' lower edges (``y``)   176.448, 122.304, 68.160 and 14.016 um  duc4-3
+die                          277.614 x 231.660 um                    duc4-5
+die area                     64,312.1 um2                            duc4-5
+core                         275.454 x 229.500 um                    duc4-5
+lane                         239.058 x 54.000 um                     lane-4
+lanes' lower edges (``y``)   176.448, 122.304, 68.160 and 14.016 um  duc4-5
                              for lanes 0 to 3
-synthesized cells            17,916 in the top, 34,898 in each lane  duc4-3,
-                                                                     lane-3
-placed cells                 22,405 in the top, 40,391 in each lane  duc4-3,
-                                                                     lane-3
-macros                       30, six in the top and six in each      duc4-3
+synthesized cells            17,954 in the top, 34,622 in each lane  duc4-5,
+                                                                     lane-4
+placed cells                 23,372 in the top, 41,511 in each lane  duc4-5,
+                                                                     lane-4
+macros                       30, six in the top and six in each      duc4-5
                              lane
 ===========================  ======================================  =========
 
@@ -504,7 +509,8 @@ M1 to M7 too, so no layer under M8 is open anywhere over the block. The
 project's read-back checks the abstract against the final layout: the
 outline, every pin with its layer and shape, every supply strap on M8 and M9,
 and a blockage over the whole outline on each layer that the layout uses
-(``make check-duc4-views``).
+(``make check-duc4-views``). The abstract is committed as
+``handoff/duc4.lef``.
 
 Pins
 ~~~~
@@ -513,7 +519,7 @@ The signal pins of the west and east edges are on M4 and M6, and those of
 the south edge on M5. An M4 pin is 84 nm deep and 24 nm wide, an M6 pin 69 nm
 deep and 32 nm wide, and an M5 pin 24 nm wide and 84 nm deep. The tables give
 each group's span along its edge, measured from the south-west corner to the
-pin centres, as placed in the final layout of run duc4-3. The bits of a group
+pin centres, as placed in the final layout of run duc4-5. The bits of a group
 are not in index order and change layer from bit to bit, so take each bit's
 position and layer from the LEF.
 
@@ -526,13 +532,15 @@ West edge, ``x = 0``, M4 and M6, 140 pins:
 ===================  =====  ===========================  ========
 pins                 count  span (um)                    layers
 ===================  =====  ===========================  ========
-``fh_data[127:0]``   128    100.33 to 136.33             M4, M6
-``fh_tag[7:0]``      8      123.09 to 128.72, and 5.05   M4, M6
-                            for ``fh_tag[2]``
-``fh_valid``         1      113.29                       M4
-``fh_ready``         1      112.33                       M4
-``clk_fh``           1      107.73                       M6
-``rst_fh_n``         1      64.98                        M6
+``fh_data[127:0]``   128    101.58 to 135.63             M4, M6
+``fh_tag[7:0]``      8      72.14 to 73.69, 90.01 and    M4, M6
+                            90.83 for ``fh_tag[0]`` and
+                            ``fh_tag[1]``, and 5.05 for
+                            ``fh_tag[2]``
+``fh_valid``         1      71.29                        M4
+``fh_ready``         1      72.01                        M4
+``clk_fh``           1      102.73                       M4
+``rst_fh_n``         1      73.45                        M4
 ===================  =====  ===========================  ========
 
 East edge, ``x = 277.614``, M4 and M6, 133 pins:
@@ -540,10 +548,10 @@ East edge, ``x = 277.614``, M4 and M6, 133 pins:
 =====================  =====  ================  ========
 pins                   count  span (um)         layers
 =====================  =====  ================  ========
-``jesd_data[127:0]``   128    18.97 to 202.45   M4, M6
-``jesd_valid``         1      18.25             M4
+``jesd_data[127:0]``   128    18.13 to 202.45   M4, M6
+``jesd_valid``         1      38.89             M4
 ``clk_jesd``           1      106.09            M4
-``rst_jesd_n``         1      22.81             M4
+``rst_jesd_n``         1      40.91             M6
 ``clk_core``           1      122.22            M4
 ``rst_core_n``         1      114.25            M4
 =====================  =====  ================  ========
@@ -553,19 +561,19 @@ South edge, ``y = 0``, M5, 54 pins:
 ======================  =====  ==========================================
 pins                    count  span (um)
 ======================  =====  ==========================================
-``ring_in_data[7:0]``   8      229.69 to 232.09
-``ring_in_frame``       1      241.69
-``ring_out_data[7:0]``  8      234.73 to 236.41
-``ring_out_frame``      1      239.29
-``clk_ring``            1      194.89
-``rst_ring_n``          1      236.65
-``scan_mode``           1      259.21
-``scan_en``             1      227.05
-``scan_in[15:0]``       16     247.21 to 249.85, and 5.29 and 8.89 for
+``ring_in_data[7:0]``   8      225.61 to 232.57
+``ring_in_frame``       1      243.85
+``ring_out_data[7:0]``  8      226.33 to 229.21
+``ring_out_frame``      1      232.09
+``clk_ring``            1      195.61
+``rst_ring_n``          1      191.05
+``scan_mode``           1      257.77
+``scan_en``             1      228.01
+``scan_in[15:0]``       16     246.49 to 249.13, and 5.29 and 8.89 for
                                ``scan_in[12]`` and ``scan_in[13]``, 272.17
                                and 272.41 for ``scan_in[14]`` and
                                ``scan_in[15]``
-``scan_out[15:0]``      16     133.69 to 137.29
+``scan_out[15:0]``      16     133.93 to 137.53
 ======================  =====  ==========================================
 
 The north edge has no pins. The inputs of chains 0 to 11 stand together
@@ -602,27 +610,27 @@ what the two levels leave, down to the M9 straps of ``duc4``.
 ======  =====  ================  ================================  =========
 level   rail   drop              worst point                       run
 ======  =====  ================  ================================  =========
-top     VDD    0.89% (6.2 mV)    output buffer, antenna 3          duc4-3
+top     VDD    0.89% (6.2 mV)    output buffer, antenna 3          duc4-5
                                  (272.35, 33.65)
-top     VSS    0.77% (5.4 mV)    output buffer, antenna 2          duc4-3
-                                 (272.35, 62.83)
-lane    VDD    0.54% (3.8 mV)    upper input buffer (28.62, 27.22  lane-3
+top     VSS    0.77% (5.4 mV)    output buffer, antenna 1          duc4-5
+                                 (272.35, 181.63)
+lane    VDD    0.54% (3.8 mV)    upper input buffer (28.62, 27.22  lane-4
                                  in the lane)
-lane    VSS    0.47% (3.3 mV)    upper input buffer (28.62, 26.83  lane-3
+lane    VSS    0.47% (3.3 mV)    upper input buffer (28.62, 26.83  lane-4
                                  in the lane)
 ======  =====  ================  ================================  =========
 
-Together the levels drop 1.43% on VDD and 1.24% on VSS at worst, so the
-chip's grid may drop 1.57% (11.0 mV) on VDD and 1.76% (12.3 mV) on VSS. The
+Together the levels drop 1.43% on VDD and 1.23% on VSS at worst, so the
+chip's grid may drop 1.57% (11.0 mV) on VDD and 1.77% (12.4 mV) on VSS. The
 figures hold only if you connect every M9 strap, and they are estimates,
 because the macros' currents are assumed.
 
 The drop analysis of the top takes each of its two ramp tables at 1.5 mW and
 each of its four output buffers at 2.0 mW (11 mW), and each lane at the power
-of its own sign-off run, 20.0 mW at TT (run lane-3). The lane's own analysis
+of its own sign-off run, 20.0 mW at TT (run lane-4). The lane's own analysis
 takes its four single-port macros at 1.5 mW and its two input buffers at
-2.0 mW (10 mW). ``duc4`` draws 121.4 mW at TT on the sustained workload (run
-duc4-3), an estimate for the same reasons as for ``duc``.
+2.0 mW (10 mW). ``duc4`` draws 121.1 mW at TT on the sustained workload (run
+duc4-5), an estimate for the same reasons as for ``duc``.
 
 Clocks
 ~~~~~~
@@ -658,22 +666,24 @@ FF.
 What the constraints assume at ``clk_core``:
 
 * The pin is driven by a ``BUFx4_ASAP7_75t_R`` from an ideal edge. Into the
-  pin's net of 10.0 to 12.4 fF this gives a transition of 55.8 ps (rise) and
-  46.9 ps (fall) at SS, 37.1 ps at TT and 27.6 ps at FF.
-* The clock has no source latency. Every arrival of the block counts from
-  the edge at the pin, so the top adds its own latency up to the pin.
+  pin's net of 9.6 to 12.0 fF at SS (up to 13.5 fF at FF) this gives a
+  transition of 54.8 ps (rise) and 46.3 ps (fall) at SS, 36.7 ps at TT and
+  27.5 ps at FF, on the final layout of run duc4-5.
+* The source latency is 0 ps, early and late, on every clock. Every arrival
+  of the block counts from the edge at the pin, so the top adds its own
+  latency up to the pin.
 
 Deliver ``clk_core`` with a transition no slower than that. A slower edge
 delays the core family, and the window and insertion above were measured
 with this edge only. The Liberty models show how far the insertion moves: at
-SS the ``max_clock_tree_path`` of ``clk_core`` grows from 282.3 ps at an
-ideal edge to 310.5 ps at 311.5 ps of transition, the largest that the model
-allows.
+SS the rising ``max_clock_tree_path`` of ``clk_core`` grows from 283.7 ps at
+an ideal edge to 299.2 ps at 309.7 ps of transition, the largest that the
+model allows.
 
 Allow for the window and the insertion when you balance the chip's clock to
-the block. The port budgets count from the register nearest the mean arrival
-of each clock (Ports, drivers and loads, below), and the core family arrives
-300 plus or minus 15 ps after the edge at ``clk_core`` at SS.
+the block. The port budgets count from the register of the top nearest the
+mean arrival of each clock (Ports, drivers and loads, below), and the core
+family arrives 300 plus or minus 15 ps after the edge at ``clk_core`` at SS.
 
 Insertion in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -681,9 +691,11 @@ Insertion in the timing models
 As for ``duc``, each Liberty model's port arcs hold the routed clock tree,
 and every clock pin carries a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc, which the read-back requires. The models are
-written from the layout timed with the lanes' models, so their arcs need not
-match the flat figures above. At SS with the transition above, the
-``clk_core`` arcs read about 253 ps early and 290 ps late. Apply the block's
+written from both levels timed flat. At SS with the transition above, the
+rising ``clk_core`` arcs read about 252 ps early and 291 ps late, while the
+flat clock report puts ``clk_core``'s sinks at 293.9 to 306.1 ps. The gap was
+not traced. Balance your tree to the clock report's figures and the window,
+not to the arcs. Apply the block's
 derates to the ``duc4`` instance and give ``clk_core`` inputs the setup
 uncertainty of clk_div4 (88.9 ps in ``func``), as for ``duc``.
 
@@ -700,7 +712,7 @@ Scan
 The 16 chains keep their numbers, clocks and budgets at the pins, and chains
 0 to 11 and 13 pass through the lanes' own chains. The table gives the chains
 of the final netlists of both levels, as traced and shifted by the project's
-scan check in run checks-duc4-3. Every chain passed the shift.
+scan check in run duc4-5. Every chain passed the shift.
 
 =======  ========  ==========================================  ==========
 chain    clock     lane chains on the way                      flops
@@ -720,20 +732,28 @@ A full load therefore takes 4,418 shift cycles, against 1,485 for ``duc``.
 Ports, drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets, drivers and loads are those of ``duc``. The fronthaul pins stand
-in the middle of the west edge, so the deframer still abuts the block with
-short wires. Each budget counts from the arrival at the register nearest the
-mean of its clock. The table gives that arrival, late and early, in the
-layout as sign-off times it (run views-duc4-1).
+The budgets, drivers and loads are those of ``duc``. The fronthaul data pins
+stand in the middle of the west edge, with the tag, valid and ready pins
+about 30 um below them, so the deframer still abuts the block with short
+wires. Each budget counts from the arrival at the register of the top
+nearest the mean of its clock, as sign-off and the timing models count it.
+The table gives that arrival, late and early with derate, in the layout as
+sign-off times it (run views-duc4-3).
 
 ==========  =============  =============  =============
 clock       SS (ps)        TT (ps)        FF (ps)
 ==========  =============  =============  =============
-clk_core    315.6 / 268.2  230.6 / 197.7  183.8 / 158.0
-clk_fh      145.9 / 124.1  105.2 / 90.3   82.5 / 71.3
-clk_jesd    152.6 / 132.3  111.5 / 96.4   89.0 / 77.4
-clk_ring    89.6 / 74.2    64.0 / 53.5    50.7 / 42.7
+clk_core    315.7 / 266.4  230.1 / 195.4  183.3 / 156.9
+clk_fh      147.5 / 127.2  107.2 / 92.9   85.4 / 73.3
+clk_jesd    154.2 / 133.7  112.7 / 98.2   88.9 / 78.0
+clk_ring    86.6 / 71.7    61.5 / 51.3    48.0 / 40.6
 ==========  =============  =============  =============
+
+Both read-backs of the views count the budgets from the same registers. The
+project's flat checks read the parasitics before the constraints, so their
+budgets count from the register nearest the mean of the extracted arrivals
+of both levels. For clk_fh that register can stand in a lane, and in run
+views-duc4-2 it stood in lane 1, 4.1 ps later than the top's.
 
 Macro timing and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -749,29 +769,62 @@ Crosstalk
 ~~~~~~~~~
 
 No limit of the specification covers crosstalk, and the sign-off command
-does not time it. ``make check-duc4-crosstalk`` times the paths through the
-lanes' pins on the flat layouts of runs lane-4 and duc4-5 without and with
-the layout tool's estimate of switching neighbours, which counts every
-coupling to a neighbour that switches against the victim, with no timing
-windows. With the estimate, setup at SS misses by up to 947.5 ps on the
-frame timer's lockstep loop into the lanes (17.5 ps without), and hold at
-FF by 4.3 ps on ``scan_in[11]`` into lane 3's chain timed in mission mode.
-Run crosstalk-1 found the same on the layouts of runs lane-4 and duc4-4,
-and showed that the loop's loss lies mostly inside the lanes and in the
-top's own nets, not in the strip beside the lanes' east edges. Couplings
-between the top's wires and the lanes' wires, crosstalk on clock nets,
-glitches on quiet nets, shift mode and TT were not analysed. Time crosstalk
-with your own sign-off tool, with the lanes' and the top's extraction
-together.
+does not time it. ``make check-duc4-crosstalk`` times setup and hold through
+the lanes' pins on the flat layouts, once without and once with the
+switching-neighbour term of the layout tool's timer, in ``func`` and
+``shift`` at SS and FF. The term follows that timer's coupling factor. A
+late edge is delayed by its net's coupled share of the wire and by the
+neighbouring nets whose timing windows overlap the victim's. An early edge
+is hastened by that share, by the input slew and by the gate, with no
+window test.
+
+Worst slack in ps through the lanes' pins, on the layouts of runs lane-4 and
+duc4-5:
+
+======  ======  =====  ===========  ==========  =================
+mode    corner  check  without the  with the    endpoints below 0
+                       term         term        with the term
+======  ======  =====  ===========  ==========  =================
+func    SS      setup  +17.5        -947.5      10,710
+func    SS      hold   +48.4        +18.9       0
+func    FF      setup  +275.1       +5.8        0
+func    FF      hold   +33.2        -5.0        2
+shift   SS      setup  +2,163.2     +1,867.1    0
+shift   SS      hold   +48.4        +18.9       0
+shift   FF      setup  +3,443.5     +3,264.5    0
+shift   FF      hold   +33.2        -5.0        2
+======  ======  =====  ===========  ==========  =================
+
+The setup loss at SS in ``func`` lies on the frame timer's lockstep loop
+into the lanes. Run crosstalk-1 showed that it lies mostly inside the lanes
+and in the top's own nets, not in the strip beside the lanes' east edges.
+The hold miss at FF has two endpoints, both fed from ``scan_in[11]``: the
+scan input of lane 3's ``u_dsp.u_halfband1.odd_i[7][12]`` (-5.0 ps) and
+that of lane 3's ``u_input.read_gray[11]`` (-0.6 ps). They carry data only
+in shift mode. A delay cell of about 15 ps on the top's net into lane 3's
+scan-in pin would cure it. It was not applied before release 1.1, because
+it changes duc4's routed layout, which would then need to be signed off
+again, and the term is an estimate that no limit of the specification binds.
+Timed without the term, the paths through the lanes' pins hold +33.2 ps
+at FF.
+
+Couplings between the top's wires and the lanes' wires, crosstalk on clock
+nets, glitches on quiet nets and TT were not analysed. Time crosstalk with
+your own sign-off tool, with the lanes' and the top's extraction together.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make duc4-views`` writes the views from the routed ``duc4`` into
 ``build/duc4/handoff/``, after building the lane and ``duc4`` as far as
-needed. Each timing model is written in a session of its own corner with the
-lane's model of the same mode and corner, and from the constraints without
-their port drivers, as for ``duc``.
+needed. The abstract comes from duc4's layout. Each timing model is written
+in a session of its own mode and corner with both levels timed flat: the
+lanes' own netlist and SPEF are loaded under each copy with duc4's, as the
+flat checks load them, and the constraints are read without their port
+drivers, as for ``duc``. A lane's model is not used, because it lumps the
+top's wire at its output pin and times that wire from a slow edge, and
+models written through it read paths that leave a lane up to 7.8 ps better
+than flat.
 
 .. list-table::
    :header-rows: 1
@@ -804,9 +857,13 @@ read the lane's SPEF under each of the four lane instances. In ``duc4.gds``
 the 30 macros are empty cells under their macro names, and the top's
 stream-out must fill them.
 
-Unlike ``duc``, the views of ``duc4`` are not committed under ``handoff/``,
-and the sign-off command's rebuilt check does not apply to them. The
-read-back of run views-duc4-1, on the layout of run duc4-3, gave:
+As for ``duc``, the abstract and the six models are committed under
+``handoff/`` (``duc4.lef`` and ``duc4_func_ss.lib`` to
+``duc4_shift_ff.lib``), and ``make handoff`` renews them. The sign-off
+configuration of ``duc4`` checks them rebuilt, a check that did not yet
+apply in run duc4-5. The read-back of run views-duc4-3, on the layouts of
+runs lane-4 and duc4-5, allows each figure to read 3 ps better and 70 ps
+worse than the layout, and gave:
 
 .. list-table::
    :header-rows: 1
@@ -816,32 +873,39 @@ read-back of run views-duc4-1, on the layout of run duc4-3, gave:
      - result
      - run
    * - models against the layout, ``make check-duc4-views``
-     - pass: every port group within 1.7 ps better and 8.4 ps worse than
-       the layout, timed with the lanes' models, in both modes at SS, TT
-       and FF
-     - views-duc4-1
+     - pass: every port group within 2.5 ps better and 9.5 ps worse than
+       the routed ``duc4`` timed with the lanes' models, in both modes at
+       SS, TT and FF
+     - views-duc4-3
    * - abstract against the layout, ``make check-duc4-views``
      - pass: outline, 327 signal pins, the 47 straps of ``VDD`` and 48 of
        ``VSS``, blockages on M1 to M7
-     - views-duc4-1
+     - views-duc4-3
    * - models against both levels flat, ``make check-duc4-views-flat``
-     - fail: the models read up to 11.1 ps better than the flat layout on
-       the scan ports, and 3.2 ps better on the fronthaul inputs at FF
-     - views-duc4-1
+     - pass: every port group within 1.8 ps better and 7.5 ps worse than
+       both levels timed flat, in both modes at SS, TT and FF
+     - views-duc4-3
+   * - the lane's models against the flat layout, pin by pin,
+       ``make report-lane-views-flat``
+     - 36 figures outside the bound, all on ``scan_out``: three pins read
+       up to 13.1 to 13.2 ps better than flat (lane 1's ``scan_out[2]``
+       worst), every other lane pin at most 3 ps better
+     - views-duc4-3
 
-The flat difference comes from the lane's models, whose output arcs give a
-lane output 152 ps of transition into the top's wire where the lane's own
-buffer gives 12 ps, and time the next gate of the top about 9 ps early. It
-concerns paths that cross a lane's edge, of which the port groups have only
-the scan chains. Keep 12 ps of margin on the scan ports and 4 ps on the
-fronthaul inputs at the top until the lane's models are read back against
-the flat layout.
+The three lane pins are ``scan_out[0]``, ``[1]`` and ``[2]``, whose output
+buffers stand 35 to 64 um from the pins behind 730 to 1,130 ohm of wire. The
+lane's model lumps the top's wire at the pin, so a path that leaves by one of
+them reads early. Your models of ``duc4`` do not carry this error, because
+they are written flat. ``duc4``'s sign-off times the top with the lane's
+models and is therefore up to 13 ps optimistic on the scan-out paths of
+chains 0 to 11. The flat timing check covers them, with the lanes' own
+netlist and SPEF.
 
 What differs from duc
 ~~~~~~~~~~~~~~~~~~~~~
 
 =================================  =======================  ==============================
-item                               ``duc``                  ``duc4``
+item                               ``duc``                  ``duc4`` (runs lane-4, duc4-5)
 =================================  =======================  ==============================
 die                                206.01 x 171.99 um       277.614 x 231.660 um
 macros                             18                       30, 24 of them in the lanes
@@ -853,20 +917,21 @@ M9 straps of each net              19                       26
 static drop                        1.47% VDD, one level     0.89% top and 0.54% lane, VDD
 core-family window at SS           299 +/- 15 ps            300 +/- 15 ps
 longest scan chain                 1,485 flops              4,418 flops
-power, workload, TT                79.2 mW                  121.4 mW
-views under ``handoff/``           LEF and six models,      none
-                                   checked at sign-off
+power, workload, TT                79.0 mW                  121.1 mW
+views under ``handoff/``           LEF and six models,      LEF and six models,
+                                   checked at sign-off      written flat, checked at
+                                                            sign-off
 =================================  =======================  ==============================
 
 Open items of duc4
 ~~~~~~~~~~~~~~~~~~
 
-* The flat timing of both levels misses by 9.5 ps of setup at SS and 2.9 ps
-  of hold at FF, on paths inside lanes 0, 1 and 3 (run checks-duc4-3). The
-  sign-off of each level passes.
-* The models read better than the flat layout on the scan ports and the
-  fronthaul inputs (Hand-off views, above).
-* The top delivers the lanes' clock pins 136 to 148 ps after ``clk_core``,
-  over the plan's 120 ps. The lane's shorter tree makes up for it inside the
-  window.
+* The lane's models read three scan-out pins of each lane up to 13.2 ps
+  better than the flat layout, so duc4's sign-off is up to 13 ps optimistic
+  on those paths (Hand-off views, above). The flat timing passes on them.
+* With the layout tool's switching-neighbour term, hold at FF misses by
+  5.0 ps on two scan-in endpoints of lane 3 (Crosstalk, above).
+* The top delivers the lanes' clock pins up to 141.7 ps after ``clk_core``
+  at SS (derated, late), over the specification's 120 ps. The lane's shorter
+  tree makes up for it inside the window.
 * ``duc4.gds`` holds the 30 macros as empty cells.

@@ -572,15 +572,18 @@ timing budgets, the resets and both scan modes are those of ``duc``, and so is
 every rule of this guide. Two pins stand on another side: ``clk_core`` and
 ``rst_core_n`` enter on the east edge at the middle of the lane stack, where
 the clock root stands. The East stream is the same as at two lanes, with the
-same start after a reset or flush and the same latency. The combiner's extra
-stage above two lanes stays inside the block.
+same start after a reset or flush and the same latency. Above two lanes the
+combiner registers each lane's word once more before its accumulators, but
+the release of an index keeps its cycle, so the extra stage is not seen at
+the pins.
 
 Every port is still registered. The scan inputs of chains 0 to 11 and 13
 and the scan outputs of chains 0 to 11 meet the end flops of the lanes' own
-chains, and every other port meets a register of the top. The budgets count
-from the mean clock arrival at the registers of ``duc4``, which differs from
-that of ``duc``. The integration notes give those arrivals, with the
-position and layer of every pin.
+chains, and every other port meets a register of the top. The budgets are
+those of ``duc``. Each counts from the register of the top nearest the mean
+arrival of its clock, whose arrival differs from that in ``duc``. The
+Integration notes (Four-lane block) give those arrivals for the final layout,
+with the position and layer of every pin and the timing models to use.
 
 On one stimulus with lanes 2 and 3 disabled, the testbench sees the same
 East timing at both lane counts. The first sample after a core reset leaves
@@ -617,8 +620,11 @@ With 16 streams the flow control rule is unchanged: send the enabled streams
 interleaved in sample-time order, with no stream more than 24 words ahead of
 any other enabled stream. The scan chains keep their numbers and clocks at
 the pins. Inside ``duc4``, chains 0 to 11 and chain 13 pass through the
-lanes' own chains (Apurimac-DUC specification, Four-lane derivative), so the
-chains are longer than in ``duc``:
+lanes' own chains (Apurimac-DUC specification, Four-lane derivative): top
+chain ``3l + k`` runs through chain ``k`` of lane ``l``, and chain 13 through
+chain 3 of lanes 0 to 3 before the top's clk_fh flops. The chains are
+therefore longer than in ``duc``. The lengths are those of the final
+netlists, traced and shifted by the project's scan check:
 
 =======  ========  ================  ================
 chain    clock     ``duc`` (flops)   ``duc4`` (flops)
