@@ -1,5 +1,150 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of Apurimac-DUC holds three levels, each signed off at SS (0.63 V,
+100 C) with clk_core at 1,350 MHz in the modes ``func`` and ``shift``:
+
+* ``duc4``, the product's four-lane block, with 30 memory macros. Its carrier
+  lane is hardened once as the level ``lane`` and placed four times, and the
+  top holds the deframer, the register ring, the clocks and resets, the ramp
+  tables, the combiner, the final interpolator and the East port around the
+  lanes.
+* ``lane``, the hardened carrier lane, with six macros.
+* ``duc``, the two-lane block of release 1.0, built again on the fixed RTL.
+
+Release 1.1 is commit 7e2b573, signed off by run release-2: ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with an empty
+build folder and an empty ``HOME`` (runs/release-2.rst). Commits after it
+change only the README, runs/ and these notes.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The GMSK synthesizer took an idle stream's bit count and power from burst
+  queue data that was never read, so its zero samples were unknown in a
+  four-state simulation (run bench-4). An idle stream's step now carries the
+  rising gain and no power (commit 15a4978). The fix changes the lanes of
+  ``duc`` too, so ``duc`` was built and signed off again (runs signoff-9 and
+  signoff-10). Every testbench run passes in four-state mode at both lane
+  counts (``make test-fourstate``).
+* ``duc``'s ECO stage now moves the whole core-derived clock family into the
+  window of 299 +/- 15 ps by the threshold-voltage flavour of the two buffers
+  between the ``clk_core`` pin and the first branching. The family stands at
+  290.3 to 308.5 ps (run signoff-10).
+* The four-lane derivative ``duc4`` and its hardened lane are new. The lane's
+  three core-family clock ports are fed by branches of their own from an east
+  clock root at the middle of the lane stack, and the lane is closed against
+  the clocks that the top delivers to it, with inter-clock uncertainty and a
+  port slew range derived from the flat layout (specification, Lane clock
+  context; runs diag-1, context-1 and lane-4).
+* duc4's ECO balances the lanes' branches and then trims every chain cell by
+  threshold-voltage flavour on the final routes, which moves a cell by 3 to
+  9 ps without changing a wire, and narrows the top's own trees the same way.
+  The twelve lane branches stand at 298.1 to 302.5 ps (runs clock-spread-1
+  and duc4-5).
+* Every legalization of duc4 holds its core-family registers in the east
+  column as a placement region, so no core-family sink of the top stands
+  where the clock cannot reach it in the window (run duc4-5).
+* duc4's timing models are written from both levels timed flat, because the
+  lane's models read paths that leave a lane by three of its scan-out pins
+  better than the layout (run views-duc4-3).
+* The project's own checks time duc4 flat across both levels: timing at SS,
+  TT and FF in both modes, the clock report with the window and the lane's
+  clock context, the crossing report, the clock spread by branch, the
+  crosstalk estimate, the SLVT share, the drop shares, the floorplans of both
+  levels, the scan shift through every chain, the divider phase and the
+  four-state reset (``make checks-duc4``, with ``make check-duc4-selftest``).
+* CI builds all three levels side by side through routing, and duc4 through
+  its ECO (run ci-1).
+
+Levels and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+==========  ==============  ====================  ==========================
+level       sign-off        final DEF sha256      project checks
+==========  ==============  ====================  ==========================
+``duc``     SIGNOFF PASS    465562ebf24f1a01...   every check of ``duc``
+``lane``    SIGNOFF PASS    3b424c9a18fda7cd...   equivalence
+``duc4``    SIGNOFF PASS    6fd1b41da0b04546...   every check of ``duc4``,
+                                                  flat, and its views
+==========  ==============  ====================  ==========================
+
+The release run rebuilt the layouts of runs signoff-10, lane-4 and duc4-5
+exactly, so their figures are the release's. The README gives the targets
+against the measured results of both blocks.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Each block's abstract and six timing models (both modes at SS, TT and FF)
+are committed under ``handoff/`` and proved equal to the rebuilt ones at
+sign-off. ``make views`` and ``make duc4-views`` also write the GDS, the
+netlists, the SPEF and the SDC of each mode, and duc4's hand-off carries the
+lane's netlist and SPEF for flat timing. The models were read back against
+the layouts at every mode and corner, with a bound of 3 ps better and 70 ps
+worse than the layout:
+
+================================================  ===========================  =============
+read-back                                         result                       run
+================================================  ===========================  =============
+``duc``'s models against the routed ``duc``       pass, at most 62.6 ps worse  signoff-10
+``duc4``'s models against the routed ``duc4``     pass, at most 2.5 ps better  views-duc4-3
+with the lane's models                            and 9.5 ps worse
+``duc4``'s models against both levels flat        pass, at most 1.8 ps better  views-duc4-3
+                                                  and 7.5 ps worse
+the lane's models against the flat layout, pin    three scan-out pins up to    views-duc4-3
+by pin                                            13.2 ps better, every other
+                                                  pin at most 2.8 ps
+both abstracts against their layouts              pass                         signoff-10,
+                                                                               views-duc4-3
+================================================  ===========================  =============
+
+Open items
+~~~~~~~~~~
+
+These are known, are listed in the README, and do not stop sign-off:
+
+* Crosstalk is bound by no limit of the specification and is not timed by
+  the sign-off command. With the layout tool's switching-neighbour term,
+  duc4's flat setup at SS in ``func`` misses by up to 947.5 ps on the frame
+  timer's lockstep loop, mostly inside the lanes and the top's own nets, and
+  hold at FF misses by 5.0 ps in both modes on two scan-in endpoints of lane
+  3 (run crosstalk-1). A delay cell of about 15 ps on the top's net into lane
+  3's scan-in pin would cure the hold miss, and was not applied.
+* The lane's models read ``scan_out[0..2]`` up to 13.2 ps better than the
+  layout, because their output buffers stand 35 to 64 um from the pins, so
+  duc4's own sign-off is that much optimistic on those scan-out paths. The
+  flat timing covers them, and duc4's models do not carry the error (run
+  views-duc4-3).
+* duc4's models give ``clk_core`` clock-tree arcs of about 252 ps early and
+  291 ps late at SS, below the flat clock report's 293.9 to 306.1 ps. The gap
+  was not traced, and the integration notes tell the ASIC top to balance to
+  the clock report.
+* duc4's core-family window keeps 0.8 ps of room at its lower edge at SS
+  (285.8 ps against 285), and the clk_div4 span grows from 26.3 ps at SS to
+  32.3 ps at FF, inside the limits (45.9 ps derated) (run duc4-5).
+* The top delivers the lanes' clock pins up to 141.7 ps after ``clk_core``
+  (derated, SS), over the specification's 120 ps, and the lanes' shorter
+  trees make up for it inside the window (run duc4-5).
+* ``duc`` keeps the open items of release 1.0 below: two lanes and 18
+  macros, the typical-only macro models, the input buffers' edited abstract,
+  no placement fence, and the flush hold that no test shortens.
+
+Rebuilding
+~~~~~~~~~~
+
+Link ``build`` to an empty scratch folder in a clean checkout of the
+release commit and run ``make signoff SIGNOFF_FLAGS=--release``. It builds
+duc beside the lane and then duc4, each on 8 threads, and then runs the
+sign-off command and the project's checks of each level in turn. The release
+run took 2 h 27 min (8,795 s) on the 15-core machine, and each sign-off run
+needs about 36 GB of memory.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Apurimac-DUC is the transmit digital up-converter ``duc`` as one
 flat ASAP7 block at ``NUM_LANES = 2``, with 86,710 synthesized cells and 18
@@ -7,7 +152,7 @@ memory macros, signed off at SS (0.63 V, 100 C) with clk_core at 1,350 MHz in
 the modes ``func`` and ``shift``.
 
 Contents
---------
+~~~~~~~~
 
 =====================  ===================================  ==========================================
 part                   where                                content
@@ -41,7 +186,7 @@ Every view is rebuilt from the sources by ``make views``. The integration
 notes give the checks that compare the committed views with the built ones.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 is commit 01ed240, signed off by run release-1: ``make signoff``
 with the release form of the sign-off command in a fresh clone of that commit
@@ -117,7 +262,7 @@ model gives every clk_core input the largest setup uncertainty of the core
 family (runs/views-1.rst).
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 Fixed before this release. A fronthaul reset (``rst_fh_n``) that fell while
 an OFDM stream was starving with a sample debt played old words of the
@@ -165,7 +310,7 @@ the scan shift of the final netlist instead. The power comes from a workload
 simulation without cell delays, so glitch power is left out.
 
 Rebuilding and signing off
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 You need the tools listed in Apurimac-DUC (Building). Link ``build`` to an
 empty scratch folder in a clean checkout of the release commit, then run the

@@ -60,12 +60,13 @@ checks-duc4-4   4         flat checks    +9.2 flat    0          10.6 FF    n/a 
 ci-7            2, 4      CI, early      n/a          n/a        n/a        0       0      n/a
 ci-8            2, 4      CI, det. rte   n/a          n/a        n/a        0       0      n/a
 clock-spread-1  4         flat clocks    n/a          n/a        n/a        n/a     n/a    n/a
-crosstalk-1     4         flat timing    -933.6 xtalk n/a        -10.2 FF   n/a     n/a    n/a
+crosstalk-1     4         flat timing    -933.6 est.  n/a        -10.2 FF   n/a     n/a    n/a
 signoff-10      2         sign-off       +52.1 func   0          10.9 FF    0       0      86,544 cells
 duc4-5          4         sign-off       +25.3 func   0          5.9 FF     0       0      17,954 own
 ci-9            2, 4      CI, ECO        n/a          n/a        n/a        0       0      n/a
 views-duc4-2    4         views          +25.3 func   0          5.9 FF     0       0      17,954 own
 views-duc4-3    4         views          +25.3 func   0          5.9 FF     0       0      17,954 own
+release-2       2, 4      release        +17.9 func   0          5.9 FF     0       0      three levels
 ==============  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
@@ -73,12 +74,15 @@ equiv-1_, signoff-3_, signoff-4_, ibuf-1_, ci-1_, mutants-2_, skew-2_,
 views-1_, signoff-5_, ci-2, ci-3, ci-4 and ci-5 (recorded with ci-1), signoff-6_, signoff-7_, release-1_,
 equiv-2_, signoff-8_, bench-2_, lane-1_, equiv-3_, lane-2_, duc4-1_, checks-duc4-1_, duc4-2_,
 checks-duc4-2_, bench-3_, lane-3_, duc4-3_, checks-duc4-3_, bench-4_, views-duc4-1_, diag-1_, context-1_,
-signoff-9_, lane-4_, duc4-4_, checks-duc4-4_, clock-spread-1_, crosstalk-1_, signoff-10_, duc4-5_, views-duc4-2_ and views-duc4-3_ (ci-6 to ci-9 are recorded with ci-1). Rows of the lane give its own figures, and the sign-off rows of duc4 time the top through the
+signoff-9_, lane-4_, duc4-4_, checks-duc4-4_, clock-spread-1_, crosstalk-1_, signoff-10_, duc4-5_, views-duc4-2_, views-duc4-3_ and release-2_ (ci-6 to ci-9 are recorded with ci-1). Rows of the lane give its own figures, and the sign-off rows of duc4 time the top through the
 lane's models; the flat rows of duc4 read both levels together. The placement run place-2 is the first at two lanes with
 the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
 the ECO stage before sign-off. ``signoff.csv`` holds the main figures of the
-last whole run, written by the sign-off command's ``--record``.
+last whole run, written by the sign-off command's ``--record``. The release-2
+row gives the worst figure over its three levels (the lane's setup and duc4's
+hold). The crosstalk-1 row gives the estimate with the switching-neighbour
+term.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -128,3 +132,4 @@ last whole run, written by the sign-off command's ``--record``.
 .. _duc4-5: duc4-5.rst
 .. _views-duc4-2: views-duc4-2.rst
 .. _views-duc4-3: views-duc4-3.rst
+.. _release-2: release-2.rst
