@@ -60,6 +60,19 @@ What changed since 1.0
 * CI builds all three levels side by side through routing, and duc4 through
   its ECO (run ci-1).
 
+RTL
+~~~
+
+The derivative's RTL was frozen at commit 6567dbd. Commit 2020605 added
+``duc4``, gave the lane its scan ports and removed its unused parameter and
+input, so that one layout serves every copy (review row D3), and carried the
+combiner's addend one more cycle above two lanes (review row D2). Commit
+6567dbd wired the lanes' scan pins as duc4 stitches them. Up to that freeze
+``duc`` synthesized to the netlist of release 1.0 byte for byte (run
+equiv-2). Commit 15a4978 then changed the GMSK synthesizer, with the
+four-state runs of run bench-4 as the reason, and is the RTL of release 1.1
+for all three levels.
+
 Levels and sign-off
 ~~~~~~~~~~~~~~~~~~~
 
