@@ -257,3 +257,10 @@ The critical path is now the lane and then duc4, ending with duc4's ECO.
 CI rebuilt the signed-off databases byte for byte: the lane's routed
 database, duc's routed database and duc4's ECO database have the sha256 of
 the main build's (333b5456..., 3c133e05..., 97367a5b...).
+
+Run ci-10
+---------
+
+``.ci/run`` in a fresh clone of commit e381ffe (release 1.1 with its notes),
+with an empty ``HOME`` and an empty build folder, passed in 1,070 s on the
+15 cores, against ci-9's 1,364 s. It ran on an otherwise idle machine.
