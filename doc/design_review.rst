@@ -56,8 +56,9 @@ CI, and ``make`` targets are the project's own checks.
        ``fh_ready`` after about 30 words and holds it low for about 67 us,
        while the other 19 regions run empty and play zeros.
      - serious
-     - The deframer must interleave the streams in sample-time order, no
-       stream more than 24 words ahead of another. ``fh_ready`` falls only
+     - The deframer must send each OFDM word before ``frame_timer`` reaches
+       the index of its first sample and no more than 96 indices (24 words)
+       before, in any order of words and streams. ``fh_ready`` falls only
        in reset, during a flush, or when an enabled region has fewer than
        four free words. Words for absent or disabled lanes and full regions
        are dropped and counted, descriptors whole.

@@ -139,12 +139,15 @@ lane reset until its lane's data path stops at the disable index. Free words
 are counted from the read pointer as last seen across the clock crossing, so
 the count can lag by a few clk_fh cycles but is never too high.
 
-Because one full region stops the port for every stream, you must send the
-OFDM streams interleaved in sample-time order, with no stream more than 24
-words ahead of any other enabled stream. The sample time of word ``w`` of a
-stream is ``S + 4w``, where ``S`` is the index at which the stream started or
-last restarted (see Lane control). A word must arrive before its first sample
-is due, or the stream underflows.
+Because one region stops the port for every stream, each OFDM word must be
+sent in a window of 96 indices (24 words) before the index at which it is due.
+Word ``w`` of a stream is due at index ``S + 4w``, where ``S`` is the index at
+which the stream started or last restarted (see Lane control). Send it after
+``frame_timer`` has reached ``S + 4w - 96`` and before it reaches ``S + 4w``.
+A word sent later makes the stream underflow. Within the window the order of
+words and streams is free, at any number of lanes. The window keeps every
+region at 26 words or fewer as the port counts them, and the port stops at 29
+(Apurimac-DUC specification, Fronthaul input).
 
 Send the descriptors of a GSM stream in start order, each at least 64 input
 indices before its start, and keep no more than 16 of one stream waiting to
@@ -181,9 +184,14 @@ first rule in the table that it matches.
    * - low half followed by a word of its lane other than its high half (the
        low half counts)
      - lane's ``DROPPED_WORDS``
+   * - low half still waiting for its high half when its lane stops
+     - lane's ``DROPPED_WORDS``
 
 A descriptor therefore enters the burst queue whole or not at all. Words of
-other lanes can come between a low half and its high half.
+other lanes can come between a low half and its high half, and so can kind-3
+words, which belong to no lane. Words left in a lane's regions when it stops
+are discarded at its next lane reset, or at an earlier fronthaul flush, and
+are not counted.
 
 OFDM streams
 ~~~~~~~~~~~~
@@ -324,7 +332,7 @@ the value last written, also where that value has not taken effect yet.
 ``LANE_STATUS`` bit 0 is set at the end of the lane reset and cleared once the
 combiner has summed the last index of the lane's window (``4 * S_off - 1``).
 Bit 1 is set during the lane reset. Bit 2 is set when the lane started later
-than its ``S`` and is cleared at the next enable.
+than its ``S`` and is cleared when the next lane reset begins.
 
 Tables
 ------
@@ -378,7 +386,9 @@ Its first contribution to the combiner is at mixer index ``m = 4 * S_on``.
 write. Three ring frames (a read of ``FRAME_TIMER`` and the two writes) take
 about 15 indices, so ``FRAME_TIMER`` plus 80 is a safe choice. A lane whose
 ``S`` has passed when its reset ends starts at the next index instead, which
-becomes ``S_on``, and sets ``LANE_STATUS`` bit 2.
+becomes ``S_on``, and sets ``LANE_STATUS`` bit 2. ``S`` has passed when
+``S - frame_timer`` is negative as a signed 32-bit number, with
+``frame_timer`` taken after an advance in the same clk_div4 cycle.
 
 Disable. When the enable goes from 1 to 0, the lane keeps running until the
 input index reaches ``S_off = S``. The combiner counts the lane as zero from
@@ -396,9 +406,14 @@ Restart after a fronthaul flush. A flush leaves the OFDM streams of a running
 lane playing zeros, without counting underflows. The first ``LANE_SWITCH``
 write that clk_div4 takes after the lane's flush has ended restarts all four
 streams with ``q = 0`` at the written index, or at once if that index has
-passed. Write it after ``fh_ready`` has risen again. A GSM lane keeps its
-burst queue through a flush, and only the descriptor halves in its regions are
-lost.
+passed. Write it after ``fh_ready`` has risen again. A flush has the same
+effect on a lane whose reset has ended but which has not reached ``S_on``.
+The streams then play zeros from ``S_on`` until the restart, which starts them
+at the later of the written index and ``S_on``. A flush that ends within the
+lane reset has no effect. A lane reset that runs after the flush, for an
+enable held behind a disable, clears the flush's effect, and the new window
+plays from its ``S_on`` with no restart write. A GSM lane keeps its burst
+queue through a flush, and only the descriptor halves in its regions are lost.
 
 A disabled lane keeps its tables, registers, region pointers and enable logic
 running, so you can load it, read it and flush it at any time.
@@ -514,11 +529,15 @@ table, counter or port, or states that their order is free.
        and the combiner does not wait for it there.
    * - Lane enabled while others run
      - The other lanes are not disturbed. The new lane adds nothing below
-       ``m = 4 * S_on``, and its words are required from that index on.
+       ``m = 4 * S_on``. Its words are sent after its lane reset, in the
+       window given under Flow control.
    * - Enable written before a disable has reached ``S_off``
      - The enable is held. Once ``LANE_STATUS`` bit 0 has cleared, the lane
        reset runs and the lane starts at the ``S`` in ``LANE_SWITCH`` when
        that reset ends, or late by the rule for a late start.
+   * - Disable written while an enable is held
+     - The enable is withdrawn. The lane stops at the ``S_off`` already set
+       and stays stopped, and ``LANE_SWITCH`` can be written again at once.
    * - Disable written during the lane reset
      - The reset completes, and the disable then acts as written.
    * - ``LANE_SWITCH`` written while the lane runs
@@ -585,12 +604,12 @@ arrival of its clock, whose arrival differs from that in ``duc``. The
 Integration notes (Four-lane block) give those arrivals for the final layout,
 with the position and layer of every pin and the timing models to use.
 
-On one stimulus with lanes 2 and 3 disabled, the testbench sees the same
-East timing at both lane counts. The first sample after a core reset leaves
-at the 32nd clk_jesd edge after ``rst_core_n`` rises. With clk_jesd at
-0.913 ns, faster than the pipeline, the stream restarts after an East flush
-at the 201st to 207th clk_jesd edge after ``rst_jesd_n`` rises, with 3 to 7
-samples lost.
+At both lane counts the first sample after a core reset leaves at the 32nd
+or 33rd clk_jesd edge after ``rst_core_n`` rises, with ``rst_jesd_n`` high,
+depending on where the release falls in the clk_jesd cycle. The edge at which
+the stream restarts after an East flush, and the samples lost, vary with the
+phase of the release and the lanes in use, within the bound given under
+Resets.
 
 Wherever this guide counts lanes, ``duc4`` has lanes 0 to 3:
 
@@ -616,15 +635,14 @@ Each of lanes 0 to 3 has its own ``LANE_CTRL``, ``LANE_SWITCH``,
 list, at the addresses of the register map and the table map with ``l`` = 0
 to 3. The ramp tables are still shared by all lanes.
 
-With 16 streams the flow control rule is unchanged: send the enabled streams
-interleaved in sample-time order, with no stream more than 24 words ahead of
-any other enabled stream. The scan chains keep their numbers and clocks at
-the pins. Inside ``duc4``, chains 0 to 11 and chain 13 pass through the
-lanes' own chains (Apurimac-DUC specification, Four-lane derivative): top
-chain ``3l + k`` runs through chain ``k`` of lane ``l``, and chain 13 through
-chain 3 of lanes 0 to 3 before the top's clk_fh flops. The chains are
-therefore longer than in ``duc``. The lengths are those of the final
-netlists, traced and shifted by the project's scan check:
+The 16 streams are sent in the window given under Flow control, as at two
+lanes. The scan chains keep their numbers and clocks at the pins. Inside
+``duc4``, chains 0 to 11 and chain 13 pass through the lanes' own chains
+(Apurimac-DUC specification, Four-lane derivative): top chain ``3l + k`` runs
+through chain ``k`` of lane ``l``, and chain 13 through chain 3 of lanes 0 to
+3 before the top's clk_fh flops. The chains are therefore longer than in
+``duc``. The lengths are those of the final netlists, traced and shifted by
+the project's scan check:
 
 =======  ========  ================  ================
 chain    clock     ``duc`` (flops)   ``duc4`` (flops)

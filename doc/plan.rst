@@ -86,7 +86,9 @@ indices after the ``frame_timer`` value at the time of the write, and an enable
 that follows a disable at ``S1`` needs ``S >= S1 + 96`` to start on time,
 because the lane reset begins only once the combiner has passed ``4 * S1``. A lane whose
 ``S`` has passed when its reset ends starts at the next index, and sets
-``LANE_STATUS.late_start``.
+``LANE_STATUS.late_start``. ``S`` has passed when ``S - frame_timer`` is
+negative as a signed 32-bit number, with ``frame_timer`` taken after an
+advance in the same clk_div4 cycle.
 
 Disable. When ``LANE_CTRL.enable`` goes from 1 to 0 the lane keeps running,
 and keeps taking fronthaul words, until the input index reaches
@@ -138,9 +140,25 @@ same lane other than its high half is dropped.
 ``fh_ready`` is one registered bit for all streams. It is low during any reset
 behind the port, during a flush, and while any enabled stream's region has
 fewer than four free words, counted from the write pointer and the read
-pointer as last seen across the crossing. The deframer must therefore send the
-streams interleaved in sample-time order, with no stream more than 24 words
-ahead of any other enabled stream.
+pointer as last seen across the crossing. Because one region stops the port
+for every stream, the deframer must send each OFDM word in a window before the
+index at which it is due. Word ``w`` of a stream is due at ``S + 4w``, where
+``S`` is the index at which the stream started or last restarted. It is sent
+after ``frame_timer`` has reached ``S + 4w - 96`` and before it reaches
+``S + 4w``. Within that window the order of words and streams is free.
+
+The lead of 24 words (96 indices) follows from the region. A region holds 32
+words and stops the port at 29 in use, when fewer than four are free, so 28
+can wait in it. A word is freed when its last sample is read, and the port
+sees the freed word through the read pointer's Gray register, the two
+synchronizer stages and the ``fh_ready`` register, at most five clk_div4
+cycles and four clk_fh cycles (about 25 ns) after the index is taken. A
+running lane takes an index at most every seven clk_div4 cycles (20.7 ns), so
+``frame_timer`` moves on by one index at most in that time. The port therefore
+counts at most 26 words in use for a stream sent 24 words ahead: the 24, the
+word in play and the word whose release is still crossing. The four free words
+cover the three transfers that the port register and the registered
+``fh_ready`` let in before the count includes them.
 
 OFDM streams
 ------------
@@ -276,7 +294,9 @@ Each stream has a 32-bit phase ``P`` and a frequency word ``F``. Mixer sample
 ``F`` is ``STREAM_FREQ[a]`` of its lane, taken at the lane reset. For a GSM
 stream the hop word read for a burst travels with the burst's first sample,
 and ``F`` takes it at the first mixer sample of the burst (``m = 4 * start``)
-before ``P`` advances. ``P`` and ``F`` are 0 after the lane reset.
+before ``P`` advances. ``P``, and ``F`` of a GSM stream, are 0 after the lane
+reset. ``P`` advances only with a mixer sample, so for an OFDM stream it is 0
+at the lane's first mixer index ``m = 4 * S_on``.
 
 The rotation is a CORDIC in rotation mode on the sample itself:
 
