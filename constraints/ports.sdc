@@ -65,11 +65,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$outside -max [lindex $port_budget(scan) 1] [get_ports "scan_out\[$chain\]"]
 }
 
-# Scan controls
-# Only shift mode gives them a budget. Mission mode holds them constant, and
-# the layout leaves them untimed because they reach every clock domain.
+# Scan enable
+# scan_mode is static and held by case analysis in both modes, so it has no
+# budget. Shift mode times scan_en on clk_core with the scan budget, because
+# it changes between shift and capture. Mission mode holds it low, and the
+# layout leaves it untimed because it reaches every clock domain.
 if {$sdc_mode eq "shift"} {
   set outside [at_mean_arrival clk_core]
-  set_input_delay {*}$outside -min 0.0 [get_ports {scan_mode scan_en}]
-  set_input_delay {*}$outside -max [lindex $port_budget(scan) 0] [get_ports {scan_mode scan_en}]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$outside -max [lindex $port_budget(scan) 0] [get_ports scan_en]
 }

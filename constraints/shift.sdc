@@ -3,10 +3,11 @@ set sdc_mode shift
 source constraints/clocks.sdc
 
 # Scan shift
-# Shift holds both scan controls high. scan_mode opens the divider gates and
-# releases the synchronous resets, and scan_en opens the lane gates and
-# selects the scan input of every scan flop.
-set_case_analysis 1 [get_ports {scan_mode scan_en}]
+# Shift holds scan_mode high, which opens the divider gates and releases the
+# synchronous resets. scan_en stays free and is timed from its budget, so its
+# paths to the lane gates and to the scan enable of every flop are checked, and
+# so are both inputs of every scan flop.
+set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/ports.sdc
 source constraints/crossings.sdc

@@ -278,7 +278,8 @@ What the top must hold
 ``scan_mode`` and ``scan_en`` must be driven low and held static in mission
 mode, from the chip's test controller or by a tie. The ``func`` constraints
 set both to 0 by case analysis, so the block's mission timing does not hold
-if either one moves.
+if either one moves. ``scan_mode`` is held at 1 in shift mode too and is timed
+in neither mode, so it must change only while the port clocks are stopped.
 
 ``fh_ready`` is cleared asynchronously by ``rst_fh_n`` and by ``rst_core_n``,
 and ``jesd_valid`` by ``rst_jesd_n`` and by ``rst_core_n``. That clear is not
@@ -294,7 +295,11 @@ In shift mode ``scan_mode`` and ``scan_en`` are high, every reset pin is held
 high and every port clock runs at 200 MHz. ``scan_mode`` opens the divider
 gates, so chains 0 to 12 shift on clk_core alone. The scan ports take 1.0 ns
 of outside delay on their chain's clock in shift mode. In mission mode they
-carry no data and keep 100 ps.
+carry no data and keep 100 ps. The ``shift`` constraints hold ``scan_mode``
+alone by case analysis and time ``scan_en`` from its 1.0 ns budget on
+clk_core, to the scan enable of every flop and to the lane gates, so
+``scan_en`` can change between shift and capture cycles and has settled by
+the next clk_core edge.
 
 The table gives the chains of the final netlist, as traced and shifted by
 ``make check-scan`` in the project's checks on the layout of signoff-10.

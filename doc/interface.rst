@@ -481,7 +481,12 @@ Scan
 mode both are high, every port clock runs at 200 MHz and every reset pin is
 held high. ``scan_mode`` opens the divider gates, so clk_div2 and clk_div4 are
 clk_core, and releases every synchronous reset. ``scan_en`` opens the lane
-gates.
+gates and selects the scan input of every scan flop.
+
+``scan_mode`` is static and untimed in both modes, so change it only while the
+port clocks are stopped. ``scan_en`` is timed in shift mode with the 1.0 ns
+input budget on clk_core: it may change up to 1.0 ns after a clk_core edge and
+has settled at every scan flop and lane gate by the next edge at 200 MHz.
 
 There are 16 chains, one per bit of ``scan_in`` and ``scan_out``. Chains 0 to
 12 run on the clk_core family, chain 13 on clk_fh, chain 14 on clk_jesd and

@@ -525,9 +525,11 @@ Scan
 Mode ``func`` is the mission mode. Mode ``shift`` runs every port clock at
 200 MHz with ``scan_mode`` and ``scan_en`` high. ``scan_mode`` opens the
 divider gates, so clk_div2 and clk_div4 are clk_core, and releases every
-synchronous reset. ``scan_en`` opens the lane gates. There are 16 chains, each
-on one port clock: 13 on the clk_core family and one each on clk_fh, clk_jesd
-and clk_ring. The ``reset_sync`` flops, the two port flops cleared by reset
+synchronous reset. ``scan_en`` opens the lane gates. ``scan_mode`` is static
+and held by case analysis in both modes, and the ``shift`` constraints time
+``scan_en`` from the scan ports' 1.0 ns budget on clk_core. There are 16
+chains, each on one port clock: 13 on the clk_core family and one each on
+clk_fh, clk_jesd and clk_ring. The ``reset_sync`` flops, the two port flops cleared by reset
 (``fh_ready``, ``jesd_valid``) and the first stage of every synchronizer stay
 out of the chains.
 
@@ -775,12 +777,13 @@ edge. The pins lie on M4 and M6, three M4 or two M6 tracks apart.
 
 The budgets are maximum outside delays in mission mode, counted from the
 clock's mean arrival at the lane's registers. Every minimum delay is 0, and
-in shift mode every port has 1,000 ps against the 5,000 ps scan clock. Every
-outside delay carries the 30 ps clock window between the top's sinks and the
-lane's, because one lane layout must meet the latest of them
-(``constraints/lane/ports.sdc``). In the clock column, lane_div4 is the
-clk_lane_div4 clock of the gated branch, and "chain end" means the clock of
-the register at that end of the scan chain (Lane clock context).
+in shift mode every port but the static ``scan_mode`` has 1,000 ps against
+the 5,000 ps scan clock. Every outside delay carries the 30 ps clock window
+between the top's sinks and the lane's, because one lane layout must meet the
+latest of them (``constraints/lane/ports.sdc``). In the clock column,
+lane_div4 is the clk_lane_div4 clock of the gated branch, and "chain end"
+means the clock of the register at that end of the scan chain (Lane clock
+context).
 
 =====================================  ====  ====  ==========  ===============
 lane ports                             dir   edge  clock       outside delay
@@ -818,7 +821,8 @@ lane ports                             dir   edge  clock       outside delay
 ``scan_out[2:0]``                      out   east  chain end   2,622.65
 ``scan_in[3]``                         in    west  clk_fh      100
 ``scan_out[3]``                        out   west  clk_fh      100
-``scan_mode``, ``scan_en``             in    east  static      shift mode only
+``scan_mode``                          in    east  static
+``scan_en``                            in    east  clk_div4    shift mode only
 ``clk_div4_free``                      in    east  clk_div4
 ``clk_lane_div4``                      in    east  lane_div4
 ``clk_lane_div2``                      in    east  clk_div2

@@ -4,9 +4,9 @@ set sdc_mode shift
 source constraints/clocks.sdc
 
 # Scan shift
-# Shift holds both scan controls high. scan_mode opens the divider gates and
-# scan_en the lane gates.
-set_case_analysis 1 [get_ports {scan_mode scan_en}]
+# Shift holds scan_mode high, which opens the divider gates. scan_en stays free
+# and is timed from its budget, to the lane gates and into every lane.
+set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/ports.sdc
 # Search the crossings inside duc's own logic alone

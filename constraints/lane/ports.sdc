@@ -174,10 +174,11 @@ for {set chain 0} {$chain < 4} {incr chain} {
   }
 }
 
-# Scan controls
-# Only shift mode gives them a budget, as in duc.
+# Scan enable
+# Shift mode times scan_en on clk_div4 with the scan budget, as in duc, and
+# scan_mode, held by case analysis, has none.
 if {$sdc_mode eq "shift"} {
   set outside [at_mean_arrival clk_div4]
-  set_input_delay {*}$outside -min 0.0 [get_ports {scan_mode scan_en}]
-  set_input_delay {*}$outside -max [lindex $port_budget(scan) 0] [get_ports {scan_mode scan_en}]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$outside -max [lindex $port_budget(scan) 0] [get_ports scan_en]
 }

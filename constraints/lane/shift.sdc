@@ -3,8 +3,9 @@ set sdc_mode shift
 source constraints/lane/clocks.sdc
 
 # Scan shift
-# Shift holds both scan controls high, and every scan flop takes its scan input.
-set_case_analysis 1 [get_ports {scan_mode scan_en}]
+# scan_mode reaches nothing in the lane and is held high as in duc4. scan_en
+# stays free and is timed from its budget to the scan enable of every flop.
+set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/lane/ports.sdc
 source constraints/lane/crossings.sdc
