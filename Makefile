@@ -121,8 +121,8 @@ early: $(BUILD)/place/duc.def
 ci-checks: $(BUILD)/floorplan/duc.odb $(BUILD)/place/duc.odb
 	$(MAKE) --no-print-directory check-floorplan check-scan check-selftest SCAN_JOBS=$(CI_SCAN_JOBS)
 
-ci-flow: $(BUILD)/route/duc.odb
-	$(MAKE) check-flow-gate
+ci-flow: $(BUILD)/eco/duc.odb
+	$(MAKE) check-flow-gate FLOW_GATE_DB=$< GATE_SELFTEST=1
 
 ci-equiv: $(BUILD)/route/duc.v
 	checks/pending_gate.sh equivalence $(MAKE) equiv NETLIST=$(BUILD)/route/duc.v EQUIV_BUDGET_S=1200
@@ -152,7 +152,7 @@ ci-function-duc4: $(ABSTRACTS)
 # duc4 again, so duc4 is built by a make started once they are written.
 LEVEL_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_LEVEL_THREADS)
 LEVEL_GATE = $(MAKE) --no-print-directory check-flow-gate
-CI_LANE_VIEWS := $(BUILD)/lane/handoff/lane.lef $(foreach corner,ss tt ff,$(BUILD)/lane/handoff/lane_func_$(corner).lib)
+CI_LANE_VIEWS := $(BUILD)/lane/handoff/lane.lef $(foreach mode,func shift,$(foreach corner,ss tt ff,$(BUILD)/lane/handoff/lane_$(mode)_$(corner).lib))
 
 ci-levels: $(ABSTRACTS)
 	$(LEVEL_MAKE) ci-lane ci-lane-then-duc4
@@ -165,9 +165,9 @@ ci-lane: ci-lane-early ci-lane-gate ci-lane-equiv lane-views
 ci-lane-early: $(BUILD)/lane/place/lane.def
 	signoff run signoff/lane.toml --early $< --out $(BUILD)/signoff/early-lane
 
-ci-lane-gate: $(BUILD)/lane/route/lane.odb
-	$(LEVEL_GATE) FLOW_GATE_DB=$< FLOW_GATE_SDC=constraints/lane/func.sdc ROUTE_LOG=$(BUILD)/lane/route/route.log \
-	  GATE_LEVEL=lane
+ci-lane-gate: $(BUILD)/lane/eco/lane.odb
+	$(LEVEL_GATE) FLOW_GATE_DB=$< FLOW_GATE_SDC_DIR=constraints/lane ROUTE_LOG=$(BUILD)/lane/route/route.log \
+	  GATE_LEVEL=lane GATE_SELFTEST=1
 
 ci-lane-equiv: $(BUILD)/lane/route/lane.v
 	checks/pending_gate.sh lane:equivalence $(MAKE) equiv-lane LANE_EQUIV_NETLIST=$< EQUIV_BUDGET_S=1200
@@ -178,8 +178,8 @@ ci-duc4-early: $(BUILD)/duc4/place/duc4.def
 	signoff run signoff/duc4.toml --early $< --out $(BUILD)/signoff/early-duc4
 
 ci-duc4-gate: $(BUILD)/duc4/eco/duc4.odb
-	$(LEVEL_GATE) FLOW_GATE_DB=$< FLOW_GATE_SDC=constraints/duc4/func.sdc ROUTE_LOG=$(BUILD)/duc4/route/route.log \
-	  GATE_LEVEL=duc4 GATE_EXTRA_LIBERTY=$(BUILD)/lane/handoff/lane_func_ss.lib
+	$(LEVEL_GATE) FLOW_GATE_DB=$< FLOW_GATE_SDC_DIR=constraints/duc4 ROUTE_LOG=$(BUILD)/duc4/route/route.log \
+	  GATE_LEVEL=duc4 GATE_EXTRA_LIBERTY=$(BUILD)/lane/handoff/lane_%.lib GATE_SELFTEST=1
 
 ci-duc4-equiv: $(BUILD)/duc4/route/duc4.v
 	checks/pending_gate.sh duc4:equivalence $(MAKE) equiv-duc4 DUC4_EQUIV_NETLIST=$< EQUIV_BUDGET_S=1200

@@ -41,16 +41,45 @@ check-floorplan:
 	$(call run_check,floorplan_check,CHECK_DB=$(CHECK_DB),$(CHECK_DB),checks/floorplan_check.tcl)
 
 # Routed layout gate of CI
-# Router violations pass only when signoff/pending lists the routing check.
+# Each session times one mode at one corner: func and shift at SS for setup
+# and at FF for hold. The func SS session also checks the placement, macros,
+# supplies, routes and unconstrained endpoints. Router violations pass only
+# when signoff/pending lists the routing check.
 FLOW_GATE_DB ?= $(BUILD)/route/duc.odb
-FLOW_GATE_SDC ?= constraints/func.sdc
+FLOW_GATE_SDC_DIR ?= constraints
 ROUTE_LOG ?= $(BUILD)/route/route.log
 GATE_LEVEL ?= duc
+# Timing views of a hardened block, with % for the session (func_ff, say)
 GATE_EXTRA_LIBERTY ?=
+GATE_SESSIONS := func_ss func_ff shift_ss shift_ff
+GATE_SESSION_TARGETS := $(GATE_SESSIONS:%=flow-gate-%)
+gate_log = $(CHECK_BUILD)/flow_gate_$(GATE_LEVEL)_$(1).log
 
-check-flow-gate:
-	$(call run_check,flow_gate_$(GATE_LEVEL),CHECK_DB=$(FLOW_GATE_DB) CHECK_SDC=$(FLOW_GATE_SDC) CHECK_LEVEL=$(GATE_LEVEL) \
-	  CHECK_EXTRA_LIBERTY='$(GATE_EXTRA_LIBERTY)' GATE_EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)',$(FLOW_GATE_DB),checks/flow_gate.tcl)
+# gate_env(SESSION) sets up one session
+gate_mode = $(word 1,$(subst _, ,$(1)))
+gate_env = CHECK_DB=$(FLOW_GATE_DB) CHECK_LEVEL=$(GATE_LEVEL) CHECK_MODE=$(gate_mode) \
+  CHECK_CORNER=$(word 2,$(subst _, ,$(1))) CHECK_SDC=$(FLOW_GATE_SDC_DIR)/$(gate_mode).sdc \
+  CHECK_STRUCTURE=$(if $(filter func_ss,$(1)),1,0) CHECK_EXTRA_LIBERTY='$(subst %,$(1),$(GATE_EXTRA_LIBERTY))' \
+  GATE_EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)'
+
+.PHONY: $(GATE_SESSION_TARGETS)
+
+# A session that fails still leaves its log for the verdicts.
+$(GATE_SESSION_TARGETS): flow-gate-%:
+	@mkdir -p $(CHECK_BUILD)
+	@echo "check-flow-gate: $(GATE_LEVEL) $*, log in $(call gate_log,$*)"
+	@$(call gate_env,$*) $(LAYOUT_TOOL) -no_init -threads 1 -exit checks/flow_gate.tcl \
+	  > $(call gate_log,$*) 2>&1 || true
+
+# Every session must end in PASS
+check-flow-gate: $(GATE_SESSION_TARGETS) $(if $(GATE_SELFTEST),check-flow-gate-selftest)
+	@failed=0; for session in $(GATE_SESSIONS); do \
+	  log=$(call gate_log,$$session); \
+	  grep -E '^flow_gate: ((func|shift) |FAIL|.* is listed in )' $$log; \
+	  if [ "$$(grep -E '^flow_gate: (PASS|FAIL)' $$log | tail -1)" != "flow_gate: PASS" ]; then \
+	    echo "flow_gate: FAIL $(GATE_LEVEL) $$session, log in $$log"; tail -3 $$log | sed 's/^/    /'; failed=1; fi; \
+	done; \
+	test $$failed -eq 0 && echo "flow_gate: PASS $(GATE_LEVEL), $(words $(GATE_SESSIONS)) sessions"
 	checks/pending_gate.sh $(GATE_LEVEL):routing checks/router_violations.sh $(ROUTE_LOG)
 
 # Negative tests
@@ -71,8 +100,28 @@ check-selftest:
 	$(call expect_fail,orientation,is placed R180,CHECK_DB=$(CHECK_DB) CHECK_BREAK=orient,$(CHECK_DB),checks/floorplan_check.tcl)
 	$(call expect_fail,keepout,FAIL row broken_row,CHECK_DB=$(CHECK_DB) CHECK_BREAK=keepout,$(CHECK_DB),checks/floorplan_check.tcl)
 	$(call expect_fail,route_layer,is routed on M8,CHECK_DB=$(CHECK_DB) CHECK_BREAK=route,$(CHECK_DB),checks/floorplan_check.tcl)
-	$(call expect_fail,flow_gate,have no route,CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/func.sdc,$(CHECK_DB),checks/flow_gate.tcl)
+	$(call expect_fail,flow_gate,have no route,CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/func.sdc CHECK_STRUCTURE=1,$(CHECK_DB),checks/flow_gate.tcl)
 	$(call expect_fail,missing_spef,no SPEF given,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC),$(CHECK_DB),checks/clock_report.tcl)
+
+# The gate's hold at FF in both modes
+# Each mode's constraints take 100 ps more hold uncertainty, and an empty
+# pending list lets no slack through, so the routed layout must fail. The
+# level's gate runs these beside its sessions when GATE_SELFTEST is set.
+GATE_SELFTEST_TARGETS := flow-gate-selftest-func flow-gate-selftest-shift
+gate_hold_sdc = $(SELFTEST)/flow_gate_$(GATE_LEVEL)_hold_$(1).sdc
+
+.PHONY: check-flow-gate-selftest $(GATE_SELFTEST_TARGETS)
+
+$(call gate_hold_sdc,%): $(FLOW_GATE_SDC_DIR)/%.sdc
+	@mkdir -p $(@D)
+	{ echo "# Hold test of the flow gate, written by make"; echo "source $<"; \
+	  echo "set_clock_uncertainty -hold 108.0 [all_clocks]"; } > $@
+
+$(GATE_SELFTEST_TARGETS): flow-gate-selftest-%: $(call gate_hold_sdc,%)
+	$(call expect_fail,flow_gate_$(GATE_LEVEL)_hold_$*,FAIL .* hold -[0-9.]* ps at $* FF,$(call gate_env,$*_ff) \
+	  CHECK_SDC=$< CHECK_PENDING=/dev/null,$(FLOW_GATE_DB),checks/flow_gate.tcl)
+
+check-flow-gate-selftest: $(GATE_SELFTEST_TARGETS)
 
 # Hand-off views read back
 # Each timing model is timed as a black box under the block's port budgets
