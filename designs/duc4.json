@@ -97,7 +97,9 @@
       "+test=reset_ring",
       "+test=reset_all",
       "+test=ring_reset_write",
-      "+test=regions"
+      "+test=regions",
+      "+test=restart_passed",
+      "+test=drops_reset_fh"
     ],
     "timescale": "1ns/1ps",
     "defines": [

@@ -15,14 +15,17 @@ module duc_tb;
   localparam int SEGMENT_WORDS = 16;
   localparam int SEARCH_SPAN = 320;
   localparam int SEARCH_LENGTH = 8;
+  localparam int RESTART_SPAN = 512;
 
   // event opcodes and triggers, as written by the case generator
   localparam int OP_WRITE = 1, OP_READ = 2, OP_RAW = 3, OP_WORD = 4, OP_SEGMENT = 5,
                  OP_PAUSE = 6, OP_RESUME = 7, OP_RESET = 8, OP_TABLE = 9, OP_FIGURE = 10,
-                 OP_END = 11, OP_HELD = 12, OP_CLOCK = 13, OP_START = 14, OP_GAPS = 15;
+                 OP_END = 11, OP_HELD = 12, OP_CLOCK = 13, OP_START = 14, OP_GAPS = 15,
+                 OP_RESTART = 16;
   localparam int T_NOW = 0, T_EAST = 1, T_DELAY = 2, T_SENT = 3, T_READY = 4,
                  T_RING_CYCLE = 5, T_RELEASE = 6, T_TIME = 7;
   localparam int ACCEPT = 0, REFUSE = 1, EITHER = 2, NOWAIT = 3;
+  localparam int FROM_TIMER = 'h10;
   localparam int R_EXACT = 0, R_REFUSED = 1, R_EITHER = 2, R_SAME = 3, R_TIMER = 4,
                  R_UNDERFLOW = 5, R_BUSY = 6, R_AFTER_BUSY = 7, R_ANY = 8, R_REPEAT = 9,
                  R_MATCH = 10, R_STEP = 11;
@@ -209,6 +212,14 @@ module duc_tb;
   longint    gaps_cycles = 0;
   longint    gaps_low = 0;
 
+  // lane restart after a fronthaul flush, at an index found from the East stream
+  bit        restart_search = 1'b0;
+  int        restart_first;
+  int        restart_offset = 0;
+  int        restart_model;
+  logic [31:0] restart_least;
+  logic [31:0] restart_most;
+
   function automatic bit sample_matches(input int n, input logic [127:0] word);
     logic [16:0] expected;
     if (n >= epoch_length[epoch])
@@ -289,6 +300,29 @@ module duc_tb;
     east_search = 1'b0;
   endtask
 
+  // The streams restart at an index that the generator cannot know, so the first
+  // sample after the zeros is aligned to the model's first sample. A restart at one
+  // index moves East by whole indices, and the index must fall between the FRAME_TIMER
+  // reads around the LANE_SWITCH write. East n then differs from the real index by
+  // restart_offset samples, which the timer check and the East triggers add back.
+  task automatic restart_found();
+    int shift;
+    logic [31:0] index;
+    restart_search = 1'b0;
+    shift = east_n + restart_offset - restart_first;
+    if (shift % 8 != 0)
+      fail($sformatf("East after the restart starts %0d samples from the model's n %0d, not a whole index, so the streams restarted apart",
+                     shift, restart_first));
+    index = restart_model + shift / 8;
+    $display("[%0t] lane restarted at index %0d, FRAME_TIMER %0d before the write and %0d after",
+             $time, index, restart_least - 1, restart_most - 1);
+    if (index < restart_least || index > restart_most)
+      fail($sformatf("lane restarted at index %0d, outside %0d to %0d", index, restart_least,
+                     restart_most));
+    east_n = restart_first;
+    restart_offset = shift;
+  endtask
+
   always @(posedge clk_jesd) begin
     if (start_pending && rst_jesd_n && rst_core_n) begin
       start_edges++;
@@ -330,7 +364,15 @@ module duc_tb;
         if (search_count == SEARCH_LENGTH)
           resume_search();
       end
+      else if (restart_search && jesd_data == '0) begin
+        east_n++;
+        if (east_n > restart_first + RESTART_SPAN)
+          fail($sformatf("East still zero at n %0d, %0d samples after the model's restart",
+                         east_n, RESTART_SPAN));
+      end
       else begin
+        if (restart_search)
+          restart_found();
         if (east_n >= epoch_length[epoch])
           fail($sformatf("East sample n %0d of epoch %0d is past the expected samples",
                          east_n, epoch));
@@ -395,6 +437,7 @@ module duc_tb;
   bit         busy_write_accepted;
   int         either_choice;
   logic [31:0] timer_value;
+  logic [31:0] timer_before;
   logic [31:0] last_read [int];
   logic [31:0] read_step [int];
   int          last_issued = -1;
@@ -503,10 +546,12 @@ module duc_tb;
           fail($sformatf("read of %04h returned %08h, expected %08h with the previous half",
                          f.address, f.read_data, either_choice ? f.value2 : f.value));
       R_TIMER: begin
+        timer_before = timer_value;
         timer_value = f.read_data;
-        if (f.read_data > east_n / 8 + f.value || f.read_data + TIMER_SLACK < east_n / 8)
+        if (f.read_data > (east_n + restart_offset) / 8 + f.value ||
+            f.read_data + TIMER_SLACK < (east_n + restart_offset) / 8)
           fail($sformatf("FRAME_TIMER %0d is out of step with East index %0d", f.read_data,
-                         east_n));
+                         east_n + restart_offset));
       end
       R_UNDERFLOW: begin
         low = 4 * (timer_value - f.value);
@@ -858,6 +903,8 @@ module duc_tb;
       epoch++;
       east_n = 0;
       east_search = 1'b0;
+      restart_search = 1'b0;
+      restart_offset = 0;
       start_lost = 0;
       if (epoch >= epoch_count)
         fail("more core resets than expected epochs");
@@ -929,7 +976,7 @@ module duc_tb;
     value = event_word(index, 2);
     case (kind)
       T_EAST:
-        while (east_n < value || east_search)
+        while (east_n + restart_offset < value || east_search || restart_search)
           @(posedge clk_jesd);
       T_DELAY:
         #(value / 1000.0);
@@ -1013,7 +1060,11 @@ module duc_tb;
       fail($sformatf("event %0d is late: East index %0d is past %0d", index, east_n, deadline));
     case (op)
       OP_WRITE:
-        ring_issue(index, 8'h01, arg[0][15:0], arg[1], arg[2], 1'b0, 0, 0, 0, arg[3], id);
+        if (arg[2] & FROM_TIMER)
+          ring_issue(index, 8'h01, arg[0][15:0], timer_value + arg[1], arg[2] & ~FROM_TIMER,
+                     1'b0, 0, 0, 0, arg[3], id);
+        else
+          ring_issue(index, 8'h01, arg[0][15:0], arg[1], arg[2], 1'b0, 0, 0, 0, arg[3], id);
       OP_READ:
         ring_read(index, arg[0][15:0], arg[1], arg[2], arg[3], arg[4]);
       OP_RAW:
@@ -1082,6 +1133,22 @@ module duc_tb;
         if (gaps_cycles != gaps_low + gaps_to - gaps_from || gaps_low != arg[2])
           fail($sformatf("East samples %0d to %0d took %0d clk_jesd cycles with %0d gaps, expected %0d gaps",
                          gaps_from, gaps_to - 1, gaps_cycles, gaps_low, arg[2]));
+      end
+      OP_RESTART: begin
+        if (restart_search)
+          fail($sformatf("East still zero at n %0d, the lane never restarted", east_n));
+        restart_model = arg[0];
+        restart_least = timer_before + 1;
+        restart_most = timer_value + 1;
+        restart_first = -1;
+        for (int n = east_n; n < epoch_length[epoch] && restart_first < 0; n++)
+          if (expect_hash[epoch_base[epoch] + n][16])
+            restart_first = n;
+        if (restart_first < 0)
+          fail($sformatf("no expected East sample after n %0d for the restart", east_n));
+        restart_search = 1'b1;
+        $display("[%0t] restart awaited, first sample at n %0d from index %0d in the model",
+                 $time, restart_first, restart_model);
       end
       OP_END: begin
         ring_idle_wait();

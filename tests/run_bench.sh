@@ -10,7 +10,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 RUNS=(workload lanes tables drops underflow reset_core reset_fh reset_jesd reset_ring
-      reset_all ring_reset_write regions)
+      reset_all ring_reset_write regions restart_passed drops_reset_fh)
 BUILD=build/bench
 DEFINES=()
 NAME=duc_tb

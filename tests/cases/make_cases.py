@@ -37,13 +37,14 @@ RESET_GAP_NS = 300
 
 # event opcodes
 OP_WRITE, OP_READ, OP_RAW, OP_WORD, OP_SEGMENT, OP_PAUSE, OP_RESUME, OP_RESET, \
-    OP_TABLE, OP_FIGURE, OP_END, OP_HELD, OP_CLOCK, OP_START, OP_GAPS = range(1, 16)
+    OP_TABLE, OP_FIGURE, OP_END, OP_HELD, OP_CLOCK, OP_START, OP_GAPS, OP_RESTART = range(1, 17)
 
 # triggers
 T_NOW, T_EAST, T_DELAY, T_SENT, T_READY, T_RING_CYCLE, T_RELEASE, T_TIME = range(8)
 
-# write expectations
+# write expectations, and the flag for a value added to the last FRAME_TIMER read
 ACCEPT, REFUSE, EITHER, NOWAIT = range(4)
+FROM_TIMER = 0x10
 
 # read checks
 R_EXACT, R_REFUSED, R_EITHER, R_SAME, R_TIMER, R_UNDERFLOW, R_BUSY, R_AFTER_BUSY, \
@@ -319,13 +320,14 @@ class Case:
                                                         start, start_phase))
         return start + burst_length(bit_count, start_phase)
 
-    def segment(self, lane, start, **options):
+    def segment(self, lane, start, deadline=True, **options):
         seeds = options.pop("seeds", None) or [self.rng.getrandbits(32) | 1 for _ in range(4)]
         shifts = options.pop("shifts", [self.rng.choice((2, 3)) for _ in range(4)])
         segment = Segment(lane, start, seeds, shifts, **options)
         index = len(self.segments)
         self.segments.append(segment)
-        self._event(OP_SEGMENT, [index], 8 * max(1, start - TIMER_LEAD - 8))
+        self._event(OP_SEGMENT, [index],
+                    8 * max(1, start - TIMER_LEAD - 8) if deadline else 0)
         self.epoch_feeds[-1].append((self.k(), segment))
         return index
 
@@ -359,6 +361,21 @@ class Case:
                    deadline=self.deadline_for(start) if deadline else 0)
         self.enabled_at[lane] = self.n
         return start
+
+    def restart_passed(self, lane, back):
+        """Write LANE_SWITCH back indices before the FRAME_TIMER just read; returns the model's restart."""
+        # The index has passed when the write is taken, so the streams restart
+        # at once. The model restarts them at the write's index, and the bench
+        # finds the real one from East.
+        restart = self.k()
+        address = lane_reg(lane, dm.LANE_SWITCH)
+        self._event(OP_WRITE, [address, -back & dm.MASK32, ACCEPT | FROM_TIMER, 0], 0, WRITE_NS)
+        self.model.write(restart, address, restart - back)
+        return restart
+
+    def restart_seen(self, restart):
+        """Check East from the restart on, with the index between the last two FRAME_TIMER reads."""
+        self._event(OP_RESTART, [restart])
 
     def hop_words(self, lane, count=4):
         words = {}
@@ -1060,6 +1077,82 @@ def regions():
     return case
 
 
+# Restarts at a passed index. The tries stand 436 ring cycles apart, so each
+# moves the ring frames by 1.97 ns against the 32.55 ns index period, and the
+# 16 tries cover the whole period. Each try writes LANE_SWITCH some indices back
+# from FRAME_TIMER after rst_fh_n was low for some ns, from an offset in ps after
+# a clk_fh transfer.
+RESTART_SPACING_NS = 436 * RING_NS
+RESTART_TRIES = ((0, 6, 0), (40, 56, 900), (7, 20, 1700), (23, 11, 2400), (3, 35, 400),
+                 (31, 8, 1300), (15, 44, 2100), (1, 14, 600), (36, 27, 1900),
+                 (11, 50, 300), (27, 6, 1100), (19, 40, 2500), (5, 17, 800),
+                 (38, 30, 1500), (13, 9, 2200), (33, 52, 100))
+
+
+def restart_passed():
+    case = Case("restart_passed")
+
+    # lane 0 alone, at quarter turns, so that a later restart only delays East
+    start = case.switch_index(margin=60)
+    freqs = [case.rng.randrange(4) << 30 for _ in range(4)]
+    case.ofdm_lane(0, start, freqs)
+    case.after(300)
+    case.segment(0, start)
+    first = int(8 * (start + 80) * JESD_NS / RING_NS) * RING_NS + 5
+
+    for number, (back, length, offset) in enumerate(RESTART_TRIES):
+        read_at = first + number * RESTART_SPACING_NS
+
+        # the old words from just before the reset carry zeros
+        case.at_time(read_at - 1500)
+        flush = int(case.n / 8) - 4
+        segment = case.segments[-1]
+        segment.zero_from = max(0, (flush - segment.start) // 4)
+        segment.zero_to = UNBOUNDED
+        case.reset(FH, CLOCK_FH, offset, (0, length, 0, 0))
+
+        # Offer the new words before the restart, because a restart at once
+        # would find the regions empty. They wait in the regions.
+        case.on(T_READY)
+        index = case.segment(0, 0, deadline=False)
+        case.at_time(read_at)
+        case.read(dm.REG_FRAME_TIMER, R_TIMER, TIMER_LEAD + 8)
+        restart = case.restart_passed(0, back)
+        case.segments[index].start = restart
+        case.read(dm.REG_FRAME_TIMER, R_TIMER, TIMER_LEAD + 8)
+        case.restart_seen(restart)
+
+    case.at_time(first + len(RESTART_TRIES) * RESTART_SPACING_NS)
+    case.check(lane_reg(0, dm.UNDERFLOWS))
+    case.check(lane_reg(0, dm.DROPPED_WORDS))
+    case.end()
+    return case
+
+
+# rst_fh_n low times in ns, 0 for the minimum of 6 ns
+DROP_RESET_LENGTHS = (0, 11, 16)
+
+
+def drops_reset_fh():
+    case = Case("drops_reset_fh")
+    counters = (lane_reg(0, dm.DROPPED_WORDS), dm.REG_FH_ABSENT_DROPS)
+    tags = ((dm.KIND_SAMPLES << 6) | 1, (dm.KIND_RESERVED << 6) | 2)
+    for address in counters:
+        case.check(address)
+
+    # one word to a disabled lane or of kind 3, then rst_fh_n 0 to 8 ns after its transfer
+    for length in DROP_RESET_LENGTHS:
+        for offset in range(0, 8001, 500):
+            for tag in tags:
+                case.word(tag, case.rng.getrandbits(128))
+                case.reset(FH, CLOCK_FH, offset, (0, length, 0, 0))
+                case.after(300)
+                for address in counters:
+                    case.check(address)
+    case.end()
+    return case
+
+
 def traffic(case, lanes=None, gsm=()):
     lanes = range(case.lanes) if lanes is None else lanes
     start = case.switch_index(margin=40 + 30 * max(0, len(lanes) + len(gsm) - LANES_DUC))
@@ -1443,7 +1536,7 @@ def lanes_case(count):
 # the runs of the sign-off bench, the only ones written for duc4
 SIGNOFF_RUNS = ("workload", "lanes", "tables", "drops", "underflow", "reset_core",
                 "reset_fh", "reset_jesd", "reset_ring", "reset_all", "ring_reset_write",
-                "regions")
+                "regions", "restart_passed", "drops_reset_fh")
 
 RUNS = {
     "workload": workload,
@@ -1458,6 +1551,8 @@ RUNS = {
     "reset_all": reset_all,
     "ring_reset_write": ring_reset_write,
     "regions": regions,
+    "restart_passed": restart_passed,
+    "drops_reset_fh": drops_reset_fh,
     "east_latency": east_latency,
     "lanes4": lambda: lanes_case(4),
     "lanes5": lambda: lanes_case(5),
