@@ -405,15 +405,16 @@ begin once the combiner has passed ``4 * S1``.
 Restart after a fronthaul flush. A flush leaves the OFDM streams of a running
 lane playing zeros, without counting underflows. The first ``LANE_SWITCH``
 write that clk_div4 takes after the lane's flush has ended restarts all four
-streams with ``q = 0`` at the written index, or at once if that index has
-passed. Write it after ``fh_ready`` has risen again. A flush has the same
-effect on a lane whose reset has ended but which has not reached ``S_on``.
-The streams then play zeros from ``S_on`` until the restart, which starts them
-at the later of the written index and ``S_on``. A flush that ends within the
-lane reset has no effect. A lane reset that runs after the flush, for an
-enable held behind a disable, clears the flush's effect, and the new window
-plays from its ``S_on`` with no restart write. A GSM lane keeps its burst
-queue through a flush, and only the descriptor halves in its regions are lost.
+streams with ``q = 0`` at the written index, or, if that index has passed, at
+the first index that begins after the write is taken. Write it after
+``fh_ready`` has risen again. A flush has the same effect on a lane whose
+reset has ended but which has not reached ``S_on``. The streams then play
+zeros from ``S_on`` until the restart, which starts them at the later of the
+written index and ``S_on``. A flush that ends within the lane reset has no
+effect. A lane reset that runs after the flush, for an enable held behind a
+disable, clears the flush's effect, and the new window plays from its ``S_on``
+with no restart write. A GSM lane keeps its burst queue through a flush, and
+only the descriptor halves in its regions are lost.
 
 A disabled lane keeps its tables, registers, region pointers and enable logic
 running, so you can load it, read it and flush it at any time.
@@ -448,7 +449,8 @@ once every reset behind it has ended.
    * - ``rst_fh_n``
      - 6 ns
      - ``fh_ready`` falls at once. Every word taken before the reset is lost,
-       and every region of every lane is flushed on both sides. OFDM streams
+       and one that the drop table drops is still counted. Every region of
+       every lane is flushed on both sides. OFDM streams
        of running lanes play zeros, without counting underflows, from a few
        clk_div4 cycles after the fall until restarted. Counters keep their
        values.
@@ -575,7 +577,8 @@ table, counter or port, or states that their order is free.
        never meets a write of the same word.
    * - Fronthaul reset during a transfer
      - No word is taken at a clk_fh edge at which ``rst_fh_n`` or
-       ``rst_core_n`` is low. Every word taken before is lost.
+       ``rst_core_n`` is low. Every word taken before is lost, and one that
+       matches a row of the drop table is still counted there.
    * - Ring reset during a ring write
      - The ring side's address and data registers have no reset, so the
        write never lands with other data. A write that clk_div4 has taken

@@ -478,10 +478,11 @@ synchronous reset or none, so that it can become a scan flop.
 ==============  =========  ==============================================
 reset           minimum    what it clears
 ==============  =========  ==============================================
-``rst_core_n``  10 ns      clk_core, clk_div2, clk_div4, the divider, and
-                           the clk_fh and clk_jesd sides of both buffers
-``rst_fh_n``    6 ns       clk_fh logic, then both sides of every input
-                           region by a flush
+``rst_core_n``  10 ns      clk_core, clk_div2, clk_div4, the divider, the
+                           clk_fh and clk_jesd sides of both buffers, and
+                           the deframer's drop counts
+``rst_fh_n``    6 ns       clk_fh logic but the drop counts, then both
+                           sides of every input region by a flush
 ``rst_jesd_n``  10 ns      clk_jesd logic, then both sides of the output
                            buffers by a flush
 ``rst_ring_n``  20 ns      ``ring_node``; the clk_div4 registers keep their
@@ -508,7 +509,10 @@ fall before it has stopped. After release the deframer drops the request once
 every lane has acknowledged, and the read side holds the flush three more
 clk_div4 cycles, until the cleared write pointers have crossed, before it
 drops the acknowledgement. ``fh_ready`` rises only after the acknowledgement
-has come and gone. Words in the input buffers at the reset are lost.
+has come and gone. Words in the input buffers at the reset are lost. The
+deframer's drop counts are cleared by rst_core_n alone, through a reset
+synchronizer of their own on clk_fh, so a word dropped just before a
+fronthaul reset is still counted.
 
 East reset. rst_jesd_n, or rst_core_n, clears ``jesd_valid`` at once and
 resets the clk_jesd domain. After release it requests a flush from the

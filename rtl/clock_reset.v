@@ -22,6 +22,7 @@ module clock_reset #(
   output                 rst_div2_sn,
   output                 rst_div4_sn,
   output                 rst_fh_sn,
+  output                 rst_fh_core_sn,
   output                 rst_jesd_sn,
   output                 rst_ring_sn,
   output                 rst_fh_async_n,
@@ -46,6 +47,14 @@ module clock_reset #(
     .rst_async_n(rst_fh_async_n),
     .scan_mode  (scan_mode),
     .rst_sn     (rst_fh_sn)
+  );
+
+  // Core reset on clk_fh, for the fronthaul drop counts
+  reset_sync u_sync_fh_core (
+    .clk        (clk_fh),
+    .rst_async_n(rst_core_n),
+    .scan_mode  (scan_mode),
+    .rst_sn     (rst_fh_core_sn)
   );
 
   reset_sync u_sync_jesd (

@@ -37,6 +37,7 @@ module duc #(
   wire                 rst_div2_sn;
   wire                 rst_div4_sn;
   wire                 rst_fh_sn;
+  wire                 rst_fh_core_sn;
   wire                 rst_jesd_sn;
   wire                 rst_ring_sn;
   wire                 rst_fh_async_n;
@@ -65,6 +66,7 @@ module duc #(
     .rst_div2_sn(rst_div2_sn),
     .rst_div4_sn(rst_div4_sn),
     .rst_fh_sn(rst_fh_sn),
+    .rst_fh_core_sn(rst_fh_core_sn),
     .rst_jesd_sn(rst_jesd_sn),
     .rst_ring_sn(rst_ring_sn),
     .rst_fh_async_n(rst_fh_async_n),
@@ -84,7 +86,6 @@ module duc #(
   wire [NUM_LANES-1:0]    flush_ack;
   wire [4*NUM_LANES-1:0]  drop_gray;
   wire [3:0]              absent_drop_gray;
-  wire                    drop_counting;
 
   fh_deframer #(
     .NUM_LANES(NUM_LANES)
@@ -92,6 +93,7 @@ module duc #(
     .clk(clk_fh),
     .rst_sn(rst_fh_sn),
     .rst_async_n(rst_fh_async_n),
+    .rst_count_sn(rst_fh_core_sn),
     .fh_data(fh_data),
     .fh_tag(fh_tag),
     .fh_valid(fh_valid),
@@ -107,8 +109,7 @@ module duc #(
     .flush_request(flush_request),
     .flush_ack(flush_ack),
     .drop_gray(drop_gray),
-    .absent_drop_gray(absent_drop_gray),
-    .drop_counting(drop_counting)
+    .absent_drop_gray(absent_drop_gray)
   );
 
   // Register ring
@@ -165,7 +166,6 @@ module duc #(
     .frame_timer(frame_timer),
     .drop_gray(drop_gray),
     .absent_drop_gray(absent_drop_gray),
-    .drop_counting(drop_counting),
     .lane_cfg_request(lane_cfg_request),
     .cfg_write(cfg_write),
     .cfg_table(cfg_table),

@@ -5,6 +5,7 @@ module fh_deframer #(
   input clk,
   input rst_sn,
   input rst_async_n,
+  input rst_count_sn,
   input [127:0] fh_data,
   // Tag bit 2 is reserved and ignored, so lint may not flag it as unused
   /* verilator lint_off UNUSEDSIGNAL */
@@ -23,8 +24,7 @@ module fh_deframer #(
   output flush_request,
   input [NUM_LANES-1:0] flush_ack,
   output [4*NUM_LANES-1:0] drop_gray,
-  output [3:0] absent_drop_gray,
-  output drop_counting
+  output [3:0] absent_drop_gray
 );
 
   localparam KIND_SAMPLES = 2'd0;
@@ -89,7 +89,6 @@ module fh_deframer #(
   end
 
   assign flush_request = flush_pending;
-  assign drop_counting = flush_done;
 
   // Accept, pair descriptors and count drops per lane
   wire [NUM_LANES-1:0] lane_room;
@@ -136,8 +135,11 @@ module fh_deframer #(
       wire [3:0] count = gray_to_binary(gray);
       wire [3:0] count_next = count + 4'd1;
 
+      // Clear the count on the core reset alone. A fronthaul reset keeps it,
+      // because the word in the port register at its fall is still decoded
+      // and a drop made just before it has not yet crossed to clk_div4.
       always @(posedge clk) begin
-        if (!rst_sn) begin
+        if (!rst_count_sn) begin
           owed <= 1'b0;
           gray <= 4'd0;
         end else begin
@@ -157,7 +159,7 @@ module fh_deframer #(
   wire [3:0] absent_count_next = absent_count + 4'd1;
 
   always @(posedge clk) begin
-    if (!rst_sn)
+    if (!rst_count_sn)
       absent_gray <= 4'd0;
     else if (absent_word)
       absent_gray <= absent_count_next ^ (absent_count_next >> 1);

@@ -128,10 +128,15 @@ module lane_input (
     end
   endgenerate
 
-  // The flush holds the read side for three cycles after the request falls,
-  // until the write pointers cleared on the acknowledge have crossed.
+  // Start a flush only at the first item of an index, so that the four
+  // streams stop at one index. The flush holds the read side for three cycles
+  // after the request falls, until the write pointers cleared on the
+  // acknowledge have crossed.
+  reg flush_started;
   reg [1:0] flush_tail;
-  wire flush_active = flush_request_seen || flush_tail != 2'd0;
+  wire index_midway = item_valid && item_stream != 2'd0;
+  wire flush_seen = flush_request_seen && (flush_started || !index_midway);
+  wire flush_active = flush_seen || flush_tail != 2'd0;
   wire pointer_clear = lane_clear || flush_active;
 
   // OFDM sample selection for the item in hand
@@ -139,8 +144,12 @@ module lane_input (
   wire [7:0] item_pointer = read_pointer[item_stream];
   wire [15:0] item_debt = debt[item_stream];
   wire [7:0] available = {write_seen[item_stream], 2'b00} - item_pointer;
+  // Begin a restart only at the first item of an index. A LANE_SWITCH write
+  // can land between the four items of one index, and the streams still to
+  // come would otherwise restart one index before the others.
   wire restart_reached = $signed(item_index - restart_index) >= 32'sd0;
-  wire play = !restart_hold && (!restart_armed || restart_reached);
+  wire restart_begins = restart_reached && item_stream == 2'd0;
+  wire play = !restart_hold && (!restart_armed || restart_begins);
   wire debt_covers = item_debt[15:8] != 8'd0 || item_debt[7:0] >= available;
   wire [7:0] skip = debt_covers ? available : item_debt[7:0];
   wire [7:0] sample_pointer = item_pointer + skip;
@@ -257,13 +266,15 @@ module lane_input (
   always @(posedge clk) begin
     if (!rst_sn) begin
       flush_ack <= 1'b0;
+      flush_started <= 1'b0;
       flush_tail <= 2'd0;
       restart_hold <= 1'b0;
       restart_armed <= 1'b0;
       restart_index <= 32'd0;
     end else begin
       flush_ack <= flush_active;
-      if (flush_request_seen)
+      flush_started <= flush_seen;
+      if (flush_seen)
         flush_tail <= 2'd3;
       else if (flush_tail != 2'd0)
         flush_tail <= flush_tail - 2'd1;
@@ -277,7 +288,7 @@ module lane_input (
         restart_hold <= 1'b0;
         restart_armed <= 1'b1;
         restart_index <= lane_switch;
-      end else if (ofdm_item && restart_armed && restart_reached) begin
+      end else if (ofdm_item && restart_armed && restart_begins) begin
         restart_armed <= 1'b0;
       end
     end

@@ -14,7 +14,6 @@ module reg_access #(
   input [31:0] frame_timer,
   input [4*NUM_LANES-1:0] drop_gray,
   input [3:0] absent_drop_gray,
-  input drop_counting,
   output [NUM_LANES-1:0] lane_cfg_request,
   output cfg_write,
   output cfg_table,
@@ -44,15 +43,6 @@ module reg_access #(
   );
 
   // Accumulate drop counts, lanes first and absent last
-  wire counting;
-
-  sync_bit counting_sync (
-    .clk(clk),
-    .rst_sn(rst_sn),
-    .d(drop_counting),
-    .q(counting)
-  );
-
   wire [4*NUM_LANES+3:0] gray_in = {absent_drop_gray, drop_gray};
   wire [16*NUM_LANES+15:0] drop_counts;
 
@@ -72,10 +62,8 @@ module reg_access #(
       reg [3:0] count_delayed;
       wire [3:0] step = count_delayed - last;
 
-      // Follow the count without adding while the fronthaul side is in
-      // reset or flushing, because its counters restart from zero then and
-      // no word can be dropped. The count runs one cycle behind the
-      // counting flag, so the restart is never taken for drops.
+      // Add the change of the count since the previous cycle. Both sides
+      // clear only on the core reset, so a fronthaul reset loses no step.
       always @(posedge clk) begin
         if (!rst_sn) begin
           count_delayed <= 4'd0;
@@ -84,8 +72,7 @@ module reg_access #(
         end else begin
           count_delayed <= count;
           last <= count_delayed;
-          if (counting)
-            total <= total + {12'd0, step};
+          total <= total + {12'd0, step};
         end
       end
 

@@ -94,7 +94,7 @@ reason = "bit 2 of the fronthaul tag is reserved and ignored by the interface"
 # counters each pass through a two-flop sync_bit.
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_lane[*].u_lane.u_control.lane_clear", "gen_lane[*].u_lane.u_control.lane_open", "gen_lane[*].u_lane.u_control.mode_gsm", "gen_lane[*].u_lane.u_input.flush_ack", "gen_lane[*].u_lane.u_input.read_gray", "gen_lane[*].u_lane.u_input.write_gray", "u_out_buffer.flush_ack", "u_out_buffer.write_gray", "u_out_buffer.read_gray", "u_out_buffer.flush_request", "u_reg_access.ack", "u_ring_node.request", "u_fh_deframer.flush_done", "u_fh_deframer.flush_pending", "u_fh_deframer.absent_gray", "u_fh_deframer.lanes[*].gray"]
+from = ["gen_lane[*].u_lane.u_control.lane_clear", "gen_lane[*].u_lane.u_control.lane_open", "gen_lane[*].u_lane.u_control.mode_gsm", "gen_lane[*].u_lane.u_input.flush_ack", "gen_lane[*].u_lane.u_input.read_gray", "gen_lane[*].u_lane.u_input.write_gray", "u_out_buffer.flush_ack", "u_out_buffer.write_gray", "u_out_buffer.read_gray", "u_out_buffer.flush_request", "u_reg_access.ack", "u_ring_node.request", "u_fh_deframer.flush_pending", "u_fh_deframer.absent_gray", "u_fh_deframer.lanes[*].gray"]
 gated_by = ["u_clock_reset.divided_release", "u_clock_reset.core_release"]
 reason = "Gray-coded pointers and counters and level handshakes, each bit through a two-flop synchronizer; the core-derived synchronizers are cleared by the reset sequencer's release registers, which rst_core_n drives through its reset synchronizer"
 

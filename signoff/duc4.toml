@@ -99,7 +99,7 @@ reason = "bit 2 of the fronthaul tag is reserved and ignored by the interface"
 # The lanes' crossings are listed in the lane's own run.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_duc.u_out_buffer.flush_ack", "u_duc.u_out_buffer.write_gray", "u_duc.u_out_buffer.read_gray", "u_duc.u_out_buffer.flush_request", "u_duc.u_reg_access.ack", "u_duc.u_ring_node.request", "u_duc.u_fh_deframer.flush_done", "u_duc.u_fh_deframer.absent_gray", "u_duc.u_fh_deframer.lanes[*].gray"]
+from = ["u_duc.u_out_buffer.flush_ack", "u_duc.u_out_buffer.write_gray", "u_duc.u_out_buffer.read_gray", "u_duc.u_out_buffer.flush_request", "u_duc.u_reg_access.ack", "u_duc.u_ring_node.request", "u_duc.u_fh_deframer.absent_gray", "u_duc.u_fh_deframer.lanes[*].gray"]
 gated_by = ["u_duc.u_clock_reset.divided_release", "u_duc.u_clock_reset.core_release"]
 reason = "Gray-coded pointers and counters and level handshakes, each bit through a two-flop synchronizer; the core-derived synchronizers are cleared by the reset sequencer's release registers, which rst_core_n drives through its reset synchronizer"
 
