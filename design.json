@@ -96,9 +96,7 @@
       "+test=reset_ring",
       "+test=reset_all",
       "+test=ring_reset_write",
-      "+test=regions",
-      "+test=restart_passed",
-      "+test=drops_reset_fh"
+      "+test=regions"
     ],
     "timescale": "1ns/1ps"
   },

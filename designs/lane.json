@@ -92,9 +92,7 @@
       "+test=reset_ring +period_ns=0.7407",
       "+test=reset_all +period_ns=0.7407",
       "+test=ring_reset_write +period_ns=0.7407",
-      "+test=regions +period_ns=0.7407",
-      "+test=restart_passed +period_ns=0.7407",
-      "+test=drops_reset_fh +period_ns=0.7407"
+      "+test=regions +period_ns=0.7407"
     ],
     "timescale": "1ns/1ps",
     "defines": [

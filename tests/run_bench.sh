@@ -10,15 +10,19 @@ set -u
 cd "$(dirname "$0")/.."
 
 RUNS=(workload lanes tables drops underflow reset_core reset_fh reset_jesd reset_ring
-      reset_all ring_reset_write regions restart_passed drops_reset_fh)
+      reset_all ring_reset_write regions)
 BUILD=build/bench
 DEFINES=()
 NAME=duc_tb
 
 # Runs beyond the sign-off bench, as NAME=CASE plus their own arguments
-# east_latency holds the East timing figures that duc4's reset_jesd repeats.
+# east_latency holds the East timing figures that duc4's reset_jesd repeats, and
+# restart_passed and drops_reset_fh hold the tries that reset_fh and drops repeat
+# after a core reset.
 declare -A EXTRA_ARGS=([workload_jesd_slow]="+test=workload +jesd_period_ns=8.138"
-                       [east_latency]="+test=east_latency")
+                       [east_latency]="+test=east_latency"
+                       [restart_passed]="+test=restart_passed"
+                       [drops_reset_fh]="+test=drops_reset_fh")
 
 # Runs that fail on the RTL and are kept as listed misses (none at present)
 MISSES=()
@@ -29,7 +33,7 @@ if [ "${1:-}" = "--duc4" ]; then
   BUILD=build/bench4
   DEFINES=(+define+DUC4)
   NAME="duc_tb for duc4"
-  EXTRA_ARGS=()
+  EXTRA_ARGS=([restart_passed]="+test=restart_passed" [drops_reset_fh]="+test=drops_reset_fh")
   MISSES=()
 fi
 

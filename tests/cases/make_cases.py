@@ -34,6 +34,7 @@ START_LEAD = 64
 RESUME_WINDOW = 256
 GAP_SLACK = 80
 RESET_GAP_NS = 300
+POWER_UP_CORE_NS = 21
 
 # event opcodes
 OP_WRITE, OP_READ, OP_RAW, OP_WORD, OP_SEGMENT, OP_PAUSE, OP_RESUME, OP_RESET, \
@@ -183,6 +184,7 @@ class Case:
         self.n = 0.0
         self.enabled_at = {}
         self.skipped = 0
+        self.origin = 0
         self.rng = random.Random(zlib.crc32(name.encode()))
 
     # planning helpers
@@ -218,8 +220,10 @@ class Case:
         self.trigger = (kind, value)
 
     def at_time(self, ns):
+        # The bench counts run time from power-up, and the epoch's n from its core reset
+        assert self.origin is not None, "fixed time in an epoch that began at an East index"
+        self.trigger = (T_TIME, int(self.origin + ns))
         # East flushes skip indices, so allow for each one in this epoch
-        self.trigger = (T_TIME, int(ns))
         self.n = max(self.n, ns / JESD_NS + self.skipped)
 
     def _event(self, op, args, deadline=0, duration_ns=0.0):
@@ -402,11 +406,19 @@ class Case:
             self.n = 0.0
             self.enabled_at = {}
             self.skipped = 0
+            self.origin = None
         elif mask & FH:
             self.model.flush(self.k())
         if mask & JESD and not mask & CORE:
             self.n += RESUME_WINDOW
             self.skipped += RESUME_WINDOW
+
+    def reset_core_at(self, ns):
+        """Core reset at a fixed time, as long as at power-up, from which the new epoch's times count."""
+        self.at_time(ns)
+        origin = self.origin + ns
+        self.reset(CORE, CLOCK_CORE, 0, (POWER_UP_CORE_NS, 0, 0, 0))
+        self.origin = origin
 
     # run control
 
@@ -910,6 +922,11 @@ def drops():
         case.check(lane_reg(lane, dm.LATE_DESCRIPTORS))
         case.check(lane_reg(lane, dm.UNDERFLOWS))
     case.at_east(8 * (after + 60))
+
+    # drops just before a fronthaul reset, from a core reset that disables every lane
+    case.reset(CORE, CLOCK_CORE, 0)
+    after_core_reset(case)
+    drop_tries(case)
     case.end()
     return case
 
@@ -1091,7 +1108,13 @@ RESTART_TRIES = ((0, 6, 0), (40, 56, 900), (7, 20, 1700), (23, 11, 2400), (3, 35
 
 def restart_passed():
     case = Case("restart_passed")
+    restart_tries(case)
+    case.end()
+    return case
 
+
+def restart_tries(case):
+    """Restarts of lane 0 at passed indices after fronthaul resets, from every lane disabled."""
     # lane 0 alone, at quarter turns, so that a later restart only delays East
     start = case.switch_index(margin=60)
     freqs = [case.rng.randrange(4) << 30 for _ in range(4)]
@@ -1125,8 +1148,6 @@ def restart_passed():
     case.at_time(first + len(RESTART_TRIES) * RESTART_SPACING_NS)
     case.check(lane_reg(0, dm.UNDERFLOWS))
     case.check(lane_reg(0, dm.DROPPED_WORDS))
-    case.end()
-    return case
 
 
 # rst_fh_n low times in ns, 0 for the minimum of 6 ns
@@ -1135,6 +1156,13 @@ DROP_RESET_LENGTHS = (0, 11, 16)
 
 def drops_reset_fh():
     case = Case("drops_reset_fh")
+    drop_tries(case)
+    case.end()
+    return case
+
+
+def drop_tries(case):
+    """Words dropped 0 to 8 ns before rst_fh_n falls, with every lane disabled."""
     counters = (lane_reg(0, dm.DROPPED_WORDS), dm.REG_FH_ABSENT_DROPS)
     tags = ((dm.KIND_SAMPLES << 6) | 1, (dm.KIND_RESERVED << 6) | 2)
     for address in counters:
@@ -1149,8 +1177,6 @@ def drops_reset_fh():
                 case.after(300)
                 for address in counters:
                     case.check(address)
-    case.end()
-    return case
 
 
 def traffic(case, lanes=None, gsm=()):
@@ -1255,6 +1281,12 @@ def reset_fh():
     for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
         case.check(lane_reg(lane, dm.DROPPED_WORDS))
+
+    # Restart lane 0 at passed indices after a core reset at a whole microsecond,
+    # because the tries are timed against clk_ring, which runs on from power-up.
+    case.reset_core_at(1000 * (int(case.n * JESD_NS) // 1000 + 2))
+    after_core_reset(case)
+    restart_tries(case)
     case.end()
     return case
 
@@ -1533,10 +1565,14 @@ def lanes_case(count):
     return case
 
 
-# the runs of the sign-off bench, the only ones written for duc4
+# the runs of the sign-off bench
 SIGNOFF_RUNS = ("workload", "lanes", "tables", "drops", "underflow", "reset_core",
                 "reset_fh", "reset_jesd", "reset_ring", "reset_all", "ring_reset_write",
-                "regions", "restart_passed", "drops_reset_fh")
+                "regions")
+
+# The runs written for duc4 add the stand-alone tries that drops and reset_fh
+# repeat after a core reset, so that a failure can be run on its own.
+DUC4_RUNS = SIGNOFF_RUNS + ("restart_passed", "drops_reset_fh")
 
 RUNS = {
     "workload": workload,
@@ -1583,7 +1619,7 @@ def main():
     args = parser.parse_args()
     LANES = args.lanes
     RAMP_START = not args.without_ramp_start
-    runs = RUNS if LANES == LANES_DUC else {name: RUNS[name] for name in SIGNOFF_RUNS}
+    runs = RUNS if LANES == LANES_DUC else {name: RUNS[name] for name in DUC4_RUNS}
     if args.show:
         show(args.show[0], int(args.show[1]))
         return 0
