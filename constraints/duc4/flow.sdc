@@ -14,3 +14,10 @@ source constraints/ports.sdc
 lappend macro_cells lane
 source constraints/crossings.sdc
 source constraints/duc4/lanes.sdc
+
+# Hold of the scan enable
+# Shift mode times scan_en with no minimum delay after the clk_core mean
+# arrival. The layout takes that minimum alone, so that hold repair covers
+# the scan enables, and leaves their setup to the 5 ns shift clock.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
