@@ -264,3 +264,21 @@ Run ci-10
 ``.ci/run`` in a fresh clone of commit e381ffe (release 1.1 with its notes),
 with an empty ``HOME`` and an empty build folder, passed in 1,070 s on the
 15 cores, against ci-9's 1,364 s. It ran on an otherwise idle machine.
+
+Run ci-11
+---------
+
+``.ci/run`` in a fresh clone of commit fa80aa9 (the mended RTL, the shift
+constraints that time ``scan_en`` and the gate of run gate-1), with an empty
+``HOME`` and an empty build folder, passed in 854 s, beside duc4's flat
+checks of run duc4-6 on the same machine. The routed DEFs of all three levels
+equal those that runs signoff-11, lane-5 and duc4-6 signed off. Each level's
+gate ran its four sessions and both hold tests::
+
+  selftest flow_gate_duc_hold_func: pass, failed as expected: flow_gate: FAIL clk_core hold -86.9 ps at func FF, ...
+  selftest flow_gate_lane_hold_shift: pass, failed as expected: flow_gate: FAIL clk_div4 hold -93.7 ps at shift FF, ...
+  selftest flow_gate_duc4_hold_shift: pass, failed as expected: flow_gate: FAIL clk_core hold -88.2 ps at shift FF, ...
+  flow_gate: PASS duc, 4 sessions
+  flow_gate: PASS lane, 4 sessions
+  flow_gate: PASS duc4, 4 sessions
+  ci: passed in 854 s

@@ -1,5 +1,5 @@
 Sign-off of duc with the restart and drop-count mends
-====================================================
+=====================================================
 
 Two RTL faults were mended (run bench-5): a restart after a fronthaul flush
 at an index that had passed could start a lane's four streams one index
@@ -65,7 +65,7 @@ hold, func, SS / TT / FF    +34.5 / +21.3 /    +27.5 / +19.7 /
 setup, shift, SS / TT / FF  +2,278 / +3,099 /  +2,040 / +2,630 /
                             +3,546 ps          +2,962 ps
 core-derived sinks, SS      290.3-308.5 ps     290.9-307.3 ps
-skew clk_core / div2 / div4 18.1 / 11.8 /      13.6 / 8.7 /
+skew core / div2 / div4     18.1 / 11.8 /      13.6 / 8.7 /
                             15.2 ps            14.3 ps
 (derated after CPPR)        (36.8 / 28.6 /     (34.2 / 24.5 /
                             35.2)              32.7)
@@ -77,8 +77,8 @@ power, workload, TT         79.0 mW            79.6 mW
 lines / branches covered    98.8% / 97.1%      98.8% / 97.1%
 mutants caught, all /       86.7% / 90%        90% / 90%
 control
-views read back, worst      62.6 ps worse      42.2 ps worse; 4.3 ps
-                                               better (FAIL)
+views read back, worst      62.6 ps worse      42.2 ps worse, and
+                                               4.3 ps better (FAIL)
 ==========================  =================  =================
 
 The mutant check drew a new sample from the changed RTL. Its survivors are
