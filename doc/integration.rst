@@ -7,14 +7,14 @@ Apurimac-DUC is hardened as one flat block, ``duc``, in ASAP7, built with
 ``shift`` for scan. The ports, their transfer rules and their budgets are
 given in Apurimac-DUC interface.
 
-Every measured figure in this guide names its run. Run signoff-10 is the
-sign-off run of the current layout: the RTL with the fix of the GMSK
-synthesizer's idle stream (run bench-4), and a clock tree that takes the
-macro clock pins as sinks from clk_core at the middle of the south edge. The
-ECO stage balances the clock family and then moves it as a whole into its
-arrival window by the threshold-voltage flavour of the two root buffers.
-Figures of the project's own checks come from those checks on the layout of
-signoff-10.
+Every measured figure in this guide names its run. Run signoff-11 is the
+sign-off run of the current layout: the RTL with the mends of the restart and
+of the drop counts, laid out again with hold repair on the scan enables and a
+clock tree that takes the macro clock pins as sinks from clk_core at the
+middle of the south edge. The ECO stage balances the clock family and then
+moves it as a whole into its arrival window by the threshold-voltage flavour
+of the root buffer. Figures of the project's own checks come from those checks
+on the layout of signoff-11.
 
 The four-lane block ``duc4`` is integrated in the same way. Where it differs
 from ``duc`` is given under Four-lane block, at the end of this guide.
@@ -29,12 +29,12 @@ it.
 =================  ======================  =========
 figure             value                   run
 =================  ======================  =========
-die                206.01 x 171.99 um      signoff-10
-die area           35,431.7 um2            signoff-10
-core               203.85 x 169.83 um      signoff-10
-synthesized cells  86,544                  signoff-10
-placed cells       97,939                  signoff-10
-macros             18                      signoff-10
+die                206.01 x 171.99 um      signoff-11
+die area           35,431.7 um2            signoff-11
+core               203.85 x 169.83 um      signoff-11
+synthesized cells  86,245                  signoff-11
+placed cells       98,230                  signoff-11
+macros             18                      signoff-11
 =================  ======================  =========
 
 LEF view
@@ -57,13 +57,12 @@ The signal pins are 24 nm wide and 84 nm deep, on M4 at the west and east
 edges and on M5 at the south edge. The north edge has no pins. The tables
 give each group's span along its edge, measured from the south-west corner
 to the pin centres (``y`` on the west and east edges, ``x`` on the south
-edge), as placed in the final DEF of run signoff-10. The committed LEF holds
+edge), as placed in the final DEF of run signoff-11. The committed LEF holds
 the same positions. The bits of a group are not in index order, so take each
 bit's position from the LEF.
 
-The pin placer ran again for the layout of the synthesizer fix (run
-signoff-9, whose floorplan signoff-10 keeps), so 294 of the 327 signal pins
-have moved since the layout of run signoff-7. clk_core stays at
+The pin placer ran again for the layout of the mended RTL, so 290 of the 327
+signal pins have moved since the layout of run signoff-10. clk_core stays at
 ``x`` = 103.02 um, within 0.015 um of the die's centre line, where the
 floorplan script puts it and the floorplan check requires it.
 
@@ -72,13 +71,13 @@ West edge, ``x = 0``, M4, 140 pins:
 ===================  =====  ======================================
 pins                 count  span (um)
 ===================  =====  ======================================
-``fh_data[127:0]``   128    12.01 to 70.57
-``fh_tag[7:0]``      8      40.09 to 47.77, and 5.05 for
+``fh_data[127:0]``   128    14.65 to 77.77
+``fh_tag[7:0]``      8      24.97 to 36.49, and 5.05 for
                             ``fh_tag[2]``
-``fh_valid``         1      49.21
-``fh_ready``         1      49.69
-``clk_fh``           1      38.65
-``rst_fh_n``         1      51.61
+``fh_valid``         1      38.17
+``fh_ready``         1      38.41
+``clk_fh``           1      39.13
+``rst_fh_n``         1      49.21
 ===================  =====  ======================================
 
 ``fh_tag[2]`` is reserved and ignored by the block, so its place near the
@@ -89,10 +88,10 @@ East edge, ``x = 206.01``, M4, 131 pins:
 =====================  =====  ================
 pins                   count  span (um)
 =====================  =====  ================
-``jesd_data[127:0]``   128    20.17 to 129.13
-``jesd_valid``         1      59.05
-``clk_jesd``           1      72.73
-``rst_jesd_n``         1      59.29
+``jesd_data[127:0]``   128    19.93 to 128.65
+``jesd_valid``         1      50.65
+``clk_jesd``           1      72.49
+``rst_jesd_n``         1      50.17
 =====================  =====  ================
 
 South edge, ``y = 0``, M5, 56 pins:
@@ -100,19 +99,19 @@ South edge, ``y = 0``, M5, 56 pins:
 ======================  =====  ================================
 pins                    count  span (um)
 ======================  =====  ================================
-``ring_in_data[7:0]``   8      76.81 to 78.49
-``ring_in_frame``       1      78.97
-``ring_out_data[7:0]``  8      83.29 to 85.21
-``ring_out_frame``      1      83.77
-``clk_ring``            1      78.73
-``rst_ring_n``          1      83.05
+``ring_in_data[7:0]``   8      75.85 to 77.53
+``ring_in_frame``       1      78.49
+``ring_out_data[7:0]``  8      81.61 to 83.53
+``ring_out_frame``      1      82.57
+``clk_ring``            1      78.25
+``rst_ring_n``          1      79.45
 ``clk_core``            1      103.02
-``rst_core_n``          1      120.25
-``scan_mode``           1      109.93
-``scan_en``             1      110.41
+``rst_core_n``          1      95.29
+``scan_mode``           1      92.65
+``scan_en``             1      110.17
 ``scan_in[15:0]``       16     5.29 to 8.41, and 200.65 to 200.89
                                for ``scan_in[8]`` and ``scan_in[9]``
-``scan_out[15:0]``      16     79.21 to 82.81
+``scan_out[15:0]``      16     85.93 to 89.53
 ======================  =====  ================================
 
 Note that ``scan_in[8]`` and ``scan_in[9]`` sit at the east end of the south
@@ -147,9 +146,9 @@ within the rest, from the chip's supply to the block's M9 straps.
 ======  ================  ======================  ======================  =========
 rail    block's drop      worst point             left for the top        run
 ======  ================  ======================  ======================  =========
-VDD     1.47% (10.3 mV)   output buffer, antenna  1.53% (10.7 mV)         signoff-10
+VDD     1.47% (10.3 mV)   output buffer, antenna  1.53% (10.7 mV)         signoff-11
                           2 (200.75, 102.43)
-VSS     1.50% (10.5 mV)   output buffer, antenna  1.50% (10.5 mV)         signoff-10
+VSS     1.50% (10.5 mV)   output buffer, antenna  1.50% (10.5 mV)         signoff-11
                           1 (200.75, 69.46)
 ======  ================  ======================  ======================  =========
 
@@ -175,8 +174,8 @@ macro                    use                                  count  mW each   m
 total                                                         18               31.0
 =======================  ===================================  =====  ========  =====
 
-The block draws 79.0 mW at TT on the testbench's sustained workload (run
-signoff-10). This figure is an estimate, because the macros' share rests on
+The block draws 79.6 mW at TT on the testbench's sustained workload (run
+signoff-11). This figure is an estimate, because the macros' share rests on
 their Liberty views and the activity comes from a simulation without cell
 delays.
 
@@ -199,9 +198,9 @@ top.
 The table gives the block's clock insertion, from the clock pin to the
 sinks, in ps. Sinks are the registers and the macro clock pins, write and
 read clocks included. The mean arrival is the sign-off report's (run
-signoff-10), midway between early and late arrival over the clock's
+signoff-11), midway between early and late arrival over the clock's
 registers. The latest arrival and both skews come from the clock report
-(``make check-clocks``) of the project's checks on the layout of signoff-10, at
+(``make check-clocks``) of the project's checks on the layout of signoff-11, at
 SS on the extracted routing. The skew is taken without derate, and the
 derated skew with the 5% derate on the unshared clock paths after common path
 pessimism removal, pair by pair from the node where the two paths part.
@@ -210,23 +209,23 @@ pessimism removal, pair by pair from the node where the two paths part.
 clock       registers  macro   mean   mean   mean   latest   skew   derated
                        pins    SS     TT     FF     SS       SS     skew SS
 ==========  =========  ======  =====  =====  =====  =======  =====  =======
-clk_core    3,378      4       294.3  216.1  173.0  308.5    18.1   36.8
-clk_div2    6,414      0       290.9  215.4  174.1  303.5    11.8   28.6
-clk_div4    9,579      14      290.3  216.5  175.7  305.5    15.2   35.2
-clk_fh      418        4       144.9  105.1  83.3   150.0    7.7    16.2
-clk_jesd    173        4       172.4  126.5  100.2  177.4    3.8    17.4
-clk_ring    278        0       101.3  73.0   57.5   103.8    2.2    7.2
+clk_core    3,378      4       289.9  212.3  169.4  307.3    13.6   34.2
+clk_div2    6,414      0       291.8  213.0  168.8  303.9    8.7    24.5
+clk_div4    9,579      14      290.4  213.4  170.4  305.2    14.3   32.7
+clk_fh      420        4       148.0  114.6  96.0   165.3    23.0   35.6
+clk_jesd    173        4       138.0  101.1  80.3   143.9    4.4    15.4
+clk_ring    278        0       112.0  80.2   62.7   113.3    4.0    9.2
 ==========  =========  ======  =====  =====  =====  =======  =====  =======
 
-Every core-derived sink arrives between 290.3 and 308.5 ps, inside the
-specification's window of 299 plus or minus 15 ps, with 6.3 ps to spare at
-the bottom and 5.5 ps at the top (the output buffers' write clocks). With the
-late derate the latest sinks reach 323.9 ps on clk_core, 318.7 ps on
-clk_div2 and 320.8 ps on clk_div4. The worst pairwise skew on the
-divided-domain crossings is 12.3 ps without derate (crossing report, on the
-layout of signoff-10). The two reports come from separate timing runs, and
-the sign-off's means of clk_jesd and clk_ring lie 0.3 to 1.2 ps below the
-earliest sink of the clock report.
+Every core-derived sink arrives between 289.9 and 307.3 ps, inside the
+specification's window of 299 plus or minus 15 ps, with 5.9 ps to spare at
+the bottom and 6.7 ps at the top. With the late derate the latest sinks
+reach 322.7 ps on clk_core, 319.1 ps on clk_div2 and 320.4 ps on clk_div4.
+The worst pairwise skew on the divided-domain crossings is 15.7 ps without
+derate (crossing report, on the layout of signoff-11). The two reports come
+from separate timing runs, and the sign-off's means of clk_core, clk_div2,
+clk_div4 and clk_jesd lie 0.5 to 3.8 ps below the earliest sink of the clock
+report.
 
 The port budgets of the interface guide are taken from the clock edge as it
 reaches the port registers inside the block. The block's constraints refer
@@ -299,21 +298,23 @@ carry no data and keep 100 ps. The ``shift`` constraints hold ``scan_mode``
 alone by case analysis and time ``scan_en`` from its 1.0 ns budget on
 clk_core, to the scan enable of every flop and to the lane gates, so
 ``scan_en`` can change between shift and capture cycles and has settled by
-the next clk_core edge.
+the next clk_core edge. At SS ``scan_en`` reaches the farthest scan flop
+1.68 ns after the pin, through the buffer tree of the layout's repair (run
+signoff-11).
 
 The table gives the chains of the final netlist, as traced and shifted by
-``make check-scan`` in the project's checks on the layout of signoff-10.
+``make check-scan`` in the project's checks on the layout of signoff-11.
 Every chain passed the shift.
 
 =======  ==============  ==========
 chain    clock           flops
 =======  ==============  ==========
 0 to 11  clk_core        1,485 each
-12       clk_core        1,477
+12       clk_core        1,478
 13       clk_fh          359
 14       clk_jesd        162
 15       clk_ring        275
-total                    20,093
+total                    20,094
 =======  ==============  ==========
 
 The reset synchronizers, ``fh_ready``, ``jesd_valid`` and the first stage of
@@ -432,16 +433,26 @@ views:
      - run
    * - rebuilt views against ``handoff/``
      - pass: the LEF is equal, and no entry of the six models differs
-     - signoff-10
+     - signoff-11
    * - read-back, ``make check-views``
-     - pass: the largest difference is scan in setup in ``func`` at SS,
-       62.6 ps worse than the block (236.7 against 299.3 ps)
-     - checks on the layout of signoff-10
+     - fail: scan in hold at SS reads 4.3 ps better than the block in both
+       modes (44.7 against 40.4 ps), over the 3 ps bound. The largest
+       difference is scan in setup in ``func`` at SS, 42.2 ps worse than
+       the block (252.1 against 294.3 ps)
+     - checks on the layout of signoff-11
 
-Every port group read back within the bounds, in both modes at both corners.
-The scan in difference comes from the uncertainty above: the block's worst
-scan in path ends at a clk_core register. Use the same uncertainty at the
-top, because the model cannot tell a clk_core capture from a divided one.
+Every other port group read back within the bounds, in both modes at both
+corners. The block's worst scan in hold path at SS runs from ``scan_in[5]`` to
+a clk_div4 register of lane 1, and the SS models read the group 4.3 ps better
+than the block, so allow 4.3 ps more hold margin on the scan inputs when you
+time the top with them. The scan in setup difference comes from the
+uncertainty above. The block's worst scan in path at SS (``scan_in[12]``,
+294.3 ps) ends at a clk_div2 register, which the model times with 44.4 ps more
+uncertainty. The worst at FF (``scan_in[8]``, 424.3 ps) ends at a clk_div4
+register, whose uncertainty the model already carries, and a chain whose first
+flop is a clk_div2 register becomes the group's worst there. Use the same
+uncertainty at the top, because the model cannot tell a clk_core capture from
+a divided one.
 
 Open items
 ----------
@@ -451,12 +462,15 @@ The items below are known and do not stop sign-off:
 * The block is built with ``NUM_LANES = 2`` and holds 18 macros, not the 30 of
   four lanes. Four lanes build and simulate, but their 159,000 cells do not
   fit one sign-off run on the build machine.
-* The clock family sits in its arrival window with 5.5 ps to spare at the
-  top and 6.3 ps at the bottom, after the ECO stage's balance and its root
-  flavour step (Clocks, above). A top that derives its
-  own balance from the Liberty models' insertion is not affected.
+* The clock family sits in its arrival window with 6.7 ps to spare at the
+  top and 5.9 ps at the bottom, after the ECO stage's balance and its root
+  flavour step (Clocks, above). A top that derives its own balance from the
+  Liberty models' insertion is not affected.
 * The macros have typical-only timing, so the figures that rest on them are
   estimates.
+* The read-back of the views fails on one figure: the SS models read scan in
+  hold 4.3 ps better than the block, over the 3 ps bound (Hand-off views,
+  above).
 * The input buffers are laid out with the run-time copy of the kit's view
   described under Edited macro view. A routing obstruction over the same gap,
   drawn by the floorplan with the kit's view unchanged, does not replace the
@@ -471,11 +485,11 @@ lane is hardened once as the block ``lane`` and placed four times, as
 ``u_duc.gen_lane[0..3].u_lane``, and the top holds the rest of the logic
 around the lanes. Its ports, clocks, budgets, resets and scan modes are those
 of ``duc``, so everything above holds for ``duc4`` except what this section
-gives. The top is signed off with the lane's Liberty models (run duc4-5) and
-the lane on its own (run lane-4). The project's flat checks of both levels
-together on those layouts are recorded in run duc4-5, and the read-back of
-the hand-off views in run views-duc4-3. Each table names the run that its
-figures come from.
+gives. The top's sign-off times it with the lane's Liberty models (run
+duc4-6), and the lane is signed off on its own (run lane-5). The project's
+flat checks of both levels together and the read-back of the hand-off views
+on those layouts are recorded in run duc4-6. Each table names the run that
+its figures come from.
 
 Outline
 ~~~~~~~
@@ -489,17 +503,17 @@ the east column holding every core-family register of the top.
 ===========================  ======================================  =========
 figure                       value                                   run
 ===========================  ======================================  =========
-die                          277.614 x 231.660 um                    duc4-5
-die area                     64,312.1 um2                            duc4-5
-core                         275.454 x 229.500 um                    duc4-5
-lane                         239.058 x 54.000 um                     lane-4
-lanes' lower edges (``y``)   176.448, 122.304, 68.160 and 14.016 um  duc4-5
+die                          277.614 x 231.660 um                    duc4-6
+die area                     64,312.1 um2                            duc4-6
+core                         275.454 x 229.500 um                    duc4-6
+lane                         239.004 x 54.000 um                     lane-5
+lanes' lower edges (``y``)   176.448, 122.304, 68.160 and 14.016 um  duc4-6
                              for lanes 0 to 3
-synthesized cells            17,954 in the top, 34,622 in each lane  duc4-5,
-                                                                     lane-4
-placed cells                 23,372 in the top, 41,511 in each lane  duc4-5,
-                                                                     lane-4
-macros                       30, six in the top and six in each      duc4-5
+synthesized cells            17,880 in the top, 34,712 in each lane  duc4-6,
+                                                                     lane-5
+placed cells                 22,929 in the top, 41,188 in each lane  duc4-6,
+                                                                     lane-5
+macros                       30, six in the top and six in each      duc4-6
                              lane
 ===========================  ======================================  =========
 
@@ -524,7 +538,7 @@ The signal pins of the west and east edges are on M4 and M6, and those of
 the south edge on M5. An M4 pin is 84 nm deep and 24 nm wide, an M6 pin 69 nm
 deep and 32 nm wide, and an M5 pin 24 nm wide and 84 nm deep. The tables give
 each group's span along its edge, measured from the south-west corner to the
-pin centres, as placed in the final layout of run duc4-5. The bits of a group
+pin centres, as placed in the final layout of run duc4-6. The bits of a group
 are not in index order and change layer from bit to bit, so take each bit's
 position and layer from the LEF.
 
@@ -537,15 +551,15 @@ West edge, ``x = 0``, M4 and M6, 140 pins:
 ===================  =====  ===========================  ========
 pins                 count  span (um)                    layers
 ===================  =====  ===========================  ========
-``fh_data[127:0]``   128    101.58 to 135.63             M4, M6
-``fh_tag[7:0]``      8      72.14 to 73.69, 90.01 and    M4, M6
-                            90.83 for ``fh_tag[0]`` and
-                            ``fh_tag[1]``, and 5.05 for
-                            ``fh_tag[2]``
-``fh_valid``         1      71.29                        M4
-``fh_ready``         1      72.01                        M4
-``clk_fh``           1      102.73                       M4
-``rst_fh_n``         1      73.45                        M4
+``fh_data[127:0]``   128    100.05 to 134.86             M4, M6
+``fh_tag[7:0]``      8      82.90 to 83.53, 142.57 and   M4, M6
+                            143.06 for ``fh_tag[1]``
+                            and ``fh_tag[0]``, and 5.05
+                            for ``fh_tag[2]``
+``fh_valid``         1      83.77                        M4
+``fh_ready``         1      83.92                        M6
+``clk_fh``           1      102.49                       M4
+``rst_fh_n``         1      83.29                        M4
 ===================  =====  ===========================  ========
 
 East edge, ``x = 277.614``, M4 and M6, 133 pins:
@@ -553,10 +567,10 @@ East edge, ``x = 277.614``, M4 and M6, 133 pins:
 =====================  =====  ================  ========
 pins                   count  span (um)         layers
 =====================  =====  ================  ========
-``jesd_data[127:0]``   128    18.13 to 202.45   M4, M6
-``jesd_valid``         1      38.89             M4
+``jesd_data[127:0]``   128    18.38 to 202.45   M4, M6
+``jesd_valid``         1      43.69             M4
 ``clk_jesd``           1      106.09            M4
-``rst_jesd_n``         1      40.91             M6
+``rst_jesd_n``         1      45.37             M4
 ``clk_core``           1      122.22            M4
 ``rst_core_n``         1      114.25            M4
 =====================  =====  ================  ========
@@ -566,19 +580,19 @@ South edge, ``y = 0``, M5, 54 pins:
 ======================  =====  ==========================================
 pins                    count  span (um)
 ======================  =====  ==========================================
-``ring_in_data[7:0]``   8      225.61 to 232.57
-``ring_in_frame``       1      243.85
-``ring_out_data[7:0]``  8      226.33 to 229.21
-``ring_out_frame``      1      232.09
-``clk_ring``            1      195.61
-``rst_ring_n``          1      191.05
-``scan_mode``           1      257.77
-``scan_en``             1      228.01
+``ring_in_data[7:0]``   8      228.25 to 234.25
+``ring_in_frame``       1      257.05
+``ring_out_data[7:0]``  8      251.29 to 254.41
+``ring_out_frame``      1      261.37
+``clk_ring``            1      202.81
+``rst_ring_n``          1      244.57
+``scan_mode``           1      257.53
+``scan_en``             1      229.45
 ``scan_in[15:0]``       16     246.49 to 249.13, and 5.29 and 8.89 for
                                ``scan_in[12]`` and ``scan_in[13]``, 272.17
                                and 272.41 for ``scan_in[14]`` and
                                ``scan_in[15]``
-``scan_out[15:0]``      16     133.93 to 137.53
+``scan_out[15:0]``      16     133.21 to 136.81
 ======================  =====  ==========================================
 
 The north edge has no pins. The inputs of chains 0 to 11 stand together
@@ -615,13 +629,13 @@ what the two levels leave, down to the M9 straps of ``duc4``.
 ======  =====  ================  ================================  =========
 level   rail   drop              worst point                       run
 ======  =====  ================  ================================  =========
-top     VDD    0.89% (6.2 mV)    output buffer, antenna 3          duc4-5
+top     VDD    0.89% (6.2 mV)    output buffer, antenna 3          duc4-6
                                  (272.35, 33.65)
-top     VSS    0.77% (5.4 mV)    output buffer, antenna 1          duc4-5
-                                 (272.35, 181.63)
-lane    VDD    0.54% (3.8 mV)    upper input buffer (28.62, 27.22  lane-4
+top     VSS    0.77% (5.4 mV)    output buffer, antenna 2          duc4-6
+                                 (272.35, 62.83)
+lane    VDD    0.54% (3.8 mV)    upper input buffer (28.62, 27.22  lane-5
                                  in the lane)
-lane    VSS    0.47% (3.3 mV)    upper input buffer (28.62, 26.83  lane-4
+lane    VSS    0.47% (3.3 mV)    upper input buffer (28.62, 26.83  lane-5
                                  in the lane)
 ======  =====  ================  ================================  =========
 
@@ -632,10 +646,10 @@ because the macros' currents are assumed.
 
 The drop analysis of the top takes each of its two ramp tables at 1.5 mW and
 each of its four output buffers at 2.0 mW (11 mW), and each lane at the power
-of its own sign-off run, 20.0 mW at TT (run lane-4). The lane's own analysis
+of its own sign-off run, 19.9 mW at TT (run lane-5). The lane's own analysis
 takes its four single-port macros at 1.5 mW and its two input buffers at
-2.0 mW (10 mW). ``duc4`` draws 121.1 mW at TT on the sustained workload (run
-duc4-5), an estimate for the same reasons as for ``duc``.
+2.0 mW (10 mW). ``duc4`` draws 121.3 mW at TT on the sustained workload (run
+duc4-6), an estimate for the same reasons as for ``duc``.
 
 Clocks
 ~~~~~~
@@ -643,37 +657,42 @@ Clocks
 The clock pins and their sources are those of ``duc``, but ``clk_core``
 enters on the east edge. The table gives the insertion of both levels
 together, from the clock pin to every register and macro clock pin of the
-lanes and the top, from the flat clock report on the layouts of runs lane-4
-and duc4-5 with extracted parasitics. Arrivals are without derate, and the
-derated skew takes the 5% derate after common path pessimism removal, as
-for ``duc``.
+lanes and the top, from the flat clock report on the layouts of runs lane-5
+and duc4-6 with extracted parasitics. Arrivals are without derate, and the
+derated skew takes the 5% derate after common path pessimism removal, as for
+``duc``.
 
 ==========  =========  ======  ==============  ==============  ==============  =====  =======
 clock       registers  macro   SS (ps)         TT (ps)         FF (ps)         skew   derated
                        pins                                                    SS     skew SS
 ==========  =========  ======  ==============  ==============  ==============  =====  =======
-clk_core    4,046      4       293.9 to 306.1  213.7 to 223.7  169.3 to 179.7  12.1   37.7
-clk_div2    12,828     0       302.8 to 310.9  225.4 to 235.0  183.2 to 194.4  8.1    33.0
-clk_div4    18,892     26      285.8 to 312.0  215.1 to 240.4  171.3 to 203.5  26.3   50.2
-clk_fh      690        8       135.3 to 144.3  98.8 to 107.6   77.7 to 89.7    9.0    19.8
-clk_jesd    173        4       143.7 to 152.3  105.6 to 111.9  83.4 to 89.1    8.6    18.7
-clk_ring    278        0       80.7 to 84.0    57.1 to 60.0    44.3 to 47.2    3.4    6.9
+clk_core    4,046      4       294.9 to 304.8  212.6 to 222.7  163.6 to 177.8  10.0   37.1
+clk_div2    12,828     0       307.2 to 314.7  229.9 to 238.2  188.1 to 198.5  7.6    33.1
+clk_div4    18,894     26      291.4 to 307.8  214.7 to 238.3  169.6 to 202.6  16.5   40.7
+clk_fh      692        8       137.4 to 156.5  99.4 to 117.2   77.1 to 96.0    19.2   30.6
+clk_jesd    173        4       130.3 to 138.2  95.5 to 99.6    75.3 to 79.4    7.8    17.1
+clk_ring    278        0       78.3 to 80.4    55.7 to 57.8    43.6 to 46.1    2.1    5.4
 ==========  =========  ======  ==============  ==============  ==============  =====  =======
 
 Every core-derived sink of both levels arrives inside the specification's
-window of 300 plus or minus 15 ps at SS. With the late derate the latest
-sinks reach 321.4 ps on clk_core and 327.6 ps on the divided clocks. The
-earliest clk_div4 sinks are the lanes' macro clock pins behind
-``clk_lane_div4``, 0.8 ps inside the window, so the window's lower figure is
-an estimate. The derated skew of clk_div4 is 41.7 ps at TT and 45.9 ps at
-FF.
+window of 300 plus or minus 15 ps at SS, the latest, a clk_div2 register of
+lane 0, with 0.3 ps to spare. With the late derate the latest sinks reach
+320.0 ps on clk_core and 330.5 ps on the divided clocks. The earliest
+clk_div4 sink is the clock pin of lane 1's main-pulse macro, 6.4 ps inside
+the window, so the window's lower figure is an estimate. The derated skew of
+clk_div4 is 42.2 ps at TT and 48.4 ps at FF.
+
+The same report holds each lane's clock pins to the transitions that the
+lane was closed with, 5 to 70 ps. At SS lane 0's ``clk_div4_free`` pin
+receives 73.5 ps (late), so the report fails on that figure. Every other
+lane clock pin stays within 70 ps at every corner.
 
 What the constraints assume at ``clk_core``:
 
 * The pin is driven by a ``BUFx4_ASAP7_75t_R`` from an ideal edge. Into the
-  pin's net of 9.6 to 12.0 fF at SS (up to 13.5 fF at FF) this gives a
-  transition of 54.8 ps (rise) and 46.3 ps (fall) at SS, 36.7 ps at TT and
-  27.5 ps at FF, on the final layout of run duc4-5.
+  pin's net of 9.1 to 11.5 fF at SS (up to 12.8 fF at FF) this gives a
+  transition of 53.2 ps (rise) and 45.0 ps (fall) at SS, 35.4 ps at TT and
+  26.5 ps at FF, on the final layout of run duc4-6.
 * The source latency is 0 ps, early and late, on every clock. Every arrival
   of the block counts from the edge at the pin, so the top adds its own
   latency up to the pin.
@@ -681,8 +700,8 @@ What the constraints assume at ``clk_core``:
 Deliver ``clk_core`` with a transition no slower than that. A slower edge
 delays the core family, and the window and insertion above were measured
 with this edge only. The Liberty models show how far the insertion moves: at
-SS the rising ``max_clock_tree_path`` of ``clk_core`` grows from 283.7 ps at
-an ideal edge to 299.2 ps at 309.7 ps of transition, the largest that the
+SS the rising ``max_clock_tree_path`` of ``clk_core`` grows from 287.7 ps at
+an ideal edge to 303.1 ps at 308.8 ps of transition, the largest that the
 model allows.
 
 Allow for the window and the insertion when you balance the chip's clock to
@@ -693,16 +712,16 @@ family arrives 300 plus or minus 15 ps after the edge at ``clk_core`` at SS.
 Insertion in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-As for ``duc``, each Liberty model's port arcs hold the routed clock tree,
-and every clock pin carries a ``min_clock_tree_path`` and a
+As for ``duc``, each Liberty model's port arcs hold the routed clock tree, and
+every clock pin carries a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc, which the read-back requires. The models are
 written from both levels timed flat. At SS with the transition above, the
-rising ``clk_core`` arcs read about 252 ps early and 291 ps late, while the
-flat clock report puts ``clk_core``'s sinks at 293.9 to 306.1 ps. The gap was
+rising ``clk_core`` arcs read about 254 ps early and 294 ps late, while the
+flat clock report puts ``clk_core``'s sinks at 294.9 to 304.8 ps. The gap was
 not traced. Balance your tree to the clock report's figures and the window,
-not to the arcs. Apply the block's
-derates to the ``duc4`` instance and give ``clk_core`` inputs the setup
-uncertainty of clk_div4 (88.9 ps in ``func``), as for ``duc``.
+not to the arcs. Apply the block's derates to the ``duc4`` instance and give
+``clk_core`` inputs the setup uncertainty of clk_div4 (88.9 ps in ``func``),
+as for ``duc``.
 
 Resets
 ~~~~~~
@@ -715,43 +734,45 @@ Scan
 ~~~~
 
 The 16 chains keep their numbers, clocks and budgets at the pins, and chains
-0 to 11 and 13 pass through the lanes' own chains. The table gives the chains
-of the final netlists of both levels, as traced and shifted by the project's
-scan check in run duc4-5. Every chain passed the shift.
+0 to 11 and 13 pass through the lanes' own chains. At SS ``scan_en`` reaches
+the farthest scan flop of the top 1.85 ns after the pin (run duc4-6). The
+table gives the chains of the final netlists of both levels, as traced and
+shifted by the project's scan check in run duc4-6. Every chain passed the
+shift.
 
 =======  ========  ==========================================  ==========
 chain    clock     lane chains on the way                      flops
 =======  ========  ==========================================  ==========
-0 to 11  clk_core  chain ``k`` of lane ``l`` for top chain     2,600 to
+0 to 11  clk_core  chain ``k`` of lane ``l`` for top chain     2,601 to
                    ``3l + k``                                  2,602 each
-12       clk_core  none                                        4,418
+12       clk_core  none                                        4,417
 13       clk_fh    chain 3 of lanes 0 to 3, then the top's     575
                    clk_fh flops
 14       clk_jesd  none                                        162
 15       clk_ring  none                                        275
-total                                                          36,646
+total                                                          36,649
 =======  ========  ==========================================  ==========
 
-A full load therefore takes 4,418 shift cycles, against 1,485 for ``duc``.
+A full load therefore takes 4,417 shift cycles, against 1,485 for ``duc``.
 
 Ports, drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets, drivers and loads are those of ``duc``. The fronthaul data pins
-stand in the middle of the west edge, with the tag, valid and ready pins
-about 30 um below them, so the deframer still abuts the block with short
+stand in the middle of the west edge, with the valid, ready and five tag
+pins about 17 um below them, so the deframer still abuts the block with short
 wires. Each budget counts from the arrival at the register of the top
 nearest the mean of its clock, as sign-off and the timing models count it.
-The table gives that arrival, late and early with derate, in the layout as
-sign-off times it (run views-duc4-3).
+The table gives that arrival, late and early with derate, in the layout of
+run duc4-6 as sign-off times it.
 
 ==========  =============  =============  =============
 clock       SS (ps)        TT (ps)        FF (ps)
 ==========  =============  =============  =============
-clk_core    315.7 / 266.4  230.1 / 195.4  183.3 / 156.9
-clk_fh      147.5 / 127.2  107.2 / 92.9   85.4 / 73.3
-clk_jesd    154.2 / 133.7  112.7 / 98.2   88.9 / 78.0
-clk_ring    86.6 / 71.7    61.5 / 51.3    48.0 / 40.6
+clk_core    315.4 / 265.2  230.2 / 195.4  183.7 / 156.8
+clk_fh      146.8 / 125.6  105.7 / 91.0   82.7 / 71.4
+clk_jesd    141.7 / 122.4  102.2 / 88.9   80.8 / 70.1
+clk_ring    83.4 / 68.7    59.7 / 49.8    47.3 / 39.6
 ==========  =============  =============  =============
 
 Both read-backs of the views count the budgets from the same registers. The
@@ -783,35 +804,38 @@ neighbouring nets whose timing windows overlap the victim's. An early edge
 is hastened by that share, by the input slew and by the gate, with no
 window test.
 
-Worst slack in ps through the lanes' pins, on the layouts of runs lane-4 and
-duc4-5:
+Worst slack in ps through the lanes' pins, on the layouts of runs lane-5 and
+duc4-6:
 
 ======  ======  =====  ===========  ==========  =================
 mode    corner  check  without the  with the    endpoints below 0
                        term         term        with the term
 ======  ======  =====  ===========  ==========  =================
-func    SS      setup  +17.5        -947.5      10,710
-func    SS      hold   +48.4        +18.9       0
-func    FF      setup  +275.1       +5.8        0
-func    FF      hold   +33.2        -5.0        2
-shift   SS      setup  +2,163.2     +1,867.1    0
-shift   SS      hold   +48.4        +18.9       0
-shift   FF      setup  +3,443.5     +3,264.5    0
-shift   FF      hold   +33.2        -5.0        2
+func    SS      setup  +27.6        -749.0      12,952
+func    SS      hold   +39.5        +11.9       0
+func    FF      setup  +238.8       -76.4       2
+func    FF      hold   +30.8        -9.2        1
+shift   SS      setup  +1,027.0     +539.3      0
+shift   SS      hold   +39.5        +11.9       0
+shift   FF      setup  +2,501.6     +2,270.7    0
+shift   FF      hold   +30.8        -9.2        1
 ======  ======  =====  ===========  ==========  =================
 
 The setup loss at SS in ``func`` lies on the frame timer's lockstep loop
-into the lanes. Run crosstalk-1 showed that it lies mostly inside the lanes
-and in the top's own nets, not in the strip beside the lanes' east edges.
-The hold miss at FF has two endpoints, both fed from ``scan_in[11]``: the
-scan input of lane 3's ``u_dsp.u_halfband1.odd_i[7][12]`` (-5.0 ps) and
-that of lane 3's ``u_input.read_gray[11]`` (-0.6 ps). They carry data only
-in shift mode. A delay cell of about 15 ps on the top's net into lane 3's
-scan-in pin would cure it. It was not applied before release 1.1, because
-it changes duc4's routed layout, which would then need to be signed off
-again, and the term is an estimate that no limit of the specification binds.
-Timed without the term, the paths through the lanes' pins hold +33.2 ps
-at FF.
+into the lanes. Run crosstalk-1 showed on the release 1.1 layouts that it
+lay mostly inside the lanes and in the top's own nets, not in the strip
+beside the lanes' east edges.
+The setup misses at FF in ``func`` are two scan paths: from ``scan_in[0]``
+to the scan input of lane 0's ``u_input.debt[2][1]`` (-76.4 ps), and from
+lane 0 to ``scan_out[2]`` (-15.8 ps). The hold miss at FF has one endpoint,
+fed from ``scan_in[11]``: the scan input of lane 3's
+``u_dsp.u_halfband1.line_i[2][57]`` (-9.2 ps). All three carry data only in
+shift mode, where setup holds +2,270.7 ps with the term. A delay cell of
+about 15 ps on the top's net into lane 3's scan-in pin would cure the hold
+miss. It is not applied, because it changes duc4's routed layout, which
+would then need to be signed off again, and the term is an estimate that no
+limit of the specification binds. Timed without the term, the paths through
+the lanes' pins hold +30.8 ps at FF.
 
 Couplings between the top's wires and the lanes' wires, crosstalk on clock
 nets, glitches on quiet nets and TT were not analysed. Time crosstalk with
@@ -829,7 +853,7 @@ flat checks load them, and the constraints are read without their port
 drivers, as for ``duc``. A lane's model is not used, because it lumps the
 top's wire at its output pin and times that wire from a slow edge, and
 models written through it read paths that leave a lane up to 7.8 ps better
-than flat.
+than flat (run views-duc4-2).
 
 .. list-table::
    :header-rows: 1
@@ -865,10 +889,9 @@ stream-out must fill them.
 As for ``duc``, the abstract and the six models are committed under
 ``handoff/`` (``duc4.lef`` and ``duc4_func_ss.lib`` to
 ``duc4_shift_ff.lib``), and ``make handoff`` renews them. The sign-off
-configuration of ``duc4`` checks them rebuilt, a check that did not yet
-apply in run duc4-5. The read-back of run views-duc4-3, on the layouts of
-runs lane-4 and duc4-5, allows each figure to read 3 ps better and 70 ps
-worse than the layout, and gave:
+configuration of ``duc4`` checks them rebuilt, and in run duc4-6 the LEF was
+equal and no entry of the six models differed. The read-back allows each
+figure to read 3 ps better and 70 ps worse than the layout, and gave:
 
 .. list-table::
    :header-rows: 1
@@ -878,39 +901,45 @@ worse than the layout, and gave:
      - result
      - run
    * - models against the layout, ``make check-duc4-views``
-     - pass: every port group within 2.5 ps better and 9.5 ps worse than
-       the routed ``duc4`` timed with the lanes' models, in both modes at
-       SS, TT and FF
-     - views-duc4-3
+     - fail: scan out hold at SS reads 3.2 ps better than the routed
+       ``duc4`` timed with the lanes' models, in both modes (188.7 against
+       185.5 ps). Every other port group is within 1.4 ps better and
+       8.2 ps worse, in both modes at SS, TT and FF
+     - duc4-6
    * - abstract against the layout, ``make check-duc4-views``
      - pass: outline, 327 signal pins, the 47 straps of ``VDD`` and 48 of
        ``VSS``, blockages on M1 to M7
-     - views-duc4-3
+     - duc4-6
    * - models against both levels flat, ``make check-duc4-views-flat``
-     - pass: every port group within 1.8 ps better and 7.5 ps worse than
+     - pass: every port group within 1.4 ps better and 8.2 ps worse than
        both levels timed flat, in both modes at SS, TT and FF
-     - views-duc4-3
+     - duc4-6
    * - the lane's models against the flat layout, pin by pin,
        ``make report-lane-views-flat``
-     - 36 figures outside the bound, all on ``scan_out``: three pins read
-       up to 13.1 to 13.2 ps better than flat (lane 1's ``scan_out[2]``
-       worst), every other lane pin at most 3 ps better
-     - views-duc4-3
+     - 54 figures outside the bound, all on scan pins: the setup of seven
+       ``scan_out`` pins reads up to 10.1 ps better than flat (lane 0's
+       ``scan_out[1]`` worst), and the hold of three ``scan_in`` pins up
+       to 4.1 ps better (lane 3's ``scan_in[0]`` worst). Every other lane
+       pin reads at most 3 ps better
+     - duc4-6
 
-The three lane pins are ``scan_out[0]``, ``[1]`` and ``[2]``, whose output
-buffers stand 35 to 64 um from the pins behind 730 to 1,130 ohm of wire. The
-lane's model lumps the top's wire at the pin, so a path that leaves by one of
-them reads early. Your models of ``duc4`` do not carry this error, because
-they are written flat. ``duc4``'s sign-off times the top with the lane's
-models and is therefore up to 13 ps optimistic on the scan-out paths of
-chains 0 to 11. The flat timing check covers them, with the lanes' own
-netlist and SPEF.
+The failed figure of ``make check-duc4-views`` lies in its reference, not in
+the models: against both levels timed flat the same group reads 1.4 ps better.
+The lane pins that read early are ``scan_out[0]``, ``[1]`` and ``[2]``, whose
+output buffers stand about 72, 51 and 105 um from the pins behind 928, 750 and
+1,394 ohm of wire in the lane of run lane-5. The lane's model lumps the top's
+wire at the pin, so a path that leaves by one of them reads early. Your models
+of ``duc4`` do not carry this error, because they are written flat. ``duc4``'s
+sign-off times the top with the lane's models and is therefore up to 10 ps
+optimistic on the scan-out paths of chains 0 to 11, and up to 4 ps on the hold
+of the scan-in paths into lanes 2 and 3. The flat timing check covers them,
+with the lanes' own netlist and SPEF.
 
 What differs from duc
 ~~~~~~~~~~~~~~~~~~~~~
 
 =================================  =======================  ==============================
-item                               ``duc``                  ``duc4`` (runs lane-4, duc4-5)
+item                               ``duc``                  ``duc4`` (runs lane-5, duc4-6)
 =================================  =======================  ==============================
 die                                206.01 x 171.99 um       277.614 x 231.660 um
 macros                             18                       30, 24 of them in the lanes
@@ -921,8 +950,8 @@ pin layers                         M4 west and east, M5     M4 and M6 west and e
 M9 straps of each net              19                       26
 static drop                        1.47% VDD, one level     0.89% top and 0.54% lane, VDD
 core-family window at SS           299 +/- 15 ps            300 +/- 15 ps
-longest scan chain                 1,485 flops              4,418 flops
-power, workload, TT                79.0 mW                  121.1 mW
+longest scan chain                 1,485 flops              4,417 flops
+power, workload, TT                79.6 mW                  121.3 mW
 views under ``handoff/``           LEF and six models,      LEF and six models,
                                    checked at sign-off      written flat, checked at
                                                             sign-off
@@ -931,12 +960,21 @@ views under ``handoff/``           LEF and six models,      LEF and six models,
 Open items of duc4
 ~~~~~~~~~~~~~~~~~~
 
-* The lane's models read three scan-out pins of each lane up to 13.2 ps
-  better than the flat layout, so duc4's sign-off is up to 13 ps optimistic
-  on those paths (Hand-off views, above). The flat timing passes on them.
+* The flat clock report fails at SS on one lane clock transition: lane 0's
+  ``clk_div4_free`` pin receives 73.5 ps, over the 70 ps that the lane was
+  closed with (Clocks, above).
+* The read-back of the views fails on one figure: timed with the lanes'
+  models, the routed ``duc4`` reads scan out hold at SS 3.2 ps worse than
+  its own models. Against both levels timed flat the models pass (Hand-off
+  views, above).
+* The lane's models read seven scan-out pins up to 10.1 ps better than the
+  flat layout, and the hold of three scan-in pins up to 4.1 ps better, so
+  duc4's sign-off is up to 10 ps optimistic on those paths (Hand-off views,
+  above). The flat timing passes on them.
 * With the layout tool's switching-neighbour term, hold at FF misses by
-  5.0 ps on two scan-in endpoints of lane 3 (Crosstalk, above).
-* The top delivers the lanes' clock pins up to 141.7 ps after ``clk_core``
+  9.2 ps on one scan-in endpoint of lane 3, and setup in ``func`` at FF by
+  up to 76.4 ps on two scan paths of lane 0 (Crosstalk, above).
+* The top delivers the lanes' clock pins up to 150.1 ps after ``clk_core``
   at SS (derated, late), over the specification's 120 ps. The lane's shorter
   tree makes up for it inside the window.
 * ``duc4.gds`` holds the 30 macros as empty cells.

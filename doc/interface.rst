@@ -655,11 +655,11 @@ the project's scan check:
 =======  ========  ================  ================
 chain    clock     ``duc`` (flops)   ``duc4`` (flops)
 =======  ========  ================  ================
-0 to 11  clk_core  1,485 each        2,600 to 2,602
-12       clk_core  1,477             4,418
+0 to 11  clk_core  1,485 each        2,601 to 2,602
+12       clk_core  1,478             4,417
 13       clk_fh    359               575
 14       clk_jesd  162               162
 15       clk_ring  275               275
 =======  ========  ================  ================
 
-A full load of ``duc4`` takes 4,418 shift cycles.
+A full load of ``duc4`` takes 4,417 shift cycles.

@@ -1,6 +1,93 @@
 Release notes
 =============
 
+Changes after release 1.1
+-------------------------
+
+The commits after release 1.1 mend two faults of its RTL, time the scan
+enable in shift mode and make CI judge hold. All three levels were laid out
+again at commit f377f67, with their hand-off views committed at 7419592, and
+each gave SIGNOFF PASS (runs signoff-11, lane-5 and duc4-6). Three of the
+project's own checks miss by a few ps and stand in ``signoff/pending``. No
+release run from a clean clone has been made, so this is not a release. The
+README gives the targets against these runs' results.
+
+Faults mended
+~~~~~~~~~~~~~
+
+* A ``LANE_SWITCH`` write after a fronthaul flush could land between the
+  four stream items of one index. When the written index had passed, the
+  streams still to come restarted at that index and the others at the next,
+  so a carrier's antennas stayed one sample apart until the next restart. A
+  flush request met the items the same way. The lane input now begins a
+  restart and a flush only at a stream-0 item, and a restart at a passed
+  index starts at the first index that begins after the write (run bench-5).
+* A fronthaul word dropped in the last few ns before ``rst_fh_n`` fell was
+  never counted, because the deframer cleared its drop counts with the
+  fronthaul reset and the register access added a count step only while a
+  synchronized flag was high. The counts now clear on ``rst_core_n`` alone,
+  through a reset synchronizer of their own on clk_fh, and clk_div4 adds
+  every step (run bench-5).
+
+Each fault has tries in the testbench (``reset_fh`` and ``drops``, and the
+stand-alone runs ``restart_passed`` and ``drops_reset_fh``) that fail on the
+RTL of release 1.1 and pass on the mended RTL, at two and four lanes.
+
+Constraints and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Shift mode holds ``scan_mode`` alone by case analysis and times
+  ``scan_en`` from its 1.0 ns budget, so its paths to every scan enable and
+  lane gate are checked; release 1.1 held both pins, and their budget timed
+  nothing (run scan-en-1). The layout constraints give ``scan_en`` the same
+  minimum delay, so that hold repair covers those paths (run duc4-6).
+* The CI gate times each level's ECO database in four sessions, ``func`` and
+  ``shift`` at SS and FF, judges setup at SS and hold at FF, and now hands
+  its extraction to the timer, which the old gate did not (run gate-1).
+
+Open items
+~~~~~~~~~~
+
+These are listed in the README; the first three stand in
+``signoff/pending``.
+
+* duc's models read ``scan_in`` hold at SS 4.3 ps better than the routed
+  block (44.7 against 40.4 ps), against the read-back's bound of 3 ps better,
+  in both modes. ``scan_in[5]``'s input buffer stands 109 um from its pin,
+  and the model lumps the 13.6 fF of that wire into the pin (run signoff-11).
+* Lane 0's ``clk_div4_free`` pin in duc4 takes a 73.5 ps edge at SS, over
+  the 70 ps of the lane's clock context. The ECO took that branch's last
+  delay buffer out and set its branch buffer to the LVT flavour (run
+  duc4-6).
+* Timed against the routed top with the lanes' models, duc4's models read
+  ``scan_out`` hold at SS 3.2 ps better than the 3 ps bound allows; against
+  both levels timed flat they pass (run duc4-6).
+* Crosstalk, with the layout tool's switching-neighbour term and no limit of
+  the specification: duc4's flat setup at SS misses by up to 749.0 ps on the
+  lockstep loop, setup in ``func`` at FF by up to 76.4 ps on two scan paths
+  of lane 0, and hold at FF by 9.2 ps on one scan-in endpoint of lane 3 in
+  both modes (run duc4-6).
+* The lane's models read seven scan-out pins up to 10.1 ps better than the
+  flat layout, so duc4's own sign-off is that much optimistic there; the flat
+  timing covers them (run duc4-6).
+* duc4's ``clk_core`` clock-tree arcs (about 254 ps early and 294 ps late at
+  SS) lie below the flat clock report's 294.9 to 304.8 ps; the gap was not
+  traced.
+* duc4's core-family window keeps 0.3 ps of room at its upper edge at SS
+  (314.7 ps against 315), and the top delivers the lanes' clock pins up to
+  150.1 ps after ``clk_core``, over the specification's 120 ps (run duc4-6).
+* The reference model departs from the interface guide in four cases that no
+  bench run reaches: a low half waiting when its lane stops is dropped
+  without a count, a disable written while an enable is held does not
+  withdraw it, a flush before a held enable still holds the new window, and
+  a start at ``S`` equal to ``frame_timer`` counts as late one index early.
+* The flush-start half of the restart mend has no try of its own, and the
+  restart tries offer words up to 28 a stream ahead of their index, beyond
+  the interface guide's send window (run bench-5).
+* ``duc`` keeps the open items of release 1.0: two lanes and 18 macros, the
+  typical-only macro models, the input buffers' edited abstract, no
+  placement fence, and the flush hold that no test shortens.
+
 Release 1.1
 -----------
 
