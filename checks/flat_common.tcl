@@ -3,17 +3,6 @@ if {[info procs check_setting] eq ""} {
   source checks/layout_common.tcl
 }
 
-# Capture what a report command prints
-proc report_text {args} {
-  sta::redirect_string_begin
-  set status [catch {uplevel 1 $args} message]
-  set text [sta::redirect_string_end]
-  if {$status} {
-    error $message
-  }
-  return $text
-}
-
 # Liberty of one corner, every level's netlist, the mode SDC and every SPEF
 # CHECK_NETLISTS lists the final netlists, blocks first, and CHECK_TOP names
 # the top module. CHECK_SPEF is the top's own extraction and CHECK_BLOCK_SPEFS
@@ -189,50 +178,5 @@ proc load_flat_timing {tag} {
 
   set_propagated_clock [all_clocks]
 
-  # Every loaded net must have its parasitics
-  # The extraction leaves out a driver that has no load, such as an unused
-  # adder output, so only drivers with a load count.
-  set text [report_text report_parasitic_annotation -report_unannotated]
-  set parsed 0
-  set partial 0
-  set listed {}
-  foreach line [split $text \n] {
-    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
-      incr parsed
-    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
-      incr parsed
-    } elseif {[regexp {^ (\S+)$} $line -> name]} {
-      lappend listed $name
-    }
-  }
-  if {$parsed != 2} {
-    puts $text
-    check_fail $tag "cannot read the annotation report"
-  }
-  set missing {}
-  foreach name $listed {
-    set object [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {[llength $object] == 0} {
-      set object [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {[llength $object] != 1} {
-      check_fail $tag "cannot find the unannotated driver $name"
-    }
-    set net [get_nets -quiet -of_objects $object]
-    if {[llength $net] == 0} {
-      continue
-    }
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $loads] + [llength $outputs] > 0} {
-      lappend missing $name
-    }
-  }
-  puts "$tag: [llength $listed] drivers without parasitics, [expr {[llength $listed] - [llength $missing]}] of them without a load, $partial annotated in part"
-  foreach name [lrange $missing 0 4] {
-    puts "    no parasitics at $name"
-  }
-  if {[llength $missing] > 0 || $partial > 0} {
-    check_fail $tag "[expr {[llength $missing] + $partial}] loaded drivers lack parasitics"
-  }
+  check_annotation $tag
 }

@@ -140,38 +140,7 @@ if {$spef ne ""} {
 }
 
 # Check every loaded driver has its parasitics
-# A driver with no load, such as an unused adder output, has no wire and is
-# left out.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp -line {^Found (\d+) unannotated drivers} $annotation -> unannotated_count]} {
-  puts $annotation
-  check_fail $tag "cannot read the annotation report"
-}
-set unannotated {}
-foreach name [regexp -all -inline -line {^ \S+$} $annotation] {
-  set name [string trim $name]
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {[llength $pin] == 0} {
-    set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {[llength $pin] != 1} {
-    check_fail $tag "cannot find the unannotated driver $name"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] == 0} {
-    continue
-  }
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
-      [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
-    lappend unannotated $name
-  }
-}
-puts "$tag: $unannotated_count drivers without parasitics, [llength $unannotated] of them loaded"
-if {[llength $unannotated] > 0} {
-  check_fail $tag "[llength $unannotated] loaded drivers lack parasitics, first [lindex $unannotated 0]"
-}
+check_annotation $tag
 
 # Read the mode SDC, catching what matches nothing
 # The port budgets count from the extracted clock arrivals, so the
