@@ -282,3 +282,10 @@ gate ran its four sessions and both hold tests::
   flow_gate: PASS lane, 4 sessions
   flow_gate: PASS duc4, 4 sessions
   ci: passed in 854 s
+
+Run ci-12
+---------
+
+``.ci/run`` in a fresh clone of commit 7af95b9, whose gate and flat checks
+share one annotation check, passed in 847 s beside a rerun of duc4's ECO
+stage, with every gate and hold test as in ci-11.

@@ -58,9 +58,12 @@ all 16 chains and the abstract. Two checks missed and stand in
 * ``duc4-clocks``: lane 0's ``clk_div4_free`` pin takes a 73.5 ps late edge
   at SS, over the 5 to 70 ps of the lane's clock context. The ECO took that
   branch's last delay buffer out and its trim set the branch buffer
-  (``clkbuf_lane_0``) to the LVT flavour, and which of the two slowed the
-  edge was not traced. Lane 3's pin takes 62.8 ps and lanes 1 and 2 under
-  28 ps.
+  (``clkbuf_lane_0``) to the LVT flavour. Lane 3's pin takes 62.8 ps and
+  lanes 1 and 2 under 28 ps. A bound on the trim that refused any mix slowing
+  a lane pin's edge past 70 ps was tried (commit 56e93d7, taken back in
+  2e79f87): the ECO reads the lane by its timing model, which lumps the
+  lane's clock net at the pin, and read that edge at 69.2 ps, so the bound
+  never bound and the ECO rebuilt the same database.
 * ``duc4-views``: timed against the routed top with the lanes' models,
   duc4's models read ``scan_out`` hold at SS 3.2 ps better (188.7 against
   185.5 ps), against the 3 ps bound; against both levels timed flat the same

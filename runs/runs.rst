@@ -75,6 +75,7 @@ signoff-11      2         sign-off       +53.1 func   0          11.2 FF    0   
 lane-5          lane      sign-off       +14.5 func   0          8.7 FF     0       0      34,712 cells
 duc4-6          4         sign-off       +19.6 func   0          7.7 FF     0       0      17,880 own
 ci-11           2, 4      CI, ECO        n/a          n/a        n/a        0       0      n/a
+ci-12           2, 4      CI, ECO        n/a          n/a        n/a        0       0      n/a
 ==============  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
@@ -82,7 +83,7 @@ equiv-1_, signoff-3_, signoff-4_, ibuf-1_, ci-1_, mutants-2_, skew-2_,
 views-1_, signoff-5_, ci-2, ci-3, ci-4 and ci-5 (recorded with ci-1), signoff-6_, signoff-7_, release-1_,
 equiv-2_, signoff-8_, bench-2_, lane-1_, equiv-3_, lane-2_, duc4-1_, checks-duc4-1_, duc4-2_,
 checks-duc4-2_, bench-3_, lane-3_, duc4-3_, checks-duc4-3_, bench-4_, views-duc4-1_, diag-1_, context-1_,
-signoff-9_, lane-4_, duc4-4_, checks-duc4-4_, clock-spread-1_, crosstalk-1_, signoff-10_, duc4-5_, views-duc4-2_, views-duc4-3_, release-2_, bench-5_, scan-en-1_, gate-1_, signoff-11_, lane-5_ and duc4-6_ (ci-6 to ci-11 are recorded with ci-1). Rows of the lane give its own figures, and the sign-off rows of duc4 time the top through the
+signoff-9_, lane-4_, duc4-4_, checks-duc4-4_, clock-spread-1_, crosstalk-1_, signoff-10_, duc4-5_, views-duc4-2_, views-duc4-3_, release-2_, bench-5_, scan-en-1_, gate-1_, signoff-11_, lane-5_ and duc4-6_ (ci-6 to ci-12 are recorded with ci-1). Rows of the lane give its own figures, and the sign-off rows of duc4 time the top through the
 lane's models; the flat rows of duc4 read both levels together. The placement run place-2 is the first at two lanes with
 the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
