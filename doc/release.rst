@@ -57,8 +57,9 @@ These are listed in the README; the first three stand in
   and the model lumps the 13.6 fF of that wire into the pin (run signoff-11).
 * Lane 0's ``clk_div4_free`` pin in duc4 takes a 73.5 ps edge at SS, over
   the 70 ps of the lane's clock context. The ECO took that branch's last
-  delay buffer out and set its branch buffer to the LVT flavour (run
-  duc4-6).
+  delay buffer out and set its branch buffer to the LVT flavour, and it
+  reads the edge at 69.2 ps through the lane's model, so a bound on its trim
+  did not catch it (run duc4-6).
 * Timed against the routed top with the lanes' models, duc4's models read
   ``scan_out`` hold at SS 3.2 ps better than the 3 ps bound allows; against
   both levels timed flat they pass (run duc4-6).
