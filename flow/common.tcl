@@ -91,6 +91,116 @@ proc buffer_macro_clocks {{skip {}}} {
   }
 }
 
+# Place a cell in the row position next to a block pin
+# The legalizer then takes it to the nearest free site.
+proc place_beside_pin {inst bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set width [[$inst getMaster] getWidth]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$site getHeight] / 2}]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$site getHeight], $y))}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / [$site getHeight] * [$site getHeight]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Hold the port buffers beside their pins
+# A timing model lumps the wire from a pin to its first cell into the pin, so
+# a port buffer that placement pulls towards its loads makes the model read
+# the port faster than the block (4.8 ps on a 109 um wire). Each signal port
+# whose net reaches one cell, as buffering the ports leaves it, gets that
+# cell next to its pin, and the wire to the loads goes behind the buffer.
+# Clock ports keep their trees.
+proc port_buffers {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match clk_* [$bterm getName]]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend buffers [list [[lindex $iterms 0] getInst] $bterm]
+  }
+  return $buffers
+}
+
+proc place_port_buffers {} {
+  set buffers [port_buffers]
+  foreach entry $buffers {
+    place_beside_pin {*}$entry
+  }
+  puts "place: [llength $buffers] port buffers placed beside their pins"
+}
+
+# Hold the port buffers where they stand while the legalizer runs
+# Later stages fill the rows at the edges with tree and repair cells, and
+# their legalizing took port buffers up to 24 um further from their pins.
+# The buffers are held only for the legalizer, since the repair may resize
+# them, and a buffer that a resize made overlap another is left free. The
+# timing repair of duc4's tree stage took one 90 um away, so a buffer more
+# than 15 um from its pin is put back beside it and left to the legalizer.
+proc hold_port_buffers {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set held {}
+  set boxes {}
+  set returned 0
+  foreach entry [port_buffers] {
+    lassign $entry inst bterm
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pin [$bterm getBBox]
+    set distance [expr {(abs([$pin xMin] + [$pin xMax] - [$box xMin] - [$box xMax]) \
+      + abs([$pin yMin] + [$pin yMax] - [$box yMin] - [$box yMax])) / 2.0 / $dbu}]
+    if {$distance > 15.0} {
+      place_beside_pin $inst $bterm
+      incr returned
+      continue
+    }
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set free {}
+  for {set i 0} {$i < [llength $boxes]} {incr i} {
+    lassign [lindex $boxes $i] x0 y0 x1 y1 inst
+    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+      lassign [lindex $boxes $j] u0 v0 u1 v1 other
+      if {$u0 >= $x1} {
+        break
+      }
+      if {$v0 < $y1 && $v1 > $y0} {
+        dict set free $inst 1
+        dict set free $other 1
+      }
+    }
+  }
+  foreach entry $boxes {
+    set inst [lindex $entry 4]
+    if {![dict exists $free $inst]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  puts "legalize: [llength $held] port buffers held, [dict size $free] left free, $returned put back beside their pins"
+  return $held
+}
+
+proc release_port_buffers {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Earliest, latest and mean clock arrival over some pins
 # Returns the three in ps, then the names of the earliest and latest pin.
 proc arrival_range {pins} {
@@ -313,8 +423,9 @@ proc vt_best_mix {names cost} {
 # legalizer keeps. The legalizer keeps a region's cells inside it and every
 # other cell out, so every cell that stands in a region joins it first. The
 # regions are taken off again afterwards. With improve set, the placement is
-# improved inside the same regions.
-proc legalize {{improve 0}} {
+# improved inside the same regions. The port buffers are held where they
+# stand unless hold is cleared, for their first legalizing.
+proc legalize {{improve 0} {hold 1}} {
   set block [ord::get_db_block]
   if {[info procs placement_regions] ne ""} {
     placement_regions
@@ -344,10 +455,12 @@ proc legalize {{improve 0}} {
     }
     puts "legalize: $joined cells joined the region that they stand in"
   }
+  set held [expr {$hold ? [hold_port_buffers] : {}}]
   detailed_placement
   if {$improve} {
     improve_placement
   }
+  release_port_buffers $held
   foreach region $regions {
     odb::dbRegion_destroy $region
   }

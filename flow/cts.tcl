@@ -46,12 +46,12 @@ foreach group [list $level_one $level_two] {
     incr row
   }
 }
-detailed_placement
+legalize
 
 # Give each memory clock pin a buffer of its own
 buffer_macro_clocks
 global_connect
-detailed_placement
+legalize
 
 # Build the tree
 # The skew bound keeps the builder from spending skew on timing, so every
@@ -79,7 +79,7 @@ repair_timing -hold -hold_margin 10
 # A hold buffer can drive a long net, and two of them ended 4% over the
 # slew limit at SS once the routes were extracted, so the repair keeps 10%.
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+legalize
 check_placement -verbose
 
 # Save the tree

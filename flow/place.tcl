@@ -39,6 +39,7 @@ buffer_ports -inputs -outputs
 
 # Place for timing
 global_placement -timing_driven -density $density -incremental
+place_port_buffers
 
 # Repair slew, capacitance and fan-out
 # The scan enable reaches every scan flop and is buffered into a tree here.
@@ -48,7 +49,9 @@ repair_design
 
 # Legalize
 detailed_placement
+set held [hold_port_buffers]
 improve_placement
+release_port_buffers $held
 check_placement -verbose
 
 # Save the placement

@@ -202,6 +202,7 @@ global_placement -timing_driven -density $density -incremental
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+place_port_buffers
 
 # Repair slew, capacitance and fan-out
 # The scan enable reaches every scan flop and the four lanes, and is buffered
@@ -212,6 +213,7 @@ repair_design
 
 # Legalize, with the core-family registers held in the east column
 source flow/duc4/regions.tcl
+legalize 0 0
 legalize 1
 check_placement -verbose
 
