@@ -4,7 +4,7 @@
 source flow/common.tcl
 balance_enter
 
-set balance_domains {clk_div4 clk_div2}
+set balance_domains {clk_div4 clk_lane_div4 clk_div2}
 set balance_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
   BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set ::clock_balance_inserted 0
@@ -48,26 +48,167 @@ proc balance_report {label} {
 proc balance_measure {label} {
   balance_enter
   balance_report $label
+  report_ports $label
   balance_leave constraints/lane/flow.sdc
 }
 
 balance_report "before"
 set block [ord::get_db_block]
 
-# Size the buffers against the spread
-# The macro clock buffers and the delay buffers after the ports are tried
-# first, then in each pass the leaf buffers of the earliest and latest sinks.
-set sizing {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match clkbuf_macro_* $name] || [string match clkbuf_clk_*_delay_* $name]} {
-    lappend sizing $name
+# Find the cell beside each core-family port
+# The tree stage leaves each port with one load, a buffer beside its pin.
+array set port_clock {clk_div4_free clk_div4 clk_lane_div4 clk_lane_div4 clk_lane_div2 clk_div2}
+proc port_cell {port} {
+  set iterms [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "clock_balance: $port reaches [llength $iterms] cells, one expected"
+  }
+  [[lindex $iterms 0] getInst] getName
+}
+set port_cells {}
+foreach port [array names port_clock] {
+  dict set port_cells $port [port_cell $port]
+}
+
+# Split the family's clock pins by port
+set port_sinks {}
+foreach pin $balance_pins {
+  dict lappend port_sinks [get_name [lindex [get_property $pin clocks] 0]] $pin
+}
+
+# Insertion of a port's sinks from its pin
+# The arrival at the cell beside the pin is taken off, so that the port
+# driver of the constraints does not count, as the timing model's
+# clock-tree arcs leave it out.
+proc port_insertion {port} {
+  global port_clock port_sinks port_cells
+  lassign [arrival_range [dict get $port_sinks $port_clock($port)]] low high
+  set start [get_property [get_pins "[dict get $port_cells $port]/A"] arrival_max_rise]
+  list [expr {$low - $start}] [expr {$high - $start}]
+}
+proc port_middle {port} {
+  lassign [port_insertion $port] low high
+  expr {($low + $high) / 2.0}
+}
+proc report_ports {label} {
+  global port_clock
+  foreach port [lsort [array names port_clock]] {
+    lassign [port_insertion $port] low high
+    puts [format "clock_balance: %s: %s from %.1f to %.1f ps after the pin, middle %.1f ps" $label $port \
+      $low $high [expr {($low + $high) / 2.0}]]
   }
 }
-set ::clock_balance_resized [balance_sizes $sizing $balance_cells 8]
+
+# Set the ports' insertion
+# The top delivers the lane's ports at the family's 300 ps less the lane's
+# insertion, and the specification gives the top 120 ps of that, so the
+# lane's tree takes what its own 180 ps allow. The buffers between each port
+# and its tree (the buffer beside the pin and the tree stage's delay buffers)
+# move all of that port's sinks alike, by their sizes and flavours. The three
+# ports meet at 171 ps, or at the lowest middle that the slowest port can
+# reach, because the top delivers a lane's ports in step. The top's timing
+# model of the lane reads the middle about 4 ps earlier (run lane-6), and
+# lanes 0 and 3 cannot be delivered sooner than about 130 ps, so a later
+# insertion would take them out of the window.
+set insertion_floor_ps 171.0
+proc port_chain {port} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "clkbuf_${port}_delay_*" [$inst getName]]} {
+      lappend chain [$inst getName]
+    }
+  }
+  if {[llength $chain] == 0} {
+    error "clock_balance: $port has no buffer before its tree"
+  }
+  return $chain
+}
+proc cell_choices {name sizes} {
+  global balance_cells
+  if {$sizes} {
+    set choices {}
+    foreach cell $balance_cells {
+      lappend choices {*}[vt_variants $cell]
+    }
+    return $choices
+  }
+  vt_variants [get_property [get_cells $name] ref_name]
+}
+proc set_insertion {label sizes} {
+  global port_clock insertion_floor_ps balance_cells
+  set target $insertion_floor_ps
+  foreach port [array names port_clock] {
+    set kept {}
+    foreach name [port_chain $port] {
+      lappend kept [get_property [get_cells $name] ref_name]
+      if {$sizes} {
+        replace_cell $name [lindex $balance_cells end]
+      } else {
+        replace_cell $name [lindex [vt_variants [get_property [get_cells $name] ref_name]] end]
+      }
+    }
+    set target [expr {max($target, [port_middle $port])}]
+    foreach name [port_chain $port] cell $kept {
+      replace_cell $name $cell
+    }
+  }
+  puts [format "clock_balance: %s: the ports meet at %.1f ps" $label $target]
+  set changed {}
+  foreach port [lsort [array names port_clock]] {
+    set best_error [expr {abs([port_middle $port] - $target)}]
+    for {set pass 1} {$pass <= 2} {incr pass} {
+      foreach name [port_chain $port] {
+        set kept [get_property [get_cells $name] ref_name]
+        set best $kept
+        foreach cell [cell_choices $name $sizes] {
+          replace_cell $name $cell
+          set error [expr {abs([port_middle $port] - $target)}]
+          if {$error < $best_error - 0.2} {
+            set best $cell
+            set best_error $error
+          }
+        }
+        replace_cell $name $best
+        if {$best ne $kept} {
+          lappend changed $name
+        }
+      }
+    }
+    set cells [lmap name [port_chain $port] {get_property [get_cells $name] ref_name}]
+    puts [format "clock_balance: %s: %s, middle %.1f ps, %s" $label $port [port_middle $port] $cells]
+  }
+  lsort -unique $changed
+}
+report_ports "before"
+set ::clock_balance_resized [set_insertion "insertion" 1]
+
+# Size the buffers against the spread
+# The macro clock buffers are tried first, then in each pass the leaf
+# buffers of the earliest and latest sinks. The buffers between the ports
+# and their trees are left to the insertion step, which runs again after.
+set sizing {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_macro_* [$inst getName]]} {
+    lappend sizing [$inst getName]
+  }
+}
+lappend ::clock_balance_resized {*}[balance_sizes $sizing $balance_cells 8]
 balance_report "after sizing"
+lappend ::clock_balance_resized {*}[set_insertion "insertion again" 1]
+report_ports "after the insertion step"
+balance_report "after the insertion step"
 balance_leave constraints/lane/flow.sdc
 
 # Route every net at a resized buffer again
+set ::clock_balance_resized [lsort -unique $::clock_balance_resized]
 set ::clock_balance_nets [lsort -unique [signal_nets $::clock_balance_resized]]
 puts "clock_balance: [llength $::clock_balance_resized] buffers resized"
+
+# Trim the ports' insertion on the final routes
+# The ECO calls this last. Flavours share a footprint, so no wire changes.
+proc balance_trim {} {
+  balance_enter
+  set_insertion "trim" 0
+  report_ports "after the trim"
+  balance_leave constraints/lane/flow.sdc
+}

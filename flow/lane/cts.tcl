@@ -40,7 +40,7 @@ foreach port $family_ports {
 # Give each memory clock pin a buffer of its own
 buffer_macro_clocks
 global_connect
-detailed_placement
+legalize
 
 # Build the tree
 # SLVT buffers take the far end of the band about 35 ps sooner than LVT
@@ -55,10 +55,23 @@ read_sdc constraints/lane/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Measure a family branch at SS without derates
+# Measure a family branch at SS without derates, from its pin
+# The arrival at the pin's one load, the cell beside it, is taken off, so
+# that the port driver of the constraints does not count as insertion.
+proc port_start {port} {
+  set iterms [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "cts: $port reaches [llength $iterms] cells, one expected"
+  }
+  set iterm [lindex $iterms 0]
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
 proc branch_range {port} {
   global family_sinks
-  lrange [arrival_range [lmap name [dict get $family_sinks $port] {get_pins $name}]] 0 1
+  lassign [arrival_range [lmap name [dict get $family_sinks $port] {get_pins $name}]] low high
+  set start [port_start $port]
+  list [expr {$low - $start}] [expr {$high - $start}]
 }
 
 proc branch_middle {port} {
@@ -96,13 +109,35 @@ proc insert_root_buffer {port master_name index} {
   return $buffer
 }
 
+# Start each clock port's tree beside its pin
+# The lane's timing model lumps the wire from a clock pin to the first cell
+# of its tree into the pin, and the top's clock balance reads the edge at the
+# pin from the model. With the root buffer of clk_div4_free 34 um inside, the
+# flat layout's edge at that buffer came 4.3 ps slower than the model's
+# (run duc4-6). The tree builder's root buffers stay where the tree was
+# balanced from, and a buffer beside each pin drives one.
+foreach port [concat $family_ports clk_fh] {
+  set bterm [$block findBTerm $port]
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "cts: $port reaches [llength $iterms] cells, the root of its tree expected"
+  }
+  place_beside_pin [insert_root_buffer $port BUFx12f_ASAP7_75t_SL pin] $bterm
+}
+estimate_parasitics -placement
+
 # Balance the family branches to one insertion
 # Each branch gets buffers after its port, one at a time and in the size
 # that lands its middle nearest the target, until one more buffer would
-# move it farther off. The target is the latest branch's middle.
+# move it farther off. The top delivers the lane at the family's 300 ps less
+# the lane's insertion, and the specification gives the top 120 ps of that,
+# so the lane takes what its own 180 ps allow. The routed tree ran 3 to
+# 13 ps faster than this estimate (runs lane-4 to lane-6), and the ECO sets
+# it at 171 ps, so the target is the latest branch's middle or 177 ps,
+# whichever is later.
 balance_enter
 report_family "tree as built"
-set target 0.0
+set target 177.0
 foreach port $family_ports {
   set target [expr {max($target, [branch_middle $port])}]
 }
@@ -145,7 +180,7 @@ foreach port $family_ports {
 }
 report_family "balanced"
 balance_leave constraints/lane/flow.sdc
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Repair setup, then hold
@@ -154,7 +189,7 @@ repair_timing -hold -hold_margin 10
 
 # Repair the slew of the hold buffers
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+legalize
 check_placement -verbose
 
 # Connect the supplies of the branch delay buffers and the repair cells
