@@ -351,6 +351,24 @@ proc narrow_tree {chain pins chain_members} {
 # then timed, and the one nearest the target stays, unless it gains less
 # than 0.2 ps. The wires stay as they are, so the arrivals are those of the
 # extraction.
+# The lane was closed for clock edges no slower than its context's slew_max
+# at its ports, so a mix that slows a lane pin's edge past it is not kept.
+# The edge is read at the pin through the lane's timing model, whose pin load
+# is the net that the flat clock report sees, because the lane holds the
+# first cell of each clock tree beside its pin.
+source constraints/lane/context.tcl
+proc lane_pin_slew {pin_name} {
+  set pin [get_pins $pin_name]
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+proc trim_cost {chain measure} {
+  global balance_target_ps lane_context
+  set cost [expr {abs([eval $measure] - $balance_target_ps)}]
+  if {[string match clkbuf_lane_* $chain] && [lane_pin_slew [lindex $measure 1]] > $lane_context(slew_max)} {
+    set cost [expr {$cost + 1000.0}]
+  }
+  return $cost
+}
 proc balance_trim {} {
   global chains measures balance_target_ps
   balance_enter
@@ -362,9 +380,12 @@ proc balance_trim {} {
     }
     set names [lmap name [trim_cells $chain $members] {escaped $name}]
     set before [eval $measure]
-    incr swapped [llength [vt_best_mix $names {expr {abs([eval $measure] - $balance_target_ps)}}]]
+    incr swapped [llength [vt_best_mix $names {trim_cost $chain $measure}]]
     set flavours [lmap name $names {get_property [get_cells $name] ref_name}]
     puts [format "clock_balance: trim, %s from %.1f to %.1f ps, %s" $chain $before [eval $measure] $flavours]
+    if {[string match clkbuf_lane_* $chain]} {
+      puts [format "clock_balance: trim, %s edge at %s %.1f ps" $chain [lindex $measure 1] [lane_pin_slew [lindex $measure 1]]]
+    }
   }
   puts "clock_balance: trim, $swapped cells swapped"
   balance_leave constraints/duc4/flow.sdc
