@@ -123,7 +123,7 @@ $(DUC4)/route/duc4.odb $(DUC4)/route/duc4.def $(DUC4)/route/duc4.v: $(DUC4)/rout
 duc4-eco: $(DUC4)/eco/duc4.odb
 
 DUC4_ECO_INPUTS := flow/duc4/regions.tcl flow/libraries.tcl flow/common.tcl flow/eco.tcl flow/duc4/routing.tcl flow/duc4/clock_balance.tcl \
-  flow/duc4/lane_clock.tcl tools/duc4_layout.tcl $(DUC4_FLOW_CONSTRAINTS) $(DUC4_LANE_LIBERTY) \
+  flow/duc4/lane_clock.tcl tools/duc4_layout.tcl $(DUC4_FLOW_CONSTRAINTS) constraints/lane/context.tcl $(DUC4_LANE_LIBERTY) \
   $(LANE_VIEWS)/lane_func_ss.lib $(LANE_VIEWS)/lane_func_ff.lib
 
 $(DUC4)/eco/eco.done: $(call stamp,duc4-eco,$(DUC4_ECO_INPUTS)) $(DUC4)/route/duc4.odb $(LANE_VIEWS)/lane_func_ff.lib
