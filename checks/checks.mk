@@ -100,6 +100,7 @@ check-selftest:
 	$(call expect_fail,orientation,is placed R180,CHECK_DB=$(CHECK_DB) CHECK_BREAK=orient,$(CHECK_DB),checks/floorplan_check.tcl)
 	$(call expect_fail,keepout,FAIL row broken_row,CHECK_DB=$(CHECK_DB) CHECK_BREAK=keepout,$(CHECK_DB),checks/floorplan_check.tcl)
 	$(call expect_fail,route_layer,is routed on M8,CHECK_DB=$(CHECK_DB) CHECK_BREAK=route,$(CHECK_DB),checks/floorplan_check.tcl)
+	$(call expect_fail,port_buffer,FAIL the buffer of port fh_valid stands,CHECK_DB=$(CHECK_DB) CHECK_BREAK=port_buffer,$(CHECK_DB),checks/floorplan_check.tcl)
 	$(call expect_fail,flow_gate,have no route,CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/func.sdc CHECK_STRUCTURE=1,$(CHECK_DB),checks/flow_gate.tcl)
 	$(call expect_fail,missing_spef,no SPEF given,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC),$(CHECK_DB),checks/clock_report.tcl)
 

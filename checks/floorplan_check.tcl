@@ -76,10 +76,18 @@ proc numbered_lanes {} {
 
 # Break one item of each kind in memory for the negative test
 # CHECK_BREAK lists any of pin, pin_layer, clock_pin, orient, keepout, route,
-# lane_orient, lane_abut, gap_blockage and west_register. CHECK_BREAK_PIN
-# names the west pin that is moved east or onto M5. Nothing is written back.
+# lane_orient, lane_abut, gap_blockage, west_register and port_buffer.
+# CHECK_BREAK_PIN names the west pin that is moved east or onto M5, or whose
+# buffer is moved 60 um into the core. Nothing is written back.
 set breaks [check_setting CHECK_BREAK]
 set broken_pin [check_setting CHECK_BREAK_PIN fh_valid]
+if {"port_buffer" in $breaks} {
+  set iterms [[[$block findBTerm $broken_pin] getNet] getITerms]
+  set inst [[lindex $iterms 0] getInst]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + 60 * $dbu}] $y
+  puts "$tag: broken: the buffer of $broken_pin moved 60 um east"
+}
 if {"pin" in $breaks} {
   set die [$block getDieArea]
   foreach bpin [[$block findBTerm $broken_pin] getBPins] {
@@ -370,6 +378,57 @@ puts "$tag: $pin_count pins, $pin_faults on the wrong side"
 if {$level eq "lane"} {
   puts "$tag: $layer_faults pin shapes off M4 and M6"
 }
+
+# Port buffers beside their pins
+# A timing model lumps the wire from a pin to its first cell into the pin,
+# so each signal port's net must reach one cell, within CHECK_PORT_BUFFER_UM
+# (30 um) of the pin's middle. The lane's clock ports are held to the same
+# rule once their trees stand, because the top reads their edges through the
+# model. The clock ports of duc and duc4 start their own trees.
+set buffer_limit [check_setting CHECK_PORT_BUFFER_UM 30.0]
+set buffer_faults 0
+set buffer_count 0
+set buffer_farthest 0.0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    puts "$tag: port $name reaches no cell"
+    continue
+  }
+  if {[string match clk_* $name]} {
+    if {$level ne "lane"} {
+      continue
+    }
+    if {[llength $iterms] > 1} {
+      puts "$tag: $name reaches [llength $iterms] cells, no tree yet, not judged"
+      continue
+    }
+  }
+  if {[llength $iterms] != 1} {
+    if {[incr buffer_faults] <= 10} {
+      fail_item "port $name reaches [llength $iterms] cells, one buffer expected"
+    }
+    continue
+  }
+  set box [$bterm getBBox]
+  set cell [[[lindex $iterms 0] getInst] getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) - ([$cell xMin] + [$cell xMax])) \
+    + abs(([$box yMin] + [$box yMax]) - ([$cell yMin] + [$cell yMax]))) / 2.0 / $dbu}]
+  incr buffer_count
+  set buffer_farthest [expr {max($buffer_farthest, $distance)}]
+  if {$distance > $buffer_limit} {
+    if {[incr buffer_faults] <= 10} {
+      fail_item [format "the buffer of port %s stands %.1f um from its pin, limit %.1f um" $name $distance $buffer_limit]
+    }
+  }
+}
+puts [format "%s: %d port buffers, the farthest %.1f um from its pin, %d faults" $tag $buffer_count \
+  $buffer_farthest $buffer_faults]
 
 # Clock root at the middle of the south edge
 # duc4's clk_core enters at the east edge halfway down the lane stack, and
