@@ -104,12 +104,11 @@ proc report_ports {label} {
 # insertion, and the specification gives the top 120 ps of that, so the
 # lane's tree takes what its own 180 ps allow. The buffers between each port
 # and its tree (the buffer beside the pin and the tree stage's delay buffers)
-# move all of that port's sinks alike, by their sizes and flavours. The three
-# ports meet at 171 ps, or at the lowest middle that the slowest port can
-# reach, because the top delivers a lane's ports in step. The top's timing
-# model of the lane reads the middle about 4 ps earlier (run lane-6), and
-# lanes 0 and 3 cannot be delivered sooner than about 130 ps, so a later
-# insertion would take them out of the window.
+# move all of that port's sinks alike, by their sizes and flavours. Each
+# port's middle is brought to 171 ps, or to the lowest that it can reach.
+# The top cannot deliver lanes 0 and 3 much sooner than 130 ps, and a lane
+# whose clk_div4_free middle stood at 174 ps put lane 3's latest sinks 0.5 ps
+# past the window (run duc4-7), so no port waits for the slowest one.
 set insertion_floor_ps 171.0
 proc port_chain {port} {
   set chain {}
@@ -136,8 +135,8 @@ proc cell_choices {name sizes} {
 }
 proc set_insertion {label sizes} {
   global port_clock insertion_floor_ps balance_cells
-  set target $insertion_floor_ps
-  foreach port [array names port_clock] {
+  set changed {}
+  foreach port [lsort [array names port_clock]] {
     set kept {}
     foreach name [port_chain $port] {
       lappend kept [get_property [get_cells $name] ref_name]
@@ -147,14 +146,10 @@ proc set_insertion {label sizes} {
         replace_cell $name [lindex [vt_variants [get_property [get_cells $name] ref_name]] end]
       }
     }
-    set target [expr {max($target, [port_middle $port])}]
+    set target [expr {max($insertion_floor_ps, [port_middle $port])}]
     foreach name [port_chain $port] cell $kept {
       replace_cell $name $cell
     }
-  }
-  puts [format "clock_balance: %s: the ports meet at %.1f ps" $label $target]
-  set changed {}
-  foreach port [lsort [array names port_clock]] {
     set best_error [expr {abs([port_middle $port] - $target)}]
     for {set pass 1} {$pass <= 2} {incr pass} {
       foreach name [port_chain $port] {
@@ -175,7 +170,8 @@ proc set_insertion {label sizes} {
       }
     }
     set cells [lmap name [port_chain $port] {get_property [get_cells $name] ref_name}]
-    puts [format "clock_balance: %s: %s, middle %.1f ps, %s" $label $port [port_middle $port] $cells]
+    puts [format "clock_balance: %s: %s, target %.1f ps, middle %.1f ps, %s" $label $port $target \
+      [port_middle $port] $cells]
   }
   lsort -unique $changed
 }
