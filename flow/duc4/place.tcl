@@ -204,6 +204,51 @@ foreach region [$block getRegions] {
 }
 place_port_buffers
 
+# Feed the lanes' scan enables by a branch of their own
+# Left on the scan enable's net, the lanes' pins hung at the end of a chain
+# of fan-out buffers through the top's scan flops, up to 2.0 ns from the pin.
+# With the lane's own distribution behind it, the flat shift timing missed
+# setup at SS by 280 ps (run duc4-7). The branch starts beside the port
+# buffer.
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] lane_scan_enable]
+set enable_net [odb::dbNet_create $block lane_scan_enable]
+[$enable_buffer findITerm A] connect [[$port_buffer findITerm Y] getNet]
+[$enable_buffer findITerm Y] connect $enable_net
+lassign [$port_buffer getLocation] x y
+$enable_buffer setLocation $x $y
+$enable_buffer setPlacementStatus PLACED
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lane"} {
+    continue
+  }
+  set iterm [$inst findITerm scan_en]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $enable_net
+  incr moved
+
+  # Take out a buffer that drove the lane's pin alone
+  set loads 0
+  foreach other [$old_net getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver [$old_net getFirstOutput]
+  if {$loads == 0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set dead [$driver getInst]
+    odb::dbInst_destroy $dead
+    odb::dbNet_destroy $old_net
+  }
+}
+if {$moved != 4} {
+  error "place: found $moved lane scan enables, 4 expected"
+}
+global_connect
+puts "place: the lanes' scan enables hang on a branch of their own"
+
 # Repair slew, capacitance and fan-out
 # The scan enable reaches every scan flop and the four lanes, and is buffered
 # into a tree here.
