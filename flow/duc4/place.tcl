@@ -211,7 +211,7 @@ place_port_buffers
 # setup at SS by 280 ps (run duc4-7). The branch starts beside the port
 # buffer.
 set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
-set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] lane_scan_enable]
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] lane_scan_enable_buffer]
 set enable_net [odb::dbNet_create $block lane_scan_enable]
 [$enable_buffer findITerm A] connect [[$port_buffer findITerm Y] getNet]
 [$enable_buffer findITerm Y] connect $enable_net
