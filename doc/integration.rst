@@ -7,14 +7,14 @@ Apurimac-DUC is hardened as one flat block, ``duc``, in ASAP7, built with
 ``shift`` for scan. The ports, their transfer rules and their budgets are
 given in Apurimac-DUC interface.
 
-Every measured figure in this guide names its run. Run signoff-11 is the
+Every measured figure in this guide names its run. Run signoff-12 is the
 sign-off run of the current layout: the RTL with the mends of the restart and
-of the drop counts, laid out again with hold repair on the scan enables and a
-clock tree that takes the macro clock pins as sinks from clk_core at the
-middle of the south edge. The ECO stage balances the clock family and then
-moves it as a whole into its arrival window by the threshold-voltage flavour
-of the root buffer. Figures of the project's own checks come from those checks
-on the layout of signoff-11.
+of the drop counts, laid out with hold repair on the scan enables, every port
+buffer beside its pin, and a clock tree that takes the macro clock pins as
+sinks from clk_core at the middle of the south edge. The ECO stage balances
+the clock family and then moves it as a whole into its arrival window by the
+threshold-voltage flavour of the root buffer. Figures of the project's own checks come from those checks
+on the layout of signoff-12.
 
 The four-lane block ``duc4`` is integrated in the same way. Where it differs
 from ``duc`` is given under Four-lane block, at the end of this guide.
@@ -29,12 +29,12 @@ it.
 =================  ======================  =========
 figure             value                   run
 =================  ======================  =========
-die                206.01 x 171.99 um      signoff-11
-die area           35,431.7 um2            signoff-11
-core               203.85 x 169.83 um      signoff-11
-synthesized cells  86,245                  signoff-11
-placed cells       98,230                  signoff-11
-macros             18                      signoff-11
+die                206.01 x 171.99 um      signoff-12
+die area           35,431.7 um2            signoff-12
+core               203.85 x 169.83 um      signoff-12
+synthesized cells  86,245                  signoff-12
+placed cells       98,768                  signoff-12
+macros             18                      signoff-12
 =================  ======================  =========
 
 LEF view
@@ -57,7 +57,7 @@ The signal pins are 24 nm wide and 84 nm deep, on M4 at the west and east
 edges and on M5 at the south edge. The north edge has no pins. The tables
 give each group's span along its edge, measured from the south-west corner
 to the pin centres (``y`` on the west and east edges, ``x`` on the south
-edge), as placed in the final DEF of run signoff-11. The committed LEF holds
+edge), as placed in the final DEF of run signoff-12. The committed LEF holds
 the same positions. The bits of a group are not in index order, so take each
 bit's position from the LEF.
 
@@ -146,9 +146,9 @@ within the rest, from the chip's supply to the block's M9 straps.
 ======  ================  ======================  ======================  =========
 rail    block's drop      worst point             left for the top        run
 ======  ================  ======================  ======================  =========
-VDD     1.47% (10.3 mV)   output buffer, antenna  1.53% (10.7 mV)         signoff-11
+VDD     1.47% (10.3 mV)   output buffer, antenna  1.53% (10.7 mV)         signoff-12
                           2 (200.75, 102.43)
-VSS     1.50% (10.5 mV)   output buffer, antenna  1.50% (10.5 mV)         signoff-11
+VSS     1.50% (10.5 mV)   output buffer, antenna  1.50% (10.5 mV)         signoff-12
                           1 (200.75, 69.46)
 ======  ================  ======================  ======================  =========
 
@@ -174,8 +174,8 @@ macro                    use                                  count  mW each   m
 total                                                         18               31.0
 =======================  ===================================  =====  ========  =====
 
-The block draws 79.6 mW at TT on the testbench's sustained workload (run
-signoff-11). This figure is an estimate, because the macros' share rests on
+The block draws 79.3 mW at TT on the testbench's sustained workload (run
+signoff-12). This figure is an estimate, because the macros' share rests on
 their Liberty views and the activity comes from a simulation without cell
 delays.
 
@@ -198,9 +198,9 @@ top.
 The table gives the block's clock insertion, from the clock pin to the
 sinks, in ps. Sinks are the registers and the macro clock pins, write and
 read clocks included. The mean arrival is the sign-off report's (run
-signoff-11), midway between early and late arrival over the clock's
+signoff-12), midway between early and late arrival over the clock's
 registers. The latest arrival and both skews come from the clock report
-(``make check-clocks``) of the project's checks on the layout of signoff-11, at
+(``make check-clocks``) of the project's checks on the layout of signoff-12, at
 SS on the extracted routing. The skew is taken without derate, and the
 derated skew with the 5% derate on the unshared clock paths after common path
 pessimism removal, pair by pair from the node where the two paths part.
@@ -209,22 +209,23 @@ pessimism removal, pair by pair from the node where the two paths part.
 clock       registers  macro   mean   mean   mean   latest   skew   derated
                        pins    SS     TT     FF     SS       SS     skew SS
 ==========  =========  ======  =====  =====  =====  =======  =====  =======
-clk_core    3,378      4       289.9  212.3  169.4  307.3    13.6   34.2
-clk_div2    6,414      0       291.8  213.0  168.8  303.9    8.7    24.5
-clk_div4    9,579      14      290.4  213.4  170.4  305.2    14.3   32.7
-clk_fh      420        4       148.0  114.6  96.0   165.3    23.0   35.6
-clk_jesd    173        4       138.0  101.1  80.3   143.9    4.4    15.4
-clk_ring    278        0       112.0  80.2   62.7   113.3    4.0    9.2
+clk_core    3,378      4       291.8  215.1  172.3  312.6    22.9   44.2
+clk_div2    6,414      0       288.7  212.7  170.8  301.7    12.2   29.6
+clk_div4    9,579      14      290.8  215.2  173.1  312.3    22.5   41.8
+clk_fh      420        4       152.3  111.4  89.1   167.7    12.6   23.7
+clk_jesd    173        4       153.4  112.0  88.2   159.6    3.7    15.8
+clk_ring    278        0       111.0  79.3   62.0   113.1    3.4    8.7
 ==========  =========  ======  =====  =====  =====  =======  =====  =======
 
-Every core-derived sink arrives between 289.9 and 307.3 ps, inside the
-specification's window of 299 plus or minus 15 ps, with 5.9 ps to spare at
-the bottom and 6.7 ps at the top. With the late derate the latest sinks
-reach 322.7 ps on clk_core, 319.1 ps on clk_div2 and 320.4 ps on clk_div4.
-The worst pairwise skew on the divided-domain crossings is 15.7 ps without
-derate (crossing report, on the layout of signoff-11). The two reports come
-from separate timing runs, and the sign-off's means of clk_core, clk_div2,
-clk_div4 and clk_jesd lie 0.5 to 3.8 ps below the earliest sink of the clock
+Every core-derived sink arrives between 289.6 and 312.6 ps, inside the
+specification's window of 299 plus or minus 15 ps, with 5.6 ps to spare at
+the bottom and 1.4 ps at the top. The latest sinks are the write clocks of
+the output buffers on clk_core. With the late derate the latest sinks reach
+328.2 ps on clk_core, 316.8 ps on clk_div2 and 327.9 ps on clk_div4. The
+worst pairwise skew on the divided-domain crossings is 12.4 ps without
+derate (crossing report, on the layout of signoff-12). The two reports come
+from separate timing runs, and the sign-off's means of the core-derived
+clocks and clk_jesd lie within 2.5 ps of the earliest sink of the clock
 report.
 
 The port budgets of the interface guide are taken from the clock edge as it
@@ -299,11 +300,11 @@ alone by case analysis and time ``scan_en`` from its 1.0 ns budget on
 clk_core, to the scan enable of every flop and to the lane gates, so
 ``scan_en`` can change between shift and capture cycles and has settled by
 the next clk_core edge. At SS ``scan_en`` reaches the farthest scan flop
-1.68 ns after the pin, through the buffer tree of the layout's repair (run
-signoff-11).
+1.61 ns after the pin, through the buffer tree of the layout's repair (run
+signoff-12).
 
 The table gives the chains of the final netlist, as traced and shifted by
-``make check-scan`` in the project's checks on the layout of signoff-11.
+``make check-scan`` in the project's checks on the layout of signoff-12.
 Every chain passed the shift.
 
 =======  ==============  ==========
@@ -433,26 +434,19 @@ views:
      - run
    * - rebuilt views against ``handoff/``
      - pass: the LEF is equal, and no entry of the six models differs
-     - signoff-11
+     - signoff-12
    * - read-back, ``make check-views``
-     - fail: scan in hold at SS reads 4.3 ps better than the block in both
-       modes (44.7 against 40.4 ps), over the 3 ps bound. The largest
-       difference is scan in setup in ``func`` at SS, 42.2 ps worse than
-       the block (252.1 against 294.3 ps)
-     - checks on the layout of signoff-11
+     - pass: no group reads more than 2.7 ps better than the block (ring
+       in setup in ``func`` at SS). The largest difference is scan out setup
+       in ``shift`` at SS, 17.0 ps worse than the block
+     - checks on the layout of signoff-12
 
-Every other port group read back within the bounds, in both modes at both
-corners. The block's worst scan in hold path at SS runs from ``scan_in[5]`` to
-a clk_div4 register of lane 1, and the SS models read the group 4.3 ps better
-than the block, so allow 4.3 ps more hold margin on the scan inputs when you
-time the top with them. The scan in setup difference comes from the
-uncertainty above. The block's worst scan in path at SS (``scan_in[12]``,
-294.3 ps) ends at a clk_div2 register, which the model times with 44.4 ps more
-uncertainty. The worst at FF (``scan_in[8]``, 424.3 ps) ends at a clk_div4
-register, whose uncertainty the model already carries, and a chain whose first
-flop is a clk_div2 register becomes the group's worst there. Use the same
-uncertainty at the top, because the model cannot tell a clk_core capture from
-a divided one.
+Every port group read back within the bounds, in both modes at both
+corners. Every port buffer stands within 12.2 um of its pin, so the wire
+that a model lumps into a pin is short. A scan in path that ends at a clk_div2 register is
+timed by the model with the core family's largest uncertainty. Use the same
+uncertainty at the top, because the model cannot tell a clk_core capture
+from a divided one.
 
 Open items
 ----------
@@ -462,8 +456,8 @@ The items below are known and do not stop sign-off:
 * The block is built with ``NUM_LANES = 2`` and holds 18 macros, not the 30 of
   four lanes. Four lanes build and simulate, but their 159,000 cells do not
   fit one sign-off run on the build machine.
-* The clock family sits in its arrival window with 6.7 ps to spare at the
-  top and 5.9 ps at the bottom, after the ECO stage's balance and its root
+* The clock family sits in its arrival window with 1.4 ps to spare at the
+  top and 5.6 ps at the bottom, after the ECO stage's balance and its root
   flavour step (Clocks, above). A top that derives its own balance from the
   Liberty models' insertion is not affected.
 * The macros have typical-only timing, so the figures that rest on them are
@@ -486,9 +480,9 @@ lane is hardened once as the block ``lane`` and placed four times, as
 around the lanes. Its ports, clocks, budgets, resets and scan modes are those
 of ``duc``, so everything above holds for ``duc4`` except what this section
 gives. The top's sign-off times it with the lane's Liberty models (run
-duc4-6), and the lane is signed off on its own (run lane-5). The project's
+duc4-7), and the lane is signed off on its own (run lane-6). The project's
 flat checks of both levels together and the read-back of the hand-off views
-on those layouts are recorded in run duc4-6. Each table names the run that
+on those layouts are recorded in run duc4-7. Each table names the run that
 its figures come from.
 
 Outline
@@ -503,17 +497,17 @@ the east column holding every core-family register of the top.
 ===========================  ======================================  =========
 figure                       value                                   run
 ===========================  ======================================  =========
-die                          277.614 x 231.660 um                    duc4-6
-die area                     64,312.1 um2                            duc4-6
-core                         275.454 x 229.500 um                    duc4-6
-lane                         239.004 x 54.000 um                     lane-5
-lanes' lower edges (``y``)   176.448, 122.304, 68.160 and 14.016 um  duc4-6
+die                          277.614 x 231.660 um                    duc4-7
+die area                     64,312.1 um2                            duc4-7
+core                         275.454 x 229.500 um                    duc4-7
+lane                         239.004 x 54.000 um                     lane-6
+lanes' lower edges (``y``)   176.448, 122.304, 68.160 and 14.016 um  duc4-7
                              for lanes 0 to 3
-synthesized cells            17,880 in the top, 34,712 in each lane  duc4-6,
-                                                                     lane-5
-placed cells                 22,929 in the top, 41,188 in each lane  duc4-6,
-                                                                     lane-5
-macros                       30, six in the top and six in each      duc4-6
+synthesized cells            17,812 in the top, 34,712 in each lane  duc4-7,
+                                                                     lane-6
+placed cells                 23,571 in the top, 41,329 in each lane  duc4-7,
+                                                                     lane-6
+macros                       30, six in the top and six in each      duc4-7
                              lane
 ===========================  ======================================  =========
 
@@ -538,7 +532,7 @@ The signal pins of the west and east edges are on M4 and M6, and those of
 the south edge on M5. An M4 pin is 84 nm deep and 24 nm wide, an M6 pin 69 nm
 deep and 32 nm wide, and an M5 pin 24 nm wide and 84 nm deep. The tables give
 each group's span along its edge, measured from the south-west corner to the
-pin centres, as placed in the final layout of run duc4-6. The bits of a group
+pin centres, as placed in the final layout of run duc4-7. The bits of a group
 are not in index order and change layer from bit to bit, so take each bit's
 position and layer from the LEF.
 
@@ -629,13 +623,13 @@ what the two levels leave, down to the M9 straps of ``duc4``.
 ======  =====  ================  ================================  =========
 level   rail   drop              worst point                       run
 ======  =====  ================  ================================  =========
-top     VDD    0.89% (6.2 mV)    output buffer, antenna 3          duc4-6
+top     VDD    0.89% (6.2 mV)    output buffer, antenna 3          duc4-7
                                  (272.35, 33.65)
-top     VSS    0.77% (5.4 mV)    output buffer, antenna 2          duc4-6
+top     VSS    0.77% (5.4 mV)    output buffer, antenna 2          duc4-7
                                  (272.35, 62.83)
-lane    VDD    0.54% (3.8 mV)    upper input buffer (28.62, 27.22  lane-5
+lane    VDD    0.54% (3.8 mV)    upper input buffer (28.62, 27.22  lane-6
                                  in the lane)
-lane    VSS    0.47% (3.3 mV)    upper input buffer (28.62, 26.83  lane-5
+lane    VSS    0.47% (3.3 mV)    upper input buffer (28.62, 26.83  lane-6
                                  in the lane)
 ======  =====  ================  ================================  =========
 
@@ -646,10 +640,10 @@ because the macros' currents are assumed.
 
 The drop analysis of the top takes each of its two ramp tables at 1.5 mW and
 each of its four output buffers at 2.0 mW (11 mW), and each lane at the power
-of its own sign-off run, 19.9 mW at TT (run lane-5). The lane's own analysis
+of its own sign-off run, 19.9 mW at TT (run lane-6). The lane's own analysis
 takes its four single-port macros at 1.5 mW and its two input buffers at
-2.0 mW (10 mW). ``duc4`` draws 121.3 mW at TT on the sustained workload (run
-duc4-6), an estimate for the same reasons as for ``duc``.
+2.0 mW (10 mW). ``duc4`` draws 121.4 mW at TT on the sustained workload (run
+duc4-7), an estimate for the same reasons as for ``duc``.
 
 Clocks
 ~~~~~~
@@ -657,8 +651,8 @@ Clocks
 The clock pins and their sources are those of ``duc``, but ``clk_core``
 enters on the east edge. The table gives the insertion of both levels
 together, from the clock pin to every register and macro clock pin of the
-lanes and the top, from the flat clock report on the layouts of runs lane-5
-and duc4-6 with extracted parasitics. Arrivals are without derate, and the
+lanes and the top, from the flat clock report on the layouts of runs lane-6
+and duc4-7 with extracted parasitics. Arrivals are without derate, and the
 derated skew takes the 5% derate after common path pessimism removal, as for
 ``duc``.
 
@@ -666,33 +660,35 @@ derated skew takes the 5% derate after common path pessimism removal, as for
 clock       registers  macro   SS (ps)         TT (ps)         FF (ps)         skew   derated
                        pins                                                    SS     skew SS
 ==========  =========  ======  ==============  ==============  ==============  =====  =======
-clk_core    4,046      4       294.9 to 304.8  212.6 to 222.7  163.6 to 177.8  10.0   37.1
-clk_div2    12,828     0       307.2 to 314.7  229.9 to 238.2  188.1 to 198.5  7.6    33.1
-clk_div4    18,894     26      291.4 to 307.8  214.7 to 238.3  169.6 to 202.6  16.5   40.7
-clk_fh      692        8       137.4 to 156.5  99.4 to 117.2   77.1 to 96.0    19.2   30.6
-clk_jesd    173        4       130.3 to 138.2  95.5 to 99.6    75.3 to 79.4    7.8    17.1
-clk_ring    278        0       78.3 to 80.4    55.7 to 57.8    43.6 to 46.1    2.1    5.4
+clk_core    4,046      4       293.7 to 305.6  213.8 to 225.7  165.2 to 182.8  11.9   36.7
+clk_div2    12,828     0       296.8 to 309.5  223.1 to 237.1  183.6 to 198.8  12.7   37.2
+clk_div4    18,894     26      295.4 to 311.7  214.3 to 238.1  169.3 to 202.5  16.3   37.9
+clk_fh      692        8       150.1 to 161.5  110.2 to 122.0  87.6 to 100.7   11.4   24.0
+clk_jesd    173        4       153.4 to 162.5  115.4 to 121.9  93.6 to 99.5    9.2    17.3
+clk_ring    278        0       78.9 to 82.1    56.5 to 59.5    44.7 to 47.6    3.2    6.7
 ==========  =========  ======  ==============  ==============  ==============  =====  =======
 
 Every core-derived sink of both levels arrives inside the specification's
-window of 300 plus or minus 15 ps at SS, the latest, a clk_div2 register of
-lane 0, with 0.3 ps to spare. With the late derate the latest sinks reach
-320.0 ps on clk_core and 330.5 ps on the divided clocks. The earliest
-clk_div4 sink is the clock pin of lane 1's main-pulse macro, 6.4 ps inside
-the window, so the window's lower figure is an estimate. The derated skew of
-clk_div4 is 42.2 ps at TT and 48.4 ps at FF.
+window of 300 plus or minus 15 ps at SS, from 293.7 ps (a ``halfband3``
+register) to 311.7 ps (a clk_div4 register of lane 3's input), with 8.7 ps
+to spare at the bottom and 3.3 ps at the top. With the late derate the
+latest sinks reach 320.9 ps on clk_core and 327.3 ps on the divided clocks.
+The derated skew of clk_div4 is 42.1 ps at TT and 48.4 ps at FF.
 
-The same report holds each lane's clock pins to the transitions that the
-lane was closed with, 5 to 70 ps. At SS lane 0's ``clk_div4_free`` pin
-receives 73.5 ps (late), so the report fails on that figure. Every other
-lane clock pin stays within 70 ps at every corner.
+The top delivers the lanes' clock pins 130.7 to 140.3 ps after the edge at
+``clk_core`` at SS (derated, late), 120 ps in the specification. Lanes 0 and
+3 take their ``clk_div4_free`` pins as early as their branches allow, and
+lanes 1 and 2 are matched to them inside the window. The same report holds
+each lane's clock pins to the transitions that the lane was closed with, 5
+to 70 ps, and every lane clock pin stays within them at every corner, at
+most 57.0 ps (lane 3's ``clk_lane_div2`` at SS).
 
 What the constraints assume at ``clk_core``:
 
 * The pin is driven by a ``BUFx4_ASAP7_75t_R`` from an ideal edge. Into the
-  pin's net of 9.1 to 11.5 fF at SS (up to 12.8 fF at FF) this gives a
-  transition of 53.2 ps (rise) and 45.0 ps (fall) at SS, 35.4 ps at TT and
-  26.5 ps at FF, on the final layout of run duc4-6.
+  pin's net of 9.2 to 11.7 fF at SS (up to 13.1 fF at FF) this gives a
+  transition of 53.2 ps (rise) and 45.0 ps (fall) at SS, 35.6 ps at TT and
+  26.7 ps at FF, on the final layout of run duc4-7.
 * The source latency is 0 ps, early and late, on every clock. Every arrival
   of the block counts from the edge at the pin, so the top adds its own
   latency up to the pin.
@@ -700,8 +696,8 @@ What the constraints assume at ``clk_core``:
 Deliver ``clk_core`` with a transition no slower than that. A slower edge
 delays the core family, and the window and insertion above were measured
 with this edge only. The Liberty models show how far the insertion moves: at
-SS the rising ``max_clock_tree_path`` of ``clk_core`` grows from 287.7 ps at
-an ideal edge to 303.1 ps at 308.8 ps of transition, the largest that the
+SS the rising ``max_clock_tree_path`` of ``clk_core`` grows from 284.3 ps at
+an ideal edge to 301.6 ps at 310.0 ps of transition, the largest that the
 model allows.
 
 Allow for the window and the insertion when you balance the chip's clock to
@@ -716,8 +712,8 @@ As for ``duc``, each Liberty model's port arcs hold the routed clock tree, and
 every clock pin carries a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc, which the read-back requires. The models are
 written from both levels timed flat. At SS with the transition above, the
-rising ``clk_core`` arcs read about 254 ps early and 294 ps late, while the
-flat clock report puts ``clk_core``'s sinks at 294.9 to 304.8 ps. The gap was
+rising ``clk_core`` arcs read about 256 ps early and 291 ps late, while the
+flat clock report puts ``clk_core``'s sinks at 293.7 to 305.6 ps. The gap was
 not traced. Balance your tree to the clock report's figures and the window,
 not to the arcs. Apply the block's derates to the ``duc4`` instance and give
 ``clk_core`` inputs the setup uncertainty of clk_div4 (88.9 ps in ``func``),
@@ -735,9 +731,9 @@ Scan
 
 The 16 chains keep their numbers, clocks and budgets at the pins, and chains
 0 to 11 and 13 pass through the lanes' own chains. At SS ``scan_en`` reaches
-the farthest scan flop of the top 1.85 ns after the pin (run duc4-6). The
+the farthest scan flop of the top 2.79 ns after the pin (run duc4-7). The
 table gives the chains of the final netlists of both levels, as traced and
-shifted by the project's scan check in run duc4-6. Every chain passed the
+shifted by the project's scan check in run duc4-7. Every chain passed the
 shift.
 
 =======  ========  ==========================================  ==========
@@ -764,15 +760,15 @@ pins about 17 um below them, so the deframer still abuts the block with short
 wires. Each budget counts from the arrival at the register of the top
 nearest the mean of its clock, as sign-off and the timing models count it.
 The table gives that arrival, late and early with derate, in the layout of
-run duc4-6 as sign-off times it.
+run duc4-7 as sign-off times it.
 
 ==========  =============  =============  =============
 clock       SS (ps)        TT (ps)        FF (ps)
 ==========  =============  =============  =============
-clk_core    315.4 / 265.2  230.2 / 195.4  183.7 / 156.8
-clk_fh      146.8 / 125.6  105.7 / 91.0   82.7 / 71.4
-clk_jesd    141.7 / 122.4  102.2 / 88.9   80.8 / 70.1
-clk_ring    83.4 / 68.7    59.7 / 49.8    47.3 / 39.6
+clk_core    314.1 / 265.3  232.0 / 197.3  187.7 / 160.6
+clk_fh      159.7 / 137.0  117.1 / 101.1  93.3 / 80.9
+clk_jesd    164.7 / 142.1  123.2 / 106.4  99.9 / 86.6
+clk_ring    85.0 / 70.0    61.1 / 50.9    48.5 / 40.8
 ==========  =============  =============  =============
 
 Both read-backs of the views count the budgets from the same registers. The
@@ -804,38 +800,39 @@ neighbouring nets whose timing windows overlap the victim's. An early edge
 is hastened by that share, by the input slew and by the gate, with no
 window test.
 
-Worst slack in ps through the lanes' pins, on the layouts of runs lane-5 and
-duc4-6:
+Worst slack in ps through the lanes' pins, on the layouts of runs lane-6 and
+duc4-7:
 
 ======  ======  =====  ===========  ==========  =================
 mode    corner  check  without the  with the    endpoints below 0
                        term         term        with the term
 ======  ======  =====  ===========  ==========  =================
-func    SS      setup  +27.6        -749.0      12,952
-func    SS      hold   +39.5        +11.9       0
-func    FF      setup  +238.8       -76.4       2
-func    FF      hold   +30.8        -9.2        1
-shift   SS      setup  +1,027.0     +539.3      0
-shift   SS      hold   +39.5        +11.9       0
-shift   FF      setup  +2,501.6     +2,270.7    0
-shift   FF      hold   +30.8        -9.2        1
+func    SS      setup  +38.4        -944.9      12,743
+func    SS      hold   +52.7        +17.9       0
+func    FF      setup  +245.9       -27.7       2
+func    FF      hold   +30.5        -5.7        1
+shift   SS      setup  +1,572.8     +1,170.1    0
+shift   SS      hold   +52.7        +17.9       0
+shift   FF      setup  +2,712.9     +2,505.4    0
+shift   FF      hold   +30.5        -5.7        1
 ======  ======  =====  ===========  ==========  =================
 
 The setup loss at SS in ``func`` lies on the frame timer's lockstep loop
 into the lanes. Run crosstalk-1 showed on the release 1.1 layouts that it
 lay mostly inside the lanes and in the top's own nets, not in the strip
 beside the lanes' east edges.
-The setup misses at FF in ``func`` are two scan paths: from ``scan_in[0]``
-to the scan input of lane 0's ``u_input.debt[2][1]`` (-76.4 ps), and from
-lane 0 to ``scan_out[2]`` (-15.8 ps). The hold miss at FF has one endpoint,
-fed from ``scan_in[11]``: the scan input of lane 3's
-``u_dsp.u_halfband1.line_i[2][57]`` (-9.2 ps). All three carry data only in
-shift mode, where setup holds +2,270.7 ps with the term. A delay cell of
+The setup misses at FF in ``func`` are two scan paths: from ``scan_in[1]``
+to the scan input of lane 0's
+``u_input.pointer_sync[10].write_pointer_sync.second_stage`` (-27.7 ps), and
+from lane 0 to its scan output (-11.2 ps). The hold miss at FF has one
+endpoint, fed from ``scan_in[11]``: the scan input of lane 3's
+``u_dsp.u_halfband1.line_i[2][57]`` (-5.7 ps). All three carry data only in
+shift mode, where setup holds +2,505.4 ps with the term. A delay cell of
 about 15 ps on the top's net into lane 3's scan-in pin would cure the hold
 miss. It is not applied, because it changes duc4's routed layout, which
 would then need to be signed off again, and the term is an estimate that no
 limit of the specification binds. Timed without the term, the paths through
-the lanes' pins hold +30.8 ps at FF.
+the lanes' pins hold +30.5 ps at FF.
 
 Couplings between the top's wires and the lanes' wires, crosstalk on clock
 nets, glitches on quiet nets and TT were not analysed. Time crosstalk with
@@ -889,7 +886,7 @@ stream-out must fill them.
 As for ``duc``, the abstract and the six models are committed under
 ``handoff/`` (``duc4.lef`` and ``duc4_func_ss.lib`` to
 ``duc4_shift_ff.lib``), and ``make handoff`` renews them. The sign-off
-configuration of ``duc4`` checks them rebuilt, and in run duc4-6 the LEF was
+configuration of ``duc4`` checks them rebuilt, and in run duc4-7 the LEF was
 equal and no entry of the six models differed. The read-back allows each
 figure to read 3 ps better and 70 ps worse than the layout, and gave:
 
@@ -901,45 +898,35 @@ figure to read 3 ps better and 70 ps worse than the layout, and gave:
      - result
      - run
    * - models against the layout, ``make check-duc4-views``
-     - fail: scan out hold at SS reads 3.2 ps better than the routed
-       ``duc4`` timed with the lanes' models, in both modes (188.7 against
-       185.5 ps). Every other port group is within 1.4 ps better and
-       8.2 ps worse, in both modes at SS, TT and FF
-     - duc4-6
+     - pass: every port group within 2.2 ps better (scan out setup in
+       ``shift``) and 16.7 ps worse than the routed ``duc4`` timed with the
+       lanes' models, in both modes at SS, TT and FF
+     - duc4-7
    * - abstract against the layout, ``make check-duc4-views``
      - pass: outline, 327 signal pins, the 47 straps of ``VDD`` and 48 of
        ``VSS``, blockages on M1 to M7
-     - duc4-6
+     - duc4-7
    * - models against both levels flat, ``make check-duc4-views-flat``
-     - pass: every port group within 1.4 ps better and 8.2 ps worse than
-       both levels timed flat, in both modes at SS, TT and FF
-     - duc4-6
+     - pass: every port group within 2.1 ps better (scan in setup at SS)
+       than both levels timed flat, in both modes at SS, TT and FF
+     - duc4-7
    * - the lane's models against the flat layout, pin by pin,
        ``make report-lane-views-flat``
-     - 54 figures outside the bound, all on scan pins: the setup of seven
-       ``scan_out`` pins reads up to 10.1 ps better than flat (lane 0's
-       ``scan_out[1]`` worst), and the hold of three ``scan_in`` pins up
-       to 4.1 ps better (lane 3's ``scan_in[0]`` worst). Every other lane
-       pin reads at most 3 ps better
-     - duc4-6
+     - pass: every lane pin within 2.5 ps better than flat (the setup of
+       the ``scan_out`` pins at FF), with the lanes' port buffers beside
+       their pins
+     - duc4-7
 
-The failed figure of ``make check-duc4-views`` lies in its reference, not in
-the models: against both levels timed flat the same group reads 1.4 ps better.
-The lane pins that read early are ``scan_out[0]``, ``[1]`` and ``[2]``, whose
-output buffers stand about 72, 51 and 105 um from the pins behind 928, 750 and
-1,394 ohm of wire in the lane of run lane-5. The lane's model lumps the top's
-wire at the pin, so a path that leaves by one of them reads early. Your models
-of ``duc4`` do not carry this error, because they are written flat. ``duc4``'s
-sign-off times the top with the lane's models and is therefore up to 10 ps
-optimistic on the scan-out paths of chains 0 to 11, and up to 4 ps on the hold
-of the scan-in paths into lanes 2 and 3. The flat timing check covers them,
-with the lanes' own netlist and SPEF.
+Every port buffer of the lane stands within 11.4 um of its pin, so the
+lane's models, which lump the wire from a pin to its first cell into the
+pin, read the lane pins as the flat timing does, within 2.5 ps, and so does
+duc4's sign-off through them.
 
 What differs from duc
 ~~~~~~~~~~~~~~~~~~~~~
 
 =================================  =======================  ==============================
-item                               ``duc``                  ``duc4`` (runs lane-5, duc4-6)
+item                               ``duc``                  ``duc4`` (runs lane-6, duc4-7)
 =================================  =======================  ==============================
 die                                206.01 x 171.99 um       277.614 x 231.660 um
 macros                             18                       30, 24 of them in the lanes
@@ -951,7 +938,7 @@ M9 straps of each net              19                       26
 static drop                        1.47% VDD, one level     0.89% top and 0.54% lane, VDD
 core-family window at SS           299 +/- 15 ps            300 +/- 15 ps
 longest scan chain                 1,485 flops              4,417 flops
-power, workload, TT                79.6 mW                  121.3 mW
+power, workload, TT                79.3 mW                  121.4 mW
 views under ``handoff/``           LEF and six models,      LEF and six models,
                                    checked at sign-off      written flat, checked at
                                                             sign-off
@@ -960,21 +947,10 @@ views under ``handoff/``           LEF and six models,      LEF and six models,
 Open items of duc4
 ~~~~~~~~~~~~~~~~~~
 
-* The flat clock report fails at SS on one lane clock transition: lane 0's
-  ``clk_div4_free`` pin receives 73.5 ps, over the 70 ps that the lane was
-  closed with (Clocks, above).
-* The read-back of the views fails on one figure: timed with the lanes'
-  models, the routed ``duc4`` reads scan out hold at SS 3.2 ps worse than
-  its own models. Against both levels timed flat the models pass (Hand-off
-  views, above).
-* The lane's models read seven scan-out pins up to 10.1 ps better than the
-  flat layout, and the hold of three scan-in pins up to 4.1 ps better, so
-  duc4's sign-off is up to 10 ps optimistic on those paths (Hand-off views,
-  above). The flat timing passes on them.
 * With the layout tool's switching-neighbour term, hold at FF misses by
-  9.2 ps on one scan-in endpoint of lane 3, and setup in ``func`` at FF by
-  up to 76.4 ps on two scan paths of lane 0 (Crosstalk, above).
-* The top delivers the lanes' clock pins up to 150.1 ps after ``clk_core``
-  at SS (derated, late), over the specification's 120 ps. The lane's shorter
-  tree makes up for it inside the window.
+  5.7 ps on one scan-in endpoint of lane 3, and setup in ``func`` at FF by
+  up to 27.7 ps on two scan paths of lane 0 (Crosstalk, above).
+* The top delivers the lanes' clock pins up to 139.6 ps after ``clk_core``
+  at SS (derated, late), over the specification's 120 ps. The lane's tree
+  makes up for it inside the window.
 * ``duc4.gds`` holds the 30 macros as empty cells.

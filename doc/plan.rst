@@ -626,6 +626,16 @@ four output buffers against the east edge with pins facing west, and
 ``jesd_tx``. The ramp tables stand at mid-height in the middle of the die.
 ``ring_node`` sits at the south edge.
 
+Every port is registered at the block edge, and the buffer that placement
+puts on each signal port stands beside its pin. A timing model lumps the wire
+from a pin to its first cell into the pin's capacitance, so a port buffer
+that placement pulls towards its loads makes the model read the port faster
+than the block. A ``scan_in`` buffer 109 um from its pin read 4.3 ps faster
+at SS (run signoff-11). The flow therefore places each port buffer next to
+its pin after timing-driven placement and holds it there whenever a later
+stage legalizes, and the floorplan check holds every port buffer within
+30 um of its pin. The same rule applies to the lane and to ``duc4``.
+
 Signals route on M1 to M7. The power grid has M1 rails, straps on M2 to M7 as
 the drop requires, and a mesh on M8 and M9 that carries the supply pins. The
 mesh has straps 1.6 um wide at a 10.8 um pitch on both layers. For the drop
@@ -1017,10 +1027,26 @@ clock-tree-path arcs at every corner.
 The lane's tree runs from its three ports at the middle of the east edge to
 every core-family sink, macro clock pins included. It is built from SLVT
 buffers, and its upper nets route on M6 and M7, which have about 40% less
-resistance than M5. The three branches are balanced to the latest of them
-inside the lane. On the routed lane the core-family sinks arrive at 164 to
-175 ps at SS, within the lane's 180 ps and with 10 ps of spread (run lane-3),
-where a tree of LVT buffers on M2 to M7 took 209 to 221 ps.
+resistance than M5. A tree of LVT buffers on M2 to M7 took 209 to 221 ps.
+Each clock port drives one buffer beside its pin, which drives the root of
+that port's tree, because the top reads the edge at a lane pin through the
+lane's model, and the model lumps the wire to the first cell into the pin.
+
+The lane's insertion is counted from the pin, without the port driver, as
+the model's clock-tree arcs count it. The top delivers a lane at the
+window's 300 ps less that insertion, and the top cannot deliver lanes 0 and
+3 much sooner than 130 ps, so the lane takes as much of its 180 ps as leaves
+the far lanes inside the window. The tree stage balances the three branches
+to the latest of them or to 177 ps on the estimated wires, which the routed
+tree undercuts by 3 to 13 ps. On the routed lane the buffers between each
+port and its tree are sized to bring that port's middle to 171 ps, or to
+the lowest middle that it can reach, and their flavours are trimmed once the
+routes are final. The top delivers a lane's three ports at the mean of their
+middles, so a port that cannot come down to 171 ps arrives a few ps later
+than the others in every lane. On the routed lane of run lane-6 the sinks
+arrive 166.1 to 177.8 ps after the pins at SS, with middles of 172.0 ps
+(``clk_div4_free``), 173.9 ps (``clk_lane_div4``, whose one buffer cannot
+go faster) and 171.5 ps (``clk_lane_div2``).
 
 The top delivers the lanes' clocks first. ``clk_core`` enters on the east
 edge at the middle of the lane stack, and every gate stands beside the pin at
@@ -1129,6 +1155,12 @@ whole and the figures above, measured behind it, include it. The flat clock
 report holds the top to this context at every corner: each lane's port
 arrivals against the figures above, setup figures at SS and hold figures at
 FF, and the slew at the lane's first clock cells within 5 to 70 ps.
+The ECO's flavour trim of the top's branches keeps no mix that slows a lane
+pin's edge past 70 ps. It reads the edge at the pin through the lane's model,
+which agrees with the flat report's edge at the first clock cell because
+that cell stands beside the pin. On the layouts of run duc4-7 the trim
+read every lane pin's edge within 0.8 ps of the flat report, at most
+57.0 ps.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~

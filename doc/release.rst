@@ -5,12 +5,14 @@ Changes after release 1.1
 -------------------------
 
 The commits after release 1.1 mend two faults of its RTL, time the scan
-enable in shift mode and make CI judge hold. All three levels were laid out
-again at commit f377f67, with their hand-off views committed at 7419592, and
-each gave SIGNOFF PASS (runs signoff-11, lane-5 and duc4-6). Three of the
-project's own checks miss by a few ps and stand in ``signoff/pending``. No
-release run from a clean clone has been made, so this is not a release. The
-README gives the targets against these runs' results.
+enable in shift mode, make CI judge hold, and hold every port buffer and the
+lane's clock ports beside their pins. ``duc`` was laid out again at commit
+fa1e15c, the lane at commit 26f9df5 and ``duc4`` at commit 800c544, with
+their hand-off views committed at dab880d and 20ea6b9. Each level gave
+SIGNOFF PASS (runs signoff-12, lane-6 and duc4-7), every project check
+passed, and ``signoff/pending`` is empty. No release run from a clean clone
+has been made, so this is not a release. The README gives the targets
+against these runs' results.
 
 Faults mended
 ~~~~~~~~~~~~~
@@ -45,38 +47,52 @@ Constraints and checks
   ``shift`` at SS and FF, judges setup at SS and hold at FF, and now hands
   its extraction to the timer, which the old gate did not (run gate-1).
 
+Layout
+~~~~~~
+
+* Every signal port's buffer is placed beside its pin after timing-driven
+  placement and held there by every later legalizing, and the floorplan
+  check holds it within 30 um. Placement had pulled ``scan_in[5]``'s buffer
+  109 um from its pin in duc, and the models, which lump that wire into the
+  pin, read scan in hold at SS 4.3 ps better than the block (run
+  signoff-11). The farthest port buffer now stands 12.2 um from its pin in
+  duc, 11.4 um in the lane and 12.7 um in duc4 (runs signoff-12, lane-6,
+  duc4-7).
+* Each clock port of the lane drives one buffer beside its pin in front of
+  its tree, so that duc4's clock trim reads a lane pin's edge through the
+  lane's model as the flat clock report reads it. The trim keeps no flavour
+  mix that slows a lane pin's edge past the 70 ps of the lane's clock
+  context. Lane 0's ``clk_div4_free`` had taken 73.5 ps (run duc4-6); every
+  lane pin now takes at most 57.0 ps, and the trim reads each within 0.8 ps
+  of the flat report (run duc4-7).
+* The lane's insertion is counted from its pins and set on the routed lane,
+  each port at 171 ps or the lowest it can reach (run lane-6). The top then
+  delivers the lanes' clock pins within 140.3 ps of ``clk_core`` (derated),
+  where it took 150.1 ps in run duc4-6 and 141.7 ps in release 1.1.
+* duc4 feeds the four lanes' ``scan_en`` pins by a branch of their own. The
+  fan-out repair had hung them at the end of a chain of twenty buffers, and
+  the flat shift timing at SS missed by 280.0 ps on one build (run duc4-7).
+
 Open items
 ~~~~~~~~~~
 
-These are listed in the README; the first three stand in
-``signoff/pending``.
+These are listed in the README.
 
-* duc's models read ``scan_in`` hold at SS 4.3 ps better than the routed
-  block (44.7 against 40.4 ps), against the read-back's bound of 3 ps better,
-  in both modes. ``scan_in[5]``'s input buffer stands 109 um from its pin,
-  and the model lumps the 13.6 fF of that wire into the pin (run signoff-11).
-* Lane 0's ``clk_div4_free`` pin in duc4 takes a 73.5 ps edge at SS, over
-  the 70 ps of the lane's clock context. The ECO took that branch's last
-  delay buffer out and set its branch buffer to the LVT flavour, and it
-  reads the edge at 69.2 ps through the lane's model, so a bound on its trim
-  did not catch it (run duc4-6).
-* Timed against the routed top with the lanes' models, duc4's models read
-  ``scan_out`` hold at SS 3.2 ps better than the 3 ps bound allows; against
-  both levels timed flat they pass (run duc4-6).
 * Crosstalk, with the layout tool's switching-neighbour term and no limit of
-  the specification: duc4's flat setup at SS misses by up to 749.0 ps on the
-  lockstep loop, setup in ``func`` at FF by up to 76.4 ps on two scan paths
-  of lane 0, and hold at FF by 9.2 ps on one scan-in endpoint of lane 3 in
-  both modes (run duc4-6).
-* The lane's models read seven scan-out pins up to 10.1 ps better than the
-  flat layout, so duc4's own sign-off is that much optimistic there; the flat
-  timing covers them (run duc4-6).
-* duc4's ``clk_core`` clock-tree arcs (about 254 ps early and 294 ps late at
-  SS) lie below the flat clock report's 294.9 to 304.8 ps; the gap was not
+  the specification: duc4's flat setup at SS misses by up to 944.9 ps on the
+  lockstep loop, setup in ``func`` at FF by up to 27.7 ps on two scan paths
+  of lane 0, and hold at FF by 5.7 ps on one scan-in endpoint of lane 3 in
+  both modes (run duc4-7).
+* duc4's sign-off, which times the top through the lanes' models, passed
+  shift setup at SS at +1,246.7 ps on a build whose flat timing read
+  -280.0 ps from ``scan_en`` into lane 0 (run duc4-7); the flat timing and
+  the CI gate caught it, and the recorded build passes both.
+* duc4's ``clk_core`` clock-tree arcs (about 256 ps early and 291 ps late at
+  SS) lie below the flat clock report's 293.7 to 305.6 ps; the gap was not
   traced.
-* duc4's core-family window keeps 0.3 ps of room at its upper edge at SS
-  (314.7 ps against 315), and the top delivers the lanes' clock pins up to
-  150.1 ps after ``clk_core``, over the specification's 120 ps (run duc4-6).
+* The top delivers the lanes' clock pins up to 140.3 ps after ``clk_core``,
+  over the specification's 120 ps. duc4's core-family window keeps 3.3 ps of
+  room at its upper edge at SS and duc's 1.4 ps (runs duc4-7, signoff-12).
 * The reference model departs from the interface guide in four cases that no
   bench run reaches: a low half waiting when its lane stops is dropped
   without a count, a disable written while an enable is held does not

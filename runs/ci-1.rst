@@ -289,3 +289,35 @@ Run ci-12
 ``.ci/run`` in a fresh clone of commit 7af95b9, whose gate and flat checks
 share one annotation check, passed in 847 s beside a rerun of duc4's ECO
 stage, with every gate and hold test as in ci-11.
+
+Run ci-13
+---------
+
+``.ci/run`` in a fresh clone of commit dab880d (port buffers beside their
+pins, the lane's clock ports starting beside theirs) passed in 899 s beside
+duc4's flat checks, and rebuilt the routed DEFs and ECO databases of all
+three levels byte for byte.
+
+Run ci-14
+---------
+
+``.ci/run`` in a fresh clone of commit 46412e2, whose lane brings each clock
+port to 171 ps or its lowest, failed in duc4's gate after 899 s::
+
+  flow_gate: FAIL clk_div4 setup -279.9 ps at shift SS, and signoff/pending lists no duc4:slack:setup/shift/SS item
+
+The path runs from ``scan_en`` through a chain of twenty fan-out buffers to
+lane 0's ``scan_en`` pin (run duc4-7, second build). Commit 70cd5fa feeds
+the lanes' scan enables by a branch of their own.
+
+Run ci-15
+---------
+
+``.ci/run`` in a fresh clone of commit 800c544 passed in 865 s beside duc4's
+flat checks. The routed DEFs and ECO databases of all three levels equal
+those that runs signoff-12, lane-6 and duc4-7 signed off::
+
+  flow_gate: PASS duc, 4 sessions
+  flow_gate: PASS lane, 4 sessions
+  flow_gate: PASS duc4, 4 sessions
+  ci: passed in 865 s
