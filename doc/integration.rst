@@ -462,9 +462,6 @@ The items below are known and do not stop sign-off:
   Liberty models' insertion is not affected.
 * The macros have typical-only timing, so the figures that rest on them are
   estimates.
-* The read-back of the views fails on one figure: the SS models read scan in
-  hold 4.3 ps better than the block, over the 3 ps bound (Hand-off views,
-  above).
 * The input buffers are laid out with the run-time copy of the kit's view
   described under Edited macro view. A routing obstruction over the same gap,
   drawn by the floorplan with the kit's view unchanged, does not replace the
@@ -950,7 +947,7 @@ Open items of duc4
 * With the layout tool's switching-neighbour term, hold at FF misses by
   5.7 ps on one scan-in endpoint of lane 3, and setup in ``func`` at FF by
   up to 27.7 ps on two scan paths of lane 0 (Crosstalk, above).
-* The top delivers the lanes' clock pins up to 139.6 ps after ``clk_core``
+* The top delivers the lanes' clock pins up to 140.3 ps after ``clk_core``
   at SS (derated, late), over the specification's 120 ps. The lane's tree
   makes up for it inside the window.
 * ``duc4.gds`` holds the 30 macros as empty cells.
