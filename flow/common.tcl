@@ -228,6 +228,21 @@ proc arrival_range {pins} {
   list $low $high [expr {$sum / [llength $pins]}] [get_full_name $earliest] [get_full_name $latest]
 }
 
+# Insertion of some clock pins from a port, low and high in ps
+# A port balanced from its pin drives one cell, and the arrival at that
+# cell is taken off, so that the port driver of the constraints does not
+# count, as the timing model's clock-tree arcs leave it out.
+proc port_insertion {port pins} {
+  set iterms [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "$port reaches [llength $iterms] cells, one expected"
+  }
+  set iterm [lindex $iterms 0]
+  set start [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  lassign [arrival_range $pins] low high
+  list [expr {$low - $start}] [expr {$high - $start}]
+}
+
 # Time the clocks as the clock report does
 # The family is measured in mission mode, with the scan controls held low,
 # and without the derates. Leaving, the level's constraints are read again,

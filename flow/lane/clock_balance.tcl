@@ -55,20 +55,8 @@ proc balance_measure {label} {
 balance_report "before"
 set block [ord::get_db_block]
 
-# Find the cell beside each core-family port
-# The tree stage leaves each port with one load, a buffer beside its pin.
+# Name the clock of each core-family port
 array set port_clock {clk_div4_free clk_div4 clk_lane_div4 clk_lane_div4 clk_lane_div2 clk_div2}
-proc port_cell {port} {
-  set iterms [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
-  if {[llength $iterms] != 1} {
-    error "clock_balance: $port reaches [llength $iterms] cells, one expected"
-  }
-  [[lindex $iterms 0] getInst] getName
-}
-set port_cells {}
-foreach port [array names port_clock] {
-  dict set port_cells $port [port_cell $port]
-}
 
 # Split the family's clock pins by port
 set port_sinks {}
@@ -77,23 +65,18 @@ foreach pin $balance_pins {
 }
 
 # Insertion of a port's sinks from its pin
-# The arrival at the cell beside the pin is taken off, so that the port
-# driver of the constraints does not count, as the timing model's
-# clock-tree arcs leave it out.
-proc port_insertion {port} {
-  global port_clock port_sinks port_cells
-  lassign [arrival_range [dict get $port_sinks $port_clock($port)]] low high
-  set start [get_property [get_pins "[dict get $port_cells $port]/A"] arrival_max_rise]
-  list [expr {$low - $start}] [expr {$high - $start}]
+proc port_range {port} {
+  global port_clock port_sinks
+  port_insertion $port [dict get $port_sinks $port_clock($port)]
 }
 proc port_middle {port} {
-  lassign [port_insertion $port] low high
+  lassign [port_range $port] low high
   expr {($low + $high) / 2.0}
 }
 proc report_ports {label} {
   global port_clock
   foreach port [lsort [array names port_clock]] {
-    lassign [port_insertion $port] low high
+    lassign [port_range $port] low high
     puts [format "clock_balance: %s: %s from %.1f to %.1f ps after the pin, middle %.1f ps" $label $port \
       $low $high [expr {($low + $high) / 2.0}]]
   }

@@ -56,22 +56,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Measure a family branch at SS without derates, from its pin
-# The arrival at the pin's one load, the cell beside it, is taken off, so
-# that the port driver of the constraints does not count as insertion.
-proc port_start {port} {
-  set iterms [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
-  if {[llength $iterms] != 1} {
-    error "cts: $port reaches [llength $iterms] cells, one expected"
-  }
-  set iterm [lindex $iterms 0]
-  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
-
 proc branch_range {port} {
   global family_sinks
-  lassign [arrival_range [lmap name [dict get $family_sinks $port] {get_pins $name}]] low high
-  set start [port_start $port]
-  list [expr {$low - $start}] [expr {$high - $start}]
+  port_insertion $port [lmap name [dict get $family_sinks $port] {get_pins $name}]
 }
 
 proc branch_middle {port} {
