@@ -321,3 +321,13 @@ those that runs signoff-12, lane-6 and duc4-7 signed off::
   flow_gate: PASS lane, 4 sessions
   flow_gate: PASS duc4, 4 sessions
   ci: passed in 865 s
+
+Run ci-17
+---------
+
+``.ci/run`` in a fresh clone of commit 80f0bc4, whose lane tree stage and
+lane balance share one measure of insertion from a port, passed in 831 s.
+The lane's tree stage and balance printed every figure as in the recorded
+build, and the ECO databases of all three levels, the routed DEF of duc and
+the lane's final DEF equal those that runs signoff-12, lane-6 and duc4-7
+signed off, so the sign-off figures stand for this commit.
