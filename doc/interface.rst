@@ -441,8 +441,10 @@ once every reset behind it has ended.
      - 10 ns
      - ``fh_ready`` and ``jesd_valid`` fall at once. Every register and
        counter returns to its reset value, ``frame_timer`` to 0 and every
-       lane to disabled. Every word and sample in the block is lost. The ring
-       keeps forwarding bytes.
+       lane to disabled. Every word and sample in the block is lost. A
+       burst that is playing is cut off, and the next burst of its stream
+       plays both ramps from their first gain. The ring keeps forwarding
+       bytes.
      - ``fh_ready`` rises after the fronthaul flush. The East port starts
        again with ``n = 0`` and plays zeros until a lane is enabled. Send no
        ring frame from the fall of ``rst_core_n`` until 50 ns after it rises.

@@ -1208,27 +1208,65 @@ def after_core_reset(case, lane=0):
 def reset_core():
     case = Case("reset_core")
     four = case.lanes > LANES_DUC
-    phases = ((CLOCK_FH, 800), (CLOCK_CORE, 200), (CLOCK_JESD, 3900))
-    for number, (clock, offset) in enumerate(phases):
-        if four and number == 0:
-            case.load_ramp_start()
-            start = traffic(case, (0, 1, 3), gsm=(2,))
+    case.load_gsm_tables()
+    for lane in range(case.lanes):
+        case.hop_words(lane, 1)
+
+    # Even lanes play bursts across the first reset and odd lanes across the
+    # second, every stream in its falling ramp, and all lanes again at the end.
+    even = range(0, case.lanes, 2)
+    odd = range(1, case.lanes, 2)
+    phases = ((CLOCK_FH, 800, even), (CLOCK_CORE, 200, odd), (CLOCK_JESD, 3900, ()))
+    for clock, offset, gsm in phases:
+        ofdm = [lane for lane in range(case.lanes) if lane not in gsm]
+        start = traffic(case, ofdm, gsm=gsm)
+        if four and 2 in gsm:
             queue_heads(case, start)
-        else:
-            start = traffic(case)
-        case.at_east(8 * (start + 120))
+        due = start + 120
+        for lane in gsm:
+            due = max(due, falling_bursts(case, lane, start))
+        case.at_east(8 * due)
         case.reset(CORE, clock, offset)
         after_core_reset(case)
-    start = traffic(case, range(1, case.lanes, 2), gsm=(2,) if four else ())
+
+    start = traffic(case, [], gsm=range(case.lanes))
+    end = start
+    for lane in range(case.lanes):
+        end = max(end, ramp_bursts(case, lane, start, 3)[1])
     if four:
         waiting_descriptors(case, start)
-    case.at_east(8 * (start + 150))
+    case.at_east(8 * max(start + 150, end + 8))
     for lane in range(case.lanes):
         case.check(lane_reg(lane, dm.UNDERFLOWS))
-    if four:
-        case.check(lane_reg(2, dm.LATE_DESCRIPTORS))
+        case.check(lane_reg(lane, dm.LATE_DESCRIPTORS))
     case.end()
     return case
+
+
+def ramp_bursts(case, lane, start, bit_count, fall_within=None):
+    """Send a burst on each stream of a GSM lane; returns its last fall start and its end."""
+    first = max(start + 8, case.k_max() + START_LEAD)
+    fall = end = first
+    for stream in range(4):
+        phase = case.rng.randrange(dm.PHASE_WRAP)
+        if fall_within is not None:
+            phase = case.rng.randrange(dm.PHASE_WRAP - fall_within * dm.PHASE_STEP,
+                                       dm.PHASE_WRAP)
+        burst_start = first + 5 * stream
+        fall_start = -(-(bit_count * dm.PHASE_WRAP - phase) // dm.PHASE_STEP)
+        fall = max(fall, burst_start + fall_start)
+        end = max(end, case.burst(lane, stream, burst_start, bit_count, 0,
+                                  0x6000 + 0x1800 * stream, phase))
+    return fall, end
+
+
+def falling_bursts(case, lane, start):
+    """Start a two-bit burst on each stream of a GSM lane; returns an index at which every stream falls."""
+    # The falling ramps start 114 to 154 samples into their bursts and last 512,
+    # so a core reset 16 indices after the last start finds both ramp
+    # positions of every stream well away from their reset values.
+    fall, _ = ramp_bursts(case, lane, start, 2, fall_within=40)
+    return fall + 16
 
 
 def queue_heads(case, start):
