@@ -5,8 +5,9 @@ Changes after release 1.1
 -------------------------
 
 The commits after release 1.1 mend two faults of its RTL, time the scan
-enable in shift mode, make CI judge hold, and hold every port buffer and the
-lane's clock ports beside their pins. ``duc`` was laid out again at commit
+enable in shift mode, make CI judge hold, hold every port buffer and the
+lane's clock ports beside their pins, and widen the testbench's core reset
+run. ``duc`` was laid out again at commit
 fa1e15c, the lane at commit 26f9df5 and ``duc4`` at commit 800c544, with
 their hand-off views committed at dab880d and 20ea6b9. Each level gave
 SIGNOFF PASS (runs signoff-12, lane-6 and duc4-7), every project check
@@ -34,6 +35,16 @@ Faults mended
 Each fault has tries in the testbench (``reset_fh`` and ``drops``, and the
 stand-alone runs ``restart_passed`` and ``drops_reset_fh``) that fail on the
 RTL of release 1.1 and pass on the mended RTL, at two and four lanes.
+
+Testbench
+~~~~~~~~~
+
+* ``reset_core`` resets every lane while each of its streams is in a
+  burst's falling ramp and then plays a burst on every stream of every lane.
+  A ramp position that kept its value through a core reset, which no run of
+  release 1.1 showed, now gives an East mismatch in any lane at two and four
+  lanes. The three levels gave SIGNOFF PASS again on this bench, with the
+  layouts unchanged (run mutants-3).
 
 Constraints and checks
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -83,6 +83,7 @@ ci-14           2, 4      CI, gate       n/a          n/a        n/a        0   
 duc4-7          4         sign-off       +27.4 func   0          9.9 FF     0       0      17,812 own
 ci-15           2, 4      CI, ECO        n/a          n/a        n/a        0       0      n/a
 ci-17           2, 4      CI, ECO        n/a          n/a        n/a        0       0      n/a
+mutants-3       2, 4      sign-off       +24.5 func   0          9.9 FF     0       0      three levels
 ==============  ========  =============  ===========  =========  =========  ======  =====  ============
 
 Records: synth-1_, place-1_, bench-1_, route-1_, mutants-1_, signoff-1_, skew-1_, signoff-2_,
@@ -90,14 +91,14 @@ equiv-1_, signoff-3_, signoff-4_, ibuf-1_, ci-1_, mutants-2_, skew-2_,
 views-1_, signoff-5_, ci-2, ci-3, ci-4 and ci-5 (recorded with ci-1), signoff-6_, signoff-7_, release-1_,
 equiv-2_, signoff-8_, bench-2_, lane-1_, equiv-3_, lane-2_, duc4-1_, checks-duc4-1_, duc4-2_,
 checks-duc4-2_, bench-3_, lane-3_, duc4-3_, checks-duc4-3_, bench-4_, views-duc4-1_, diag-1_, context-1_,
-signoff-9_, lane-4_, duc4-4_, checks-duc4-4_, clock-spread-1_, crosstalk-1_, signoff-10_, duc4-5_, views-duc4-2_, views-duc4-3_, release-2_, bench-5_, scan-en-1_, gate-1_, signoff-11_, lane-5_, duc4-6_, signoff-12_, lane-6_ and duc4-7_ (ci-6 to ci-15 and ci-17 are recorded with ci-1). Rows of the lane give its own figures, and the sign-off rows of duc4 time the top through the
+signoff-9_, lane-4_, duc4-4_, checks-duc4-4_, clock-spread-1_, crosstalk-1_, signoff-10_, duc4-5_, views-duc4-2_, views-duc4-3_, release-2_, bench-5_, scan-en-1_, gate-1_, signoff-11_, lane-5_, duc4-6_, signoff-12_, lane-6_, duc4-7_ and mutants-3_ (ci-6 to ci-15 and ci-17 are recorded with ci-1). Rows of the lane give its own figures, and the sign-off rows of duc4 time the top through the
 lane's models; the flat rows of duc4 read both levels together. The placement run place-2 is the first at two lanes with
 the pipelined RTL, recorded in route-1, and route-2 is the routing of the
 layout that signoff-2 judged, recorded there; its hold miss was repaired by
 the ECO stage before sign-off. ``signoff.csv`` holds the main figures of the
 last whole run, written by the sign-off command's ``--record``. The release-2
-row gives the worst figure over its three levels (the lane's setup and duc4's
-hold). The crosstalk-1 row gives the estimate with the switching-neighbour
+and mutants-3 rows give the worst figure over their three levels (the lane's
+setup and duc4's hold). The crosstalk-1 row gives the estimate with the switching-neighbour
 term.
 
 .. _synth-1: synth-1.rst
@@ -158,3 +159,4 @@ term.
 .. _signoff-12: signoff-12.rst
 .. _lane-6: lane-6.rst
 .. _duc4-7: duc4-7.rst
+.. _mutants-3: mutants-3.rst
