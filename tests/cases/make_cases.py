@@ -1244,7 +1244,7 @@ def reset_core():
 
 
 def ramp_bursts(case, lane, start, bit_count, fall_within=None):
-    """Send a burst on each stream of a GSM lane; returns its last fall start and its end."""
+    """Send a burst on each stream of a GSM lane; returns the last fall start and the end."""
     first = max(start + 8, case.k_max() + START_LEAD)
     fall = end = first
     for stream in range(4):
@@ -1261,7 +1261,7 @@ def ramp_bursts(case, lane, start, bit_count, fall_within=None):
 
 
 def falling_bursts(case, lane, start):
-    """Start a two-bit burst on each stream of a GSM lane; returns an index at which every stream falls."""
+    """Start a two-bit burst on each stream of a GSM lane; returns an index at which all fall."""
     # The falling ramps start 114 to 154 samples into their bursts and last 512,
     # so a core reset 16 indices after the last start finds both ramp
     # positions of every stream well away from their reset values.
