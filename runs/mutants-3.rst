@@ -86,3 +86,8 @@ figures that ``--record`` wrote to ``signoff.csv`` are unchanged. The
 project's checks of each level passed after its run. The survivors were not
 traced in this run. duc4's survivor in ``burst_ramp.v`` line 131 acts on
 ``rise_position`` during a falling step of lane 2, not on a reset.
+
+CI from a fresh clone of commit 6991946 (3d2871a with two shorter
+docstrings, same cases) with an empty HOME passed in 1,030 s, including
+the bench, coverage and mutant checks of the three levels, and rebuilt the
+ECO databases of duc, lane and duc4 and duc's routed DEF byte for byte.
