@@ -1252,11 +1252,10 @@ def ramp_bursts(case, lane, start, bit_count, fall_within=None):
         if fall_within is not None:
             phase = case.rng.randrange(dm.PHASE_WRAP - fall_within * dm.PHASE_STEP,
                                        dm.PHASE_WRAP)
-        burst_start = first + 5 * stream
-        fall_start = -(-(bit_count * dm.PHASE_WRAP - phase) // dm.PHASE_STEP)
-        fall = max(fall, burst_start + fall_start)
-        end = max(end, case.burst(lane, stream, burst_start, bit_count, 0,
-                                  0x6000 + 0x1800 * stream, phase))
+        burst_end = case.burst(lane, stream, first + 5 * stream, bit_count, 0,
+                               0x6000 + 0x1800 * stream, phase)
+        fall = max(fall, burst_end - dm.RAMP_LENGTH)
+        end = max(end, burst_end)
     return fall, end
 
 
